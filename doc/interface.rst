@@ -1,0 +1,421 @@
+Lovosice-FCE interface
+======================
+
+Lovosice-FCE takes one tile at a time from the tile buffer and the payloads of its uncleared subblocks from the compressor, builds the compressed surface in memory over an AXI4 write port, and is configured over an AHB-Lite slave port. This document gives what is seen at the ports and in the registers. Everything that a testbench needs to predict the block's output is stated here, and where two requests can meet on one address or resource, the outcome is given or the order is stated to be free.
+
+Terms
+-----
+
+A tile is 32x32 pixels. It is divided into 64 subblocks of 4x4 pixels, numbered 0 to 63, and into four superblocks of 16x16 pixels. Subblock ``n`` belongs to superblock ``n / 16``, and ``n % 16`` is its index within the superblock. A beat is 32 bytes, a line is 64 bytes, and a line address is bits 39:6 of a byte address. ``N`` is the parameter ``PENDING_ENTRIES`` of the top (32 in this revision).
+
+Ports
+-----
+
+All ports but the AHB port and ``hresetn`` are synchronous to ``clk``. The AHB port is synchronous to ``hclk``. ``clk`` and ``hclk`` are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 1.067 GHz (937 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - main reset, active low, asserted and released asynchronously; also the AXI port's ARESETn
+   * - ``hclk``
+     - in
+     - 1
+     - AHB clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - AHB reset, active low, released on a rising ``hclk`` edge
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode, both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - scan chain inputs and outputs
+   * - ``tb_valid``, ``tb_ready``
+     - in, out
+     - 1, 1
+     - tile buffer handshake
+   * - ``tb_desc``
+     - in
+     - 64
+     - tile descriptor
+   * - ``tb_clear``
+     - in
+     - 64
+     - clear flags, bit ``n`` for subblock ``n``
+   * - ``cmp_valid``, ``cmp_ready``
+     - in, out
+     - 1, 1
+     - compressor handshake
+   * - ``cmp_data``
+     - in
+     - 256
+     - payload bytes, byte ``i`` on bits ``8i+7:8i``
+   * - ``cmp_bytes``
+     - in
+     - 6
+     - valid bytes in this beat, 1 to 32, from byte 0 up
+   * - ``cmp_sub``
+     - in
+     - 6
+     - subblock number of the payload
+   * - ``cmp_plane``
+     - in
+     - 2
+     - sample plane, 0 in this revision
+   * - ``cmp_eop``
+     - in
+     - 1
+     - last beat of the payload
+   * - ``axi_aw*``
+     - out, ``axi_awready`` in
+     - 73 in all
+     - AXI4 write address channel: ``awid[5:0]``, ``awaddr[39:0]``, ``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``, ``awlock``, ``awcache[3:0]``, ``awprot[2:0]``, ``awqos[3:0]``
+   * - ``axi_w*``
+     - out, ``axi_wready`` in
+     - 291 in all
+     - AXI4 write data channel: ``wdata[255:0]``, ``wstrb[31:0]``, ``wlast``
+   * - ``axi_b*``
+     - in, ``axi_bready`` out
+     - 10 in all
+     - AXI4 write response channel: ``bid[5:0]``, ``bresp[1:0]``
+   * - ``ahb_*``
+     - in
+     - 80 in all
+     - AHB-Lite slave inputs: ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hwdata[31:0]``, ``hready``
+   * - ``ahb_*``
+     - out
+     - 35 in all
+     - ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``ahb_irq``
+   * - ``l2rtn_in``, ``l2rtn_out``
+     - in, out
+     - 552, 552
+     - neighbour's L2 read return bus, passed through
+
+Every valid/ready pair follows the AXI rules: a transfer takes place on a rising ``clk`` edge where both are 1, a valid once raised stays raised with its data stable until the transfer, and a ready may wait for valid.
+
+Tile descriptor
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 1:0
+     - ``surface``
+     - surface descriptor 0 to 3
+   * - 3:2
+     - ``samples``
+     - 0: one sample. 1: four samples, reserved for the multisample revision. 2, 3: reserved
+   * - 7:4
+     - reserved
+     - 0
+   * - 31:8
+     - ``tile``
+     - tile number within the surface
+   * - 63:32
+     - reserved
+     - 0
+
+The tile's header line address is ``header_base + tile``, where ``header_base`` is the surface descriptor's header base in lines. A descriptor with a nonzero reserved field or ``samples`` other than 0 is a protocol error.
+
+Compressor stream
+-----------------
+
+The compressor sends one payload for each subblock of each tile whose clear flag is 0, in increasing subblock number, tile after tile in the order of the tile buffer's transfers. A fully cleared tile has no payload. A payload is 1 to 128 bytes in 1 to 4 beats. Every beat but the last carries 32 bytes, and the last has ``cmp_eop`` = 1. ``cmp_sub`` carries the subblock number on every beat.
+
+These rules hold between the two west ports:
+
+- A tile's tile-buffer transfer takes place no later than the first beat of its first payload.
+- Neither source waits for the other: the tile buffer may run up to 64 tiles ahead, and the compressor may send any payloads that those rules allow.
+
+Each of the following is a protocol error: a beat with ``cmp_plane`` other than 0; ``cmp_bytes`` of 0 or over 32; a beat without ``cmp_eop`` that carries fewer than 32 bytes; a fifth beat of one payload; a ``cmp_sub`` other than the next uncleared subblock of the tile in order.
+
+Protocol errors
+---------------
+
+A protocol error sets ``EVENTS.PROTOCOL`` and ``STATUS.HALTED``. From the clock edge after the offending transfer, ``tb_ready`` and ``cmp_ready`` stay 0 until ``rst_n`` is asserted. Output already queued may still be written, and no result of the offending tile is defined.
+
+Surfaces and constant payloads
+------------------------------
+
+Each of the four surface descriptors gives a format, a header base and a 64-bit clear color. The constant payload of a cleared subblock is the clear color's low bits, repeated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - code
+     - constant payload
+   * - 8 bits per pixel
+     - 0
+     - 4 bytes, ``color[7:0]`` four times
+   * - 16 bits per pixel
+     - 1
+     - 4 bytes, ``color[15:0]`` twice
+   * - 32 bits per pixel
+     - 2
+     - 4 bytes, ``color[31:0]``
+   * - 64 bits per pixel
+     - 3
+     - 8 bytes, ``color[63:0]``
+
+Multi-byte values are little-endian throughout: byte 0 of a constant payload is ``color[7:0]``.
+
+Superblock payload
+------------------
+
+A superblock whose 16 clear flags are all 1 is fully cleared and has no payload. Any other superblock's payload is the concatenation, for subblocks 0 to 15 of the superblock in order, of the constant payload of a cleared subblock or the compressor's payload bytes of an uncleared one (its beats in order, bytes 0 to ``cmp_bytes`` - 1 of each). It is padded with zero bytes to a whole number of lines, ``lines`` = 1 to 32. It is written to the ``lines`` consecutive lines of a run that the allocator takes from the pool, so that byte ``j`` of the payload lands at byte address ``64 * run_start + j``.
+
+Headers
+-------
+
+Every superblock has a 16-byte header. A tile's four headers form its header line, superblock ``s`` at bytes ``16s`` to ``16s + 15``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 33:0
+     - ``payload_line``
+     - first line of the run, 0 if fully cleared
+   * - 38:34
+     - ``lines_minus_one``
+     - ``lines`` - 1, 0 if fully cleared
+   * - 39
+     - ``all_cleared``
+     - 1 if the superblock is fully cleared
+   * - 55:40
+     - ``cleared_mask``
+     - the superblock's 16 clear flags, bit ``i`` for subblock ``i``
+   * - 57:56
+     - ``format``
+     - the surface's format
+   * - 58
+     - ``sample_uniform``
+     - 0 in this revision
+   * - 63:59
+     - reserved
+     - 0
+   * - 127:64
+     - ``color``
+     - the surface's clear color
+
+A tile takes the surface descriptor, and so its format, color and header line address, that is in force when it enters the tile sequencer (see Configuration).
+
+Pool and allocation
+-------------------
+
+Payload runs come from a pool of ``pool_size`` lines starting at line ``pool_base``, used as a ring. The allocator keeps the pool pointer ``head``. Software gives the release pointer ``release``: the lines from ``release`` up to, and not including, ``head`` (around the ring) are live, and every other line is free. The pool is empty when ``release`` = ``head``. With ``free = (release - head - 1) mod pool_size``, one line always stays unused, so that full and empty differ.
+
+Superblocks are allocated in order, tile after tile, once each superblock's payload is complete. A run of ``lines`` = L:
+
+- starts at ``head`` if ``head + L <= pool_base + pool_size``, and needs ``L <= free``. ``head`` then becomes ``head + L``, or ``pool_base`` where that equals the pool's end.
+- Otherwise starts at ``pool_base``, and needs ``pool_base + pool_size - head + L <= free``, since the lines skipped at the pool's end count as used. ``head`` then becomes ``pool_base + L``.
+
+A run also needs a free slot (below) for the first superblock of its tile, and waits while any pending write (below) is to one of its lines. While a run waits for lines or for a slot, ``STATUS.POOL_STALL`` is 1, and ``EVENTS.POOL_EMPTY`` is set when such a wait begins. The wait stops the tile sequencer and, through the queues, ``tb_ready`` and ``cmp_ready``. It ends as soon as a new ``release`` is committed, also in the middle of a tile.
+
+Slots
+-----
+
+Each tile in flight holds a slot, one of 256, from the allocation of its first superblock until the response to its header line write. A slot holds the tile's four headers in the header cache and the four runs' first lines in the owner records. A fully cleared tile takes a slot only while an older tile's header line is still waiting, and otherwise goes straight to the header write.
+
+AXI writes
+----------
+
+Every write is one line: ``awlen`` = 1, ``awsize`` = 5, ``awburst`` = INCR, ``awaddr`` line-aligned, two beats with ``wstrb`` all ones and ``wlast`` on the second. The other attributes are constant: ``awlock`` = 0, ``awcache`` = 0011, ``awprot`` = 000, ``awqos`` = 0000. ``axi_bready`` is 1 whenever the ``clk`` domain is out of reset.
+
+Payload lines are written in increasing address order, superblock after superblock. A tile's header line is written once every payload write of the tile has its response. Header lines are written in tile order. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
+
+Pending writes
+--------------
+
+The pending-write table has ``N`` entries. An entry is taken at an AW transfer and carries the write's line address, its slot and its ID, ``awid`` = the entry number. It is freed by the B transfer with that ID, whatever ``bresp`` says. No AW is issued to a line that has a pending write: a run waits while any of its lines is pending, and a header line write waits while its line is pending. This holds even where software released those lines early, and because the fabric may complete writes with different IDs out of order.
+
+An entry freed by a B transfer at clock edge ``t`` can be taken again by an AW transfer at edge ``t + 3`` at the earliest (the turnaround ``k`` = 3). With every entry busy and a fabric latency of ``L`` cycles from the AW transfer to the B transfer, the block issues one write every two cycles, and so one beat a cycle, when ``L <= 2N - 3`` (61 cycles for ``N`` = 32).
+
+Write responses
+---------------
+
+Responses may arrive in any order. OKAY and EXOKAY are success. SLVERR and DECERR set ``EVENTS.AXI_ERROR``. The entry is freed as usual and the tile goes on, its header line still written. A response whose ID has no entry in use (including IDs of ``N`` and above) is accepted, sets ``EVENTS.UNKNOWN_ID`` and changes nothing else.
+
+Throughput
+----------
+
+With the fabric latency at most ``2N - 3`` cycles, every AXI ready at 1, and a tile stream whose compressor payloads are whole beats, the block writes one W beat every cycle. A stream of fully cleared tiles takes two cycles a tile, its header line's two beats.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses ``haddr[7:0]``. Bits 31:8 of ``haddr`` are not decoded. Every transfer completes with OKAY. Reads have no wait state, and a write's data is taken in the cycle after its address. A write of ``hsize`` byte or halfword writes only its own byte lanes. Unmapped addresses read 0 and ignore writes. Reserved bits read 0. Address fields of 40 bits are split into a low register holding bits 31:6 (bits 5:0 read 0) and a high register holding bits 39:32 in its bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x00 + 0x20 s
+     - ``SURFACE_HEADER_LO`` s
+     - RW
+     - header base address bits 31:6, surface s = 0 to 3
+   * - 0x04 + 0x20 s
+     - ``SURFACE_HEADER_HI`` s
+     - RW
+     - header base address bits 39:32
+   * - 0x08 + 0x20 s
+     - ``SURFACE_FORMAT`` s
+     - RW
+     - bits 1:0 format
+   * - 0x0C + 0x20 s
+     - ``SURFACE_COLOR_LO`` s
+     - RW
+     - clear color bits 31:0
+   * - 0x10 + 0x20 s
+     - ``SURFACE_COLOR_HI`` s
+     - RW
+     - clear color bits 63:32
+   * - 0x80, 0x84
+     - ``POOL_BASE_LO``, ``_HI``
+     - RW
+     - pool base address
+   * - 0x88, 0x8C
+     - ``POOL_SIZE_LO``, ``_HI``
+     - RW
+     - pool size in bytes, a multiple of 64
+   * - 0x90, 0x94
+     - ``POOL_HEAD_LO``, ``_HI``
+     - RW
+     - pool pointer to load
+   * - 0x98, 0x9C
+     - ``POOL_RELEASE_LO``, ``_HI``
+     - RW
+     - release pointer
+   * - 0xA0
+     - ``COMMIT``
+     - RW
+     - write: bit 0 ``COMMIT``, bit 1 ``LOAD_HEAD``. Read: bit 0 commit outstanding
+   * - 0xA4
+     - ``STATUS``
+     - R
+     - level status, below
+   * - 0xA8
+     - ``EVENTS``
+     - R, write 1 to clear
+     - sticky events, below
+   * - 0xAC
+     - ``IRQ_ENABLE``
+     - RW
+     - one enable for each bit of ``EVENTS``
+   * - 0xB0, 0xB4
+     - ``HEAD_LO``, ``_HI``
+     - R
+     - the allocator's pool pointer, as last reported by the ``clk`` domain
+
+The registers from 0x00 to 0x9F are the configuration registers. Every register resets to 0 on ``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - ``STATUS``
+     - ``EVENTS``
+   * - 0
+     - ``COMMIT_BUSY``: a commit is outstanding
+     - ``PROTOCOL``: a protocol error
+   * - 1
+     - ``UNCONFIGURED``: no commit with ``LOAD_HEAD`` since the ``clk`` domain's reset
+     - ``AXI_ERROR``: an SLVERR or DECERR response
+   * - 2
+     - ``HALTED``: inputs held off after a protocol error
+     - ``UNKNOWN_ID``: a response with an ID not in use
+   * - 3
+     - ``POOL_STALL``: allocation waits for lines or a slot
+     - ``POOL_EMPTY``: such a wait began
+   * - 4
+     - ``IDLE``: every accepted tile's header line write has its response, and no tile or payload is queued
+     - ``CLK_RESET``: the ``clk`` domain was reset
+   * - 5
+     - ``CLK_IN_RESET``: the ``clk`` domain is in reset
+     - reserved
+
+``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4 and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change, and an event is never lost.
+
+Configuration
+-------------
+
+Software writes the configuration registers and then writes ``COMMIT`` with bit 0 set. The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which no reset clears, and raises a request to the ``clk`` domain, which acknowledges it. ``COMMIT_BUSY`` is 1 from the commit write until the acknowledge has been seen to fall. While it is 1, a write to a configuration register or to ``COMMIT`` is held with wait states until it falls, so that a capture is never half old and half new.
+
+On the request the ``clk`` domain takes ``release`` at once, also in the middle of a tile. It takes the surface descriptors, ``pool_base`` and ``pool_size`` at the next tile boundary of the tile sequencer, and with ``LOAD_HEAD`` it loads ``head`` from the pool pointer register at the same time. A commit without ``LOAD_HEAD`` leaves ``head`` where the allocator has it. Tiles that have entered the sequencer keep the configuration that they took.
+
+Software may change a surface descriptor in use, ``pool_base`` or ``pool_size``, or set ``LOAD_HEAD``, only while ``STATUS.IDLE`` is 1. Otherwise tiles already accepted use the new values. ``release`` may be advanced at any time. It must stay within the pool, and it must never pass ``head``.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls. Every tile, payload and pending write held in the ``clk`` domain is dropped, and the fabric must be reset with it. The ``clk`` domain leaves reset on the second rising ``clk`` edge after ``rst_n`` rises. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. A commit that is outstanding when ``rst_n`` is asserted stays outstanding and is taken once the ``clk`` domain leaves reset. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. The pass-through is not reset.
+
+``hresetn`` alone resets the AHB slave and its registers, ``EVENTS``, ``IRQ_ENABLE`` and the ``hclk`` side of both handshakes, and lowers ``ahb_irq``. It leaves the holding copy as it was, so a capture in flight is either wholly the committed values or does not happen. The ``clk`` domain goes on with the configuration it has. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises. Software must write every configuration register and commit without ``LOAD_HEAD`` before it changes anything.
+
+Pass-through
+------------
+
+``l2rtn_out`` is ``l2rtn_in`` delayed by exactly two ``clk`` cycles, bit for bit, in every state of either reset.
+
+Scan
+----
+
+With ``scan_en`` = 1 and ``test_mode`` = 1, the flip-flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge of ``clk`` or ``hclk``. Every clock gate is open while ``scan_en`` is 1. ``test_mode`` = 1 lets ``rst_n`` reach the ``clk`` domain without its synchronizer.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - two tiles with the same header line
+     - header lines are written in tile order, and the second waits while the first is pending, so memory ends with the later tile's
+   * - a run and a pending write to one of its lines
+     - the run waits until the write's response
+   * - a header line and a pending write to it
+     - the header write waits until that response
+   * - a commit and tiles in flight
+     - tiles that have entered the sequencer keep their configuration; a new ``release`` takes effect at once
+   * - two commits
+     - the second write waits until the first is acknowledged
+   * - a configuration write during a commit
+     - held with wait states until the commit is acknowledged
+   * - responses with different IDs
+     - any order is accepted
+   * - a response and an AW transfer on one entry
+     - the entry is taken again three edges after its response at the earliest
+   * - ``release`` advanced during a pool stall
+     - the stall ends at once, also in the middle of a tile
+   * - payloads of two superblocks of a tile
+     - allocated and written in superblock order
+   * - ``rst_n`` and an outstanding commit
+     - the commit is taken after the reset
+   * - ``hresetn`` and an outstanding commit
+     - the ``clk`` domain takes the committed values or nothing
