@@ -6,12 +6,12 @@ Lovosice-FCE takes one tile at a time from the tile buffer and the payloads of i
 Terms
 -----
 
-A tile is 32x32 pixels. It is divided into 64 subblocks of 4x4 pixels, numbered 0 to 63, and into four superblocks of 16x16 pixels. Subblock ``n`` belongs to superblock ``n / 16``, and ``n % 16`` is its index within the superblock. A beat is 32 bytes, a line is 64 bytes, and a line address is bits 39:6 of a byte address. ``N`` is the parameter ``PENDING_ENTRIES`` of the top (32 in this revision).
+A tile is 32x32 pixels. It is divided into 64 subblocks of 4x4 pixels, numbered 0 to 63, and into four superblocks of 16x16 pixels. Subblock ``n`` belongs to superblock ``n / 16``, and ``n % 16`` is its index within the superblock. A beat is 32 bytes, a line is 64 bytes, and a line address is bits 39:6 of a byte address. ``N`` is the parameter ``PENDING_ENTRIES`` of the top, 24 to 48, set once after the first synthesis (32 until then).
 
 Ports
 -----
 
-All ports but the AHB port and ``hresetn`` are synchronous to ``clk``. The AHB port is synchronous to ``hclk``. ``clk`` and ``hclk`` are asynchronous to each other.
+The AHB port and ``hresetn`` are synchronous to ``hclk``, ``rst_n`` is asynchronous, and every other port is synchronous to ``clk`` (the scan ports to the clock of their chain, see Scan). ``clk`` and ``hclk`` are asynchronous to each other.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ Each of the following is a protocol error: a beat with ``cmp_plane`` other than 
 Protocol errors
 ---------------
 
-A protocol error sets ``EVENTS.PROTOCOL`` and ``STATUS.HALTED``. From the clock edge after the offending transfer, ``tb_ready`` and ``cmp_ready`` stay 0 until ``rst_n`` is asserted. Output already queued may still be written, and no result of the offending tile is defined.
+A protocol error sets ``EVENTS.PROTOCOL`` and ``STATUS.HALTED``. Errors of a single beat or descriptor are detected at the port, and the order and length errors of the compressor stream when the tile sequencer reaches the beat, which can be up to 128 beats later. From the clock edge after detection, ``tb_ready`` and ``cmp_ready`` stay 0 until ``rst_n`` is asserted. Output already queued may still be written, and no result of the offending tile is defined.
 
 Surfaces and constant payloads
 ------------------------------
@@ -223,14 +223,14 @@ A tile takes the surface descriptor, and so its format, color and header line ad
 Pool and allocation
 -------------------
 
-Payload runs come from a pool of ``pool_size`` lines starting at line ``pool_base``, used as a ring. The allocator keeps the pool pointer ``head``. Software gives the release pointer ``release``: the lines from ``release`` up to, and not including, ``head`` (around the ring) are live, and every other line is free. The pool is empty when ``release`` = ``head``. With ``free = (release - head - 1) mod pool_size``, one line always stays unused, so that full and empty differ.
+Payload runs come from a pool of ``pool_size`` lines starting at line ``pool_base``, used as a ring. The allocator keeps the pool pointer ``head``. Software gives the release pointer ``release``: the lines from ``release`` up to, and not including, ``head`` (around the ring) are live, and every other line is free. The pool holds no live line when ``release`` = ``head``. With ``free = (release - head - 1) mod pool_size``, one line always stays unused, so that full and empty differ.
 
 Superblocks are allocated in order, tile after tile, once each superblock's payload is complete. A run of ``lines`` = L:
 
 - starts at ``head`` if ``head + L <= pool_base + pool_size``, and needs ``L <= free``. ``head`` then becomes ``head + L``, or ``pool_base`` where that equals the pool's end.
 - Otherwise starts at ``pool_base``, and needs ``pool_base + pool_size - head + L <= free``, since the lines skipped at the pool's end count as used. ``head`` then becomes ``pool_base + L``.
 
-A run also needs a free slot (below) for the first superblock of its tile, and waits while any pending write (below) is to one of its lines. While a run waits for lines or for a slot, ``STATUS.POOL_STALL`` is 1, and ``EVENTS.POOL_EMPTY`` is set when such a wait begins. The wait stops the tile sequencer and, through the queues, ``tb_ready`` and ``cmp_ready``. It ends as soon as a new ``release`` is committed, also in the middle of a tile.
+A run also needs a free slot (below) for the first superblock of its tile, waits while any pending write (below) is to one of its lines, and waits while one of its lines belongs to an earlier run whose writes have not all been issued (this shows only as timing). Header lines must lie outside the pool, which the block does not check. While a run waits for ``release`` to make room or for a slot, ``STATUS.POOL_STALL`` is 1, and ``EVENTS.POOL_EMPTY`` is set when such a wait begins. The wait stops the tile sequencer and, through the queues, ``tb_ready`` and ``cmp_ready``. It ends as soon as a new ``release`` is committed, also in the middle of a tile.
 
 Slots
 -----
@@ -242,7 +242,7 @@ AXI writes
 
 Every write is one line: ``awlen`` = 1, ``awsize`` = 5, ``awburst`` = INCR, ``awaddr`` line-aligned, two beats with ``wstrb`` all ones and ``wlast`` on the second. The other attributes are constant: ``awlock`` = 0, ``awcache`` = 0011, ``awprot`` = 000, ``awqos`` = 0000. ``axi_bready`` is 1 whenever the ``clk`` domain is out of reset.
 
-Payload lines are written in increasing address order, superblock after superblock. A tile's header line is written once every payload write of the tile has its response. Header lines are written in tile order. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
+A superblock's payload lines are written in increasing address order, and superblocks in allocation order. A tile's header line is written once every payload write of the tile has its response. Header lines are written in tile order. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
 
 Pending writes
 --------------
@@ -328,7 +328,7 @@ Registers are 32 bits at word addresses ``haddr[7:0]``. Bits 31:8 of ``haddr`` a
    * - 0xB0, 0xB4
      - ``HEAD_LO``, ``_HI``
      - R
-     - the allocator's pool pointer, as last reported by the ``clk`` domain
+     - the allocator's pool pointer after its last granted run, as last reported by the ``clk`` domain
 
 The registers from 0x00 to 0x9F are the configuration registers. Every register resets to 0 on ``hresetn``.
 
@@ -348,7 +348,7 @@ The registers from 0x00 to 0x9F are the configuration registers. Every register 
      - ``HALTED``: inputs held off after a protocol error
      - ``UNKNOWN_ID``: a response with an ID not in use
    * - 3
-     - ``POOL_STALL``: allocation waits for lines or a slot
+     - ``POOL_STALL``: allocation waits for ``release`` or a slot
      - ``POOL_EMPTY``: such a wait began
    * - 4
      - ``IDLE``: every accepted tile's header line write has its response, and no tile or payload is queued
@@ -357,14 +357,14 @@ The registers from 0x00 to 0x9F are the configuration registers. Every register 
      - ``CLK_IN_RESET``: the ``clk`` domain is in reset
      - reserved
 
-``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4 and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change, and an event is never lost.
+``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4 and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change and within 16 ``hclk`` cycles after either reset ends, and an event is never lost.
 
 Configuration
 -------------
 
 Software writes the configuration registers and then writes ``COMMIT`` with bit 0 set. The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which no reset clears, and raises a request to the ``clk`` domain, which acknowledges it. ``COMMIT_BUSY`` is 1 from the commit write until the acknowledge has been seen to fall. While it is 1, a write to a configuration register or to ``COMMIT`` is held with wait states until it falls, so that a capture is never half old and half new.
 
-On the request the ``clk`` domain takes ``release`` at once, also in the middle of a tile. It takes the surface descriptors, ``pool_base`` and ``pool_size`` at the next tile boundary of the tile sequencer, and with ``LOAD_HEAD`` it loads ``head`` from the pool pointer register at the same time. A commit without ``LOAD_HEAD`` leaves ``head`` where the allocator has it. Tiles that have entered the sequencer keep the configuration that they took.
+On the request the ``clk`` domain copies the holding copy into a pending copy of its own, takes ``release`` at once, also in the middle of a tile, and acknowledges. It applies the pending surface descriptors, ``pool_base`` and ``pool_size`` at the next tile boundary of the tile sequencer, and with ``LOAD_HEAD`` it loads ``head`` from the pool pointer register at the same time. A commit that arrives before that boundary replaces the pending values, and a ``LOAD_HEAD`` stays pending until it is applied. A commit without ``LOAD_HEAD`` leaves ``head`` where the allocator has it. Tiles that have entered the sequencer keep the configuration that they took. Because the acknowledge never waits for a tile boundary, a commit that only advances ``release`` always completes, also while a tile waits for pool lines. ``LOAD_HEAD`` written without ``COMMIT`` has no effect.
 
 Software may change a surface descriptor in use, ``pool_base`` or ``pool_size``, or set ``LOAD_HEAD``, only while ``STATUS.IDLE`` is 1. Otherwise tiles already accepted use the new values. ``release`` may be advanced at any time. It must stay within the pool, and it must never pass ``head``.
 
@@ -373,7 +373,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls. Every tile, payload and pending write held in the ``clk`` domain is dropped, and the fabric must be reset with it. The ``clk`` domain leaves reset on the second rising ``clk`` edge after ``rst_n`` rises. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. A commit that is outstanding when ``rst_n`` is asserted stays outstanding and is taken once the ``clk`` domain leaves reset. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. The pass-through is not reset.
+``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls. Every tile, payload and pending write held in the ``clk`` domain is dropped, and the fabric must be reset with it. The ``clk`` domain leaves reset on the second rising ``clk`` edge after ``rst_n`` rises. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. A commit that is outstanding when ``rst_n`` is asserted stays outstanding and is taken once the ``clk`` domain leaves reset, so a configuration write during the reset is held with wait states until then. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. The pass-through is not reset.
 
 ``hresetn`` alone resets the AHB slave and its registers, ``EVENTS``, ``IRQ_ENABLE`` and the ``hclk`` side of both handshakes, and lowers ``ahb_irq``. It leaves the holding copy as it was, so a capture in flight is either wholly the committed values or does not happen. The ``clk`` domain goes on with the configuration it has. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises. Software must write every configuration register and commit without ``LOAD_HEAD`` before it changes anything.
 
@@ -385,7 +385,7 @@ Pass-through
 Scan
 ----
 
-With ``scan_en`` = 1 and ``test_mode`` = 1, the flip-flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge of ``clk`` or ``hclk``. Every clock gate is open while ``scan_en`` is 1. ``test_mode`` = 1 lets ``rst_n`` reach the ``clk`` domain without its synchronizer.
+With ``scan_en`` = 1 and ``test_mode`` = 1, the flip-flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock only: chain 11 shifts on ``hclk`` and chains 0 to 10 on ``clk``, all on the rising edge. Every clock gate is open while ``scan_en`` is 1. ``test_mode`` = 1 lets ``rst_n`` reach the ``clk`` domain without its synchronizer.
 
 Where requests meet
 -------------------
@@ -404,7 +404,7 @@ Where requests meet
    * - a commit and tiles in flight
      - tiles that have entered the sequencer keep their configuration; a new ``release`` takes effect at once
    * - two commits
-     - the second write waits until the first is acknowledged
+     - the second write waits until the first is acknowledged, and where both arrive before one tile boundary the second's values are applied there
    * - a configuration write during a commit
      - held with wait states until the commit is acknowledged
    * - responses with different IDs

@@ -1,0 +1,164 @@
+Lovosice-FCE design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - With 32 entries and responses 64 cycles after AW, an entry cannot be taken again in the cycle of its response (470 + 515 + 28 ps exceed 937 ps). Each entry turns over in 65 to 67 cycles, so W reaches only 0.955 to 0.985 beats a cycle and cleared tiles take 2.03 to 2.06 cycles each.
+     - serious
+     - The turnaround k = 3 is derived in the specification, and N entries hide 2N - 3 cycles of fabric latency. The testbench runs at that latency.
+     - ``test=workload`` (``FIGURE beats_per_cycle``), ``test=cleared`` (``FIGURE cleared_tile_cycles``), both at 2N - 3
+   * - DR-2
+     - Runs of an odd number of granules, or starting on a half line, need one-beat writes that each hold an entry for a whole latency. At 32 bpp, one 20-byte payload and 15 cleared subblocks give 9 AWs for 14 beats, at most 0.78 beats a cycle.
+     - serious
+     - Runs are rounded up to whole lines and aligned to a line. Each write is then two beats with all strobes set.
+     - ``test=workload`` with mostly cleared 32 bpp and 64 bpp tiles, and an assertion in every run that each AW has ``awlen`` 1 and each W beat all strobes
+   * - DR-3
+     - A 64 bpp superblock with alternating clear flags and 32-byte payloads needs 16 packer cycles for 10 output beats (0.63 beats a cycle) when the packer takes one chunk a cycle.
+     - serious
+     - The packer takes a compressor beat and the cleared run after it in the same cycle, through a second rotator, into a 64-byte merge register.
+     - ``test=workload`` with alternating and clustered clear flags
+   * - DR-4
+     - A toggle handshake whose ``clk`` side is reset after an even number of commits sees no change and runs with zeroed shadows. One whose ``hclk`` side is reset after an odd number captures reset values under tiles in flight.
+     - serious
+     - Request and acknowledge, each side seeing the other's synchronized reset state, and no capture from a side in reset. The ``clk`` domain is unconfigured after ``rst_n`` until a commit, and keeps its configuration through ``hresetn``.
+     - ``test=reset_main`` and ``test=reset_ahb``, each in mid-traffic after an even and after an odd number of commits
+   * - DR-5
+     - With ``hresetn`` synchronized inside the slave, a write in the first ``hclk`` cycle after reset is sampled while the slave is still in reset and has no effect.
+     - serious
+     - ``hresetn`` is released on an ``hclk`` edge, timed with the AHB budget, and used directly as the slave's synchronous reset.
+     - ``test=reset_ahb``, with a write and a read-back in the first cycle after reset
+   * - DR-6
+     - In 215 x 134 um, two facing pairs of header cache macros (86.9 um wide, 84 um tall) and two of packing macros (76.5 um wide) leave the packing macros no legal place beside the queue columns.
+     - serious
+     - The packing macros are stacked as two facing pairs under the corridor, with the packer in their channel and the bands above and below. The header cache is in the north-east, and the owner records share the south-east band with the allocator and the AXI logic.
+     - first global placement and global route, with the layout picture and congestion map in the run record
+   * - DR-7
+     - The specification's cell limit is twice the 48,000-cell estimate.
+     - serious
+     - None. The requirements call 48,000 and 52,000 trial estimates, and the limit is a ceiling against a broken synthesis, since settings alone move the count by half. The estimate is tracked by the project's own count against 48,000, with ``PENDING_ENTRIES`` set to approach it.
+     - cell count at the first synthesis and in every run record
+   * - DR-8
+     - Choosing ``PENDING_ENTRIES`` by cell count could look like sizing logic to reach a size.
+     - minor
+     - None. Setting it from 24 to 48 to approach 48,000 cells is the customer's stated use of the parameter, and the testbench's latency follows it.
+     - record of the first synthesis, ``test=workload`` and ``test=cleared`` at 2N - 3
+   * - DR-9
+     - After ``rst_n`` alone, a pool pointer reset to the pool base would overwrite live lines, and a pointer equal to the release pointer is ambiguous.
+     - minor
+     - Software commits a new pool pointer after ``rst_n``. One line always stays unused to tell full from empty, and the skipped tail counts as used.
+     - ``test=reset_main``, ``test=pool`` (wrap and exhaustion)
+   * - DR-10
+     - Two configuration writes 2.5 ns apart can be captured half old and half new.
+     - minor
+     - Configuration writes get wait states while a commit is outstanding.
+     - ``test=registers``, with back-to-back writes during a commit
+   * - DR-11
+     - A reserved encoding cannot be skipped, because a multisample tile's extra plane payloads would be taken by the next tile.
+     - minor
+     - Every reserved or illegal encoding is a sticky protocol error, and the inputs stay held off until ``rst_n``.
+     - ``test=protocol``
+   * - DR-12
+     - Resetting the pass-through with ``rst_n`` would drop the neighbour's traffic.
+     - minor
+     - The pass-through stages have no reset.
+     - ``test=reset_main``, checking ``l2rtn_out`` through the reset
+   * - DR-13
+     - Error responses and responses with unknown IDs had no defined outcome.
+     - minor
+     - The entry is freed, a sticky status bit and the interrupt are set, and the header is still written. Unknown IDs are accepted and reported.
+     - ``test=responses``, with SLVERR, DECERR, unknown IDs and responses out of order
+   * - DR-14
+     - The stock clock-gate mapping ties the test enable low, and chains stitched by placement can end on the first stage of a synchronizer.
+     - minor
+     - The clock gate's test enable is wired to ``scan_en`` in synthesis, and synchronizer first stages are kept from chain ends.
+     - scan shift simulation through every chain, sign-off crossings check
+   * - DR-15
+     - A window of 64 cleared tiles equals the tile queue's depth and measures the queue, not the output.
+     - minor
+     - At least 256 tiles, measured after the first 96.
+     - ``test=cleared``
+   * - DR-16
+     - Walking a fully cleared tile's superblocks one a cycle, or passing it through the header cache, costs more than two cycles a tile.
+     - minor
+     - One sequencer cycle a tile, and the header cache is bypassed when no older header waits (see R2-4).
+     - ``test=cleared``
+   * - DR-17
+     - A tile entry that waits for its payloads, or payloads in raster subblock order, deadlock the sequencer.
+     - minor
+     - A tile's entry arrives no later than its first payload, and payloads come in superblock-major order. Both are interface rules.
+     - ``test=backpressure``, which delays tile entries and payloads independently
+   * - DR-18
+     - M6 and M8 are both horizontal and cannot be joined without another layer, and M7 alone has fewer than 552 tracks in the corridor.
+     - minor
+     - M7 straps in the grid, the bus split between M5 and M7, and the straps counted in the corridor's track budget.
+     - first global route, sign-off grid and ir checks
+   * - DR-19
+     - A flow that repairs and checks hold at FF alone leaves hold misses at SS, where the requirements also sign hold off.
+     - minor
+     - Hold is repaired and signed off at SS and FF.
+     - sign-off timing at SS and FF
+   * - DR-20
+     - Runs counted in 32-byte granules, compared with pending writes held by line, can miss an overlap on half a line.
+     - minor
+     - With runs aligned to lines (DR-2), runs and header lines are both compared by line.
+     - ``make model`` (allocator model), ``test=pool``, ``test=overlap``
+   * - DR-21
+     - Tile A (no cleared subblocks, 256 beats) and then tile B (fully cleared) at the same tile position. B's header leaves at about cycle 321 while A's waits for its payload responses until about 384, so A's older header overwrites B's.
+     - serious
+     - Header lines are written in tile order, and the line check still covers reordering by the fabric.
+     - ``test=rewrite``, checking memory against the model
+   * - DR-22
+     - With readies reset synchronously, a handshake completes on the first edge after ``rst_n`` falls while the port register is being reset, and the transfer is lost.
+     - minor
+     - Every ready and valid output is gated by the synchronizer's asynchronously asserted output.
+     - ``test=reset_main``, asserting reset in a cycle with ``tb_valid``, ``cmp_valid`` and ``axi_bvalid`` high
+   * - DR-23
+     - The requirements' targets stand at SS, while the IR-drop check defaults to the typical corner.
+     - minor
+     - The specification's power corner is SS.
+     - ir check of every full run
+   * - DR-24
+     - Hold buffers on about 2,260 macro inputs would lift a routed utilization to about 55%, and a region adjustment cannot keep M5 and M7 for the bus alone.
+     - minor
+     - Utilization is measured on the synthesized netlist as the requirements state, with the routed figure beside it. The bus gets its layers by net, proved at global route.
+     - floorplan check script, first global route
+   * - R2-1
+     - A pool that runs out of free lines in the middle of a tile can never be refilled, because the release pointer takes effect only between tiles.
+     - serious
+     - A committed release pointer applies at once, also in the middle of a tile.
+     - ``test=pool``, releasing lines during a stall in mid-tile, and ``make model``
+   * - R2-2
+     - A commit that only releases lines rewinds the pool pointer, because every commit captures the head register.
+     - serious
+     - ``COMMIT`` has a ``LOAD_HEAD`` bit, and other commits leave the pool pointer running.
+     - ``test=pool``, with release-only commits during traffic
+   * - R2-3
+     - With one superblock per packing macro, one beat a cycle cannot be sustained when superblock sizes differ. At 64 bpp, superblock 0 uncleared and superblocks 1 to 3 each with one uncleared subblock, the output falls to about 0.70 beats a cycle.
+     - serious
+     - The four macros are one 256-beat ring interleaved by beat, with superblocks end to end. The fill waits a cycle when it meets the drain on one macro.
+     - ``test=workload``, including that tile pattern
+   * - R2-4
+     - A fully cleared tile behind a tile with payload has nowhere to wait and stops the output, about 260 beats in 320 cycles.
+     - serious
+     - The cleared tile takes a header cache slot while an older header waits, and bypasses the cache only when none does.
+     - ``test=workload``, with cleared tiles mixed behind tiles with payload, and ``test=cleared``
+   * - R2-5
+     - A commit can redirect tiles that were already accepted to a changed descriptor.
+     - serious
+     - ``STATUS.IDLE``, and descriptors in use change only while it is set.
+     - ``test=registers``, checking ``STATUS.IDLE`` around a surface change
+   * - R2-6
+     - An ``hresetn`` during a commit can load cleared or torn configuration into the ``clk`` domain.
+     - serious
+     - The capture is taken from a holding copy that only a commit loads and no reset clears.
+     - ``test=reset_ahb``, asserting ``hresetn`` during a commit

@@ -1,0 +1,637 @@
+Lovosice-FCE specification
+==========================
+
+Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shader core's tile writeback path. For each 32x32-pixel tile it takes a descriptor and 64 clear flags from the tile buffer and the payloads of the uncleared 4x4 subblocks from the compressor. It replaces cleared subblocks by constant-color payloads, packs the payload of each 16x16 superblock into a run of 64-byte lines taken from a memory pool, and writes the payload lines and then the tile's header line over an AXI4 write port. An AHB-Lite slave holds the surface descriptors, clear colors and pool bounds. The block also carries the neighbouring L2 read return bus (552 bits) from its north edge to its south edge through two register stages.
+
+The block is implemented flat in ASAP7 with 18 SRAM macros. The main clock ``clk`` runs at 1.067 GHz (937 ps) and the AHB clock ``hclk`` at 400 MHz. Output-bound traffic leaves at one 32-byte beat a cycle, 34.1 GB/s, which is half of the chip's 64-bit LPDDR5X-8533 interface.
+
+What is seen at the ports and in the registers is defined in the interface specification (*Lovosice-FCE interface*), and this document does not repeat it. The allocator's pipeline and its Murphi models are described in *Allocator pipeline*. The free-list rules follow *CPU Register Renaming Interview: True Dependencies, Free Lists, and Recovery* (sections "Explain why writeback is too early to free the stale value" and "Check resource exhaustion before accepting another rename") and *CS152 Lecture 13: OoO 2* (section 1).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - unit
+     - function
+     - memories
+   * - ``fce_passthru``
+     - two register stages for ``l2rtn``, without enable or reset, scanned
+     - none
+   * - ``fce_ahb_regs``
+     - AHB-Lite slave, configuration registers, holding copy, commit, status, events and interrupt
+     - none
+   * - ``fce_cdc``
+     - commit and status handshakes, reset synchronizers
+     - none
+   * - ``fce_tile_queue``
+     - 64 tiles of descriptor and clear flags
+     - 2 x fakeregfile_64x64
+   * - ``fce_payload_queue``
+     - 128 compressor beats, with the 15 sideband bits of each beat in flops
+     - 4 x fakeregfile_128x64
+   * - ``fce_tile_seq``
+     - walks each tile's superblocks and subblocks and steers the payload sources
+     - none
+   * - ``fce_synth``
+     - constant payloads of cleared subblocks and headers of fully cleared superblocks, in four formats
+     - none
+   * - ``fce_packer``
+     - compressor beat rotator, cleared-run rotator, 64-byte merge register, packing ring
+     - 4 x fakeram7_64x256
+   * - ``fce_alloc``
+     - pool pointer, slots, owner records, pending-write table, header order
+     - 4 x fakeram7_256x34
+   * - ``fce_hdr_cache``
+     - headers held until their tile's payload writes have their responses
+     - 4 x fakeram_256x128
+   * - ``fce_axi_wr``
+     - AW, W and B channels, arbitration between payload and header lines
+     - none
+
+Each macro kind, the clock gate and the synchronizer are reached through a wrapper module. Because the kit ships no usable behavioural model for fakeram7_64x256 or for the two register files, the project keeps models of its own with the pins of the LEF.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - macro
+     - words x bits
+     - ports
+     - count
+     - size (um)
+     - area (um2)
+     - holds
+   * - fakeregfile_64x64
+     - 64 x 64
+     - 1R1W
+     - 2
+     - 8.36 x 28.0
+     - 468
+     - descriptors, clear flags
+   * - fakeregfile_128x64
+     - 128 x 64
+     - 1R1W
+     - 4
+     - 8.36 x 33.6
+     - 1,124
+     - compressor beats, a quarter of each
+   * - fakeram7_64x256
+     - 64 x 256
+     - 1RW
+     - 4
+     - 33.25 x 46.8
+     - 6,224
+     - packing ring
+   * - fakeram_256x128
+     - 256 x 128
+     - 1RW
+     - 4
+     - 16.72 x 84.0
+     - 5,618
+     - headers, bank = superblock, row = slot
+   * - fakeram7_256x34
+     - 256 x 34
+     - 1RW
+     - 4
+     - 8.93 x 42.0
+     - 1,500
+     - first line of each run, bank = superblock, row = slot
+   * - total
+     -
+     -
+     - 18
+     -
+     - 14,934
+     -
+
+The macros have only a typical timing view, with a clock-to-output time of 218 ps and a setup time of 50 ps at their inputs. Sign-off derates them by 10%, to 240 ps and 55 ps. Each read lands in a register before any logic, and each macro input is driven from a register. SRAM timing and power figures in this document rest on that typical-only view and are estimates.
+
+Data flow
+---------
+
+Inputs
+~~~~~~
+
+The tile buffer's transfers enter the tile queue, whose two register files hold the descriptor and the clear flags of 64 tiles. The compressor's beats enter the payload queue, 128 beats deep. Both queues are written from port registers and read by the tile sequencer. Neither source waits for the other within the depth of its queue. A port check flags the descriptor encodings and beat shapes that the interface specification calls protocol errors. The subblock order of the payloads is checked by the tile sequencer as it consumes them.
+
+Tile sequencer and synthesizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile sequencer takes the oldest tile and walks its four superblocks in order. A tile enters the sequencer with the surface descriptor in force at that moment, and its header line address is computed then. A fully cleared superblock gets its header from the synthesizer and has no payload. Any other superblock streams its 16 subblocks into the packer, taking the compressor's payload for each uncleared subblock and the synthesizer's constant payload (4 or 8 bytes) for each cleared one. A fully cleared tile takes a single sequencer cycle, and leaves as one header line.
+
+Packer
+~~~~~~
+
+Each cycle the packer takes one compressor beat and the cleared run that follows it, which is the consecutive cleared subblocks up to 32 bytes. The beat rotator and the cleared-run rotator shift each to its byte offset, and both merge into a 64-byte register. Each rotator has a register stage of its own. The merge register writes one full beat a cycle into the packing ring, and the packer takes its inputs whenever the register has room for them. A partly cleared superblock therefore takes no more packer cycles than it has output beats.
+
+The four fakeram7_64x256 macros form one ring of 256 beats, interleaved by beat. Beat ``b`` of the ring is row ``b / 4`` of macro ``b % 4``. Superblocks are stored end to end, each padded to whole lines, and therefore start on even beats. A superblock's payload is at most 2 KB (64 beats), and the ring holds at least four of them. The fill writes one beat a cycle and waits while the ring is full. The drain reads one beat a cycle for the line writes of superblocks whose runs are allocated. When the fill and the drain meet on one macro in the same cycle, the drain goes first and the fill waits one cycle. The two then stand on different macros and keep their full rate until one of them stops again.
+
+Allocator
+~~~~~~~~~
+
+When a superblock's payload is complete its size is known. The allocator rounds it up to whole 64-byte lines and takes a run of that many lines at the pool pointer, aligned to a line, as the interface specification (section "Pool and allocation") defines. Every payload and header write is therefore one full line of two beats with all strobes set. The pool pointer advances once a cycle, back to back, and each new run is compared with every entry of the pending-write table. Both are pipelined with explicit bypasses. The pipeline, its stalls and bypasses, and the Murphi models that check it are described in *Allocator pipeline*.
+
+A slot is a tile's row in the header cache and in the owner records, one of 256. It is taken when the first superblock of the tile is allocated and returns to the free list only after the response to the tile's header line write. Free and live slots can then never overlap. The block does not reclaim pool lines. Software retires them by advancing the release pointer, which takes effect when committed, also in the middle of a tile. A pool without enough free lines, or the lack of a free slot, stalls the tile sequencer and, through the queues, both west inputs.
+
+Header cache and AXI writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each superblock's 16-byte header is written into bank ``superblock`` of the header cache at row ``slot``. When all payload writes of a tile have their responses, the four banks are read together as the tile's header line. Header lines are written in tile order, in the way that a reorder buffer retires instructions in order (*Advanced microarchitecture*, section 7.1, "The Reorder Buffer"). An older tile's header can then never land after a newer one's on the same line.
+
+A fully cleared tile has no payload. While an older tile's header line still waits, it takes a slot in the header cache like any other tile and leaves in order behind it. When no older header line waits, it bypasses the header cache and goes straight to the header write. A stream of cleared tiles behind a tile with payload therefore keeps the sequencer moving instead of stopping the output.
+
+The AXI write master sends payload lines as the drain delivers them and header lines as they become ready, with header lines first when both wait. Each write takes an entry of the pending-write table from its AW transfer to its B transfer, as the interface specification (section "Pending writes") defines.
+
+Throughput and pending writes
+-----------------------------
+
+At one beat a cycle the W channel carries one line, and needs one AW transfer, every two cycles. The number of entries ``N`` (the parameter ``PENDING_ENTRIES``) and the block's turnaround ``k`` decide how much fabric latency this rate tolerates.
+
+An entry cannot be freed and taken again in the same cycle. The B inputs arrive 470 ps after the clock edge and the AW outputs must leave 515 ps before the next one, and with the 28 ps setup uncertainty these add up to 1,013 ps, more than the 937 ps period. So ``k`` is at least 2. The block takes one more cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - ``t``
+     - B transfer, ``bid`` and ``bresp`` land in the B port register at the east pins
+   * - ``t + 1``
+     - the entry's busy bit is cleared in the pending-write table
+   * - ``t + 2``
+     - the free-entry pick chooses the entry and loads the AW port register (``awid`` = entry)
+   * - ``t + 3``
+     - earliest AW transfer with that entry
+
+The decode of ``bid`` into the busy vector gets a cycle of its own, because the busy vector feeds the pick and both of the allocator's compares, which each fill their cycle (*Allocator pipeline*). The extra cycle costs one cycle of hidden latency, half an entry. The turnaround is therefore ``k`` = 3.
+
+Each entry is then busy for ``L + k`` cycles per write, where ``L`` is the fabric latency from the AW transfer to the B transfer. ``N`` entries sustain one write every two cycles while ``N`` x 2 >= ``L`` + ``k``, that is while ``L`` <= 2N - 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N``
+     - latency hidden (cycles)
+     - at 937 ps
+   * - 24
+     - 45
+     - 42.2 ns
+   * - 32
+     - 61
+     - 57.2 ns
+   * - 48
+     - 93
+     - 87.1 ns
+
+The requirements' 48 to 96 cycles is 2N, which does not count the turnaround. ``PENDING_ENTRIES`` is planned at 32. It changes the size most, by roughly 200 cells an entry, and is set once, after the first synthesis, to the value from 24 to 48 that brings the block nearest 48,000 cells. The testbench's fabric latency follows it at 2N - 3.
+
+A fully cleared tile is one header line, two W beats and one entry. A stream of them takes two cycles a tile under the same bound on ``L``. The testbench measures both rates, ``FIGURE beats_per_cycle`` over a steady window of at least 2,000 cycles (at least 1.0) and ``FIGURE cleared_tile_cycles`` over at least 256 fully cleared tiles after the first 96 (at most 2.0).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, ``func``
+     - period, ``shift``
+     - uncertainty, setup and hold
+     - drives
+   * - ``clk``
+     - 937 ps
+     - 10 ns
+     - 28 ps, 8 ps
+     - every unit but the AHB slave, all 18 macros
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 28 ps, 8 ps
+     - ``fce_ahb_regs``, ``hclk`` side of ``fce_cdc``
+
+Both clocks come straight from north pins and are asynchronous to each other. There is no divider, multiplexer or generated clock. Clock gates are the kit's integrated gate (ICGx1_ASAP7_75t_R), inserted by synthesis for register groups that share an enable, with the test enable pin wired to ``scan_en``.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - scheme
+   * - ``hclk``, ``clk``
+     - commit request, configuration
+     - request and acknowledge through two-flop synchronizers, with the holding copy stable while the request is up
+   * - ``clk``, ``hclk``
+     - ``STATUS`` bits, events, pool pointer
+     - the same scheme in the other direction
+   * - ``hclk``, ``clk``
+     - ``hresetn``
+     - two-flop synchronizer, used only by the ``clk`` side of the handshakes
+   * - ``clk``, ``hclk``
+     - ``rst_n`` state
+     - two-flop synchronizer, ``STATUS.CLK_IN_RESET`` and the ``hclk`` side of the handshakes
+   * - outside, ``clk``
+     - ``rst_n``
+     - two-flop synchronizer with asynchronous assertion
+
+Every synchronizer is the two-flop wrapper. Data that crosses beside a request is bounded by ``set_max_delay -ignore_clock_latency`` to one period of the receiving clock, with ``set_false_path -hold``, because the request reaches the receiving side no sooner than one period after the data.
+
+The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which only a commit loads and no reset clears, and raises the request. The ``clk`` side copies the holding copy into a pending copy when the request arrives and acknowledges at once. The wait states of a following AHB write then last only for the handshake, even while the sequencer is stalled in the middle of a tile. The pending copy is applied to the live configuration at the next tile boundary of the sequencer, except for the release pointer, which applies when the request arrives. A second commit before that boundary replaces the pending copy, and a ``LOAD_HEAD`` stays pending until it is applied. A capture is made only while neither side is in reset. After an ``hresetn`` alone the request is low and the holding copy unchanged, so a capture in flight either completes with the committed values or does not happen.
+
+The status path sends ``STATUS`` bits 1 to 4, the events and the pool pointer whenever one of them changes, and once more after either side leaves reset. The ``hclk`` side then holds current values again within 16 ``hclk`` cycles of ``hresetn`` rising.
+
+Resets
+~~~~~~
+
+``rst_n`` passes the two-flop synchronizer, which keeps an asynchronous reset and stays out of the scan chains. Its output falls as soon as ``rst_n`` falls and rises on the second ``clk`` edge after ``rst_n`` rises. It is the synchronous reset of the other ``clk`` flops, which lets any functional flop become a scan flop. The same output gates ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` after their registers, so no transfer completes on the edge after ``rst_n`` falls. ``hresetn`` is released on an ``hclk`` edge by its source and is used directly as the synchronous reset of the AHB slave. The slave therefore leaves reset on the same edge as its master and takes a transfer in the first cycle. ``fce_passthru`` has no reset. The behaviour seen at the ports after each reset alone is given in the interface specification, section "Resets".
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 937 ps, ``hclk`` 2.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+In ``shift`` every clock gate is open through its test enable and ``rst_n`` reaches the ``clk`` flops without its synchronizer. Each chain holds flops of one clock only, and needs no lockup latch.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean arrival of the clock at the block's registers. The budget inside the block is the period less the specification's external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - external delay (ps)
+     - budget inside (ps)
+   * - west, in and out
+     - ``tb_*``, ``cmp_*``
+     - ``clk``
+     - 330
+     - 937 - 330 - 28 = 579
+   * - east, in
+     - ``axi_awready``, ``axi_wready``, ``axi_b*``
+     - ``clk``
+     - 470
+     - 937 - 470 - 28 = 439
+   * - east, out
+     - ``axi_aw*``, ``axi_w*``, ``axi_bready``
+     - ``clk``
+     - 515
+     - 937 - 515 - 28 = 394
+   * - north in, south out
+     - ``l2rtn_in``, ``l2rtn_out``
+     - ``clk``
+     - 420
+     - 937 - 420 - 28 = 489
+   * - AHB, in and out
+     - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1,250
+     - 2500 - 1250 - 28 = 1,222
+   * - test, ``func``
+     - ``scan_*``, ``test_mode``
+     - ``clk``
+     - 281 (30%)
+     - 937 - 281 - 28 = 628
+   * - every port, ``shift``
+     - all but clocks
+     - ``clk``, ``hclk``
+     - 3,000 (30%)
+     - 10000 - 3000 - 28 = 6,972
+
+The minimum external delay is 0 on all ports. Hold at the ports is met by the inside path alone, with the 8 ps hold uncertainty.
+
+Inputs reach their first register through a buffer. The only logic in those paths is the load enable that ``axi_awready`` and ``axi_wready`` give the AW and W port registers, the enable that ``tb_valid`` and ``cmp_valid`` give the west port registers, and on the AHB side the address decode and read multiplexer in front of the ``hrdata`` register, which the 1,222 ps budget allows. Outputs leave a register through a buffer, with only the reset gate between them on the five gated outputs. Port registers are placed next to their pins and within 30 ps of the clock's mean arrival. The skew window is taken from the budget, which leaves 364 ps for an east output's register, gate, buffer and wire, and 409 ps for an east input.
+
+Inside the block the paths run from register to register in 937 ps, less 28 ps of uncertainty, about 110 ps of clock-to-output and 25 ps of setup for an RVT flop at SS, and the skew between the two registers. The macros' 240 ps clock-to-output is why their reads land in a register first. The pass-through's middle path runs about 125 um from the north stage to the south stage on M5 or M7, which is well within one period without repeaters.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The flow repairs both corners. Cells are RVT first, for flops, the clock tree and taps, then LVT where setup needs it, with SLVT on at most 25% of the cells.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the synthesized netlist's standard-cell area over the core area outside the macros. The requirements give 48% with the base netlist and about 52% with the final one, which scales with the cell count, and this basis holds for both. The routed figure, with taps, clock tree and hold buffers, is reported beside it. Hold buffers alone on the macros' 2,260 inputs would lift a routed figure to about 55%.
+
+The synthesized cell area is not known yet. It is taken here as 48,000 cells at 0.14 um2 a cell, and the first synthesis replaces that figure and resizes the core by the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - basis
+   * - standard-cell area, base
+     - 6,720 um2
+     - 48,000 x 0.14 um2
+   * - macro area
+     - 14,934 um2
+     - table of memories
+   * - core area
+     - 28,934 um2
+     - 14,934 + 6,720 / 0.48
+   * - core
+     - 215.190 x 134.460 um
+     - 1.6:1, 3,985 sites of 0.054 um by 498 rows of 0.27 um
+   * - die
+     - 218.646 x 136.620 um
+     - core inset 1.728 um east and west and 1.080 um north and south, 1.600:1
+   * - utilization, base
+     - 48.0%
+     - 6,720 / (28,934 - 14,934)
+   * - utilization, final
+     - 52.0%
+     - 52,000 x 0.14 = 7,280 um2 in the same core
+
+The insets differ so that the core keeps 48% and the die keeps 1.6:1 at the same time. The final revision uses the same outline and the same pins.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every fakeram and register file has all its signal pins on its left edge on M4 and obstructs M1 to M4 only. Macros are therefore mirrored about the y axis (``MY``) where their pins must face east, and never rotated. Pins face logic or a channel at least 10 um wide, and M5 to M7 cross over the macros. Coordinates below are the lower-left corners in core coordinates, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro, orientation
+     - x
+     - y
+   * - queues, west column (pins east)
+     - payload queue 0, 1 and tile queue 0, ``MY``
+     - 0.00
+     - 19.60, 53.20, 86.80
+   * - queues, east column (pins west)
+     - payload queue 2, 3 and tile queue 1, ``R0``
+     - 18.36
+     - 19.60, 53.20, 86.80
+   * - packing ring, south pair
+     - macro 0 ``MY``, macro 1 ``R0``
+     - 46.00, 89.75
+     - 20.00
+   * - packing ring, north pair
+     - macro 2 ``MY``, macro 3 ``R0``
+     - 46.00, 89.75
+     - 67.20
+   * - header cache, west pair
+     - banks 0 ``MY`` and 1 ``R0``
+     - 127.91, 154.63
+     - 50.46
+   * - header cache, east pair
+     - banks 2 ``MY`` and 3 ``R0``
+     - 171.75, 198.47
+     - 50.46
+   * - owner records, west pair
+     - banks 0 ``MY`` and 1 ``R0``
+     - 127.00, 145.93
+     - 3.00
+   * - owner records, east pair
+     - banks 2 ``MY`` and 3 ``R0``
+     - 158.00, 176.93
+     - 3.00
+
+The logic follows the data from west to east. The west port registers, the tile sequencer, the synthesizer and the payload sideband flops sit in the queue channel and in the strip from x 27 to 46. The packer fills the channel of the packing ring (x 79.25 to 89.75) and the bands above and below it. The header cache logic sits in its two channels and in the band under it, and the allocator, the pending-write table and the AXI write master share the south-east band (x 127 to 215, y 0 to 50) with the owner records. The AHB slave and the ``hclk`` side of the crossings take the north-west corner above the queues.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - place
+   * - north
+     - ``l2rtn_in``
+     - 552
+     - M5 and M7
+     - the corridor at the middle of the edge
+   * - north
+     - clocks, resets, ``ahb_*``, ``scan_*``, ``test_mode``
+     - 145
+     - M5
+     - west of the corridor, ``clk`` nearest to it
+   * - south
+     - ``l2rtn_out``
+     - 552
+     - M5 and M7
+     - each bit directly below its input bit
+   * - west
+     - ``tb_*``, ``cmp_*``
+     - 403
+     - M6
+     - spread over the edge, crossing the queue columns
+   * - east
+     - ``axi_*``
+     - 374
+     - M4 and M6
+     - beside the south-east band, y 0 to 50
+
+The pin order of ``l2rtn`` is given in the integration notes (*Lovosice-FCE integration*, section "L2 return pins").
+
+Corridor
+~~~~~~~~
+
+The ``l2rtn`` bus runs straight down a corridor 36 um wide at the middle of the die, from core x 89.6 to 125.6, over the east macros of the packing ring. Stage 1 sits in a placement region 10 um tall just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor, with each flop in line with its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net (a per-net layer range or pre-routed wires) and the choice is proved at the first global route.
+
+The track budget counts the power straps that cross the corridor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - tracks in 36 um
+     - straps in the corridor
+     - tracks blocked
+     - free tracks
+     - bus wires
+     - use of free tracks
+   * - M5
+     - 0.048
+     - 750
+     - 17 pairs, 0.12 um wide
+     - 8 a pair, 136
+     - 614
+     - 276
+     - 45%
+   * - M7
+     - 0.064
+     - 562
+     - 7, 0.544 um wide
+     - 10 each, 70
+     - 492
+     - 276
+     - 56%
+
+Even bits run on M5 and odd bits on M7. M7 alone has fewer than 552 tracks in the corridor, and the bus needs both layers. A bus wire lies only on a free track, and its pins are placed on the same tracks.
+
+Power grid
+----------
+
+The grid carries VDD and VSS from M9 pins down to the M1 rails. M6 and M8 are both horizontal, so M7 straps join them. Signals stay on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - VDD to VDD pitch (um)
+     - VSS offset (um)
+     - extent
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - 0.27
+     - rows (followpins)
+   * - M5
+     - vertical
+     - 0.120
+     - 2.16
+     - 0.192
+     - core and macros
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - 2.16
+     - core and macros
+   * - M7
+     - vertical
+     - 0.544
+     - 10.752
+     - 5.376
+     - core
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - 5.4
+     - core
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - 5.4
+     - die, block pins
+
+The macros' supply pins are on M4 and connect to the M5 straps above them. V6 arrays use a cut pitch of 0.078 um and V8 arrays 0.114 um, the pitches at which those vias are clean in this kit.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 2% per rail at SS, 12.6 mV of the 0.63 V supply on VDD and on VSS each. It is measured from the block's M9 pins, and the chip's grid above them has its own share (see the integration notes, section "Power").
+
+Each SRAM is taken at 3 mW, 54 mW for the 18 macros. The standard cells are given an allowance of 40 mW, which the power figure of the workload run replaces. At 0.63 V that is 149 mA per rail, and the cells draw 4.5 uA/um2 on average over the 14,000 um2 outside the macros. A payload queue register file draws 4.76 mA from 281 um2, 16.9 uA/um2, the highest density in the block.
+
+Each strap segment is taken as uniformly loaded and fed at both ends by the layer above, which gives a drop of one eighth of its current times its resistance. Sheet resistances are the kit's (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 to M9 0.401 ohm per square). Via arrays are counted with fewer cuts than the crossings hold (2 for V5, 6 for V6, 12 for V7 and V8), at 17.2 ohm a cut for V2 and V3, 11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the grid
+     - average cells (mV)
+     - over a payload queue (mV)
+   * - M1 and M2 rails, V2 to V4
+     - 0.3
+     - 1.1
+   * - M5 straps, V5
+     - 0.3
+     - 1.3
+   * - M6 straps, V6
+     - 0.7
+     - 2.5
+   * - M7 straps, V7
+     - 0.9
+     - 3.3
+   * - M8 straps, V8
+     - 0.5
+     - 1.7
+   * - total
+     - 2.6
+     - 9.8
+   * - budget
+     - 12.6
+     - 12.6
+
+The column over a payload queue takes the macro's density over whole M7 and M8 segments, which overstates the drop, since those segments also span the channel beside each column. The average drop scales with the cell power and stays within the budget up to about 190 mW of cells. The ir check of each full run is the measurement, at the SS corner.
+
+Clock structure
+---------------
+
+The ``clk`` root is at the north edge just west of the corridor, beside ``l2rtn_in``. The tree uses RVT buffers, with its wires estimated on M5. The macros' clock pins hang on the same tree as the registers. Port registers are held within 30 ps of the mean arrival. The two pass-through stages at the north and south edges are both port registers, and the tree must balance the two ends of the die. ``hclk`` has a small tree of its own in the north-west corner.
+
+Scan
+----
+
+The flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock. The ``hclk`` flops take as many chains as their share of all flops gives, rounded, and at least one. The ``clk`` flops share the rest, balanced so that the longest ``clk`` chain is at most 5% longer than the shortest. Chains are stitched by placement after global placement. The two ``rst_n`` synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Chains may invert, because the kit's scan flop has only an inverted output, and the scan shift simulation accounts for it.
+
+The flop counts below are planning estimates, which the first scan insertion replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - flops
+   * - pass-through
+     - ``clk``
+     - 1,104
+   * - west port registers
+     - ``clk``
+     - 400
+   * - queues (sideband, pointers, read registers)
+     - ``clk``
+     - 2,400
+   * - tile sequencer and synthesizer
+     - ``clk``
+     - 600
+   * - packer
+     - ``clk``
+     - 1,800
+   * - header cache
+     - ``clk``
+     - 700
+   * - allocator and pending-write table, ``N`` = 32
+     - ``clk``
+     - 1,800
+   * - AXI write master
+     - ``clk``
+     - 700
+   * - pending and live configuration, status, ``clk`` side
+     - ``clk``
+     - 1,100
+   * - AHB slave, registers, holding copy, ``hclk`` side of the handshakes
+     - ``hclk``
+     - 1,250
+   * - total
+     -
+     - 11,854
+
+The ``hclk`` share is 12 x 1,250 / 11,854 = 1.3, so one chain, ``scan_in[11]`` to ``scan_out[11]``, holds the ``hclk`` flops. Chains 0 to 10 hold about 964 ``clk`` flops each, and the longest chain sets the shift time at about 1,250 cycles, 12.5 us at 100 MHz.
