@@ -15,7 +15,6 @@ package fce_pkg;
   // a line is 64 bytes, a beat 32, so line addresses are address bits 39:6
   localparam int LINE_WIDTH = 34;
   localparam int RING_BEATS = 256;
-  localparam int SLOTS = 256;
 
   typedef struct packed {
     logic [LINE_WIDTH-1:0] header_base;

@@ -1,0 +1,957 @@
+module fce_alloc
+  import fce_pkg::*;
+#(
+    parameter int PENDING_ENTRIES = 32
+) (
+    input  logic                   clk,
+    input  logic                   reset_n,
+
+    // superblock queue from the packer
+    input  logic                   sb_valid,
+    output logic                   sb_ready,
+    // the ring is read strictly in order, so ring_start and the placeholder payload_line go unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  superblock_t            sb,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // configuration
+    input  logic [LINE_WIDTH-1:0]  pool_base,
+    input  logic [LINE_WIDTH-1:0]  pool_size,
+    input  logic [LINE_WIDTH-1:0]  release_line,
+    input  logic                   head_load,
+    input  logic [LINE_WIDTH-1:0]  head_value,
+
+    // status
+    output logic                   pool_stall,
+    output logic                   event_pool_empty,
+    output logic                   event_axi_error,
+    output logic                   event_unknown_id,
+    output logic                   back_idle,
+    output logic [LINE_WIDTH-1:0]  head_line,
+
+    // header cache
+    output logic [3:0]             header_write_banks,
+    output logic [7:0]             header_write_slot,
+    output logic [127:0]           header_write_data,
+    input  logic [3:0]             header_write_ready,
+    output logic                   header_line_read,
+    output logic [7:0]             header_line_slot,
+    input  logic                   header_line_ready,
+    input  logic [LINE_WIDTH-1:0]  header_line_data,
+
+    // write issue to the axi unit
+    output logic                   aw_load,
+    output logic [5:0]             aw_id,
+    output logic [LINE_WIDTH-1:0]  aw_line,
+    input  logic                   aw_ready,
+    output logic                   job_push,
+    output logic                   job_header,
+    output logic                   job_bypass,
+    output logic [7:0]             job_slot,
+    input  logic                   job_ready,
+    input  logic                   write_idle,
+
+    // responses from the axi unit
+    input  logic                   response_valid,
+    input  logic [5:0]             response_id,
+    input  logic                   response_error,
+
+    // header data for the write data channel
+    input  logic                   data_read,
+    input  logic [7:0]             data_read_slot,
+    output logic [135:0]           data_payload_lines,
+    output logic [93:0]            bypass_fields,
+    input  logic                   bypass_pop
+);
+
+  localparam int ENTRIES = PENDING_ENTRIES;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int RUN_DEPTH = 8;
+  localparam int HEADER_DEPTH = 4;
+  localparam int BYPASS_DEPTH = 8;
+  localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
+
+  typedef logic [LINE_WIDTH-1:0] line_t;
+  typedef logic [8:0] slot_pointer_t;
+
+  // pool bounds and release pointer
+  line_t pool_base_q;
+  line_t pool_size_q;
+  line_t pool_end_q;
+  line_t release_q;
+
+  // upper bits of the bounds plus and less one, so that adding a run length is a 6-bit add and a select
+  logic [LINE_WIDTH-7:0] base_upper_plus_one;
+  logic [LINE_WIDTH-7:0] end_upper_plus_one;
+  logic [LINE_WIDTH-7:0] end_upper_less_one;
+
+  always_ff @(posedge clk) begin
+    pool_base_q <= pool_base;
+    pool_size_q <= pool_size;
+    pool_end_q <= pool_base + pool_size;
+    release_q <= release_line;
+    base_upper_plus_one <= pool_base_q[LINE_WIDTH-1:6] + 1'b1;
+    end_upper_plus_one <= pool_end_q[LINE_WIDTH-1:6] + 1'b1;
+    end_upper_less_one <= pool_end_q[LINE_WIDTH-1:6] - 1'b1;
+  end
+
+  function automatic line_t add_lines(input line_t value, input logic [LINE_WIDTH-7:0] upper_plus_one,
+                                      input logic [5:0] lines);
+    logic [6:0] lower;
+    lower = {1'b0, value[5:0]} + {1'b0, lines};
+    return {lower[6] ? upper_plus_one : value[LINE_WIDTH-1:6], lower[5:0]};
+  endfunction
+
+  function automatic line_t subtract_lines(input line_t value, input logic [LINE_WIDTH-7:0] upper_less_one,
+                                           input logic [5:0] lines);
+    logic [6:0] lower;
+    lower = {1'b0, value[5:0]} - {1'b0, lines};
+    return {lower[6] ? upper_less_one : value[LINE_WIDTH-1:6], lower[5:0]};
+  endfunction
+
+  // pending-write table
+  logic [ENTRIES-1:0] busy;
+  line_t              entry_line [ENTRIES];
+  logic [7:0]         entry_slot [ENTRIES];
+  logic [ENTRIES-1:0] entry_header;
+  logic [ENTRIES-1:0] entry_bypass;
+
+  // slot ring
+  slot_pointer_t alloc_pointer;
+  slot_pointer_t retire_pointer;
+  slot_pointer_t issue_pointer;
+  slot_pointer_t issued_pointer;
+  slot_pointer_t peek_pointer;
+  logic [255:0]  slot_done;
+  slot_pointer_t tile_pointer;
+  logic          slot_free;
+  logic          slot_waiting;
+
+  // allocation queue
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic [3:0]  queue_grant;
+  logic [3:0]  queue_count;
+  logic        queue_cleared [QUEUE_DEPTH];
+  logic        queue_last [QUEUE_DEPTH];
+  logic [1:0]  queue_index [QUEUE_DEPTH];
+  logic [5:0]  queue_lines [QUEUE_DEPTH];
+  line_t       queue_header_line [QUEUE_DEPTH];
+  logic [93:0] queue_fields [QUEUE_DEPTH];
+  logic        queue_push;
+  logic        grant;
+  logic        replay;
+
+  assign queue_push = sb_valid && sb_ready;
+  assign queue_count = queue_write - queue_grant;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      sb_ready <= 1'b0;
+    else
+      sb_ready <= (queue_count + {3'd0, queue_push} - {3'd0, grant}) < 4'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk)
+    if (queue_push) begin
+      queue_cleared[queue_write[2:0]] <= sb.tile_cleared;
+      queue_last[queue_write[2:0]] <= sb.last;
+      queue_index[queue_write[2:0]] <= sb.index;
+      queue_lines[queue_write[2:0]] <= sb.lines;
+      queue_header_line[queue_write[2:0]] <= sb.header_line;
+      queue_fields[queue_write[2:0]] <= sb.header[127:34];
+    end
+
+  // place inputs, formed from the entry so that the head loop stays one add, one compare and a select
+  typedef struct packed {
+    logic [2:0] pointer;
+    logic [5:0] lines;
+    logic [4:0] lines_less_one;
+    logic       whole_pool;
+    line_t      end_less_lines;
+    line_t      base_plus_lines;
+    line_t      end_plus_lines;
+    line_t      base_plus_last;
+  } place_t;
+
+  function automatic place_t prepare(input logic [2:0] pointer, input logic [5:0] lines);
+    place_t result;
+    result.pointer = pointer;
+    result.lines = lines;
+    result.lines_less_one = 5'(lines - 6'd1);
+    result.whole_pool = {28'd0, lines} == pool_size_q;
+    result.end_less_lines = subtract_lines(pool_end_q, end_upper_less_one, lines);
+    result.base_plus_lines = add_lines(pool_base_q, base_upper_plus_one, lines);
+    result.end_plus_lines = add_lines(pool_end_q, end_upper_plus_one, lines);
+    result.base_plus_last = add_lines(pool_base_q, base_upper_plus_one, lines - 6'd1);
+    return result;
+  endfunction
+
+  place_t place_next;
+
+  assign place_next = prepare(queue_read[2:0], queue_lines[queue_read[2:0]]);
+
+  // run path stage registers
+  logic       place_valid;
+  place_t     place;
+  line_t      head;
+  line_t      drain_pointer;
+
+  logic       compare_valid;
+  logic [2:0] compare_pointer;
+  logic       compare_run;
+  line_t      compare_start;
+  line_t      compare_last;
+  line_t      compare_before;
+  line_t      compare_next;
+  line_t      compare_consumed;
+  logic [LINE_WIDTH:0] compare_release_direct;
+  logic [LINE_WIDTH:0] compare_drain_direct;
+
+  logic               reduce_valid;
+  logic [2:0]         reduce_pointer;
+  logic               reduce_run;
+  line_t              reduce_start;
+  line_t              reduce_before;
+  line_t              reduce_next;
+  line_t              reduce_consumed;
+  logic [ENTRIES-1:0] reduce_match;
+  line_t              reduce_room_release;
+  line_t              reduce_room_drain;
+
+  logic       grant_valid;
+  logic [2:0] grant_pointer;
+  place_t     grant_place;
+  logic       grant_cleared;
+  logic       grant_last;
+  logic [1:0] grant_index;
+  logic [5:0] grant_lines;
+  logic       grant_run;
+  line_t      grant_start;
+  line_t      grant_before;
+  line_t      grant_next;
+  logic       grant_fits_release;
+  logic       grant_pool_ok;
+
+  // PL place
+  logic  place_run;
+  logic  place_wrap;
+  logic  place_exact;
+  line_t place_start;
+  line_t place_next_head;
+  line_t place_consumed;
+  line_t place_last;
+
+  always_comb begin
+    place_run = place.lines != 6'd0;
+    place_wrap = place_run && head > place.end_less_lines;
+    place_exact = place_run && head == place.end_less_lines;
+    place_start = place_wrap ? pool_base_q : head;
+    if (!place_run)
+      place_next_head = head;
+    else if (place_wrap)
+      place_next_head = place.whole_pool ? pool_base_q : place.base_plus_lines;
+    else if (place_exact)
+      place_next_head = pool_base_q;
+    else
+      place_next_head = head + {28'd0, place.lines};
+    if (!place_run)
+      place_consumed = '0;
+    else if (place_wrap)
+      place_consumed = place.end_plus_lines - head;
+    else
+      place_consumed = {28'd0, place.lines};
+    place_last = place_wrap ? place.base_plus_last : head + {29'd0, place.lines_less_one};
+  end
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      place_valid <= 1'b0;
+      queue_read <= '0;
+    end else if (replay) begin
+      place_valid <= 1'b1;
+      queue_read <= queue_grant + 1'b1;
+    end else if (queue_read != queue_write) begin
+      place_valid <= 1'b1;
+      queue_read <= queue_read + 1'b1;
+    end else begin
+      place_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (replay)
+      place <= grant_place;
+    else
+      place <= place_next;
+
+  always_ff @(posedge clk)
+    if (head_load)
+      head <= head_value;
+    else if (replay)
+      head <= grant_before;
+    else if (place_valid)
+      head <= place_next_head;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      compare_valid <= 1'b0;
+    else
+      compare_valid <= place_valid && !replay;
+
+  always_ff @(posedge clk) begin
+    compare_pointer <= place.pointer;
+    compare_run <= place_run;
+    compare_start <= place_start;
+    compare_last <= place_last;
+    compare_before <= head;
+    compare_next <= place_next_head;
+    compare_consumed <= place_consumed;
+    compare_release_direct <= {1'b0, release_q} - {1'b0, head} - 1'b1;
+    compare_drain_direct <= {1'b0, drain_pointer} - {1'b0, head} - 1'b1;
+  end
+
+  // CM compare; the room before release and drain was started in PL from values at most a cycle older, which only
+  // moves both limits back
+  logic [ENTRIES-1:0] compare_match;
+  logic               compare_one_block;
+  line_t              compare_room_release;
+  line_t              compare_room_drain;
+
+  function automatic line_t ring_room(input logic [LINE_WIDTH:0] direct);
+    return direct[LINE_WIDTH] ? direct[LINE_WIDTH-1:0] + pool_size_q : direct[LINE_WIDTH-1:0];
+  endfunction
+
+  // a run spans at most two aligned blocks of 32 lines, so each entry needs two block compares
+  assign compare_one_block = compare_start[LINE_WIDTH-1:5] == compare_last[LINE_WIDTH-1:5];
+
+  always_comb
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic in_first;
+      logic in_second;
+      in_first = entry_line[entry][LINE_WIDTH-1:5] == compare_start[LINE_WIDTH-1:5]
+          && entry_line[entry][4:0] >= compare_start[4:0]
+          && (!compare_one_block || entry_line[entry][4:0] <= compare_last[4:0]);
+      in_second = !compare_one_block
+          && entry_line[entry][LINE_WIDTH-1:5] == compare_last[LINE_WIDTH-1:5]
+          && entry_line[entry][4:0] <= compare_last[4:0];
+      compare_match[entry] = busy[entry] && compare_run && (in_first || in_second);
+    end
+
+  assign compare_room_release = ring_room(compare_release_direct);
+  assign compare_room_drain = ring_room(compare_drain_direct);
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      reduce_valid <= 1'b0;
+    else
+      reduce_valid <= compare_valid && !replay;
+
+  always_ff @(posedge clk) begin
+    reduce_pointer <= compare_pointer;
+    reduce_run <= compare_run;
+    reduce_start <= compare_start;
+    reduce_before <= compare_before;
+    reduce_next <= compare_next;
+    reduce_consumed <= compare_consumed;
+    reduce_match <= compare_match;
+    reduce_room_release <= compare_room_release;
+    reduce_room_drain <= compare_room_drain;
+  end
+
+  // RD reduce, dropping matches on entries freed since CM
+  logic reduce_overlap;
+  logic reduce_fits_release;
+  logic reduce_fits_drain;
+
+  assign reduce_overlap = |(reduce_match & busy);
+  assign reduce_fits_release = reduce_consumed <= reduce_room_release;
+  assign reduce_fits_drain = reduce_consumed <= reduce_room_drain;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      grant_valid <= 1'b0;
+    else
+      grant_valid <= reduce_valid && !replay;
+
+  // the replay copy of the place inputs is formed here, from a register, so that no adder waits on the grant
+  always_ff @(posedge clk) begin
+    grant_pointer <= reduce_pointer;
+    grant_place <= prepare(reduce_pointer, queue_lines[reduce_pointer]);
+    grant_cleared <= queue_cleared[reduce_pointer];
+    grant_last <= queue_last[reduce_pointer];
+    grant_index <= queue_index[reduce_pointer];
+    grant_lines <= queue_lines[reduce_pointer];
+    grant_run <= reduce_run;
+    grant_start <= reduce_start;
+    grant_before <= reduce_before;
+    grant_next <= reduce_next;
+    grant_fits_release <= reduce_fits_release;
+    grant_pool_ok <= !reduce_run || (!reduce_overlap && reduce_fits_release && reduce_fits_drain);
+  end
+
+  // GR grant, decided on registers only because its fan-out is wide
+  line_t       grant_header_line;
+  logic [93:0] grant_fields;
+  logic        grant_bypass;
+  logic        grant_needs_slot;
+  logic [3:0]  grant_banks;
+  logic        grant_slot_ok;
+  logic        grant_write_ok;
+  logic        grant_queue_ok;
+  logic [7:0]  grant_slot;
+  slot_pointer_t grant_tile;
+  logic [3:0]  run_count;
+  logic        run_space;
+  logic [BYPASS_BITS:0] bypass_count;
+  logic        bypass_space;
+  logic [3:0]  owner_ready;
+
+  assign grant_header_line = queue_header_line[grant_pointer];
+  assign grant_fields = queue_fields[grant_pointer];
+
+  // a fully cleared tile goes without a slot unless an older tile's header line waits in the slot ring
+  assign grant_bypass = grant_cleared && !slot_waiting;
+  assign grant_needs_slot = grant_cleared ? !grant_bypass : grant_index == 2'd0;
+
+  always_comb
+    if (grant_bypass)
+      grant_banks = 4'b0000;
+    else if (grant_cleared)
+      grant_banks = 4'b1111;
+    else
+      grant_banks = 4'b0001 << grant_index;
+
+  assign grant_slot_ok = !grant_needs_slot || slot_free;
+  assign grant_write_ok = &(~grant_banks | (header_write_ready & owner_ready));
+  assign grant_queue_ok = grant_bypass ? bypass_space : run_space;
+  assign grant = grant_valid && grant_pool_ok && grant_slot_ok && grant_write_ok && grant_queue_ok;
+  assign replay = grant_valid && !grant;
+  assign grant_tile = grant_needs_slot ? alloc_pointer : tile_pointer;
+  assign grant_slot = grant_tile[7:0];
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      queue_write <= '0;
+      queue_grant <= '0;
+    end else begin
+      queue_write <= queue_write + {3'd0, queue_push};
+      queue_grant <= queue_grant + {3'd0, grant};
+    end
+
+  always_ff @(posedge clk)
+    if (grant && grant_needs_slot)
+      tile_pointer <= alloc_pointer;
+
+  // pool stall and committed pool pointer
+  logic stall_reason;
+
+  assign stall_reason = replay && ((grant_run && !grant_fits_release) || (grant_needs_slot && !slot_free));
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      pool_stall <= 1'b0;
+      event_pool_empty <= 1'b0;
+    end else begin
+      if (grant)
+        pool_stall <= 1'b0;
+      else if (stall_reason)
+        pool_stall <= 1'b1;
+      event_pool_empty <= stall_reason && !pool_stall;
+    end
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      head_line <= '0;
+    else if (head_load)
+      head_line <= head_value;
+    else if (grant && grant_run)
+      head_line <= grant_next;
+
+  // header cache writes
+  assign header_write_banks = grant ? grant_banks : 4'b0000;
+  assign header_write_slot = grant_slot;
+  assign header_write_data = {grant_fields, grant_header_line};
+
+  // owner records, one waiting write per bank, reads for the write data channel first
+  logic [3:0] owner_pending;
+  logic [7:0] owner_slot [4];
+  line_t      owner_data [4];
+  logic       owner_read_done;
+
+  assign owner_ready = ~owner_pending | {4{~data_read}};
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      owner_pending <= '0;
+    else
+      for (int bank = 0; bank < 4; bank++)
+        if (header_write_banks[bank])
+          owner_pending[bank] <= 1'b1;
+        else if (!data_read)
+          owner_pending[bank] <= 1'b0;
+
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < 4; bank++)
+      if (header_write_banks[bank]) begin
+        owner_slot[bank] <= grant_slot;
+        owner_data[bank] <= grant_run ? grant_start : '0;
+      end
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      owner_read_done <= 1'b0;
+    else
+      owner_read_done <= data_read;
+
+  for (genvar macro = 0; macro < 4; macro++) begin : owners
+    line_t read_data;
+    line_t landed;
+
+    fce_ram_256x34 ram (
+        .clk          (clk),
+        .enable       (data_read || owner_pending[macro]),
+        .write_enable (owner_pending[macro] && !data_read),
+        .address      (data_read ? data_read_slot : owner_slot[macro]),
+        .write_data   (owner_data[macro]),
+        .read_data    (read_data)
+    );
+
+    always_ff @(posedge clk)
+      if (owner_read_done)
+        landed <= read_data;
+
+    assign data_payload_lines[macro*LINE_WIDTH +: LINE_WIDTH] = landed;
+  end
+
+  // granted runs waiting for the drain
+  logic [3:0]    run_write;
+  logic [3:0]    run_read;
+  line_t         run_start [RUN_DEPTH];
+  line_t         run_next [RUN_DEPTH];
+  logic [5:0]    run_lines [RUN_DEPTH];
+  slot_pointer_t run_tile [RUN_DEPTH];
+  logic          run_push;
+  logic          run_pop;
+  logic          run_available;
+
+  assign run_push = grant && grant_run;
+  assign run_count = run_write - run_read;
+  assign run_available = run_count != 4'd0;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      run_write <= '0;
+      run_read <= '0;
+      run_space <= 1'b1;
+    end else begin
+      run_write <= run_write + {3'd0, run_push};
+      run_read <= run_read + {3'd0, run_pop};
+      run_space <= run_count + {3'd0, run_push} - {3'd0, run_pop} < 4'(RUN_DEPTH);
+    end
+
+  always_ff @(posedge clk)
+    if (run_push) begin
+      run_start[run_write[2:0]] <= grant_start;
+      run_next[run_write[2:0]] <= grant_next;
+      run_lines[run_write[2:0]] <= grant_lines;
+      run_tile[run_write[2:0]] <= grant_tile;
+    end
+
+  // drain: payload lines of granted runs in order, up to two requests ahead of write issue
+  logic          drain_busy;
+  line_t         drain_line;
+  logic [5:0]    drain_left;
+  slot_pointer_t drain_tile;
+  line_t         drain_next;
+  logic          drain_emit;
+  logic          drain_end;
+
+  logic [1:0]    payload_write;
+  logic [1:0]    payload_read;
+  logic [1:0]    payload_count;
+  logic          payload_valid;
+  line_t         payload_line [2];
+  slot_pointer_t payload_tile [2];
+  logic          payload_end [2];
+  line_t         payload_next [2];
+  logic          payload_take;
+
+  assign payload_count = payload_write - payload_read;
+  assign drain_emit = drain_busy && payload_count != 2'd2;
+  assign drain_end = drain_emit && drain_left == 6'd1;
+  assign run_pop = run_available && (!drain_busy || drain_end);
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      drain_busy <= 1'b0;
+    else if (run_pop)
+      drain_busy <= 1'b1;
+    else if (drain_end)
+      drain_busy <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (run_pop) begin
+      drain_line <= run_start[run_read[2:0]];
+      drain_left <= run_lines[run_read[2:0]];
+      drain_tile <= run_tile[run_read[2:0]];
+      drain_next <= run_next[run_read[2:0]];
+    end else if (drain_emit) begin
+      drain_line <= drain_line + 1'b1;
+      drain_left <= drain_left - 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      payload_write <= '0;
+      payload_read <= '0;
+      payload_valid <= 1'b0;
+    end else begin
+      payload_write <= payload_write + {1'b0, drain_emit};
+      payload_read <= payload_read + {1'b0, payload_take};
+      payload_valid <= payload_count + {1'b0, drain_emit} - {1'b0, payload_take} != 2'd0;
+    end
+
+  always_ff @(posedge clk)
+    if (drain_emit) begin
+      payload_line[payload_write[0]] <= drain_line;
+      payload_tile[payload_write[0]] <= drain_tile;
+      payload_end[payload_write[0]] <= drain_left == 6'd1;
+      payload_next[payload_write[0]] <= drain_next;
+    end
+
+  always_ff @(posedge clk)
+    if (head_load)
+      drain_pointer <= head_value;
+    else if (payload_take && payload_end[payload_read[0]])
+      drain_pointer <= payload_next[payload_read[0]];
+
+  // a tile is issued once it is wholly granted and none of its payload lines waits before write issue
+  slot_pointer_t granted_pointer;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      granted_pointer <= '0;
+      issued_pointer <= '0;
+    end else begin
+      if (grant && !grant_bypass && grant_last)
+        granted_pointer <= granted_pointer + 1'b1;
+      if (payload_count != 2'd0)
+        issued_pointer <= payload_tile[payload_read[0]];
+      else if (drain_busy)
+        issued_pointer <= drain_tile;
+      else if (run_available)
+        issued_pointer <= run_tile[run_read[2:0]];
+      else
+        issued_pointer <= granted_pointer;
+    end
+
+  // bypass queue for fully cleared tiles without a slot
+  logic [BYPASS_BITS:0] bypass_write;
+  logic [BYPASS_BITS:0] bypass_peek;
+  logic [BYPASS_BITS:0] bypass_issue;
+  logic [BYPASS_BITS:0] bypass_read;
+  logic [93:0] bypass_queue_fields [BYPASS_DEPTH];
+  line_t       bypass_queue_line [BYPASS_DEPTH];
+  logic        bypass_push;
+
+  assign bypass_push = grant && grant_bypass;
+  assign bypass_count = bypass_write - bypass_read;
+  assign bypass_fields = bypass_queue_fields[bypass_read[BYPASS_BITS-1:0]];
+
+  always_ff @(posedge clk)
+    if (bypass_push) begin
+      bypass_queue_fields[bypass_write[BYPASS_BITS-1:0]] <= grant_fields;
+      bypass_queue_line[bypass_write[BYPASS_BITS-1:0]] <= grant_header_line;
+    end
+
+  // header path stage registers
+  logic       select_valid;
+  logic       select_bypass;
+  logic [7:0] select_slot;
+  line_t      select_line;
+
+  logic       check_valid;
+  logic       check_bypass;
+  logic [7:0] check_slot;
+  line_t      check_bypass_line;
+
+  logic               reduce_header_valid;
+  logic               reduce_header_bypass;
+  logic [7:0]         reduce_header_slot;
+  line_t              reduce_header_line;
+  logic [ENTRIES-1:0] reduce_header_match;
+  logic               reduce_header_older;
+
+  logic       decide_valid;
+  logic       decide_bypass;
+  logic [7:0] decide_slot;
+  line_t      decide_line;
+  logic       decide_hit;
+
+  // header requests waiting for write issue
+  logic [2:0] request_write;
+  logic [2:0] request_read;
+  logic [2:0] request_count;
+  line_t      request_line [HEADER_DEPTH];
+  logic [7:0] request_slot [HEADER_DEPTH];
+  logic       request_bypass [HEADER_DEPTH];
+  logic       request_push;
+  logic       request_pop;
+  logic       header_waiting;
+  logic       header_take;
+
+  assign request_count = request_write - request_read;
+  assign request_pop = header_take;
+
+  // HS select
+  logic       select_from_bypass;
+  logic       select_from_slot;
+  logic       header_credit;
+  logic       select_take;
+  logic       header_flush;
+  logic [2:0] header_in_flight;
+
+  assign header_in_flight = {2'd0, select_valid} + {2'd0, check_valid} + {2'd0, reduce_header_valid}
+      + {2'd0, decide_valid} + request_count;
+  assign header_credit = header_in_flight < 3'(HEADER_DEPTH);
+  assign select_from_bypass = bypass_peek != bypass_write;
+  assign select_from_slot = !select_from_bypass && peek_pointer != issued_pointer;
+  assign select_take = !header_flush && header_credit
+      && (select_from_bypass || (select_from_slot && header_line_ready));
+  assign header_line_read = !header_flush && header_credit && select_from_slot;
+  assign header_line_slot = peek_pointer[7:0];
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      peek_pointer <= '0;
+      bypass_peek <= '0;
+    end else if (header_flush) begin
+      peek_pointer <= issue_pointer;
+      bypass_peek <= bypass_issue;
+    end else if (select_take) begin
+      if (select_from_bypass)
+        bypass_peek <= bypass_peek + 1'b1;
+      else
+        peek_pointer <= peek_pointer + 1'b1;
+    end
+
+  // stage valids; the HS line read lands during HL
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      select_valid <= 1'b0;
+      check_valid <= 1'b0;
+      reduce_header_valid <= 1'b0;
+      decide_valid <= 1'b0;
+    end else begin
+      select_valid <= select_take;
+      check_valid <= select_valid && !header_flush;
+      reduce_header_valid <= check_valid && !header_flush;
+      decide_valid <= reduce_header_valid && !header_flush;
+    end
+
+  always_ff @(posedge clk) begin
+    select_bypass <= select_from_bypass;
+    select_slot <= peek_pointer[7:0];
+    select_line <= bypass_queue_line[bypass_peek[BYPASS_BITS-1:0]];
+    check_bypass <= select_bypass;
+    check_slot <= select_slot;
+    check_bypass_line <= select_line;
+  end
+
+  // HC compare
+  line_t              check_line;
+  logic [ENTRIES-1:0] check_match;
+  logic               check_older;
+
+  function automatic logic older_header(input line_t line);
+    logic hit;
+    hit = decide_valid && decide_line == line;
+    for (int request = 0; request < HEADER_DEPTH; request++)
+      if (3'(request) < request_count && request_line[2'(request_read + 3'(request))] == line)
+        hit = 1'b1;
+    return hit;
+  endfunction
+
+  assign check_line = check_bypass ? check_bypass_line : header_line_data;
+  assign check_older = older_header(check_line);
+
+  always_comb
+    for (int entry = 0; entry < ENTRIES; entry++)
+      check_match[entry] = busy[entry]
+          && (entry_line[entry] == check_line
+              || (!check_bypass && !entry_header[entry] && entry_slot[entry] == check_slot));
+
+  always_ff @(posedge clk) begin
+    reduce_header_bypass <= check_bypass;
+    reduce_header_slot <= check_slot;
+    reduce_header_line <= check_line;
+    reduce_header_match <= check_match;
+    reduce_header_older <= check_older;
+  end
+
+  // HR reduce
+  always_ff @(posedge clk) begin
+    decide_bypass <= reduce_header_bypass;
+    decide_slot <= reduce_header_slot;
+    decide_line <= reduce_header_line;
+    decide_hit <= |(reduce_header_match & busy) || reduce_header_older || older_header(reduce_header_line);
+  end
+
+  // HD decide
+  assign request_push = decide_valid && !decide_hit;
+  assign header_flush = decide_valid && decide_hit;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      request_write <= '0;
+      request_read <= '0;
+      header_waiting <= 1'b0;
+      bypass_issue <= '0;
+    end else begin
+      request_write <= request_write + {2'd0, request_push};
+      request_read <= request_read + {2'd0, request_pop};
+      header_waiting <= request_count + {2'd0, request_push} - {2'd0, request_pop} != 3'd0;
+      if (request_push && decide_bypass)
+        bypass_issue <= bypass_issue + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (request_push) begin
+      request_line[request_write[1:0]] <= decide_line;
+      request_slot[request_write[1:0]] <= decide_slot;
+      request_bypass[request_write[1:0]] <= decide_bypass;
+    end
+
+  // WI write issue, header lines first
+  logic                       entry_available;
+  logic [$clog2(ENTRIES)-1:0] free_entry;
+  logic                       want;
+  logic                       take;
+  line_t                      take_line;
+  logic [7:0]                 take_slot;
+  logic                       take_bypass;
+
+  always_comb begin
+    entry_available = 1'b0;
+    free_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--)
+      if (!busy[entry]) begin
+        entry_available = 1'b1;
+        free_entry = ($clog2(ENTRIES))'(entry);
+      end
+  end
+
+  assign want = (header_waiting || payload_valid) && entry_available && job_ready;
+  assign take = want && aw_ready;
+  assign header_take = take && header_waiting;
+  assign payload_take = take && !header_waiting;
+  assign take_line = header_waiting ? request_line[request_read[1:0]] : payload_line[payload_read[0]];
+  assign take_slot = header_waiting ? request_slot[request_read[1:0]] : payload_tile[payload_read[0]][7:0];
+  assign take_bypass = header_waiting && request_bypass[request_read[1:0]];
+
+  assign aw_load = take;
+  assign aw_id = 6'(free_entry);
+  assign aw_line = take_line;
+  assign job_push = take;
+  assign job_header = header_waiting;
+  assign job_bypass = take_bypass;
+  assign job_slot = take_slot;
+
+  // responses: the entry is freed one edge after the B transfer, and a header line's slot is done one edge later
+  logic                       response_known;
+  logic [$clog2(ENTRIES)-1:0] response_entry;
+  logic [63:0]                busy_by_id;
+
+  assign busy_by_id = 64'(busy);
+
+  assign response_entry = response_id[$clog2(ENTRIES)-1:0];
+  assign response_known = response_valid && 32'(response_id) < ENTRIES && busy_by_id[response_id];
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      busy <= '0;
+    else
+      for (int entry = 0; entry < ENTRIES; entry++)
+        if (take && free_entry == ($clog2(ENTRIES))'(entry))
+          busy[entry] <= 1'b1;
+        else if (response_known && response_entry == ($clog2(ENTRIES))'(entry))
+          busy[entry] <= 1'b0;
+
+  // the free entry's fields are written without waiting for axi_awready, since busy alone makes them count
+  always_ff @(posedge clk)
+    if (want) begin
+      entry_line[free_entry] <= take_line;
+      entry_slot[free_entry] <= take_slot;
+      entry_header[free_entry] <= header_waiting;
+      entry_bypass[free_entry] <= take_bypass;
+    end
+
+  logic       slot_done_valid;
+  logic [7:0] slot_done_slot;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      slot_done_valid <= 1'b0;
+      event_axi_error <= 1'b0;
+      event_unknown_id <= 1'b0;
+    end else begin
+      slot_done_valid <= response_known && entry_header[response_entry] && !entry_bypass[response_entry];
+      event_axi_error <= response_known && response_error;
+      event_unknown_id <= response_valid && !response_known;
+    end
+
+  always_ff @(posedge clk)
+    slot_done_slot <= entry_slot[response_entry];
+
+  // slot ring pointers, with the grant's two slot flags kept as registers
+  slot_pointer_t alloc_next;
+  slot_pointer_t retire_next;
+  slot_pointer_t issue_next;
+  logic          retire_step;
+
+  assign retire_step = retire_pointer != issue_pointer && slot_done[retire_pointer[7:0]];
+  assign alloc_next = alloc_pointer + {8'd0, grant && grant_needs_slot};
+  assign retire_next = retire_pointer + {8'd0, retire_step};
+  assign issue_next = issue_pointer + {8'd0, request_push && !decide_bypass};
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      alloc_pointer <= '0;
+      retire_pointer <= '0;
+      issue_pointer <= '0;
+      slot_done <= '0;
+      slot_free <= 1'b1;
+      slot_waiting <= 1'b0;
+    end else begin
+      alloc_pointer <= alloc_next;
+      retire_pointer <= retire_next;
+      issue_pointer <= issue_next;
+      if (retire_step)
+        slot_done[retire_pointer[7:0]] <= 1'b0;
+      if (slot_done_valid)
+        slot_done[slot_done_slot] <= 1'b1;
+      slot_free <= !(alloc_next[8] != retire_next[8] && alloc_next[7:0] == retire_next[7:0]);
+      slot_waiting <= alloc_next != issue_next;
+    end
+
+  // bypass entries leave once their header data has gone to the write channel
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      bypass_write <= '0;
+      bypass_read <= '0;
+      bypass_space <= 1'b1;
+    end else begin
+      bypass_write <= bypass_write + (BYPASS_BITS+1)'(bypass_push);
+      bypass_read <= bypass_read + (BYPASS_BITS+1)'(bypass_pop);
+      bypass_space <= bypass_count + (BYPASS_BITS+1)'(bypass_push) - (BYPASS_BITS+1)'(bypass_pop)
+          < (BYPASS_BITS+1)'(BYPASS_DEPTH);
+    end
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      back_idle <= 1'b0;
+    else
+      back_idle <= queue_count == 4'd0 && !place_valid && !compare_valid && !reduce_valid && !grant_valid
+          && !run_available && !drain_busy && payload_count == 2'd0 && busy == '0 && retire_pointer == alloc_pointer
+          && bypass_count == '0 && header_in_flight == 3'd0 && write_idle;
+
+endmodule

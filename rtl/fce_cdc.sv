@@ -1,0 +1,283 @@
+module fce_cdc
+  import fce_pkg::*;
+(
+    // main clock and reset
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  test_mode,
+    output logic                  reset_n,
+
+    // ahb clock and reset
+    input  logic                  hclk,
+    input  logic                  hresetn,
+
+    // commit from the register file
+    input  logic                  commit,
+    input  logic                  commit_load_head,
+    input  config_t               register_config,
+    input  logic [LINE_WIDTH-1:0] register_head,
+    input  logic [LINE_WIDTH-1:0] register_release,
+    output logic                  commit_busy,
+
+    // status to the register file
+    output logic                  status_unconfigured,
+    output logic                  status_halted,
+    output logic                  status_pool_stall,
+    output logic                  status_idle,
+    output logic                  status_clk_in_reset,
+    output logic [LINE_WIDTH-1:0] status_head,
+    output logic [4:0]            event_set,
+
+    // configuration to the clk units
+    output config_t               active_config,
+    output logic                  config_update_request,
+    input  logic                  config_update_accept,
+    output logic [LINE_WIDTH-1:0] release_line,
+    output logic                  head_load,
+    output logic [LINE_WIDTH-1:0] head_value,
+    output logic                  configured,
+
+    // status from the clk units
+    input  logic                  event_protocol,
+    input  logic                  event_axi_error,
+    input  logic                  event_unknown_id,
+    input  logic                  event_pool_empty,
+    input  logic                  halted,
+    input  logic                  pool_stall,
+    input  logic                  front_idle,
+    input  logic                  back_idle,
+    input  logic [LINE_WIDTH-1:0] head_line
+);
+
+  typedef enum logic {
+    COMMIT_IDLE,
+    COMMIT_DONE
+  } commit_state_t;
+
+  // clk reset
+  fce_reset_sync reset_sync (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .test_mode (test_mode),
+      .reset_n   (reset_n)
+  );
+
+  // hclk side: holding copy of the commit
+  config_t               held_config;
+  logic [LINE_WIDTH-1:0] held_head;
+  logic [LINE_WIDTH-1:0] held_release;
+  logic                  held_load_head;
+
+  // never reset, so a capture in flight across hresetn still reads the committed values
+  always_ff @(posedge hclk)
+    if (commit && hresetn) begin
+      held_config <= register_config;
+      held_head <= register_head;
+      held_release <= register_release;
+      held_load_head <= commit_load_head;
+    end
+
+  // hclk side: view of the clk side
+  logic commit_active_synced;
+  logic commit_acknowledge_synced;
+  logic status_request_synced;
+  logic clk_running_synced;
+  logic commit_active;
+  logic commit_acknowledge;
+  logic status_request;
+
+  // kept through hresetn, because a cleared copy of the clk side would let a commit
+  // overwrite the holding copy during a capture, and a false CLK_RESET would follow
+  fce_sync #(
+      .WIDTH (4)
+  ) hclk_sync (
+      .clk     (hclk),
+      .reset_n (1'b1),
+      .data    ({commit_active, commit_acknowledge, status_request, reset_n}),
+      .synced  ({commit_active_synced, commit_acknowledge_synced, status_request_synced, clk_running_synced})
+  );
+
+  // hclk side: commit request
+  logic commit_request;
+
+  always_ff @(posedge hclk)
+    if (!hresetn)
+      commit_request <= 1'b0;
+    else if (commit)
+      commit_request <= 1'b1;
+    else if (commit_acknowledge_synced)
+      commit_request <= 1'b0;
+
+  assign commit_busy = commit_request | commit_active_synced | commit_acknowledge_synced;
+
+  // clk side: view of the hclk side
+  logic commit_request_synced;
+  logic status_acknowledge_synced;
+  logic hclk_running_synced;
+  logic status_acknowledge;
+
+  // kept through rst_n, so a report never starts against a stale acknowledge
+  fce_sync #(
+      .WIDTH (3)
+  ) clk_sync (
+      .clk     (clk),
+      .reset_n (1'b1),
+      .data    ({commit_request, status_acknowledge, hresetn}),
+      .synced  ({commit_request_synced, status_acknowledge_synced, hclk_running_synced})
+  );
+
+  // clk side: commit capture
+  commit_state_t         commit_state;
+  logic                  capture_commit;
+  logic                  pending_valid;
+  logic                  pending_load_head;
+  config_t               pending_config;
+  logic                  update;
+
+  // the acknowledge never waits for a tile boundary, so a release-only commit ends a pool stall
+  assign capture_commit = commit_state == COMMIT_IDLE && commit_request_synced && hclk_running_synced;
+  assign update = pending_valid && config_update_accept;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      commit_state <= COMMIT_IDLE;
+      release_line <= '0;
+      pending_valid <= 1'b0;
+      pending_load_head <= 1'b0;
+      configured <= 1'b0;
+    end else begin
+      if (capture_commit) begin
+        commit_state <= COMMIT_DONE;
+        release_line <= held_release;
+      end else if (commit_state == COMMIT_DONE && !commit_request_synced) begin
+        commit_state <= COMMIT_IDLE;
+      end
+
+      if (capture_commit)
+        pending_valid <= 1'b1;
+      else if (update)
+        pending_valid <= 1'b0;
+
+      // a load of the head stays pending until a tile boundary applies it
+      if (capture_commit)
+        pending_load_head <= held_load_head | (pending_load_head & !update);
+      else if (update)
+        pending_load_head <= 1'b0;
+
+      if (update && pending_load_head)
+        configured <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (capture_commit)
+      pending_config <= held_config;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      head_value <= '0;
+    else if (capture_commit && held_load_head)
+      head_value <= held_head;
+
+  // pool fields reset so the allocator's compares are known before the first commit
+  surface_t [3:0]        active_surface;
+  logic [LINE_WIDTH-1:0] active_pool_base;
+  logic [LINE_WIDTH-1:0] active_pool_size;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      active_pool_base <= '0;
+      active_pool_size <= '0;
+    end else if (update) begin
+      active_pool_base <= pending_config.pool_base;
+      active_pool_size <= pending_config.pool_size;
+    end
+
+  always_ff @(posedge clk)
+    if (update)
+      active_surface <= pending_config.surface;
+
+  assign active_config = {active_surface, active_pool_base, active_pool_size};
+  assign config_update_request = pending_valid;
+  assign head_load = update && pending_load_head;
+
+  // active covers the whole capture, so the holding copy stays put until it is taken even after hresetn
+  assign commit_active = commit_state != COMMIT_IDLE;
+  assign commit_acknowledge = commit_state == COMMIT_DONE;
+
+  // clk side: status report
+  logic                  held_halted;
+  logic                  held_pool_stall;
+  logic                  held_idle;
+  logic                  held_unconfigured;
+  logic [LINE_WIDTH-1:0] held_head_line;
+  logic [3:0]            held_events;
+  logic [3:0]            new_events;
+  logic [3:0]            pending_events;
+  logic                  report;
+
+  assign new_events = {event_pool_empty, event_unknown_id, event_axi_error, event_protocol};
+  assign report = !status_request && !status_acknowledge_synced;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      status_request <= 1'b0;
+      pending_events <= '0;
+    end else if (report) begin
+      status_request <= 1'b1;
+      pending_events <= '0;
+    end else begin
+      pending_events <= pending_events | new_events;
+      if (status_acknowledge_synced)
+        status_request <= 1'b0;
+    end
+
+  // no reset, so the values stay stable for a capture that overlaps rst_n
+  always_ff @(posedge clk)
+    if (reset_n && report) begin
+      held_halted <= halted;
+      held_pool_stall <= pool_stall;
+      held_idle <= front_idle && back_idle;
+      held_unconfigured <= !configured;
+      held_head_line <= head_line;
+      held_events <= pending_events | new_events;
+    end
+
+  // hclk side: status capture
+  logic capture;
+
+  assign capture = status_request_synced && !status_acknowledge && clk_running_synced;
+  assign status_clk_in_reset = !clk_running_synced;
+
+  always_ff @(posedge hclk)
+    if (!hresetn) begin
+      status_acknowledge <= 1'b0;
+      status_unconfigured <= 1'b0;
+      status_halted <= 1'b0;
+      status_pool_stall <= 1'b0;
+      status_idle <= 1'b0;
+      status_head <= '0;
+      event_set <= '0;
+    end else begin
+      if (capture)
+        status_acknowledge <= 1'b1;
+      else if (!status_request_synced)
+        status_acknowledge <= 1'b0;
+
+      // while the clk domain is in reset its status is its reset state
+      if (!clk_running_synced) begin
+        status_unconfigured <= 1'b1;
+        status_halted <= 1'b0;
+        status_pool_stall <= 1'b0;
+        status_idle <= 1'b1;
+      end else if (capture) begin
+        status_unconfigured <= held_unconfigured;
+        status_halted <= held_halted;
+        status_pool_stall <= held_pool_stall;
+        status_idle <= held_idle;
+        status_head <= held_head_line;
+      end
+
+      event_set <= {!clk_running_synced, capture ? held_events : 4'd0};
+    end
+
+endmodule

@@ -1,0 +1,27 @@
+module fakeregfile_128x64 (
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out,
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // masked write, one enable a bit
+  always_ff @(posedge wclk)
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+  // a read in the cycle of a write to its address returns the old data
+  always_ff @(posedge rclk)
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+    else
+      rdata_out <= 'x;
+
+endmodule
