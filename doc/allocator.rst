@@ -1,9 +1,9 @@
 Allocator pipeline
 ==================
 
-The allocator (``fce_alloc``) turns each superblock's payload size into a run of pool lines, hands out slots, and decides when every line write may take a pending-write entry. It works on the ``clk`` domain at 937 ps. Superblocks arrive in tile order from the packer, and each is placed, checked and granted in a four-stage run path. Header lines leave through a second four-stage path in tile order. Both paths read the pending-write table through compares that take two cycles, so each path places or selects speculatively and replays from the entry whose check fails. The free-list rules follow the reference documents: a resource returns to the free list only when no older work can still use it (*CPU Register Renaming Interview: True Dependencies, Free Lists, and Recovery*, section "Explain why writeback is too early to free the stale value"), and an empty pool stalls the work upstream instead of handing out a resource that is still owned (same article, section "Check resource exhaustion before accepting another rename").
+The allocator (``fce_alloc``) turns each superblock's payload size into a run of pool lines, hands out slots, and decides when every line write may take a pending-write entry. It works on the ``clk`` domain at 937 ps. Superblocks arrive in tile order from the packer, and each is placed, checked and granted in a four-stage run path. Granted runs are drained line by line towards the write launch stage (WL). Header lines leave through a five-stage header path in tile order. Both paths read the pending-write table through compares that take two cycles, so each path places or selects speculatively and replays from the entry whose check fails. The free-list rules follow the reference documents: a resource returns to the free list only when no older work can still use it (*CPU Register Renaming Interview: True Dependencies, Free Lists, and Recovery*, section "Explain why writeback is too early to free the stale value"), and an empty pool stalls the work upstream instead of handing out a resource that is still owned (same article, section "Check resource exhaustion before accepting another rename").
 
-The terms ``N``, line, run, slot, ``head`` and ``release`` are those of the interface specification. A pool line is live from its grant until software moves ``release`` past it. Ring distance ``dist(a, b)`` is ``(b - a) mod pool_size``.
+The terms ``N``, line, run, slot, ``head`` and ``release`` are those of the interface specification. A pool line is live from its grant until software moves ``release`` past it. Ring distance ``dist(a, b)`` is ``(b - a) mod pool_size``. A line is sent when WL has taken it, and a tile is sent when every one of its payload lines is.
 
 Tables
 ------
@@ -21,7 +21,7 @@ Tables
      - ``next`` of the last granted run, reported as ``HEAD``
      - 34 flops
    * - drain pointer ``drain``
-     - the ``head`` value after the last run whose lines have all been issued
+     - ``next`` of the last run whose lines have all been sent
      - 34 flops
    * - release pointer ``release``
      - software's release pointer, taken from each commit at once
@@ -30,25 +30,37 @@ Tables
      - ``pool_base``, ``pool_size`` and ``pool_end`` = ``pool_base + pool_size``, taken at a tile boundary
      - 102 flops
    * - pending-write table
-     - for each of the ``N`` entries: ``busy``, ``line``, ``slot``, ``is_header``
-     - ``N`` x 44 flops
+     - for each of the ``N`` entries: ``busy``, ``line``, ``slot``, ``is_header``, ``bypass``
+     - ``N`` x 45 flops
    * - allocation queue
      - superblock entries from the packer, each kept until it is granted
      - 8 entries, flops
-   * - slot ring
-     - pointers ``alloc``, ``issue``, ``issued``, ``retire`` over 256 slots, and a ``done`` bit per slot
+   * - run queue
+     - granted runs (``start``, ``lines``, ``next``, tile) waiting for the drain
+     - 8 entries, flops
+   * - drain register and payload request queue
+     - the run being drained, and up to 2 lines between the drain and WL
      - flops
-   * - tiles waiting for headers
-     - the slots from ``issue`` up to ``alloc``, and one bypass register for a fully cleared tile without a slot
-     - slot ring, flops
+   * - slot ring
+     - pointers ``alloc``, ``send``, ``peek``, ``retire`` over 256 slots, the ``sent`` pointer, and a ``done`` bit per slot
+     - flops
+   * - bypass queue
+     - fully cleared tiles without a slot: header fields and header line, with pointers ``write``, ``peek``, ``send`` and ``read``
+     - 8 entries, flops
+   * - header request queue
+     - header lines that have passed HD and wait for WL: line, slot, ``bypass``
+     - 4 entries, flops
    * - owner records
-     - bank = superblock, row = slot: the first line of the superblock's run
+     - bank = superblock, row = slot: the first line of the superblock's run, one waiting write per bank
      - 4 x fakeram7_256x34
    * - header cache
-     - bank = superblock, row = slot: the superblock's header with the tile's header line address in place of ``payload_line``
+     - bank = superblock, row = slot: the superblock's header with the tile's header line address in place of ``payload_line``, one waiting write per bank
      - 4 x fakeram_256x128
+   * - write-job queue (AXI unit)
+     - launched writes whose W beats have not been fetched
+     - 4 entries, flops
 
-An entry is busy from its reservation to the edge after its B transfer (see Write issue). Slots are taken in tile order at ``alloc`` and their header lines are written in tile order, so the slots form a ring. Header responses arrive in any order, so a response only sets the slot's ``done`` bit, and ``retire`` moves past done slots one a cycle, returning them to the free count. A slot is free only behind ``retire``. Returning a slot at its own response would let ``alloc`` reach a slot whose older header line is still pending.
+An entry is busy from its launch to the edge after its B transfer (see Write launch). Slots are taken in tile order at ``alloc``, pass HD in order at ``send`` and retire in order at ``retire``, so the slots form a ring. Header responses arrive in any order, so a response only sets the slot's ``done`` bit, and ``retire`` moves past done slots one a cycle, returning them to the free count. A slot is free only behind ``retire``. Returning a slot at its own response would let ``alloc`` reach a slot whose older header line is still pending.
 
 Run path
 --------
@@ -62,30 +74,45 @@ Every entry of the allocation queue passes the four stages below, one stage a cy
      - work in the cycle
      - registered at its end
    * - PL place
-     - ``wrap`` = ``head > pool_end - lines``. ``start`` = ``wrap ? pool_base : head``. ``next`` = ``wrap ? pool_base + lines : head + lines``, or ``pool_base`` where that equals ``pool_end``. ``head`` takes ``next``. ``consumed`` = ``dist(head, next)``, 0 for no run.
-     - ``start``, ``lines``, ``h0`` (``head`` before the run), ``next``, ``consumed``
+     - ``wrap`` = ``head > pool_end - lines``. ``start`` = ``wrap ? pool_base : head``. ``next`` = ``wrap ? pool_base + lines : head + lines``, or ``pool_base`` where that equals ``pool_end``. ``head`` takes ``next``. ``consumed`` = ``dist(head, next)``, 0 for no run. ``room_release`` = ``(release - head - 1) mod pool_size`` and ``room_drain`` = ``(drain - head - 1) mod pool_size`` are started from the pointers as they stand.
+     - ``start``, ``lines``, ``h0`` (``head`` before the run), ``next``, ``consumed``, both room differences
    * - CM compare
-     - each entry: ``match[e]`` = ``busy[e]`` and ``start <= line[e] < start + lines``. ``room_release`` = ``(release - h0 - 1) mod pool_size``. ``room_drain`` = ``(drain - h0 - 1) mod pool_size``.
+     - each entry: ``match[e]`` = ``busy[e]`` and ``start <= line[e] < start + lines``. The room differences are wrapped into the pool.
      - ``match``, ``room_release``, ``room_drain``
    * - RD reduce
      - ``overlap`` = OR over ``match[e]`` and ``busy[e]`` as it stands now. ``fits_release`` = ``consumed <= room_release``. ``fits_drain`` = ``consumed <= room_drain``.
-     - ``overlap``, ``fits_release``, ``fits_drain``
+     - ``pool_ok`` = no run, or no ``overlap`` and both ``fits``
    * - GR grant
-     - grant when ``overlap`` is 0, both ``fits`` are 1, and a slot is free where the entry needs one (a tile's first superblock, or a fully cleared tile while an older header waits). Otherwise replay.
-     - grant: ``head_granted`` takes ``next``, slot taken, owner record written, run queued for the drain. Replay: see below.
+     - grant when ``pool_ok`` is 1 and each resource that the entry needs is free (below). Otherwise replay.
+     - grant: ``head_granted`` takes ``next``, slot taken, header cache and owner record writes loaded, run pushed to the run queue or tile to the bypass queue. Replay: see below.
 
-``pool_end - lines`` and ``pool_base + lines`` are formed when the entry is read from the allocation queue, so the loop from ``head`` through PL back to ``head`` is one 34-bit add, one compare and a select. That loop advances ``head`` once per cycle with runs back to back. The range compare with its fan-out to ``N`` entries fills CM, and the reduction of ``N`` match bits fills RD, which at ``N`` = 48 leaves no room to merge the two.
+``pool_end - lines`` and ``pool_base + lines`` are formed when the entry is read from the allocation queue, so the loop from ``head`` through PL back to ``head`` is one 34-bit add, one compare and a select. That loop advances ``head`` once per cycle with runs back to back. The range compare with its fan-out to ``N`` entries fills CM, and the reduction of ``N`` match bits fills RD. GR decides on registers alone, because its outputs fan out to the queues, the ring and eight macro write registers.
 
-A replay at GR cancels every younger entry in PL, CM and RD, loads ``head`` with the replayed run's ``h0``, and moves the allocation queue's read pointer back to the replayed entry, which enters PL in the next cycle. A run that cannot be granted therefore retries every four cycles, each time against the table, ``release`` and ``drain`` as they stand. The cancelled entries changed nothing but ``head`` and the read pointer, so the replay needs no other recovery. This is the allocation-list recovery of *CPU Register Renaming Interview: True Dependencies, Free Lists, and Recovery*, section "Recover ownership rather than every historical free event", with one list: everything younger than the replayed run.
+GR replays an entry for any of these reasons:
 
-The two ``room`` terms give the run the nearer of two limits. ``release`` is software's limit. ``drain`` is the allocator's own: lines of runs that are granted, or still in the pipeline ahead, but not yet issued are never free to a younger run, even where software has already released them. Lines that are issued and still pending are covered by the compare. Since ``drain`` and the table are read in the same cycle (CM), every line of an older run is either in the table or at or beyond ``drain`` at that moment, so an entry that is taken while the compare is in flight needs no compare of its own when it is a payload line.
+- ``overlap``, or ``fits_release`` or ``fits_drain`` false (entries with a run only)
+- no free slot, where the entry needs one: the first superblock of a tile with a payload, or a fully cleared tile while a slot tile waits (see Header path)
+- the run queue full, for every entry that does not go to the bypass queue, also one without a run
+- the bypass queue full, for a fully cleared tile that goes there
+- the write register of a header cache bank or owner record bank that the entry writes still held by a data read (see Header cache and owner records)
 
-``STATUS.POOL_STALL`` is set by a replay for ``fits_release`` or for a slot, and cleared by the next grant. ``EVENTS.POOL_EMPTY`` is set when ``STATUS.POOL_STALL`` rises. A replay for ``overlap`` or ``fits_drain`` waits on the block's own writes and sets neither.
+A replay at GR cancels every younger entry in PL, CM and RD, loads ``head`` with the replayed run's ``h0``, and moves the allocation queue's read pointer back to the entry after the replayed one, which itself enters PL in the next cycle. A run that cannot be granted therefore retries every four cycles, each time against the table, ``release`` and ``drain`` as they stand. The cancelled entries changed nothing but ``head`` and the read pointer, so the replay needs no other recovery. This is the allocation-list recovery of *CPU Register Renaming Interview: True Dependencies, Free Lists, and Recovery*, section "Recover ownership rather than every historical free event", with one list: everything younger than the replayed run.
+
+The two ``room`` terms give the run the nearer of two limits. ``release`` is software's limit. ``drain`` is the allocator's own: lines of runs that are granted, or still in the pipeline ahead, but not yet sent are never free to a younger run, even where software has already released them. Lines that are sent and still pending are covered by the compare. ``release`` and ``drain`` are read in PL, one cycle before CM reads the table. Both only move forward, so the older value can only shorten the room. Every line of an older run is then either at or beyond ``drain`` as PL read it, or was sent before PL and is in the table when CM reads it, or has had its response. A line that WL takes while the compare is in flight therefore needs no compare of its own.
+
+``STATUS.POOL_STALL`` is set by a replay for ``fits_release`` or for a slot, and cleared by any grant. Since a replay cancels everything younger, the next grant is that of the stalled entry. ``EVENTS.POOL_EMPTY`` is set when ``STATUS.POOL_STALL`` rises. A replay for ``overlap``, ``fits_drain``, a full queue or a busy bank write register waits on the block's own work and sets neither.
+
+Drain
+-----
+
+A granted run enters the run queue. The drain takes the oldest run into its drain register and moves one line a cycle into the payload request queue, while that queue has room, and it takes the next run in the cycle that it moves the last line of the current one. The payload request queue holds 2 lines and sits in front of WL for timing. ``drain`` takes the run's ``next`` when WL takes the run's last line.
+
+The ``sent`` pointer marks how far tiles are sent. It is a register loaded every cycle with the tile (its ring position) of the oldest payload line that WL has not taken, looking first in the payload request queue, then the drain register, then the run queue. When all three are empty it is loaded with the count of fully granted slot tiles. A slot before ``sent`` therefore belongs to a tile that is granted in full and whose payload lines have all been taken by WL. The register lags by one cycle, which only delays the header path.
 
 Header path
 -----------
 
-A header line is written when its tile is the oldest whose header line has not been written, every payload line of the tile has been issued, none of them is still pending, and no write to the header line itself is pending. The oldest candidate is the bypass register when it holds a tile, and otherwise the slot at ``issue``. A tile's slot counts as issued once ``issued`` has moved past it, which the drain does when it issues the tile's last payload line.
+A header line is written when its tile is the oldest whose header line has not been written, every payload line of the tile has been sent, none of them is still pending, and no write to the header line itself is pending. The path has five stages, and HS admits a tile only while HL, HC, HR, HD and the header request queue together hold fewer than 4 header lines, so the request queue never overflows.
 
 .. list-table::
    :header-rows: 1
@@ -94,24 +121,54 @@ A header line is written when its tile is the oldest whose header line has not b
      - work in the cycle
      - registered at its end
    * - HS select
-     - takes the next candidate in tile order (a peek pointer from ``issue`` in the slot ring) when its payload lines are all issued, and starts the owner record and header cache reads
-     - slot, header line
+     - takes the bypass queue's entry at its ``peek`` when there is one. Otherwise takes the slot at ``peek`` when ``peek`` is before ``sent`` and header cache bank 0 is free in this cycle (no data read and no waiting write), and reads the slot's header line from bank 0.
+     - slot or bypass entry, header line of a bypass entry
+   * - HL line
+     - the bank 0 read lands
+     - header line
    * - HC compare
-     - each entry: ``line_match[e]`` = ``busy[e]`` and ``line[e]`` = header line. ``slot_match[e]`` = ``busy[e]``, not ``is_header[e]``, and ``slot[e]`` = slot. Older headers in HD and in the issue stage are compared with the header line.
+     - each entry: ``line_match[e]`` = ``busy[e]`` and ``line[e]`` = header line. For a slot tile, ``slot_match[e]`` = ``busy[e]``, not ``is_header[e]``, and ``slot[e]`` = slot. The header line is compared with the header in HD and with every request in the header request queue.
      - ``line_match``, ``slot_match``, ``older_hit``
    * - HR reduce
-     - ``hit`` = OR over both match vectors, each ANDed with ``busy`` as it stands now, or ``older_hit``. The older headers in HD and in the issue stage are compared again.
+     - ``hit`` = OR over both match vectors, each ANDed with ``busy`` as it stands now, or ``older_hit``, or a second compare with the header in HD and every queued request.
      - ``hit``
    * - HD decide
-     - without a hit, the header line is passed to write issue and the tile leaves the waiting tiles. With a hit, the header path flushes and the peek pointer returns to this tile.
-     - header write request
+     - without a hit, the header line is pushed to the header request queue, and ``send`` moves past the tile (in the slot ring or in the bypass queue). With a hit, HL to HD are flushed and both ``peek`` pointers return to their ``send`` pointers.
+     - header request
 
-A fully cleared tile needs no payload and enters the header path without a slot, through the bypass register, when no older tile's header line is waiting: the slot ring holds no tile from ``issue`` to ``alloc``, and the bypass register and the header path are empty. Otherwise it takes a slot at GR like the first superblock of any tile, and its header waits in the header cache behind the older one, so header lines stay in tile order. In a stream of fully cleared tiles, one every two cycles, a tile therefore uses the bypass register only when the header path has drained, and otherwise takes a slot. Those slots turn over with the header line latency.
+Slots pass HS in ring order, and ``peek`` only runs ahead of ``send`` by the tiles in HL to HD, so header lines reach the request queue, and WL, in tile order.
 
-Write issue
------------
+A fully cleared tile needs no payload and is granted without a slot, into the bypass queue, whenever no slot tile is waiting for its header line (``send`` = ``alloc``), even while the header path or the request queue hold header lines. Otherwise it takes a slot at GR like the first superblock of any tile, and its header waits in the header cache behind the older one. HS serves the bypass queue ahead of the ring. This keeps tile order, because a tile enters the bypass queue only when every older slot tile has passed HD, so every slot tile still before ``send`` is younger than every tile in the bypass queue. A bypass entry leaves the queue when the W channel has fetched its header data.
 
-The issue stage (WI) takes one line a cycle from the AXI unit's requests, header lines first, and payload lines of granted runs in order. It picks the lowest free entry, sets ``busy``, ``line``, ``slot`` and ``is_header``, and loads the AW port register with ``awid`` = entry number. The entry is reserved from that edge, one edge before the AW transfer. The B path has three registered steps:
+Header cache and owner records
+------------------------------
+
+A grant loads the write register of each bank that it writes: the superblock's own bank, or all four for a fully cleared tile with a slot, and a bypass grant none. Each bank holds one waiting write, and a grant that finds a bank's write register still held is replayed. Each bank serves one access a cycle, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - when
+     - banks
+   * - data read
+     - the W channel fetches the first beat of a slot's header line, after WL
+     - all 4 header cache banks and all 4 owner records, at the slot
+   * - write
+     - any cycle with a waiting write and no data read
+     - each bank with a waiting write
+   * - line read
+     - HS takes a slot
+     - header cache bank 0
+
+Data reads come at most every other cycle, so a waiting write is held for at most one cycle. The header line is taken from bank 0 at HS, and the header fields and the runs' first lines at the data read. The slot cannot be taken again before that read, because it retires only after the header line's response, which follows its W beats.
+
+Write launch
+------------
+
+The launch stage (WL) takes one line a cycle: the oldest header request first, otherwise the oldest payload request. It picks the lowest free entry and loads the AW port register with ``awid`` = entry number, and pushes a job to the AXI unit's write-job queue, from which the W channel fetches the beats in AW order. WL waits while no entry is free, while the write-job queue is full, and while the AW port register is full and ``axi_awready`` is 0. The entry's ``line``, ``slot``, ``is_header`` and ``bypass`` are written whenever WL has a line, a free entry and room in the write-job queue, also while the AW port register is full, and only ``busy`` waits until the AW port register takes the write. The fields of a free entry are never read, so the early write changes nothing. The entry is reserved from the edge that loads the AW port register, one edge or more before the AW transfer. The write-job queue holds 4 writes and the beat pipeline behind it 5 beats, so W trails AW by at most 4 writes plus 5 cycles.
+
+The B path has three registered steps:
 
 .. list-table::
    :header-rows: 1
@@ -121,15 +178,15 @@ The issue stage (WI) takes one line a cycle from the AXI unit's requests, header
    * - ``t``
      - B transfer, ``bid`` and ``bresp`` into the B port register
    * - ``t + 1``
-     - ``busy[bid]`` cleared, ``done`` set for a header line's slot, error and unknown-ID events raised
+     - ``busy[bid]`` cleared, error and unknown-ID events raised, and for a header line with a slot the slot number registered
    * - ``t + 2``
-     - WI may pick the entry and load the AW port register
+     - ``done`` set for that slot. WL may pick the entry and load the AW port register
    * - ``t + 3``
-     - earliest AW transfer that reuses the entry
+     - earliest AW transfer that reuses the entry, and earliest retire of the slot
 
-The turnaround is therefore ``k`` = 3. The B port register and the AW port register sit at their pins (439 ps and 394 ps are left inside the block), and the decode of ``bid`` into the busy vector, which feeds both compares, gets its own cycle. An entry whose write is issued at AW edge ``a`` with a fabric latency of ``L`` cycles is free for its next AW at ``a + L + 3``. With one write every two cycles the ``N`` entries turn over every ``2N`` cycles, so the block sustains one W beat a cycle up to ``L`` = ``2N - 3`` (61 cycles at ``N`` = 32, 93 at 48).
+The turnaround is therefore ``k`` = 3. The B port register and the AW port register sit at their pins (439 ps and 394 ps are left inside the block), and the decode of ``bid`` into the busy vector, which feeds both compares, gets its own cycle. An entry whose write is launched at AW edge ``a`` with a fabric latency of ``L`` cycles is free for its next AW at ``a + L + 3``. With one write every two cycles the ``N`` entries turn over every ``2N`` cycles, so the block sustains one W beat a cycle up to ``L`` = ``2N - 3`` (61 cycles at ``N`` = 32, 93 at 48).
 
-A B transfer whose ID has no busy entry (including IDs of ``N`` and above) raises ``EVENTS.UNKNOWN_ID`` at ``t + 1`` and changes no table. SLVERR and DECERR raise ``EVENTS.AXI_ERROR`` and otherwise act as OKAY.
+A header line from the bypass queue has ``bypass`` set in its entry, and its response sets no ``done`` bit, because the tile has no slot. A B transfer whose ID has no busy entry (including IDs of ``N`` and above) raises ``EVENTS.UNKNOWN_ID`` at ``t + 1`` and changes no table. SLVERR and DECERR raise ``EVENTS.AXI_ERROR`` and otherwise act as OKAY.
 
 Stalls and bypasses
 -------------------
@@ -144,41 +201,47 @@ These are the only stalls and bypasses of the pipeline.
      - rule
    * - stall
      - GR
-     - replay on ``overlap``, on ``fits_release`` or ``fits_drain`` false, or on no free slot for a tile's first superblock
+     - replay for the reasons under Run path
+   * - stall
+     - drain
+     - waits while the payload request queue is full
+   * - stall
+     - HS
+     - waits while HL to HD and the request queue hold 4 header lines, and for a slot while bank 0 has a data read or a waiting write
    * - stall
      - HD
-     - replay on a pending write to the header line, a pending payload write of the tile, an older header to the same line still in flight, or a full header write request register that WI does not empty in the same cycle
+     - replay on a pending write to the header line, a pending payload write of the tile, or an older header to the same line in HD or the request queue
    * - stall
-     - WI
-     - waits while the AW port register is full and ``axi_awready`` is 0, or no entry is free
+     - WL
+     - waits while no entry is free, the write-job queue is full, or the AW port register is full and ``axi_awready`` is 0
    * - bypass
      - RD, HR
      - a match of an entry freed since CM or HC is dropped by ANDing with the current ``busy``
    * - bypass
      - HC, HR
-     - the header line is compared with older header lines in HD and in WI, which take their entries after the compare has read the table
+     - the header line is compared with older header lines in HD and in the request queue, which take their entries after the compare has read the table
    * - bypass
-     - CM
+     - PL
      - ``drain`` stands for every payload line of an older run that takes its entry after the compare has read the table
    * - bypass
-     - header path
-     - a fully cleared tile without a slot goes from the bypass register straight to HS
+     - GR, header path
+     - a fully cleared tile without a slot goes through the bypass queue to HS
 
-The compare of a header line with older headers in HD and WI is the allocator's version of the intra-group check of a superscalar renamer (*CS152 Lecture 13: OoO 2*, section 1, "Superscalar Register Renaming"). An older request in flight has not yet reached the table, so the younger one compares against it directly.
+The compare of a header line with older headers in HD and the request queue is the allocator's version of the intra-group check of a superscalar renamer (*CS152 Lecture 13: OoO 2*, section 1, "Superscalar Register Renaming"). An older request in flight has not yet reached the table, so the younger one compares against it directly. HC alone cannot see an older header one stage ahead in HR, which is why HR compares again.
 
 Configuration
 -------------
 
-A commit's ``release`` is written into the allocator in the cycle that the commit is taken, also in the middle of a tile, and the next CM uses it. A stalled run sees it at its next retry, within four cycles. ``release`` only moves forward, so a run checked against the older value is at worst replayed once more.
+A commit's ``release`` is registered once in the allocator and read by the next PL, also in the middle of a tile. A stalled run sees it at its next retry. ``release`` only moves forward, so a run checked against the older value is at worst replayed once more.
 
 ``head``, ``head_granted`` and ``drain`` are loaded from the pool pointer register only by a commit with ``LOAD_HEAD``, at a tile boundary, and software gives one only while ``STATUS.IDLE`` is 1, when the pipeline, the drain and the table are empty. A commit without ``LOAD_HEAD`` never touches them.
 
-``HEAD`` reports ``head_granted``, never ``head``. Software may release up to the value that it reads, and a replay can move ``head`` back behind lines that it had already placed, so a report of ``head`` could let ``release`` pass the pool pointer. The model holds software's releases to ``head_granted`` for the same reason.
+``HEAD`` reports ``head_granted``, the pointer after the last granted run, never ``head``. Software may release up to the value that it reads, and a replay can move ``head`` back behind lines that it had already placed, so a report of ``head`` could let ``release`` pass the pool pointer. The model holds software's releases to ``head_granted`` for the same reason.
 
 Throughput
 ----------
 
-A run of ``lines`` lines is granted in one GR cycle and issued as ``lines`` line writes, each two W beats. Header lines take one WI cycle each. With ``L <= 2N - 3`` an entry is always free when WI needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. A replay costs four cycles of the run path, which the allocation queue and the packing buffers hide while the drain is busy.
+A run of ``lines`` lines is granted in one GR cycle and sent as ``lines`` line writes, each two W beats. Header lines take one WL cycle each. With ``L <= 2N - 3`` an entry is always free when WL needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. Such a stream uses the bypass queue whenever no slot tile waits, and otherwise its slots turn over with the header line latency. A replay costs four cycles of the run path, which the allocation queue, the run queue and the packing buffers hide while the drain is busy.
 
 Pool and header areas
 ---------------------
@@ -188,7 +251,34 @@ Runs and header lines are compared with every entry, but the in-flight bypasses 
 Models
 ------
 
-The write protocol and this pipeline are checked in Murphi by ``make model``, which runs rumur on ``model/murphi/writes.m`` and ``model/murphi/allocator.m``, compiles each verifier with ``-O2 -mcx16`` and fails on any assertion, invariant, unreached cover or deadlock. Both models use the smallest sizes at which requests collide: 2 pending entries, a pool of 4 lines, 2 header line positions, 2 slots, 3 tiles and runs of 1 or 2 lines, so that a run can wrap onto lines that are still pending or not yet issued, and two tiles can share a header line.
+The write protocol and this pipeline are checked in Murphi by ``make model``, which runs rumur on ``model/murphi/writes.m`` and ``model/murphi/allocator.m``, compiles each verifier with ``-O2 -mcx16`` and fails on any assertion, invariant, unreached cover or deadlock. Both models use the smallest sizes at which requests collide: 2 pending entries, a pool of 4 lines, 2 header line positions, 2 slots, 3 tiles and runs of 1 or 2 lines, so that a run can wrap onto lines that are still pending or not yet sent, and two tiles can share a header line.
+
+``allocator.m`` steps the pipeline edge by edge with every table and queue, and cuts each queue to the smallest depth at which it fills with three tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - depth in the RTL
+     - depth in the model
+   * - allocation queue
+     - 8
+     - not bounded, 3 tiles
+   * - run queue
+     - 8
+     - 1
+   * - payload request queue
+     - 2
+     - 2
+   * - bypass queue
+     - 8
+     - 2
+   * - header lines in HL to HD and the request queue
+     - 4
+     - 2
+   * - write-job queue
+     - 4
+     - 1
 
 .. list-table::
    :header-rows: 1
@@ -200,28 +290,29 @@ The write protocol and this pipeline are checked in Murphi by ``make model``, wh
    * - ``writes.m``, the messages
      - AW, W and B between the block and a fabric that lands writes and answers in any order across IDs, error responses, unknown IDs, pool wrap and release, slots
      - 17,057,630
-     - 171 s
+     - 172 s
    * - ``allocator.m``, the pipeline
-     - the run path, header path, write issue and B path above, edge by edge, with every table
-     - 7,493,881
-     - 164 s
+     - the run path, drain, header path, header cache bank, write launch, write-job queue and B path above, edge by edge
+     - 9,162,983
+     - 154 s
 
-Both check ownership (no AW to a line with a pending write, no run over an unissued or pending line, one owner per slot), data (when every tile is done, each pool line holds the tile that was last granted it and each header line the latest tile at that position), order (no header line before every payload response of its tile, header lines in tile order) and deadlock. In ``writes.m`` every receiver switches on its own state and any message that the state does not expect is an error, and a state from which no tile can finish is a deadlock because the run restarts once every tile is done. In ``allocator.m`` a clock edge is always possible, so a watchdog fails when six edges pass without progress while the pool is fully released and the fabric holds no write. Its cover properties show that an entry is reused three edges after its response, that ``head`` advances on two edges in a row, that a fully cleared tile takes a slot while an older header waits, and that a run is replayed for the drain limit.
+Both check ownership (no AW to a line with a pending write, no run over an unsent or pending line, one owner per slot), data (when every tile is done, each pool line holds the tile that was last granted it and each header line the latest tile at that position) and order (no header line before every payload response of its tile, header lines in tile order), and both check for deadlock. In ``writes.m`` every receiver switches on its own state and any message that the state does not expect is an error, and a state from which no tile can finish is a deadlock because the run restarts once every tile is done. In ``allocator.m`` a clock edge is always possible, so a watchdog fails when eight edges pass without progress while the pool is fully released, the W channel fetches and the fabric holds no write. Eight edges allow for a run whose PL read ``release`` just before a commit, which is granted on the seventh edge after the commit. Its header lines carry the tile that the header cache row held when the W channel fetched it, so a slot that is written or taken again too early shows in the data check. Its cover properties show that an entry is reused three edges after its response (a state from which that follows), that ``head`` advances on two edges in a row, that a fully cleared tile takes a slot while an older header waits, that a run is replayed for the drain limit, that the bypass queue fills, that a grant waits for a full run queue, and that HS waits for the request queue.
 
 The models leave out the following.
 
-- Each tile is a single entry, either one run of 1 or 2 lines or a fully cleared tile. Tiles of several superblocks, superblock order within a tile and fully cleared superblocks in a tile with a payload are not modelled.
-- ``allocator.m`` holds ``axi_awready`` at 1, models the W channel's backpressure as an input that lets write issue take a line or not, and lands each write at its B transfer. Unknown IDs and error responses are only in ``writes.m``.
-- ``writes.m`` issues W after AW and has no ``LOAD_HEAD``. ``allocator.m`` loads ``head`` only before the first tile.
+- Each tile is a single entry, either one run of 1 or 2 lines or a fully cleared tile. Tiles of several superblocks, superblock order within a tile and fully cleared superblocks in a tile with a payload are not modelled, so the model has one header cache bank, which stands for bank 0 and the owner records with their write registers.
+- ``allocator.m`` holds ``axi_awready`` at 1, so the AW port register never holds a write back and the early write of a free entry's fields is not visible. The model writes the fields with ``busy``.
+- The W channel of ``allocator.m`` is an input that fetches the oldest job's data in any cycle, one job a fetch, where the RTL fetches one beat a cycle. With the write-job queue cut to 1, WL launches at most every other cycle. Each write lands at its B transfer, which the fabric gives only after the fetch. Unknown IDs and error responses are only in ``writes.m``.
+- ``writes.m`` sends W after AW and has no ``LOAD_HEAD``. ``allocator.m`` loads ``head`` only before the first tile.
 - The first tile of ``allocator.m`` takes header position 0, because the positions are symmetric.
 - Throughput is not modelled. It is measured by the bench.
 
-A copy of ``allocator.m`` that reads ``drain`` in RD, one cycle after the table, also passed at these sizes, so the models do not show that both reads must share a cycle. The specification keeps them in CM because the argument under Run path needs it.
+A copy of ``allocator.m`` in which HS reads the header line without waiting for bank 0's write register passed at these sizes, because a stale read needs three slots at once. The same copy with 3 slots and runs of 1 line fails, as listed below, so the wait stays.
 
 Findings and decisions
 ----------------------
 
-Each counterexample below was found by a model with the rule removed or changed, and the rule is now part of this specification.
+Each counterexample below was found by ``allocator.m``, or by ``writes.m`` where named, with the rule removed or changed, and the rule is part of this specification.
 
 .. list-table::
    :header-rows: 1
@@ -229,34 +320,42 @@ Each counterexample below was found by a model with the rule removed or changed,
    * - model
      - without
      - counterexample
-   * - ``writes.m``
-     - the drain limit
-     - Tile 0 takes line 0 and tile 1 lines 1 and 2. Software releases up to ``head`` before tile 1's lines are written. Tile 2's two-line run wraps to lines 0 and 1 and is granted over tile 1's unissued line 1, and both writes to line 1 become pending together.
-   * - ``writes.m``
-     - the run compare
-     - A run wraps onto a released line whose write has no response yet, and a second write to that line is issued while the first is pending. With that assertion also removed, the data check fails, because the fabric may land the older write last.
    * - ``writes.m``, ``allocator.m``
-     - the header line compare, and in ``allocator.m`` only the compare with older headers in HD and WI
-     - Two fully cleared tiles at one position follow each other, and the second header line is issued while the first is pending. In ``allocator.m`` this happens because the second header's compare reads the table before the first takes its entry. With the assertion also removed, the data check of ``writes.m`` fails, because the fabric may land the older header last.
+     - the drain limit
+     - Tile 1 takes lines 1 and 2, and software releases up to ``HEAD`` before they are sent. Tile 2's two-line run wraps to lines 0 and 1 and is granted over tile 1's unsent line 1.
+   * - ``writes.m``, ``allocator.m``
+     - the run compare
+     - A run wraps onto a released line whose write has no response yet, and a second write to that line is launched while the first is pending. With that assertion also removed, the data check of ``writes.m`` fails, because the fabric may land the older write last.
+   * - ``writes.m``, ``allocator.m``
+     - the header line compare, and in ``allocator.m`` only the compare with older headers in HD and the request queue
+     - Two tiles at one position follow each other, and the second header line is launched while the first is pending, because the second header's compare reads the table before the first takes its entry.
+   * - ``allocator.m``
+     - only the second compare with older headers in HR
+     - Two tiles at one header line are selected by HS in consecutive cycles. When the younger is in HC the older is in HR, which HC does not see, and the younger passes HD right behind the older, so both writes to the line are pending together.
    * - ``writes.m``, ``allocator.m``
      - the slot compare of the header path
      - A tile's header line is written while one of its payload writes still waits for its response.
    * - ``allocator.m``
-     - in-order slot retirement
-     - Tile 0 takes slot 0, and the fully cleared tile 1 takes slot 1 because tile 0's header waits. Tile 1's header response comes first and frees slot 1, and ``alloc``, now at slot 0, hands tile 0's slot to tile 2.
+     - the payload request queue in the ``sent`` pointer
+     - Tile 1's second line waits in the payload request queue while the drain and the run queue are empty, so ``sent`` moves past tile 1. Its header passes HD and is launched before that line.
    * - ``allocator.m``
-     - the bypass register's condition on the header path
-     - Two fully cleared tiles arrive back to back. The second finds no slot waiting while the first is still in the bypass register, and both claim it.
+     - the condition ``send`` = ``alloc`` for the bypass queue
+     - Tiles 0 and 1 take slots, and the fully cleared tile 2 goes to the bypass queue while tile 0's header is still in the header path. HS serves the bypass queue first, and tile 2's header line is launched before tile 0's.
+   * - ``allocator.m`` with 3 slots and runs of 1 line
+     - the wait of HS for bank 0's write register
+     - Tile 0 has a payload and takes slot 0, and the fully cleared tiles 1 and 2 take slots 1 and 2, each because the tile before waits. Tile 2 is granted as tile 1 passes HD. In the next cycle the W channel reads tile 0's header data, so tile 2's bank 0 write waits. In the cycle after, tile 2 is sent and HS reads its header line while the write is still waiting, and gets the slot's old contents.
    * - ``allocator.m``
      - the restore of ``head`` on a replay
-     - ``head`` keeps the value that the cancelled younger runs gave it, and the replayed run is placed from there. In the counterexample the tiles then never finish although software has released the whole pool (watchdog).
+     - Tile 1 takes lines 0 and 1, and tile 2 is placed at lines 2 and 3, finds no room and is replayed. ``head`` keeps the value 0 that tile 2's placement gave it, so the retry places tile 2 at lines 0 and 1, and both room terms see an empty pool because ``head`` has come round to ``release`` and ``drain``. Tile 2 is granted over tile 1's unsent lines.
 
 These points had to be decided while writing the models:
 
-- A run stops at the nearer of ``release`` and ``drain``. Software may release lines that the block has not yet written, and the interface specification allows it, so the block protects its own unissued lines instead of relying on software.
+- A run stops at the nearer of ``release`` and ``drain``. Software may release lines that the block has not yet written, and the interface specification allows it, so the block protects its own unsent lines instead of relying on software.
 - A stall replays the run path from GR rather than holding PL, because the checks take three cycles and ``head`` must still advance once a cycle.
-- Slots retire in ring order behind ``done`` bits, and a fully cleared tile uses the bypass register only while no older header is in the ring, the bypass register or the header path.
-- The header path replays when the header write request register is full and is not taken in the same cycle.
+- ``release`` and ``drain`` may be read before the table, never after it.
+- Slots retire in ring order behind ``done`` bits. A fully cleared tile uses the bypass queue only while no slot tile waits before ``send``, and HS serves the bypass queue first.
+- ``sent`` counts a tile as sent only when none of its lines is left in the payload request queue, the drain register or the run queue.
+- A header line in HR is compared again with HD and the request queue, because HC cannot see the stage ahead of it.
 - ``STATUS.POOL_STALL`` reflects only waits for ``release`` or a slot, the waits that software can end.
 - A matched entry that is freed while a compare is in flight is dropped at RD or HR. This saves a replay and is not needed for safety.
 
@@ -273,22 +372,28 @@ Every counterexample is a case that the testbench must run. The bench checks eac
      - expected
    * - early release over unwritten lines
      - pool of 4 lines, tiles with one- and two-line superblocks, ``release`` committed up to ``HEAD`` while a tile's lines are still queued, next run wrapping onto them
-     - the run waits until those lines are issued, and memory matches the model
+     - the run waits until those lines are sent, and memory matches the model
    * - early release over pending lines
      - as above with the B responses of the wrapped lines held back and then given in reverse order
      - no AW to those lines before their responses, and memory matches the model
    * - two tiles, one header line
-     - two fully cleared tiles with the same tile number back to back, and a tile with no cleared subblock followed by a fully cleared one at the same position, header responses reordered
+     - two fully cleared tiles with the same tile number back to back, two tiles with payloads and the same tile number back to back, and a tile with no cleared subblock followed by a fully cleared one at the same position, header responses reordered
      - one pending write per header line at a time, and the header line ends with the later tile
    * - header after payload responses
      - payload responses delayed and reordered across IDs
      - every header AW follows the last payload B of its tile
+   * - header behind a queued payload line
+     - ``axi_wready`` low so that the write-job queue fills while a tile's last payload line waits in front of WL, then released
+     - the tile's header AW follows the AW of that line
    * - slot retire order
      - one tile's header response held back while 256 or more later tiles are sent
      - allocation stalls with ``POOL_STALL`` once the ring reaches the held slot, and resumes when the response arrives, with memory matching the model
    * - fully cleared tiles behind a payload tile
-     - a tile with a payload, then fully cleared tiles back to back at mixed positions
-     - header lines in tile order
+     - a tile with a payload, then fully cleared tiles back to back at mixed positions, with ``axi_awready`` low for stretches so that the header path and the request queue stay full
+     - header lines in tile order, and the bypass queue fills without loss
+   * - header cache bank contention
+     - a tile with a payload followed by fully cleared tiles back to back, with ``axi_wready`` patterns that move the header data reads across the cycles after each grant
+     - grants replay and go on, and every header line is written at its own tile's address with its own tile's fields
    * - replay and release in mid-tile
      - pool exhausted during a tile, ``release`` committed in the middle of the next tile
      - the stall ends, ``HEAD`` never skips lines, and memory matches the model

@@ -230,7 +230,7 @@ Superblocks are allocated in order, tile after tile, once each superblock's payl
 - starts at ``head`` if ``head + L <= pool_base + pool_size``, and needs ``L <= free``. ``head`` then becomes ``head + L``, or ``pool_base`` where that equals the pool's end.
 - Otherwise starts at ``pool_base``, and needs ``pool_base + pool_size - head + L <= free``, since the lines skipped at the pool's end count as used. ``head`` then becomes ``pool_base + L``.
 
-A run also needs a free slot (below) for the first superblock of its tile, waits while any pending write (below) is to one of its lines, and waits while one of its lines belongs to an earlier run whose writes have not all been issued (this shows only as timing). Header lines must lie outside the pool, which the block does not check. While a run waits for ``release`` to make room or for a slot, ``STATUS.POOL_STALL`` is 1, and ``EVENTS.POOL_EMPTY`` is set when such a wait begins. The wait stops the tile sequencer and, through the queues, ``tb_ready`` and ``cmp_ready``. It ends as soon as a new ``release`` is committed, also in the middle of a tile.
+A run also needs a free slot (below) for the first superblock of its tile, waits while any pending write (below) is to one of its lines, and waits while one of its lines belongs to an earlier run whose writes have not all been sent (this shows only as timing). Header lines must lie outside the pool, which the block does not check. While a run waits for ``release`` to make room or for a slot, ``STATUS.POOL_STALL`` is 1, and ``EVENTS.POOL_EMPTY`` is set when such a wait begins. The wait stops the tile sequencer and, through the queues, ``tb_ready`` and ``cmp_ready``. It ends as soon as a new ``release`` is committed, also in the middle of a tile.
 
 Slots
 -----
@@ -247,9 +247,9 @@ A superblock's payload lines are written in increasing address order, and superb
 Pending writes
 --------------
 
-The pending-write table has ``N`` entries. An entry is taken at an AW transfer and carries the write's line address, its slot and its ID, ``awid`` = the entry number. It is freed by the B transfer with that ID, whatever ``bresp`` says. No AW is issued to a line that has a pending write: a run waits while any of its lines is pending, and a header line write waits while its line is pending. This holds even where software released those lines early, and because the fabric may complete writes with different IDs out of order.
+The pending-write table has ``N`` entries. An entry is taken at an AW transfer and carries the write's line address, its slot and its ID, ``awid`` = the entry number. It is freed by the B transfer with that ID, whatever ``bresp`` says. No AW is sent to a line that has a pending write: a run waits while any of its lines is pending, and a header line write waits while its line is pending. This holds even where software released those lines early, and because the fabric may complete writes with different IDs out of order.
 
-An entry freed by a B transfer at clock edge ``t`` can be taken again by an AW transfer at edge ``t + 3`` at the earliest (the turnaround ``k`` = 3). With every entry busy and a fabric latency of ``L`` cycles from the AW transfer to the B transfer, the block issues one write every two cycles, and so one beat a cycle, when ``L <= 2N - 3`` (61 cycles for ``N`` = 32).
+An entry freed by a B transfer at clock edge ``t`` can be taken again by an AW transfer at edge ``t + 3`` at the earliest (the turnaround ``k`` = 3). With every entry busy and a fabric latency of ``L`` cycles from the AW transfer to the B transfer, the block sends one write every two cycles, and so one beat a cycle, when ``L <= 2N - 3`` (61 cycles for ``N`` = 32).
 
 Write responses
 ---------------

@@ -39,7 +39,7 @@ module fce_alloc
     input  logic                   header_line_ready,
     input  logic [LINE_WIDTH-1:0]  header_line_data,
 
-    // write issue to the axi unit
+    // write launch to the axi unit
     output logic                   aw_load,
     output logic [5:0]             aw_id,
     output logic [LINE_WIDTH-1:0]  aw_line,
@@ -119,8 +119,8 @@ module fce_alloc
   // slot ring
   slot_pointer_t alloc_pointer;
   slot_pointer_t retire_pointer;
-  slot_pointer_t issue_pointer;
-  slot_pointer_t issued_pointer;
+  slot_pointer_t send_pointer;
+  slot_pointer_t sent_pointer;
   slot_pointer_t peek_pointer;
   logic [255:0]  slot_done;
   slot_pointer_t tile_pointer;
@@ -556,7 +556,7 @@ module fce_alloc
       run_tile[run_write[2:0]] <= grant_tile;
     end
 
-  // drain: payload lines of granted runs in order, up to two requests ahead of write issue
+  // drain: payload lines of granted runs in order, up to two requests ahead of write launch
   logic          drain_busy;
   line_t         drain_line;
   logic [5:0]    drain_left;
@@ -624,30 +624,30 @@ module fce_alloc
     else if (payload_take && payload_end[payload_read[0]])
       drain_pointer <= payload_next[payload_read[0]];
 
-  // a tile is issued once it is wholly granted and none of its payload lines waits before write issue
+  // a tile is sent once it is wholly granted and none of its payload lines waits before write launch
   slot_pointer_t granted_pointer;
 
   always_ff @(posedge clk)
     if (!reset_n) begin
       granted_pointer <= '0;
-      issued_pointer <= '0;
+      sent_pointer <= '0;
     end else begin
       if (grant && !grant_bypass && grant_last)
         granted_pointer <= granted_pointer + 1'b1;
       if (payload_count != 2'd0)
-        issued_pointer <= payload_tile[payload_read[0]];
+        sent_pointer <= payload_tile[payload_read[0]];
       else if (drain_busy)
-        issued_pointer <= drain_tile;
+        sent_pointer <= drain_tile;
       else if (run_available)
-        issued_pointer <= run_tile[run_read[2:0]];
+        sent_pointer <= run_tile[run_read[2:0]];
       else
-        issued_pointer <= granted_pointer;
+        sent_pointer <= granted_pointer;
     end
 
   // bypass queue for fully cleared tiles without a slot
   logic [BYPASS_BITS:0] bypass_write;
   logic [BYPASS_BITS:0] bypass_peek;
-  logic [BYPASS_BITS:0] bypass_issue;
+  logic [BYPASS_BITS:0] bypass_send;
   logic [BYPASS_BITS:0] bypass_read;
   logic [93:0] bypass_queue_fields [BYPASS_DEPTH];
   line_t       bypass_queue_line [BYPASS_DEPTH];
@@ -687,7 +687,7 @@ module fce_alloc
   line_t      decide_line;
   logic       decide_hit;
 
-  // header requests waiting for write issue
+  // header requests waiting for write launch
   logic [2:0] request_write;
   logic [2:0] request_read;
   logic [2:0] request_count;
@@ -714,7 +714,7 @@ module fce_alloc
       + {2'd0, decide_valid} + request_count;
   assign header_credit = header_in_flight < 3'(HEADER_DEPTH);
   assign select_from_bypass = bypass_peek != bypass_write;
-  assign select_from_slot = !select_from_bypass && peek_pointer != issued_pointer;
+  assign select_from_slot = !select_from_bypass && peek_pointer != sent_pointer;
   assign select_take = !header_flush && header_credit
       && (select_from_bypass || (select_from_slot && header_line_ready));
   assign header_line_read = !header_flush && header_credit && select_from_slot;
@@ -725,8 +725,8 @@ module fce_alloc
       peek_pointer <= '0;
       bypass_peek <= '0;
     end else if (header_flush) begin
-      peek_pointer <= issue_pointer;
-      bypass_peek <= bypass_issue;
+      peek_pointer <= send_pointer;
+      bypass_peek <= bypass_send;
     end else if (select_take) begin
       if (select_from_bypass)
         bypass_peek <= bypass_peek + 1'b1;
@@ -805,13 +805,13 @@ module fce_alloc
       request_write <= '0;
       request_read <= '0;
       header_waiting <= 1'b0;
-      bypass_issue <= '0;
+      bypass_send <= '0;
     end else begin
       request_write <= request_write + {2'd0, request_push};
       request_read <= request_read + {2'd0, request_pop};
       header_waiting <= request_count + {2'd0, request_push} - {2'd0, request_pop} != 3'd0;
       if (request_push && decide_bypass)
-        bypass_issue <= bypass_issue + 1'b1;
+        bypass_send <= bypass_send + 1'b1;
     end
 
   always_ff @(posedge clk)
@@ -821,7 +821,7 @@ module fce_alloc
       request_bypass[request_write[1:0]] <= decide_bypass;
     end
 
-  // WI write issue, header lines first
+  // WL write launch, header lines first
   logic                       entry_available;
   logic [$clog2(ENTRIES)-1:0] free_entry;
   logic                       want;
@@ -905,32 +905,32 @@ module fce_alloc
   // slot ring pointers, with the grant's two slot flags kept as registers
   slot_pointer_t alloc_next;
   slot_pointer_t retire_next;
-  slot_pointer_t issue_next;
+  slot_pointer_t send_next;
   logic          retire_step;
 
-  assign retire_step = retire_pointer != issue_pointer && slot_done[retire_pointer[7:0]];
+  assign retire_step = retire_pointer != send_pointer && slot_done[retire_pointer[7:0]];
   assign alloc_next = alloc_pointer + {8'd0, grant && grant_needs_slot};
   assign retire_next = retire_pointer + {8'd0, retire_step};
-  assign issue_next = issue_pointer + {8'd0, request_push && !decide_bypass};
+  assign send_next = send_pointer + {8'd0, request_push && !decide_bypass};
 
   always_ff @(posedge clk)
     if (!reset_n) begin
       alloc_pointer <= '0;
       retire_pointer <= '0;
-      issue_pointer <= '0;
+      send_pointer <= '0;
       slot_done <= '0;
       slot_free <= 1'b1;
       slot_waiting <= 1'b0;
     end else begin
       alloc_pointer <= alloc_next;
       retire_pointer <= retire_next;
-      issue_pointer <= issue_next;
+      send_pointer <= send_next;
       if (retire_step)
         slot_done[retire_pointer[7:0]] <= 1'b0;
       if (slot_done_valid)
         slot_done[slot_done_slot] <= 1'b1;
       slot_free <= !(alloc_next[8] != retire_next[8] && alloc_next[7:0] == retire_next[7:0]);
-      slot_waiting <= alloc_next != issue_next;
+      slot_waiting <= alloc_next != send_next;
     end
 
   // bypass entries leave once their header data has gone to the write channel

@@ -2,7 +2,7 @@ module fce_axi_wr (
     input  logic          clk,
     input  logic          reset_n,
 
-    // write issue from the allocator
+    // write launch from the allocator
     input  logic          aw_load,
     input  logic [5:0]    aw_id,
     input  logic [33:0]   aw_line,

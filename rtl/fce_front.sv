@@ -107,7 +107,7 @@ module fce_front
   logic [63:0]           synth_color;
   logic [63:0]           synth_pattern;
   logic                  synth_wide;
-  logic                  chunk_issue;
+  logic                  chunk_send;
   logic                  chunk_beat;
   logic [255:0]          chunk_beat_data;
   logic [5:0]            chunk_beat_bytes;
@@ -155,7 +155,7 @@ module fce_front
       .synth_color               (synth_color),
       .synth_pattern             (synth_pattern),
       .synth_wide                (synth_wide),
-      .chunk_issue               (chunk_issue),
+      .chunk_send               (chunk_send),
       .chunk_beat                (chunk_beat),
       .chunk_beat_data           (chunk_beat_data),
       .chunk_beat_bytes          (chunk_beat_bytes),
@@ -211,7 +211,7 @@ module fce_front
   fce_packer packer (
       .clk                       (clk),
       .reset_n                   (reset_n),
-      .chunk_issue               (chunk_issue),
+      .chunk_send               (chunk_send),
       .chunk_beat                (chunk_beat),
       .chunk_beat_data           (chunk_beat_data),
       .chunk_beat_bytes          (chunk_beat_bytes),

@@ -5,7 +5,7 @@ module fce_packer
     input  logic                  reset_n,
 
     // chunk from the sequencer
-    input  logic                  chunk_issue,
+    input  logic                  chunk_send,
     input  logic                  chunk_beat,
     input  logic [255:0]          chunk_beat_data,
     input  logic [5:0]            chunk_beat_bytes,
@@ -108,16 +108,16 @@ module fce_packer
     if (padding) begin
       low_sum = pad_sum;
       chunk_mask = byte_range(fill[5:0], 6'd0);
-    end else if (chunk_issue && chunk_run_first && chunk_beat) begin
+    end else if (chunk_send && chunk_run_first && chunk_beat) begin
       low_sum = lead_beat_sum;
       chunk_mask = byte_range(fill[5:0], lead_beat_end);
-    end else if (chunk_issue && chunk_run_first) begin
+    end else if (chunk_send && chunk_run_first) begin
       low_sum = lead_sum;
       chunk_mask = byte_range(fill[5:0], lead_end);
-    end else if (chunk_issue && chunk_trail) begin
+    end else if (chunk_send && chunk_trail) begin
       low_sum = beat_trail_sum;
       chunk_mask = byte_range(fill[5:0], beat_trail_end);
-    end else if (chunk_issue) begin
+    end else if (chunk_send) begin
       low_sum = beat_sum;
       chunk_mask = byte_range(fill[5:0], beat_end);
     end else begin
@@ -125,12 +125,12 @@ module fce_packer
       chunk_mask = 64'd0;
     end
 
-  assign chunk_any = padding || chunk_issue;
+  assign chunk_any = padding || chunk_send;
   assign carry = low_sum[6:5];
   assign move = pending_beats != 2'd0 || carry != 2'd0;
   assign fill_beat_next = fill[14:5] + 10'(carry);
   assign fill_next = {fill_beat_next, low_sum[4:0]};
-  assign close = advance && (padding || (chunk_issue && chunk_last && fill_next[5:0] == 6'd0));
+  assign close = advance && (padding || (chunk_send && chunk_last && fill_next[5:0] == 6'd0));
 
   // the record of a closed superblock is written a cycle later from the registered position, which keeps the late
   // close decision off the record registers
@@ -157,7 +157,7 @@ module fce_packer
       fill <= fill_next;
       pending_beats <= pending_beats_next;
       pending_low <= pending_beats_next == 2'd0 || (pending_beats_next == 2'd1 && low_sum[4:0] == 5'd0);
-      padding <= !padding && chunk_issue && chunk_last && fill_next[5:0] != 6'd0;
+      padding <= !padding && chunk_send && chunk_last && fill_next[5:0] != 6'd0;
     end
 
   always_ff @(posedge clk)
@@ -175,9 +175,9 @@ module fce_packer
   assign run_phase = chunk_run_first ? fill[2:0] : beat_end[2:0];
 
   always_comb
-    if (chunk_issue && chunk_run_first)
+    if (chunk_send && chunk_run_first)
       run_mask = byte_range(fill[5:0], lead_end);
-    else if (chunk_issue && chunk_trail)
+    else if (chunk_send && chunk_trail)
       run_mask = byte_range(beat_end, beat_trail_end);
     else
       run_mask = 64'd0;
@@ -232,7 +232,7 @@ module fce_packer
   always_ff @(posedge clk)
     if (advance) begin
       staged_beat <= beat_rotation[6];
-      staged_beat_valid <= chunk_issue && chunk_beat;
+      staged_beat_valid <= chunk_send && chunk_beat;
       staged_pattern <= run_rotation[3];
       staged_run_bytes <= run_mask;
       staged_chunk_bytes <= chunk_mask;

@@ -55,11 +55,11 @@ module fce_payload_queue (
   logic [7:0] stored;
   logic [7:0] stored_next;
   logic       read_allowed;
-  logic       read_issue;
+  logic       read_start;
 
   // the ready leaves out a read in the same cycle, which costs one entry and keeps the sequencer off its path
-  assign read_issue = stored != 8'd0 && read_allowed;
-  assign stored_next = stored + 8'(transfer) - 8'(read_issue);
+  assign read_start = stored != 8'd0 && read_allowed;
+  assign stored_next = stored + 8'(transfer) - 8'(read_start);
 
   always_ff @(posedge clk)
     if (!reset_n) begin
@@ -70,7 +70,7 @@ module fce_payload_queue (
     end else begin
       if (transfer)
         write_pointer <= write_pointer + 7'd1;
-      if (read_issue)
+      if (read_start)
         read_pointer <= read_pointer + 7'd1;
       stored <= stored_next;
       cmp_ready <= configured && !halt && stored + 8'(transfer) < 8'd128;
@@ -85,7 +85,7 @@ module fce_payload_queue (
         .write_enable  (transfer),
         .write_address (write_pointer),
         .write_data    (cmp_data[64*m +: 64]),
-        .read_enable   (read_issue),
+        .read_enable   (read_start),
         .read_address  (read_pointer),
         .read_data     (data_read[64*m +: 64])
     );
@@ -101,7 +101,7 @@ module fce_payload_queue (
 
   // read with the macro so that both reach the landing register together
   always_ff @(posedge clk)
-    if (read_issue)
+    if (read_start)
       sideband_read <= sideband[read_pointer];
 
   // oldest entry
@@ -112,11 +112,11 @@ module fce_payload_queue (
   fce_queue_head #(
       .WIDTH          (256 + SIDEBAND),
       .BUFFER_ENTRIES (2),
-      .ISSUE_ON_TAKE  (1'b1)
+      .START_ON_TAKE  (1'b1)
   ) head (
       .clk          (clk),
       .reset_n      (reset_n),
-      .read_issue   (read_issue),
+      .read_start   (read_start),
       .read_data    ({data_read, sideband_read}),
       .read_allowed (read_allowed),
       .head_valid   (beat_valid),

@@ -1,13 +1,13 @@
 module fce_queue_head #(
     parameter int WIDTH = 64,
     parameter int BUFFER_ENTRIES = 2,
-    parameter bit ISSUE_ON_TAKE = 1'b1
+    parameter bit START_ON_TAKE = 1'b1
 ) (
     input  logic             clk,
     input  logic             reset_n,
 
-    // memory read, issued by the owner of the queue
-    input  logic             read_issue,
+    // memory read, started by the owner of the queue
+    input  logic             read_start,
     input  logic [WIDTH-1:0] read_data,
     output logic             read_allowed,
 
@@ -28,7 +28,7 @@ module fce_queue_head #(
       macro_valid <= 1'b0;
       landing_valid <= 1'b0;
     end else begin
-      macro_valid <= read_issue;
+      macro_valid <= read_start;
       landing_valid <= macro_valid;
     end
 
@@ -86,12 +86,12 @@ module fce_queue_head #(
     if (keep_landing)
       buffer_data[buffer_last] <= landing_data;
 
-  // a new read may issue only if everything in flight still fits without another take. Without the take term
+  // a new read may start only if everything in flight still fits without another take. Without the take term
   // the decision comes from flops, and one more buffer entry keeps one read a cycle.
   logic [2:0] in_flight;
 
   assign in_flight = 3'(head_valid) + 3'(buffer_count) + 3'(landing_valid) + 3'(macro_valid);
-  assign read_allowed = in_flight <= 3'(BUFFER_ENTRIES) + 3'(ISSUE_ON_TAKE && head_take);
+  assign read_allowed = in_flight <= 3'(BUFFER_ENTRIES) + 3'(START_ON_TAKE && head_take);
   assign holding = in_flight != 3'd0;
 
 endmodule

@@ -48,11 +48,11 @@ module fce_tile_queue
   logic [6:0] stored;
   logic [6:0] stored_next;
   logic       read_allowed;
-  logic       read_issue;
+  logic       read_start;
 
-  // the ready and the read issue come from flops alone, which costs one entry and keeps the sequencer off both
-  assign read_issue = stored != 7'd0 && read_allowed;
-  assign stored_next = stored + 7'(transfer) - 7'(read_issue);
+  // the ready and the read start come from flops alone, which costs one entry and keeps the sequencer off both
+  assign read_start = stored != 7'd0 && read_allowed;
+  assign stored_next = stored + 7'(transfer) - 7'(read_start);
 
   always_ff @(posedge clk)
     if (!reset_n) begin
@@ -63,7 +63,7 @@ module fce_tile_queue
     end else begin
       if (transfer)
         write_pointer <= write_pointer + 6'd1;
-      if (read_issue)
+      if (read_start)
         read_pointer <= read_pointer + 6'd1;
       stored <= stored_next;
       tb_ready <= configured && !halt && stored + 7'(transfer) < 7'd64;
@@ -78,7 +78,7 @@ module fce_tile_queue
       .write_enable  (transfer),
       .write_address (write_pointer),
       .write_data    (tb_clear),
-      .read_enable   (read_issue),
+      .read_enable   (read_start),
       .read_address  (read_pointer),
       .read_data     (clear_read)
   );
@@ -88,7 +88,7 @@ module fce_tile_queue
       .write_enable  (transfer),
       .write_address (write_pointer),
       .write_data    ({34'd0, superblock_cleared, tb_desc[DESC_TILE_LSB +: DESC_TILE_WIDTH], tb_desc[DESC_SURFACE_LSB +: 2]}),
-      .read_enable   (read_issue),
+      .read_enable   (read_start),
       .read_address  (read_pointer),
       .read_data     (fields_read)
   );
@@ -101,11 +101,11 @@ module fce_tile_queue
   fce_queue_head #(
       .WIDTH          (94),
       .BUFFER_ENTRIES (3),
-      .ISSUE_ON_TAKE  (1'b0)
+      .START_ON_TAKE  (1'b0)
   ) head (
       .clk          (clk),
       .reset_n      (reset_n),
-      .read_issue   (read_issue),
+      .read_start   (read_start),
       .read_data    ({clear_read, fields_read[29:0]}),
       .read_allowed (read_allowed),
       .head_valid   (head_valid),

@@ -34,7 +34,7 @@ module fce_tile_seq
     input  logic                  synth_wide,
 
     // chunk to the packer
-    output logic                  chunk_issue,
+    output logic                  chunk_send,
     output logic                  chunk_beat,
     output logic [255:0]          chunk_beat_data,
     output logic [5:0]            chunk_beat_bytes,
@@ -179,7 +179,7 @@ module fce_tile_seq
 
   assign tile_done = superblock_done && todo == 4'd0;
 
-  assign chunk_issue = take_cleared || take_beat;
+  assign chunk_send = take_cleared || take_beat;
   assign chunk_beat = take_beat || attach_beat;
   assign chunk_beat_data = beat_data;
   assign chunk_beat_bytes = beat_bytes;
@@ -291,7 +291,7 @@ module fce_tile_seq
       active <= 1'b0;
     else if (entry)
       active <= !entry_cleared;
-    else if (chunk_issue && tile_done)
+    else if (chunk_send && tile_done)
       active <= 1'b0;
 
   // the ways the walk can move exclude each other, so the next state is an AND-OR rather than a priority chain.
@@ -305,7 +305,7 @@ module fce_tile_seq
   logic select_hold;
 
   assign select_entry = entry && !entry_cleared;
-  assign select_superblock = chunk_issue && superblock_done && todo != 4'd0;
+  assign select_superblock = chunk_send && superblock_done && todo != 4'd0;
   assign select_now_beat = take_cleared && attach_beat && beat_eop && !superblock_done;
   assign select_now = take_cleared && !(attach_beat && beat_eop) && !superblock_done;
   assign select_next = take_beat && beat_with_run && !superblock_done;

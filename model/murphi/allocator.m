@@ -5,7 +5,15 @@ const
   SLOTS: 2;
   TILES: 3;
   MAX_LINES: 2;
-  WATCHDOG: 6;
+
+  -- queue depths, the RTL's 8, 2, 8, 4 and 4 cut to the smallest that fill with three tiles
+  RUN_DEPTH: 1;
+  PAYLOAD_DEPTH: 2;
+  BYPASS_DEPTH: 2;
+  HEADER_DEPTH: 2;
+  JOB_DEPTH: 1;
+
+  WATCHDOG: 8;
 
 type
   entry_t: 0..ENTRIES - 1;
@@ -19,8 +27,12 @@ type
   tag_t: 0..TILES;
   lines_t: 0..MAX_LINES;
   consumed_t: 0..POOL + MAX_LINES;
+  bypass_count_t: 0..BYPASS_DEPTH;
+  request_count_t: 0..HEADER_DEPTH;
+  job_count_t: 0..JOB_DEPTH;
 
-  tile_state_t: enum { T_QUEUED, T_GRANTED, T_HEADER, T_DONE };
+  -- T_RUN: granted, run in the run queue. T_GRANTED: run taken by the drain, or no run
+  tile_state_t: enum { T_QUEUED, T_RUN, T_GRANTED, T_HEADER, T_DONE };
 
   tile_r: record
     state: tile_state_t;
@@ -28,7 +40,8 @@ type
     position: position_t;
     start: pool_t;
     next: pool_t;
-    issued: lines_t;
+    emitted: lines_t;
+    sent: lines_t;
     has_slot: boolean;
     slot: slot_t;
   end;
@@ -36,57 +49,53 @@ type
   entry_r: record
     busy: boolean;
     line: line_t;
+    slot: slot_t;
     tile: tile_t;
     is_header: boolean;
+    bypass: boolean;
   end;
 
-  -- run path registers after PL, CM and RD
+  -- run path stage registers, with the fits formed in PL where room is read
   run_r: record
     valid: boolean;
     tile: tile_t;
     start: pool_t;
     h0: pool_t;
     next: pool_t;
-    consumed: consumed_t;
-    match: array [entry_t] of boolean;
-    room_release: pool_t;
-    room_drain: pool_t;
-    overlap: boolean;
     fits_release: boolean;
     fits_drain: boolean;
+    match: array [entry_t] of boolean;
+    overlap: boolean;
   end;
 
-  -- header path registers after HS, HC and HR
+  -- header path stage registers, tile being what the line read returned
   header_r: record
     valid: boolean;
     tile: tile_t;
     from_bypass: boolean;
-    line_match: array [entry_t] of boolean;
-    slot_match: array [entry_t] of boolean;
-    older_hit: boolean;
+    slot: slot_t;
+    match: array [entry_t] of boolean;
+    older: boolean;
     hit: boolean;
   end;
 
   request_r: record
-    valid: boolean;
     tile: tile_t;
+    slot: slot_t;
+    bypass: boolean;
   end;
 
-  response_r: record
+  bank_r: record
     valid: boolean;
-    id: entry_t;
-  end;
-
-  aw_r: record
-    valid: boolean;
-    entry: entry_t;
+    slot: slot_t;
+    tile: tile_t;
   end;
 
   fabric_r: record
     pending: boolean;
+    fetched: boolean;
     line: line_t;
     data: tag_t;
-    is_header: boolean;
   end;
 
 var
@@ -98,32 +107,51 @@ var
 
   -- run path
   read: count_t;
-  placed: run_r;
-  compared: run_r;
-  reduced: run_r;
+  granted: count_t;
+  cm: run_r;
+  rd: run_r;
+  gr: run_r;
 
-  -- pending-write table and write issue
+  -- drain
+  drain_tile: tag_t;
+
+  -- pending-write table, launch and responses
   entries: array [entry_t] of entry_r;
-  just_freed: array [entry_t] of boolean;
-  response: response_r;
-  aw: aw_r;
-  header_request: request_r;
+  response_valid: boolean;
+  response_id: entry_t;
+  done_valid: boolean;
+  done_slot: slot_t;
+  aw_valid: boolean;
+  aw_entry: entry_t;
+  jobs: array [0..JOB_DEPTH - 1] of entry_t;
+  job_count: job_count_t;
 
-  -- slot ring and tiles waiting for headers
+  -- header cache bank 0 and its write register
+  cache: array [slot_t] of tag_t;
+  bank: bank_r;
+
+  -- slot ring: waiting = alloc - send, used = alloc - retire, peek counts from send
   slot_tile: array [slot_t] of tag_t;
   done: array [slot_t] of boolean;
   slot_alloc: slot_t;
-  slot_issue: slot_t;
   waiting: slot_count_t;
   used: slot_count_t;
   peek: slot_count_t;
-  bypass: request_r;
-  bypass_in_pipe: boolean;
+  sent_tile: count_t;
 
-  -- header path
-  selected: header_r;
-  header_compared: header_r;
-  header_reduced: header_r;
+  -- bypass queue, every count from its read pointer
+  bypass_tile: array [0..BYPASS_DEPTH - 1] of tag_t;
+  bypass_count: bypass_count_t;
+  bypass_sent: bypass_count_t;
+  bypass_peek: bypass_count_t;
+
+  -- header path and header requests
+  hl: header_r;
+  hc: header_r;
+  hr: header_r;
+  hd: header_r;
+  requests: array [0..HEADER_DEPTH - 1] of request_r;
+  request_count: request_count_t;
 
   -- tiles, fabric and memory
   tiles: array [tile_t] of tile_r;
@@ -134,7 +162,6 @@ var
   owner: array [line_t] of tag_t;
   pool_stall: boolean;
   stuck: 0..WATCHDOG;
-  quick_reuse: boolean;
 
 function room(limit: pool_t; from: pool_t): pool_t;
 begin
@@ -156,13 +183,23 @@ begin
   return x >= start & x < start + lines;
 end;
 
--- lines of granted runs that have not been issued
-function unissued(x: line_t): boolean;
+-- lines of granted runs that no launch has taken yet
+function unsent(x: line_t): boolean;
 begin
   return exists t: tile_t do
-    t < created & tiles[t].state = T_GRANTED & tiles[t].issued < tiles[t].lines
-    & in_run(x, tiles[t].start + tiles[t].issued, tiles[t].lines - tiles[t].issued)
+    t < created & (tiles[t].state = T_RUN | tiles[t].state = T_GRANTED) & tiles[t].sent < tiles[t].lines
+    & in_run(x, tiles[t].start + tiles[t].sent, tiles[t].lines - tiles[t].sent)
   end;
+end;
+
+function runs_queued(): count_t;
+var count: count_t;
+begin
+  count := 0;
+  for t: tile_t do
+    if t < created & tiles[t].state = T_RUN then count := count + 1; endif;
+  end;
+  return count;
 end;
 
 function slots_in_use(): slot_count_t;
@@ -175,12 +212,30 @@ begin
   return count;
 end;
 
+function header_in_flight(): 0..4 + HEADER_DEPTH;
+var count: 0..4 + HEADER_DEPTH;
+begin
+  count := request_count;
+  if hl.valid then count := count + 1; endif;
+  if hc.valid then count := count + 1; endif;
+  if hr.valid then count := count + 1; endif;
+  if hd.valid then count := count + 1; endif;
+  return count;
+end;
+
+-- an older header line in HD or in the request queue
+function older_header(x: line_t): boolean;
+begin
+  return (hd.valid & header_line(hd.tile) = x)
+    | exists i: 0..HEADER_DEPTH - 1 do i < request_count & header_line(requests[i].tile) = x end;
+end;
+
 function idle(): boolean;
 begin
   return forall t: tile_t do t >= created | tiles[t].state = T_DONE end
-    & read = created & !placed.valid & !compared.valid & !reduced.valid
-    & !selected.valid & !header_compared.valid & !header_reduced.valid
-    & !header_request.valid & !aw.valid & !response.valid & !bypass.valid & used = 0
+    & read = created & !cm.valid & !rd.valid & !gr.valid & drain_tile = TILES
+    & !hl.valid & !hc.valid & !hr.valid & !hd.valid & request_count = 0
+    & !aw_valid & job_count = 0 & !response_valid & !done_valid & used = 0 & bypass_count = 0
     & forall e: entry_t do !entries[e].busy end;
 end;
 
@@ -196,12 +251,6 @@ begin
   h.valid := false;
 end;
 
-procedure clear_request(var q: request_r);
-begin
-  undefine q;
-  q.valid := false;
-end;
-
 procedure reset();
 begin
   head := 0;
@@ -209,35 +258,48 @@ begin
   release := 0;
   head_granted := 0;
   read := 0;
-  clear_run(placed);
-  clear_run(compared);
-  clear_run(reduced);
+  granted := 0;
+  clear_run(cm);
+  clear_run(rd);
+  clear_run(gr);
+  drain_tile := TILES;
   for e: entry_t do
     undefine entries[e];
     entries[e].busy := false;
-    just_freed[e] := false;
     undefine fabric[e];
     fabric[e].pending := false;
+    fabric[e].fetched := false;
   end;
-  undefine response;
-  response.valid := false;
-  undefine aw;
-  aw.valid := false;
-  clear_request(header_request);
+  response_valid := false;
+  undefine response_id;
+  done_valid := false;
+  undefine done_slot;
+  aw_valid := false;
+  undefine aw_entry;
+  undefine jobs;
+  job_count := 0;
   for s: slot_t do
+    cache[s] := TILES;
     slot_tile[s] := TILES;
     done[s] := false;
   end;
+  undefine bank;
+  bank.valid := false;
   slot_alloc := 0;
-  slot_issue := 0;
   waiting := 0;
   used := 0;
   peek := 0;
-  clear_request(bypass);
-  bypass_in_pipe := false;
-  clear_header(selected);
-  clear_header(header_compared);
-  clear_header(header_reduced);
+  sent_tile := 0;
+  undefine bypass_tile;
+  bypass_count := 0;
+  bypass_sent := 0;
+  bypass_peek := 0;
+  clear_header(hl);
+  clear_header(hc);
+  clear_header(hr);
+  clear_header(hd);
+  undefine requests;
+  request_count := 0;
   undefine tiles;
   created := 0;
   last_header := TILES;
@@ -247,7 +309,6 @@ begin
   end;
   pool_stall := false;
   stuck := 0;
-  quick_reuse := false;
 end;
 
 startstate "reset"
@@ -267,7 +328,8 @@ ruleset lines: lines_t; position: position_t do
     tiles[created].state := T_QUEUED;
     tiles[created].lines := lines;
     tiles[created].position := position;
-    tiles[created].issued := 0;
+    tiles[created].emitted := 0;
+    tiles[created].sent := 0;
     tiles[created].has_slot := false;
     created := created + 1;
   end;
@@ -295,129 +357,94 @@ ruleset target: pool_t do
   end;
 end;
 
--- one clock edge: the fabric's B choice (ENTRIES for none) and the AXI unit's readiness are the inputs
--- unknown IDs are left to the message model
+-- one clock edge, with axi_awready held at 1
+-- inputs: the fabric's B choice (ENTRIES for none) and whether the write channel fetches the oldest job's data
+-- unknown IDs and error responses are left to the message model
 
-ruleset b: 0..ENTRIES; accept: boolean do
+ruleset b: 0..ENTRIES; fetch: boolean do
   rule "clock"
-    b = ENTRIES | fabric[b].pending
+    b = ENTRIES | (fabric[b].pending & fabric[b].fetched)
   ==>
   var
     progress: boolean;
-    replay: boolean;
-    header_replay: boolean;
-    take_header: boolean;
-    pick_found: boolean;
-    pick: entry_t;
-    payload_found: boolean;
-    payload_tile: tile_t;
-    wants_slot: boolean;
-    slot_ok: boolean;
-    grant: boolean;
-    candidate_found: boolean;
-    candidate: header_r;
-    offset_slot: slot_t;
     t: tile_t;
     x: line_t;
-    new_placed: run_r;
-    new_compared: run_r;
-    new_reduced: run_r;
-    new_selected: header_r;
-    new_header_compared: header_r;
-    new_header_reduced: header_r;
-    new_header_request: request_r;
+    consumed: consumed_t;
+    job: entry_t;
+    pick: entry_t;
+    pick_found: boolean;
+    payload_count: 0..2 * MAX_LINES * TILES;
+    payload_found: boolean;
+    payload_tile: tile_t;
+    run_count: count_t;
+    run_found: boolean;
+    run_tile: tile_t;
+    data_read: boolean;
+    launch: boolean;
+    drain_emit: boolean;
+    drain_end: boolean;
+    run_pop: boolean;
+    next_sent: count_t;
+    retire_slot: slot_t;
+    retire_step: boolean;
+    flush: boolean;
+    push: boolean;
+    in_flight: 0..4 + HEADER_DEPTH;
+    peek_slot: slot_t;
+    from_bypass: boolean;
+    from_slot: boolean;
+    line_tile: tag_t;
+    select: boolean;
+    bypass_grant: boolean;
+    needs_slot: boolean;
+    slot_ok: boolean;
+    write_ok: boolean;
+    queue_ok: boolean;
+    pool_ok: boolean;
+    grant: boolean;
+    replay: boolean;
+    new_cm: run_r;
+    new_rd: run_r;
+    new_gr: run_r;
+    new_hl: header_r;
+    new_hc: header_r;
+    new_hr: header_r;
+    new_hd: header_r;
     new_entries: array [entry_t] of entry_r;
-    new_just_freed: array [entry_t] of boolean;
-    new_response: response_r;
-    new_aw: aw_r;
     new_head: pool_t;
-    new_drain: pool_t;
-    new_read: count_t;
     new_peek: slot_count_t;
+    drain_before: pool_t;
   begin
     progress := false;
-    new_entries := entries;
-    new_head := head;
-    new_drain := drain;
-    new_read := read;
-    new_peek := peek;
-    new_header_request := header_request;
-    for e: entry_t do new_just_freed[e] := false; end;
 
-    -- slots retire in ring order, one an edge
-    if used > 0 then
-      offset_slot := (slot_alloc + SLOTS - used) % SLOTS;
-      if done[offset_slot] then
-        slot_tile[offset_slot] := TILES;
-        done[offset_slot] := false;
-        used := used - 1;
-      endif;
-    endif;
-
-    -- B register frees its entry
-    if response.valid then
-      progress := true;
-      assert entries[response.id].busy "response for an entry not in use";
-      alias entry: entries[response.id] do
-        if entry.is_header then
-          alias tile: tiles[entry.tile] do
-            assert tile.state = T_HEADER "header response for a tile without a header write";
-            tile.state := T_DONE;
-            if tile.has_slot then
-              done[tile.slot] := true;
-            endif;
-          end;
-        endif;
-      end;
-      undefine new_entries[response.id];
-      new_entries[response.id].busy := false;
-      new_just_freed[response.id] := true;
-    endif;
-
-    -- B transfer, the write lands with it
-    undefine new_response;
-    new_response.valid := false;
-    if b < ENTRIES then
-      memory[fabric[b].line] := fabric[b].data;
-      undefine fabric[b];
-      fabric[b].pending := false;
-      new_response.valid := true;
-      new_response.id := b;
-    endif;
-
-    -- AW transfer, axi_awready held at 1
-    if aw.valid then
-      alias entry: entries[aw.entry] do
-        assert !fabric[aw.entry].pending "AW with an ID still in use at the fabric";
-        assert !(exists e: entry_t do fabric[e].pending & fabric[e].line = entry.line end)
-          "line written while another write to it is pending";
-        if entry.is_header then
-          assert !(exists e: entry_t do fabric[e].pending & !fabric[e].is_header & fabric[e].data = entry.tile end)
-            "header line before a payload response of its tile";
-          assert tiles[entry.tile].issued = tiles[entry.tile].lines "header line before its payload lines";
-          assert last_header = TILES | last_header < entry.tile "header lines out of tile order";
-          last_header := entry.tile;
-        endif;
-        fabric[aw.entry].pending := true;
-        fabric[aw.entry].line := entry.line;
-        fabric[aw.entry].data := entry.tile;
-        fabric[aw.entry].is_header := entry.is_header;
-      end;
-    endif;
-
-    -- WI: header lines before payload lines
-    undefine new_aw;
-    new_aw.valid := false;
-    take_header := false;
+    -- the cycle's view of the queues
+    payload_count := 0;
     payload_found := false;
-    for u: tile_t do
-      if !payload_found & u < created then
-        if tiles[u].state = T_GRANTED & tiles[u].issued < tiles[u].lines then
-          payload_found := true;
-          payload_tile := u;
+    run_count := 0;
+    run_found := false;
+    for v: tile_t do
+      if v < created then
+        if tiles[v].state = T_RUN then
+          run_count := run_count + 1;
+          if !run_found then
+            run_found := true;
+            run_tile := v;
+          endif;
+        elsif tiles[v].state = T_GRANTED & tiles[v].sent < tiles[v].emitted then
+          payload_count := payload_count + tiles[v].emitted - tiles[v].sent;
+          if !payload_found then
+            payload_found := true;
+            payload_tile := v;
+          endif;
         endif;
       endif;
     end;
+
+    data_read := false;
+    if fetch & job_count > 0 then
+      data_read := entries[jobs[0]].is_header & !entries[jobs[0]].bypass;
+    endif;
+
     pick_found := false;
     for e: entry_t do
       if !pick_found & !entries[e].busy then
@@ -425,212 +452,383 @@ ruleset b: 0..ENTRIES; accept: boolean do
         pick := e;
       endif;
     end;
-    quick_reuse := false;
-    if accept & pick_found & (header_request.valid | payload_found) then
+    launch := (request_count > 0 | payload_count > 0) & pick_found & job_count < JOB_DEPTH;
+
+    drain_emit := drain_tile != TILES & payload_count < PAYLOAD_DEPTH;
+    drain_end := false;
+    if drain_emit then
+      drain_end := tiles[drain_tile].emitted + 1 = tiles[drain_tile].lines;
+    endif;
+    run_pop := run_count > 0 & (drain_tile = TILES | drain_end);
+
+    -- the sent pointer: the tile of the oldest line not yet launched, else every granted tile
+    if payload_found then
+      next_sent := payload_tile;
+    elsif drain_tile != TILES then
+      next_sent := drain_tile;
+    elsif run_found then
+      next_sent := run_tile;
+    else
+      next_sent := granted;
+    endif;
+
+    retire_slot := (slot_alloc + SLOTS - used) % SLOTS;
+    retire_step := used > waiting & done[retire_slot];
+
+    flush := hd.valid & hd.hit;
+    push := hd.valid & !hd.hit;
+    in_flight := header_in_flight();
+    peek_slot := (slot_alloc + SLOTS - waiting + peek) % SLOTS;
+    from_bypass := bypass_peek < bypass_count;
+    from_slot := !from_bypass & peek < waiting;
+    if from_slot then
+      from_slot := slot_tile[peek_slot] < sent_tile;
+      line_tile := cache[peek_slot];
+    endif;
+    select := !flush & in_flight < HEADER_DEPTH
+      & (from_bypass | (from_slot & !data_read & !bank.valid));
+
+    -- HR: reduce, freed entries dropped, older headers compared again
+    clear_header(new_hd);
+    if hr.valid then
+      new_hd := hr;
+      undefine new_hd.match;
+      undefine new_hd.older;
+      new_hd.hit := hr.older | older_header(header_line(hr.tile))
+        | exists e: entry_t do hr.match[e] & entries[e].busy end;
+    endif;
+
+    -- HC: compare with every entry and with older headers
+    clear_header(new_hr);
+    if hc.valid then
+      new_hr := hc;
+      x := header_line(hc.tile);
+      for e: entry_t do
+        new_hr.match[e] := entries[e].busy
+          & (entries[e].line = x
+             | (!hc.from_bypass & !entries[e].is_header & entries[e].slot = hc.slot));
+      end;
+      new_hr.older := older_header(x);
+    endif;
+    if flush then
+      clear_header(new_hd);
+      clear_header(new_hr);
+    endif;
+
+    -- GR decision, on the registers as they stand
+    grant := false;
+    replay := false;
+    if gr.valid then
+      alias tile: tiles[gr.tile] do
+        bypass_grant := tile.lines = 0 & waiting = 0;
+        needs_slot := !bypass_grant;
+        slot_ok := !needs_slot | used < SLOTS;
+        write_ok := !needs_slot | !(bank.valid & data_read);
+        if bypass_grant then
+          queue_ok := bypass_count < BYPASS_DEPTH;
+        else
+          queue_ok := run_count < RUN_DEPTH;
+        endif;
+        pool_ok := tile.lines = 0 | (!gr.overlap & gr.fits_release & gr.fits_drain);
+        grant := pool_ok & slot_ok & write_ok & queue_ok;
+        replay := !grant;
+      end;
+    endif;
+    drain_before := drain;
+
+    -- slots retire in ring order
+    if retire_step then
       progress := true;
-      quick_reuse := just_freed[pick];
-      new_aw.valid := true;
-      new_aw.entry := pick;
+      slot_tile[retire_slot] := TILES;
+      done[retire_slot] := false;
+      used := used - 1;
+    endif;
+
+    -- done lands two edges after the B transfer
+    if done_valid then
+      progress := true;
+      done[done_slot] := true;
+    endif;
+    done_valid := false;
+    undefine done_slot;
+
+    -- B register frees its entry
+    new_entries := entries;
+    if response_valid then
+      progress := true;
+      assert entries[response_id].busy "response for an entry not in use";
+      alias entry: entries[response_id] do
+        if entry.is_header then
+          alias tile: tiles[entry.tile] do
+            assert tile.state = T_HEADER "header response for a tile without a header write";
+            tile.state := T_DONE;
+            if !entry.bypass then
+              done_valid := true;
+              done_slot := entry.slot;
+            endif;
+          end;
+        endif;
+      end;
+      undefine new_entries[response_id];
+      new_entries[response_id].busy := false;
+    endif;
+
+    -- B transfer, the write lands with it
+    response_valid := false;
+    undefine response_id;
+    if b < ENTRIES then
+      memory[fabric[b].line] := fabric[b].data;
+      undefine fabric[b];
+      fabric[b].pending := false;
+      fabric[b].fetched := false;
+      response_valid := true;
+      response_id := b;
+    endif;
+
+    -- AW transfer
+    if aw_valid then
+      alias entry: entries[aw_entry] do
+        assert !fabric[aw_entry].pending "AW with an ID still in use at the fabric";
+        assert !(exists e: entry_t do fabric[e].pending & fabric[e].line = entry.line end)
+          "line written while another write to it is pending";
+        if entry.is_header then
+          assert !(exists e: entry_t do fabric[e].pending & !entries[e].is_header & entries[e].tile = entry.tile end)
+            "header line before a payload response of its tile";
+          assert tiles[entry.tile].sent = tiles[entry.tile].lines "header line before its payload lines";
+          assert last_header = TILES | last_header < entry.tile "header lines out of tile order";
+          assert entry.bypass = !tiles[entry.tile].has_slot "bypass bit does not match the slot";
+          last_header := entry.tile;
+        endif;
+        fabric[aw_entry].pending := true;
+        fabric[aw_entry].line := entry.line;
+      end;
+      aw_valid := false;
+      undefine aw_entry;
+    endif;
+
+    -- write channel fetch: a header reads the slot's header cache row, a bypass header its queue entry
+    if fetch & job_count > 0 then
+      progress := true;
+      job := jobs[0];
+      alias entry: entries[job] do
+        fabric[job].fetched := true;
+        if !entry.is_header then
+          fabric[job].data := entry.tile;
+        elsif entry.bypass then
+          assert bypass_sent > 0 "bypass data fetched before its header was passed";
+          fabric[job].data := bypass_tile[0];
+          for i: 0..BYPASS_DEPTH - 1 do
+            if i + 1 < bypass_count then bypass_tile[i] := bypass_tile[i + 1]; else undefine bypass_tile[i]; endif;
+          end;
+          bypass_count := bypass_count - 1;
+          bypass_sent := bypass_sent - 1;
+          bypass_peek := bypass_peek - 1;
+        else
+          fabric[job].data := cache[entry.slot];
+        endif;
+      end;
+      for i: 0..JOB_DEPTH - 1 do
+        if i + 1 < job_count then jobs[i] := jobs[i + 1]; else undefine jobs[i]; endif;
+      end;
+      job_count := job_count - 1;
+    endif;
+
+    -- bank write register, held while the data read has the macro
+    if bank.valid & !data_read then
+      cache[bank.slot] := bank.tile;
+      undefine bank;
+      bank.valid := false;
+    endif;
+
+    -- launch: header lines before payload lines, lowest free entry
+    if launch then
+      progress := true;
       new_entries[pick].busy := true;
-      if header_request.valid then
-        take_header := true;
-        new_entries[pick].line := header_line(header_request.tile);
-        new_entries[pick].tile := header_request.tile;
+      if request_count > 0 then
+        new_entries[pick].line := header_line(requests[0].tile);
+        if !requests[0].bypass then
+          new_entries[pick].slot := requests[0].slot;
+        endif;
+        new_entries[pick].tile := requests[0].tile;
         new_entries[pick].is_header := true;
-        clear_request(new_header_request);
+        new_entries[pick].bypass := requests[0].bypass;
+        for i: 0..HEADER_DEPTH - 1 do
+          if i + 1 < request_count then requests[i] := requests[i + 1]; else undefine requests[i]; endif;
+        end;
+        request_count := request_count - 1;
       else
         alias tile: tiles[payload_tile] do
-          new_entries[pick].line := tile.start + tile.issued;
+          new_entries[pick].line := tile.start + tile.sent;
+          new_entries[pick].slot := tile.slot;
           new_entries[pick].tile := payload_tile;
           new_entries[pick].is_header := false;
-          tile.issued := tile.issued + 1;
-          if tile.issued = tile.lines then
-            new_drain := tile.next;
+          new_entries[pick].bypass := false;
+          tile.sent := tile.sent + 1;
+          if tile.sent = tile.lines then
+            drain := tile.next;
           endif;
         end;
       endif;
+      aw_valid := true;
+      aw_entry := pick;
+      jobs[job_count] := pick;
+      job_count := job_count + 1;
     endif;
 
-    -- HD: pass or replay
-    header_replay := false;
-    if header_reduced.valid then
-      t := header_reduced.tile;
-      if header_reduced.hit | (header_request.valid & !take_header) then
-        header_replay := true;
+    -- drain: runs into the payload queue one line a cycle
+    if drain_emit then
+      progress := true;
+      tiles[drain_tile].emitted := tiles[drain_tile].emitted + 1;
+    endif;
+    if run_pop then
+      progress := true;
+      tiles[run_tile].state := T_GRANTED;
+      drain_tile := run_tile;
+    elsif drain_end then
+      drain_tile := TILES;
+    endif;
+
+    -- HD: pass to the request queue, or flush the header path
+    new_peek := peek;
+    if push then
+      progress := true;
+      t := hd.tile;
+      tiles[t].state := T_HEADER;
+      requests[request_count].tile := t;
+      requests[request_count].bypass := hd.from_bypass;
+      if hd.from_bypass then
+        undefine requests[request_count].slot;
+        bypass_sent := bypass_sent + 1;
       else
-        progress := true;
-        new_header_request.valid := true;
-        new_header_request.tile := t;
-        tiles[t].state := T_HEADER;
-        if header_reduced.from_bypass then
-          clear_request(bypass);
-          bypass_in_pipe := false;
-        else
-          assert slot_tile[slot_issue] = t "header of a slot out of ring order";
-          slot_issue := (slot_issue + 1) % SLOTS;
-          waiting := waiting - 1;
-          new_peek := new_peek - 1;
-        endif;
+        requests[request_count].slot := hd.slot;
+        assert slot_tile[(slot_alloc + SLOTS - waiting) % SLOTS] = t "header of a slot out of ring order";
+        waiting := waiting - 1;
+        new_peek := new_peek - 1;
       endif;
+      request_count := request_count + 1;
+    endif;
+    if flush then
+      new_peek := 0;
+      bypass_peek := bypass_sent;
     endif;
 
-    clear_header(new_selected);
-    clear_header(new_header_compared);
-    clear_header(new_header_reduced);
-    if header_replay then
-      new_peek := 0;
-      bypass_in_pipe := false;
-    else
-      -- HR: reduce, freed entries dropped
-      if header_compared.valid then
-        new_header_reduced.valid := true;
-        new_header_reduced.tile := header_compared.tile;
-        new_header_reduced.from_bypass := header_compared.from_bypass;
-        new_header_reduced.hit := header_compared.older_hit
-          | (exists e: entry_t do entries[e].busy & (header_compared.line_match[e] | header_compared.slot_match[e]) end)
-          | (header_reduced.valid & header_line(header_reduced.tile) = header_line(header_compared.tile))
-          | (header_request.valid & header_line(header_request.tile) = header_line(header_compared.tile));
-      endif;
+    clear_header(new_hl);
+    clear_header(new_hc);
+    if !flush then
+      -- HL: the line read lands
+      new_hc := hl;
 
-      -- HC: compare with every entry and with older headers
-      if selected.valid then
-        new_header_compared := selected;
-        x := header_line(selected.tile);
-        for e: entry_t do
-          new_header_compared.line_match[e] := entries[e].busy & entries[e].line = x;
-          new_header_compared.slot_match[e] := entries[e].busy & !entries[e].is_header & entries[e].tile = selected.tile;
-        end;
-        new_header_compared.older_hit :=
-          (header_reduced.valid & header_line(header_reduced.tile) = x)
-          | (header_request.valid & header_line(header_request.tile) = x);
-      endif;
-
-      -- HS: bypass register first, then the ring
-      candidate_found := false;
-      if bypass.valid & !bypass_in_pipe then
-        candidate_found := true;
-        clear_header(candidate);
-        candidate.valid := true;
-        candidate.tile := bypass.tile;
-        candidate.from_bypass := true;
-        bypass_in_pipe := true;
-      elsif new_peek < waiting then
-        offset_slot := (slot_issue + new_peek) % SLOTS;
-        t := slot_tile[offset_slot];
-        if tiles[t].state = T_GRANTED & tiles[t].issued = tiles[t].lines then
-          candidate_found := true;
-          clear_header(candidate);
-          candidate.valid := true;
-          candidate.tile := t;
-          candidate.from_bypass := false;
+      -- HS: bypass queue first, then the slot ring
+      if select then
+        new_hl.valid := true;
+        if from_bypass then
+          new_hl.tile := bypass_tile[bypass_peek];
+          new_hl.from_bypass := true;
+          bypass_peek := bypass_peek + 1;
+        else
+          assert line_tile = slot_tile[peek_slot] "header line read before its slot was written";
+          new_hl.tile := line_tile;
+          new_hl.from_bypass := false;
+          new_hl.slot := peek_slot;
           new_peek := new_peek + 1;
         endif;
-      endif;
-      if candidate_found then
-        new_selected := candidate;
       endif;
     endif;
 
     -- GR: grant or replay
-    replay := false;
-    if reduced.valid then
-      t := reduced.tile;
+    new_head := head;
+    if gr.valid then
+      t := gr.tile;
       alias tile: tiles[t] do
-        wants_slot := tile.lines > 0
-          | waiting > 0 | bypass.valid
-          | selected.valid | header_compared.valid | header_reduced.valid;
-        slot_ok := !wants_slot | used < SLOTS;
-        grant := !reduced.overlap & reduced.fits_release & reduced.fits_drain & slot_ok;
         if grant then
           progress := true;
           pool_stall := false;
+          granted := granted + 1;
           if tile.lines > 0 then
             for i: 0..MAX_LINES - 1 do
               if i < tile.lines then
-                assert !unissued(reduced.start + i) "run granted over a line not yet written";
-                owner[reduced.start + i] := t;
+                assert !unsent(gr.start + i) "run granted over a line not yet sent";
+                owner[gr.start + i] := t;
               endif;
             end;
-            tile.start := reduced.start;
-            tile.next := reduced.next;
-            head_granted := reduced.next;
+            tile.start := gr.start;
+            tile.next := gr.next;
+            head_granted := gr.next;
+            tile.state := T_RUN;
+          else
+            tile.state := T_GRANTED;
           endif;
-          if wants_slot then
+          if needs_slot then
             assert slot_tile[slot_alloc] = TILES "slot taken twice";
             slot_tile[slot_alloc] := t;
             tile.slot := slot_alloc;
             tile.has_slot := true;
+            bank.valid := true;
+            bank.slot := slot_alloc;
+            bank.tile := t;
             slot_alloc := (slot_alloc + 1) % SLOTS;
             waiting := waiting + 1;
             used := used + 1;
           else
-            assert !bypass.valid "bypass register taken twice";
-            bypass.valid := true;
-            bypass.tile := t;
+            bypass_tile[bypass_count] := t;
+            bypass_count := bypass_count + 1;
           endif;
-          tile.state := T_GRANTED;
         else
-          replay := true;
-          if !reduced.fits_release | !slot_ok then pool_stall := true; endif;
-          new_head := reduced.h0;
-          new_read := t;
+          if (tile.lines > 0 & !gr.fits_release) | !slot_ok then pool_stall := true; endif;
+          new_head := gr.h0;
+          read := t;
         endif;
       end;
     endif;
 
-    clear_run(new_placed);
-    clear_run(new_compared);
-    clear_run(new_reduced);
+    clear_run(new_cm);
+    clear_run(new_rd);
+    clear_run(new_gr);
     if !replay then
       -- RD: reduce, freed entries dropped
-      if compared.valid then
-        new_reduced := compared;
-        new_reduced.overlap := exists e: entry_t do compared.match[e] & entries[e].busy end;
-        new_reduced.fits_release := compared.consumed <= compared.room_release;
-        new_reduced.fits_drain := compared.consumed <= compared.room_drain;
-        undefine new_reduced.match;
-        undefine new_reduced.room_release;
-        undefine new_reduced.room_drain;
+      if rd.valid then
+        new_gr := rd;
+        undefine new_gr.match;
+        new_gr.overlap := exists e: entry_t do rd.match[e] & entries[e].busy end;
       endif;
 
-      -- CM: range compare and room
-      if placed.valid then
-        new_compared := placed;
+      -- CM: range compare with every entry
+      if cm.valid then
+        new_rd := cm;
         for e: entry_t do
-          new_compared.match[e] := entries[e].busy
-            & tiles[placed.tile].lines > 0
-            & in_run(entries[e].line, placed.start, tiles[placed.tile].lines);
+          new_rd.match[e] := entries[e].busy & tiles[cm.tile].lines > 0
+            & in_run(entries[e].line, cm.start, tiles[cm.tile].lines);
         end;
-        new_compared.room_release := room(release, placed.h0);
-        new_compared.room_drain := room(drain, placed.h0);
       endif;
 
-      -- PL: place, head moves on at once
+      -- PL: place, head moves on at once, room from release and drain as they stand
       if read < created then
         t := read;
-        new_placed.valid := true;
-        new_placed.tile := t;
-        new_placed.h0 := head;
+        new_cm.valid := true;
+        new_cm.tile := t;
+        new_cm.h0 := head;
         if tiles[t].lines = 0 then
-          new_placed.consumed := 0;
+          consumed := 0;
         elsif head + tiles[t].lines > POOL then
-          new_placed.start := 0;
-          new_placed.next := tiles[t].lines % POOL;
-          new_placed.consumed := POOL - head + tiles[t].lines;
-          new_head := new_placed.next;
+          new_cm.start := 0;
+          new_cm.next := tiles[t].lines % POOL;
+          consumed := POOL - head + tiles[t].lines;
+          new_head := new_cm.next;
         else
-          new_placed.start := head;
-          new_placed.next := (head + tiles[t].lines) % POOL;
-          new_placed.consumed := tiles[t].lines;
-          new_head := new_placed.next;
+          new_cm.start := head;
+          new_cm.next := (head + tiles[t].lines) % POOL;
+          consumed := tiles[t].lines;
+          new_head := new_cm.next;
         endif;
-        new_read := read + 1;
+        new_cm.fits_release := consumed <= room(release, head);
+        new_cm.fits_drain := consumed <= room(drain_before, head);
+        read := read + 1;
       endif;
     endif;
 
     -- watchdog: no progress although the pool is released and the fabric holds nothing
-    if !progress & accept & release = head_granted & created > 0
-       & !(forall u: tile_t do u >= created | tiles[u].state = T_DONE end)
+    if !progress & fetch & release = head_granted & created > 0
+       & !(forall v: tile_t do v >= created | tiles[v].state = T_DONE end)
        & !(exists e: entry_t do fabric[e].pending end) then
       assert stuck < WATCHDOG - 1 "tiles stuck although the pool is released";
       stuck := stuck + 1;
@@ -638,21 +836,17 @@ ruleset b: 0..ENTRIES; accept: boolean do
       stuck := 0;
     endif;
 
-    placed := new_placed;
-    compared := new_compared;
-    reduced := new_reduced;
-    selected := new_selected;
-    header_compared := new_header_compared;
-    header_reduced := new_header_reduced;
-    header_request := new_header_request;
+    cm := new_cm;
+    rd := new_rd;
+    gr := new_gr;
+    hl := new_hl;
+    hc := new_hc;
+    hr := new_hr;
+    hd := new_hd;
     entries := new_entries;
-    just_freed := new_just_freed;
-    response := new_response;
-    aw := new_aw;
     head := new_head;
-    drain := new_drain;
-    read := new_read;
     peek := new_peek;
+    sent_tile := next_sent;
   end;
 end;
 
@@ -662,7 +856,7 @@ invariant "slots have one owner"
   forall s: slot_t do
     slot_tile[s] = TILES
     | (tiles[slot_tile[s]].has_slot & tiles[slot_tile[s]].slot = s
-       & (tiles[slot_tile[s]].state = T_DONE) = done[s])
+       & (!done[s] | tiles[slot_tile[s]].state = T_DONE))
   end;
 
 invariant "slot count matches the ring"
@@ -681,14 +875,26 @@ invariant "memory ends with the latest tile and every payload"
 invariant "POOL_STALL only while a run waits"
   !pool_stall | exists u: tile_t do u < created & tiles[u].state = T_QUEUED end;
 
+-- with every entry busy and nothing left to fetch, WL takes the responding entry at t + 2
 cover "entry reused three edges after its response"
-  quick_reuse;
+  response_valid & job_count = 0 & (forall e: entry_t do entries[e].busy end)
+  & (request_count > 0
+     | exists u: tile_t do u < created & tiles[u].state = T_GRANTED & tiles[u].sent < tiles[u].emitted end);
 
 cover "head advances on two edges in a row"
-  placed.valid & compared.valid & tiles[placed.tile].lines > 0 & tiles[compared.tile].lines > 0;
+  cm.valid & rd.valid & tiles[cm.tile].lines > 0 & tiles[rd.tile].lines > 0;
 
 cover "fully cleared tile takes a slot while an older header waits"
   exists u: tile_t do u < created & tiles[u].lines = 0 & tiles[u].has_slot end;
 
 cover "run replayed for the drain limit"
-  reduced.valid & !reduced.fits_drain;
+  gr.valid & !gr.fits_drain;
+
+cover "bypass queue full"
+  bypass_count = BYPASS_DEPTH;
+
+cover "grant waits for a full run queue"
+  gr.valid & !(tiles[gr.tile].lines = 0 & waiting = 0) & runs_queued() = RUN_DEPTH;
+
+cover "header select waits for the request queue"
+  header_in_flight() = HEADER_DEPTH & request_count > 0 & (bypass_peek < bypass_count | peek < waiting);

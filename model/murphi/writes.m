@@ -26,7 +26,7 @@ type
     position: position_t;
     start: pool_t;
     next: pool_t;
-    issued: lines_t;
+    sent: lines_t;
     has_slot: boolean;
     slot: slot_t;
   end;
@@ -61,7 +61,7 @@ var
   created: count_t;
   allocated: count_t;
   headers: count_t;
-  issuing: count_t;
+  sending: count_t;
   entries: array [entry_t] of entry_r;
   slot_owner: array [slot_t] of tag_t;
   axi_error: boolean;
@@ -101,12 +101,12 @@ begin
   return exists e: entry_t do entries[e].busy & entries[e].line = x end;
 end;
 
--- lines granted to a tile and not yet issued
-function unissued(x: line_t): boolean;
+-- lines granted to a tile and not yet sent
+function unsent(x: line_t): boolean;
 begin
   return exists t: tile_t do
-    t < allocated & tiles[t].state = T_GRANTED & tiles[t].issued < tiles[t].lines
-    & x >= tiles[t].start + tiles[t].issued & x < tiles[t].start + tiles[t].lines
+    t < allocated & tiles[t].state = T_GRANTED & tiles[t].sent < tiles[t].lines
+    & x >= tiles[t].start + tiles[t].sent & x < tiles[t].start + tiles[t].lines
   end;
 end;
 
@@ -192,7 +192,7 @@ begin
   created := 0;
   allocated := 0;
   headers := 0;
-  issuing := 0;
+  sending := 0;
   for e: entry_t do
     entries[e].busy := false;
     undefine entries[e].line;
@@ -234,7 +234,7 @@ ruleset lines: lines_t; position: position_t do
     tiles[created].state := T_QUEUED;
     tiles[created].lines := lines;
     tiles[created].position := position;
-    tiles[created].issued := 0;
+    tiles[created].sent := 0;
     tiles[created].has_slot := false;
     created := created + 1;
   end;
@@ -288,7 +288,7 @@ begin
       endif;
       next := (start + tile.lines) % POOL;
 
-      -- the nearer of software's limit and the allocator's own unissued lines
+      -- the nearer of software's limit and the allocator's own unsent lines
       if consumed > room(release, head) then return; endif;
       if consumed > room(drain, head) then return; endif;
       for i: 0..MAX_LINES - 1 do
@@ -297,7 +297,7 @@ begin
 
       for i: 0..MAX_LINES - 1 do
         if i < tile.lines then
-          assert !unissued(start + i) "run granted over a line not yet written";
+          assert !unsent(start + i) "run granted over a line not yet written";
           assert !pending(start + i) "run granted over a pending line";
           owner[start + i] := t;
         endif;
@@ -324,22 +324,22 @@ end;
 -- payload lines in allocation order, one write per line
 
 rule "payload write"
-  issuing < allocated & free_entry_count() > 0
+  sending < allocated & free_entry_count() > 0
 ==>
 var
   e: entry_t;
 begin
-  alias tile: tiles[issuing] do
-    if tile.issued = tile.lines then
-      issuing := issuing + 1;
+  alias tile: tiles[sending] do
+    if tile.sent = tile.lines then
+      sending := sending + 1;
       return;
     endif;
     e := lowest_free_entry();
-    send(e, tile.start + tile.issued, issuing, false);
-    tile.issued := tile.issued + 1;
-    if tile.issued = tile.lines then
+    send(e, tile.start + tile.sent, sending, false);
+    tile.sent := tile.sent + 1;
+    if tile.sent = tile.lines then
       drain := tile.next;
-      issuing := issuing + 1;
+      sending := sending + 1;
     endif;
   end;
 end;
@@ -347,7 +347,7 @@ end;
 -- header lines in tile order, after every payload response of the tile
 
 rule "header write"
-  headers < allocated & headers < issuing & free_entry_count() > 0
+  headers < allocated & headers < sending & free_entry_count() > 0
   & !(exists e: entry_t do entries[e].busy & !entries[e].is_header & entries[e].tile = headers end)
   & !pending(header_line(tiles[headers].position))
 ==>
@@ -356,7 +356,7 @@ var
 begin
   alias tile: tiles[headers] do
     assert tile.state = T_GRANTED "header for a tile not granted";
-    assert tile.issued = tile.lines "header before its payload";
+    assert tile.sent = tile.lines "header before its payload";
     for h: tile_t do
       if h < headers then
         assert tiles[h].state = T_HEADER_SENT | tiles[h].state = T_DONE "header lines out of tile order";
