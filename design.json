@@ -50,7 +50,38 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fce_tb",
+    "files": [
+      "model/fce_model_pkg.sv",
+      "tb/fce_bench_pkg.sv",
+      "tb/fce_ahb_master.sv",
+      "tb/fce_axi_slave.sv",
+      "tb/fce_axi_checker.sv",
+      "tb/fce_west_driver.sv",
+      "tb/fce_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=cleared",
+      "+test=backpressure",
+      "+test=pool",
+      "+test=rewrite",
+      "+test=responses",
+      "+test=reset_main",
+      "+test=reset_ahb",
+      "+test=protocol",
+      "+test=registers",
+      "+test=overlap",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "model",
   "macros": [

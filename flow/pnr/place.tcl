@@ -1,0 +1,80 @@
+source flow/pnr/settings.tcl
+
+load_stage
+read_sdc $::env(FCE_SDC)
+parasitics_setup
+set_routing_layers -signal $signal_layers -clock $bus_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_dont_use $dont_use_cells
+
+# The l2rtn bus runs on M5 and M7, at two thirds of the placement estimate's
+# resistance, over packing buffers where no repair cell can stand. Repair is
+# kept off it here and judged at global route on its own layers. Scan
+# stitching connects to these nets, so they are released for it.
+proc hold_bus {state} {
+    foreach net $::l2rtn_nets {
+        $net setDoNotTouch $state
+    }
+}
+set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
+hold_bus 1
+
+# Each stage's registers go one bit a row, column by column, so that bit i
+# lies under its pin and both stages share its x. The long nets then run
+# straight down without jogs on M6 at the corridor's ends.
+proc arrange_stage {registers region_name} {
+    set block [ord::get_db_block]
+    set box [lindex [[$block findRegion $region_name] getBoundaries] 0]
+    set row_pitch [ord::microns_to_dbu $::row_height]
+    set row_count [expr {([$box yMax] - [$box yMin]) / $row_pitch}]
+    set columns [expr {int(ceil(double([llength $registers]) / $row_count))}]
+    set site [ord::microns_to_dbu $::site_width]
+    set column_pitch [expr {([$box xMax] - [$box xMin]) / $columns}]
+    set orients {}
+    foreach row [$block getRows] {
+        dict set orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    set bit 0
+    foreach register $registers {
+        set x [expr {[$box xMin] + ($bit / $row_count) * $column_pitch / $site * $site}]
+        set y [expr {[$box yMin] + ($bit % $row_count) * $row_pitch}]
+        $register setOrient [dict get $orients $y]
+        $register setLocation $x $y
+        incr bit
+    }
+}
+
+# coarse placement, then the edge pins move next to their logic
+global_placement -skip_io -density $place_density
+apply_pin_constraints
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
+
+global_placement -timing_driven -routability_driven -density $place_density
+arrange_stage [passthru_stage [bus_ports l2rtn_in]] passthru_stage_1
+arrange_stage [passthru_stage [bus_ports l2rtn_out]] passthru_stage_2
+
+# scan chains by placement
+hold_bus 0
+source flow/scripts/scan_stitch.tcl
+hold_bus 1
+
+# electrical repair and a bounded setup repair before legalizing
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -max_passes 4 -repair_tns 20
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+hold_bus 0
+
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $reports/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.rpt
+set worst [sta::worst_slack_cmd max]
+set total [sta::total_negative_slack_cmd max]
+utl::info FLW 10 [format "placed at SS: worst slack %.1f ps, total negative slack %.1f ps" \
+    [expr {$worst * 1e12}] [expr {$total * 1e12}]]
+
+write_db $::env(FCE_OUT)

@@ -1,0 +1,192 @@
+set design fce
+set build $::env(FCE_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(FLOW_THREADS)
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 fakeram_256x128 fakeram7_256x34}
+
+# setup corner only: SS, 0.63 V, 100 C
+set liberty_files {}
+foreach vt {RVT LVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz \
+                   SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+foreach master $macro_masters {
+    lappend liberty_files $platform/lib/NLDM/$master.lib
+}
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilization 0.48
+set aspect_ratio 1.6
+set core_margin 1.080
+set channel_width 10.0
+set macro_halo 1.080
+# l2rtn pins in pairs, one on M5 and one on M7 every two M7 tracks
+set bus_width 552
+set bus_pair_pitch 0.128
+set corridor_width [expr {$bus_width / 2 * $bus_pair_pitch}]
+# the regions are sized before the scan swap, which makes each flop a quarter larger
+set passthru_density 0.45
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_length 0.432
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 21.600 offset 2.000}
+set m8_strap {width 1.600 spacing 1.600 pitch 21.600 offset 2.000}
+set m9_strap {width 1.600 spacing 1.600 pitch 21.600 offset 2.000}
+
+# placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set signal_layers M2-M7
+set bus_layers M5-M7
+set layer_adjustment 0.25
+
+# global route
+set congestion_iterations 10
+set skip_fanout 1000
+
+# queries shared by the stages
+proc read_kit {{with_liberty 1}} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    foreach master $::macro_masters { read_lef $::platform/lef/$master.lef }
+    if {$with_liberty} {
+        foreach lib $::liberty_files { read_liberty $lib }
+    }
+}
+
+proc load_stage {} {
+    read_kit
+    read_db $::env(FCE_IN)
+}
+
+proc sort_by_name {insts} {
+    set named {}
+    foreach inst $insts { dict set named [$inst getName] $inst }
+    set sorted {}
+    foreach name [lsort -dictionary [dict keys $named]] { lappend sorted [dict get $named $name] }
+    return $sorted
+}
+
+proc find_macros {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [sort_by_name $found]
+}
+
+proc block_macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return [sort_by_name $found]
+}
+
+proc signal_iterms {net direction} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq $direction && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# the register behind a bus port, through buffers and inverters
+proc port_register {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    set toward [expr {[$bterm getIoType] eq "INPUT" ? "INPUT" : "OUTPUT"}]
+    set away [expr {$toward eq "INPUT" ? "OUTPUT" : "INPUT"}]
+    while {$net ne "NULL"} {
+        set iterm [lindex [signal_iterms $net $toward] 0]
+        if {$iterm eq ""} { return "" }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} { return $inst }
+        set net [[lindex [signal_iterms_of $inst $away] 0] getNet]
+    }
+    return ""
+}
+
+proc signal_iterms_of {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq $direction && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc passthru_stage {ports} {
+    set registers {}
+    foreach port $ports { lappend registers [port_register $port] }
+    return $registers
+}
+
+# nets from stage 1 to stage 2, through any repair buffers
+proc bus_nets {stage_1} {
+    set nets {}
+    foreach register $stage_1 {
+        set frontier [list [[lindex [signal_iterms_of $register OUTPUT] 0] getNet]]
+        while {[llength $frontier]} {
+            set frontier [lassign $frontier net]
+            lappend nets $net
+            foreach load [signal_iterms $net INPUT] {
+                set inst [$load getInst]
+                if {![[$inst getMaster] isSequential]} {
+                    foreach output [signal_iterms_of $inst OUTPUT] { lappend frontier [$output getNet] }
+                }
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+proc bus_ports {prefix} {
+    set width [llength [get_ports $prefix*]]
+    set ports {}
+    for {set bit 0} {$bit < $width} {incr bit} { lappend ports "$prefix\[$bit\]" }
+    return $ports
+}
+
+# north: ahb and test west of the clock pins, west and east edges whole
+proc apply_pin_constraints {} {
+    set die [[ord::get_db_block] getDieArea]
+    set middle [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
+    set north_start [expr {0.15 * 2 * $middle}]
+    set north_end [expr {$middle - $::corridor_width / 2 - 6.0}]
+    set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode}] -region top:$north_start-$north_end
+    set_io_pin_constraint -pin_names [get_ports {tb_* cmp_*}] -region left:*
+    set_io_pin_constraint -pin_names [get_ports {axi_*}] -region right:*
+}
+
+proc parasitics_setup {} {
+    source $::platform/setRC.tcl
+    # clock wires are estimated on M5 rather than the platform's averaged 51 ohm/um
+    set_wire_rc -clock -layer M5
+    # the platform leaves the power layers without resistance
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}

@@ -1,0 +1,69 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# coarse, flat
+synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# synchronizer scopes, which the scan swap leaves out
+set sync_file [open $::env(RESULTS_DIR)/1_synth.sync w]
+foreach path [tee -q -s result.string select -list t:\$scopeinfo] {
+  set index [string first / $path]
+  set top [string range $path 0 [expr {$index - 1}]]
+  set scope [string range $path [expr {$index + 1}] end]
+  set module [lindex [split [rtlil::get_attr -string $top $scope module] \$] 0]
+  if {$module in $::env(FCE_SYNC_MODULES)} {
+    puts $sync_file $scope
+  }
+}
+close $sync_file
+
+# fine
+synth -top $::env(DESIGN_NAME) -run fine:check {*}[env_var_or_empty SYNTH_ARGS]
+chformal -remove
+delete t:\$print
+
+# flops keep the names of their registers
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+opt -purge
+if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
+techmap -map $::env(LATCH_MAP_FILE)
+
+# clock gates for enabled register groups, opened by scan_en while shifting
+clockgate -pos $::env(FCE_CLOCK_GATE_CELL) ENA:CLK:GCLK -min_net_size $::env(FCE_CLOCK_GATE_MIN_FLOPS)
+yosys cd $::env(DESIGN_NAME)
+foreach path [tee -q -s result.string select -list t:$::env(FCE_CLOCK_GATE_CELL)] {
+  set index [string first / $path]
+  set gate [string range $path [expr {$index + 1}] end]
+  if {[string match {$*} $gate]} {
+    connect -port $gate SE $::env(FCE_SCAN_ENABLE)
+  }
+}
+yosys cd ..
+
+# flops, only those with a scan twin
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

@@ -1,0 +1,831 @@
+  // pool sizes of 4 GB and more also exercise POOL_SIZE_HI
+  localparam line_t LARGE_POOL = (34'd1 << 26) + 34'd4096;
+
+  // steady-state W rate between two beats of the run
+  function automatic real beat_rate(int first, int last, output longint window, output int beats);
+    int gaps;
+    window = u_checker.w_cycles[last] - u_checker.w_cycles[first];
+    beats = last - first;
+    gaps = 0;
+    for (int i = first; i < last && gaps < 4; i++) begin
+      if (u_checker.w_cycles[i + 1] - u_checker.w_cycles[i] > 1) begin
+        $display("bench: no W beat in clk cycles %0d to %0d", u_checker.w_cycles[i] + 1, u_checker.w_cycles[i + 1] - 1);
+        gaps++;
+      end
+    end
+    return real'(beats) / real'(window);
+  endfunction
+
+  task automatic test_workload();
+    int number;
+    int index;
+    int first;
+    int last;
+    int beats;
+    longint window;
+    real rate;
+    start_watchdog(60000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    number = $urandom_range(1 << 20);
+    index = 0;
+    while (model.beats_expected < 16500) begin
+      fce_tile tile;
+      int surface;
+      surface = (index + index / 8) % 4;
+      case (index % 8)
+        0: tile = make_tile(surface, number, clear_flags(CLEAR_NONE), PAYLOAD_WHOLE);
+        1, 5: tile = make_tile(surface, number, clear_flags(CLEAR_ALL), PAYLOAD_WHOLE);
+        2: tile = make_tile(surface, number, clear_flags(CLEAR_ALTERNATE), PAYLOAD_WHOLE);
+        3, 6: tile = make_tile(surface, number, clear_flags(CLEAR_CLUSTERED), PAYLOAD_WHOLE);
+        4: tile = make_tile(3, number, clear_flags(CLEAR_SPLIT), PAYLOAD_WHOLE);
+        default: tile = make_tile(surface, number, clear_flags(CLEAR_RANDOM), PAYLOAD_WHOLE);
+      endcase
+      send(tile);
+      number++;
+      index++;
+    end
+    $display("bench: %0d tiles, %0d W beats expected", index, model.beats_expected);
+    wait_written(30000);
+    if (u_checker.w_cycles.size() < 3000) begin
+      fail($sformatf("only %0d W beats, too few for the window", u_checker.w_cycles.size()));
+    end else begin
+      first = 1024;
+      last = u_checker.w_cycles.size() - 400;
+      rate = beat_rate(first, last, window, beats);
+      $display("bench: %0d W beats in %0d cycles from cycle %0d", beats, window, u_checker.w_cycles[first]);
+      $display("FIGURE beats_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
+      if (window < 2000) fail($sformatf("steady-state window of %0d cycles is under 2000", window));
+      if (beats < window) fail($sformatf("W carried %0d beats in %0d cycles, below one a cycle", beats, window));
+    end
+    final_checks();
+  endtask
+
+  task automatic test_cleared();
+    int number;
+    int first;
+    int last;
+    longint cycles;
+    real rate;
+    start_watchdog(20000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    number = $urandom_range(1 << 20);
+    for (int index = 0; index < 300; index++) begin
+      send(make_tile(index % 4, number + index, '1, PAYLOAD_WHOLE));
+    end
+    wait_written(10000);
+    first = 96;
+    last = 299;
+    if (u_checker.header_cycles.size() != 300) begin
+      fail($sformatf("%0d header lines for 300 tiles", u_checker.header_cycles.size()));
+    end else begin
+      cycles = u_checker.header_cycles[last] - u_checker.header_cycles[first];
+      rate = real'(cycles) / real'(last - first);
+      $display("FIGURE cleared_tile_cycles %0.3f", $ceil(rate * 1000.0) / 1000.0);
+      if (cycles > 2 * (last - first))
+        fail($sformatf("%0d cycles for %0d fully cleared tiles, above two a tile", cycles, last - first));
+    end
+    final_checks();
+  endtask
+
+  task automatic test_backpressure();
+    int number;
+    start_watchdog(60000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    u_slave.awready_percent = 60;
+    u_slave.wready_percent = 70;
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 150;
+    u_slave.bvalid_idle_percent = 30;
+    u_west.tb_idle_percent = 40;
+    u_west.cmp_idle_percent = 30;
+    number = $urandom_range(1 << 20);
+    for (int index = 0; index < 60; index++) begin
+      send(random_tile($urandom_range(3), number + index, index % 3 == 0 ? PAYLOAD_WHOLE : PAYLOAD_ANY));
+    end
+    // short payloads between cleared runs land at every byte offset of a beat
+    for (int index = 0; index < 60; index++) begin
+      send(make_tile($urandom_range(3), number + 100 + index,
+                     clear_flags($urandom_range(1) ? CLEAR_RANDOM : CLEAR_CLUSTERED), PAYLOAD_SMALL));
+    end
+    wait_written(40000);
+    final_checks();
+  endtask
+
+  // the stall must end within this many cycles of the release commit
+  localparam int RESUME_CYCLES = 150;
+
+  task automatic resume(line_t value);
+    int start_count;
+    int waited;
+    start_count = u_checker.aw_count;
+    release_to(value, 0);
+    waited = 0;
+    while (u_checker.aw_count == start_count && waited < RESUME_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_checker.aw_count == start_count)
+      fail($sformatf("the pool stall did not end within %0d cycles of the release commit", RESUME_CYCLES));
+    wait_commit();
+  endtask
+
+  task automatic expect_stall(line_t head);
+    logic [31:0] value;
+    cause_event(EVENT_POOL_EMPTY);
+    wait_hclk(24);
+    reg_read(STATUS, value);
+    if (!value[STATUS_POOL_STALL]) fail("STATUS.POOL_STALL is 0 while the next run lacks lines");
+    if (value[STATUS_IDLE]) fail("STATUS.IDLE is 1 during a pool stall");
+    reg_read(EVENTS, value);
+    if (!ahb_irq) fail("ahb_irq is 0 during a pool stall with POOL_EMPTY enabled");
+    check_head();
+    if (model.allocator_head() !== head)
+      fail($sformatf("the model stalls at line %h, the test plans %h", model.allocator_head(), head));
+    reg_write(EVENTS, 32'h1 << EVENT_POOL_EMPTY);
+  endtask
+
+  task automatic test_pool();
+    line_t base;
+    int lines[4];
+    int number;
+    logic [31:0] value;
+    start_watchdog(40000.0);
+    standard_surfaces();
+    config_pool_base = random_pool_base();
+    config_pool_size = 64;
+    config_pool_head = config_pool_base;
+    config_release = config_pool_base;
+    write_configuration();
+    commit(1);
+    base = config_pool_base;
+    stall_possible = 1;
+    reg_write(IRQ_ENABLE, 32'h1 << EVENT_POOL_EMPTY);
+    number = $urandom_range(1 << 20);
+
+    // exhausted at a tile boundary
+    lines = '{20, 10, 0, 6};
+    send(make_tile_lines(0, number, lines));
+    lines = '{12, 0, 0, 0};
+    send(make_tile_lines(1, number + 1, lines));
+    lines = '{16, 0, 0, 0};
+    send(make_tile_lines(2, number + 2, lines));
+    wait_stalled(5000);
+    expect_stall(base + 48);
+    resume(base + 20);
+
+    // superblock 0 takes the last lines, superblock 1 waits, and the tiles behind it fill the packer
+    lines = '{19, 5, 6, 0};
+    send(make_tile_lines(3, number + 3, lines));
+    lines = '{10, 10, 10, 0};
+    send(make_tile_lines(0, number + 4, lines));
+    lines = '{20, 0, 0, 0};
+    send(make_tile_lines(1, number + 5, lines));
+    wait_stalled(5000);
+    expect_stall(base + 19);
+
+    // a release too small for the waiting run is still acknowledged, and the stall goes on
+    release_to(base + 23);
+    wait_clk(100);
+    if (!model.payload_queue[0].blocked) fail("the test expects the run to wait for more lines");
+    reg_read(STATUS, value);
+    if (!value[STATUS_POOL_STALL]) fail("STATUS.POOL_STALL is 0 although the run still lacks lines");
+    resume(base + 19);
+
+    // a run that only fits once the skipped tail is counted
+    wait_stalled(5000);
+    expect_stall(base + 60);
+    resume(base + 21);
+    wait_written(5000);
+
+    // a commit without LOAD_HEAD leaves the pool pointer alone
+    config_pool_head = base + 7;
+    reg_write(POOL_HEAD_LO, line_low(config_pool_head));
+    reg_write(POOL_HEAD_LO + 8'h4, line_high(config_pool_head));
+    release_to(base + 20);
+    check_head();
+    lines = '{3, 0, 2, 0};
+    send(make_tile_lines(2, number + 6, lines));
+    wait_written(5000);
+
+    // slots run out while one payload response of the oldest tile is held
+    config_pool_base = random_pool_base();
+    config_pool_size = 1024;
+    config_pool_head = config_pool_base;
+    config_release = config_pool_base;
+    write_pool();
+    commit(1);
+    send(make_tile(0, number + 10, ~64'h1, PAYLOAD_SMALL));
+    u_slave.hold_line = model.payload_queue[0].line;
+    u_slave.hold_line_on = 1;
+    for (int index = 0; index < 300; index++) send(make_tile(0, number + 11 + index, ~64'h1, PAYLOAD_SMALL));
+    begin
+      int accepted;
+      int quiet;
+      int holding;
+      quiet = 0;
+      accepted = -1;
+      while (quiet < 300) begin
+        @(posedge clk);
+        if (model.tiles_accepted == accepted && u_checker.pending_count() == 1) quiet++;
+        else quiet = 0;
+        accepted = model.tiles_accepted;
+      end
+      holding = 0;
+      foreach (model.tiles[i]) if (model.tiles[i].payload_issued > 0 && !model.tiles[i].done) holding++;
+      $display("bench: allocation stops with %0d tiles holding slots, %0d accepted", holding, accepted);
+      if (holding != 256) fail($sformatf("allocation stopped with %0d tiles holding slots, not 256", holding));
+    end
+    cause_event(EVENT_POOL_EMPTY);
+    wait_hclk(24);
+    reg_read(STATUS, value);
+    if (!value[STATUS_POOL_STALL]) fail("STATUS.POOL_STALL is 0 while the next tile waits for a slot");
+    reg_read(EVENTS, value);
+    u_slave.hold_line_on = 0;
+    wait_written(10000);
+    final_checks();
+  endtask
+
+  task automatic test_rewrite();
+    int position;
+    int first;
+    int last;
+    int beats;
+    longint window;
+    real rate;
+    start_watchdog(30000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    position = $urandom_range(1 << 20);
+    send(make_tile(3, position, clear_flags(CLEAR_NONE), PAYLOAD_WHOLE));
+    send(make_tile(3, position, clear_flags(CLEAR_ALL), PAYLOAD_WHOLE));
+    for (int index = 0; index < 10; index++) begin
+      send(make_tile(index % 4, position + 1 + index, clear_flags(CLEAR_NONE), PAYLOAD_WHOLE));
+      send(make_tile(index % 4, position + 1 + index, clear_flags(CLEAR_ALL), PAYLOAD_WHOLE));
+    end
+    wait_written(20000);
+    first = 300;
+    last = u_checker.w_cycles.size() - 300;
+    rate = beat_rate(first, last, window, beats);
+    $display("bench: alternating large and fully cleared tiles, %0d W beats in %0d cycles (%0.3f)",
+             beats, window, rate);
+    if (beats < window) fail($sformatf("W idles while headers of one position wait: %0d beats in %0d cycles", beats, window));
+    if (u_checker.header_waits == 0) fail("no header line met a pending write to its position");
+    final_checks();
+  endtask
+
+  task automatic test_responses();
+    int number;
+    logic [31:0] value;
+    start_watchdog(40000.0);
+    configure(LARGE_POOL);
+    reg_write(IRQ_ENABLE, (32'h1 << EVENT_AXI_ERROR) | (32'h1 << EVENT_UNKNOWN_ID));
+    start_polling();
+    u_slave.latency_min = 8;
+    u_slave.latency_max = 140;
+    u_slave.error_percent = 20;
+    u_slave.unknown_percent = 20;
+    number = $urandom_range(1 << 20);
+    for (int index = 0; index < 24; index++) begin
+      send(random_tile($urandom_range(3), number + index, PAYLOAD_ANY));
+    end
+    wait_written(30000);
+    u_slave.error_percent = 0;
+    u_slave.unknown_percent = 0;
+    wait_hclk(24);
+    reg_read(EVENTS, value);
+    if (u_checker.error_count == 0) fail("no SLVERR or DECERR response was given");
+    if (u_checker.unknown_count == 0) fail("no response with an unknown ID was given");
+    wait_hclk(2);
+    if (!ahb_irq) fail("ahb_irq is 0 with AXI_ERROR and UNKNOWN_ID enabled and set");
+    reg_write(EVENTS, (32'h1 << EVENT_AXI_ERROR) | (32'h1 << EVENT_UNKNOWN_ID));
+    reg_read(EVENTS, value);
+
+    // unknown IDs while the block is idle, one of them an entry number
+    u_slave.inject_unknown(6'd5, 2'b10);
+    u_slave.inject_unknown(6'(PENDING_ENTRIES + 7), 2'b11);
+    wait_hclk(24);
+    reg_read(EVENTS, value);
+    if (value[EVENT_AXI_ERROR]) fail("a response with an unknown ID set EVENTS.AXI_ERROR");
+    reg_read(STATUS, value);
+    check_head();
+    reg_write(EVENTS, 32'h1F);
+
+    // tiles go on after errors
+    u_slave.error_percent = 50;
+    for (int index = 0; index < 4; index++) begin
+      send(random_tile($urandom_range(3), number + 100 + index, PAYLOAD_ANY));
+    end
+    wait_written(10000);
+    final_checks();
+  endtask
+
+  // a cycle where tb_valid, cmp_valid and axi_bvalid are all high, with tiles topped up meanwhile
+  task automatic wait_all_valid(int limit, int number);
+    int waited;
+    waited = 0;
+    @(posedge clk);
+    while (!(tb_valid && cmp_valid && axi_bvalid)) begin
+      if (u_west.desc_queue.size() < 2) send(random_tile($urandom_range(3), number + waited, PAYLOAD_WHOLE));
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("no cycle with tb_valid, cmp_valid and axi_bvalid high to assert rst_n in");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_reset_main();
+    int number;
+    logic [31:0] value;
+    start_watchdog(40000.0);
+    configure(LARGE_POOL);
+    release_to(config_release);
+    u_slave.latency_min = 20;
+    u_slave.latency_max = 90;
+    number = $urandom_range(1 << 20);
+
+    // after an even number of commits, with tb_valid, cmp_valid and axi_bvalid high
+    for (int index = 0; index < 30; index++) send(random_tile($urandom_range(3), number + index, PAYLOAD_WHOLE));
+    while (u_checker.aw_count < 40) @(posedge clk);
+    wait_all_valid(2000, number + 1000);
+    fork
+      pulse_main_reset(40);
+      begin
+        // written during the reset, so it is taken when the reset ends
+        wait_hclk(4);
+        commit(0, 0);
+        wait_hclk(24);
+        reg_read(COMMIT, value);
+        reg_read(STATUS, value);
+      end
+    join
+    wait_commit();
+    wait_hclk(24);
+    reg_read(STATUS, value);
+    if (!value[STATUS_UNCONFIGURED]) fail("STATUS.UNCONFIGURED is 0 after rst_n and a commit without LOAD_HEAD");
+    reg_read(EVENTS, value);
+    reg_write(EVENTS, 32'h1 << EVENT_CLK_RESET);
+    config_pool_head = config_pool_base + 34'h1000;
+    config_release = config_pool_head;
+    write_pool();
+    commit(1, 0);
+    for (int index = 0; index < 12; index++) send(random_tile($urandom_range(3), number + 100 + index, PAYLOAD_WHOLE));
+    wait_commit();
+    wait_written(20000);
+    release_to(config_release);
+
+    // after an odd number of commits, with a LOAD_HEAD commit outstanding as rst_n falls
+    for (int index = 0; index < 30; index++) send(random_tile($urandom_range(3), number + 200 + index, PAYLOAD_ANY));
+    value = u_checker.aw_count;
+    while (u_checker.aw_count < value + 30) @(posedge clk);
+    config_pool_head = config_pool_base + 34'h2000;
+    config_release = config_pool_head;
+    write_pool();
+    commit(1, 0);
+    @(posedge clk);
+    fork
+      pulse_main_reset(80);
+      begin
+        wait_hclk(22);
+        reg_read(COMMIT, value);
+        reg_read(STATUS, value);
+      end
+    join
+    model.load_head(config_pool_head);
+    for (int index = 0; index < 4; index++) send(random_tile($urandom_range(3), number + 300 + index, PAYLOAD_WHOLE));
+    wait_commit();
+    for (int index = 0; index < 8; index++) send(random_tile($urandom_range(3), number + 400 + index, PAYLOAD_WHOLE));
+    final_checks();
+  endtask
+
+  // hresetn alone, with a write and a read-back in the first cycle after it
+  task automatic pulse_ahb_reset();
+    ahb_transfer write;
+    ahb_transfer read;
+    logic [31:0] value;
+    int start_count;
+    start_count = u_checker.w_count;
+    u_ahb.reset_assert();
+    wait_hclk(6);
+    write = u_ahb.post({24'($urandom), IRQ_ENABLE}, 32'h0000_0015, 1);
+    read = u_ahb.post({24'($urandom), IRQ_ENABLE}, '0, 0);
+    u_ahb.reset_release();
+    u_ahb.wait_done(read);
+    if (!write.done || read.read_data !== 32'h15)
+      fail($sformatf("IRQ_ENABLE written in the first cycle after hresetn reads %h", read.read_data));
+    for (int address = 0; address < 8'hA0; address += 4) reg_read(8'(address), value);
+    reg_read(EVENTS, value);
+    reg_read(IRQ_ENABLE, value);
+    if (u_checker.w_count == start_count && !written()) fail("the clk domain stopped while hresetn was asserted");
+    write_configuration();
+    commit(0);
+  endtask
+
+  task automatic test_reset_ahb();
+    int number;
+    surface_t previous;
+    start_watchdog(40000.0);
+    configure(LARGE_POOL);
+    release_to(config_release);
+    u_slave.latency_min = 20;
+    u_slave.latency_max = 90;
+    number = $urandom_range(1 << 20);
+
+    // after an even and after an odd number of commits
+    for (int index = 0; index < 40; index++) send(random_tile($urandom_range(3), number + index, PAYLOAD_WHOLE));
+    while (u_checker.aw_count < 20) @(posedge clk);
+    pulse_ahb_reset();
+    while (u_checker.aw_count < 120 && !written()) @(posedge clk);
+    pulse_ahb_reset();
+    wait_written(20000);
+
+    // hresetn while a commit is outstanding
+    previous = config_surface[1];
+    config_surface[1].color = {$urandom, $urandom};
+    config_surface[1].format = previous.format ^ 2'b11;
+    write_surface(1);
+    reg_write(COMMIT, 32'h1);
+    pulse_ahb_reset_plain();
+    begin
+      fce_tile tile;
+      tile = make_tile(1, number + 500, '1, PAYLOAD_WHOLE);
+      model.add_tile_alternate(tile, 1, config_surface[1]);
+      u_west.push_tile(tile);
+    end
+    wait_written(5000);
+    write_configuration();
+    commit(0);
+    send(make_tile(1, number + 501, clear_flags(CLEAR_CLUSTERED), PAYLOAD_ANY));
+    send(make_tile(1, number + 502, '1, PAYLOAD_ANY));
+    final_checks();
+  endtask
+
+  // the outstanding commit sees hresetn on the next hclk edge
+  task automatic pulse_ahb_reset_plain();
+    ahb_transfer write;
+    ahb_transfer read;
+    u_ahb.reset_assert();
+    wait_hclk(4);
+    write = u_ahb.post({24'($urandom), IRQ_ENABLE}, 32'h0000_000A, 1);
+    read = u_ahb.post({24'($urandom), STATUS}, '0, 0);
+    u_ahb.reset_release();
+    u_ahb.wait_done(read);
+  endtask
+
+  task automatic test_protocol();
+    int number;
+    logic [31:0] value;
+    string names[9];
+    names = '{"reserved bits 7:4", "reserved bits 63:32", "samples 1", "cmp_plane not 0", "cmp_bytes 0",
+              "cmp_bytes 33", "short beat without cmp_eop", "fifth beat", "wrong cmp_sub"};
+    start_watchdog(60000.0);
+    configure(LARGE_POOL);
+    number = $urandom_range(1 << 20);
+    for (int kind = 0; kind < 9; kind++) begin
+      logic [63:0] desc;
+      logic [63:0] clear;
+      int surface;
+      int uncleared[$];
+      beat_t beat;
+      send(make_tile($urandom_range(3), number, clear_flags(CLEAR_RANDOM), PAYLOAD_ANY));
+      number++;
+      wait_written(5000);
+
+      surface = $urandom_range(3);
+      desc = descriptor(surface, number);
+      lenient_header = config_surface[surface].header_base + line_t'(number);
+      number++;
+      clear = clear_flags(CLEAR_SPARSE);
+      for (int n = 0; n < 64; n++) if (!clear[n]) uncleared.push_back(n);
+      beat.data = {8{$urandom}};
+      beat.bytes = 6'd32;
+      beat.sub = 6'(uncleared[0]);
+      beat.plane = 2'd0;
+      beat.eop = 1'b1;
+      case (kind)
+        0: u_west.push_raw_tile(desc | (64'h1 << (4 + $urandom_range(3))), clear, null, 1);
+        1: u_west.push_raw_tile(desc | (64'h1 << (32 + $urandom_range(31))), clear, null, 1);
+        2: u_west.push_raw_tile(desc | 64'h4, clear, null, 1);
+        default: u_west.push_raw_tile(desc, clear, null, 0);
+      endcase
+      case (kind)
+        3: begin
+          beat.plane = 2'(1 + $urandom_range(2));
+          u_west.push_raw_beat(beat, 1);
+        end
+        4: begin
+          beat.bytes = 6'd0;
+          u_west.push_raw_beat(beat, 1);
+        end
+        5: begin
+          beat.bytes = 6'd33;
+          u_west.push_raw_beat(beat, 1);
+        end
+        6: begin
+          beat.bytes = 6'(1 + $urandom_range(30));
+          beat.eop = 1'b0;
+          u_west.push_raw_beat(beat, 1);
+        end
+        7: begin
+          beat.eop = 1'b0;
+          for (int i = 0; i < 4; i++) u_west.push_raw_beat(beat, 0);
+          beat.eop = 1'b1;
+          u_west.push_raw_beat(beat, 1);
+        end
+        8: begin
+          beat.sub = 6'(uncleared[1]);
+          u_west.push_raw_beat(beat, 1);
+        end
+        default: ;
+      endcase
+      // more input, so that the readies are tested against valid
+      u_west.push_raw_tile(descriptor(surface, number), '0, null, 0);
+      beat.sub = 6'd0;
+      beat.bytes = 6'd32;
+      beat.plane = 2'd0;
+      beat.eop = 1'b1;
+      u_west.push_raw_beat(beat, 0);
+      number++;
+
+      $display("bench: protocol error case %0d, %s", kind, names[kind]);
+      while (!halted) @(posedge clk);
+      wait_clk(60);
+      wait_hclk(24);
+      reg_read(STATUS, value);
+      if (!value[STATUS_HALTED]) fail($sformatf("STATUS.HALTED is 0 after protocol error %0d", kind));
+      reg_read(EVENTS, value);
+      if (!value[EVENT_PROTOCOL]) fail($sformatf("EVENTS.PROTOCOL is 0 after protocol error %0d", kind));
+      pulse_main_reset(5);
+      wait_clk(5);
+      reg_write(EVENTS, 32'h1F);
+      config_pool_head = config_pool_base + line_t'(kind + 1) * 34'h1000;
+      config_release = config_pool_head;
+      write_pool();
+      commit(1);
+    end
+    send(make_tile($urandom_range(3), number, clear_flags(CLEAR_CLUSTERED), PAYLOAD_ANY));
+    final_checks();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] head_low;
+    logic [31:0] head_high;
+    ahb_transfer transfers[$];
+    ahb_transfer read;
+    logic [63:0] color;
+    int number;
+    start_watchdog(40000.0);
+
+    // reset values, and a read in the first cycle after hresetn
+    u_ahb.reset_assert();
+    wait_hclk(3);
+    read = u_ahb.post({24'($urandom), 8'h4C}, '0, 0);
+    u_ahb.reset_release();
+    u_ahb.wait_done(read);
+    for (int address = 0; address < 256; address += 4) reg_read(8'(address), value);
+
+    // read-back, reserved bits and byte lanes
+    for (int address = 0; address < 8'hA0; address += 4) reg_write(8'(address), $urandom);
+    reg_write(IRQ_ENABLE, $urandom);
+    for (int address = 0; address < 8'hB0; address += 4) reg_read(8'(address), value);
+    for (int address = 0; address < 8'hA0; address += 4) reg_write(8'(address), 32'hFFFF_FFFF);
+    reg_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    for (int address = 0; address < 8'hB0; address += 4) reg_read(8'(address), value);
+    for (int index = 0; index < 48; index++) begin
+      logic [7:0] address;
+      logic [2:0] size;
+      logic [1:0] offset;
+      address = 8'(4 * $urandom_range(39));
+      size = 3'($urandom_range(1));
+      offset = (size == 0) ? 2'($urandom_range(3)) : {1'($urandom), 1'b0};
+      reg_write(address + 8'(offset), $urandom, size);
+      reg_read(address, value);
+    end
+    reg_write(IRQ_ENABLE + 8'd1, 32'hFFFF_FFFF, 3'd0);
+    reg_read(IRQ_ENABLE, value);
+    reg_write(IRQ_ENABLE, 32'h0);
+
+    // read-only, unmapped and unselected writes change nothing
+    reg_read(HEAD_LO, head_low);
+    reg_read(HEAD_HI, head_high);
+    reg_write(HEAD_LO, $urandom);
+    reg_write(HEAD_HI, $urandom);
+    reg_write(STATUS, $urandom);
+    reg_write(8'h14, $urandom);
+    reg_write(8'hB8, $urandom);
+    reg_write(8'hFC, $urandom);
+    reg_read(HEAD_LO, value);
+    if (value !== head_low) fail("a write to HEAD_LO changed it");
+    reg_read(HEAD_HI, value);
+    if (value !== head_high) fail("a write to HEAD_HI changed it");
+    for (int address = 8'hB8; address < 256; address += 4) reg_read(8'(address), value);
+    reg_read(8'h14, value);
+    read = u_ahb.post({24'($urandom), 8'h0C}, $urandom, 1, 3'd2, 0);
+    u_ahb.wait_done(read);
+    reg_read(8'h0C, value);
+
+    // configure and run
+    configure(LARGE_POOL);
+    number = $urandom_range(1 << 20);
+    send(random_tile(0, number, PAYLOAD_ANY));
+    wait_written(5000);
+
+    // events, write-1-to-clear and the interrupt
+    reg_write(IRQ_ENABLE, 32'h0);
+    u_slave.inject_unknown(6'd40, 2'b10);
+    wait_hclk(24);
+    reg_read(EVENTS, value);
+    if (!value[EVENT_UNKNOWN_ID] || value[EVENT_AXI_ERROR]) fail($sformatf("EVENTS reads %h after an unknown ID", value));
+    if (ahb_irq) fail("ahb_irq is 1 with IRQ_ENABLE 0");
+    reg_write(IRQ_ENABLE, 32'h1 << EVENT_UNKNOWN_ID);
+    wait_hclk(4);
+    reg_read(EVENTS, value);
+    wait_hclk(2);
+    if (!ahb_irq) fail("ahb_irq is 0 with UNKNOWN_ID set and enabled");
+    reg_write(EVENTS, ~(32'h1 << EVENT_UNKNOWN_ID));
+    wait_hclk(4);
+    reg_read(EVENTS, value);
+    if (!value[EVENT_UNKNOWN_ID]) fail("writing 0 to EVENTS.UNKNOWN_ID cleared it");
+    reg_write(EVENTS, 32'h1 << EVENT_UNKNOWN_ID, 3'd0);
+    wait_hclk(4);
+    reg_read(EVENTS, value);
+    wait_hclk(2);
+    if (ahb_irq) fail("ahb_irq stays 1 after EVENTS was cleared");
+    u_slave.error_percent = 100;
+    send(random_tile(1, number + 1, PAYLOAD_ANY));
+    wait_written(5000);
+    u_slave.error_percent = 0;
+    reg_write(IRQ_ENABLE, 32'h1F);
+    wait_hclk(24);
+    reg_read(EVENTS, value);
+    if (!value[EVENT_AXI_ERROR]) fail("EVENTS.AXI_ERROR is 0 after error responses");
+    wait_hclk(2);
+    if (!ahb_irq) fail("ahb_irq is 0 with AXI_ERROR set and enabled");
+    reg_write(EVENTS, 32'h1F);
+    wait_hclk(4);
+    reg_read(EVENTS, value);
+
+    // writes held while a commit is outstanding, so the capture is never torn
+    color = {$urandom, $urandom};
+    transfers.delete();
+    transfers.push_back(u_ahb.post({24'($urandom), COMMIT}, 32'h1, 1));
+    transfers.push_back(u_ahb.post({24'($urandom), 8'h4C}, color[31:0], 1));
+    transfers.push_back(u_ahb.post({24'($urandom), 8'h50}, color[63:32], 1));
+    transfers.push_back(u_ahb.post({24'($urandom), STATUS}, '0, 0));
+    model.configure(config_surface, config_pool_base, config_pool_size);
+    model.commit_release(config_release);
+    foreach (transfers[i]) u_ahb.wait_done(transfers[i]);
+    if (transfers[1].wait_states == 0) fail("a configuration write right after COMMIT got no wait state");
+    $display("bench: configuration write held for %0d wait states", transfers[1].wait_states);
+    wait_commit();
+    send(make_tile(2, number + 2, '1, PAYLOAD_ANY));
+    wait_written(5000);
+    config_surface[2].color = color;
+    transfers.delete();
+    transfers.push_back(u_ahb.post({24'($urandom), COMMIT}, 32'h1, 1));
+    transfers.push_back(u_ahb.post({24'($urandom), COMMIT}, 32'h1, 1));
+    transfers.push_back(u_ahb.post({24'($urandom), COMMIT}, '0, 0));
+    model.configure(config_surface, config_pool_base, config_pool_size);
+    model.commit_release(config_release);
+    model.commit_release(config_release);
+    foreach (transfers[i]) u_ahb.wait_done(transfers[i]);
+    if (transfers[1].wait_states == 0) fail("a second COMMIT right after the first got no wait state");
+    wait_commit();
+    send(make_tile(2, number + 3, '1, PAYLOAD_ANY));
+    send(make_tile(2, number + 4, clear_flags(CLEAR_RANDOM), PAYLOAD_ANY));
+    wait_written(5000);
+
+    // IDLE stays 0 until every header line write has its response
+    u_slave.hold_below = POOL_LINE;
+    send(random_tile(0, number + 5, PAYLOAD_ANY));
+    send(random_tile(3, number + 6, PAYLOAD_ANY));
+    while (model.header_queue.size() > 0) @(posedge clk);
+    wait_hclk(24);
+    for (int poll = 0; poll < 6; poll++) begin
+      reg_read(STATUS, value);
+      if (value[STATUS_IDLE]) fail("STATUS.IDLE is 1 while header line writes wait for their responses");
+      wait_hclk(8);
+    end
+    u_slave.hold_below = '0;
+    wait_written(5000);
+    wait_hclk(24);
+    reg_read(STATUS, value);
+    if (!value[STATUS_IDLE]) fail("STATUS.IDLE is 0 after every header line write has its response");
+    final_checks();
+  endtask
+
+  // software gives back lines as soon as the pool pointer has passed them
+  bit releasing = 0;
+
+  task automatic release_early();
+    line_t head;
+    releasing = 1;
+    while (releasing) begin
+      wait_hclk(4 + $urandom_range(12));
+      read_head(head);
+      if (releasing && head != config_release && model.in_pool(head)) release_to(head);
+    end
+  endtask
+
+  task automatic run_with_release(int limit);
+    fork
+      release_early();
+    join_none
+    wait_written(limit);
+    releasing = 0;
+    wait_hclk(400);
+  endtask
+
+  task automatic test_overlap();
+    int number;
+    start_watchdog(60000.0);
+    configure(28);
+    stall_possible = 1;
+    u_slave.latency_min = 40;
+    u_slave.latency_max = 160;
+    number = $urandom_range(1 << 20);
+    for (int phase = 0; phase < 2; phase++) begin
+      // the second pool's base has every address bit of the first inverted
+      if (phase == 1) begin
+        wait_hclk(24);
+        config_pool_base = POOL_LINE + (~(config_pool_base - POOL_LINE) & 34'h1_FFFF_FFC0);
+        config_pool_head = config_pool_base;
+        config_release = config_pool_base;
+        write_pool();
+        commit(1);
+      end
+      for (int index = 0; index < 40; index++) begin
+        int kind;
+        kind = $urandom_range(3);
+        send(make_tile($urandom_range(3), number + $urandom_range(3),
+                       clear_flags(kind == 0 ? CLEAR_ALL : CLEAR_SPARSE), PAYLOAD_ANY));
+      end
+      run_with_release(40000);
+    end
+    $display("bench: %0d line writes went to lines written earlier, %0d payload and %0d header writes right after a response to their line",
+             u_slave.rewrites, u_checker.payload_waits, u_checker.header_waits);
+    if (u_checker.payload_waits == 0) fail("no run met a pending write to one of its lines");
+    if (u_checker.header_waits == 0) fail("no header line met a pending write to it");
+    final_checks();
+  endtask
+
+  task automatic test_random();
+    int number;
+    start_watchdog(60000.0);
+    standard_surfaces();
+    for (int index = 0; index < 4; index++) config_surface[index].format = 2'($urandom);
+    config_pool_base = random_pool_base();
+    config_pool_size = 200 + $urandom_range(100);
+    config_pool_head = config_pool_base + line_t'($urandom_range(150));
+    config_release = config_pool_head;
+    write_configuration();
+    commit(1);
+    stall_possible = 1;
+    reg_write(IRQ_ENABLE, $urandom);
+    u_slave.awready_percent = 80;
+    u_slave.wready_percent = 85;
+    u_slave.latency_min = 3;
+    u_slave.latency_max = 130;
+    u_slave.bvalid_idle_percent = 10;
+    u_slave.error_percent = 5;
+    u_slave.unknown_percent = 10;
+    u_west.tb_idle_percent = 15;
+    u_west.cmp_idle_percent = 15;
+    number = $urandom_range(1 << 20);
+    for (int index = 0; index < 80; index++) begin
+      send(random_tile($urandom_range(3), number + $urandom_range(20), $urandom_range(2)));
+    end
+    run_with_release(50000);
+
+    // new surfaces and pool once idle
+    wait_hclk(24);
+    standard_surfaces();
+    for (int index = 0; index < 4; index++) config_surface[index].format = 2'($urandom);
+    config_pool_base = random_pool_base();
+    config_pool_size = 100 + $urandom_range(100);
+    config_pool_head = config_pool_base + line_t'($urandom_range(90));
+    config_release = config_pool_head;
+    write_configuration();
+    commit(1);
+    start_polling();
+    for (int index = 0; index < 60; index++) begin
+      send(random_tile($urandom_range(3), number + $urandom_range(20), $urandom_range(2)));
+    end
+    run_with_release(50000);
+
+    // many small tiles, so that slots wrap around
+    start_polling();
+    for (int index = 0; index < 300; index++) begin
+      logic [63:0] clear;
+      clear = '1;
+      if ($urandom_range(2) != 0) clear[$urandom_range(63)] = 1'b0;
+      send(make_tile($urandom_range(3), number + $urandom_range(40), clear, PAYLOAD_ANY));
+    end
+    run_with_release(50000);
+    final_checks();
+  endtask
