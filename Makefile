@@ -23,7 +23,7 @@ orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 orfs_results := $(BUILD)/orfs/results/asap7/fce/base
 orfs_reports := $(BUILD)/orfs/reports/asap7/fce/base
 
-.PHONY: all synth floorplan scan place grt cts route final views signoff early ci clean
+.PHONY: all synth floorplan scan place grt cts route final views signoff early check ci clean
 .PHONY: do-synth
 
 all: grt
@@ -74,8 +74,12 @@ cts route final views signoff:
 early: place
 	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/3_place.odb
 
-ci: place early
-	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --only lock,design,bench
+# floorplan and scan targets held to the placed design
+check: place
+	env FCE_IN=$(BUILD)/3_place.odb openroad -no_splash -exit flow/check_floorplan
+
+ci: place check early
+	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
 
 clean:
 	rm -rf $(BUILD)

@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fce_func.sdc",
-      "constraints/fce_shift.sdc"
+      "constraints/fce_func.sdc"
     ]
   },
   "goal": {
