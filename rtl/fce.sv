@@ -1,5 +1,5 @@
 module fce #(
-    parameter int PENDING_ENTRIES = 32
+    parameter int PENDING_ENTRIES = 24
 ) (
     // clocks and resets
     input  logic          clk,

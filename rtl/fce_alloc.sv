@@ -1,7 +1,7 @@
 module fce_alloc
   import fce_pkg::*;
 #(
-    parameter int PENDING_ENTRIES = 32
+    parameter int PENDING_ENTRIES = 24
 ) (
     input  logic                   clk,
     input  logic                   reset_n,

@@ -99,13 +99,30 @@ module fce_cdc
 
   // hclk side: commit request
   logic commit_request;
+  logic commit_busy_last;
+  logic clk_running_last;
+  logic commit_retake;
+
+  always_ff @(posedge hclk)
+    if (!hresetn) begin
+      commit_busy_last <= 1'b0;
+      clk_running_last <= 1'b0;
+    end else begin
+      commit_busy_last <= commit_busy;
+      clk_running_last <= clk_running_synced;
+    end
+
+  // A capture that rst_n drops before the handshake ends is requested again,
+  // because the commit still counts as outstanding. The reset reaches this side
+  // no later than the fall of the acknowledge, as both cross in one synchronizer.
+  assign commit_retake = commit_busy_last && clk_running_last && !clk_running_synced;
 
   always_ff @(posedge hclk)
     if (!hresetn)
       commit_request <= 1'b0;
-    else if (commit)
+    else if (commit || commit_retake)
       commit_request <= 1'b1;
-    else if (commit_acknowledge_synced)
+    else if (commit_acknowledge_synced && clk_running_synced)
       commit_request <= 1'b0;
 
   assign commit_busy = commit_request | commit_active_synced | commit_acknowledge_synced;
