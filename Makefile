@@ -23,7 +23,7 @@ orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 orfs_results := $(BUILD)/orfs/results/asap7/fce/base
 orfs_reports := $(BUILD)/orfs/reports/asap7/fce/base
 
-.PHONY: all synth floorplan scan place grt cts route final views signoff early check ci clean
+.PHONY: all synth floorplan scan place grt picture_grt cts route final views clock_reports signoff early check ci clean
 .PHONY: do-synth
 
 all: grt
@@ -66,9 +66,61 @@ grt: place
 	$(stage) --refuse '$(unmatched)' grt $(BUILD)/4_grt.odb $(BUILD)/3_place.odb flow/pnr/grt.tcl flow/pnr/settings.tcl $(FCE_SDC) \
 	    -- env FCE_IN=$(BUILD)/3_place.odb FCE_OUT=$(BUILD)/4_grt.odb $(openroad) flow/pnr/grt.tcl
 
-cts route final views signoff:
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
+# layout and congestion pictures of a database
+picture_grt: grt
+	$(stage) picture_grt $(BUILD)/reports/4_grt_layout.png $(BUILD)/4_grt.odb flow/pnr/picture.tcl flow/pnr/picture.py \
+	    -- env FCE_IN=$(BUILD)/4_grt.odb $(openroad) flow/pnr/picture.tcl
+
+# clock tree, then repair at SS and FF
+cts: place
+	$(stage) --refuse '$(unmatched)' cts $(BUILD)/4_cts.odb $(BUILD)/3_place.odb flow/pnr/cts.tcl flow/pnr/settings.tcl \
+	    flow/pnr/corners.tcl $(FCE_SDC) \
+	    -- env FCE_IN=$(BUILD)/3_place.odb FCE_OUT=$(BUILD)/4_cts.odb $(openroad) flow/pnr/cts.tcl
+
+# global route with repair, then detailed route and fill
+route: cts
+	$(stage) --refuse '$(unmatched)' route_grt $(BUILD)/5_1_grt.odb $(BUILD)/4_cts.odb flow/pnr/route.tcl \
+	    flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
+	    -- env FCE_IN=$(BUILD)/4_cts.odb FCE_OUT=$(BUILD)/5_1_grt.odb $(openroad) flow/pnr/route.tcl
+	$(stage) route $(BUILD)/5_route.odb $(BUILD)/5_1_grt.odb flow/pnr/droute.tcl flow/pnr/settings.tcl flow/pnr/corners.tcl \
+	    -- env FCE_IN=$(BUILD)/5_1_grt.odb FCE_OUT=$(BUILD)/5_route.odb $(openroad) flow/pnr/droute.tcl
+
+# final database, DEF, netlist and GDS
+final: route
+	$(stage) final $(BUILD)/6_final.odb $(BUILD)/5_route.odb flow/pnr/final.tcl flow/pnr/gds.py flow/pnr/settings.tcl \
+	    -- env FCE_IN=$(BUILD)/5_route.odb FCE_OUT=$(BUILD)/6_final.odb $(openroad) flow/pnr/final.tcl
+
+# hand-off views: SPEF, abstract LEF and SDC, then one Liberty model a corner
+view_corners := SS TT FF
+views: final
+	$(stage) --refuse '$(unmatched)' views $(BUILD)/6_final.spef $(BUILD)/6_final.odb flow/pnr/views.tcl \
+	    flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
+	    -- env FCE_IN=$(BUILD)/6_final.odb FCE_OUT=$(BUILD)/6_final.spef $(openroad) flow/pnr/views.tcl
+	for corner in $(view_corners); do \
+	    $(stage) --refuse '$(unmatched)' views_$$corner $(BUILD)/6_final_$$corner.lib $(BUILD)/6_final.odb \
+	        $(BUILD)/6_final.spef flow/pnr/views.tcl flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
+	        -- env FCE_IN=$(BUILD)/6_final.odb FCE_SPEF=$(BUILD)/6_final.spef FCE_CORNER=$$corner \
+	        FCE_OUT=$(BUILD)/6_final_$$corner.lib $(openroad) flow/pnr/views.tcl || exit 1; \
+	done
+
+# skew and insertion delay at each corner, one session a corner
+clock_reports: final
+	for corner in SS TT FF; do \
+	    env FCE_IN=$(BUILD)/6_final.odb FCE_CORNER=$$corner FCE_PARASITICS=extract \
+	        $(openroad) flow/scripts/clock_report.tcl || exit 1; \
+	done
+
+# Every result from a clean checkout to GDS and the views, then sign-off and
+# the project's own checks. A failing check stops nothing after it, and the
+# target fails at the end if any did.
+signoff: views
+	status=0; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory clock_reports || status=1; \
+	env FCE_IN=$(BUILD)/6_final.odb openroad -no_splash -exit flow/check_floorplan || status=1; \
+	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	exit $$status
 
 # constraints and taps against the specification, on the placed database
 early: place
@@ -83,6 +135,43 @@ ci: place check early
 
 clean:
 	rm -rf $(BUILD)
+
+# zero-delay simulation of netlists
+.PHONY: scan-sim xcheck
+sim := $(BUILD)/sim
+kit_models := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+iverilog := iverilog -g2012
+
+# Kit models for each threshold voltage, without the flops that
+# tests/cells/asap7_flops.v stands in for. Timing checks go, because the
+# simulation has no delays, and their delayed copies of the pins become the pins.
+$(sim)/asap7_cells.v: $(kit_models)
+	mkdir -p $(sim)
+	for vt in R L SL; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $(kit_models) | \
+	    awk '/^module (DFFHQN|DFFLQN|DFFASRHQN|SDFH|SDFL)x/ {flop = 1} \
+	         /\/\/ Additional timing wires|^[ \t]*specify/ {timing = 1} \
+	         !flop && !timing {gsub(/delayed_/, ""); print} \
+	         /^endmodule/ {flop = 0} /endspecify/ {timing = 0}'; \
+	done > $@
+
+# scan shift through every chain
+SCAN_DB ?= $(BUILD)/3_place.odb
+SCAN_CASE ?=
+scan-sim: place $(sim)/asap7_cells.v
+	env FCE_IN=$(SCAN_DB) FCE_OUT=$(sim)/scan_shift.v FCE_CHAINS=$(sim)/scan_chains.txt FCE_NETLIST_EDIT=$(SCAN_CASE) \
+	    $(openroad) flow/scripts/scan_netlist.tcl
+	$(iverilog) -s scan_shift_tb -o $(sim)/scan_shift.vvp tests/scan_shift/scan_shift_tb.sv $(sim)/scan_shift.v \
+	    tests/cells/asap7_flops.v $(sim)/asap7_cells.v rtl/macros/*.sv
+	timeout 600 vvp -n $(sim)/scan_shift.vvp +chains=$(sim)/scan_chains.txt
+
+# no control output unknown after reset, on the synthesized netlist
+XCHECK_NETLIST ?= $(BUILD)/1_synth.v
+XCHECK_CASE ?=
+xcheck: synth $(sim)/asap7_cells.v
+	$(iverilog) -s xcheck_tb $(if $(XCHECK_CASE),-s $(basename $(notdir $(XCHECK_CASE)))) -o $(sim)/xcheck.vvp \
+	    tests/xcheck/xcheck_tb.sv $(XCHECK_CASE) $(XCHECK_NETLIST) tests/cells/asap7_flops.v $(sim)/asap7_cells.v rtl/macros/*.sv
+	timeout 300 vvp -n $(sim)/xcheck.vvp
 
 # protocol models
 ifneq ($(wildcard model/murphi/model.mk),)

@@ -184,7 +184,7 @@ The B path has three registered steps:
    * - ``t + 3``
      - earliest AW transfer that reuses the entry, and earliest retire of the slot
 
-The turnaround is therefore ``k`` = 3. The B port register and the AW port register sit at their pins (439 ps and 394 ps are left inside the block), and the decode of ``bid`` into the busy vector, which feeds both compares, gets its own cycle. An entry whose write is launched at AW edge ``a`` with a fabric latency of ``L`` cycles is free for its next AW at ``a + L + 3``. With one write every two cycles the ``N`` entries turn over every ``2N`` cycles, so the block sustains one W beat a cycle up to ``L`` = ``2N - 3`` (61 cycles at ``N`` = 32, 93 at 48).
+The turnaround is therefore ``k`` = 3. The B port register and the AW port register sit at their pins (439 ps and 394 ps are left inside the block), and the decode of ``bid`` into the busy vector, which feeds both compares, gets its own cycle. An entry whose write is launched at AW edge ``a`` with a fabric latency of ``L`` cycles is free for its next AW at ``a + L + 3``. With one write every two cycles the ``N`` entries turn over every ``2N`` cycles, so the block sustains one W beat a cycle up to ``L`` = ``2N - 3`` (45 cycles at ``N`` = 24 as built, 93 at 48).
 
 A header line from the bypass queue has ``bypass`` set in its entry, and its response sets no ``done`` bit, because the tile has no slot. A B transfer whose ID has no busy entry (including IDs of ``N`` and above) raises ``EVENTS.UNKNOWN_ID`` at ``t + 1`` and changes no table. SLVERR and DECERR raise ``EVENTS.AXI_ERROR`` and otherwise act as OKAY.
 

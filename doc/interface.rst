@@ -6,7 +6,7 @@ Lovosice-FCE takes one tile at a time from the tile buffer and the payloads of i
 Terms
 -----
 
-A tile is 32x32 pixels. It is divided into 64 subblocks of 4x4 pixels, numbered 0 to 63, and into four superblocks of 16x16 pixels. Subblock ``n`` belongs to superblock ``n / 16``, and ``n % 16`` is its index within the superblock. A beat is 32 bytes, a line is 64 bytes, and a line address is bits 39:6 of a byte address. ``N`` is the parameter ``PENDING_ENTRIES`` of the top, 24 to 48, set once after the first synthesis (32 until then).
+A tile is 32x32 pixels. It is divided into 64 subblocks of 4x4 pixels, numbered 0 to 63, and into four superblocks of 16x16 pixels. Subblock ``n`` belongs to superblock ``n / 16``, and ``n % 16`` is its index within the superblock. A beat is 32 bytes, a line is 64 bytes, and a line address is bits 39:6 of a byte address. ``N`` is the parameter ``PENDING_ENTRIES`` of the top, 24 to 48, set once after the first synthesis to 24.
 
 Ports
 -----
@@ -249,7 +249,7 @@ Pending writes
 
 The pending-write table has ``N`` entries. An entry is taken at an AW transfer and carries the write's line address, its slot and its ID, ``awid`` = the entry number. It is freed by the B transfer with that ID, whatever ``bresp`` says. No AW is sent to a line that has a pending write: a run waits while any of its lines is pending, and a header line write waits while its line is pending. This holds even where software released those lines early, and because the fabric may complete writes with different IDs out of order.
 
-An entry freed by a B transfer at clock edge ``t`` can be taken again by an AW transfer at edge ``t + 3`` at the earliest (the turnaround ``k`` = 3). With every entry busy and a fabric latency of ``L`` cycles from the AW transfer to the B transfer, the block sends one write every two cycles, and so one beat a cycle, when ``L <= 2N - 3`` (61 cycles for ``N`` = 32).
+An entry freed by a B transfer at clock edge ``t`` can be taken again by an AW transfer at edge ``t + 3`` at the earliest (the turnaround ``k`` = 3). With every entry busy and a fabric latency of ``L`` cycles from the AW transfer to the B transfer, the block sends one write every two cycles, and so one beat a cycle, when ``L <= 2N - 3`` (45 cycles for ``N`` = 24).
 
 Write responses
 ---------------

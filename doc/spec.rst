@@ -185,7 +185,7 @@ Each entry is then busy for ``L + k`` cycles per write, where ``L`` is the fabri
      - 93
      - 87.1 ns
 
-The requirements' 48 to 96 cycles is 2N, which does not count the turnaround. ``PENDING_ENTRIES`` is planned at 32. It changes the size most, by roughly 200 cells an entry, and is set once, after the first synthesis, to the value from 24 to 48 that brings the block nearest 48,000 cells. The testbench's fabric latency follows it at 2N - 3.
+The requirements' 48 to 96 cycles is 2N, which does not count the turnaround. ``PENDING_ENTRIES`` was planned at 32. It changes the size most, by about 250 cells an entry, and was set once, after the first synthesis, to the value from 24 to 48 that brings the block nearest 48,000 cells. The first synthesis gave 79,104 cells at 32 entries, so ``N`` is 24 (77,109 cells), and the block hides 45 cycles of fabric latency. The testbench's fabric latency follows it at 2N - 3.
 
 A fully cleared tile is one header line, two W beats and one entry. A stream of them takes two cycles a tile under the same bound on ``L``. The testbench measures both rates, ``FIGURE beats_per_cycle`` over a steady window of at least 2,000 cycles (at least 1.0) and ``FIGURE cleared_tile_cycles`` over at least 256 fully cleared tiles after the first 96 (at most 2.0).
 

@@ -16,7 +16,7 @@ foreach net $l2rtn_nets {
 utl::info FLW 20 "[llength $l2rtn_nets] l2rtn nets routed on $bus_layers"
 
 set_routing_layers -signal $signal_layers -clock $bus_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+routing_adjustments
 # before the tree is built each clock is one net to every register: leave it out
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations $congestion_iterations \
     -skip_large_fanout_nets $skip_fanout -allow_congestion -verbose

@@ -4,7 +4,7 @@ load_stage
 read_sdc $::env(FCE_SDC)
 parasitics_setup
 set_routing_layers -signal $signal_layers -clock $bus_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+routing_adjustments
 set_dont_use $dont_use_cells
 
 # The l2rtn bus runs on M5 and M7, at two thirds of the placement estimate's

@@ -56,7 +56,10 @@ set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set signal_layers M2-M7
 set bus_layers M5-M7
-set layer_adjustment 0.25
+# M5 and M7 keep more of their tracks, because the l2rtn bus crosses the core
+# on them in a corridor that its pins fill, and their long straight wires need
+# little room for vias
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.25 M7 0.10}
 
 # global route
 set congestion_iterations 10
@@ -180,6 +183,12 @@ proc apply_pin_constraints {} {
     set_io_pin_constraint -pin_names [get_ports {ahb_* scan_* test_mode}] -region top:$north_start-$north_end
     set_io_pin_constraint -pin_names [get_ports {tb_* cmp_*}] -region left:*
     set_io_pin_constraint -pin_names [get_ports {axi_*}] -region right:*
+}
+
+proc routing_adjustments {} {
+    dict for {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 
 proc parasitics_setup {} {

@@ -92,16 +92,43 @@ proc scan_stitch::stitch {} {
   set core_height [expr {[$core yMax] - [$core yMin]}]
   set chain 0
   set chains {}
+  # The l2rtn stages stand one bit a row under their pins, so each stage is
+  # chained in bit order as one run. A band-ordered chain would join rows
+  # across columns, and those hops crowd M6 above the stage regions.
+  set stage_keys {}
+  foreach port {l2rtn_in l2rtn_out} {
+    set bit 0
+    foreach inst [passthru_stage [bus_ports $port]] {
+      dict set stage_keys $inst [list $port [format %04d $bit]]
+      incr bit
+    }
+  }
+
   foreach domain [lsort [dict keys $domains]] {
     set insts [dict get $domains $domain]
     set band [expr {max(1, int(2 * sqrt(double($core_width) * $core_height / [llength $insts])))}]
     set keyed {}
+    set stage_first {}
     foreach inst $insts {
       lassign [$inst getLocation] x y
       set row [expr {($y - [$core yMin]) / $band}]
       set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along [$inst getName] $inst]
+      if {[dict exists $stage_keys $inst]} {
+        lassign [dict get $stage_keys $inst] port bit
+        if {$bit == 0} { dict set stage_first $port [list $row $along] }
+        lappend keyed [list {} {} "~$port.$bit" $inst]
+      } else {
+        lappend keyed [list $row $along [$inst getName] $inst]
+      }
     }
+    set keyed [lmap item $keyed {
+      if {[lindex $item 0] eq {}} {
+        set port [lindex [split [string range [lindex $item 2] 1 end] .] 0]
+        lreplace $item 0 1 {*}[dict get $stage_first $port]
+      } else {
+        set item
+      }
+    }]
     set ordered {}
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
       lappend ordered [lindex $item 3]

@@ -1,0 +1,41 @@
+# from the clock tree on: setup at SS, hold at SS and FF
+proc corner_liberty {corner} {
+    set files {}
+    foreach vt {RVT LVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
+                       SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+            lappend files $::platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
+    }
+    foreach master $::macro_masters {
+        lappend files $::platform/lib/NLDM/$master.lib
+    }
+    return $files
+}
+
+proc load_stage_corners {} {
+    read_kit 0
+    define_corners slow fast
+    foreach lib [corner_liberty SS] { read_liberty -corner slow $lib }
+    foreach lib [corner_liberty FF] { read_liberty -corner fast $lib }
+    read_db $::env(FCE_IN)
+}
+
+# clock tree: RVT buffers, wires estimated on M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set sink_cluster_size 20
+set sink_cluster_diameter 30
+
+# repair after the tree, for both corners
+set setup_margin 0
+set hold_margin 8
+set repair_tns 20
+set repair_passes 4
+set hold_buffer_percent 25
+
+# routing
+set route_iterations 64
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,71 @@
+source flow/pnr/settings.tcl
+source flow/pnr/corners.tcl
+
+load_stage_corners
+read_sdc $::env(FCE_SDC)
+parasitics_setup
+set_dont_use $dont_use_cells
+
+# the l2rtn stage registers keep their places under the pins
+set l2rtn_stages [concat [passthru_stage [bus_ports l2rtn_in]] [passthru_stage [bus_ports l2rtn_out]]]
+foreach register $l2rtn_stages {
+    $register setPlacementStatus FIRM
+}
+
+# Synthesis maps every clock gate to ICGx1, which drove its own subtree so
+# slowly that gated registers were clocked 380 ps after the gate itself
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
+# The tree builder puts clock gates and macros on a tree of their own beside
+# the register tree. Without insertion delay for them, the spread of register
+# arrivals was 520 ps against 570 with it.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -repair_clock_nets -no_insertion_delay
+
+# port budgets follow the built tree, so the constraints are read again
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FCE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_skew -hold >> $reports/cts_skew.rpt
+report_clock_latency >> $reports/cts_skew.rpt
+utl::info FLW 32 [format "tree built: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# repair after the tree, with the bus held as in placement
+set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
+foreach net $l2rtn_nets {
+    $net setDoNotTouch 1
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+foreach net $l2rtn_nets {
+    $net setDoNotTouch 0
+}
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/cts_timing.rpt
+utl::info FLW 33 [format "after repair: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+foreach register $l2rtn_stages {
+    $register setPlacementStatus PLACED
+}
+write_db $::env(FCE_OUT)

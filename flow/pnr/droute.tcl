@@ -1,0 +1,18 @@
+source flow/pnr/settings.tcl
+source flow/pnr/corners.tcl
+
+read_kit 0
+read_db $::env(FCE_IN)
+
+# the kit has no antenna diode, so only jumpers can repair
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -or_seed 1 -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+report_design_area
+
+write_db $::env(FCE_OUT)

@@ -1,0 +1,52 @@
+source flow/pnr/settings.tcl
+source flow/pnr/corners.tcl
+
+load_stage_corners
+set ::clock_tree_built 1
+read_sdc $::env(FCE_SDC)
+set_propagated_clock [all_clocks]
+parasitics_setup
+set_dont_use $dont_use_cells
+
+# The router has no layer range per net, but it routes a net typed clock that
+# reaches no register clock pin on the clock layers. The bus nets are typed so
+# for global routing and typed back before the database is written.
+set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
+foreach net $l2rtn_nets {
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+}
+set_routing_layers -signal $signal_layers -clock $bus_layers
+routing_adjustments
+
+# without -allow_congestion, any overflow stops the stage here
+pin_access
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations $congestion_iterations \
+    -verbose
+estimate_parasitics -global_routing
+utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# repair on global-route parasitics, rerouting only what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+foreach net $l2rtn_nets {
+    $net setSigType SIGNAL
+    $net setDoNotTouch 0
+}
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/route_grt_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/route_grt_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_grt_timing.rpt
+utl::info FLW 41 [format "after repair: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+write_db $::env(FCE_OUT)
