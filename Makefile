@@ -131,7 +131,7 @@ check: place
 	env FCE_IN=$(BUILD)/3_place.odb openroad -no_splash -exit flow/check_floorplan
 
 ci: place check early
-	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
 
 clean:
 	rm -rf $(BUILD)

@@ -151,6 +151,8 @@ Protocol errors
 
 A protocol error sets ``EVENTS.PROTOCOL`` and ``STATUS.HALTED``. Errors of a single beat or descriptor are detected at the port, and the order and length errors of the compressor stream when the tile sequencer reaches the beat, which can be up to 128 beats later. From the clock edge after detection, ``tb_ready`` and ``cmp_ready`` stay 0 until ``rst_n`` is asserted. Output already queued may still be written, and no result of the offending tile is defined.
 
+With both queues empty before the offending tile and no output stalled, a stream error of a beat transferred at edge ``t`` is detected by edge ``t + D``, with ``D = 4 + A + S + ceil(B / 32)``. Here 4 cycles cover the payload queue (port register, register file write, read and landing register), ``A`` is the number of beats queued ahead of the beat, ``S`` the number of fully cleared superblocks ahead of it in its tile, and ``B`` the bytes of constant payload ahead of it in its superblock, each taking a cycle a beat. A single-beat or descriptor error transferred at edge ``t`` is detected at ``t + 1``.
+
 Surfaces and constant payloads
 ------------------------------
 

@@ -33,7 +33,7 @@ package fce_model_pkg;
 
     line_t header_line;
     int payload_writes;
-    int payload_issued;
+    int payload_sent;
     int payload_open;
     bit accepted;
     bit done;
@@ -47,7 +47,7 @@ package fce_model_pkg;
       end
       header_line = '0;
       payload_writes = 0;
-      payload_issued = 0;
+      payload_sent = 0;
       payload_open = 0;
       accepted = 0;
       done = 0;

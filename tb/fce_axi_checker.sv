@@ -98,12 +98,12 @@ module fce_axi_checker (
       if (write.blocked || write.gate > model.release_version)
         fail($sformatf("payload line %h written although its run lacks free lines (%0d release commits, run needs %0d)",
                        line, model.release_version, write.gate));
-      write.tile.payload_issued++;
+      write.tile.payload_sent++;
       return write;
     end
     if (model.header_queue.size() > 0 && model.header_queue[0].line == line) begin
       write = model.header_queue.pop_front();
-      if (write.tile.payload_issued != write.tile.payload_writes || write.tile.payload_open != 0)
+      if (write.tile.payload_sent != write.tile.payload_writes || write.tile.payload_open != 0)
         fail($sformatf("header line %h written before the payload responses of its tile (%0d of %0d open)",
                        line, write.tile.payload_open, write.tile.payload_writes));
       return write;

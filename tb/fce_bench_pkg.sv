@@ -75,7 +75,8 @@ package fce_bench_pkg;
   realtime unconfigured_changed = 0.0;
   bit halted = 0;
   realtime halted_changed = 0.0;
-  longint halted_cycle = -1;
+  longint detect_cycle = -1;
+  realtime clk_period_ns = 0.937;
   bit idle = 1;
   realtime idle_changed = 0.0;
   bit stall_possible = 0;
@@ -130,12 +131,13 @@ package fce_bench_pkg;
     end
   endfunction
 
-  function automatic void set_halted(bit value);
+  // a stream error counts as detected only once the tile sequencer must have reached its beat
+  function automatic void set_halted(bit value, int detect_cycles = 0);
     if (halted != value) begin
       halted = value;
-      halted_changed = $realtime;
+      halted_changed = $realtime + detect_cycles * clk_period_ns;
     end
-    if (value) halted_cycle = clk_cycle;
+    if (value) detect_cycle = clk_cycle + detect_cycles;
   endfunction
 
   function automatic logic [31:0] line_low(line_t line);

@@ -12,6 +12,7 @@ module fce_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.937;
+    clk_period_ns = period_ns;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -190,10 +191,10 @@ module fce_tb;
         if (tb_ready) fail("tb_ready is 1 before a commit with LOAD_HEAD");
         if (cmp_ready) fail("cmp_ready is 1 before a commit with LOAD_HEAD");
       end
-      if (halted && halted_cycle >= 0 && clk_cycle >= halted_cycle + 2 && (tb_ready || cmp_ready)) begin
+      if (halted && detect_cycle >= 0 && clk_cycle >= detect_cycle + 2 && (tb_ready || cmp_ready)) begin
         if (halted_ready_cycles == 0)
-          fail($sformatf("tb_ready %b cmp_ready %b %0d cycles after a protocol error", tb_ready, cmp_ready,
-                         clk_cycle - halted_cycle));
+          fail($sformatf("tb_ready %b cmp_ready %b %0d cycles after a protocol error was due to be detected",
+                         tb_ready, cmp_ready, clk_cycle - detect_cycle));
         halted_ready_cycles++;
       end
     end

@@ -210,6 +210,29 @@
     send(make_tile_lines(2, number + 6, lines));
     wait_written(5000);
 
+    // a run as long as the pool never fits, so only rst_n ends its wait
+    begin
+      int writes;
+      config_pool_size = 8;
+      config_pool_head = base + 3;
+      config_release = base + 3;
+      write_pool();
+      commit(1);
+      writes = u_checker.aw_count;
+      lines = '{8, 0, 0, 0};
+      send(make_tile_lines(1, number + 7, lines));
+      wait_clk(300);
+      cause_event(EVENT_POOL_EMPTY);
+      wait_hclk(24);
+      reg_read(STATUS, value);
+      if (!value[STATUS_POOL_STALL]) fail("STATUS.POOL_STALL is 0 while a run as long as the pool waits");
+      reg_read(EVENTS, value);
+      if (u_checker.aw_count != writes) fail("a run as long as the pool was written");
+      pulse_main_reset(5);
+      wait_clk(5);
+      reg_write(EVENTS, 32'h1F);
+    end
+
     // slots run out while one payload response of the oldest tile is held
     config_pool_base = random_pool_base();
     config_pool_size = 1024;
@@ -234,7 +257,7 @@
         accepted = model.tiles_accepted;
       end
       holding = 0;
-      foreach (model.tiles[i]) if (model.tiles[i].payload_issued > 0 && !model.tiles[i].done) holding++;
+      foreach (model.tiles[i]) if (model.tiles[i].payload_sent > 0 && !model.tiles[i].done) holding++;
       $display("bench: allocation stops with %0d tiles holding slots, %0d accepted", holding, accepted);
       if (holding != 256) fail($sformatf("allocation stopped with %0d tiles holding slots, not 256", holding));
     end
@@ -476,16 +499,30 @@
     u_ahb.wait_done(read);
   endtask
 
+  // A stream error is found only when the sequencer reaches the beat. With the queues empty before the tile and
+  // nothing stalled, that is taken as four cycles through the queue (port register, register-file write and read,
+  // landing register), one cycle for each beat queued ahead, one for each fully cleared superblock ahead and one for
+  // each 32 bytes of constant payload ahead in the beat's superblock.
+  localparam int QUEUE_CYCLES = 4;
+
+  function automatic int stream_detect_cycles(logic [63:0] clear, int first, logic [1:0] format, int beats_ahead);
+    int constant_bytes;
+    constant_bytes = 0;
+    for (int n = 16 * (first / 16); n < first; n++) if (clear[n]) constant_bytes += (format == 2'd3) ? 8 : 4;
+    return QUEUE_CYCLES + beats_ahead + first / 16 + (constant_bytes + 31) / 32;
+  endfunction
+
   task automatic test_protocol();
     int number;
     logic [31:0] value;
-    string names[9];
+    string names[10];
     names = '{"reserved bits 7:4", "reserved bits 63:32", "samples 1", "cmp_plane not 0", "cmp_bytes 0",
-              "cmp_bytes 33", "short beat without cmp_eop", "fifth beat", "wrong cmp_sub"};
+              "cmp_bytes 33", "short beat without cmp_eop", "fifth beat", "wrong cmp_sub",
+              "wrong cmp_sub behind queued beats"};
     start_watchdog(60000.0);
     configure(LARGE_POOL);
     number = $urandom_range(1 << 20);
-    for (int kind = 0; kind < 9; kind++) begin
+    for (int kind = 0; kind < 10; kind++) begin
       logic [63:0] desc;
       logic [63:0] clear;
       int surface;
@@ -495,11 +532,13 @@
       number++;
       wait_written(5000);
 
+      // the offending tile has no defined result, also for writes that go out before the error is found
       surface = $urandom_range(3);
       desc = descriptor(surface, number);
+      lenient = 1;
       lenient_header = config_surface[surface].header_base + line_t'(number);
       number++;
-      clear = clear_flags(CLEAR_SPARSE);
+      clear = (kind == 9) ? '0 : clear_flags(CLEAR_SPARSE);
       for (int n = 0; n < 64; n++) if (!clear[n]) uncleared.push_back(n);
       beat.data = {8{$urandom}};
       beat.bytes = 6'd32;
@@ -534,11 +573,21 @@
           beat.eop = 1'b0;
           for (int i = 0; i < 4; i++) u_west.push_raw_beat(beat, 0);
           beat.eop = 1'b1;
-          u_west.push_raw_beat(beat, 1);
+          u_west.push_raw_beat(beat, 1, stream_detect_cycles(clear, uncleared[0], config_surface[surface].format, 4));
         end
         8: begin
           beat.sub = 6'(uncleared[1]);
-          u_west.push_raw_beat(beat, 1);
+          u_west.push_raw_beat(beat, 1, stream_detect_cycles(clear, uncleared[0], config_surface[surface].format, 0));
+        end
+        9: begin
+          int ahead;
+          ahead = 1 + $urandom_range(46);
+          for (int n = 0; n < ahead; n++) begin
+            beat.sub = 6'(n);
+            u_west.push_raw_beat(beat, 0);
+          end
+          beat.sub = 6'(ahead + 1);
+          u_west.push_raw_beat(beat, 1, stream_detect_cycles(clear, 0, config_surface[surface].format, ahead));
         end
         default: ;
       endcase

@@ -24,6 +24,7 @@ module fce_west_driver (
   beat_t beat_queue[$];
   int beat_tile[$];
   bit beat_bad[$];
+  int beat_detect_cycles[$];
 
   int tiles_pushed = 0;
   int tiles_taken = 0;
@@ -54,10 +55,11 @@ module fce_west_driver (
   endfunction
 
   // beats belong to the tile pushed last
-  function automatic void push_raw_beat(beat_t beat, bit bad);
+  function automatic void push_raw_beat(beat_t beat, bit bad, int detect_cycles = 0);
     beat_queue.push_back(beat);
     beat_tile.push_back(tiles_pushed - 1);
     beat_bad.push_back(bad);
+    beat_detect_cycles.push_back(detect_cycles);
   endfunction
 
   function automatic void push_tile(fce_tile tile);
@@ -75,6 +77,7 @@ module fce_west_driver (
     beat_queue.delete();
     beat_tile.delete();
     beat_bad.delete();
+    beat_detect_cycles.delete();
     tiles_pushed = 0;
     tiles_taken = 0;
   endfunction
@@ -83,12 +86,13 @@ module fce_west_driver (
     return desc_queue.size() == 0 && beat_queue.size() == 0;
   endfunction
 
-  function automatic void offending(string what);
+  function automatic void offending(string what, int detect_cycles);
     if (!halted) begin
-      set_halted(1);
+      set_halted(1, detect_cycles);
       lenient = 1;
       cause_event(EVENT_PROTOCOL);
-      $display("bench: protocol error offered on purpose (%s) at clk cycle %0d", what, clk_cycle);
+      $display("bench: protocol error offered on purpose (%s) at clk cycle %0d, detected by cycle %0d", what,
+               clk_cycle, detect_cycle);
     end
   endfunction
 
@@ -109,7 +113,7 @@ module fce_west_driver (
         tile = tile_queue.pop_front();
         void'(desc_queue.pop_front());
         void'(clear_queue.pop_front());
-        if (tile_bad.pop_front()) offending("descriptor");
+        if (tile_bad.pop_front()) offending("descriptor", 0);
         tiles_taken++;
         if (tile != null) begin
           tile.accepted = 1;
@@ -119,9 +123,11 @@ module fce_west_driver (
         tb_busy = 0;
       end
       if (cmp_valid && cmp_ready) begin
+        int detect_cycles;
         void'(beat_queue.pop_front());
         void'(beat_tile.pop_front());
-        if (beat_bad.pop_front()) offending("compressor beat");
+        detect_cycles = beat_detect_cycles.pop_front();
+        if (beat_bad.pop_front()) offending(detect_cycles > 0 ? "compressor stream" : "compressor beat", detect_cycles);
         beats_taken++;
         cmp_busy = 0;
       end
