@@ -12,8 +12,9 @@ endif
 stage := flow/run_stage.sh
 openroad := openroad -no_init -threads $(FLOW_THREADS) -exit
 
-# a constraint that matches nothing is only a warning to the timer
-unmatched := WARNING STA-[0-9]+\] .* not found
+# A constraint that matches nothing is only a warning to the timer. Its line
+# ends at the name, unlike the warnings about arcs missing between corners.
+unmatched := WARNING STA-[0-9]+\] .* not found\.$$
 
 # the platform sets its own list, so this one goes on the command line
 # to keep every flop on a master that has a scan twin

@@ -335,7 +335,7 @@ Outline
 
 Utilization is the synthesized netlist's standard-cell area over the core area outside the macros. The requirements give 48% with the base netlist and about 52% with the final one, which scales with the cell count, and this basis holds for both. The routed figure, with taps, clock tree and hold buffers, is reported beside it. Hold buffers alone on the macros' 2,260 inputs would lift a routed figure to about 55%.
 
-The synthesized cell area is not known yet. It is taken here as 48,000 cells at 0.14 um2 a cell, and the first synthesis replaces that figure and resizes the core by the same rule.
+The first synthesis replaced the planned 0.14 um2 a cell by the measured figure. At 24 pending-write entries the synthesized standard cells take 10,789 um2 (77,109 cells, 0.140 um2 a cell), and the floorplan script sizes the core from that area by the rule above.
 
 .. list-table::
    :header-rows: 1
@@ -344,28 +344,28 @@ The synthesized cell area is not known yet. It is taken here as 48,000 cells at 
      - value
      - basis
    * - standard-cell area, base
-     - 6,720 um2
-     - 48,000 x 0.14 um2
+     - 10,789 um2
+     - first synthesis at 24 entries
    * - macro area
      - 14,934 um2
      - table of memories
    * - core area
-     - 28,934 um2
-     - 14,934 + 6,720 / 0.48
+     - 37,432 um2
+     - 14,934 + 10,789 / 0.48, on whole sites and rows
    * - core
-     - 215.190 x 134.460 um
-     - 1.6:1, 3,985 sites of 0.054 um by 498 rows of 0.27 um
+     - 245.376 x 152.550 um
+     - 1.6:1 with the die, 4,544 sites of 0.054 um by 565 rows of 0.27 um
    * - die
-     - 218.646 x 136.620 um
-     - core inset 1.728 um east and west and 1.080 um north and south, 1.600:1
+     - 247.536 x 154.710 um
+     - core inset 1.080 um on each side, 1.600:1
    * - utilization, base
-     - 48.0%
-     - 6,720 / (28,934 - 14,934)
+     - 47.9%
+     - measured on the placed database by the floorplan check
    * - utilization, final
-     - 52.0%
-     - 52,000 x 0.14 = 7,280 um2 in the same core
+     - about 52%
+     - the final netlist in the same core, if it grows as the estimates do (48,000 to 52,000 cells)
 
-The insets differ so that the core keeps 48% and the die keeps 1.6:1 at the same time. The final revision uses the same outline and the same pins.
+The final revision uses the same outline and the same pins.
 
 Macro placement
 ~~~~~~~~~~~~~~~

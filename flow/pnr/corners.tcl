@@ -33,7 +33,7 @@ set setup_margin 0
 set hold_margin 8
 set repair_tns 20
 set repair_passes 4
-set hold_buffer_percent 25
+set hold_buffer_percent 5
 
 # routing
 set route_iterations 64

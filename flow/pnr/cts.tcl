@@ -49,7 +49,13 @@ foreach net $l2rtn_nets {
     $net setDoNotTouch 1
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+# With the spread of clock arrivals, hold repair runs out of buffers long
+# before it ends (21,787 at a quarter of the cells). It stops at its bound and
+# the remaining misses stay for the report.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+        -max_buffer_percent $hold_buffer_percent} message]} {
+    utl::warn FLW 35 "hold repair stopped: $message"
+}
 foreach net $l2rtn_nets {
     $net setDoNotTouch 0
 }
