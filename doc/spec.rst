@@ -456,7 +456,7 @@ The pin order of ``l2rtn`` is given in the integration notes (*Lovosice-FCE inte
 Corridor
 ~~~~~~~~
 
-The ``l2rtn`` bus runs straight down a corridor 36 um wide at the middle of the die, from core x 89.6 to 125.6, over the east macros of the packing ring. Stage 1 sits in a placement region 10 um tall just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor, with each flop in line with its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net (a per-net layer range or pre-routed wires) and the choice is proved at the first global route.
+The ``l2rtn`` bus runs straight down a corridor 35.3 um wide near the middle of the die, from die x 106.1 to 141.4, over the east macros of the packing ring. Stage 1 sits in a placement region 10 um tall just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor, with each flop in line with its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net. The router has no layer range per net, so the bus nets are typed as clock nets while they are globally routed, and the clock layers are M5 to M7. Each stage is chained for scan in bit order, because a scan hop between the columns of a stage would have to run on M6. Global route then ends without overflow, with the bus on M5 and M7 apart from its pin access.
 
 The track budget counts the power straps that cross the corridor.
 
@@ -586,6 +586,8 @@ Clock structure
 ---------------
 
 The ``clk`` root is at the north edge just west of the corridor, beside ``l2rtn_in``. The tree uses RVT buffers, with its wires estimated on M5. The macros' clock pins hang on the same tree as the registers. Port registers are held within 30 ps of the mean arrival. The two pass-through stages at the north and south edges are both port registers, and the tree must balance the two ends of the die. ``hclk`` has a small tree of its own in the north-west corner.
+
+As built, the tree builder puts the clock gates and the macros' clock pins on a tree of its own beside the register tree, so the macros do not yet hang on the register tree, and registers behind clock gates are clocked about 200 ps after the ungated ones. Both stand open in the run records.
 
 Scan
 ----

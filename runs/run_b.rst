@@ -27,6 +27,9 @@ A count of overflow by 10 um bins put the M6 overflow over the two stage regions
 B2: chains in bit order, M5 and M7 less reduced
 -----------------------------------------------
 
+The layout and congestion pictures of B2's global route are ``run_b_grt_layout.png`` and ``run_b_grt_congestion.png``.
+
+
 The scan stitch now chains each stage in bit order, column by column, as one run of its chain, so that consecutive flops are in adjacent rows of one column. The layer adjustment stays 0.25 on M2, M3, M4 and M6 and is 0.10 on M5 and M7.
 
 .. list-table::

@@ -12,6 +12,20 @@ foreach register $l2rtn_stages {
     $register setPlacementStatus FIRM
 }
 
+# The scan enable reaches all 19,198 scan flops. Case analysis holds it in the
+# functional constraints, so placement's repair left it one net, which kept
+# global route from converging. It is released for one repair here, which
+# builds its buffer tree, with the bus held as in placement.
+set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
+foreach net $l2rtn_nets {
+    $net setDoNotTouch 1
+}
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # Synthesis maps every clock gate to ICGx1, which drove its own subtree so
 # slowly that gated registers were clocked 380 ps after the gate itself
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
@@ -43,11 +57,7 @@ report_clock_latency >> $reports/cts_skew.rpt
 utl::info FLW 32 [format "tree built: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# repair after the tree, with the bus held as in placement
-set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
-foreach net $l2rtn_nets {
-    $net setDoNotTouch 1
-}
+# repair after the tree, the bus still held
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
 # With the spread of clock arrivals, hold repair runs out of buffers long
 # before it ends (21,787 at a quarter of the cells). It stops at its bound and

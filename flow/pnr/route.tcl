@@ -8,9 +8,18 @@ set_propagated_clock [all_clocks]
 parasitics_setup
 set_dont_use $dont_use_cells
 
-# The router has no layer range per net, but it routes a net typed clock that
-# reaches no register clock pin on the clock layers. The bus nets are typed so
-# for global routing and typed back before the database is written.
+# The router has no layer range per net, but it routes a net typed clock on
+# the clock layers. The bus nets are typed so for global routing, and the
+# clock tree's own nets are typed as signals, because on M5 to M7 alone the
+# tree still overflowed after twenty rounds of rip-up. Both are
+# typed back once they are routed.
+set tree_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend tree_nets $net
+        $net setSigType SIGNAL
+    }
+}
 set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
 foreach net $l2rtn_nets {
     $net setSigType CLOCK
@@ -23,6 +32,9 @@ routing_adjustments
 pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations $congestion_iterations \
     -verbose
+foreach net $tree_nets {
+    $net setSigType CLOCK
+}
 estimate_parasitics -global_routing
 utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \

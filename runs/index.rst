@@ -1,0 +1,64 @@
+Runs
+====
+
+Each run's record is in the file named in the first column. Slack is at SS with 5% OCV and the specification's uncertainty, on the parasitics of the stage reached (placement estimates, global-route estimates, or extraction). Area is the standard-cell area of the database without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - run A (``run_a.rst``)
+     - 335dd35
+     - global route (probe)
+     - -47.8 ps placed, -568.9 ps global route
+     - -1.07 ns placed
+     - not timed
+     - 4,883
+     - not run
+     - not recorded
+   * - run B1 (``run_b.rst``)
+     - a6e757c
+     - global route (probe)
+     - -31.7 ps placed, -277.6 ps global route
+     - -0.22 ns placed
+     - not timed
+     - 6,378
+     - not run
+     - 12,970 um2 before placement repair
+   * - run B2 (``run_b.rst``)
+     - 51c1149
+     - global route (probe)
+     - -62.1 ps placed, -346.7 ps global route
+     - -3.28 ns placed
+     - not timed
+     - 0
+     - not run
+     - not recorded
+   * - run C1 (``run_c.rst``)
+     - d18ee1b
+     - clock tree; global route stopped
+     - -266.2 ps after the clock tree
+     - -93.8 ns
+     - -354.2 ps
+     - not converging
+     - not run
+     - not recorded
+   * - run C2 (``run_c.rst``)
+     - the commit of this record
+     - clock tree; global route failed
+     - -282.7 ps after the clock tree
+     - -86.4 ns
+     - -331.7 ps
+     - 3,155
+     - not run
+     - not recorded
+
+The testbench and the models have records of their own: ``synthesis.rst`` for the cell counts and ``bench.rst`` for the testbench, mutants and coverage.
