@@ -93,6 +93,8 @@ A diagnostic global route of the same database with congestion allowed (3 rounds
 
 The congestion picture of the diagnostic route (``run_c2_grt_congestion.png``, layout in ``run_c2_grt_layout.png``) shows the same three places. The overflow is back where run B1 had it, over the stage regions, but from other nets. In run B2 the stage flops had no clock tree and no scan enable to reach, because global route skipped both as large-fanout nets. Now the clock leaves, the scan enable's new tree and the hold buffers reach 1,104 flops stacked one a row in 35 um wide regions, between the vias of the bus on M5 and M7, and their horizontal wiring crowds M6. The M5 overflow lies in the packing ring's pin channel, where the macro pins face each other, and its cause was not traced.
 
+A second diagnostic route with M6 kept at 0.10 instead of 0.25 (also outside the flow, 3 rounds) gave 1,099 overflows (M5 327, M6 707, M7 65) against 2,008, so track capacity alone does not clear the stage regions.
+
 The fixes for the next run are a lower density and a taller region for each stage, so that clock and scan enable can reach their columns from the side, and the register-tree balance described above, which would remove most of the 4,403 hold buffers. Detailed route, fill, the GDS, the views and a whole ``signoff run`` were therefore not reached in this run.
 
 Figures before and after the changes of this run:
