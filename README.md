@@ -67,7 +67,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,mutants`. It took 46 minutes on 6 threads (`FLOW_THREADS`, default 8) from a clean clone of d18ee1b, against an aim of 20.
+It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,mutants`. It took 46 minutes on 6 threads (`FLOW_THREADS`) from a clean clone of d18ee1b and 38 minutes on the default 8 at 9088390, against an aim of 20.
 
 Other targets: `make grt` (global route probe), `make picture_grt`, `make cts`, `make route`, `make final` (GDS), `make views` (hand-off views), `make scan-sim`, `make xcheck`, `make clock_reports`, `make signoff` (everything from a clean checkout, then `signoff run` and the project's own checks), and `make model` (the Murphi models, outside CI). Each stage writes its database under `build/fce` and is redone only when the content of its inputs changes.
 
