@@ -74,7 +74,7 @@ picture_grt: grt
 
 # clock tree, then repair at SS and FF
 cts: place
-	$(stage) --refuse '$(unmatched)' cts $(BUILD)/4_cts.odb $(BUILD)/3_place.odb flow/pnr/cts.tcl flow/pnr/settings.tcl \
+	$(stage) --refuse '$(unmatched)' cts $(BUILD)/4_cts.odb $(BUILD)/3_place.odb flow/pnr/cts.tcl flow/pnr/clock_balance.tcl flow/pnr/settings.tcl \
 	    flow/pnr/corners.tcl $(FCE_SDC) \
 	    -- env FCE_IN=$(BUILD)/3_place.odb FCE_OUT=$(BUILD)/4_cts.odb $(openroad) flow/pnr/cts.tcl
 
@@ -132,7 +132,7 @@ check: place
 	env FCE_IN=$(BUILD)/3_place.odb openroad -no_splash -exit flow/check_floorplan
 
 ci: place check early
-	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 clean:
 	rm -rf $(BUILD)

@@ -121,11 +121,11 @@ An SLVERR or DECERR response sets ``EVENTS.AXI_ERROR``, and the block goes on an
 Power
 -----
 
-The VDD and VSS pins are the M9 straps of the block's grid, across its full height (specification, section "Power grid"). The chip's grid must connect to every one of them.
+The VDD and VSS pins are the M9 straps of the block's grid, across its full height (specification, section "Power grid"). The chip's grid must connect to every one of them along its length.
 
-The static IR drop inside the block is at most 2% of the supply per rail, measured from the M9 pins at the SS corner. The sign-off configuration names no other feed points, so each rail is fed over the whole length of its M9 pins. This assumes that the chip's grid above the block reaches every M9 strap with negligible drop of its own. Drops at the chip level and inside the block add, and the chip's grid up to those pins needs a budget of its own on top of that 2%.
+The block's power is the standard-cell power of the final netlist at SS, with extracted parasitics, plus 3 mW for each of the 18 SRAMs. The cell activity comes from the testbench's workload run on the final netlist, over the window in which it measures the sustained rate of one W beat a cycle (from 1,300 to 15,500 ns, after the configuration and the first 1,024 beats and before the last 400). The kit's fakeram views carry no usable power figures, so 3 mW a macro is the specification's basis for both power and IR drop and not a measured value, and the power figures are estimates.
 
-The power of the block is the standard-cell power from the workload run at SS plus 3 mW for each of the 18 SRAMs. Because the kit's fakeram views carry no usable power figures, 3 mW per macro is the specification's basis for both the power and the IR-drop checks, and not a measured value. Figures that rest on those views are estimates.
+The static IR drop inside the block is at most 2% of the supply per rail at SS. It is measured from the M9 pins, which are the feed points of sign-off. No other sources are named because the block's position among the chip's bumps is not known at this level, and the drop budget of the specification assumes every M9 pin held at the supply over its whole length. The chip's grid must therefore reach the M9 straps closely enough that the drop along them stays within the chip's own share. The drops of the chip and of the block add, so the chip's budget up to the M9 pins comes on top of the block's 2%.
 
 Scan
 ----

@@ -40,3 +40,71 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched by placement, so the chains exist only in the layout"
+
+# ports that the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every write is one line-aligned 64-byte INCR burst of two full 32-byte beats with fixed attributes"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid[5]"]
+reason = "AWID is the pending-write entry number, below 24 at PENDING_ENTRIES = 24, and the port is six bits wide so that 48 entries fit"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the register slave answers every transfer with OKAY and holds a write during a commit with wait states instead"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register map spans 256 bytes and the fabric's decoder selects the block by ahb_hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "axi_bresp[0]"]
+reason = "a register slave ignores burst, protection and lock, a transfer is told by htrans[1] alone, and an error response by bresp[1] alone"
+
+[[coverage.exclude]]
+module = "fce_reset_sync"
+text = ["test_mode ? rst_n : second"]
+reason = "test_mode is 1 only in scan, which the functional bench never enters. The scan shift simulation runs the netlist with it at 1, so that rst_n reaches the clk flops directly."
+
+# rst_n into the clk domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted and released asynchronously and reaches only the two flops of cdc.reset_sync, whose output is the clk domain's synchronous reset"
+
+# hclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn", "cdc.commit_request_reg", "cdc.status_acknowledge_reg"]
+to = ["cdc.clk_sync.first*"]
+reason = "the AHB reset, the commit request and the status acknowledge pass the two-flop synchronizer cdc.clk_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cdc.held_config*", "cdc.held_head[*", "cdc.held_release*", "cdc.held_load_head_reg"]
+reason = "the commit's holding copy is loaded only by a commit and stays unchanged until the acknowledge returns, and the clk side captures it only on the synchronized request"
+
+# clk to hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["cdc.reset_sync.second_reg", "cdc.commit_acknowledge_reg", "cdc.status_request_reg"]
+to = ["cdc.hclk_sync.first*"]
+reason = "the clk domain's reset state, the commit acknowledge and the status request pass the two-flop synchronizer cdc.hclk_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cdc.held_halted_reg", "cdc.held_pool_stall_reg", "cdc.held_idle_reg", "cdc.held_unconfigured_reg", "cdc.held_head_line*", "cdc.held_events*"]
+reason = "the status copy is loaded only while no report is in flight and stays unchanged until its acknowledge, and the hclk side captures it only on the synchronized request"
+
+[power]
+workload = "test=workload"
+# the bench's steady-state window for beats_per_cycle, clk cycles 1368 to 16548
+from_ns = 1300
+to_ns = 15500

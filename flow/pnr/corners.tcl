@@ -27,6 +27,16 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_gate_cell ICGx4_ASAP7_75t_R
 set sink_cluster_size 20
 set sink_cluster_diameter 30
+# balance of ungated sinks against the gated registers' median: the buffer
+# that drives each moved sink group, then delay cells with their delay at SS
+# into a buffer's input (Liberty tables, 10 ps input slew, about 1 fF)
+set clock_sink_driver BUFx4_ASAP7_75t_R
+set clock_delay_cells {BUFx2_ASAP7_75t_R 28 HB1xp67_ASAP7_75t_R 30 HB2xp67_ASAP7_75t_R 44 \
+                       HB3xp67_ASAP7_75t_R 60 HB4xp67_ASAP7_75t_R 76}
+set clock_balance_margin 20
+set clock_balance_rounds 8
+# delay cells that hold repair may use; the platform's list bars every xp cell
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # repair after the tree, for both corners
 set setup_margin 0

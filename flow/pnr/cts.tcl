@@ -1,5 +1,6 @@
 source flow/pnr/settings.tcl
 source flow/pnr/corners.tcl
+source flow/pnr/clock_balance.tcl
 
 load_stage_corners
 read_sdc $::env(FCE_SDC)
@@ -35,15 +36,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# The tree builder puts clock gates and macros on a tree of their own beside
-# the register tree. Without insertion delay for them, the spread of register
-# arrivals was 520 ps against 570 with it.
+# The tree builder puts macros on the clock gates' tree, clocked before the
+# registers that they exchange data with. Their clock pins stay off the tree
+# and are hung on the register tree's nearest leaf net afterwards.
+set held_macro_pins [ctree_hold_macros]
+
+# The tree builder puts clock gates on a tree of their own beside the register
+# tree. Without insertion delay for them, the spread of register arrivals was
+# 520 ps against 570 with it.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -repair_clock_nets -no_insertion_delay
 
-# port budgets follow the built tree, so the constraints are read again
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+ctree_hang_macros $held_macro_pins
+
+# Registers behind the clock gates come two or three levels later than the
+# ungated ones (about 200 ps in run C). Each ungated sink group gets a delay
+# chain of its own up to the gated registers' median.
+foreach clock_port {clk hclk} {
+    estimate_parasitics -placement
+    utl::info FLW 44 "before balance: [ctree_summary $clock_port]"
+    set added [ctree_balance $clock_port $clock_sink_driver $clock_delay_cells $clock_balance_margin $clock_balance_rounds]
+    utl::info FLW 45 "$clock_port: $added buffers balance the ungated sinks"
+}
+
+# port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FCE_SDC)
 set_propagated_clock [all_clocks]
@@ -51,17 +70,27 @@ estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
+foreach clock_port {clk hclk} {
+    utl::info FLW 46 "after balance and legalization: [ctree_summary $clock_port]"
+}
 report_clock_skew -setup > $reports/cts_skew.rpt
 report_clock_skew -hold >> $reports/cts_skew.rpt
 report_clock_latency >> $reports/cts_skew.rpt
 utl::info FLW 32 [format "tree built: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+if {[info exists ::env(FCE_STOP_AFTER_TREE)]} {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/cts_probe_timing.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/cts_probe_timing.rpt
+    write_db $::env(FCE_OUT)
+    exit
+}
 
 # repair after the tree, the bus still held
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
 # With the spread of clock arrivals, hold repair runs out of buffers long
 # before it ends (21,787 at a quarter of the cells). It stops at its bound and
 # the remaining misses stay for the report.
+unset_dont_use $hold_delay_cells
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
     utl::warn FLW 35 "hold repair stopped: $message"

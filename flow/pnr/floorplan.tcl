@@ -21,11 +21,12 @@ proc stack_column {insts x y orient} {
 }
 
 # left one mirrored, so both pin edges face the channel between them
-proc facing_pair {insts x y} {
+proc facing_pair {insts x y {channel ""}} {
+    if {$channel eq ""} { set channel $::channel_width }
     lassign $insts left right
     put_macro $left $x $y MY
     set left_edge [ord::dbu_to_microns [[$left getBBox] xMax]]
-    put_macro $right [expr {$left_edge + $::channel_width}] $y R0
+    put_macro $right [expr {$left_edge + $channel}] $y R0
 }
 
 proc soft_blockage {box} {
@@ -110,10 +111,10 @@ stack_column $column_b [expr {$x0 + $queue_width + $channel_width}] $y0 MY
 set buffer_width [macro_width [lindex $packing_buffers 0]]
 set buffer_height [macro_height [lindex $packing_buffers 0]]
 set pair_right [expr {$corridor_right - 2.0}]
-set pair_left [expr {$pair_right - 2 * $buffer_width - $channel_width}]
+set pair_left [expr {$pair_right - 2 * $buffer_width - $ring_channel_width}]
 set stack_bottom [expr {$y0 + ($core_height - 2 * $buffer_height) / 2}]
-facing_pair [lrange $packing_buffers 0 1] $pair_left $stack_bottom
-facing_pair [lrange $packing_buffers 2 3] $pair_left [expr {$stack_bottom + $buffer_height}]
+facing_pair [lrange $packing_buffers 0 1] $pair_left $stack_bottom $ring_channel_width
+facing_pair [lrange $packing_buffers 2 3] $pair_left [expr {$stack_bottom + $buffer_height}] $ring_channel_width
 
 # header cache: two facing pairs flush with the north-east corner
 set cache_width [macro_width [lindex $header_cache 0]]

@@ -8,6 +8,30 @@ set_propagated_clock [all_clocks]
 parasitics_setup
 set_dont_use $dont_use_cells
 
+# Scan stitching moves each scan_out port onto its chain's last flop, but
+# leaves the port's old buffer driving a net of the port's name. The written
+# netlist then gives the port two drivers, so the buffer, its net and a tie
+# cell left without loads go here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$block findNet [$bterm getName]]
+    if {$net eq "NULL" || $net eq [$bterm getNet] || [llength [$net getBTerms]]} continue
+    if {[llength [signal_iterms $net INPUT]]} continue
+    foreach driver [signal_iterms $net OUTPUT] {
+        set inst [$driver getInst]
+        set feeds [lmap iterm [signal_iterms_of $inst INPUT] {$iterm getNet}]
+        odb::dbInst_destroy $inst
+        foreach feed $feeds {
+            if {[llength [signal_iterms $feed INPUT]] || [llength [$feed getBTerms]]} continue
+            foreach tie [signal_iterms $feed OUTPUT] { odb::dbInst_destroy [$tie getInst] }
+            odb::dbNet_destroy $feed
+        }
+    }
+    odb::dbNet_destroy $net
+    utl::info FLW 43 "[$bterm getName]: stale port buffer removed"
+}
+
 # The router has no layer range per net, but it routes a net typed clock on
 # the clock layers. The bus nets are typed so for global routing, and the
 # clock tree's own nets are typed as signals, because on M5 to M7 alone the
@@ -28,10 +52,15 @@ foreach net $l2rtn_nets {
 set_routing_layers -signal $signal_layers -clock $bus_layers
 routing_adjustments
 
-# without -allow_congestion, any overflow stops the stage here
+# An overflow is a miss, and the stage then goes on with the congested
+# route, so that detailed route, the GDS and sign-off still show the rest.
 pin_access
-global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations $congestion_iterations \
-    -verbose
+if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt \
+        -congestion_iterations $congestion_iterations -verbose} message]} {
+    utl::warn FLW 44 "global route failed ($message), routed again with congestion allowed"
+    global_route -congestion_report_file $reports/route_congestion.rpt \
+        -congestion_iterations $congestion_iterations -allow_congestion -verbose
+}
 foreach net $tree_nets {
     $net setSigType CLOCK
 }
@@ -47,12 +76,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_pa
 # With the spread of clock arrivals, hold repair runs out of buffers long
 # before it ends (21,787 at a quarter of the cells). It stops at its bound and
 # the remaining misses stay for the report.
+unset_dont_use $hold_delay_cells
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
     utl::warn FLW 42 "hold repair stopped: $message"
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
 
 foreach net $l2rtn_nets {
     $net setSigType SIGNAL

@@ -32,13 +32,21 @@ set target_utilization 0.48
 set aspect_ratio 1.6
 set core_margin 1.080
 set channel_width 10.0
+# The packing pair's channel takes the pins of both macros and the packer's
+# logic; its east macro's pins meet the bus corridor, so M5 overflowed there
+# at 10 um (run C2)
+set ring_channel_width 16.0
 set macro_halo 1.080
 # l2rtn pins in pairs, one on M5 and one on M7 every two M7 tracks
 set bus_width 552
 set bus_pair_pitch 0.128
 set corridor_width [expr {$bus_width / 2 * $bus_pair_pitch}]
-# the regions are sized before the scan swap, which makes each flop a quarter larger
-set passthru_density 0.45
+# The regions are sized before the scan swap, which makes each flop a quarter
+# larger. At 0.45 (ten rows) global route overflowed M6 over both regions once
+# the clock leaves and the scan enable reached the stage flops (run C2): the
+# bus takes the vertical tracks, so each flop's pins need the rows' horizontal
+# ones. At 0.20 each region has 2.25 times the rows for the same flops.
+set passthru_density 0.20
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_length 0.432
