@@ -44,6 +44,11 @@ set hold_margin 8
 set repair_tns 20
 set repair_passes 4
 set hold_buffer_percent 5
+# Legalizing after repair failed on 642 cells around the allocator's register
+# arrays at the default reach of about 27 um (run D). A reach of 100 um let it
+# pass but moved leaf clock buffers far enough to add 300 ps, so the reach is
+# raised only a little.
+set repair_displacement {40 20}
 
 # routing
 set route_iterations 64

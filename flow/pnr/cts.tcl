@@ -87,9 +87,7 @@ if {[info exists ::env(FCE_STOP_AFTER_TREE)]} {
 
 # repair after the tree, the bus still held
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
-# With the spread of clock arrivals, hold repair runs out of buffers long
-# before it ends (21,787 at a quarter of the cells). It stops at its bound and
-# the remaining misses stay for the report.
+# hold repair keeps setup, and stops at its bound
 unset_dont_use $hold_delay_cells
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
@@ -98,7 +96,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 foreach net $l2rtn_nets {
     $net setDoNotTouch 0
 }
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 check_placement -verbose
 optimize_mirroring
 

@@ -73,15 +73,13 @@ utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
-# With the spread of clock arrivals, hold repair runs out of buffers long
-# before it ends (21,787 at a quarter of the cells). It stops at its bound and
-# the remaining misses stay for the report.
+# hold repair keeps setup, and stops at its bound
 unset_dont_use $hold_delay_cells
 if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
         -max_buffer_percent $hold_buffer_percent} message]} {
     utl::warn FLW 42 "hold repair stopped: $message"
 }
-detailed_placement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
 
 foreach net $l2rtn_nets {

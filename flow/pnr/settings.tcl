@@ -60,7 +60,9 @@ set m8_strap {width 1.600 spacing 1.600 pitch 21.600 offset 2.000}
 set m9_strap {width 1.600 spacing 1.600 pitch 21.600 offset 2.000}
 
 # placement
-set place_density 0.60
+# At 0.60 the allocator's register arrays left no room for the clock tree's
+# balance chains and repair cells, and legalizing after repair failed (run D)
+set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set signal_layers M2-M7
 set bus_layers M5-M7
