@@ -24,7 +24,7 @@ orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 orfs_results := $(BUILD)/orfs/results/asap7/fce/base
 orfs_reports := $(BUILD)/orfs/reports/asap7/fce/base
 
-.PHONY: all synth floorplan scan place grt picture_grt cts route final views clock_reports signoff early check ci clean
+.PHONY: all synth floorplan scan place grt picture_grt picture_route cts route final views clock_reports signoff early check ci clean
 .PHONY: do-synth
 
 all: grt
@@ -68,6 +68,10 @@ grt: place
 	    -- env FCE_IN=$(BUILD)/3_place.odb FCE_OUT=$(BUILD)/4_grt.odb $(openroad) flow/pnr/grt.tcl
 
 # layout and congestion pictures of a database
+picture_route: route
+	$(stage) picture_route $(BUILD)/reports/5_1_grt_layout.png $(BUILD)/5_1_grt.odb flow/pnr/picture.tcl flow/pnr/picture.py \
+	    -- env FCE_IN=$(BUILD)/5_1_grt.odb $(openroad) flow/pnr/picture.tcl
+
 picture_grt: grt
 	$(stage) picture_grt $(BUILD)/reports/4_grt_layout.png $(BUILD)/4_grt.odb flow/pnr/picture.tcl flow/pnr/picture.py \
 	    -- env FCE_IN=$(BUILD)/4_grt.odb $(openroad) flow/pnr/picture.tcl

@@ -49,6 +49,16 @@ set hold_buffer_percent 5
 # pass but moved leaf clock buffers far enough to add 300 ps, so the reach is
 # raised only a little.
 set repair_displacement {40 20}
+# With 4,446 hold buffers, 32 cells still found no site within 40 um (run D).
+# Legalizing then goes on with the wider reach, which only those cells need.
+set fallback_displacement {150 75}
+
+proc legalize_after_repair {} {
+    if {[catch {detailed_placement -max_displacement $::repair_displacement} message]} {
+        utl::warn FLW 48 "legalizing within $::repair_displacement um failed ($message), tried again within $::fallback_displacement um"
+        detailed_placement -max_displacement $::fallback_displacement
+    }
+}
 
 # routing
 set route_iterations 64

@@ -96,7 +96,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 foreach net $l2rtn_nets {
     $net setDoNotTouch 0
 }
-detailed_placement -max_displacement $repair_displacement
+legalize_after_repair
 check_placement -verbose
 optimize_mirroring
 

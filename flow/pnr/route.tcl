@@ -79,7 +79,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
         -max_buffer_percent $hold_buffer_percent} message]} {
     utl::warn FLW 42 "hold repair stopped: $message"
 }
-detailed_placement -max_displacement $repair_displacement
+legalize_after_repair
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
 
 foreach net $l2rtn_nets {
