@@ -52,15 +52,18 @@ foreach net $l2rtn_nets {
 set_routing_layers -signal $signal_layers -clock $bus_layers
 routing_adjustments
 
+# The tree's double-spacing rules on its upper nets left global route
+# disabling them one net a round after each ten rounds of rip-up, without end
+# (run D4). The nets route with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # An overflow is a miss, and the stage then goes on with the congested
 # route, so that detailed route, the GDS and sign-off still show the rest.
 pin_access
-if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt \
-        -congestion_iterations $congestion_iterations -verbose} message]} {
-    utl::warn FLW 44 "global route failed ($message), routed again with congestion allowed"
-    global_route -congestion_report_file $reports/route_congestion.rpt \
-        -congestion_iterations $congestion_iterations -allow_congestion -verbose
-}
+global_route -congestion_report_file $reports/route_congestion.rpt \
+    -congestion_iterations $congestion_iterations -allow_congestion -verbose
 foreach net $tree_nets {
     $net setSigType CLOCK
 }
