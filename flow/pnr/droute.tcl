@@ -4,6 +4,11 @@ source flow/pnr/corners.tcl
 read_kit 0
 read_db $::env(FCE_IN)
 
+# Global route still overflows (12,219 in run D4), so detailed route cannot
+# end clean. It stops after a few rounds, and the remaining violations stand
+# for sign-off's routing and DRC checks.
+set route_iterations 6
+
 # the kit has no antenna diode, so only jumpers can repair
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
