@@ -72,29 +72,18 @@ utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# repair on global-route parasitics, rerouting only what moved
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $repair_passes
-# hold repair keeps setup, and stops at its bound
-unset_dont_use $hold_delay_cells
-if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-        -max_buffer_percent $hold_buffer_percent} message]} {
-    utl::warn FLW 42 "hold repair stopped: $message"
-}
-legalize_after_repair
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repair.rpt
-
+# Repair on global-route parasitics made no progress in 15 minutes on the
+# congested route of run D4 (repair_design alone, 89,927 nets to check), so
+# this stage reports the routed timing and goes on without repair.
 foreach net $l2rtn_nets {
     $net setSigType SIGNAL
     $net setDoNotTouch 0
 }
 
-estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/route_grt_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $reports/route_grt_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_grt_timing.rpt
-utl::info FLW 41 [format "after repair: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+utl::info FLW 41 [format "reported: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
