@@ -10,9 +10,8 @@ read_db $::env(FCE_IN)
 set route_iterations 6
 
 # the kit has no antenna diode, so only jumpers can repair
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-    -or_seed 1 -verbose 1
+set_routing_layers -signal $signal_layers
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 
 filler_placement $filler_cells
