@@ -587,7 +587,7 @@ Clock structure
 
 The ``clk`` root is at the north edge just west of the corridor, beside ``l2rtn_in``. The tree uses RVT buffers, with its wires estimated on M5. The macros' clock pins hang on the same tree as the registers. Port registers are held within 30 ps of the mean arrival. The two pass-through stages at the north and south edges are both port registers, and the tree must balance the two ends of the die. ``hclk`` has a small tree of its own in the north-west corner.
 
-As built, the tree builder puts the clock gates and the macros' clock pins on a tree of its own beside the register tree, so the macros do not yet hang on the register tree, and registers behind clock gates are clocked about 200 ps after the ungated ones. Both stand open in the run records.
+The tree builder puts the clock gates on a tree of its own beside the register tree, and each gate's own subtree adds two or three levels, so registers behind a gate are clocked about 190 ps after ungated ones. The flow therefore balances the tree after it is built. Each group of ungated sinks on a leaf net gets a chain of its own, a BUFx4 that drives the group and HB delay cells ahead of it, until the group's median arrival is within 20 ps of the median of the gated registers. The macros' clock pins are kept off the clock while the tree is built and then hang on the nearest leaf net of the register tree, each with a chain driven from beside its pin. The enable of a clock gate is then checked against a gate clock that arrives about 190 ps before the registers that launch it, which the gating checks must allow for.
 
 Scan
 ----
@@ -637,3 +637,13 @@ The flop counts below are planning estimates, which the first scan insertion rep
      - 11,854
 
 The ``hclk`` share is 12 x 1,250 / 11,854 = 1.3, so one chain, ``scan_in[11]`` to ``scan_out[11]``, holds the ``hclk`` flops. Chains 0 to 10 hold about 964 ``clk`` flops each, and the longest chain sets the shift time at about 1,250 cycles, 12.5 us at 100 MHz.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`` must name in its commit message the report, review finding or failing test that calls for it. The runs after the freeze call for these, listed with their reasons in the run records:
+
+- the packer's landing select (``landing_macro``) drives the 256-bit read multiplexer and the AXI master's data path across the die, and is the worst path on global-route parasitics
+- several clock-gate enables come from about 900 ps of logic, which the gate clock's earlier arrival leaves too little time for
+- synthesis renames register arrays whose constant bits it removes, and rebuilds some read-address registers without names, so the comparison of the netlist with the RTL fails on names (a change to the synthesis script, not to the RTL)
+
