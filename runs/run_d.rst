@@ -92,3 +92,30 @@ With the tree's non-default rules, global route disabled one net's rule after ev
 That is four times run C2's overflow, at a lower placement density and with taller stage regions. Repair on the congested route (``repair_design``, 89,927 nets to check) made no progress in 15 minutes and was stopped, so the stage now goes on without repair, and detailed route is bounded at six rounds, so that the run reaches the GDS and sign-off.
 
 The congestion map of the global route (``run_d4_grt_congestion.png``, layout in ``run_d4_grt_layout.png``) shows the overflow in three places. The largest is over the north half of the header cache's west macro and the channel beside it, where M6 is full. The layout picture shows why: the allocator's logic lies in two parts, a band along the north edge between the AHB registers, the north stage region and the header cache, and the south-east beside the owner records, so its wires cross the header cache on M6. The second place is around both stage regions, which now stand seven columns wide, and the third a horizontal band between the header cache and the owner records (allocator and AXI master). A lower density alone did not spread this, and it added 10 ps to the placed slack. The next fix is placement guidance for the allocator (a region or soft fence beside the owner records and header cache), so that its two parts are not pulled apart by the north-edge pins and the header cache.
+
+Clock reports after the tree
+----------------------------
+
+``flow/scripts/clock_report.tcl`` was run on the tree stage's database at each corner, on placement parasitics, outside ``make`` while detailed route ran. ``report_clock_skew`` gives for ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest register
+     - earliest register
+     - setup skew
+   * - SS
+     - 628.6 ps (``alloc.sb_ready_reg``)
+     - 335.9 ps (``_126005_``)
+     - 305.9 ps
+   * - TT
+     - 437.7 ps
+     - 237.7 ps
+     - 217.8 ps
+   * - FF
+     - 330.7 ps
+     - 181.6 ps
+     - 169.3 ps
+
+The pair is the extreme of the whole domain, not the 10th to 90th percentile range of the balance, and its early end is one of the unnamed registers that synthesis rebuilt from a read address (see ``rtl_names`` in the open items). Why the balance left that register about 250 ps early was not traced.

@@ -17,6 +17,7 @@ Figures are from run D4 (`runs/run_d.rst`), made by `make signoff` at 8 threads 
 | main clock `clk` at SS with 5% OCV, 28 ps setup uncertainty | 937 ps (1.067 GHz) | placed: worst slack -51.2 ps, TNS -0.80 ns (ideal clocks); after the clock tree and repair: -424.5 ps, TNS -97.9 ns; on global-route parasitics without repair: -1395.2 ps, TNS -1590.6 ns | D4 |
 | hold at SS and FF, 8 ps uncertainty | met | -64.5 ps after the clock tree (hold repair bounded at 4,446 buffers); -306.9 ps on global-route parasitics | D4 |
 | clock arrivals, `clk` registers | balanced | ungated 582 / 594 / 608 ps, gated 545 / 596 / 623 ps (10th percentile, median, 90th percentile, SS, placement parasitics) | D4 |
+| `clk` skew, whole domain (`report_clock_skew`, placement parasitics) | as small as the tree allows | 305.9 ps at SS, 217.8 ps at TT, 169.3 ps at FF | D4 |
 | cells | about 48,000 | 77,034 synthesized standard cells and 18 macros | synthesis |
 | `PENDING_ENTRIES` | 24 to 48, nearest 48,000 cells | 24 | synthesis |
 | throughput while output-bound | 1.0 beat a cycle | 1.000 | bench, 8b4468b |
