@@ -62,13 +62,13 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not recorded
 
    * - run D4 (``run_d.rst``)
-     - eb4536c to the commit of its record
-     - global route, then detailed route
+     - eb4536c to c522dba
+     - detailed route, stopped after one round
      - -51.2 ps placed, -424.5 ps after the clock tree, -1395.2 ps global route
      - -0.80 ns placed, -97.9 ns after the clock tree
      - -64.5 ps after the clock tree, -306.9 ps global route
      - 12,219
-     - not run
+     - 70,569 after one round
      - not recorded
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.

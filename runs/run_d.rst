@@ -119,3 +119,59 @@ Clock reports after the tree
      - 169.3 ps
 
 The pair is the extreme of the whole domain, not the 10th to 90th percentile range of the balance, and its early end is one of the unnamed registers that synthesis rebuilt from a read address (see ``rtl_names`` in the open items). Why the balance left that register about 250 ps early was not traced.
+
+D4: detailed route
+------------------
+
+Detailed route took 15 minutes for pin access and 43 minutes for its first round on 8 threads, with a peak of 30 GB, and ended that round with 70,569 violations::
+
+    [INFO DRT-0199]   Number of violations = 70569.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   4934    295   2770     96   2508    155   1790    157   1710     50    130
+    eolKeepOut           0  12204      0   4222      0   5428      0   2840      0   1014      0    114
+    [INFO DRT-0267] cpu time = 05:24:30, elapsed time = 00:43:19, memory = 28189.65 (MB), peak = 30418.93 (MB)
+
+Wire length was 1,173 mm with 1.24 million vias. At that rate the five further rounds of the bound would not have ended in the time left, and with that many violations a GDS and a sign-off run of the result would have judged mostly the overflow. The stage was stopped in its second round, so the run has no routed database, no GDS, no views and no whole ``signoff run``, and ``runs/signoff.csv`` was not written.
+
+What failed or went unchecked
+-----------------------------
+
+- Global route overflowed (12,219), and detailed route was stopped after its first round (70,569 violations).
+- Fill, antenna check, GDS, hand-off views, the scan shift simulation on the final netlist, the four-state check, the clock reports on extracted parasitics and the whole ``signoff run`` were not reached. The clock reports above are on placement parasitics.
+- Timing after the clock tree misses setup by 424.5 ps and hold by 64.5 ps, and global-route parasitics without repair by 1395.2 ps and 306.9 ps.
+
+Figures before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C2
+     - D4
+   * - stage regions
+     - 35.3 x 10.3 um
+     - 35.3 x 23.0 um
+   * - placement density, placed worst slack
+     - 0.60, -62.1 ps
+     - 0.55, -51.2 ps
+   * - ``clk`` median arrival, ungated and gated
+     - 409 and 609 ps
+     - 594 and 596 ps
+   * - worst setup slack after the tree and repair
+     - -282.7 ps
+     - -424.5 ps
+   * - worst hold slack after the tree and repair
+     - -331.7 ps
+     - -64.5 ps
+   * - hold buffers
+     - 4,403
+     - 4,446
+   * - global-route overflow after the tree
+     - 3,155
+     - 12,219
+   * - detailed route
+     - not reached
+     - stopped after one round, 70,569 violations
+
+The next run keeps the allocator in one place (its two parts pull its wires across the header cache), repairs on global-route parasitics only once the overflow is gone, and takes the synthesis change for register names.

@@ -5,7 +5,7 @@ Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shad
 
 ![layout after global route, run D4](runs/run_d4_grt_layout.png)
 
-The block is **not signed off**. Run D4 has reached detailed route, and its GDS, hand-off views and whole `signoff run` are not yet recorded. Each miss found so far is listed under Status and in `signoff/pending`. The RTL is frozen at commit a6e757c (see *RTL freeze* in `doc/spec.rst`).
+The block is **not signed off**. Run D4 went through global route and one round of detailed route, and was stopped there. No GDS, hand-off views or whole `signoff run` exist yet, so there is no sign-off verdict and `runs/signoff.csv` is not written. Each miss found so far is listed under Status and in `signoff/pending`. The RTL is frozen at commit a6e757c (see *RTL freeze* in `doc/spec.rst`).
 
 Targets and results
 -------------------
@@ -29,6 +29,7 @@ Figures are from run D4 (`runs/run_d.rst`), made by `make signoff` at 8 threads 
 | clock gating | clock gates from synthesis | 98 ICGs | synthesis |
 | signal layers | M1 to M7, M8 and M9 for power | routing set to M2 to M7, supply pins on M9 | D4 |
 | global-route overflow | 0 | 12,219 after the clock tree (M6 8,945) | D4 |
+| detailed route | no violation | 70,569 violations after the first round, stopped | D4 |
 | static IR drop, DRC, LVS, antennas, port budgets, power | as the specification | not yet recorded | |
 
 Status
@@ -47,10 +48,11 @@ Open, each in `signoff/pending` with its figure where it has one:
 - placed worst slack is -51.2 ps at SS against an aim of -47 ps
 - after the clock tree, setup is -424.5 ps (TNS -97.9 ns) and hold -64.5 ps with hold repair at its bound of 4,446 buffers; clock-gate enables from about 900 ps of logic meet a gate clock about 190 ps ahead of the registers that launch them, and the allocator's grant pointer drives its queue registers through long wires (`runs/run_d.rst`)
 - global route after the clock tree overflows 12,219 times (M6 8,945), over the header cache, around the `l2rtn` stage regions and between the header cache and the owner records, because the allocator is placed in two parts; on that route setup is -1395.2 ps and hold -306.9 ps, and no repair was made on it
-- detailed route is bounded at six rounds while global route overflows, so the routed design is not clean
+- detailed route is bounded at six rounds while global route overflows; its first round took 43 minutes and left 70,569 violations, and the stage was stopped in its second round
 - the comparison of the netlist with the RTL fails on names: synthesis removes constant bits of register arrays and renumbers the rest, and rebuilds some read-address registers without names (fix in the synthesis script, `rtl_names`)
 - the RTL changes that the runs call for (the packer's landing select, the clock-gate enables) were not made before the freeze, and stand as reasons for changes after it (*RTL freeze* in `doc/spec.rst`)
-- detailed route, fill, GDS, the hand-off views, the scan shift simulation on the final netlist, the clock reports at each corner and a whole `signoff run` have no recorded result yet; the whole run of the checks that need only the RTL and the synthesized netlist (a run of `signoff` on a placed stand-in) showed the scan outputs' stale buffers, since removed before routing, and the name mismatch above
+- fill, GDS, the hand-off views, the scan shift simulation on the final netlist, the four-state check on it, the clock reports on extracted parasitics, static IR drop, power and a whole `signoff run` have not been run; a run of the checks that need only the RTL and the synthesized netlist, on a placed stand-in, found the scan outputs' stale buffers (since removed before routing) and the name mismatch above
+- `make signoff` has not yet run from a clean checkout to its end
 
 Limits of the project's own checks:
 
