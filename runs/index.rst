@@ -62,7 +62,7 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not recorded
 
    * - run D4 (``run_d.rst``)
-     - eb4536c to c522dba
+     - eb4536c to a3ccd7b
      - detailed route, stopped after one round
      - -51.2 ps placed, -424.5 ps after the clock tree, -1395.2 ps global route
      - -0.80 ns placed, -97.9 ns after the clock tree

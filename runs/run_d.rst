@@ -1,7 +1,7 @@
 Run D: first pass to GDS and sign-off
 =====================================
 
-Run D is the first run of the whole flow, from the 24-entry netlist through the clock tree, routing, the GDS, the hand-off views and a whole ``signoff run``. It keeps the synthesis and scan netlists of run B (commit a6e757c's RTL) and changes the floorplan and the clock tree after run C. Its first three attempts stopped in the clock tree stage (D1 and D2 on commit b9873f2, D3 on 9d7bfa9), and D4 (commit eb4536c) went on. All ran ``make signoff`` at 8 threads.
+Run D is the first attempt at the whole flow, from the 24-entry netlist through the clock tree and routing towards the GDS, the hand-off views and a whole ``signoff run``. It ended in the first rounds of detailed route. It keeps the synthesis and scan netlists of run B (commit a6e757c's RTL) and changes the floorplan and the clock tree after run C. Its first three attempts stopped in the clock tree stage (D1 and D2 on commit b9873f2, D3 on 9d7bfa9), and D4 went on, with the clock tree of commit eb4536c, the global route of 87fda80 and the detailed route of a3ccd7b. All ran ``make signoff`` at 8 threads.
 
 Floorplan and placement
 -----------------------

@@ -10,7 +10,7 @@ The block is **not signed off**. Run D4 went through global route and one round 
 Targets and results
 -------------------
 
-Figures are from run D4 (`runs/run_d.rst`), made by `make signoff` at 8 threads on the flow of commit 47a6bb1, unless the last column names another run. The design is flat, so the flat timing of the whole block is the sign-off timing, and no hierarchy needs a timing run of its own.
+Figures are from run D4 (`runs/run_d.rst`), made by `make signoff` at 8 threads, with the clock tree of commit eb4536c, global route of 87fda80 and detailed route of a3ccd7b, unless the last column names another run. The design is flat, so the flat timing of the whole block is the sign-off timing, and no hierarchy needs a timing run of its own.
 
 | target | specification | measured | run |
 |---|---|---|---|
