@@ -175,3 +175,8 @@ Figures before and after
      - stopped after one round, 70,569 violations
 
 The next run keeps the allocator in one place (its two parts pull its wires across the header cache), repairs on global-route parasitics only once the overflow is gone, and takes the synthesis change for register names.
+
+Register names in synthesis (probe)
+-----------------------------------
+
+A synthesis outside the flow, with ``memory_collect`` and ``memory_map`` run right after ``hierarchy -check`` in ``flow/synth/synth.tcl`` (not committed), gave 77,137 cells against 77,052 (macros included). The queue registers keep their RTL bit numbers (``alloc.queue_fields[0][30]_reg`` holds bit 30, and bits 24 to 29, which are constant, are gone), and no flop is left without a register name (15 unnamed ``DFFHQNx1`` flops before). Timing, placement and the sign-off comparison with the RTL were not run on that netlist. The change joins the next run, whose netlist then differs from run D's.
