@@ -125,7 +125,7 @@ The VDD and VSS pins are the M9 straps of the block's grid, across its full heig
 
 The block's power is the standard-cell power of the final netlist at SS, with extracted parasitics, plus 3 mW for each of the 18 SRAMs. The cell activity comes from the testbench's workload run on the final netlist, over the window in which it measures the sustained rate of one W beat a cycle (from 1,300 to 15,500 ns, after the configuration and the first 1,024 beats and before the last 400). The kit's fakeram views carry no usable power figures, so 3 mW a macro is the specification's basis for both power and IR drop and not a measured value, and the power figures are estimates.
 
-The static IR drop inside the block is at most 2% of the supply per rail at SS. Sign-off feeds each rail at the points where the chip's micro-bumps are expected to land on the block's M9 straps, not over the whole length of every strap, because a grid held at the supply along all its top straps shows almost no drop. The assumed bump map gives each rail a bump on every second M9 strap of its own, so that the bumps of one rail stand 43.2 um apart across the straps, and every 43.2 um along them, in four rows at 11, 54.2, 97.4 and 140.6 um from the die's south edge. Each bump's landing pad is taken as 16 um long, and sign-off reads it as three feed points on the strap under it, 8 um apart. The points are written into the sign-off configuration by ``flow/scripts/power_sources.py``. The chip's bump map must give the block at least this density of bumps on each rail, and the chip's own drop up to the bumps comes on top of the block's 2%.
+The static IR drop inside the block is at most 2% of the supply per rail at SS. Sign-off feeds each rail at the points where the chip's micro-bumps are expected to land on the block's M9 straps, not over the whole length of every strap, because a grid held at the supply along all its top straps shows almost no drop. The assumed bump map gives each rail a bump every 43.2 um across the M9 straps, centred on a strap of its own (VDD from 6.68 um and VSS from 24.68 um off the die's west edge), and every 43.2 um along them, in four rows at 11, 54.2, 97.4 and 140.6 um from the die's south edge. Each bump's landing pad is taken as 16 um square. The rail's straps stand 7.2 um apart, so a pad covers up to three of them, and sign-off reads each strap under the pad as three feed points, 8 um apart. The points are written into the sign-off configuration by ``flow/scripts/power_sources.py``. The chip's bump map must give the block at least this density of bumps on each rail, and the chip's own drop up to the bumps comes on top of the block's 2%.
 
 Scan
 ----

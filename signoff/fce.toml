@@ -109,6 +109,6 @@ workload = "test=workload"
 from_ns = 1300
 to_ns = 15500
 # feed points, written by flow/scripts/power_sources.py
-sources.VDD = [["M9", 6.280, 3.000], ["M9", 6.280, 11.000], ["M9", 6.280, 19.000], ["M9", 6.280, 46.200], ["M9", 6.280, 54.200], ["M9", 6.280, 62.200], ["M9", 6.280, 89.400], ["M9", 6.280, 97.400], ["M9", 6.280, 105.400], ["M9", 6.280, 132.600], ["M9", 6.280, 140.600], ["M9", 6.280, 148.600], ["M9", 49.480, 3.000], ["M9", 49.480, 11.000], ["M9", 49.480, 19.000], ["M9", 49.480, 46.200], ["M9", 49.480, 54.200], ["M9", 49.480, 62.200], ["M9", 49.480, 89.400], ["M9", 49.480, 97.400], ["M9", 49.480, 105.400], ["M9", 49.480, 132.600], ["M9", 49.480, 140.600], ["M9", 49.480, 148.600], ["M9", 92.680, 3.000], ["M9", 92.680, 11.000], ["M9", 92.680, 19.000], ["M9", 92.680, 46.200], ["M9", 92.680, 54.200], ["M9", 92.680, 62.200], ["M9", 92.680, 89.400], ["M9", 92.680, 97.400], ["M9", 92.680, 105.400], ["M9", 92.680, 132.600], ["M9", 92.680, 140.600], ["M9", 92.680, 148.600], ["M9", 135.880, 3.000], ["M9", 135.880, 11.000], ["M9", 135.880, 19.000], ["M9", 135.880, 46.200], ["M9", 135.880, 54.200], ["M9", 135.880, 62.200], ["M9", 135.880, 89.400], ["M9", 135.880, 97.400], ["M9", 135.880, 105.400], ["M9", 135.880, 132.600], ["M9", 135.880, 140.600], ["M9", 135.880, 148.600], ["M9", 179.080, 3.000], ["M9", 179.080, 11.000], ["M9", 179.080, 19.000], ["M9", 179.080, 46.200], ["M9", 179.080, 54.200], ["M9", 179.080, 62.200], ["M9", 179.080, 89.400], ["M9", 179.080, 97.400], ["M9", 179.080, 105.400], ["M9", 179.080, 132.600], ["M9", 179.080, 140.600], ["M9", 179.080, 148.600], ["M9", 222.280, 3.000], ["M9", 222.280, 11.000], ["M9", 222.280, 19.000], ["M9", 222.280, 46.200], ["M9", 222.280, 54.200], ["M9", 222.280, 62.200], ["M9", 222.280, 89.400], ["M9", 222.280, 97.400], ["M9", 222.280, 105.400], ["M9", 222.280, 132.600], ["M9", 222.280, 140.600], ["M9", 222.280, 148.600]]
-sources.VSS = [["M9", 24.680, 3.000], ["M9", 24.680, 11.000], ["M9", 24.680, 19.000], ["M9", 24.680, 46.200], ["M9", 24.680, 54.200], ["M9", 24.680, 62.200], ["M9", 24.680, 89.400], ["M9", 24.680, 97.400], ["M9", 24.680, 105.400], ["M9", 24.680, 132.600], ["M9", 24.680, 140.600], ["M9", 24.680, 148.600], ["M9", 67.880, 3.000], ["M9", 67.880, 11.000], ["M9", 67.880, 19.000], ["M9", 67.880, 46.200], ["M9", 67.880, 54.200], ["M9", 67.880, 62.200], ["M9", 67.880, 89.400], ["M9", 67.880, 97.400], ["M9", 67.880, 105.400], ["M9", 67.880, 132.600], ["M9", 67.880, 140.600], ["M9", 67.880, 148.600], ["M9", 111.080, 3.000], ["M9", 111.080, 11.000], ["M9", 111.080, 19.000], ["M9", 111.080, 46.200], ["M9", 111.080, 54.200], ["M9", 111.080, 62.200], ["M9", 111.080, 89.400], ["M9", 111.080, 97.400], ["M9", 111.080, 105.400], ["M9", 111.080, 132.600], ["M9", 111.080, 140.600], ["M9", 111.080, 148.600], ["M9", 154.280, 3.000], ["M9", 154.280, 11.000], ["M9", 154.280, 19.000], ["M9", 154.280, 46.200], ["M9", 154.280, 54.200], ["M9", 154.280, 62.200], ["M9", 154.280, 89.400], ["M9", 154.280, 97.400], ["M9", 154.280, 105.400], ["M9", 154.280, 132.600], ["M9", 154.280, 140.600], ["M9", 154.280, 148.600], ["M9", 197.480, 3.000], ["M9", 197.480, 11.000], ["M9", 197.480, 19.000], ["M9", 197.480, 46.200], ["M9", 197.480, 54.200], ["M9", 197.480, 62.200], ["M9", 197.480, 89.400], ["M9", 197.480, 97.400], ["M9", 197.480, 105.400], ["M9", 197.480, 132.600], ["M9", 197.480, 140.600], ["M9", 197.480, 148.600], ["M9", 240.680, 3.000], ["M9", 240.680, 11.000], ["M9", 240.680, 19.000], ["M9", 240.680, 46.200], ["M9", 240.680, 54.200], ["M9", 240.680, 62.200], ["M9", 240.680, 89.400], ["M9", 240.680, 97.400], ["M9", 240.680, 105.400], ["M9", 240.680, 132.600], ["M9", 240.680, 140.600], ["M9", 240.680, 148.600]]
+sources.VDD = [["M9", 6.680, 3.000], ["M9", 6.680, 11.000], ["M9", 6.680, 19.000], ["M9", 6.680, 46.200], ["M9", 6.680, 54.200], ["M9", 6.680, 62.200], ["M9", 6.680, 89.400], ["M9", 6.680, 97.400], ["M9", 6.680, 105.400], ["M9", 6.680, 132.600], ["M9", 6.680, 140.600], ["M9", 6.680, 148.600], ["M9", 13.880, 3.000], ["M9", 13.880, 11.000], ["M9", 13.880, 19.000], ["M9", 13.880, 46.200], ["M9", 13.880, 54.200], ["M9", 13.880, 62.200], ["M9", 13.880, 89.400], ["M9", 13.880, 97.400], ["M9", 13.880, 105.400], ["M9", 13.880, 132.600], ["M9", 13.880, 140.600], ["M9", 13.880, 148.600], ["M9", 42.680, 3.000], ["M9", 42.680, 11.000], ["M9", 42.680, 19.000], ["M9", 42.680, 46.200], ["M9", 42.680, 54.200], ["M9", 42.680, 62.200], ["M9", 42.680, 89.400], ["M9", 42.680, 97.400], ["M9", 42.680, 105.400], ["M9", 42.680, 132.600], ["M9", 42.680, 140.600], ["M9", 42.680, 148.600], ["M9", 49.880, 3.000], ["M9", 49.880, 11.000], ["M9", 49.880, 19.000], ["M9", 49.880, 46.200], ["M9", 49.880, 54.200], ["M9", 49.880, 62.200], ["M9", 49.880, 89.400], ["M9", 49.880, 97.400], ["M9", 49.880, 105.400], ["M9", 49.880, 132.600], ["M9", 49.880, 140.600], ["M9", 49.880, 148.600], ["M9", 57.080, 3.000], ["M9", 57.080, 11.000], ["M9", 57.080, 19.000], ["M9", 57.080, 46.200], ["M9", 57.080, 54.200], ["M9", 57.080, 62.200], ["M9", 57.080, 89.400], ["M9", 57.080, 97.400], ["M9", 57.080, 105.400], ["M9", 57.080, 132.600], ["M9", 57.080, 140.600], ["M9", 57.080, 148.600], ["M9", 85.880, 3.000], ["M9", 85.880, 11.000], ["M9", 85.880, 19.000], ["M9", 85.880, 46.200], ["M9", 85.880, 54.200], ["M9", 85.880, 62.200], ["M9", 85.880, 89.400], ["M9", 85.880, 97.400], ["M9", 85.880, 105.400], ["M9", 85.880, 132.600], ["M9", 85.880, 140.600], ["M9", 85.880, 148.600], ["M9", 93.080, 3.000], ["M9", 93.080, 11.000], ["M9", 93.080, 19.000], ["M9", 93.080, 46.200], ["M9", 93.080, 54.200], ["M9", 93.080, 62.200], ["M9", 93.080, 89.400], ["M9", 93.080, 97.400], ["M9", 93.080, 105.400], ["M9", 93.080, 132.600], ["M9", 93.080, 140.600], ["M9", 93.080, 148.600], ["M9", 100.280, 3.000], ["M9", 100.280, 11.000], ["M9", 100.280, 19.000], ["M9", 100.280, 46.200], ["M9", 100.280, 54.200], ["M9", 100.280, 62.200], ["M9", 100.280, 89.400], ["M9", 100.280, 97.400], ["M9", 100.280, 105.400], ["M9", 100.280, 132.600], ["M9", 100.280, 140.600], ["M9", 100.280, 148.600], ["M9", 129.080, 3.000], ["M9", 129.080, 11.000], ["M9", 129.080, 19.000], ["M9", 129.080, 46.200], ["M9", 129.080, 54.200], ["M9", 129.080, 62.200], ["M9", 129.080, 89.400], ["M9", 129.080, 97.400], ["M9", 129.080, 105.400], ["M9", 129.080, 132.600], ["M9", 129.080, 140.600], ["M9", 129.080, 148.600], ["M9", 136.280, 3.000], ["M9", 136.280, 11.000], ["M9", 136.280, 19.000], ["M9", 136.280, 46.200], ["M9", 136.280, 54.200], ["M9", 136.280, 62.200], ["M9", 136.280, 89.400], ["M9", 136.280, 97.400], ["M9", 136.280, 105.400], ["M9", 136.280, 132.600], ["M9", 136.280, 140.600], ["M9", 136.280, 148.600], ["M9", 143.480, 3.000], ["M9", 143.480, 11.000], ["M9", 143.480, 19.000], ["M9", 143.480, 46.200], ["M9", 143.480, 54.200], ["M9", 143.480, 62.200], ["M9", 143.480, 89.400], ["M9", 143.480, 97.400], ["M9", 143.480, 105.400], ["M9", 143.480, 132.600], ["M9", 143.480, 140.600], ["M9", 143.480, 148.600], ["M9", 172.280, 3.000], ["M9", 172.280, 11.000], ["M9", 172.280, 19.000], ["M9", 172.280, 46.200], ["M9", 172.280, 54.200], ["M9", 172.280, 62.200], ["M9", 172.280, 89.400], ["M9", 172.280, 97.400], ["M9", 172.280, 105.400], ["M9", 172.280, 132.600], ["M9", 172.280, 140.600], ["M9", 172.280, 148.600], ["M9", 179.480, 3.000], ["M9", 179.480, 11.000], ["M9", 179.480, 19.000], ["M9", 179.480, 46.200], ["M9", 179.480, 54.200], ["M9", 179.480, 62.200], ["M9", 179.480, 89.400], ["M9", 179.480, 97.400], ["M9", 179.480, 105.400], ["M9", 179.480, 132.600], ["M9", 179.480, 140.600], ["M9", 179.480, 148.600], ["M9", 186.680, 3.000], ["M9", 186.680, 11.000], ["M9", 186.680, 19.000], ["M9", 186.680, 46.200], ["M9", 186.680, 54.200], ["M9", 186.680, 62.200], ["M9", 186.680, 89.400], ["M9", 186.680, 97.400], ["M9", 186.680, 105.400], ["M9", 186.680, 132.600], ["M9", 186.680, 140.600], ["M9", 186.680, 148.600], ["M9", 215.480, 3.000], ["M9", 215.480, 11.000], ["M9", 215.480, 19.000], ["M9", 215.480, 46.200], ["M9", 215.480, 54.200], ["M9", 215.480, 62.200], ["M9", 215.480, 89.400], ["M9", 215.480, 97.400], ["M9", 215.480, 105.400], ["M9", 215.480, 132.600], ["M9", 215.480, 140.600], ["M9", 215.480, 148.600], ["M9", 222.680, 3.000], ["M9", 222.680, 11.000], ["M9", 222.680, 19.000], ["M9", 222.680, 46.200], ["M9", 222.680, 54.200], ["M9", 222.680, 62.200], ["M9", 222.680, 89.400], ["M9", 222.680, 97.400], ["M9", 222.680, 105.400], ["M9", 222.680, 132.600], ["M9", 222.680, 140.600], ["M9", 222.680, 148.600], ["M9", 229.880, 3.000], ["M9", 229.880, 11.000], ["M9", 229.880, 19.000], ["M9", 229.880, 46.200], ["M9", 229.880, 54.200], ["M9", 229.880, 62.200], ["M9", 229.880, 89.400], ["M9", 229.880, 97.400], ["M9", 229.880, 105.400], ["M9", 229.880, 132.600], ["M9", 229.880, 140.600], ["M9", 229.880, 148.600]]
+sources.VSS = [["M9", 17.480, 3.000], ["M9", 17.480, 11.000], ["M9", 17.480, 19.000], ["M9", 17.480, 46.200], ["M9", 17.480, 54.200], ["M9", 17.480, 62.200], ["M9", 17.480, 89.400], ["M9", 17.480, 97.400], ["M9", 17.480, 105.400], ["M9", 17.480, 132.600], ["M9", 17.480, 140.600], ["M9", 17.480, 148.600], ["M9", 24.680, 3.000], ["M9", 24.680, 11.000], ["M9", 24.680, 19.000], ["M9", 24.680, 46.200], ["M9", 24.680, 54.200], ["M9", 24.680, 62.200], ["M9", 24.680, 89.400], ["M9", 24.680, 97.400], ["M9", 24.680, 105.400], ["M9", 24.680, 132.600], ["M9", 24.680, 140.600], ["M9", 24.680, 148.600], ["M9", 31.880, 3.000], ["M9", 31.880, 11.000], ["M9", 31.880, 19.000], ["M9", 31.880, 46.200], ["M9", 31.880, 54.200], ["M9", 31.880, 62.200], ["M9", 31.880, 89.400], ["M9", 31.880, 97.400], ["M9", 31.880, 105.400], ["M9", 31.880, 132.600], ["M9", 31.880, 140.600], ["M9", 31.880, 148.600], ["M9", 60.680, 3.000], ["M9", 60.680, 11.000], ["M9", 60.680, 19.000], ["M9", 60.680, 46.200], ["M9", 60.680, 54.200], ["M9", 60.680, 62.200], ["M9", 60.680, 89.400], ["M9", 60.680, 97.400], ["M9", 60.680, 105.400], ["M9", 60.680, 132.600], ["M9", 60.680, 140.600], ["M9", 60.680, 148.600], ["M9", 67.880, 3.000], ["M9", 67.880, 11.000], ["M9", 67.880, 19.000], ["M9", 67.880, 46.200], ["M9", 67.880, 54.200], ["M9", 67.880, 62.200], ["M9", 67.880, 89.400], ["M9", 67.880, 97.400], ["M9", 67.880, 105.400], ["M9", 67.880, 132.600], ["M9", 67.880, 140.600], ["M9", 67.880, 148.600], ["M9", 75.080, 3.000], ["M9", 75.080, 11.000], ["M9", 75.080, 19.000], ["M9", 75.080, 46.200], ["M9", 75.080, 54.200], ["M9", 75.080, 62.200], ["M9", 75.080, 89.400], ["M9", 75.080, 97.400], ["M9", 75.080, 105.400], ["M9", 75.080, 132.600], ["M9", 75.080, 140.600], ["M9", 75.080, 148.600], ["M9", 103.880, 3.000], ["M9", 103.880, 11.000], ["M9", 103.880, 19.000], ["M9", 103.880, 46.200], ["M9", 103.880, 54.200], ["M9", 103.880, 62.200], ["M9", 103.880, 89.400], ["M9", 103.880, 97.400], ["M9", 103.880, 105.400], ["M9", 103.880, 132.600], ["M9", 103.880, 140.600], ["M9", 103.880, 148.600], ["M9", 111.080, 3.000], ["M9", 111.080, 11.000], ["M9", 111.080, 19.000], ["M9", 111.080, 46.200], ["M9", 111.080, 54.200], ["M9", 111.080, 62.200], ["M9", 111.080, 89.400], ["M9", 111.080, 97.400], ["M9", 111.080, 105.400], ["M9", 111.080, 132.600], ["M9", 111.080, 140.600], ["M9", 111.080, 148.600], ["M9", 118.280, 3.000], ["M9", 118.280, 11.000], ["M9", 118.280, 19.000], ["M9", 118.280, 46.200], ["M9", 118.280, 54.200], ["M9", 118.280, 62.200], ["M9", 118.280, 89.400], ["M9", 118.280, 97.400], ["M9", 118.280, 105.400], ["M9", 118.280, 132.600], ["M9", 118.280, 140.600], ["M9", 118.280, 148.600], ["M9", 147.080, 3.000], ["M9", 147.080, 11.000], ["M9", 147.080, 19.000], ["M9", 147.080, 46.200], ["M9", 147.080, 54.200], ["M9", 147.080, 62.200], ["M9", 147.080, 89.400], ["M9", 147.080, 97.400], ["M9", 147.080, 105.400], ["M9", 147.080, 132.600], ["M9", 147.080, 140.600], ["M9", 147.080, 148.600], ["M9", 154.280, 3.000], ["M9", 154.280, 11.000], ["M9", 154.280, 19.000], ["M9", 154.280, 46.200], ["M9", 154.280, 54.200], ["M9", 154.280, 62.200], ["M9", 154.280, 89.400], ["M9", 154.280, 97.400], ["M9", 154.280, 105.400], ["M9", 154.280, 132.600], ["M9", 154.280, 140.600], ["M9", 154.280, 148.600], ["M9", 161.480, 3.000], ["M9", 161.480, 11.000], ["M9", 161.480, 19.000], ["M9", 161.480, 46.200], ["M9", 161.480, 54.200], ["M9", 161.480, 62.200], ["M9", 161.480, 89.400], ["M9", 161.480, 97.400], ["M9", 161.480, 105.400], ["M9", 161.480, 132.600], ["M9", 161.480, 140.600], ["M9", 161.480, 148.600], ["M9", 190.280, 3.000], ["M9", 190.280, 11.000], ["M9", 190.280, 19.000], ["M9", 190.280, 46.200], ["M9", 190.280, 54.200], ["M9", 190.280, 62.200], ["M9", 190.280, 89.400], ["M9", 190.280, 97.400], ["M9", 190.280, 105.400], ["M9", 190.280, 132.600], ["M9", 190.280, 140.600], ["M9", 190.280, 148.600], ["M9", 197.480, 3.000], ["M9", 197.480, 11.000], ["M9", 197.480, 19.000], ["M9", 197.480, 46.200], ["M9", 197.480, 54.200], ["M9", 197.480, 62.200], ["M9", 197.480, 89.400], ["M9", 197.480, 97.400], ["M9", 197.480, 105.400], ["M9", 197.480, 132.600], ["M9", 197.480, 140.600], ["M9", 197.480, 148.600], ["M9", 204.680, 3.000], ["M9", 204.680, 11.000], ["M9", 204.680, 19.000], ["M9", 204.680, 46.200], ["M9", 204.680, 54.200], ["M9", 204.680, 62.200], ["M9", 204.680, 89.400], ["M9", 204.680, 97.400], ["M9", 204.680, 105.400], ["M9", 204.680, 132.600], ["M9", 204.680, 140.600], ["M9", 204.680, 148.600], ["M9", 233.480, 3.000], ["M9", 233.480, 11.000], ["M9", 233.480, 19.000], ["M9", 233.480, 46.200], ["M9", 233.480, 54.200], ["M9", 233.480, 62.200], ["M9", 233.480, 89.400], ["M9", 233.480, 97.400], ["M9", 233.480, 105.400], ["M9", 233.480, 132.600], ["M9", 233.480, 140.600], ["M9", 233.480, 148.600], ["M9", 240.680, 3.000], ["M9", 240.680, 11.000], ["M9", 240.680, 19.000], ["M9", 240.680, 46.200], ["M9", 240.680, 54.200], ["M9", 240.680, 62.200], ["M9", 240.680, 89.400], ["M9", 240.680, 97.400], ["M9", 240.680, 105.400], ["M9", 240.680, 132.600], ["M9", 240.680, 140.600], ["M9", 240.680, 148.600]]
 # end of feed points

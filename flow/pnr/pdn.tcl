@@ -23,8 +23,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro supply pins run on M4 under the core's M5 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+# regfile supply pins on M4, strapped on M5 up to the core's M6
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters \
+    -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid regfiles -layer M5 -width [dict get $regfile_m5_strap width] \
+    -spacing [dict get $regfile_m5_strap spacing] -pitch [dict get $regfile_m5_strap pitch] \
+    -offset [dict get $regfile_m5_strap offset]
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
+# other macro supply pins run on M4 under the core's M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+    -cells [lmap master $macro_masters { if {$master in $regfile_masters} continue; set master }] \
     -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

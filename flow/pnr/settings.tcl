@@ -55,9 +55,13 @@ set pin_length 0.432
 set rail_width 0.018
 set m5_strap {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 21.600 offset 2.000}
-set m8_strap {width 1.600 spacing 1.600 pitch 21.600 offset 2.000}
-set m9_strap {width 1.600 spacing 1.600 pitch 21.600 offset 2.000}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.800 offset 2.000}
+set m8_strap {width 2.000 spacing 1.600 pitch 7.200 offset 2.000}
+set m9_strap {width 2.000 spacing 1.600 pitch 7.200 offset 2.000}
+# The regfiles' M4 supply pins met only one or two core M5 straps each, and
+# the queues read 8.75% of static drop at run E
+set regfile_masters {fakeregfile_64x64 fakeregfile_128x64}
+set regfile_m5_strap {width 0.312 spacing 0.456 pitch 1.536 offset 0.300}
 
 # placement
 # At 0.60 the allocator's register arrays left no room for the clock tree's

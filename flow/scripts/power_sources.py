@@ -1,21 +1,22 @@
 #!/usr/bin/env python3
 """Rewrite the feed points of signoff/fce.toml's [power] table.
 
-Each rail has a micro-bump on every second M9 strap of its own, one bump
-pitch apart along the strap. A bump's landing pad is taken as three feed
-points on the strap under it, half a pad length apart.
+Each rail has a micro-bump every 43.2 um across the M9 straps and every
+43.2 um along them, centred on one of its own straps. A bump's landing pad is
+taken as 16 um square, and every strap of the rail whose centre line lies
+under the pad gets three feed points, half a pad length apart.
 """
 import re
 import sys
 
 # the M9 straps of flow/pnr/pdn.tcl: VSS first in each pitch, then VDD
-STRAP_PITCH = 21.6
-STRAP_OFFSET = 2.0 + 0.28
-STRAP_WIDTH = 1.6
-STRAP_SPACING = 1.6
-STRAP_COUNT = 12
+CORE_MARGIN = 1.08
+STRAP_PITCH = 7.2
+STRAP_OFFSET = 2.0
+STRAP_COUNT = 34
 
-BUMP_PITCH = 2 * STRAP_PITCH
+BUMP_PITCH = 43.2
+BUMP_COLUMNS = {"VDD": 6.68, "VSS": 24.68}
 BUMP_ROWS = [11.0 + row * BUMP_PITCH for row in range(4)]
 PAD_LENGTH = 16.0
 
@@ -23,19 +24,22 @@ BEGIN = "# feed points, written by flow/scripts/power_sources.py\n"
 END = "# end of feed points\n"
 
 
-def strap_centre(net, index):
-    first = STRAP_OFFSET + index * STRAP_PITCH + STRAP_WIDTH / 2
-    return first if net == "VSS" else first + STRAP_WIDTH + STRAP_SPACING
+def strap_centres(net):
+    first = CORE_MARGIN + STRAP_OFFSET + (0 if net == "VSS" else STRAP_PITCH / 2)
+    return [first + index * STRAP_PITCH for index in range(STRAP_COUNT)]
 
 
 def feed_points(net):
-    straps = range(0, STRAP_COUNT, 2) if net == "VDD" else range(1, STRAP_COUNT, 2)
+    straps = strap_centres(net)
     points = []
-    for index in straps:
-        x = strap_centre(net, index)
-        for y in BUMP_ROWS:
-            for step in (-1, 0, 1):
-                points.append((x, y + step * PAD_LENGTH / 2))
+    for column in range(6):
+        bump_x = BUMP_COLUMNS[net] + column * BUMP_PITCH
+        for x in straps:
+            if abs(x - bump_x) > PAD_LENGTH / 2:
+                continue
+            for y in BUMP_ROWS:
+                for step in (-1, 0, 1):
+                    points.append((x, y + step * PAD_LENGTH / 2))
     return points
 
 
