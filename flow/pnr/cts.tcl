@@ -100,6 +100,12 @@ foreach net $l2rtn_nets {
     $net setDoNotTouch 0
 }
 legalize_after_repair
+
+# Legalization moved registers up to 96 um in run E, and a leaf net stretched
+# after them reached 1.27 ns of clock slew at sign-off. Long clock wires get
+# buffers again after the moves.
+repair_clock_nets
+legalize_after_repair
 check_placement -verbose
 optimize_mirroring
 

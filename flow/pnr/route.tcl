@@ -72,9 +72,20 @@ utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# Repair on global-route parasitics made no progress in 15 minutes on the
-# congested route of run D4 (repair_design alone, 89,927 nets to check), so
-# this stage reports the routed timing and goes on without repair.
+# Detours round the congestion left 3,819 pins over their slew limit on
+# global-route parasitics in run E, against 1,239 after the tree. Electrical
+# repair here took 47 minutes and 1,776 buffers on run E's route (a probe),
+# so the stage repairs slew and capacitance, with the bus still held, and
+# routes the changed nets again. Setup repair is left to a later round.
+repair_design
+global_route -start_incremental
+legalize_after_repair
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+utl::info FLW 42 [format "after electrical repair: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
 foreach net $l2rtn_nets {
     $net setSigType SIGNAL
     $net setDoNotTouch 0

@@ -68,6 +68,7 @@ set regfile_m5_strap {width 0.312 spacing 0.456 pitch 1.536 offset 0.300}
 # balance chains and repair cells, and legalizing after repair failed (run D)
 set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
 set bus_layers M5-M7
 # M5 and M7 keep more of their tracks, because the l2rtn bus crosses the core
