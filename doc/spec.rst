@@ -493,7 +493,7 @@ Even bits run on M5 and odd bits on M7. M7 alone has fewer than 552 tracks in th
 Power grid
 ----------
 
-The grid carries VDD and VSS from M9 pins down to the M1 rails. M6 and M8 are both horizontal, so M7 straps join them. Signals stay on M1 to M7.
+The grid carries VDD and VSS from M9 pins down to the M1 rails. M6 and M8 are both horizontal, so M7 straps join them. Signals stay on M1 to M7. Each pitch holds one strap of each net, and the second net's strap lies at the offset given.
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +501,8 @@ The grid carries VDD and VSS from M9 pins down to the M1 rails. M6 and M8 are bo
    * - layer
      - direction
      - width (um)
-     - VDD to VDD pitch (um)
-     - VSS offset (um)
+     - pitch (um)
+     - second net offset (um)
      - extent
    * - M1, M2
      - horizontal
@@ -513,74 +513,48 @@ The grid carries VDD and VSS from M9 pins down to the M1 rails. M6 and M8 are bo
    * - M5
      - vertical
      - 0.120
-     - 2.16
+     - 5.4
      - 0.192
      - core and macros
+   * - M5
+     - vertical
+     - 0.312
+     - 1.536
+     - 0.768
+     - over the six regfiles
    * - M6
      - horizontal
      - 0.288
-     - 4.32
-     - 2.16
+     - 5.4
+     - 0.384
      - core and macros
    * - M7
      - vertical
      - 0.544
-     - 10.752
-     - 5.376
+     - 10.8
+     - 1.088
      - core
    * - M8
      - horizontal
-     - 1.6
-     - 10.8
-     - 5.4
+     - 2.0
+     - 7.2
+     - 3.6
      - core
    * - M9
      - vertical
-     - 1.6
-     - 10.8
-     - 5.4
-     - die, block pins
+     - 2.0
+     - 7.2
+     - 3.6
+     - core, block pins
 
-The macros' supply pins are on M4 and connect to the M5 straps above them. V6 arrays use a cut pitch of 0.078 um and V8 arrays 0.114 um, the pitches at which those vias are clean in this kit.
+The macros' supply pins are on M4 and connect to the M5 straps above them. V6 arrays use a cut pitch of 0.078 um and V8 arrays 0.114 um, the pitches at which those vias are clean in this kit. M8 and M9 straps stay at the kit's largest width of 2.0 um.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
 
-The specification allows a static drop of 2% per rail at SS, 12.6 mV of the 0.63 V supply on VDD and on VSS each. It is measured from the block's M9 pins, and the chip's grid above them has its own share (see the integration notes, section "Power").
+The specification allows a static drop of 2% per rail at SS, 12.6 mV of the 0.63 V supply on VDD and on VSS each. It is measured from the feed points under the chip's micro-bumps (see the integration notes, section "Power"). Each SRAM is taken at 3 mW, 54 mW for the 18 macros.
 
-Each SRAM is taken at 3 mW, 54 mW for the 18 macros. The standard cells are given an allowance of 40 mW, which the power figure of the workload run replaces. At 0.63 V that is 149 mA per rail, and the cells draw 4.5 uA/um2 on average over the 14,000 um2 outside the macros. A payload queue register file draws 4.76 mA from 281 um2, 16.9 uA/um2, the highest density in the block.
-
-Each strap segment is taken as uniformly loaded and fed at both ends by the layer above, which gives a drop of one eighth of its current times its resistance. Sheet resistances are the kit's (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 to M9 0.401 ohm per square). Via arrays are counted with fewer cuts than the crossings hold (2 for V5, 6 for V6, 12 for V7 and V8), at 17.2 ohm a cut for V2 and V3, 11.8 for V4 and V5, 8.2 for V6 and V7 and 6.3 for V8.
-
-.. list-table::
-   :header-rows: 1
-
-   * - part of the grid
-     - average cells (mV)
-     - over a payload queue (mV)
-   * - M1 and M2 rails, V2 to V4
-     - 0.3
-     - 1.1
-   * - M5 straps, V5
-     - 0.3
-     - 1.3
-   * - M6 straps, V6
-     - 0.7
-     - 2.5
-   * - M7 straps, V7
-     - 0.9
-     - 3.3
-   * - M8 straps, V8
-     - 0.5
-     - 1.7
-   * - total
-     - 2.6
-     - 9.8
-   * - budget
-     - 12.6
-     - 12.6
-
-The column over a payload queue takes the macro's density over whole M7 and M8 segments, which overstates the drop, since those segments also span the channel beside each column. The average drop scales with the cell power and stays within the budget up to about 190 mW of cells. The ir check of each full run is the measurement, at the SS corner.
+The first grid was sized for 40 mW of standard cells. The workload run gave 105 mW of cells, 159 mW in all, about 4.1 W/mm2 over the die. Sign-off then read 8.75% on VDD and 7.26% on VSS (run E), worst at the regfiles of the west queues, whose M4 supply pins met only one or two of the 0.12 um M5 straps, and 2 to 4% over the logic. The grid above therefore has nearly four times the M8 and M9 metal, twice the M7 straps, its own M5 straps over the regfiles, and feed points on every M9 strap under a bump. A probe on run E's layout with this grid (OpenROAD's analyze_power_grid with its own power estimate scaled to 158 mW, not sign-off's check) read 2.38% on VDD and 2.08% on VSS, worst in one logic row at x 77 um, y 23 um. Sign-off's figure for this grid is in the record of run F.
 
 Clock structure
 ---------------
@@ -592,7 +566,7 @@ The tree builder puts the clock gates on a tree of its own beside the register t
 Scan
 ----
 
-The flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock. The ``hclk`` flops take as many chains as their share of all flops gives, rounded, and at least one. The ``clk`` flops share the rest, balanced so that the longest ``clk`` chain is at most 5% longer than the shortest. Chains are stitched by placement after global placement. The two ``rst_n`` synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Chains may invert, because the kit's scan flop has only an inverted output, and the scan shift simulation accounts for it.
+The flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock. The ``hclk`` flops take as many chains as their share of all flops gives, rounded, and at least one. The ``clk`` flops share the rest, balanced so that the longest ``clk`` chain is at most 5% longer than the shortest. Chains are stitched by placement after global placement. The flops behind one clock gate follow one another in a chain, and the gates follow by the centres of their flops, with the ungated flops first. A link between two gated subtrees meets their difference in clock arrival, which run E's chains, ordered by position alone, met on 9,140 of 19,068 links, and 2,139 scan inputs then needed hold buffers. The two ``rst_n`` synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Chains may invert, because the kit's scan flop has only an inverted output, and the scan shift simulation accounts for it.
 
 The flop counts below are planning estimates, which the first scan insertion replaces.
 
