@@ -72,6 +72,7 @@
       "+test=backpressure",
       "+test=pool",
       "+test=rewrite",
+      "+test=superblock_gap",
       "+test=responses",
       "+test=reset_main",
       "+test=reset_ahb",

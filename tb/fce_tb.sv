@@ -252,6 +252,7 @@ module fce_tb;
       "backpressure": test_backpressure();
       "pool": test_pool();
       "rewrite": test_rewrite();
+      "superblock_gap": test_superblock_gap();
       "responses": test_responses();
       "reset_main": test_reset_main();
       "reset_ahb": test_reset_ahb();

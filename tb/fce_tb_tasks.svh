@@ -280,6 +280,22 @@
     return tile;
   endfunction
 
+  // every superblock with lines > 0 is uncleared, with its beats spread evenly over whole-beat payloads
+  function automatic fce_tile make_tile_whole_beats(int surface, int number, int lines[4]);
+    fce_tile tile;
+    logic [63:0] clear;
+    clear = '1;
+    for (int index = 0; index < 4; index++) if (lines[index] > 0) clear[16*index +: 16] = '0;
+    tile = new(descriptor(surface, number), clear);
+    for (int index = 0; index < 4; index++) begin
+      int beats;
+      if (lines[index] == 0) continue;
+      beats = 2 * lines[index];
+      for (int i = 0; i < 16; i++) tile.add_payload(16 * index + i, 32 * (beats / 16 + (i < beats % 16)));
+    end
+    return tile;
+  endfunction
+
   function automatic void send(fce_tile tile);
     model.add_tile(tile);
     u_west.push_tile(tile);

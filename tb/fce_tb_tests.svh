@@ -299,6 +299,47 @@
     final_checks();
   endtask
 
+  // W runs at one beat a cycle for two tiles, then a superblock of 21 lines is followed by one of 23
+  task automatic test_superblock_gap();
+    int number;
+    int lines[4];
+    int full_cycles;
+    int first;
+    int last;
+    int beats;
+    longint window;
+    real rate;
+    start_watchdog(20000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    // responses at the longest latency that the block must hide, so that every entry stays busy
+    u_slave.latency_min = 2 * PENDING_ENTRIES - TURNAROUND;
+    u_slave.latency_max = 2 * PENDING_ENTRIES - TURNAROUND;
+    number = $urandom_range(1 << 20);
+    for (int index = 0; index < 4; index++) begin
+      if (index < 2) lines = '{21, 21, 21, 21};
+      else lines = '{21, 23, 21, 23};
+      send(make_tile_whole_beats(index, number + index, lines));
+    end
+    full_cycles = 0;
+    fork
+      wait_written(10000);
+      while (!written()) begin
+        @(posedge clk);
+        if (u_checker.pending_count() == PENDING_ENTRIES) full_cycles++;
+      end
+    join
+    first = 100;
+    last = u_checker.w_cycles.size() - 100;
+    rate = beat_rate(first, last, window, beats);
+    $display("bench: superblocks of 21 and 23 lines, %0d W beats in %0d cycles (%0.3f), all %0d pending-write entries busy in %0d cycles",
+             beats, window, rate, PENDING_ENTRIES, full_cycles);
+    if (beats < window)
+      fail($sformatf("W idles while a longer superblock follows a shorter one: %0d beats in %0d cycles", beats, window));
+    if (full_cycles == 0) fail("the pending-write table never filled, so the test missed its case");
+    final_checks();
+  endtask
+
   task automatic test_responses();
     int number;
     logic [31:0] value;
