@@ -74,8 +74,7 @@
       "+test=rewrite",
       "+test=superblock_gap",
       "+test=responses",
-      "+test=reset_main",
-      "+test=reset_ahb",
+      "+test=resets",
       "+test=protocol",
       "+test=registers",
       "+test=overlap",

@@ -256,6 +256,7 @@ module fce_tb;
       "responses": test_responses();
       "reset_main": test_reset_main();
       "reset_ahb": test_reset_ahb();
+      "resets": test_resets();
       "protocol": test_protocol();
       "registers": test_registers();
       "overlap": test_overlap();

@@ -540,6 +540,15 @@
     u_ahb.wait_done(read);
   endtask
 
+  // both reset tests in one run, with a power-on reset of both domains between them
+  task automatic test_resets();
+    test_reset_main();
+    // power_on drops rst_n 1 ns after it starts, which from a falling clk edge is clear of the rising ones
+    @(negedge clk);
+    power_on();
+    test_reset_ahb();
+  endtask
+
   // A stream error is found only when the sequencer reaches the beat. With the queues empty before the tile and
   // nothing stalled, that is taken as four cycles through the queue (port register, register-file write and read,
   // landing register), one cycle for each beat queued ahead, one for each fully cleared superblock ahead and one for
