@@ -53,7 +53,14 @@ module fce_packer
 );
 
   localparam int TILE_RECORDS = 4;
-  localparam int SUPERBLOCK_RECORDS = 8;
+  localparam int SUPERBLOCK_RECORDS = 32;
+
+  // cycles from a record's write to the write of its last beat, with the ring not full
+  localparam int WRITE_CYCLES = 2;
+  localparam int HOLD_CYCLES = 64 + WRITE_CYCLES;
+
+  // handed-on beats that cover the path from sb_valid to the drain's first ring read
+  localparam int DRAIN_AHEAD_BEATS = 16;
 
   // stream position of the next chunk, and whole beats waiting in the merge register when it lands
   logic [14:0] fill;
@@ -353,13 +360,17 @@ module fce_packer
   // superblock records, pushed when the superblock closes on a line
   logic [9:0] superblock_first_beat [SUPERBLOCK_RECORDS];
   logic [9:0] superblock_end_beat [SUPERBLOCK_RECORDS];
-  logic [3:0] superblock_count;
-  logic [2:0] superblock_head;
-  logic [2:0] superblock_tail;
+  logic [6:0] superblock_hold [SUPERBLOCK_RECORDS];
+  logic [5:0] superblock_count;
+  logic [4:0] superblock_head;
+  logic [4:0] superblock_tail;
   logic       superblock_pop;
+  logic [6:0] superblock_beats;
 
   // one record may still be on its way from the close
-  assign superblock_room = superblock_count < 4'(SUPERBLOCK_RECORDS - 1);
+  assign superblock_room = superblock_count < 6'(SUPERBLOCK_RECORDS - 1);
+
+  assign superblock_beats = 7'(fill[14:5] - superblock_start);
 
   always_ff @(posedge clk)
     if (closed) begin
@@ -367,17 +378,26 @@ module fce_packer
       superblock_end_beat[superblock_tail] <= fill[14:5];
     end
 
+  // A payload superblock is held until HOLD_CYCLES after its first beat entered the ring at one beat a cycle, so
+  // that the drain starts with a lead that no superblock of 64 beats can outrun.
+  always_ff @(posedge clk)
+    for (int r = 0; r < SUPERBLOCK_RECORDS; r++)
+      if (closed && superblock_tail == 5'(r))
+        superblock_hold[r] <= 7'(HOLD_CYCLES) - superblock_beats;
+      else if (superblock_hold[r] != 7'd0)
+        superblock_hold[r] <= superblock_hold[r] - 7'd1;
+
   always_ff @(posedge clk)
     if (!reset_n) begin
-      superblock_count <= 4'd0;
-      superblock_head <= 3'd0;
-      superblock_tail <= 3'd0;
+      superblock_count <= 6'd0;
+      superblock_head <= 5'd0;
+      superblock_tail <= 5'd0;
     end else begin
-      superblock_count <= superblock_count + 4'(closed) - 4'(superblock_pop);
+      superblock_count <= superblock_count + 6'(closed) - 6'(superblock_pop);
       if (closed)
-        superblock_tail <= superblock_tail + 3'd1;
+        superblock_tail <= superblock_tail + 5'd1;
       if (superblock_pop)
-        superblock_head <= superblock_head + 3'd1;
+        superblock_head <= superblock_head + 5'd1;
     end
 
   // tile records
@@ -430,9 +450,22 @@ module fce_packer
   logic       emit_payload;
   logic       emit;
 
+  // The hold is waived while the drain still has handed-on beats to read. Holding every superblock ties each
+  // release to the fill, so a single fill stall, such as a ring macro conflict, would become a W gap.
+  logic [7:0] released_end;
+  logic       drain_ahead;
+
+  assign drain_ahead = 8'(released_end - ring_read_index) >= 8'(DRAIN_AHEAD_BEATS);
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      released_end <= 8'd0;
+    else if (superblock_pop)
+      released_end <= end_beat[7:0];
+
   assign first_beat = superblock_first_beat[superblock_head];
   assign end_beat = superblock_end_beat[superblock_head];
-  assign payload_written = superblock_count != 4'd0 && 10'(written - end_beat) < 10'd512;
+  assign payload_written = superblock_count != 6'd0 && 10'(written - end_beat) < 10'd512;
 
   assign out_free = !sb_valid || sb_ready;
   assign emit_cleared_tile = tile_count != 3'd0 && tile_cleared[tile_head];
@@ -442,7 +475,8 @@ module fce_packer
   assign emit_payload = tile_count != 3'd0
                      && !tile_cleared[tile_head]
                      && !tile_superblock_cleared[tile_head][out_index]
-                     && payload_written;
+                     && payload_written
+                     && (superblock_hold[superblock_head] == 7'd0 || drain_ahead);
   assign emit = out_free && (emit_cleared_tile || emit_cleared_superblock || emit_payload);
   assign tile_pop = emit && (emit_cleared_tile || out_index == 2'd3);
   assign superblock_pop = emit && emit_payload;
@@ -486,7 +520,7 @@ module fce_packer
              && !padding
              && !closed
              && write_count == 2'd0
-             && superblock_count == 4'd0
+             && superblock_count == 6'd0
              && tile_count == 3'd0
              && !sb_valid
              && occupancy == 9'd0;
