@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, reviewed in the same way. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - The capture is taken from a holding copy that only a commit loads and no reset clears.
      - ``test=reset_ahb``, asserting ``hresetn`` during a commit
+   * - R3-1
+     - A superblock is handed to the allocator only once its whole payload is in the ring, so the drain's lead over the fill is the first superblock's length. A superblock of 23 lines after one of 21, with all 24 pending-write entries busy, leaves W idle for two cycles (496 beats in 498 cycles), and the same gap appears in ``test=rewrite`` from seeds 15, 29 and 39. Holding every superblock for a fixed time after its first beat instead makes each release follow the fill, so one ring macro conflict per superblock gives one idle W cycle per superblock.
+     - serious
+     - A payload superblock is held until 66 cycles after its first beat entered the ring at one beat a cycle, and the hold is waived while the drain has at least 16 handed-on beats to read. The packer keeps 32 superblock records.
+     - ``test=superblock_gap``, ``test=rewrite`` from seeds 1 to 40, ``test=workload``

@@ -128,6 +128,10 @@ Each cycle the packer takes one compressor beat and the cleared run that follows
 
 The four fakeram7_64x256 macros form one ring of 256 beats, interleaved by beat. Beat ``b`` of the ring is row ``b / 4`` of macro ``b % 4``. Superblocks are stored end to end, each padded to whole lines, and therefore start on even beats. A superblock's payload is at most 2 KB (64 beats), and the ring holds at least four of them. The fill writes one beat a cycle and waits while the ring is full. The drain reads one beat a cycle for the line writes of superblocks whose runs are allocated. When the fill and the drain meet on one macro in the same cycle, the drain goes first and the fill waits one cycle. The two then stand on different macros and keep their full rate until one of them stops again.
 
+A superblock whose payload is in the ring is handed to the allocator in tile and superblock order, but a payload superblock may be held first. Its record holds a count that is loaded with 66 minus the superblock's length in beats when the record is written, one cycle after the close, and that falls by one each cycle down to zero. The superblock is handed on once its last beat is written and either its count is zero or the drain still has at least 16 handed-on beats that it has not read. The hold matters only at the start of a burst, when the drain is idle. Under a fill of one beat a cycle the first superblock then reaches the allocator 66 cycles after its first beat entered the ring, which is the longest superblock (64 beats) plus the two cycles from a record's write to the write of its last beat. Every later superblock is complete before the drain reaches it. Without the hold, the drain's lead over the fill is only the first superblock's length, and a longer superblock behind it leaves W idle. The hold is waived while the drain has work, because holding every superblock ties each release to the fill, and a single fill stall, such as a meeting on one ring macro, would then become a W gap. The hold can never stop the output, since it ends 64 cycles after the record's write at the latest. A one-line superblock closes every two cycles and can be held for up to 64 cycles, so the packer keeps 32 superblock records. Cleared superblocks and fully cleared tiles keep their order behind a held payload superblock.
+
+The hold adds latency only to a superblock that starts a burst, 65 minus its length in beats (up to 63 cycles for a one-line superblock). It costs no throughput.
+
 Allocator
 ~~~~~~~~~
 
@@ -186,6 +190,8 @@ Each entry is then busy for ``L + k`` cycles per write, where ``L`` is the fabri
      - 87.1 ns
 
 The requirements' 48 to 96 cycles is 2N, which does not count the turnaround. ``PENDING_ENTRIES`` was planned at 32. It changes the size most, by about 250 cells an entry, and was set once, after the first synthesis, to the value from 24 to 48 that brings the block nearest 48,000 cells. The first synthesis gave 79,104 cells at 32 entries, so ``N`` is 24 (77,109 cells), and the block hides 45 cycles of fabric latency. The testbench's fabric latency follows it at 2N - 3.
+
+While the packer fills the ring at one beat a cycle, W stays continuous across superblocks of any length up to 64 beats, because the hold in the packer gives the drain a lead of at least one whole superblock.
 
 A fully cleared tile is one header line, two W beats and one entry. A stream of them takes two cycles a tile under the same bound on ``L``. The testbench measures both rates, ``FIGURE beats_per_cycle`` over a steady window of at least 2,000 cycles (at least 1.0) and ``FIGURE cleared_tile_cycles`` over at least 256 fully cleared tiles after the first 96 (at most 2.0).
 
@@ -645,7 +651,7 @@ The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`
 
 - the packer's landing select (``landing_macro``) drives the 256-bit read multiplexer and the AXI master's data path across the die, and is the worst path on global-route parasitics
 - several clock-gate enables come from about 900 ps of logic, which the gate clock's earlier arrival leaves too little time for
-- the write channel idles for two cycles when a superblock of 23 lines follows one of 21 while the pending-write table is full, because the next write address leaves about nine cycles after the previous superblock drained and the write-data queue holds four jobs (a gate-level bench run of run E's sign-off, repeated on the RTL with the same inputs)
+- the write channel idles for two cycles when a superblock of 23 lines follows one of 21 while the pending-write table is full, because the next write address leaves about nine cycles after the previous superblock drained and the write-data queue holds four jobs (a gate-level bench run of run E's sign-off, repeated on the RTL with the same inputs). Fixed by the packer's hold in commit 36e12de, which ``test=superblock_gap`` and ``test=rewrite`` from seeds 1 to 40 cover
 
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
 
