@@ -72,7 +72,7 @@
       "+test=backpressure",
       "+test=pool",
       "+test=rewrite",
-      "+test=superblock_gap",
+      "+test=superblock_gaps",
       "+test=responses",
       "+test=resets",
       "+test=protocol",

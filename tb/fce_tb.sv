@@ -253,6 +253,8 @@ module fce_tb;
       "pool": test_pool();
       "rewrite": test_rewrite();
       "superblock_gap": test_superblock_gap();
+      "short_long": test_short_long();
+      "superblock_gaps": test_superblock_gaps();
       "responses": test_responses();
       "reset_main": test_reset_main();
       "reset_ahb": test_reset_ahb();

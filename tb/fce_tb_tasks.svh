@@ -283,15 +283,51 @@
   // every superblock with lines > 0 is uncleared, with its beats spread evenly over whole-beat payloads
   function automatic fce_tile make_tile_whole_beats(int surface, int number, int lines[4]);
     fce_tile tile;
+    logic [63:0] desc;
     logic [63:0] clear;
     clear = '1;
     for (int index = 0; index < 4; index++) if (lines[index] > 0) clear[16*index +: 16] = '0;
-    tile = new(descriptor(surface, number), clear);
+    // new receives 0 for a function call argument in Verilator 5.046, so the descriptor goes through a variable
+    desc = descriptor(surface, number);
+    tile = new(desc, clear);
     for (int index = 0; index < 4; index++) begin
       int beats;
       if (lines[index] == 0) continue;
       beats = 2 * lines[index];
       for (int i = 0; i < 16; i++) tile.add_payload(16 * index + i, 32 * (beats / 16 + (i < beats % 16)));
+    end
+    return tile;
+  endfunction
+
+  // a superblock of one line has a single uncleared subblock of 1 to 4 bytes, and longer ones have whole beats
+  function automatic fce_tile make_tile_one_line(int surface, int number, int lines[4]);
+    fce_tile tile;
+    logic [63:0] desc;
+    logic [63:0] clear;
+    int uncleared[4];
+    if (config_surface[surface].format == 2'd3) fail("one-line superblocks need a format with 4-byte constant payloads");
+    clear = '1;
+    for (int index = 0; index < 4; index++) begin
+      if (lines[index] == 1) begin
+        // subblock 0 or 8, so the cleared runs split at 32 bytes and the superblock fills two beats
+        uncleared[index] = 16 * index + 8 * $urandom_range(1);
+        clear[uncleared[index]] = 1'b0;
+      end else if (lines[index] >= 8) begin
+        clear[16*index +: 16] = '0;
+      end else if (lines[index] != 0) begin
+        fail($sformatf("no superblock of %0d lines is built", lines[index]));
+      end
+    end
+    desc = descriptor(surface, number);
+    tile = new(desc, clear);
+    for (int index = 0; index < 4; index++) begin
+      int beats;
+      if (lines[index] == 1) begin
+        tile.add_payload(uncleared[index], 1 + $urandom_range(3));
+      end else if (lines[index] >= 8) begin
+        beats = 2 * lines[index];
+        for (int i = 0; i < 16; i++) tile.add_payload(16 * index + i, 32 * (beats / 16 + (i < beats % 16)));
+      end
     end
     return tile;
   endfunction

@@ -340,6 +340,59 @@
     final_checks();
   endtask
 
+  // runs of one-line superblocks, each run followed by a superblock of 32 lines, with every pending-write entry busy
+  task automatic test_short_long();
+    int number;
+    int lines[4];
+    int patterns[5][4];
+    int full_cycles;
+    int start;
+    int first;
+    int last;
+    int beats;
+    longint window;
+    real rate;
+    start_watchdog(20000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    u_slave.latency_min = 2 * PENDING_ENTRIES - TURNAROUND;
+    u_slave.latency_max = 2 * PENDING_ENTRIES - TURNAROUND;
+    start = u_checker.w_cycles.size();
+    number = $urandom_range(1 << 20);
+
+    // runs of 10, 1, 4 and 1 one-line superblocks between the long ones
+    patterns = '{'{32, 1, 1, 1}, '{1, 1, 1, 1}, '{1, 1, 1, 32}, '{1, 32, 1, 1}, '{1, 1, 32, 1}};
+    for (int index = 0; index < 25; index++) begin
+      lines = patterns[index % 5];
+      send(make_tile_one_line(index % 3, number + index, lines));
+    end
+    full_cycles = 0;
+    fork
+      wait_written(10000);
+      while (!written()) begin
+        @(posedge clk);
+        if (u_checker.pending_count() == PENDING_ENTRIES) full_cycles++;
+      end
+    join
+
+    first = start + 100;
+    last = u_checker.w_cycles.size() - 100;
+    rate = beat_rate(first, last, window, beats);
+    $display("bench: runs of one-line superblocks before 32-line ones, %0d W beats in %0d cycles (%0.3f), all %0d pending-write entries busy in %0d cycles",
+             beats, window, rate, PENDING_ENTRIES, full_cycles);
+    if (beats < window)
+      fail($sformatf("W idles while a 32-line superblock follows one-line ones: %0d beats in %0d cycles", beats, window));
+    final_checks();
+  endtask
+
+  // both superblock rate tests in one run, with a power-on reset of both domains between them
+  task automatic test_superblock_gaps();
+    test_superblock_gap();
+    @(negedge clk);
+    power_on();
+    test_short_long();
+  endtask
+
   task automatic test_responses();
     int number;
     logic [31:0] value;
