@@ -80,12 +80,15 @@ module fce_packer
   endfunction
 
   // every size a chunk can have is added to the position, and its bytes marked, before the sequencer's choice arrives
-  logic [5:0]  pad_bytes;
   logic [6:0]  lead_sum;
   logic [6:0]  lead_beat_sum;
   logic [6:0]  beat_sum;
   logic [6:0]  beat_trail_sum;
   logic [6:0]  pad_sum;
+  logic [6:0]  chunk_sum;
+  logic [63:0] chunk_range;
+  logic        chunk_in_line;
+  logic        pad_along;
   logic [6:0]  low_sum;
   logic [1:0]  carry;
   logic        move;
@@ -99,37 +102,57 @@ module fce_packer
   logic        chunk_any;
   logic        close;
 
-  assign pad_bytes = 6'd0 - fill[5:0];
   assign lead_sum = 7'(fill[4:0]) + 7'(chunk_lead_bytes);
   assign lead_beat_sum = 7'(fill[4:0]) + 7'(chunk_lead_bytes) + 7'(chunk_beat_bytes);
   assign beat_sum = 7'(fill[4:0]) + 7'(chunk_beat_bytes);
   assign beat_trail_sum = 7'(fill[4:0]) + 7'(chunk_beat_bytes) + 7'(chunk_trail_bytes);
-  assign pad_sum = 7'(fill[4:0]) + 7'(pad_bytes);
+  assign pad_sum = fill[5] ? 7'd32 : 7'd64;
 
   assign lead_end = fill[5:0] + chunk_lead_bytes;
   assign lead_beat_end = fill[5:0] + chunk_lead_bytes + chunk_beat_bytes;
   assign beat_end = fill[5:0] + chunk_beat_bytes;
   assign beat_trail_end = fill[5:0] + chunk_beat_bytes + chunk_trail_bytes;
 
+  // a chunk ends inside the line it starts in, and short of the line's end
+  function automatic logic in_line(input logic upper_half, input logic [6:0] sum);
+    return upper_half ? sum < 7'd32 : sum < 7'd64 && sum != 7'd0;
+  endfunction
+
   always_comb
-    if (padding) begin
+    if (chunk_send && chunk_run_first && chunk_beat) begin
+      chunk_sum = lead_beat_sum;
+      chunk_range = byte_range(fill[5:0], lead_beat_end);
+      chunk_in_line = in_line(fill[5], lead_beat_sum);
+    end else if (chunk_send && chunk_run_first) begin
+      chunk_sum = lead_sum;
+      chunk_range = byte_range(fill[5:0], lead_end);
+      chunk_in_line = in_line(fill[5], lead_sum);
+    end else if (chunk_send && chunk_trail) begin
+      chunk_sum = beat_trail_sum;
+      chunk_range = byte_range(fill[5:0], beat_trail_end);
+      chunk_in_line = in_line(fill[5], beat_trail_sum);
+    end else if (chunk_send) begin
+      chunk_sum = beat_sum;
+      chunk_range = byte_range(fill[5:0], beat_end);
+      chunk_in_line = in_line(fill[5], beat_sum);
+    end else begin
+      chunk_sum = {2'd0, fill[4:0]};
+      chunk_range = 64'd0;
+      chunk_in_line = 1'b0;
+    end
+
+  // A last chunk that ends inside its line takes the zero padding along, which saves the padding cycle. Bytes past
+  // the chunk are zero at the merge input. With two beats waiting and the lower half open, the padding would land
+  // on the beat that stays, so it keeps a cycle of its own.
+  assign pad_along = chunk_send && chunk_last && chunk_in_line && (fill[5] || pending_beats != 2'd2);
+
+  always_comb
+    if (padding || pad_along) begin
       low_sum = pad_sum;
       chunk_mask = byte_range(fill[5:0], 6'd0);
-    end else if (chunk_send && chunk_run_first && chunk_beat) begin
-      low_sum = lead_beat_sum;
-      chunk_mask = byte_range(fill[5:0], lead_beat_end);
-    end else if (chunk_send && chunk_run_first) begin
-      low_sum = lead_sum;
-      chunk_mask = byte_range(fill[5:0], lead_end);
-    end else if (chunk_send && chunk_trail) begin
-      low_sum = beat_trail_sum;
-      chunk_mask = byte_range(fill[5:0], beat_trail_end);
-    end else if (chunk_send) begin
-      low_sum = beat_sum;
-      chunk_mask = byte_range(fill[5:0], beat_end);
     end else begin
-      low_sum = {2'd0, fill[4:0]};
-      chunk_mask = 64'd0;
+      low_sum = chunk_sum;
+      chunk_mask = chunk_range;
     end
 
   assign chunk_any = padding || chunk_send;
