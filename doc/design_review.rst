@@ -163,7 +163,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The capture is taken from a holding copy that only a commit loads and no reset clears.
      - ``test=reset_ahb``, asserting ``hresetn`` during a commit
    * - R3-1
-     - A superblock is handed to the allocator only once its whole payload is in the ring, so the drain's lead over the fill is the first superblock's length. A superblock of 23 lines after one of 21, with all 24 pending-write entries busy, leaves W idle for two cycles (496 beats in 498 cycles), and the same gap appears in ``test=rewrite`` from seeds 15, 29 and 39. Holding every superblock for a fixed time after its first beat instead makes each release follow the fill, so one ring macro conflict per superblock gives one idle W cycle per superblock.
+     - A superblock is handed to the allocator only once its whole payload is in the ring, so the drain's lead over the fill is the first superblock's length. A superblock of 23 lines after one of 21, with all 24 pending-write entries busy, leaves W idle for two cycles (496 beats in 498 cycles), and the same gap appears in ``test=rewrite`` from seeds 15, 29 and 39. Holding every superblock for a fixed time after its first beat instead makes each release follow the fill, so one ring macro conflict per superblock gives one idle W cycle per superblock. Once a burst runs, the lead lasts only while the fill writes one beat a cycle. A one-line superblock took a padding cycle after its last chunk, three packer cycles for two beats, so runs of one-line superblocks ahead of a 32-line one leave W idle for 6 to 8 cycles (1,290 beats in 1,325 cycles).
      - serious
-     - A payload superblock is held until 66 cycles after its first beat entered the ring at one beat a cycle, and the hold is waived while the drain has at least 16 handed-on beats to read. The packer keeps 32 superblock records.
-     - ``test=superblock_gap``, ``test=rewrite`` from seeds 1 to 40, ``test=workload``
+     - A payload superblock is held until 66 cycles after its first beat entered the ring at one beat a cycle, and the hold is waived while the drain has at least 16 handed-on beats to read. The packer keeps 32 superblock records. A last chunk that ends inside its line carries the zero padding, so a padding cycle remains only after a last chunk that crosses a line or meets two waiting beats.
+     - ``test=superblock_gaps`` (superblock_gap and short_long), ``test=rewrite`` from seeds 1 to 40, ``test=workload``

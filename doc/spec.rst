@@ -124,7 +124,9 @@ The tile sequencer takes the oldest tile and walks its four superblocks in order
 Packer
 ~~~~~~
 
-Each cycle the packer takes one compressor beat and the cleared run that follows it, which is the consecutive cleared subblocks up to 32 bytes. The beat rotator and the cleared-run rotator shift each to its byte offset, and both merge into a 64-byte register. Each rotator has a register stage of its own. The merge register writes one full beat a cycle into the packing ring, and the packer takes its inputs whenever the register has room for them. A partly cleared superblock therefore takes no more packer cycles than it has output beats.
+Each cycle the packer takes one compressor beat and the cleared run that follows it, which is the consecutive cleared subblocks up to 32 bytes. The beat rotator and the cleared-run rotator shift each to its byte offset, and both merge into a 64-byte register. Each rotator has a register stage of its own. The merge register writes one full beat a cycle into the packing ring, and the packer takes its inputs whenever the register has room for them.
+
+A superblock's last chunk that ends inside its line carries the zero padding to the end of the line, and the superblock closes in that cycle. A padding cycle of its own follows only a last chunk that crosses into the next line, or one that ends in the lower half of a line while two beats wait in the merge register, because the padding would then overwrite the beat that stays. Apart from such a cycle, a partly cleared superblock takes no more packer cycles than it has output beats. A one-line superblock takes two cycles. With a padding cycle it would take three for its two beats, so a run of one-line superblocks would fill the ring more slowly than W drains it.
 
 The four fakeram7_64x256 macros form one ring of 256 beats, interleaved by beat. Beat ``b`` of the ring is row ``b / 4`` of macro ``b % 4``. Superblocks are stored end to end, each padded to whole lines, and therefore start on even beats. A superblock's payload is at most 2 KB (64 beats), and the ring holds at least four of them. The fill writes one beat a cycle and waits while the ring is full. The drain reads one beat a cycle for the line writes of superblocks whose runs are allocated. When the fill and the drain meet on one macro in the same cycle, the drain goes first and the fill waits one cycle. The two then stand on different macros and keep their full rate until one of them stops again.
 
@@ -191,7 +193,7 @@ Each entry is then busy for ``L + k`` cycles per write, where ``L`` is the fabri
 
 The requirements' 48 to 96 cycles is 2N, which does not count the turnaround. ``PENDING_ENTRIES`` was planned at 32. It changes the size most, by about 250 cells an entry, and was set once, after the first synthesis, to the value from 24 to 48 that brings the block nearest 48,000 cells. The first synthesis gave 79,104 cells at 32 entries, so ``N`` is 24 (77,109 cells), and the block hides 45 cycles of fabric latency. The testbench's fabric latency follows it at 2N - 3.
 
-While the packer fills the ring at one beat a cycle, W stays continuous across superblocks of any length up to 64 beats, because the hold in the packer gives the drain a lead of at least one whole superblock.
+While the packer fills the ring at one beat a cycle, W stays continuous across superblocks of any length up to 64 beats, because the hold in the packer gives the drain a lead of at least one whole superblock. After the start of a burst the lead is kept only if the fill keeps that rate, since W then takes one beat a cycle as well. Each tile's header line adds two W beats that do not come from the ring, and these make up for occasional fill stalls. For this reason the padding of a superblock goes with its last chunk wherever the merge register allows it.
 
 A fully cleared tile is one header line, two W beats and one entry. A stream of them takes two cycles a tile under the same bound on ``L``. The testbench measures both rates, ``FIGURE beats_per_cycle`` over a steady window of at least 2,000 cycles (at least 1.0) and ``FIGURE cleared_tile_cycles`` over at least 256 fully cleared tiles after the first 96 (at most 2.0).
 
@@ -652,6 +654,7 @@ The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`
 - the packer's landing select (``landing_macro``) drives the 256-bit read multiplexer and the AXI master's data path across the die, and is the worst path on global-route parasitics
 - several clock-gate enables come from about 900 ps of logic, which the gate clock's earlier arrival leaves too little time for
 - the write channel idles for two cycles when a superblock of 23 lines follows one of 21 while the pending-write table is full, because the next write address leaves about nine cycles after the previous superblock drained and the write-data queue holds four jobs (a gate-level bench run of run E's sign-off, repeated on the RTL with the same inputs). Fixed by the packer's hold in commit 36e12de, which ``test=superblock_gap`` and ``test=rewrite`` from seeds 1 to 40 cover
+- runs of one-line superblocks ahead of a 32-line superblock leave the write channel idle for 6 to 8 cycles before the long superblock's first write, with the pending-write table full (``test=short_long``, 1,290 W beats in 1,325 cycles). Each one-line superblock took a padding cycle, so the fill wrote two beats in three cycles and the drain used up its lead. Fixed by carrying the padding with the last chunk in commit 450eec2, which ``test=superblock_gaps`` covers
 
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
 
