@@ -72,9 +72,9 @@
       "+test=backpressure",
       "+test=pool",
       "+test=rewrite",
+      "+test=superblock_gaps",
       "+test=responses",
-      "+test=reset_main",
-      "+test=reset_ahb",
+      "+test=resets",
       "+test=protocol",
       "+test=registers",
       "+test=overlap",

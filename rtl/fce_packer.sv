@@ -53,7 +53,14 @@ module fce_packer
 );
 
   localparam int TILE_RECORDS = 4;
-  localparam int SUPERBLOCK_RECORDS = 8;
+  localparam int SUPERBLOCK_RECORDS = 32;
+
+  // cycles from a record's write to the write of its last beat, with the ring not full
+  localparam int WRITE_CYCLES = 2;
+  localparam int HOLD_CYCLES = 64 + WRITE_CYCLES;
+
+  // handed-on beats that cover the path from sb_valid to the drain's first ring read
+  localparam int DRAIN_AHEAD_BEATS = 16;
 
   // stream position of the next chunk, and whole beats waiting in the merge register when it lands
   logic [14:0] fill;
@@ -73,12 +80,15 @@ module fce_packer
   endfunction
 
   // every size a chunk can have is added to the position, and its bytes marked, before the sequencer's choice arrives
-  logic [5:0]  pad_bytes;
   logic [6:0]  lead_sum;
   logic [6:0]  lead_beat_sum;
   logic [6:0]  beat_sum;
   logic [6:0]  beat_trail_sum;
   logic [6:0]  pad_sum;
+  logic [6:0]  chunk_sum;
+  logic [63:0] chunk_range;
+  logic        chunk_in_line;
+  logic        pad_along;
   logic [6:0]  low_sum;
   logic [1:0]  carry;
   logic        move;
@@ -92,37 +102,57 @@ module fce_packer
   logic        chunk_any;
   logic        close;
 
-  assign pad_bytes = 6'd0 - fill[5:0];
   assign lead_sum = 7'(fill[4:0]) + 7'(chunk_lead_bytes);
   assign lead_beat_sum = 7'(fill[4:0]) + 7'(chunk_lead_bytes) + 7'(chunk_beat_bytes);
   assign beat_sum = 7'(fill[4:0]) + 7'(chunk_beat_bytes);
   assign beat_trail_sum = 7'(fill[4:0]) + 7'(chunk_beat_bytes) + 7'(chunk_trail_bytes);
-  assign pad_sum = 7'(fill[4:0]) + 7'(pad_bytes);
+  assign pad_sum = fill[5] ? 7'd32 : 7'd64;
 
   assign lead_end = fill[5:0] + chunk_lead_bytes;
   assign lead_beat_end = fill[5:0] + chunk_lead_bytes + chunk_beat_bytes;
   assign beat_end = fill[5:0] + chunk_beat_bytes;
   assign beat_trail_end = fill[5:0] + chunk_beat_bytes + chunk_trail_bytes;
 
+  // a chunk ends inside the line it starts in, and short of the line's end
+  function automatic logic in_line(input logic upper_half, input logic [6:0] sum);
+    return upper_half ? sum < 7'd32 : sum < 7'd64 && sum != 7'd0;
+  endfunction
+
   always_comb
-    if (padding) begin
+    if (chunk_send && chunk_run_first && chunk_beat) begin
+      chunk_sum = lead_beat_sum;
+      chunk_range = byte_range(fill[5:0], lead_beat_end);
+      chunk_in_line = in_line(fill[5], lead_beat_sum);
+    end else if (chunk_send && chunk_run_first) begin
+      chunk_sum = lead_sum;
+      chunk_range = byte_range(fill[5:0], lead_end);
+      chunk_in_line = in_line(fill[5], lead_sum);
+    end else if (chunk_send && chunk_trail) begin
+      chunk_sum = beat_trail_sum;
+      chunk_range = byte_range(fill[5:0], beat_trail_end);
+      chunk_in_line = in_line(fill[5], beat_trail_sum);
+    end else if (chunk_send) begin
+      chunk_sum = beat_sum;
+      chunk_range = byte_range(fill[5:0], beat_end);
+      chunk_in_line = in_line(fill[5], beat_sum);
+    end else begin
+      chunk_sum = {2'd0, fill[4:0]};
+      chunk_range = 64'd0;
+      chunk_in_line = 1'b0;
+    end
+
+  // A last chunk that ends inside its line takes the zero padding along, which saves the padding cycle. Bytes past
+  // the chunk are zero at the merge input. With two beats waiting and the lower half open, the padding would land
+  // on the beat that stays, so it keeps a cycle of its own.
+  assign pad_along = chunk_send && chunk_last && chunk_in_line && (fill[5] || pending_beats != 2'd2);
+
+  always_comb
+    if (padding || pad_along) begin
       low_sum = pad_sum;
       chunk_mask = byte_range(fill[5:0], 6'd0);
-    end else if (chunk_send && chunk_run_first && chunk_beat) begin
-      low_sum = lead_beat_sum;
-      chunk_mask = byte_range(fill[5:0], lead_beat_end);
-    end else if (chunk_send && chunk_run_first) begin
-      low_sum = lead_sum;
-      chunk_mask = byte_range(fill[5:0], lead_end);
-    end else if (chunk_send && chunk_trail) begin
-      low_sum = beat_trail_sum;
-      chunk_mask = byte_range(fill[5:0], beat_trail_end);
-    end else if (chunk_send) begin
-      low_sum = beat_sum;
-      chunk_mask = byte_range(fill[5:0], beat_end);
     end else begin
-      low_sum = {2'd0, fill[4:0]};
-      chunk_mask = 64'd0;
+      low_sum = chunk_sum;
+      chunk_mask = chunk_range;
     end
 
   assign chunk_any = padding || chunk_send;
@@ -353,13 +383,17 @@ module fce_packer
   // superblock records, pushed when the superblock closes on a line
   logic [9:0] superblock_first_beat [SUPERBLOCK_RECORDS];
   logic [9:0] superblock_end_beat [SUPERBLOCK_RECORDS];
-  logic [3:0] superblock_count;
-  logic [2:0] superblock_head;
-  logic [2:0] superblock_tail;
+  logic [6:0] superblock_hold [SUPERBLOCK_RECORDS];
+  logic [5:0] superblock_count;
+  logic [4:0] superblock_head;
+  logic [4:0] superblock_tail;
   logic       superblock_pop;
+  logic [6:0] superblock_beats;
 
   // one record may still be on its way from the close
-  assign superblock_room = superblock_count < 4'(SUPERBLOCK_RECORDS - 1);
+  assign superblock_room = superblock_count < 6'(SUPERBLOCK_RECORDS - 1);
+
+  assign superblock_beats = 7'(fill[14:5] - superblock_start);
 
   always_ff @(posedge clk)
     if (closed) begin
@@ -367,17 +401,26 @@ module fce_packer
       superblock_end_beat[superblock_tail] <= fill[14:5];
     end
 
+  // A payload superblock is held until HOLD_CYCLES after its first beat entered the ring at one beat a cycle, so
+  // that the drain starts with a lead that no superblock of 64 beats can outrun.
+  always_ff @(posedge clk)
+    for (int r = 0; r < SUPERBLOCK_RECORDS; r++)
+      if (closed && superblock_tail == 5'(r))
+        superblock_hold[r] <= 7'(HOLD_CYCLES) - superblock_beats;
+      else if (superblock_hold[r] != 7'd0)
+        superblock_hold[r] <= superblock_hold[r] - 7'd1;
+
   always_ff @(posedge clk)
     if (!reset_n) begin
-      superblock_count <= 4'd0;
-      superblock_head <= 3'd0;
-      superblock_tail <= 3'd0;
+      superblock_count <= 6'd0;
+      superblock_head <= 5'd0;
+      superblock_tail <= 5'd0;
     end else begin
-      superblock_count <= superblock_count + 4'(closed) - 4'(superblock_pop);
+      superblock_count <= superblock_count + 6'(closed) - 6'(superblock_pop);
       if (closed)
-        superblock_tail <= superblock_tail + 3'd1;
+        superblock_tail <= superblock_tail + 5'd1;
       if (superblock_pop)
-        superblock_head <= superblock_head + 3'd1;
+        superblock_head <= superblock_head + 5'd1;
     end
 
   // tile records
@@ -430,9 +473,22 @@ module fce_packer
   logic       emit_payload;
   logic       emit;
 
+  // The hold is waived while the drain still has handed-on beats to read. Holding every superblock ties each
+  // release to the fill, so a single fill stall, such as a ring macro conflict, would become a W gap.
+  logic [7:0] released_end;
+  logic       drain_ahead;
+
+  assign drain_ahead = 8'(released_end - ring_read_index) >= 8'(DRAIN_AHEAD_BEATS);
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      released_end <= 8'd0;
+    else if (superblock_pop)
+      released_end <= end_beat[7:0];
+
   assign first_beat = superblock_first_beat[superblock_head];
   assign end_beat = superblock_end_beat[superblock_head];
-  assign payload_written = superblock_count != 4'd0 && 10'(written - end_beat) < 10'd512;
+  assign payload_written = superblock_count != 6'd0 && 10'(written - end_beat) < 10'd512;
 
   assign out_free = !sb_valid || sb_ready;
   assign emit_cleared_tile = tile_count != 3'd0 && tile_cleared[tile_head];
@@ -442,7 +498,8 @@ module fce_packer
   assign emit_payload = tile_count != 3'd0
                      && !tile_cleared[tile_head]
                      && !tile_superblock_cleared[tile_head][out_index]
-                     && payload_written;
+                     && payload_written
+                     && (superblock_hold[superblock_head] == 7'd0 || drain_ahead);
   assign emit = out_free && (emit_cleared_tile || emit_cleared_superblock || emit_payload);
   assign tile_pop = emit && (emit_cleared_tile || out_index == 2'd3);
   assign superblock_pop = emit && emit_payload;
@@ -486,7 +543,7 @@ module fce_packer
              && !padding
              && !closed
              && write_count == 2'd0
-             && superblock_count == 4'd0
+             && superblock_count == 6'd0
              && tile_count == 3'd0
              && !sb_valid
              && occupancy == 9'd0;
