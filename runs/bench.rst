@@ -27,6 +27,21 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - coverage
      - 8b4468b
      - lines 100% (1,083 of 1,083), branches 99.8% (465 of 466)
+   * - bench, 12 runs with ``test=superblock_gaps`` (``superblock_gap`` and ``short_long``) and ``test=resets``
+     - 87fce57 and 95ff837, RTL of 8b4468b
+     - 15 of 16; ``test=superblock_gaps`` failed (496 W beats in 498 cycles, and 1,290 in 1,324)
+   * - bench
+     - f0fc7a2
+     - 16 of 16, with ``superblock_gap`` 496 W beats in 496 cycles and ``short_long`` 1,290 in 1,290
+   * - rewrite test, seeds 1 to 40
+     - 450eec2 (RTL and testbench as f0fc7a2)
+     - 40 of 40, against 37 of 40 at 8b4468b (seeds 15, 29 and 39 failed)
+   * - mutants
+     - 450eec2
+     - 27 of 30 drawn over all modules, 19 of 20 in control logic
+   * - coverage
+     - 450eec2
+     - lines 100% (1,105 of 1,105), branches 100% (475 of 475)
 
 Figures of the workload and cleared-tile runs::
 
@@ -53,3 +68,12 @@ Mutants and coverage
 --------------------
 
 One mutant was set aside by the tool's rule for RAM pins (the packing ring's ``ce_in`` stuck at 1). The survivor, number 23, inverts bit 1 of ``fill`` in the packer's compare ``43 >= start``, which ignores the two low bits of ``start`` because 43 ends in binary 11. It cannot change an output, but the tool's proof did not finish in its time, so it counts as a survivor. The branch not covered is the ``test_mode`` arm of the reset synchronizer's bypass, which only scan mode reaches.
+
+Write-channel gaps
+------------------
+
+The tests ``superblock_gap`` (a superblock of 23 lines after one of 21, with every pending-write entry busy) and ``short_long`` (runs of one-line superblocks ahead of a 32-line one, at full input rate) failed on the RTL of run E::
+
+    BENCH FAIL: W idles while a 32-line superblock follows one-line ones: 1290 beats in 1324 cycles
+
+The packer hands on a superblock only once its payload is in the ring, so a superblock longer than the lead that the first one of a burst set up left W idle. Each one-line superblock also took a cycle of its own for its zero padding, so the fill wrote two beats in three cycles and the drain used up its lead. Commit 36e12de holds the first superblock of a burst until a 64-beat superblock can no longer outrun the drain, and 450eec2 carries the padding with the last chunk when that chunk ends inside its line. Built without the hold, ``superblock_gap`` idled again and the rewrite test failed from seed 39; built without the waiver that releases later superblocks while the drain is ahead, ``superblock_gap`` idled three times (both probes were on copies outside the repository). The surviving mutants of 450eec2 are listed in the README.

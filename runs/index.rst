@@ -79,6 +79,15 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 6,308
      - 11,179 after detailed route; 686 deck markers in 80 of 400 windows
      - 13,657 um2
+   * - run F (``run_f.rst``)
+     - 95de116
+     - global route, stopped
+     - -47.3 ps placed, -589.3 ps after the clock tree, -4208.4 ps global route
+     - -0.76 ns placed, -351.1 ns after the clock tree, -2315 ns global route
+     - -51.0 ps after the clock tree, -423.4 ps global route
+     - 33,951
+     - not run
+     - not recorded
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 

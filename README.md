@@ -5,7 +5,7 @@ Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shad
 
 ![layout after global route, run E](runs/run_e_grt_layout.png)
 
-The block is **not signed off**. Run E (`runs/run_e.rst`) is the first whole `make signoff` from a clean checkout: synthesis, scan, placement, clock tree, routing, GDS, hand-off views, the project's own checks and a whole `signoff run`. Its verdict is SIGNOFF FAIL, with nine of the sign-off checks failed (timing, electrical, clocks, routing, LVS, DRC, IR drop, macros and the gate-level bench). Each miss is listed under Status and in `signoff/pending` with its figure. The RTL is frozen at commit a6e757c (see *RTL freeze* in `doc/spec.rst`).
+The block is **not signed off**. Run E (`runs/run_e.rst`) is the last whole `make signoff` from a clean checkout: synthesis, scan, placement, clock tree, routing, GDS, hand-off views, the project's own checks and a whole `signoff run`. Its verdict is SIGNOFF FAIL, with nine of the sign-off checks failed (timing, electrical, clocks, routing, LVS, DRC, IR drop, macros and the gate-level bench). Each miss is listed under Status and in `signoff/pending` with its figure. Run F (`runs/run_f.rst`), the next whole pass with a denser power grid, port buffers, scan chains ordered by clock gate and repair after global route, was stopped at global route with 33,951 overflows. The RTL was frozen at commit a6e757c, and the changes made since are listed with their reasons under *RTL freeze* in `doc/spec.rst`.
 
 Targets and results
 -------------------
@@ -22,7 +22,7 @@ Figures are from run E, made by `make signoff` at 8 threads (sign-off at 12) in 
 | slew, capacitance, port buffers | Liberty and SDC limits | 4,971 pins over the slew limit and 139 over the capacitance limit at SS; 106 input ports without a buffer | E |
 | cells | about 48,000 | 77,119 synthesized standard cells and 18 macros (+60.7%); 86,404 after routing without taps and fill | E |
 | `PENDING_ENTRIES` | 24 to 48, nearest 48,000 cells | 24 | synthesis |
-| throughput while output-bound | 1.0 beat a cycle | 1.000 in the RTL bench; 0.998 in one gate-level run (1,278 W beats in 1,280 cycles), which the RTL repeats with the same inputs | E |
+| throughput while output-bound | 1.0 beat a cycle | 1.000 in the RTL bench at commit f0fc7a2, with the tests `superblock_gap` and `short_long` added; 0.998 in one gate-level run of run E's netlist, before the fix (1,278 W beats in 1,280 cycles) | E, bench |
 | fully cleared tile | at most 2 cycles | 2.000 | E |
 | outline | rectangle 1.6:1, long edges north and south | 247.968 x 154.980 um die, 1.600 | E |
 | utilization | 48% (synthesized cells over core outside macros) | 47.7% synthesized, 60.3% routed | E |
@@ -44,8 +44,9 @@ Status
 Closed:
 
 - specification, interface, integration notes, review table and the allocator's Murphi models (`make model`)
-- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c
-- testbench: all 16 items pass on the RTL, mutants 29 of 30 and 20 of 20, coverage 100% of lines and branches with the reset synchronizer's scan bypass excluded; bench, coverage and mutants run in CI
+- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; the packer changes of commits 36e12de and 450eec2 followed from failing tests (see *RTL freeze*)
+- testbench: all 16 items pass on the RTL at f0fc7a2, mutants 27 of 30 (19 of 20 in control logic), coverage 100% of lines (1,105) and branches (475) with the reset synchronizer's scan bypass excluded; bench, coverage and mutants run in CI
+- the W channel's idle cycles (run E's gate-level bench, the rewrite test from 3 of 40 seeds, and runs of one-line superblocks ahead of a 32-line one): the packer carries a superblock's padding with its last chunk and holds the first superblock of a burst for a 64-beat lead; on the RTL only, since no layout has been built from it yet
 - one `make signoff` from a clean checkout through GDS, views (SPEF, LEF, SDC, netlist, Liberty at SS, TT and FF) and a whole `signoff run` (run E, started again once at the clock tree stage after a legalization fix, with the earlier stages kept)
 - scan: 12 chains stitched by placement, shifted through on the final netlist
 - sign-off passes design, bench, coverage, mutants, size, structure, equivalence, the comparison with the RTL (register names now match), crossings, placement, grid, parasitics, corners, power, SDC, constraints, exceptions and goals
@@ -55,16 +56,17 @@ Open, each in `signoff/pending` with its figure:
 - the cell count is 60.7% over the 48,000 estimate, so the scan netlist alone fills 59% of the rows and the placer raises its density from 0.55 to 0.67
 - timing: setup -2.887 ns and hold -0.624 ns at sign-off, with no repair after the clock tree stage; slew, capacitance, clock slew and port-register skew fail for the same reason
 - global route overflows 6,308 times, over the header cache and around the `l2rtn` stage regions, because the allocator lies in two parts and its wires and the AXI master's cross the header cache; detailed route leaves 11,179 violations, which sign-off's routing, LVS and DRC checks see
-- static IR drop is 8.75% on VDD and 7.26% on VSS, worst at the west queue SRAMs, whose only path to the grid is M5 straps of 0.12 um
+- static IR drop is 8.75% on VDD and 7.26% on VSS in run E, worst at the west queue SRAMs, whose only path to the grid was M5 straps of 0.12 um; the denser grid of commit 2c70e75 read 2.38% and 2.08% in a probe on run E's layout, and sign-off has not measured it
+- run F's global route overflowed 33,951 times against run E's 6,308, with 24% more wirelength; the denser grid takes 6% of M7 and 2% of M5, and the chains ordered by clock gate are 2.3 times as long, and the probes in `runs/run_f.rst` separate the two
 - three abutting macro pairs overlapped by 16 to 34 nm in run E; the floorplan is fixed (commit c4b66f4) but not yet run to sign-off
-- the W channel idles two cycles when a superblock of 23 lines follows one of 21 with the pending-write table full (seen in the gate-level bench, reproduced on the RTL); the RTL bench's rewrite test also misses from 3 of 40 seeds, and a deeper write-data queue does not cure it (`runs/run_e.rst`, *Next*); an architecture change after the freeze is needed, and the RTL changes named in *RTL freeze* (the packer's landing select, the clock-gate enables) also remain
-- 106 input ports reach logic without a buffer
+- 106 input ports reached logic without a buffer in run E; the placement stage now buffers every port except the `l2rtn` bus, not yet run to sign-off
+- the RTL changes named in *RTL freeze* for the packer's landing select and the clock-gate enables remain open, and the W-channel fix has no gate-level run yet
 
 Limits of the project's own checks:
 
 - The scan shift simulation runs on a shift view of the netlist (the cones of every scan flop's SI, SE and CLK pins) with the project's own flop models.
 - The four-state check treats `axi_wlast` as known only while `axi_wvalid` is 1, as AXI allows; it is unknown while `axi_wvalid` is 0.
-- Mutant 23 survives. It inverts a bit that the packer's compare with 43 ignores, so no test can catch it, but the tool's proof did not finish.
+- Three mutants survive at f0fc7a2 and have no test yet that kills them: `superblock_count[5]` held at 0 in the packer (no test fills all 32 superblock records), `closed` inverted in the load of the packer's hold count (it shifts one hold by about a cycle, which no test sees), and `compare_start[16]` held at 1 in the allocator's pending-write compare. A fourth, `fill[1]` inverted in the packer's byte range, inverts a bit that the compare ignores, as in earlier runs.
 - The kit has no layout for the fakeram and register-file macros, so the GDS holds each as an empty cell of its name, and the macros' power (3 mW each) is the specification's basis, not a measured figure. Power and IR-drop figures are therefore estimates.
 - `flow/check_floorplan` takes the 48,000-cell estimate as met within 10%, and reports a miss that `signoff/pending` lists under its key as pending instead of failing.
 - In the clean clone of run E, sign-off's `lock` check had no locked limits beside it to compare; `signoff lock` in the working repository passed.
@@ -76,7 +78,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench, its coverage and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`. From a clean clone of 8ae49de, with an empty HOME, `.ci/run` passed in 26.5 minutes at `FLOW_THREADS=4` while run E shared the machine, against an aim of 20.
+It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench, its coverage and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`. From a clean clone of 95de116, with an empty HOME, `.ci/run` passed in 28.8 minutes at `FLOW_THREADS=4` while run F shared the machine, against an aim of 20.
 
 Other targets: `make grt` (global route probe), `make picture_grt`, `make picture_route`, `make cts`, `make route`, `make final` (GDS), `make views` (hand-off views), `make scan-sim`, `make xcheck`, `make clock_reports`, `make signoff` (everything from a clean checkout, then `signoff run` and the project's own checks), and `make model` (the Murphi models, outside CI). Each stage writes its database under `build/fce` and is redone only when the content of its inputs changes.
 
