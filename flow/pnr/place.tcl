@@ -61,10 +61,10 @@ hold_bus 1
 # port buffers, after stitching so that the scan ports sit on their chains
 # buffer_ports skips the inputs under case analysis, so those two get theirs
 # by hand. The bus ports meet only their stage registers and stay direct.
-set bus_out_nets [lmap port [bus_ports l2rtn_out] {[[ord::get_db_block] findBTerm $port] getNet}]
-foreach net $bus_out_nets { $net setDoNotTouch 1 }
+set bus_port_nets [lmap port [concat [bus_ports l2rtn_in] [bus_ports l2rtn_out]] {[[ord::get_db_block] findBTerm $port] getNet}]
+foreach net $bus_port_nets { $net setDoNotTouch 1 }
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-foreach net $bus_out_nets { $net setDoNotTouch 0 }
+foreach net $bus_port_nets { $net setDoNotTouch 0 }
 foreach port {scan_en test_mode} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered

@@ -57,7 +57,7 @@ Open, each in `signoff/pending` with its figure:
 - timing: setup -2.887 ns and hold -0.624 ns at sign-off, with no repair after the clock tree stage; slew, capacitance, clock slew and port-register skew fail for the same reason
 - global route overflows 6,308 times, over the header cache and around the `l2rtn` stage regions, because the allocator lies in two parts and its wires and the AXI master's cross the header cache; detailed route leaves 11,179 violations, which sign-off's routing, LVS and DRC checks see
 - static IR drop is 8.75% on VDD and 7.26% on VSS in run E, worst at the west queue SRAMs, whose only path to the grid was M5 straps of 0.12 um; the denser grid of commit 2c70e75 read 2.38% and 2.08% in a probe on run E's layout, and sign-off has not measured it
-- run F's global route overflowed 33,951 times against run E's 6,308, with 24% more wirelength; the denser grid takes 6% of M7 and 2% of M5, and the chains ordered by clock gate are 2.3 times as long, and the probes in `runs/run_f.rst` separate the two
+- run F's global route overflowed 33,951 times against run E's 6,308, with 24% more wirelength. Probes put about 4,500 of the rise on the denser grid and 10,000 on the chains ordered by clock gate, and most of the rest on the port buffers, which stood packed by the edges and, through a fault fixed since, on all 552 `l2rtn` inputs in the corridor (`runs/run_f.rst`)
 - three abutting macro pairs overlapped by 16 to 34 nm in run E; the floorplan is fixed (commit c4b66f4) but not yet run to sign-off
 - 106 input ports reached logic without a buffer in run E; the placement stage now buffers every port except the `l2rtn` bus, not yet run to sign-off
 - the RTL changes named in *RTL freeze* for the packer's landing select and the clock-gate enables remain open, and the W-channel fix has no gate-level run yet
