@@ -20,7 +20,7 @@ Figures are from run E, made by `make signoff` at 8 threads (sign-off at 12) in 
 | `clk` skew and insertion delay, extracted (`report_clock_skew`) | as small as the tree allows | SS: latency 183.7 to 420.2 ps, setup skew 260.0 ps; TT: 126.8 to 287.6 ps, 181.0 ps; FF: 94.9 to 213.7 ps, 136.3 ps | E |
 | `clk` port-register skew (sign-off) | 0.047 ns | 0.416 ns at SS (1,614 of 3,084 port registers over) | E |
 | slew, capacitance, port buffers | Liberty and SDC limits | 4,971 pins over the slew limit and 139 over the capacitance limit at SS; 106 input ports without a buffer | E |
-| cells | about 48,000 | 77,119 synthesized standard cells and 18 macros (+60.7%); 86,404 after routing without taps and fill | E |
+| cells | about 48,000 | 77,119 synthesized standard cells and 18 macros (+60.7%); 86,404 after routing without taps and fill; 79,866 synthesized (+66.4%) with the packer's hold at 659b39b | E, synthesis |
 | `PENDING_ENTRIES` | 24 to 48, nearest 48,000 cells | 24 | synthesis |
 | throughput while output-bound | 1.0 beat a cycle | 1.000 in the RTL bench at commit f0fc7a2, with the tests `superblock_gap` and `short_long` added; 0.998 in one gate-level run of run E's netlist, before the fix (1,278 W beats in 1,280 cycles) | E, bench |
 | fully cleared tile | at most 2 cycles | 2.000 | E |
