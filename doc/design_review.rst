@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, reviewed in the same way. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - A payload superblock is held until 66 cycles after its first beat entered the ring at one beat a cycle, and the hold is waived while the drain has at least 16 handed-on beats to read. The packer keeps 32 superblock records. A last chunk that ends inside its line carries the zero padding, so a padding cycle remains only after a last chunk that crosses a line or meets two waiting beats.
      - ``test=superblock_gaps`` (superblock_gap and short_long), ``test=rewrite`` from seeds 1 to 40, ``test=workload``
+   * - R3-2
+     - The hold is waived only while the drain has handed-on ring beats to read, and the header lines of fully cleared tiles keep W busy without counting. A payload tile after a run of fully cleared tiles therefore meets an idle drain and is held for its full count, up to 64 cycles for a one-line superblock. The cleared tiles behind it keep their order, so the four tile records fill, the sequencer stops and W runs dry. A stream of one tile of four one-line superblocks and eight fully cleared tiles, repeated 40 times at full input rate, carried 840 W beats in 2,605 cycles (0.322 a cycle), with no W beat from clk cycle 693 to 742 (a bench run on a copy outside the repository, every line correct).
+     - serious
+     - Open. To be fixed by waiving the hold while the output has at least 16 beats of any kind queued, header lines included, or while the sequencer is stopped for tile or superblock records. The case is to join the bench as a test that requires one beat a cycle.
+     - none yet

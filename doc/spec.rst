@@ -132,7 +132,7 @@ The four fakeram7_64x256 macros form one ring of 256 beats, interleaved by beat.
 
 A superblock whose payload is in the ring is handed to the allocator in tile and superblock order, but a payload superblock may be held first. Its record holds a count that is loaded with 66 minus the superblock's length in beats when the record is written, one cycle after the close, and that falls by one each cycle down to zero. The superblock is handed on once its last beat is written and either its count is zero or the drain still has at least 16 handed-on beats that it has not read. The hold matters only at the start of a burst, when the drain is idle. Under a fill of one beat a cycle the first superblock then reaches the allocator 66 cycles after its first beat entered the ring, which is the longest superblock (64 beats) plus the two cycles from a record's write to the write of its last beat. Every later superblock is complete before the drain reaches it. Without the hold, the drain's lead over the fill is only the first superblock's length, and a longer superblock behind it leaves W idle. The hold is waived while the drain has work, because holding every superblock ties each release to the fill, and a single fill stall, such as a meeting on one ring macro, would then become a W gap. The hold can never stop the output, since it ends 64 cycles after the record's write at the latest. A one-line superblock closes every two cycles and can be held for up to 64 cycles, so the packer keeps 32 superblock records. Cleared superblocks and fully cleared tiles keep their order behind a held payload superblock.
 
-The hold adds latency only to a superblock that starts a burst, 65 minus its length in beats (up to 63 cycles for a one-line superblock). It costs no throughput.
+The hold adds latency only to a superblock that starts a burst, 65 minus its length in beats (up to 63 cycles for a one-line superblock). A burst also starts, as far as the hold can tell, behind a run of fully cleared tiles, whose header lines the waiver does not count, and there the hold costs throughput (design review, row R3-2, open).
 
 Allocator
 ~~~~~~~~~

@@ -46,7 +46,7 @@ Closed:
 - specification, interface, integration notes, review table and the allocator's Murphi models (`make model`)
 - RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; the packer changes of commits 36e12de and 450eec2 followed from failing tests (see *RTL freeze*)
 - testbench: all 16 items pass on the RTL at f0fc7a2, mutants 27 of 30 (19 of 20 in control logic), coverage 100% of lines (1,105) and branches (475) with the reset synchronizer's scan bypass excluded; bench, coverage and mutants run in CI
-- the W channel's idle cycles (run E's gate-level bench, the rewrite test from 3 of 40 seeds, and runs of one-line superblocks ahead of a 32-line one): the packer carries a superblock's padding with its last chunk and holds the first superblock of a burst for a 64-beat lead; on the RTL only, since no layout has been built from it yet
+- the W channel's idle cycles (run E's gate-level bench, the rewrite test from 3 of 40 seeds, and runs of one-line superblocks ahead of a 32-line one): the packer carries a superblock's padding with its last chunk and holds the first superblock of a burst for a 64-beat lead; on the RTL only, since no layout has been built from it yet; a review of the change then found the fault below
 - one `make signoff` from a clean checkout through GDS, views (SPEF, LEF, SDC, netlist, Liberty at SS, TT and FF) and a whole `signoff run` (run E, started again once at the clock tree stage after a legalization fix, with the earlier stages kept)
 - scan: 12 chains stitched by placement, shifted through on the final netlist
 - sign-off passes design, bench, coverage, mutants, size, structure, equivalence, the comparison with the RTL (register names now match), crossings, placement, grid, parasitics, corners, power, SDC, constraints, exceptions and goals
@@ -61,6 +61,7 @@ Open, each in `signoff/pending` with its figure:
 - three abutting macro pairs overlapped by 16 to 34 nm in run E; the floorplan is fixed (commit c4b66f4) but not yet run to sign-off
 - 106 input ports reached logic without a buffer in run E; the placement stage now buffers every port except the `l2rtn` bus, not yet run to sign-off
 - the RTL changes named in *RTL freeze* for the packer's landing select and the clock-gate enables remain open, and the W-channel fix has no gate-level run yet
+- the packer's hold costs throughput behind runs of fully cleared tiles: one tile of four one-line superblocks after eight fully cleared tiles, repeated, gave 0.322 W beats a cycle in a bench run on a copy (design review, row R3-2). No bench test in the repository covers the case yet, and the fix is open
 
 Limits of the project's own checks:
 
