@@ -79,7 +79,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench, its coverage and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`. From a clean clone of 659b39b, with an empty HOME, `.ci/run` passed in 43.5 minutes at `FLOW_THREADS=4` while probes shared the machine, against an aim of 20. The testbench took 12 minutes of that, its 12 runs now longer with the added write-channel tests.
+It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench, its coverage and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`. From a clean clone of 659b39b, with an empty HOME, `.ci/run` passed in 43.5 minutes at `FLOW_THREADS=4` while a review's bench run shared the machine, against an aim of 20. The testbench took 12 minutes of that, its 12 runs now longer with the added write-channel tests.
 
 Other targets: `make grt` (global route probe), `make picture_grt`, `make picture_route`, `make cts`, `make route`, `make final` (GDS), `make views` (hand-off views), `make scan-sim`, `make xcheck`, `make clock_reports`, `make signoff` (everything from a clean checkout, then `signoff run` and the project's own checks), and `make model` (the Murphi models, outside CI). Each stage writes its database under `build/fce` and is redone only when the content of its inputs changes.
 
