@@ -475,10 +475,14 @@ module fce_packer
 
   // The hold is waived while the drain still has handed-on beats to read. Holding every superblock ties each
   // release to the fill, so a single fill stall, such as a ring macro conflict, would become a W gap.
+  // It is also waived while full records stop the sequencer, because the fill then gains no lead, and the
+  // header lines of cleared tiles ahead of the superblock would otherwise leave W idle.
   logic [7:0] released_end;
   logic       drain_ahead;
+  logic       hold_waived;
 
   assign drain_ahead = 8'(released_end - ring_read_index) >= 8'(DRAIN_AHEAD_BEATS);
+  assign hold_waived = drain_ahead || !tile_room || !superblock_room;
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -499,7 +503,7 @@ module fce_packer
                      && !tile_cleared[tile_head]
                      && !tile_superblock_cleared[tile_head][out_index]
                      && payload_written
-                     && (superblock_hold[superblock_head] == 7'd0 || drain_ahead);
+                     && (superblock_hold[superblock_head] == 7'd0 || hold_waived);
   assign emit = out_free && (emit_cleared_tile || emit_cleared_superblock || emit_payload);
   assign tile_pop = emit && (emit_cleared_tile || out_index == 2'd3);
   assign superblock_pop = emit && emit_payload;
