@@ -574,7 +574,7 @@ The tree builder puts the clock gates on a tree of its own beside the register t
 Scan
 ----
 
-The flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock. The ``hclk`` flops take as many chains as their share of all flops gives, rounded, and at least one. The ``clk`` flops share the rest, balanced so that the longest ``clk`` chain is at most 5% longer than the shortest. Chains are stitched by placement after global placement. The flops behind one clock gate follow one another in a chain, and the gates follow by the centres of their flops, with the ungated flops first. A link between two gated subtrees meets their difference in clock arrival, which run E's chains, ordered by position alone, met on 9,140 of 19,068 links, and 2,139 scan inputs then needed hold buffers. The two ``rst_n`` synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Chains may invert, because the kit's scan flop has only an inverted output, and the scan shift simulation accounts for it.
+The flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock. The ``hclk`` flops take as many chains as their share of all flops gives, rounded, and at least one. The ``clk`` flops share the rest, balanced so that the longest ``clk`` chain is at most 5% longer than the shortest. Chains are stitched by placement after global placement, in a snake over rows of the core ordered by position alone. A link between two gated subtrees meets their difference in clock arrival, which run E's chains met on 9,140 of 19,068 links. Keeping each clock gate's flops together (run F) cut those links to 98 but saved only 5% of the hold buffers, and its longer links cost about 10,000 global-route overflows, so the order by position stands. The two ``rst_n`` synchronizer flops stay out of the chains, and no chain ends on the first stage of a synchronizer. Chains may invert, because the kit's scan flop has only an inverted output, and the scan shift simulation accounts for it.
 
 The flop counts below are planning estimates, which the first scan insertion replaces.
 

@@ -49,6 +49,31 @@ global_placement -skip_io -density $place_density
 apply_pin_constraints
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
 
+# Port buffers go in before the timing-driven placement, which spreads them
+# with their logic: put in after it, 1,363 of them packed the rows along the
+# edges in run F. The bus ports meet only their stage registers and stay
+# direct. The scan ports get theirs after stitching, which would bypass a
+# buffer on them. buffer_ports skips the inputs under case analysis, so those
+# two get theirs by hand.
+set block [ord::get_db_block]
+set direct_nets {}
+foreach port [concat [bus_ports l2rtn_in] [bus_ports l2rtn_out]] {
+    lappend direct_nets [[$block findBTerm $port] getNet]
+}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        if {[$bterm getNet] ne "NULL"} { lappend direct_nets [$bterm getNet] }
+    }
+}
+foreach net $direct_nets { $net setDoNotTouch 1 }
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach net $direct_nets { $net setDoNotTouch 0 }
+hold_bus 1
+foreach port {scan_en test_mode} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 arrange_stage [passthru_stage [bus_ports l2rtn_in]] passthru_stage_1
 arrange_stage [passthru_stage [bus_ports l2rtn_out]] passthru_stage_2
@@ -58,17 +83,16 @@ hold_bus 0
 source flow/scripts/scan_stitch.tcl
 hold_bus 1
 
-# port buffers, after stitching so that the scan ports sit on their chains
-# buffer_ports skips the inputs under case analysis, so those two get theirs
-# by hand. The bus ports meet only their stage registers and stay direct.
-set bus_port_nets [lmap port [concat [bus_ports l2rtn_in] [bus_ports l2rtn_out]] {[[ord::get_db_block] findBTerm $port] getNet}]
-foreach net $bus_port_nets { $net setDoNotTouch 1 }
-buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-foreach net $bus_port_nets { $net setDoNotTouch 0 }
-foreach port {scan_en test_mode} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
+# scan port buffers, now that the chains reach their ports
+set other_nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
+    if {[$bterm getNet] ne "NULL"} { lappend other_nets [$bterm getNet] }
 }
+foreach net $other_nets { $net setDoNotTouch 1 }
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach net $other_nets { $net setDoNotTouch 0 }
+hold_bus 1
 
 # electrical repair and a bounded setup repair before legalizing
 estimate_parasitics -placement

@@ -27,42 +27,6 @@ proc scan_stitch::clock_domain {inst} {
   utl::error FLW 201 "no clock port found for [$inst getName]"
 }
 
-# the clock gate in front of a flop, or none, before the tree is built
-proc scan_stitch::clock_gate {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return [$driver getName] }
-    if {![regexp {^(BUF|HB|INV)} $master]} break
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# A gate's flops are often spread thinly, so their snake takes bands sized
-# from their own box and count
-proc scan_stitch::group_snake {items} {
-  set boxes [lmap item $items {[lindex $item 3] getLocation}]
-  set xs [lmap box $boxes {lindex $box 0}]
-  set ys [lmap box $boxes {lindex $box 1}]
-  set x_low [tcl::mathfunc::min {*}$xs]
-  set y_low [tcl::mathfunc::min {*}$ys]
-  set area [expr {max(1.0, double([tcl::mathfunc::max {*}$xs] - $x_low) * ([tcl::mathfunc::max {*}$ys] - $y_low))}]
-  set band [expr {max(1, int(2 * sqrt($area / [llength $items])))}]
-  set keyed {}
-  foreach item $items box $boxes {
-    lassign $box x y
-    set row [expr {($y - $y_low) / $band}]
-    lappend keyed [lreplace $item 0 1 $row [expr {$row % 2 ? -$x : $x}]]
-  }
-  return $keyed
-}
-
 proc scan_stitch::output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -165,35 +129,9 @@ proc scan_stitch::stitch {} {
         set item
       }
     }]
-    # Each clock gate's flops follow one another, and the gates follow by
-    # their centres in the same snake. A chain that hops between gated
-    # subtrees meets their arrival spread on every hop: in run E, 2,139 scan
-    # inputs missed hold after the tree. The ungated flops come first.
-    set members {}
-    foreach item $keyed {
-      dict lappend members [clock_gate [lindex $item 3]] $item
-    }
-    set groups {}
-    dict for {gate items} $members {
-      set x_sum 0.0
-      set y_sum 0.0
-      foreach item $items {
-        lassign [[lindex $item 3] getLocation] x y
-        set x_sum [expr {$x_sum + $x}]
-        set y_sum [expr {$y_sum + $y}]
-      }
-      set row [expr {int(($y_sum / [llength $items] - [$core yMin]) / $band)}]
-      set along [expr {int($row % 2 ? -$x_sum / [llength $items] : $x_sum / [llength $items])}]
-      if {$gate eq ""} { set row -1 }
-      lappend groups [list $row $along $gate]
-    }
     set ordered {}
-    foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $groups]]] {
-      set items [dict get $members [lindex $group 2]]
-      if {[lindex $group 2] ne ""} { set items [group_snake $items] }
-      foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $items]]] {
-        lappend ordered [lindex $item 3]
-      }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+      lappend ordered [lindex $item 3]
     }
     set runs [dict get $shares $domain]
     for {set run 0} {$run < $runs} {incr run} {
