@@ -95,8 +95,13 @@ foreach net $other_nets { $net setDoNotTouch 0 }
 hold_bus 1
 
 # electrical repair and a bounded setup repair before legalizing
+# The mode's case analysis holds scan_en at 0, and repair passes over a
+# constant net, so its 19,855 scan enable pins stood on one unbuffered net
+# (run G's first placement). The repair runs with it lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -max_passes 4 -repair_tns 20
 detailed_placement
 check_placement -verbose
