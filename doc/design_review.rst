@@ -171,4 +171,4 @@ The plan was reviewed against the requirements by working concrete cases through
      - The hold is waived only while the drain has handed-on ring beats to read, and the header lines of fully cleared tiles keep W busy without counting. A payload tile after a run of fully cleared tiles therefore meets an idle drain and is held for its full count, up to 64 cycles for a one-line superblock. The cleared tiles behind it keep their order, so the four tile records fill, the sequencer stops and W runs dry. A stream of one tile of four one-line superblocks and eight fully cleared tiles, repeated 40 times at full input rate, carried 840 W beats in 2,605 cycles (0.322 a cycle), with no W beat from clk cycle 693 to 742 (a bench run on a copy outside the repository, every line correct).
      - serious
      - Open. To be fixed by waiving the hold while the output has at least 16 beats of any kind queued, header lines included, or while the sequencer is stopped for tile or superblock records. The case is to join the bench as a test that requires one beat a cycle.
-     - none yet
+     - ``test=cleared`` (cleared_runs)

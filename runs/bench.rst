@@ -42,6 +42,12 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - coverage
      - 450eec2
      - lines 100% (1,105 of 1,105), branches 100% (475 of 475)
+   * - ``test=cleared`` alone, with ``cleared_runs``
+     - RTL of 2a3e422
+     - failed (650 W beats in 2,025 cycles, 0.320 a cycle)
+   * - bench, ``test=cleared`` with ``cleared_runs``
+     - RTL of 4621aea (packer waiver on full records)
+     - 15 of 16; ``test=cleared`` failed (650 W beats in 676 cycles, 0.961 a cycle)
 
 Figures of the workload and cleared-tile runs::
 
@@ -77,3 +83,23 @@ The tests ``superblock_gap`` (a superblock of 23 lines after one of 21, with eve
     BENCH FAIL: W idles while a 32-line superblock follows one-line ones: 1290 beats in 1324 cycles
 
 The packer hands on a superblock only once its payload is in the ring, so a superblock longer than the lead that the first one of a burst set up left W idle. Each one-line superblock also took a cycle of its own for its zero padding, so the fill wrote two beats in three cycles and the drain used up its lead. Commit 36e12de holds the first superblock of a burst until a 64-beat superblock can no longer outrun the drain, and 450eec2 carries the padding with the last chunk when that chunk ends inside its line. Built without the hold, ``superblock_gap`` idled again and the rewrite test failed from seed 39; built without the waiver that releases later superblocks while the drain is ahead, ``superblock_gap`` idled three times (both probes were on copies outside the repository). The surviving mutants of 450eec2 are listed in the README.
+
+Write-channel gaps behind cleared tiles
+---------------------------------------
+
+The test ``cleared_runs`` runs after ``cleared`` in ``test=cleared``. It sends one tile of four one-line superblocks and then eight fully cleared tiles, 40 times at full input rate, with responses at 2N - 3 cycles and no backpressure (design review, row R3-2). Each group gives 26 W beats. The window spans whole groups from the twelfth, past the first 96 tiles, to the fifth from the end (650 beats), and the run requires one beat a cycle in it as ``test=workload`` does.
+
+On the RTL of 2a3e422 the run failed with every line correct::
+
+    bench: no W beat in clk cycles 2294 to 2343
+    FIGURE beats_per_cycle 0.320
+    BENCH FAIL: W idles behind runs of fully cleared tiles: 650 beats in 2025 cycles
+
+With the packer's hold also waived while the tile or superblock records are full (the RTL of 4621aea) the 50-cycle gap is gone, but W still idles for two cycles in every 44::
+
+    bench: no W beat in clk cycles 1708 to 1709
+    bench: no W beat in clk cycles 1752 to 1753
+    FIGURE beats_per_cycle 0.961
+    BENCH FAIL: W idles behind runs of fully cleared tiles: 650 beats in 676 cycles
+
+The other 11 runs passed on that RTL. In the AXI trace of these gaps some pending-write entries stand free for several cycles with no write address issued, so the table does not limit the output. Built with the hold waived at all times, the run gave 650 beats in 684 cycles (a probe on a copy outside the repository), so the remaining gaps do not come from the hold. The case stays open.

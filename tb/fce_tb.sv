@@ -248,7 +248,9 @@ module fce_tb;
     power_on();
     case (test_name)
       "workload": test_workload();
-      "cleared": test_cleared();
+      "cleared": test_cleared_rates();
+      "cleared_tiles": test_cleared();
+      "cleared_runs": test_cleared_runs();
       "backpressure": test_backpressure();
       "pool": test_pool();
       "rewrite": test_rewrite();

@@ -89,6 +89,61 @@
     final_checks();
   endtask
 
+  // a tile of four one-line superblocks, then eight fully cleared tiles, repeated at full input rate
+  localparam int RUN_GROUPS = 40;
+  localparam int RUN_CLEARED_TILES = 8;
+  localparam int RUN_GROUP_BEATS = 2 * 4 + 2 + 2 * RUN_CLEARED_TILES;
+
+  task automatic test_cleared_runs();
+    int number;
+    int lines[4];
+    int start;
+    int first;
+    int last;
+    int beats;
+    longint window;
+    real rate;
+    start_watchdog(20000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    start = u_checker.w_cycles.size();
+    number = $urandom_range(1 << 20);
+    lines = '{1, 1, 1, 1};
+    for (int group = 0; group < RUN_GROUPS; group++) begin
+      send(make_tile_one_line(group % 3, number, lines));
+      number++;
+      for (int index = 0; index < RUN_CLEARED_TILES; index++) begin
+        send(make_tile(index % 4, number, '1, PAYLOAD_WHOLE));
+        number++;
+      end
+    end
+    wait_written(10000);
+
+    // whole groups from the twelfth, past the first 96 tiles, to the fifth from the end
+    if (u_checker.w_cycles.size() - start != RUN_GROUPS * RUN_GROUP_BEATS) begin
+      fail($sformatf("%0d W beats for %0d groups of %0d", u_checker.w_cycles.size() - start, RUN_GROUPS,
+                     RUN_GROUP_BEATS));
+    end else begin
+      first = start + 11 * RUN_GROUP_BEATS;
+      last = u_checker.w_cycles.size() - 4 * RUN_GROUP_BEATS;
+      rate = beat_rate(first, last, window, beats);
+      $display("bench: runs of fully cleared tiles after one-line superblocks, %0d W beats in %0d cycles from cycle %0d",
+               beats, window, u_checker.w_cycles[first]);
+      $display("FIGURE beats_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
+      if (beats < window)
+        fail($sformatf("W idles behind runs of fully cleared tiles: %0d beats in %0d cycles", beats, window));
+    end
+    final_checks();
+  endtask
+
+  // both cleared-tile rate tests in one run, with a power-on reset of both domains between them
+  task automatic test_cleared_rates();
+    test_cleared();
+    @(negedge clk);
+    power_on();
+    test_cleared_runs();
+  endtask
+
   task automatic test_backpressure();
     int number;
     start_watchdog(60000.0);
