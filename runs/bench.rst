@@ -102,4 +102,6 @@ With the packer's hold also waived while the tile or superblock records are full
     FIGURE beats_per_cycle 0.961
     BENCH FAIL: W idles behind runs of fully cleared tiles: 650 beats in 676 cycles
 
-The other 11 runs passed on that RTL. In the AXI trace of these gaps some pending-write entries stand free for several cycles with no write address issued, so the table does not limit the output. Built with the hold waived at all times, the run gave 650 beats in 684 cycles (a probe on a copy outside the repository), so the remaining gaps do not come from the hold. The case stays open.
+The other 11 runs passed on that RTL. In the AXI trace of these gaps some pending-write entries stand free for several cycles with no write address issued, so the table does not limit the output. Built with the hold waived at all times, the run gave 650 beats in 684 cycles (a probe on a copy outside the repository), so the remaining gaps do not come from the hold.
+
+A trace of the same run on a copy, with the allocator's and the AXI master's state printed each cycle, shows the allocator with neither a header line nor a payload to launch for about five cycles before each gap (the AXI master's job queue runs empty at clk cycle 1704 and W idles at 1708). The header path's line lookups start only in a few cycles, because the lookup waits for bank 0 of the header cache while it serves a read for W or a waiting grant write. Each tile behind an older tile's header line takes the slot ring, fully cleared ones too, and costs bank 0 a write, a lookup and a read, so a group of 26 W beats needs 27 bank-0 accesses. Two waiting writes a bank (a probe on a copy) gave 650 beats in 675 cycles. The run stays in the bench as a miss (design review, row R3-3).
