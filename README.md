@@ -3,9 +3,9 @@ Lovosice-FCE
 
 Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shader core's tile writeback path. For each 32x32-pixel tile it takes a descriptor and 64 clear flags from the tile buffer and the payloads of the uncleared subblocks from the compressor, replaces cleared subblocks by constant-color payloads, packs each superblock into 64-byte lines from a memory pool, and writes payload and header lines over a 256-bit AXI4 write port. An AHB-Lite slave holds the configuration. The block also carries the neighbouring 552-bit L2 read return bus from its north edge to its south edge through two register stages. It is built flat in ASAP7 at 1.067 GHz with 18 SRAM macros.
 
-![layout after global route, run E](runs/run_e_grt_layout.png)
+![layout at global route after the clock tree, run G](runs/run_g_grt_layout.png)
 
-The block is **not signed off**. Run E (`runs/run_e.rst`) is the last whole `make signoff` from a clean checkout: synthesis, scan, placement, clock tree, routing, GDS, hand-off views, the project's own checks and a whole `signoff run`. Its verdict is SIGNOFF FAIL, with nine of the sign-off checks failed (timing, electrical, clocks, routing, LVS, DRC, IR drop, macros and the gate-level bench). Each miss is listed under Status and in `signoff/pending` with its figure. Run F (`runs/run_f.rst`), the next whole pass with a denser power grid, port buffers, scan chains ordered by clock gate and repair after global route, was stopped at global route with 33,951 overflows. The RTL was frozen at commit a6e757c, and the changes made since are listed with their reasons under *RTL freeze* in `doc/spec.rst`.
+The block is **not signed off**. Run E (`runs/run_e.rst`) is the last whole `make signoff` from a clean checkout that reached a verdict: synthesis, scan, placement, clock tree, routing, GDS, hand-off views, the project's own checks and a whole `signoff run`. Its verdict is SIGNOFF FAIL, with nine of the sign-off checks failed (timing, electrical, clocks, routing, LVS, DRC, IR drop, macros and the gate-level bench). Each miss is listed under Status and in `signoff/pending` with its figure. Run F (`runs/run_f.rst`) was stopped at global route with 33,951 overflows. Run G (`runs/run_g.rst`), from commit c7c241a with the placement stage from db3c991, carries the final RTL but for the open row R3-3, the port buffers placed with their logic, the scan enable buffered and the chains by position; it reached global route with 4,889 overflows and setup at -1089.7 ps, and its later stages are recorded there. The RTL was frozen at commit a6e757c, and the changes made since are listed with their reasons under *RTL freeze* in `doc/spec.rst`.
 
 Targets and results
 -------------------
@@ -15,14 +15,16 @@ Figures are from run E, made by `make signoff` at 8 threads (sign-off at 12) in 
 | target | specification | measured | run |
 |---|---|---|---|
 | main clock `clk` at SS with 5% OCV, 28 ps setup uncertainty | 937 ps (1.067 GHz) | sign-off, extracted: worst setup slack -2.887 ns at SS, -2.079 ns at TT, -1.525 ns at FF, 6,300 of 40,474 endpoints failing at SS; placed -81.8 ps (ideal clocks), after the clock tree and repair -544.9 ps | E |
+| the same, before routing | 937 ps | placed -47.4 ps (ideal clocks), after the clock tree and repair -255.3 ps (TNS -35.4 ns), at global route -1089.7 ps before electrical repair | G |
 | hold at SS and FF, 8 ps uncertainty | met | sign-off: -0.624 ns at SS, -0.556 ns at FF (2,438 and 3,855 endpoints); after the clock tree -76.7 ps with hold repair at its bound of 4,427 buffers | E |
+| the same, before routing | met | after the clock tree -66.5 ps, with hold repair at its bound of 4,588 buffers (7,111 endpoints failing before it) | G |
 | pulse width, removal, outputs | met | pulse width -0.840 ns at clock pins behind 2 ns of clock slew; `rst_n` removal -0.317 ns in the shift mode; output `axi_awvalid` -0.374 ns | E |
 | `clk` skew and insertion delay, extracted (`report_clock_skew`) | as small as the tree allows | SS: latency 183.7 to 420.2 ps, setup skew 260.0 ps; TT: 126.8 to 287.6 ps, 181.0 ps; FF: 94.9 to 213.7 ps, 136.3 ps | E |
 | `clk` port-register skew (sign-off) | 0.047 ns | 0.416 ns at SS (1,614 of 3,084 port registers over) | E |
 | slew, capacitance, port buffers | Liberty and SDC limits | 4,971 pins over the slew limit and 139 over the capacitance limit at SS; 106 input ports without a buffer | E |
-| cells | about 48,000 | 77,119 synthesized standard cells and 18 macros (+60.7%); 86,404 after routing without taps and fill; 79,866 synthesized (+66.4%) with the packer's hold at 659b39b | E, synthesis |
+| cells | about 48,000 | 77,119 synthesized standard cells and 18 macros (+60.7%); 86,404 after routing without taps and fill; 79,810 synthesized (+66.3%) with the packer's hold and its waiver | E, G |
 | `PENDING_ENTRIES` | 24 to 48, nearest 48,000 cells | 24 | synthesis |
-| throughput while output-bound | 1.0 beat a cycle | 1.000 in the RTL bench at commit f0fc7a2, with the tests `superblock_gap` and `short_long` added; 0.998 in one gate-level run of run E's netlist, before the fix (1,278 W beats in 1,280 cycles) | E, bench |
+| throughput while output-bound | 1.0 beat a cycle | 1.000 in the RTL bench's workload; 0.961 in `test=cleared` (one tile of four one-line superblocks and eight fully cleared tiles, repeated; design review R3-3) at commit 4621aea; 0.998 in one gate-level run of run E's netlist, before the packer's hold (1,278 W beats in 1,280 cycles) | E, bench |
 | fully cleared tile | at most 2 cycles | 2.000 | E |
 | outline | rectangle 1.6:1, long edges north and south | 247.968 x 154.980 um die, 1.600 | E |
 | utilization | 48% (synthesized cells over core outside macros) | 47.7% synthesized, 60.3% routed | E |
@@ -30,7 +32,7 @@ Figures are from run E, made by `make signoff` at 8 threads (sign-off at 12) in 
 | scan | 12 chains, one clock each | 11 `clk` chains of 1,627 to 1,628 flops, 1 `hclk` chain of 1,175; the shift simulation passes on every chain of the final netlist | E |
 | clock gating | clock gates from synthesis | 98 ICGs | synthesis |
 | signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, supply pins on M9 | E |
-| global-route overflow | 0 | 6,308 after the clock tree (M6 4,541) | E |
+| global-route overflow | 0 | 6,308 after the clock tree (M6 4,541); run G 4,889 (M6 4,368) | E, G |
 | detailed route | no violation | 11,179 violations after four rounds; sign-off finds 3,013 shorts and 11,158 rule violations | E |
 | DRC (kit deck), LVS | no error beyond a stock block's | DRC 686 markers in 14 rules that stock blocks don't break, in 80 of 400 windows; LVS 195 shorts | E |
 | antennas | none | the kit defines no antenna rule, so sign-off has nothing to judge | E |
@@ -44,30 +46,31 @@ Status
 Closed:
 
 - specification, interface, integration notes, review table and the allocator's Murphi models (`make model`)
-- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; the packer changes of commits 36e12de and 450eec2 followed from failing tests (see *RTL freeze*)
-- testbench: all 16 items pass on the RTL at f0fc7a2, mutants 27 of 30 (19 of 20 in control logic), coverage 100% of lines (1,105) and branches (475) with the reset synchronizer's scan bypass excluded; bench, coverage and mutants run in CI
-- the W channel's idle cycles (run E's gate-level bench, the rewrite test from 3 of 40 seeds, and runs of one-line superblocks ahead of a 32-line one): the packer carries a superblock's padding with its last chunk and holds the first superblock of a burst for a 64-beat lead; on the RTL only, since no layout has been built from it yet; a review of the change then found the fault below
-- one `make signoff` from a clean checkout through GDS, views (SPEF, LEF, SDC, netlist, Liberty at SS, TT and FF) and a whole `signoff run` (run E, started again once at the clock tree stage after a legalization fix, with the earlier stages kept)
+- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; the packer changes of commits 36e12de, 450eec2 and 4621aea followed from failing tests and a review (see *RTL freeze*)
+- testbench: 15 of 16 items pass on the RTL at 4621aea; the 16th is the open row R3-3 below. Coverage (100% of lines and branches) and mutants (27 of 30) were last measured at f0fc7a2
+- the W channel's idle cycles (run E's gate-level bench, the rewrite test from 3 of 40 seeds, and runs of one-line superblocks ahead of a 32-line one): the packer carries a superblock's padding with its last chunk and holds the first superblock of a burst for a 64-beat lead
+- the hold's stall behind runs of fully cleared tiles (design review R3-2): the hold is also waived while the records are full, which took the bench's stream from 0.320 to 0.961 beats a cycle (`runs/bench.rst`)
+- the scan enable's 19,855 pins stood on one unbuffered net through run F, because the mode's case analysis kept repair off it; the placement stage now repairs it (359 buffers in run G)
+- one `make signoff` from a clean checkout through GDS, views (SPEF, LEF, SDC, netlist, Liberty at SS, TT and FF) and a whole `signoff run` (run E, started again once at the clock tree stage after a legalization fix, with the earlier stages kept); run G is the next, on the RTL of 4621aea
 - scan: 12 chains stitched by placement, shifted through on the final netlist
 - sign-off passes design, bench, coverage, mutants, size, structure, equivalence, the comparison with the RTL (register names now match), crossings, placement, grid, parasitics, corners, power, SDC, constraints, exceptions and goals
 
 Open, each in `signoff/pending` with its figure:
 
-- the cell count is 60.7% over the 48,000 estimate, so the scan netlist alone fills 59% of the rows and the placer raises its density from 0.55 to 0.67
+- W reaches 0.961 beats a cycle in `test=cleared`: bank 0 of the header cache serves a write, a line lookup and a read for W for every tile in the slot ring, fully cleared ones too, which is 27 accesses for 26 W beats in that stream (design review, row R3-3). The lookup needs a port of its own. While this test fails, sign-off's coverage and mutant checks stop at their first bench run, so neither has a figure for the current RTL
+- the cell count is 66.3% over the 48,000 estimate, so the scan netlist alone fills 59% of the rows and the placer raises its density from 0.55 to 0.67
 - timing: setup -2.887 ns and hold -0.624 ns at sign-off, with no repair after the clock tree stage; slew, capacitance, clock slew and port-register skew fail for the same reason
-- global route overflows 6,308 times, over the header cache and around the `l2rtn` stage regions, because the allocator lies in two parts and its wires and the AXI master's cross the header cache; detailed route leaves 11,179 violations, which sign-off's routing, LVS and DRC checks see
+- global route overflows 6,308 times in run E and 4,889 in run G, mostly on M6 in the rows beside the `l2rtn` stage regions and in the packing ring's channel (`runs/run_g_grt_congestion.png`); run G's first placement, routed without the clock nets and the scan enable, had none, so most of the rest comes with the clock tree, its 1,149 balance buffers and 4,588 hold buffers; detailed route left 11,179 violations in run E, which sign-off's routing, LVS and DRC checks see
 - static IR drop is 8.75% on VDD and 7.26% on VSS in run E, worst at the west queue SRAMs, whose only path to the grid was M5 straps of 0.12 um; the denser grid of commit 2c70e75 read 2.38% and 2.08% in a probe on run E's layout, and sign-off has not measured it
-- run F's global route overflowed 33,951 times against run E's 6,308, with 24% more wirelength. Probes put about 4,500 of the rise on the denser grid and 10,000 on the chains ordered by clock gate, and most of the rest on the port buffers, which stood packed by the edges and, through a fault fixed since, on all 552 `l2rtn` inputs in the corridor (`runs/run_f.rst`)
 - three abutting macro pairs overlapped by 16 to 34 nm in run E; the floorplan is fixed (commit c4b66f4) but not yet run to sign-off
-- 106 input ports reached logic without a buffer in run E; the placement stage now buffers every port except the `l2rtn` bus, not yet run to sign-off
-- the RTL changes named in *RTL freeze* for the packer's landing select and the clock-gate enables remain open, and the W-channel fix has no gate-level run yet
-- the packer's hold costs throughput behind runs of fully cleared tiles: one tile of four one-line superblocks after eight fully cleared tiles, repeated, gave 0.322 W beats a cycle in a bench run on a copy (design review, row R3-2). No bench test in the repository covers the case yet, and the fix is open
+- 106 input ports reached logic without a buffer in run E; the placement stage now buffers every port except the `l2rtn` bus before global placement (784 buffers in run G), not yet run to sign-off
+- the RTL changes named in *RTL freeze* for the packer's landing select and the clock-gate enables remain open, and the W-channel fixes have no gate-level run yet
 
 Limits of the project's own checks:
 
 - The scan shift simulation runs on a shift view of the netlist (the cones of every scan flop's SI, SE and CLK pins) with the project's own flop models.
 - The four-state check treats `axi_wlast` as known only while `axi_wvalid` is 1, as AXI allows; it is unknown while `axi_wvalid` is 0.
-- Three mutants survive at f0fc7a2 and have no test yet that kills them: `superblock_count[5]` held at 0 in the packer (no test fills all 32 superblock records), `closed` inverted in the load of the packer's hold count (it shifts one hold by about a cycle, which no test sees), and `compare_start[16]` held at 1 in the allocator's pending-write compare. A fourth, `fill[1]` inverted in the packer's byte range, inverts a bit that the compare ignores, as in earlier runs.
+- Coverage and mutants have no figure for the RTL of 4621aea (see above). Three mutants survived at f0fc7a2 and have no test yet that kills them: `superblock_count[5]` held at 0 in the packer (no test fills all 32 superblock records), `closed` inverted in the load of the packer's hold count (it shifts one hold by about a cycle, which no test sees), and `compare_start[16]` held at 1 in the allocator's pending-write compare. A fourth, `fill[1]` inverted in the packer's byte range, inverts a bit that the compare ignores, as in earlier runs.
 - The kit has no layout for the fakeram and register-file macros, so the GDS holds each as an empty cell of its name, and the macros' power (3 mW each) is the specification's basis, not a measured figure. Power and IR-drop figures are therefore estimates.
 - `flow/check_floorplan` takes the 48,000-cell estimate as met within 10%, and reports a miss that `signoff/pending` lists under its key as pending instead of failing.
 - In the clean clone of run E, sign-off's `lock` check had no locked limits beside it to compare; `signoff lock` in the working repository passed.
@@ -79,7 +82,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench, its coverage and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`. From a clean clone of 659b39b, with an empty HOME, `.ci/run` passed in 43.5 minutes at `FLOW_THREADS=4` while a review's bench run shared the machine, against an aim of 20. The testbench took 12 minutes of that, its 12 runs now longer with the added write-channel tests.
+It synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, checks the placed design against the floorplan and scan targets (`flow/check_floorplan`), runs `signoff run --early` on the placed database, and runs the testbench, its coverage and its mutants through `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants`. From a clean clone of 5c9a957, with an empty HOME, `.ci/run` passed in 37.3 minutes at `FLOW_THREADS=4` while run G shared the machine, against an aim of 20. Its verdict is SIGNOFF PARTIAL with bench, coverage and mutants open on the failing `test=cleared`, which `signoff/pending` lists.
 
 Other targets: `make grt` (global route probe), `make picture_grt`, `make picture_route`, `make cts`, `make route`, `make final` (GDS), `make views` (hand-off views), `make scan-sim`, `make xcheck`, `make clock_reports`, `make signoff` (everything from a clean checkout, then `signoff run` and the project's own checks), and `make model` (the Murphi models, outside CI). Each stage writes its database under `build/fce` and is redone only when the content of its inputs changes.
 
