@@ -96,7 +96,7 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - -66.5 ps after the clock tree, -228.8 ps global route
      - 4,889
      - not yet run
-     - 28,171 um2 placed
+     - 13,045 um2 placed, 14,122 um2 after the clock tree
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
