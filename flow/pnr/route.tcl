@@ -76,11 +76,16 @@ utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps
 # global-route parasitics in run E, against 1,239 after the tree. Electrical
 # repair here took 47 minutes and 1,776 buffers on run E's route (a probe),
 # so the stage repairs slew and capacitance, with the bus still held, and
-# routes the changed nets again. Setup repair is left to a later round.
+# routes again. Setup repair is left to a later round. The route after the
+# repair starts afresh: incremental, it reran the congestion rounds for each
+# batch of nets near an overflow and was still going after 80 minutes on one
+# thread (run G), where a whole route takes about 21.
 repair_design
-global_route -start_incremental
 legalize_after_repair
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+foreach net $tree_nets { $net setSigType SIGNAL }
+global_route -congestion_report_file $reports/route_congestion_repair.rpt \
+    -congestion_iterations $congestion_iterations -allow_congestion -verbose
+foreach net $tree_nets { $net setSigType CLOCK }
 estimate_parasitics -global_routing
 utl::info FLW 42 [format "after electrical repair: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
