@@ -62,7 +62,7 @@ Open, each in `signoff/pending` with its figure:
 - timing: setup -2.887 ns and hold -0.624 ns at sign-off, with no repair after the clock tree stage; slew, capacitance, clock slew and port-register skew fail for the same reason
 - global route overflows 6,308 times in run E and 4,889 in run G, mostly on M6 in the rows beside the `l2rtn` stage regions and in the packing ring's channel (`runs/run_g_grt_congestion.png`); run G's first placement, routed without the clock nets and the scan enable, had none, so most of the rest comes with the clock tree, its 1,149 balance buffers and 4,588 hold buffers; detailed route left 11,179 violations in run E, which sign-off's routing, LVS and DRC checks see
 - static IR drop is 8.75% on VDD and 7.26% on VSS in run E, worst at the west queue SRAMs, whose only path to the grid was M5 straps of 0.12 um; the denser grid of commit 2c70e75 read 2.38% and 2.08% in a probe on run E's layout, and sign-off has not measured it
-- three abutting macro pairs overlapped by 16 to 34 nm in run E; the floorplan is fixed (commit c4b66f4) but not yet run to sign-off
+- three abutting macro pairs overlapped by 16 to 34 nm in run E; the floorplan is fixed (commit c4b66f4), and a count of the macro boxes on run G's clock-tree database (outside `make`) found no overlap among the 18, but sign-off's macro check has not run on it
 - 106 input ports reached logic without a buffer in run E; the placement stage now buffers every port except the `l2rtn` bus before global placement (784 buffers in run G), not yet run to sign-off
 - the RTL changes named in *RTL freeze* for the packer's landing select and the clock-gate enables remain open, and the W-channel fixes have no gate-level run yet
 
