@@ -56,3 +56,15 @@ Global route
 Overflow fell from run E's 6,308 to 4,889 and the wirelength from 1,403,873 um to 1,331,761 um, and setup on global-route parasitics from -2416.3 ps to -1089.7 ps, but M6 still holds 4,368 of the overflows. The congestion map (``run_g_grt_congestion.png``, drawn from a global route of run G's clock-tree database with the stage's own settings, at 4 threads outside ``make``, which gave the same totals) shows them in three places. The rows beside both ``l2rtn`` stage regions take most: the stage flops of the bus need horizontal tracks at their pins, and the regions' neighbours are the allocator's and the packer's logic. The channel between the two columns of packing-ring macros is red along its length, and the west queue macros' pin edges are red at their south ends, where the payload queue's landing registers and the compressor's data ports meet (``front.payload_queue.head.landing_data`` and ``cmp_data`` are the nets named most often in the congestion report). The first placement, routed without its clock nets and scan enable, had none of these, so they come with the clock tree and its buffers, of which 5,737 stand in the rows after the tree (1,149 balance buffers and 4,588 hold buffers).
 
 The electrical repair after global route inserted 1,887 buffers and resized 277 cells. The legalization after it failed within 40 x 20 um and passed within 150 x 75 um, with a largest move of 47.5 um, and the incremental global route that followed ran for over an hour on one thread, rerouting the nets round the congestion.
+
+The worst path at global route, before the electrical repair, runs from the allocator's bypass-queue read pointer to the AXI master's data register (a timing run on the database of the congestion map)::
+
+    40   92.4  212.2  118.6  900.9 v place11074/Y (BUFx5_ASAP7_75t_R)
+     1   10.6  323.6  464.5 1365.5 ^ _074798_/Y (NAND2x1_ASAP7_75t_R)
+     1   37.5  316.3  186.2 1551.7 ^ _074799_/Y (OA211x2_ASAP7_75t_R)
+     1   17.9  280.6  275.5 1827.1 ^ _074803_/Y (OR3x1_ASAP7_75t_R)
+     1   33.1  530.4  284.0 2111.1 ^ _074811_/Y (AND3x1_ASAP7_75t_R)
+                            2470.6   data arrival time
+                            -1089.7   slack (VIOLATED)
+
+Single-strength gates drive 10 to 37 fF of routed wire with slews of 280 to 530 ps, from the bypass queue beside the allocator to the write-data register at the east edge, so the miss is mostly electrical, which the repair that follows addresses. The ``hclk`` crossing from ``cdc.reset_sync.second_reg`` misses its one-period bound by 454.7 ps the same way (an INVx3 drives a long wire with 419.7 ps of delay).
