@@ -90,12 +90,12 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not recorded
    * - run G (``run_g.rst``)
      - c7c241a, placement from db3c991
-     - global route (the rest in its record)
+     - global route and its electrical repair; stopped in the incremental route after it
      - -47.4 ps placed, -255.3 ps after the clock tree, -1089.7 ps global route
      - -0.41 ns placed, -35.4 ns after the clock tree, -1366 ns global route
      - -66.5 ps after the clock tree, -228.8 ps global route
      - 4,889
-     - not yet run
+     - not run
      - 13,045 um2 placed, 14,122 um2 after the clock tree
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.

@@ -55,7 +55,17 @@ Global route
 
 Overflow fell from run E's 6,308 to 4,889 and the wirelength from 1,403,873 um to 1,331,761 um, and setup on global-route parasitics from -2416.3 ps to -1089.7 ps, but M6 still holds 4,368 of the overflows. The congestion map (``run_g_grt_congestion.png``, drawn from a global route of run G's clock-tree database with the stage's own settings, at 4 threads outside ``make``, which gave the same totals) shows them in three places. The rows beside both ``l2rtn`` stage regions take most: the stage flops of the bus need horizontal tracks at their pins, and the regions' neighbours are the allocator's and the packer's logic. The channel between the two columns of packing-ring macros is red along its length, and the west queue macros' pin edges are red at their south ends, where the payload queue's landing registers and the compressor's data ports meet (``front.payload_queue.head.landing_data`` and ``cmp_data`` are the nets named most often in the congestion report). The first placement, routed without its clock nets and scan enable, had none of these, so they come with the clock tree and its buffers, of which 5,737 stand in the rows after the tree (1,149 balance buffers and 4,588 hold buffers).
 
-The electrical repair after global route inserted 1,887 buffers and resized 277 cells. The legalization after it failed within 40 x 20 um and passed within 150 x 75 um, with a largest move of 47.5 um, and the incremental global route that followed ran for over an hour on one thread, rerouting the nets round the congestion.
+The electrical repair after global route inserted 1,887 buffers and resized 277 cells. The legalization after it failed within 40 x 20 um and passed within 150 x 75 um, with a largest move of 47.5 um. The incremental global route that followed ran on one thread for 2 hours 35 minutes without a line in the log. Stack samples showed it in ``GlobalRouter::updateDirtyRoutes``, alternately collecting the nets near an overflow and maze-routing them again, so each batch of rerouted nets brought the congestion rounds back. The run was stopped there by hand, 4 hours 50 minutes after its start, and nothing after it ran.
+
+Change that followed
+--------------------
+
+The route stage now routes the whole design again after the electrical repair, with the same 30 congestion rounds, in place of the incremental route (commit 25ce3df). A probe ran that stage script at 4 threads on run G's clock-tree database with the repair left out, so that only the script and the time of the second route were tested: the first route repeated run G's figures exactly (4,889 overflows, -1089.7 ps), and the second took 18 minutes 36 seconds and gave 5,061 overflows and -1200.5 ps on the unrepaired netlist. The next run therefore reaches detailed route about 21 minutes after its repair ends.
+
+Not run
+-------
+
+Detailed route, fill, GDS, the hand-off views, the project's own checks and ``signoff run``. The denser grid's static drop, the macro placement fix and the port and scan-enable buffers are therefore still not judged by sign-off, and run E's sign-off figures stand in the README. No database of this run is committed.
 
 The worst path at global route, before the electrical repair, runs from the allocator's bypass-queue read pointer to the AXI master's data register (a timing run on the database of the congestion map)::
 

@@ -5,12 +5,12 @@ Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shad
 
 ![layout at global route after the clock tree, run G](runs/run_g_grt_layout.png)
 
-The block is **not signed off**. Run E (`runs/run_e.rst`) is the last whole `make signoff` from a clean checkout that reached a verdict: synthesis, scan, placement, clock tree, routing, GDS, hand-off views, the project's own checks and a whole `signoff run`. Its verdict is SIGNOFF FAIL, with nine of the sign-off checks failed (timing, electrical, clocks, routing, LVS, DRC, IR drop, macros and the gate-level bench). Each miss is listed under Status and in `signoff/pending` with its figure. Run F (`runs/run_f.rst`) was stopped at global route with 33,951 overflows. Run G (`runs/run_g.rst`), from commit c7c241a with the placement stage from db3c991, carries the final RTL but for the open row R3-3, the port buffers placed with their logic, the scan enable buffered and the chains by position; it reached global route with 4,889 overflows and setup at -1089.7 ps, and its later stages are recorded there. The RTL was frozen at commit a6e757c, and the changes made since are listed with their reasons under *RTL freeze* in `doc/spec.rst`.
+The block is **not signed off**. Run E (`runs/run_e.rst`) is the last whole `make signoff` from a clean checkout that reached a verdict: synthesis, scan, placement, clock tree, routing, GDS, hand-off views, the project's own checks and a whole `signoff run`. Its verdict is SIGNOFF FAIL, with nine of the sign-off checks failed (timing, electrical, clocks, routing, LVS, DRC, IR drop, macros and the gate-level bench). Each miss is listed under Status and in `signoff/pending` with its figure. Run F (`runs/run_f.rst`) was stopped at global route with 33,951 overflows. Run G (`runs/run_g.rst`), from commit c7c241a with the placement stage from db3c991, carries the final RTL but for the open row R3-3, the port buffers placed with their logic, the scan enable buffered and the chains by position; it reached global route with 4,889 overflows and setup at -1089.7 ps, and was stopped after 2 hours 35 minutes in the incremental global route that followed the electrical repair, before detailed route. The route stage now routes the whole design again after the repair (commit 25ce3df, tested only in a probe). The RTL was frozen at commit a6e757c, and the changes made since are listed with their reasons under *RTL freeze* in `doc/spec.rst`.
 
 Targets and results
 -------------------
 
-Figures are from run E, made by `make signoff` at 8 threads (sign-off at 12) in a clean clone at commit 6b041a3, resumed at the clock tree stage with commit 2f8511c and at detailed route with 8ae49de, unless the last column names another run. The design is flat, so the flat timing of the whole block is the sign-off timing, and no hierarchy needs a timing run of its own. Sign-off figures are in `runs/signoff.csv`.
+Figures are from run E, made by `make signoff` at 8 threads (sign-off at 12) in a clean clone at commit 6b041a3, resumed at the clock tree stage with commit 2f8511c and at detailed route with 8ae49de, unless the last column names another run. Run G's figures come from a clean clone of c7c241a, with the placement stage from db3c991, at 8 threads. The design is flat, so the flat timing of the whole block is the sign-off timing, and no hierarchy needs a timing run of its own. Sign-off figures are in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Closed:
 - the W channel's idle cycles (run E's gate-level bench, the rewrite test from 3 of 40 seeds, and runs of one-line superblocks ahead of a 32-line one): the packer carries a superblock's padding with its last chunk and holds the first superblock of a burst for a 64-beat lead
 - the hold's stall behind runs of fully cleared tiles (design review R3-2): the hold is also waived while the records are full, which took the bench's stream from 0.320 to 0.961 beats a cycle (`runs/bench.rst`)
 - the scan enable's 19,855 pins stood on one unbuffered net through run F, because the mode's case analysis kept repair off it; the placement stage now repairs it (359 buffers in run G)
-- one `make signoff` from a clean checkout through GDS, views (SPEF, LEF, SDC, netlist, Liberty at SS, TT and FF) and a whole `signoff run` (run E, started again once at the clock tree stage after a legalization fix, with the earlier stages kept); run G is the next, on the RTL of 4621aea
+- one `make signoff` from a clean checkout through GDS, views (SPEF, LEF, SDC, netlist, Liberty at SS, TT and FF) and a whole `signoff run` (run E, started again once at the clock tree stage after a legalization fix, with the earlier stages kept); run G, the next, on the RTL of 4621aea, stopped before detailed route
 - scan: 12 chains stitched by placement, shifted through on the final netlist
 - sign-off passes design, bench, coverage, mutants, size, structure, equivalence, the comparison with the RTL (register names now match), crossings, placement, grid, parasitics, corners, power, SDC, constraints, exceptions and goals
 
