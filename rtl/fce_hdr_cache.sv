@@ -32,16 +32,29 @@ module fce_hdr_cache (
   logic         line_read_taken;
   logic         data_read_done;
   logic         line_read_done;
+  logic [1:0]   line_bank;
+  logic [1:0]   line_bank_done;
 
-  // data reads for the write channel come first, then waiting writes, then line lookups
+  // Data reads for the write channel come first, then waiting writes, then line
+  // lookups. Every bank holds the tile's header line, since a tile writes all
+  // four banks before its slot can be looked up, so a lookup takes the lowest
+  // bank without a waiting write.
   assign write_ready = ~pending | {4{~data_read}};
-  assign line_read_ready = !data_read && !pending[0];
+  assign line_read_ready = !data_read && !(&pending);
   assign line_read_taken = line_read && line_read_ready;
+
+  always_comb
+    casez (pending)
+      4'b???0: line_bank = 2'd0;
+      4'b??01: line_bank = 2'd1;
+      4'b?011: line_bank = 2'd2;
+      default: line_bank = 2'd3;
+    endcase
 
   always_comb
     for (int bank = 0; bank < 4; bank++) begin
       write_enable[bank] = pending[bank] && !data_read;
-      enable[bank] = data_read || pending[bank] || (bank == 0 && line_read_taken);
+      enable[bank] = data_read || pending[bank] || (line_read_taken && line_bank == 2'(bank));
       if (data_read)
         address[bank] = data_read_slot;
       else if (pending[bank])
@@ -76,7 +89,11 @@ module fce_hdr_cache (
       line_read_done <= line_read_taken;
     end
 
-  // macros, each read landing in a register; every bank holds the header line, and bank 0 serves the lookup
+  always_ff @(posedge clk)
+    if (line_read_taken)
+      line_bank_done <= line_bank;
+
+  // macros, each read landing in a register; every bank holds the header line and serves the lookup
   for (genvar macro = 0; macro < 4; macro++) begin : banks
     /* verilator lint_off UNUSEDSIGNAL */
     logic [127:0] read_data;
@@ -99,7 +116,13 @@ module fce_hdr_cache (
     assign data_fields[macro*94 +: 94] = landed;
   end
 
-  assign line_bank_data = banks[0].read_data[33:0];
+  always_comb
+    case (line_bank_done)
+      2'd0: line_bank_data = banks[0].read_data[33:0];
+      2'd1: line_bank_data = banks[1].read_data[33:0];
+      2'd2: line_bank_data = banks[2].read_data[33:0];
+      default: line_bank_data = banks[3].read_data[33:0];
+    endcase
 
   always_ff @(posedge clk)
     if (line_read_done)
