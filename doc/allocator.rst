@@ -121,10 +121,10 @@ A header line is written when its tile is the oldest whose header line has not b
      - work in the cycle
      - registered at its end
    * - HS select
-     - takes the bypass queue's entry at its ``peek`` when there is one. Otherwise takes the slot at ``peek`` when ``peek`` is before ``sent`` and header cache bank 0 is free in this cycle (no data read and no waiting write), and reads the slot's header line from bank 0.
+     - takes the bypass queue's entry at its ``peek`` when there is one. Otherwise takes the slot at ``peek`` when ``peek`` is before ``sent``, no data read is made in this cycle and at least one header cache bank has no waiting write, and reads the slot's header line from the lowest such bank.
      - slot or bypass entry, header line of a bypass entry
    * - HL line
-     - the bank 0 read lands
+     - the bank's read lands
      - header line
    * - HC compare
      - each entry: ``line_match[e]`` = ``busy[e]`` and ``line[e]`` = header line. For a slot tile, ``slot_match[e]`` = ``busy[e]``, not ``is_header[e]``, and ``slot[e]`` = slot. The header line is compared with the header in HD and with every request in the header request queue.
@@ -159,9 +159,9 @@ A grant loads the write register of each bank that it writes: the superblock's o
      - each bank with a waiting write
    * - line read
      - HS takes a slot
-     - header cache bank 0
+     - the lowest header cache bank without a waiting write
 
-Data reads come at most every other cycle, so a waiting write is held for at most one cycle. The header line is taken from bank 0 at HS, and the header fields and the runs' first lines at the data read. The slot cannot be taken again before that read, because it retires only after the header line's response, which follows its W beats.
+Data reads come at most every other cycle, so a waiting write is held for at most one cycle. Every bank holds the tile's header line in bits 33 to 0 of the superblock's header, and a tile writes all four banks before its slot passes ``sent``: a fully cleared tile with a slot at its one grant, any other tile at the grants of its four superblocks, which ``sent`` waits for. The header line is therefore taken at HS from any bank whose write register is empty (the lowest), and the header fields and the runs' first lines at the data read. The slot cannot be taken again before that read, because it retires only after the header line's response, which follows its W beats.
 
 Write launch
 ------------
@@ -207,7 +207,7 @@ These are the only stalls and bypasses of the pipeline.
      - waits while the payload request queue is full
    * - stall
      - HS
-     - waits while HL to HD and the request queue hold 4 header lines, and for a slot while bank 0 has a data read or a waiting write
+     - waits while HL to HD and the request queue hold 4 header lines, and for a slot while a data read is made or all four header cache banks hold a waiting write
    * - stall
      - HD
      - replay on a pending write to the header line, a pending payload write of the tile, or an older header to the same line in HD or the request queue
@@ -300,14 +300,14 @@ Both check ownership (no AW to a line with a pending write, no run over an unsen
 
 The models leave out the following.
 
-- Each tile is a single entry, either one run of 1 or 2 lines or a fully cleared tile. Tiles of several superblocks, superblock order within a tile and fully cleared superblocks in a tile with a payload are not modelled, so the model has one header cache bank, which stands for bank 0 and the owner records with their write registers.
+- Each tile is a single entry, either one run of 1 or 2 lines or a fully cleared tile. Tiles of several superblocks, superblock order within a tile and fully cleared superblocks in a tile with a payload are not modelled, so the model has one header cache bank, which stands for the bank that HS reads and the owner records with their write registers. The choice among the four banks is therefore not modelled. HS waits for the write register of the bank that it reads, in the model and in the RTL alike.
 - ``allocator.m`` holds ``axi_awready`` at 1, so the AW port register never holds a write back and the early write of a free entry's fields is not visible. The model writes the fields with ``busy``.
 - The W channel of ``allocator.m`` is an input that fetches the oldest job's data in any cycle, one job a fetch, where the RTL fetches one beat a cycle. With the write-job queue cut to 1, WL launches at most every other cycle. Each write lands at its B transfer, which the fabric gives only after the fetch. Unknown IDs and error responses are only in ``writes.m``.
 - ``writes.m`` sends W after AW and has no ``LOAD_HEAD``. ``allocator.m`` loads ``head`` only before the first tile.
 - The first tile of ``allocator.m`` takes header position 0, because the positions are symmetric.
 - Throughput is not modelled. It is measured by the bench.
 
-A copy of ``allocator.m`` in which HS reads the header line without waiting for bank 0's write register passed at these sizes, because a stale read needs three slots at once. The same copy with 3 slots and runs of 1 line fails, as listed below, so the wait stays.
+A copy of ``allocator.m`` in which HS reads the header line without waiting for the write register of the bank that it reads passed at these sizes, because a stale read needs three slots at once. The same copy with 3 slots and runs of 1 line fails, as listed below, so the wait stays.
 
 Findings and decisions
 ----------------------
@@ -342,7 +342,7 @@ Each counterexample below was found by ``allocator.m``, or by ``writes.m`` where
      - the condition ``send`` = ``alloc`` for the bypass queue
      - Tiles 0 and 1 take slots, and the fully cleared tile 2 goes to the bypass queue while tile 0's header is still in the header path. HS serves the bypass queue first, and tile 2's header line is launched before tile 0's.
    * - ``allocator.m`` with 3 slots and runs of 1 line
-     - the wait of HS for bank 0's write register
+     - the wait of HS for the write register of the bank that it reads
      - Tile 0 has a payload and takes slot 0, and the fully cleared tiles 1 and 2 take slots 1 and 2, each because the tile before waits. Tile 2 is granted as tile 1 passes HD. In the next cycle the W channel reads tile 0's header data, so tile 2's bank 0 write waits. In the cycle after, tile 2 is sent and HS reads its header line while the write is still waiting, and gets the slot's old contents.
    * - ``allocator.m``
      - the restore of ``head`` on a replay

@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -170,10 +170,10 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R3-2
      - The hold is waived only while the drain has handed-on ring beats to read, and the header lines of fully cleared tiles keep W busy without counting. A payload tile after a run of fully cleared tiles therefore meets an idle drain and is held for its full count, up to 64 cycles for a one-line superblock. The cleared tiles behind it keep their order, so the four tile records fill, the sequencer stops and W runs dry. A stream of one tile of four one-line superblocks and eight fully cleared tiles, repeated 40 times at full input rate, carried 840 W beats in 2,605 cycles (0.322 a cycle), with no W beat from clk cycle 693 to 742 (a bench run on a copy outside the repository, every line correct).
      - serious
-     - The hold is also waived while the tile or superblock records are full, because the sequencer has then stopped and the fill gains no lead by waiting (commit 4621aea). The 50-cycle gap is gone and the stream reaches 0.961 beats a cycle. The rest of the shortfall is row R3-3.
-     - ``test=cleared`` (cleared_runs), still failing through row R3-3
+     - The hold is also waived while the tile or superblock records are full, because the sequencer has then stopped and the fill gains no lead by waiting (commit 4621aea). The 50-cycle gap is gone and the stream reaches 0.961 beats a cycle. The rest of the shortfall was row R3-3, fixed in commit 0a52326, after which the stream reaches 1.000.
+     - ``test=cleared`` (cleared_runs)
    * - R3-3
      - Bank 0 of the header cache serves three accesses for every tile that waits in the slot ring: the grant's write of its header, the lookup of its header line, and the read of the line for W. The reads for W go first and the waiting writes next, so the lookups wait. A fully cleared tile behind an older tile's header line takes that path and gives only two W beats. In the stream of row R3-2 each group of 26 W beats needs 27 accesses to bank 0 (nine tiles in the slot ring, each written, looked up and read), and the header path misses one launch in about every 26 cycles. The bench's stream of row R3-2 gave 650 W beats in 676 cycles on the RTL of 4621aea, with no write to launch in the cycles before each gap. Found by tracing that run after the fix of row R3-2. Allowing two waiting writes a bank in the header cache and the owner records (a probe on a copy outside the repository) gave 650 in 675 cycles, because the lookups still wait.
      - serious
-     - Open. The lookup needs a port of its own, for example a copy of each slot's header line in a separate 256x34 macro or in registers, so that a tile in the slot ring costs bank 0 only its write and its read.
-     - ``test=cleared`` (cleared_runs), failing
+     - Every bank holds the tile's header line, and a tile has written all four banks before its slot can be looked up, so the lookup takes the lowest bank without a waiting write (commit 0a52326). A fully cleared tile's write still takes all four banks for a cycle, but the four single-bank writes of a payload tile no longer stop the lookups. The bench's stream gives 650 W beats in 650 cycles (1.000) on that commit, and the other eleven bench runs pass. No separate lookup port or macro was needed.
+     - ``test=cleared`` (cleared_runs)

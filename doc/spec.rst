@@ -132,7 +132,7 @@ The four fakeram7_64x256 macros form one ring of 256 beats, interleaved by beat.
 
 A superblock whose payload is in the ring is handed to the allocator in tile and superblock order, but a payload superblock may be held first. Its record holds a count that is loaded with 66 minus the superblock's length in beats when the record is written, one cycle after the close, and that falls by one each cycle down to zero. The superblock is handed on once its last beat is written and either its count is zero, or the drain still has at least 16 handed-on beats that it has not read, or the tile or superblock records are full. The hold matters only at the start of a burst, when the drain is idle. Under a fill of one beat a cycle the first superblock then reaches the allocator 66 cycles after its first beat entered the ring, which is the longest superblock (64 beats) plus the two cycles from a record's write to the write of its last beat. Every later superblock is complete before the drain reaches it. Without the hold, the drain's lead over the fill is only the first superblock's length, and a longer superblock behind it leaves W idle. The hold is waived while the drain has work, because holding every superblock ties each release to the fill, and a single fill stall, such as a meeting on one ring macro, would then become a W gap. It is also waived while the records are full, because the sequencer has then stopped and the fill gains no lead by waiting. Behind a run of fully cleared tiles, whose header lines keep W busy without counting as the drain's work, the records fill within a few cycles, so the held superblock is handed on before the cleared tiles' header lines run out. The hold can never stop the output, since it ends 64 cycles after the record's write at the latest. A one-line superblock closes every two cycles and can be held for up to 64 cycles, so the packer keeps 32 superblock records. Cleared superblocks and fully cleared tiles keep their order behind a held payload superblock.
 
-The hold adds latency only to a superblock that starts a burst, 65 minus its length in beats (up to 63 cycles for a one-line superblock). A burst also starts, as far as the drain's count can tell, behind a run of fully cleared tiles, and there the waiver on full records releases the superblock within a few cycles (design review, row R3-2). Such a stream still misses one beat a cycle, at 0.961 beats a cycle in the bench, because the tiles that wait in the slot ring contend for bank 0 of the header cache (design review, row R3-3, open).
+The hold adds latency only to a superblock that starts a burst, 65 minus its length in beats (up to 63 cycles for a one-line superblock). A burst also starts, as far as the drain's count can tell, behind a run of fully cleared tiles, and there the waiver on full records releases the superblock within a few cycles (design review, row R3-2). Such a stream keeps W busy every cycle in the bench once the header line lookup takes any header cache bank without a waiting write (design review, row R3-3).
 
 Allocator
 ~~~~~~~~~
@@ -629,7 +629,8 @@ The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`
 - several clock-gate enables come from about 900 ps of logic, which the gate clock's earlier arrival leaves too little time for
 - the write channel idles for two cycles when a superblock of 23 lines follows one of 21 while the pending-write table is full, because the next write address leaves about nine cycles after the previous superblock drained and the write-data queue holds four jobs (a gate-level bench run of run E's sign-off, repeated on the RTL with the same inputs). Fixed by the packer's hold in commit 36e12de, which ``test=superblock_gap`` and ``test=rewrite`` from seeds 1 to 40 cover
 - runs of one-line superblocks ahead of a 32-line superblock leave the write channel idle for 6 to 8 cycles before the long superblock's first write, with the pending-write table full (``test=short_long``, 1,290 W beats in 1,325 cycles). Each one-line superblock took a padding cycle, so the fill wrote two beats in three cycles and the drain used up its lead. Fixed by carrying the padding with the last chunk in commit 450eec2, which ``test=superblock_gaps`` covers
-- the packer's hold leaves the write channel idle behind runs of fully cleared tiles, because their header lines keep W busy without counting as the drain's work (design review, row R3-2: 840 W beats in 2,605 cycles for one tile of four one-line superblocks and eight fully cleared tiles, repeated). Fixed by waiving the hold while the tile or superblock records are full in commit 4621aea, which ``test=cleared`` covers. That run still fails at 0.961 beats a cycle through the header cache's bank 0 (design review, row R3-3, open)
+- the packer's hold leaves the write channel idle behind runs of fully cleared tiles, because their header lines keep W busy without counting as the drain's work (design review, row R3-2: 840 W beats in 2,605 cycles for one tile of four one-line superblocks and eight fully cleared tiles, repeated). Fixed by waiving the hold while the tile or superblock records are full in commit 4621aea, which ``test=cleared`` covers. That run then failed at 0.961 beats a cycle through the header cache's bank 0 (design review, row R3-3)
+- the header line lookup waited for bank 0 of the header cache, which also served every slot tile's header write and the W channel's read, so ``test=cleared`` gave 650 W beats in 676 cycles (design review, row R3-3). Fixed in commit 0a52326: the lookup takes the lowest bank without a waiting write, since every bank holds the header line, and the same run gives 650 W beats in 650 cycles
 
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
 

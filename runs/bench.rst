@@ -48,6 +48,15 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - bench, ``test=cleared`` with ``cleared_runs``
      - RTL of 4621aea (packer waiver on full records)
      - 15 of 16; ``test=cleared`` failed (650 W beats in 676 cycles, 0.961 a cycle)
+   * - bench, with the header line lookup on any free bank
+     - 0a52326
+     - 17 of 17 bench items, with ``test=cleared`` at 650 W beats in 650 cycles; sign-off's bench then failed only on the pending row of that test, which nothing failed under any more
+   * - coverage
+     - 0a52326
+     - lines 99.9% (1,119 of 1,120), branches 99.8% (484 of 485); the one line missed is the lookup's bank 3, which needs waiting writes in banks 0 to 2 at once
+   * - mutants
+     - 0a52326
+     - 28 of 30 drawn over all modules, 19 of 20 in control logic
 
 Figures of the workload and cleared-tile runs::
 
@@ -105,3 +114,32 @@ With the packer's hold also waived while the tile or superblock records are full
 The other 11 runs passed on that RTL. In the AXI trace of these gaps some pending-write entries stand free for several cycles with no write address issued, so the table does not limit the output. Built with the hold waived at all times, the run gave 650 beats in 684 cycles (a probe on a copy outside the repository), so the remaining gaps do not come from the hold.
 
 A trace of the same run on a copy, with the allocator's and the AXI master's state printed each cycle, shows the allocator with neither a header line nor a payload to launch for about five cycles before each gap (the AXI master's job queue runs empty at clk cycle 1704 and W idles at 1708). The header path's line lookups start only in a few cycles, because the lookup waits for bank 0 of the header cache while it serves a read for W or a waiting grant write. Each tile behind an older tile's header line takes the slot ring, fully cleared ones too, and costs bank 0 a write, a lookup and a read, so a group of 26 W beats needs 27 bank-0 accesses. Two waiting writes a bank (a probe on a copy) gave 650 beats in 675 cycles. The run stays in the bench as a miss (design review, row R3-3).
+
+Header line lookup on any free bank
+-----------------------------------
+
+Commit 0a52326 lets the lookup read the lowest header cache bank without a waiting write, since every bank holds the header line (design review, row R3-3). On a Verilator build of that commit every one of the 12 runs passed, and ``test=cleared`` printed::
+
+    bench: runs of fully cleared tiles after one-line superblocks, 650 W beats in 650 cycles from cycle 1660
+    FIGURE beats_per_cycle 1.000
+
+``signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants -j 4`` on that commit, with the pending rows of the failing test, of coverage and of mutants still in place, gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    FAIL  bench        16 of 17 items passed, 868 s
+            fail pending/run/test=cleared: nothing fails under the pending row fce:bench:run/test=cleared: remove the row
+    FAIL  coverage     4 of 5 items passed, 868 s
+            fail pending/run: nothing fails under the pending row fce:coverage:run: remove the row
+            note: 1 points in constant functions, or in code that constants switch off, are not counted
+            note: 2 of 652 points left out, in fce_reset_sync: test_mode is 1 only in scan, which the functional bench never enters. The scan shift simulation runs the netlist with it at 1, so that rst_n reaches the clk flops directly.
+    FAIL  mutants      2 of 3 items passed, 1495 s
+            fail pending/run: nothing fails under the pending row fce:mutants:run: remove the row
+            note: all: set aside by rule, without proof, and redrawn: 13. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 22 (all): rtl/fce_packer.sv:413: front.packer.superblock_count[5] stuck at 0 (Yosys's $dff, pin Q, bit 5 of 6)
+            note: survivor 25 (all): rtl/fce_packer.sv:79: front.packer.fill[1] inverted in '6'(q) >= start', in the logic of front.packer.run_mask (Yosys's $ge, pin B, bit 1 of 6)
+            note: survivor 101 (control): rtl/fce_packer.sv:408: front.packer.closed inverted in 'closed && superblock_tail == 5'(r)', in the logic of front.packer.superblock_hold
+    figures: bench_beats_per_cycle=1 bench_cleared_tile_cycles=2
+
+Each check failed only on its pending row, which nothing failed under any more, and the three rows were then removed. The survivors are those of f0fc7a2 (see the README).
+

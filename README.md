@@ -24,7 +24,7 @@ Figures are from run E, made by `make signoff` at 8 threads (sign-off at 12) in 
 | slew, capacitance, port buffers | Liberty and SDC limits | 4,971 pins over the slew limit and 139 over the capacitance limit at SS; 106 input ports without a buffer | E |
 | cells | about 48,000 | 77,119 synthesized standard cells and 18 macros (+60.7%); 86,404 after routing without taps and fill; 79,810 synthesized (+66.3%) with the packer's hold and its waiver | E, G |
 | `PENDING_ENTRIES` | 24 to 48, nearest 48,000 cells | 24 | synthesis |
-| throughput while output-bound | 1.0 beat a cycle | 1.000 in the RTL bench's workload; 0.961 in `test=cleared` (one tile of four one-line superblocks and eight fully cleared tiles, repeated; design review R3-3) at commit 4621aea; 0.998 in one gate-level run of run E's netlist, before the packer's hold (1,278 W beats in 1,280 cycles) | E, bench |
+| throughput while output-bound | 1.0 beat a cycle | 1.000 in the RTL bench's workload and in `test=cleared` (one tile of four one-line superblocks and eight fully cleared tiles, repeated) at commit 0a52326, after 0.961 at 4621aea (design review R3-3); 0.998 in one gate-level run of run E's netlist, before the packer's hold (1,278 W beats in 1,280 cycles) | E, bench |
 | fully cleared tile | at most 2 cycles | 2.000 | E |
 | outline | rectangle 1.6:1, long edges north and south | 247.968 x 154.980 um die, 1.600 | E |
 | utilization | 48% (synthesized cells over core outside macros) | 47.7% synthesized, 60.3% routed | E |
@@ -46,10 +46,10 @@ Status
 Closed:
 
 - specification, interface, integration notes, review table and the allocator's Murphi models (`make model`)
-- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; the packer changes of commits 36e12de, 450eec2 and 4621aea followed from failing tests and a review (see *RTL freeze*)
-- testbench: 15 of 16 items pass on the RTL at 4621aea; the 16th is the open row R3-3 below. Coverage (100% of lines and branches) and mutants (27 of 30) were last measured at f0fc7a2
+- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; the packer changes of commits 36e12de, 450eec2 and 4621aea and the header cache change of 0a52326 followed from failing tests and a review (see *RTL freeze*)
+- testbench: every bench item passes at 0a52326, with coverage of 99.9% of lines and 99.8% of branches and 28 of 30 mutants caught (`runs/bench.rst`)
 - the W channel's idle cycles (run E's gate-level bench, the rewrite test from 3 of 40 seeds, and runs of one-line superblocks ahead of a 32-line one): the packer carries a superblock's padding with its last chunk and holds the first superblock of a burst for a 64-beat lead
-- the hold's stall behind runs of fully cleared tiles (design review R3-2): the hold is also waived while the records are full, which took the bench's stream from 0.320 to 0.961 beats a cycle (`runs/bench.rst`)
+- the hold's stall behind runs of fully cleared tiles (design review R3-2): the hold is also waived while the records are full, which took the bench's stream from 0.320 to 0.961 beats a cycle, and the header line lookup now takes any header cache bank without a waiting write (design review R3-3), which took it to 1.000 (`runs/bench.rst`)
 - the scan enable's 19,855 pins stood on one unbuffered net through run F, because the mode's case analysis kept repair off it; the placement stage now repairs it (359 buffers in run G)
 - one `make signoff` from a clean checkout through GDS, views (SPEF, LEF, SDC, netlist, Liberty at SS, TT and FF) and a whole `signoff run` (run E, started again once at the clock tree stage after a legalization fix, with the earlier stages kept); run G, the next, on the RTL of 4621aea, stopped before detailed route
 - scan: 12 chains stitched by placement, shifted through on the final netlist
@@ -57,7 +57,6 @@ Closed:
 
 Open, each in `signoff/pending` with its figure:
 
-- W reaches 0.961 beats a cycle in `test=cleared`: bank 0 of the header cache serves a write, a line lookup and a read for W for every tile in the slot ring, fully cleared ones too, which is 27 accesses for 26 W beats in that stream (design review, row R3-3). The lookup needs a port of its own. While this test fails, sign-off's coverage and mutant checks stop at their first bench run, so neither has a figure for the current RTL
 - the cell count is 66.3% over the 48,000 estimate, so the scan netlist alone fills 59% of the rows and the placer raises its density from 0.55 to 0.67
 - timing: setup -2.887 ns and hold -0.624 ns at sign-off, with no repair after the clock tree stage; slew, capacitance, clock slew and port-register skew fail for the same reason
 - global route overflows 6,308 times in run E and 4,889 in run G, mostly on M6 in the rows beside the `l2rtn` stage regions and in the packing ring's channel (`runs/run_g_grt_congestion.png`); run G's first placement, routed without the clock nets and the scan enable, had none, so most of the rest comes with the clock tree, its 1,149 balance buffers and 4,588 hold buffers; detailed route left 11,179 violations in run E, which sign-off's routing, LVS and DRC checks see
@@ -70,7 +69,7 @@ Limits of the project's own checks:
 
 - The scan shift simulation runs on a shift view of the netlist (the cones of every scan flop's SI, SE and CLK pins) with the project's own flop models.
 - The four-state check treats `axi_wlast` as known only while `axi_wvalid` is 1, as AXI allows; it is unknown while `axi_wvalid` is 0.
-- Coverage and mutants have no figure for the RTL of 4621aea (see above). Three mutants survived at f0fc7a2 and have no test yet that kills them: `superblock_count[5]` held at 0 in the packer (no test fills all 32 superblock records), `closed` inverted in the load of the packer's hold count (it shifts one hold by about a cycle, which no test sees), and `compare_start[16]` held at 1 in the allocator's pending-write compare. A fourth, `fill[1]` inverted in the packer's byte range, inverts a bit that the compare ignores, as in earlier runs.
+- Three mutants survived at f0fc7a2 and again at 0a52326, and have no test yet that kills them: `superblock_count[5]` held at 0 in the packer (no test fills all 32 superblock records), `closed` inverted in the load of the packer's hold count (it shifts one hold by about a cycle, which no test sees), and `compare_start[16]` held at 1 in the allocator's pending-write compare. A fourth, `fill[1]` inverted in the packer's byte range, inverts a bit that the compare ignores, as in earlier runs.
 - The kit has no layout for the fakeram and register-file macros, so the GDS holds each as an empty cell of its name, and the macros' power (3 mW each) is the specification's basis, not a measured figure. Power and IR-drop figures are therefore estimates.
 - `flow/check_floorplan` takes the 48,000-cell estimate as met within 10%, and reports a miss that `signoff/pending` lists under its key as pending instead of failing.
 - In the clean clone of run E, sign-off's `lock` check had no locked limits beside it to compare; `signoff lock` in the working repository passed.
