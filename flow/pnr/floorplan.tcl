@@ -172,10 +172,19 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
 # l2rtn stages in regions just inside the north and south edges
 set stage_1 [passthru_stage [bus_ports l2rtn_in]]
 set stage_2 [passthru_stage [bus_ports l2rtn_out]]
-foreach {name cells at_top} [list passthru_stage_1 $stage_1 1 passthru_stage_2 $stage_2 0] {
-    if {[llength [lsort -unique $cells]] != $bus_width || "" in $cells} {
-        utl::error FLW 2 "$name has [llength [lsort -unique $cells]] registers for $bus_width bits"
+foreach {name registers at_top} [list passthru_stage_1 $stage_1 1 passthru_stage_2 $stage_2 0] {
+    if {[llength [lsort -unique $registers]] != $bus_width || "" in $registers} {
+        utl::error FLW 2 "$name has [llength [lsort -unique $registers]] registers for $bus_width bits"
     }
+
+    # The inverters behind the registers go in the fence too. Left out, they
+    # were pushed outside the exclusive region, and 420 of the 552 bus nets
+    # detoured round its sides on M5 and M6 (run G).
+    set inverters [lmap register $registers {stage_inverter $register}]
+    if {"" in $inverters} {
+        utl::error FLW 5 "$name: a register without an inverter behind it"
+    }
+    set cells [concat $registers $inverters]
     set area 0.0
     foreach cell $cells {
         set master [$cell getMaster]
@@ -188,7 +197,7 @@ foreach {name cells at_top} [list passthru_stage_1 $stage_1 1 passthru_stage_2 $
         set box [list $corridor_left $y0 $corridor_right [expr {$y0 + $height}]]
     }
     fence_region $name $box $cells
-    utl::info FLW 3 "$name: [llength $cells] registers in [format {%.2f x %.2f} $corridor_width $height] um"
+    utl::info FLW 3 "$name: [llength $registers] registers and their inverters in [format {%.2f x %.2f} $corridor_width $height] um"
 }
 
 # taps, with the macro keep-outs cut out of the rows

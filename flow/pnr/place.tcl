@@ -40,6 +40,9 @@ proc arrange_stage {registers region_name} {
         set y [expr {[$box yMin] + ($bit % $row_count) * $row_pitch}]
         $register setOrient [dict get $orients $y]
         $register setLocation $x $y
+        set inverter [stage_inverter $register]
+        $inverter setOrient [dict get $orients $y]
+        $inverter setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
         incr bit
     }
 }

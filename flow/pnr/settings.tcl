@@ -165,6 +165,16 @@ proc passthru_stage {ports} {
     return $registers
 }
 
+# the inverter behind each stage register, since the flops have only QN
+proc stage_inverter {register} {
+    set output [lindex [signal_iterms_of $register OUTPUT] 0]
+    foreach load [signal_iterms [$output getNet] INPUT] {
+        set inst [$load getInst]
+        if {![[$inst getMaster] isSequential]} { return $inst }
+    }
+    return ""
+}
+
 # nets from stage 1 to stage 2, through any repair buffers
 proc bus_nets {stage_1} {
     set nets {}
