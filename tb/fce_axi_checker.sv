@@ -44,6 +44,7 @@ module fce_axi_checker (
   int payload_waits = 0;
   int header_waits = 0;
   longint w_cycles[$];
+  longint aw_cycles[$];
   longint header_cycles[$];
 
   int reset_edges = 0;
@@ -161,6 +162,7 @@ module fce_axi_checker (
     fce_write write;
     line = awaddr[39:6];
     aw_count++;
+    aw_cycles.push_back(clk_cycle);
     if (trace) $display("axi: %0.3f ns AW ID %0d line %h", $realtime, awid, line);
     if (pending[awid]) fail($sformatf("AW with ID %0d, which is still in use", awid));
     if (clk_cycle < freed_cycle[awid] + TURNAROUND)

@@ -256,6 +256,7 @@ module fce_tb;
       "rewrite": test_rewrite();
       "superblock_gap": test_superblock_gap();
       "short_long": test_short_long();
+      "hold_latency": test_hold_latency();
       "superblock_gaps": test_superblock_gaps();
       "responses": test_responses();
       "reset_main": test_reset_main();

@@ -440,12 +440,143 @@
     final_checks();
   endtask
 
-  // both superblock rate tests in one run, with a power-on reset of both domains between them
+  // superblock 0 takes the given payload bytes for each subblock, where 0 clears the subblock, and the other
+  // superblocks are fully cleared
+  function automatic fce_tile make_tile_sizes(int surface, int number, int unsigned sizes[16]);
+    fce_tile tile;
+    logic [63:0] desc;
+    logic [63:0] clear;
+    clear = '1;
+    for (int i = 0; i < 16; i++) if (sizes[i] > 0) clear[i] = 1'b0;
+    desc = descriptor(surface, number);
+    tile = new(desc, clear);
+    for (int i = 0; i < 16; i++) if (sizes[i] > 0) tile.add_payload(i, sizes[i]);
+    return tile;
+  endfunction
+
+  // Every tile meets an idle block, so its payload superblock starts a burst and is held until its count, loaded
+  // with 66 minus its length in beats in the cycle after the close, runs out. The first AW therefore moves with the
+  // packer cycle of the close and against the length, and only these two differ within a group, whose tiles share
+  // the path from the first compressor beat to the packer and from the hand-on to AW.
+  localparam int HOLD_CASES = 6;
+
+  task automatic test_hold_latency();
+    int number;
+    int reference_offset;
+    int reference_cycles;
+    int reference_beats;
+    start_watchdog(20000.0);
+    configure(LARGE_POOL);
+    number = $urandom_range(1 << 20);
+    for (int index = 0; index < HOLD_CASES; index++) begin
+      fce_tile tile;
+      int unsigned sizes[16];
+      string name;
+      bit reference;
+      int packer_cycles;
+      int beats;
+      int length;
+      int first_beat;
+      int first_address;
+      int waited;
+      int offset;
+      int expected;
+
+      // packer cycles up to the close: one a compressor beat, a padding cycle after a last beat that crosses into
+      // the next line, and two for a one-line superblock
+      sizes = '{default: 32};
+      case (index)
+        0: begin
+          name = "16 whole beats";
+          reference = 1;
+          packer_cycles = 16;
+        end
+        1: begin
+          name = "20 whole beats";
+          reference = 0;
+          for (int i = 0; i < 4; i++) sizes[4 * i + $urandom_range(3)] = 64;
+          packer_cycles = 20;
+        end
+        2: begin
+          name = "16 whole beats and a short one at a line start";
+          reference = 0;
+          sizes[0] = 64;
+          sizes[15] = 1 + $urandom_range(30);
+          packer_cycles = 17;
+        end
+        3: begin
+          name = "17 beats, the last across a line end";
+          reference = 0;
+          sizes[0] = 40;
+          packer_cycles = 18;
+        end
+        4: begin
+          name = "one line, subblock 8 uncleared";
+          reference = 1;
+          sizes = '{default: 0};
+          sizes[8] = 1 + $urandom_range(3);
+          packer_cycles = 2;
+        end
+        default: begin
+          // the run of subblocks 8 to 15 starts in the lower half, so the close moves the fill by two beats
+          name = "one line, subblock 7 uncleared";
+          reference = 0;
+          sizes = '{default: 0};
+          sizes[7] = 1 + $urandom_range(2);
+          packer_cycles = 2;
+        end
+      endcase
+      tile = make_tile_sizes(index % 3, number + index, sizes);
+      beats = 0;
+      foreach (sizes[i]) beats += (sizes[i] + 31) / 32;
+
+      // drain, records and pending writes empty
+      wait_written(5000);
+      wait_clk(100);
+      first_beat = u_west.beat_cycles.size();
+      first_address = u_checker.aw_cycles.size();
+      send(tile);
+      waited = 0;
+      while (u_checker.aw_cycles.size() == first_address && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_checker.aw_cycles.size() == first_address || u_west.beat_cycles.size() < first_beat + beats) begin
+        fail($sformatf("hold case %0d (%s): no AW within 1000 cycles", index, name));
+        continue;
+      end
+      if (u_west.beat_cycles[first_beat + beats - 1] - u_west.beat_cycles[first_beat] != beats - 1)
+        fail($sformatf("hold case %0d (%s): the compressor beats did not enter at one a cycle", index, name));
+
+      length = 2 * model.superblock_lines(tile, 0);
+      offset = int'(u_checker.aw_cycles[first_address] - u_west.beat_cycles[first_beat]);
+      if (reference) begin
+        reference_offset = offset;
+        reference_cycles = packer_cycles;
+        reference_beats = length;
+      end
+      expected = reference_offset + (packer_cycles - reference_cycles) - (length - reference_beats);
+      $display("bench: hold case %0d, %s: %0d beats in %0d packer cycles, first AW %0d cycles after the first compressor beat, expected %0d",
+               index, name, length, packer_cycles, offset, expected);
+      if (offset != expected)
+        fail($sformatf("hold case %0d (%s): first AW %0d cycles after the first compressor beat, expected %0d",
+                       index, name, offset, expected));
+      if (offset <= 66 - length)
+        fail($sformatf("hold case %0d (%s): first AW %0d cycles after the first compressor beat, within the hold of %0d",
+                       index, name, offset, 66 - length));
+    end
+    final_checks();
+  endtask
+
+  // both superblock rate tests and the hold latency in one run, with a power-on reset of both domains between them
   task automatic test_superblock_gaps();
     test_superblock_gap();
     @(negedge clk);
     power_on();
     test_short_long();
+    @(negedge clk);
+    power_on();
+    test_hold_latency();
   endtask
 
   task automatic test_responses();

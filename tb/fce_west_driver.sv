@@ -29,6 +29,7 @@ module fce_west_driver (
   int tiles_pushed = 0;
   int tiles_taken = 0;
   int beats_taken = 0;
+  longint beat_cycles[$];
   int tb_idle_percent = 0;
   int cmp_idle_percent = 0;
   bit hold = 0;
@@ -129,6 +130,7 @@ module fce_west_driver (
         detect_cycles = beat_detect_cycles.pop_front();
         if (beat_bad.pop_front()) offending(detect_cycles > 0 ? "compressor stream" : "compressor beat", detect_cycles);
         beats_taken++;
+        beat_cycles.push_back(clk_cycle);
         cmp_busy = 0;
       end
       if (!tb_busy) begin
