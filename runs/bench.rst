@@ -57,6 +57,12 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - mutants
      - 0a52326
      - 28 of 30 drawn over all modules, 19 of 20 in control logic
+   * - bench, with ``hold_latency`` in ``test=superblock_gaps``
+     - 3515056 (RTL of 0a52326)
+     - 12 of 12 runs on a Verilator build, outside sign-off
+   * - bench on copies with survivor 101 or 22 applied
+     - 3515056
+     - survivor 101 fails ``test=superblock_gaps`` and passes the other 11 runs. Survivor 22 passes all 12
 
 Figures of the workload and cleared-tile runs::
 
@@ -143,3 +149,95 @@ Commit 0a52326 lets the lookup read the lowest header cache bank without a waiti
 
 Each check failed only on its pending row, which nothing failed under any more, and the three rows were then removed. The survivors are those of f0fc7a2 (see the README).
 
+Hold latency
+------------
+
+Survivor 101 inverts ``closed`` in the load of the packer's hold count. The tail record is then loaded in every cycle before its close, and in the cycle after the close it counts down from the load of the cycle before instead of taking 66 minus the length. Its count comes out one higher whenever the close moves the fill by two beats, and the superblock is handed on a cycle late. The bench only required W to stay busy, so every run passed on this mutant.
+
+The sub-test ``hold_latency`` runs in ``test=superblock_gaps`` after ``short_long``. It sends six tiles to an idle block, each with superblock 0 as its only payload superblock, and counts each tile's first AW from its first compressor beat. The count is loaded with 66 minus the superblock's length in beats in the cycle after the close (specification, section "Packer"), so the first AW comes one cycle later for each packer cycle up to the close and one cycle earlier for each beat of length. The paths from the compressor port to the packer and from the hand-on to AW are not specified, so the first tile of each group sets the reference, and every other tile must match the prediction exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - length (beats)
+     - packer cycles to the close
+     - expected (cycles)
+     - RTL of 0a52326
+     - survivor 101
+   * - 16 whole beats
+     - 16
+     - 16
+     - reference
+     - 81
+     - 81
+   * - 20 whole beats
+     - 20
+     - 20
+     - 81
+     - 81
+     - 81
+   * - 16 whole beats and a short one at a line start
+     - 18
+     - 17
+     - 80
+     - 80
+     - 81
+   * - 17 beats, the last across a line end (padding cycle)
+     - 18
+     - 18
+     - 81
+     - 81
+     - 82
+   * - one line, subblock 8 uncleared
+     - 2
+     - 2
+     - reference
+     - 81
+     - 81
+   * - one line, subblock 7 uncleared
+     - 2
+     - 2
+     - 81
+     - 81
+     - 82
+
+The run passed on seeds 1 to 40. On a copy with the mutant applied by hand::
+
+    BENCH FAIL: hold case 2 (16 whole beats and a short one at a line start): first AW 81 cycles after the first compressor beat, expected 80 (clk cycle 4319, 4051.691 ns)
+    BENCH FAIL: hold case 3 (17 beats, the last across a line end): first AW 82 cycles after the first compressor beat, expected 81 (clk cycle 4612, 4326.525 ns)
+    BENCH FAIL: hold case 5 (one line, subblock 7 uncleared): first AW 82 cycles after the first compressor beat, expected 81 (clk cycle 5186, 4864.937 ns)
+    BENCH FAIL: 3 errors
+
+Superblock records
+------------------
+
+Survivor 22 holds bit 5 of the packer's count of superblock records at 0, which changes the design only once 32 records are in use. That never happens. A tile holds one of the four tile records from its entry into the sequencer until its last superblock is handed on, and every superblock record belongs to such a tile, so at most 16 superblock records are in use. The sequencer would also stop at 31 records, and no record could still be on its way then, because every payload superblock takes at least two packer cycles and two closes never fall in consecutive cycles. The mutant is therefore equivalent to the design, and no test was added for it. The specification sizes the records from the hold of one-line superblocks alone (section "Packer"), and the tile records limit them first.
+
+A probe on copies outside the repository, one with the RTL of 0a52326 and one with the mutant, sent 12 tiles of four one-line superblocks while the allocator could not take them, then released the stall, and read the counts each cycle. Both copies gave the same figures and every line was correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stall for 800 cycles
+     - superblock records, most in use
+     - reached after the first tile's entry (cycles)
+     - cycles with all four tile records in use
+     - cycles with the superblock records full
+   * - ``axi_awready`` at 0
+     - 15
+     - 74
+     - 759
+     - 0
+   * - ``axi_wready`` at 0
+     - 14
+     - 82
+     - 760
+     - 0
+   * - pool of 8 lines, then released as ``HEAD`` moves
+     - 16
+     - 66
+     - 1,013
+     - 0
+
+Over the 12 runs of the bench the count reached 15 at most (``test=backpressure``), so bit 4 is never set there either. The waiver of the hold on full superblock records is never taken, since those records never fill.
