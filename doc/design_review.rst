@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - Every bank holds the tile's header line, and a tile has written all four banks before its slot can be looked up, so the lookup takes the lowest bank without a waiting write (commit 0a52326). A fully cleared tile's write still takes all four banks for a cycle, but the four single-bank writes of a payload tile no longer stop the lookups. The bench's stream gives 650 W beats in 650 cycles (1.000) on that commit, and the other eleven bench runs pass. No separate lookup port or macro was needed.
      - ``test=cleared`` (cleared_runs)
+   * - R3-4
+     - The packer keeps 32 superblock records, sized from the hold alone (a one-line superblock closes every two cycles and can be held for 64). Every superblock record belongs to a tile that keeps one of the four tile records until its last superblock is handed on, so at most 16 superblock records are ever in use, and the waiver on full superblock records is never taken. A bench probe on a copy outside the repository held 12 tiles of four one-line superblocks back for 800 cycles: with ``axi_awready`` at 0, ``axi_wready`` at 0 and a pool of 8 lines, at most 15, 14 and 16 records were in use, and every line was correct. Found when a mutant that holds bit 5 of the record count at 0 survived every bench run.
+     - minor
+     - Open. Cutting the records to 16 would save area and change no function, but it changes the hold's full-records waiver and needs the bench and mutant runs again. The mutant is equivalent on this RTL.
+     - the probe above (not in the bench)
