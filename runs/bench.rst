@@ -241,3 +241,15 @@ A probe on copies outside the repository, one with the RTL of 0a52326 and one wi
      - 0
 
 Over the 12 runs of the bench the count reached 15 at most (``test=backpressure``), so bit 4 is never set there either. The waiver of the hold on full superblock records is never taken, since those records never fill.
+
+Sign-off's mutants at 87c4f71, with ``hold_latency`` in the bench, gave::
+
+    PASS  bench        16 of 16 items passed, 974 s
+    PASS  coverage     4 of 4 items passed, 976 s
+    PASS  mutants      2 of 2 items passed, 1670 s
+            note: survivor 22 (all): rtl/fce_packer.sv:413: front.packer.superblock_count[5] stuck at 0 (Yosys's $dff, pin Q, bit 5 of 6)
+            note: survivor 25 (all): rtl/fce_packer.sv:79: front.packer.fill[1] inverted in '6'(q) >= start', in the logic of front.packer.run_mask (Yosys's $ge, pin B, bit 1 of 6)
+            note: survivor 101 (control): rtl/fce_packer.sv:408: front.packer.closed inverted in 'closed && superblock_tail == 5'(r)', in the logic of front.packer.superblock_hold
+
+Survivor 101 lives on. In sign-off's mutated netlist the inversion sits in the unrolled term of record 10 alone (``superblock_tail == 4'ha``), and no tile of ``hold_latency`` closes a superblock on record 10 with a fill step other than one beat.
+
