@@ -464,7 +464,7 @@ The pin order of ``l2rtn`` is given in the integration notes (*Lovosice-FCE inte
 Corridor
 ~~~~~~~~
 
-The ``l2rtn`` bus runs straight down a corridor 35.3 um wide near the middle of the die, from die x 106.1 to 141.4, over the east macros of the packing ring. Stage 1 sits in a placement region 10 um tall just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor, with each flop in line with its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net. The router has no layer range per net, so the bus nets are typed as clock nets while they are globally routed, and the clock layers are M5 to M7. Each stage is chained for scan in bit order, because a scan hop between the columns of a stage would have to run on M6. The bus then stays on M5 and M7 apart from its pin access. Global route of the placed design, before the clock tree, ends without overflow (run B2, and run G's first placement), but after the tree the rows beside both stage regions overflow on M6, where the stage flops' pins compete with the tree's and the hold buffers' wiring (run G: 4,889 overflows in all, 4,368 of them on M6).
+The ``l2rtn`` bus runs straight down a corridor 35.3 um wide near the middle of the die, from die x 106.1 to 141.4, over the east macros of the packing ring. Stage 1 sits in an exclusive placement region just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor and sized for a cell density of 0.2 (26.5 um tall since commit 76188ab). The flops have only an inverted output, so the inverter behind each flop is fenced with it and placed beside it. The flops stand in columns in bit order, so each is within one column's width of its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net. The router has no layer range per net, so the bus nets are typed as clock nets while they are globally routed, and the clock layers are M5 to M7. Each stage is chained for scan in bit order, because a scan hop between the columns of a stage would have to run on M6. The bus then stays on M5 and M7 apart from its pin access. Global route of the placed design, before the clock tree, ends without overflow (run B2, and run G's first placement), but after the tree the rows beside both stage regions overflow on M6, where the stage flops' pins compete with the tree's and the hold buffers' wiring (run G: 4,889 overflows in all, 4,368 of them on M6). In run G the inverters behind the flops stood outside the regions, and 413 of the 552 bus nets left the corridor on M5 and M6 to reach them. With the inverters fenced (commit 76188ab), a probe had 173 such nets, all of them detours round congestion, since no pin of a bus net stood outside the corridor.
 
 The track budget counts the power straps that cross the corridor.
 
