@@ -458,7 +458,11 @@
   // with 66 minus its length in beats in the cycle after the close, runs out. The first AW therefore moves with the
   // packer cycle of the close and against the length, and only these two differ within a group, whose tiles share
   // the path from the first compressor beat to the packer and from the hand-on to AW.
-  localparam int HOLD_CASES = 6;
+  // A count loaded in the close cycle instead comes out the same only when the close moves the fill by one beat.
+  // Each of the 32 superblock records keeps a count of its own, and each tile takes one record for its single
+  // payload superblock, so the last shape is repeated until its closes of two beats have reached every record.
+  localparam int PACKER_RECORDS = 32;
+  localparam int HOLD_CASES = 6 + PACKER_RECORDS;
 
   task automatic test_hold_latency();
     int number;
@@ -467,6 +471,9 @@
     int reference_beats;
     start_watchdog(20000.0);
     configure(LARGE_POOL);
+    // short responses, so that each tile leaves the block soon after its AW
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
     number = $urandom_range(1 << 20);
     for (int index = 0; index < HOLD_CASES; index++) begin
       fce_tile tile;
@@ -519,7 +526,7 @@
         end
         default: begin
           // the run of subblocks 8 to 15 starts in the lower half, so the close moves the fill by two beats
-          name = "one line, subblock 7 uncleared";
+          name = $sformatf("one line, subblock 7 uncleared, record %0d", index % PACKER_RECORDS);
           reference = 0;
           sizes = '{default: 0};
           sizes[7] = 1 + $urandom_range(2);
@@ -532,7 +539,7 @@
 
       // drain, records and pending writes empty
       wait_written(5000);
-      wait_clk(100);
+      wait_clk(10);
       first_beat = u_west.beat_cycles.size();
       first_address = u_checker.aw_cycles.size();
       send(tile);
