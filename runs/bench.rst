@@ -63,6 +63,12 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - bench on copies with survivor 101 or 22 applied
      - 3515056
      - survivor 101 fails ``test=superblock_gaps`` and passes the other 11 runs. Survivor 22 passes all 12
+   * - bench, with ``hold_latency`` over all 32 superblock records
+     - f6f790a (RTL of 0a52326)
+     - 12 of 12 runs on a Verilator build, outside sign-off, with ``test=superblock_gaps`` in 7,974 clk cycles (5,384 before)
+   * - bench on copies with ``closed`` inverted for record 10, 0 or 31 alone
+     - f6f790a
+     - each fails ``test=superblock_gaps`` on one case and passes the other 11 runs. At 3515056 record 10 passed all 12
 
 Figures of the workload and cleared-tile runs::
 
@@ -154,7 +160,7 @@ Hold latency
 
 Survivor 101 inverts ``closed`` in the load of the packer's hold count. The tail record is then loaded in every cycle before its close, and in the cycle after the close it counts down from the load of the cycle before instead of taking 66 minus the length. Its count comes out one higher whenever the close moves the fill by two beats, and the superblock is handed on a cycle late. The bench only required W to stay busy, so every run passed on this mutant.
 
-The sub-test ``hold_latency`` runs in ``test=superblock_gaps`` after ``short_long``. It sends six tiles to an idle block, each with superblock 0 as its only payload superblock, and counts each tile's first AW from its first compressor beat. The count is loaded with 66 minus the superblock's length in beats in the cycle after the close (specification, section "Packer"), so the first AW comes one cycle later for each packer cycle up to the close and one cycle earlier for each beat of length. The paths from the compressor port to the packer and from the hand-on to AW are not specified, so the first tile of each group sets the reference, and every other tile must match the prediction exactly.
+The sub-test ``hold_latency`` runs in ``test=superblock_gaps`` after ``short_long``. It sends 38 tiles to an idle block, each with superblock 0 as its only payload superblock, and counts each tile's first AW from its first compressor beat. The count is loaded with 66 minus the superblock's length in beats in the cycle after the close (specification, section "Packer"), so the first AW comes one cycle later for each packer cycle up to the close and one cycle earlier for each beat of length. The paths from the compressor port to the packer and from the hand-on to AW are not specified, so the first tile of each group sets the reference, and every other tile must match the prediction exactly.
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +207,57 @@ The sub-test ``hold_latency`` runs in ``test=superblock_gaps`` after ``short_lon
      - 81
      - 81
      - 82
+   * - as the one before, 32 times (cases 6 to 37, f6f790a)
+     - 2
+     - 2
+     - 81
+     - 81
+     - 82
 
-The run passed on seeds 1 to 40. On a copy with the mutant applied by hand::
+The six cases of 3515056 passed on seeds 1 to 40. On a copy with the mutant applied by hand::
 
     BENCH FAIL: hold case 2 (16 whole beats and a short one at a line start): first AW 81 cycles after the first compressor beat, expected 80 (clk cycle 4319, 4051.691 ns)
     BENCH FAIL: hold case 3 (17 beats, the last across a line end): first AW 82 cycles after the first compressor beat, expected 81 (clk cycle 4612, 4326.525 ns)
     BENCH FAIL: hold case 5 (one line, subblock 7 uncleared): first AW 82 cycles after the first compressor beat, expected 81 (clk cycle 5186, 4864.937 ns)
     BENCH FAIL: 3 errors
 
+At f6f790a the same mutant fails cases 2, 3 and 5 and then each of cases 6 to 14 a cycle late, where the bench stops after 12 errors.
+
+Hold count of each record
+-------------------------
+
+Each superblock record has a hold count of its own, and sign-off's mutation check inverts ``closed`` in the load of one record alone. Such a mutant changes the count only when a close moves the fill by two beats and its superblock takes that record. The six cases put such closes on records 2, 3 and 5 only, so with record 10's term inverted every one of the 12 runs passed at 3515056 (a Verilator build of a copy outside the repository).
+
+A payload superblock takes the next record in turn, starting at record 0 after the reset, and cleared superblocks and fully cleared tiles take none. Superblocks 1 to 3 of every tile in the test are cleared, and with one record's term inverted the failure still falls on the case of that record. A probe copy that sent 31 fully cleared tiles in all, 0 to 2 ahead of each of cases 6 to 37, failed on the same case as the bench for records 0, 1, 10, 20 and 31. The one-line case 5 is therefore repeated 32 more times, and its closes reach records 6 to 31 and then 0 to 5, so every record is reached at least once. Responses come 4 cycles after the write in this sub-test, and each case starts 10 cycles after the block is empty in place of 100, which keeps the run short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 3515056
+     - f6f790a
+   * - ``test=superblock_gaps`` (clk cycles)
+     - 5,384
+     - 7,974
+   * - ``test=hold_latency`` alone (clk cycles)
+     - 2,106
+     - 4,696
+   * - records reached by a close of two beats
+     - 2, 3 and 5
+     - all 32
+
+At f6f790a every one of the 12 runs passed on the RTL of 0a52326, and ``test=superblock_gaps`` passed on seeds 1 to 40. On copies outside the repository with ``closed`` inverted for a single record, ``test=superblock_gaps`` failed and the other 11 runs passed::
+
+    record 10: BENCH FAIL: hold case 10 (one line, subblock 7 uncleared, record 10): first AW 82 cycles after the first compressor beat, expected 81 (clk cycle 4829, 4530.071 ns)
+    record 0:  BENCH FAIL: hold case 32 (one line, subblock 7 uncleared, record 0): first AW 82 cycles after the first compressor beat, expected 81 (clk cycle 7293, 6841.303 ns)
+    record 31: BENCH FAIL: hold case 31 (one line, subblock 7 uncleared, record 31): first AW 82 cycles after the first compressor beat, expected 81 (clk cycle 7181, 6736.247 ns)
+
+A further copy took the record from a plusarg, and ``test=superblock_gaps`` failed for each of the 32 records, on exactly those cases whose close of two beats falls on that record (case r for records 2, 3 and 5 to 31, and case 32 + r for records 0 to 5). Mutants that invert ``closed`` in other terms, or that act elsewhere, were not run here.
+
 Superblock records
 ------------------
 
-Survivor 22 holds bit 5 of the packer's count of superblock records at 0, which changes the design only once 32 records are in use. That never happens. A tile holds one of the four tile records from its entry into the sequencer until its last superblock is handed on, and every superblock record belongs to such a tile, so at most 16 superblock records are in use. The sequencer would also stop at 31 records, and no record could still be on its way then, because every payload superblock takes at least two packer cycles and two closes never fall in consecutive cycles. The mutant is therefore equivalent to the design, and no test was added for it. The specification sizes the records from the hold of one-line superblocks alone (section "Packer"), and the tile records limit them first.
+Survivor 22 holds bit 5 of the packer's count of superblock records at 0, which changes the design only once 32 records are in use. That never happens. A tile holds one of the four tile records from its entry into the sequencer until its last superblock is handed on, and every superblock record belongs to such a tile, so at most 16 superblock records are in use. The sequencer would also stop at 31 records, and no record could still be on its way then, because every payload superblock takes at least two packer cycles and two closes never fall in consecutive cycles. The mutant is therefore equivalent to the design, and no test was added for it. The specification sizes the records from the hold of one-line superblocks alone (section "Packer"), and the tile records limit them first. Every record is still taken in turn, so all 32 are used over a long run (section "Hold count of each record").
 
 A probe on copies outside the repository, one with the RTL of 0a52326 and one with the mutant, sent 12 tiles of four one-line superblocks while the allocator could not take them, then released the stall, and read the counts each cycle. Both copies gave the same figures and every line was correct.
 
