@@ -178,7 +178,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Every bank holds the tile's header line, and a tile has written all four banks before its slot can be looked up, so the lookup takes the lowest bank without a waiting write (commit 0a52326). A fully cleared tile's write still takes all four banks for a cycle, but the four single-bank writes of a payload tile no longer stop the lookups. The bench's stream gives 650 W beats in 650 cycles (1.000) on that commit, and the other eleven bench runs pass. No separate lookup port or macro was needed.
      - ``test=cleared`` (cleared_runs)
    * - R3-4
-     - The packer keeps 32 superblock records, sized from the hold alone (a one-line superblock closes every two cycles and can be held for 64). Every superblock record belongs to a tile that keeps one of the four tile records until its last superblock is handed on, so at most 16 superblock records are ever in use, and the waiver on full superblock records is never taken. A bench probe on a copy outside the repository held 12 tiles of four one-line superblocks back for 800 cycles: with ``axi_awready`` at 0, ``axi_wready`` at 0 and a pool of 8 lines, at most 15, 14 and 16 records were in use, and every line was correct. Found when a mutant that holds bit 5 of the record count at 0 survived every bench run.
+     - The packer keeps 32 superblock records, sized from the hold alone (a one-line superblock closes every two cycles and can be held for 64). Every superblock record belongs to a tile that keeps one of the four tile records until its last superblock is handed on, so at most 16 superblock records are in use at once, and the waiver on full superblock records is never taken. A bench probe on a copy outside the repository held 12 tiles of four one-line superblocks back for 800 cycles: with ``axi_awready`` at 0, ``axi_wready`` at 0 and a pool of 8 lines, at most 15, 14 and 16 records were in use, and every line was correct. Found when a mutant that holds bit 5 of the record count at 0 survived every bench run.
      - minor
      - Open. Cutting the records to 16 would save area and change no function, but it changes the hold's full-records waiver and needs the bench and mutant runs again. The mutant is equivalent on this RTL.
      - the probe above (not in the bench)

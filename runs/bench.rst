@@ -296,5 +296,5 @@ Sign-off's mutants at 87c4f71, with ``hold_latency`` in the bench, gave::
             note: survivor 25 (all): rtl/fce_packer.sv:79: front.packer.fill[1] inverted in '6'(q) >= start', in the logic of front.packer.run_mask (Yosys's $ge, pin B, bit 1 of 6)
             note: survivor 101 (control): rtl/fce_packer.sv:408: front.packer.closed inverted in 'closed && superblock_tail == 5'(r)', in the logic of front.packer.superblock_hold
 
-Survivor 101 lives on. In sign-off's mutated netlist the inversion sits in the unrolled term of record 10 alone (``superblock_tail == 4'ha``), and no tile of ``hold_latency`` closes a superblock on record 10 with a fill step other than one beat.
+Survivor 101 lives on. In sign-off's mutated netlist the inversion sits in the unrolled term of record 10 alone (``superblock_tail == 4'ha``), and no tile of ``hold_latency`` closes a superblock on record 10 with a fill step other than one beat. Commit f6f790a repeats that case so that it reaches every record (section "Hold count of each record" above), and sign-off's mutant run has not yet run on it.
 
