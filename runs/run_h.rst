@@ -36,4 +36,6 @@ Demand rose by 15% for 1,887 buffers, so the second route found the rows after t
      294.0 1694.9 ^ front.payload_queue.head.landing_data[267]_reg/CLK (SDFHx1_ASAP7_75t_R)
                  -1127.4   slack (VIOLATED)
 
+The congestion map of the route after the repair (``run_h_grt_congestion.png``, drawn from the stage's database) shows where the extra demand went. Run G's map had the rows beside both stage regions and the packing ring's channel in red. Those stay, and the area between the west queue macros and west of them, where the payload queue's landing registers sit, is now red throughout. The worst hold path above ends there.
+
 DETAILED_ROUTE_SECTION
