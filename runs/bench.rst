@@ -298,3 +298,13 @@ Sign-off's mutants at 87c4f71, with ``hold_latency`` in the bench, gave::
 
 Survivor 101 lives on. In sign-off's mutated netlist the inversion sits in the unrolled term of record 10 alone (``superblock_tail == 4'ha``), and no tile of ``hold_latency`` closes a superblock on record 10 with a fill step other than one beat. Commit f6f790a repeats that case so that it reaches every record (section "Hold count of each record" above), and sign-off's mutant run has not yet run on it.
 
+CI at bafbaee (a clean clone with an empty home folder, ``FLOW_THREADS=4``, 44 minutes 34 seconds in all) ran the same three checks on the testbench of f6f790a::
+
+    PASS  bench        16 of 16 items passed, 941 s
+    PASS  coverage     4 of 4 items passed, 942 s
+    PASS  mutants      2 of 2 items passed, 1545 s
+            note: survivor 22 (all): rtl/fce_packer.sv:413: front.packer.superblock_count[5] stuck at 0 (Yosys's $dff, pin Q, bit 5 of 6)
+            note: survivor 25 (all): rtl/fce_packer.sv:79: front.packer.fill[1] inverted in '6'(q) >= start', in the logic of front.packer.run_mask (Yosys's $ge, pin B, bit 1 of 6)
+
+Coverage stayed at 99.9% of lines (1,119 of 1,120) and 99.8% of branches (484 of 485). Mutants: 28 of 30 over all modules and 20 of 20 in control logic, with survivor 101 caught.
+

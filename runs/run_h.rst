@@ -38,4 +38,19 @@ Demand rose by 15% for 1,887 buffers, so the second route found the rows after t
 
 The congestion map of the route after the repair (``run_h_grt_congestion.png``, drawn from the stage's database) shows where the extra demand went. Run G's map had the rows beside both stage regions and the packing ring's channel in red. Those stay, and the area between the west queue macros and west of them, where the payload queue's landing registers sit, is now red throughout. The worst hold path above ends there.
 
-DETAILED_ROUTE_SECTION
+Detailed route
+--------------
+
+Detailed route ran its rounds 0 to 3 on 8 threads in 1 hour 59 minutes, with a peak of 36.8 GB, and left far more violations than run E (11,179 after the same rounds from 6,308 overflows)::
+
+    [INFO DRT-0199]   Number of violations = 117298.
+    [INFO DRT-0199]   Number of violations = 54280.
+    [INFO DRT-0199]   Number of violations = 52475.
+    [INFO DRT-0199]   Number of violations = 39969.
+    Total wire length = 1279696 um.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO DPL-0001] Placed 73429 filler instances.
+
+The final database, GDS, SPEF and the three Liberty views followed in about six minutes.
+
+SIGNOFF_SECTION
