@@ -97,6 +97,24 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 4,889
      - not run
      - 13,045 um2 placed, 14,122 um2 after the clock tree
+   * - run H (``run_h.rst``)
+     - 99bf8b0, stages to the clock tree kept from run G
+     - sign-off, SIGNOFF FAIL
+     - -1089.7 ps global route, -2313.6 ps after the electrical repair and a whole route, -2436.9 ps extracted
+     - -1366 ns global route, -1695 ns after the repair, -2211 ns extracted
+     - -228.8 ps global route, -1127.4 ps after the repair, -1112.7 ps extracted
+     - 4,889, then 14,461 after the repair
+     - 39,969 after detailed route; 2,056 deck markers on 84 of 416 windows
+     - 14,454 um2 at sign-off
+   * - probe I (``run_h.rst``)
+     - 76188ab, outside ``make``, 4 threads
+     - global route of 3 rounds after the clock tree
+     - -59.5 ps placed, -595.7 ps after the clock tree
+     - -1.05 ns placed, -284.8 ns after the clock tree
+     - -217.9 ps after the clock tree
+     - 36,457 after 3 rounds (run H's database 7,889 with the same rounds)
+     - not run
+     - not recorded
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
