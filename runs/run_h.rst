@@ -143,7 +143,7 @@ Changes that follow
 -------------------
 
 - The header cache change of commit 0a52326 (design review, row R3-3) closes the bench, coverage and mutant checks, and with them ``goals``. Sign-off's gate-level bench has not run on it.
-- The inverters behind the ``l2rtn`` stage flops are fenced with them (commit 76188ab). In run G's clock-tree database 426 of the 1,104 pins on the stage-to-stage nets stood outside the corridor, and 413 of the 552 bus nets ran outside it on M5 and M6. A probe of that commit at 4 threads (synthesis to the clock tree in a copy of the working tree, then a global route of 3 congestion rounds, against the same route of run G's clock-tree database) had no such pin outside and 173 bus nets with detours. The probe's own clock tree, however, failed its legalization within 40 x 20 um and moved cells up to 114 um, and its route overflowed 36,457 times against 7,889 for run G's database with the same three rounds. The change is therefore judged at placement only, and the next run has to show it at global route.
+- The inverters behind the ``l2rtn`` stage flops are fenced with them (commit 76188ab). In run G's clock-tree database 426 of the 1,104 pins on the stage-to-stage nets stood outside the corridor, and 413 of the 552 bus nets ran outside it on M5 and M6. A probe of that commit at 4 threads (probe I in the run table: synthesis to the clock tree in a copy of the working tree, then a global route of 3 congestion rounds, against the same route of run G's clock-tree database) had no such pin outside and 173 bus nets with detours. The probe's own clock tree, however, failed its legalization within 40 x 20 um and moved cells up to 114 um, and its route overflowed 36,457 times against 7,889 for run G's database with the same three rounds. The change is therefore judged at placement only, and the next run has to show it at global route.
 - The pending rows of the macro check and the static drop are removed, since both passed.
 
 Not run
