@@ -9,8 +9,10 @@ hierarchy -check -top $::env(DESIGN_NAME)
 memory_collect
 memory_map
 
-# coarse, flat
-synth -flatten -run :fine {*}[env_var_or_empty SYNTH_ARGS] \
+# coarse, flat. State registers keep the RTL's encoding: the fsm pass
+# re-encoded the header cache's two-bit bank select into three flops, whose
+# next states no longer matched the RTL's registers one for one.
+synth -flatten -nofsm -run :fine {*}[env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # synchronizer scopes, which the scan swap leaves out
