@@ -79,7 +79,7 @@ picture_grt: grt
 # clock tree, then repair at SS and FF
 cts: place
 	$(stage) --refuse '$(unmatched)' cts $(BUILD)/4_cts.odb $(BUILD)/3_place.odb flow/pnr/cts.tcl flow/pnr/clock_balance.tcl flow/pnr/settings.tcl \
-	    flow/pnr/corners.tcl $(FCE_SDC) \
+	    flow/pnr/corners.tcl flow/scripts/scan_restitch.tcl $(FCE_SDC) \
 	    -- env FCE_IN=$(BUILD)/3_place.odb FCE_OUT=$(BUILD)/4_cts.odb $(openroad) flow/pnr/cts.tcl
 
 # global route with repair, then detailed route and fill

@@ -29,6 +29,9 @@ set stage_driver_cell INVx3_ASAP7_75t_R
 set clock_gate_cell ICGx4_ASAP7_75t_R
 set sink_cluster_size 20
 set sink_cluster_diameter 30
+# scan chains put in clock-leaf order after the tree (scan_restitch.tcl):
+# leaves in a snake of bands this tall
+set scan_leaf_band 10.0
 # balance of ungated sinks against the gated registers' median: the buffer
 # that drives each moved sink group, then delay cells with their delay at SS
 # into a buffer's input (Liberty tables, 10 ps input slew, about 1 fF)

@@ -94,6 +94,11 @@ estimate_parasitics -placement
 foreach clock_port {clk hclk} {
     utl::info FLW 46 "after balance and legalization: [ctree_summary $clock_port]"
 }
+# scan chains in clock-leaf order, before hold repair (scan_restitch.tcl)
+source flow/scripts/scan_restitch.tcl
+scan_restitch::restitch
+# the chains' nets changed under the estimated parasitics
+estimate_parasitics -placement
 report_clock_skew -setup > $reports/cts_skew.rpt
 report_clock_skew -hold >> $reports/cts_skew.rpt
 report_clock_latency >> $reports/cts_skew.rpt
