@@ -142,6 +142,69 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not reached
      - not run
      - not recorded
+   * - run M (``run_n.rst``)
+     - 34ebddc, run L's build kept
+     - global route, stopped after 13 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not recorded
+   * - run N (``run_n.rst``)
+     - 5c613c8
+     - sign-off, SIGNOFF FAIL
+     - -78.4 ps placed, -359.3 ps after the clock tree, -1750.5 ps global route, -1938.3 ps extracted
+     - -6.71 ns placed, -123.7 ns after the clock tree, -1689 ns global route
+     - -97.3 ps after the clock tree, -320.0 ps global route, -316.1 ps extracted
+     - 4,081
+     - 10,831 after detailed route; 825 deck markers on 84 of 416 windows
+     - 14,427 um2 at sign-off
+   * - probe O (``run_n.rst``)
+     - 5c613c8, run N's placement, outside ``make``, 4 threads
+     - global route after placement
+     - -337.3 ps global route
+     - -107.0 ns global route
+     - not timed
+     - 0
+     - not run
+     - not recorded
+   * - probe P (``run_n.rst``)
+     - queue fences in the south-east band, 4 threads
+     - global route after placement
+     - -87.5 ps placed, -537.7 ps global route
+     - -13.3 ns placed, -356.8 ns global route
+     - not timed
+     - 1,162
+     - not run
+     - not recorded
+   * - probe Q (``run_n.rst``)
+     - the allocator's queue fenced west of the header cache, 4 threads
+     - clock tree, not routed after it
+     - -51.6 ps placed, -240.2 ps global route after placement, -198.2 ps after the clock tree
+     - -2.17 ns placed, -77.9 ns global route after placement, -101.8 ns after the clock tree
+     - -179.6 ps after the clock tree (331 hold buffers)
+     - 0 after placement
+     - not run
+     - not recorded
+   * - probe R (``run_n.rst``)
+     - de4d021's chain order on run N's placement, outside ``make``, 4 threads
+     - global route after the clock tree
+     - -435.2 ps after the clock tree, -2050.5 ps global route
+     - -102.9 ns after the clock tree, -2129 ns global route
+     - -25.8 ps after the clock tree, -391.4 ps global route
+     - 3,681
+     - not run
+     - not recorded
+   * - probe S (``run_n.rst``)
+     - Q and R together, 4 threads
+     - clock tree
+     - -196.9 ps after the clock tree
+     - -262.6 ns after the clock tree
+     - -201.4 ps after the clock tree (17 hold buffers)
+     - not reached
+     - not run
+     - not recorded
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
