@@ -343,7 +343,7 @@ Outline
 
 Utilization is the synthesized netlist's standard-cell area over the core area outside the macros. The requirements give 48% with the base netlist and about 52% with the final one, which scales with the cell count, and this basis holds for both. The routed figure, with taps, clock tree and hold buffers, is reported beside it. Hold buffers alone on the macros' 2,260 inputs would lift a routed figure to about 55%.
 
-The first synthesis replaced the planned 0.14 um2 a cell by the measured figure. At 24 pending-write entries the synthesized standard cells take 10,789 um2 (77,109 cells, 0.140 um2 a cell), and the floorplan script sizes the core from that area by the rule above.
+The floorplan stage sizes the core from the synthesized netlist's own standard-cell area by the rule above (48% of the core outside the macros), on whole sites and rows at 1.6:1. The first synthesis at 24 pending-write entries gave 10,789 um2 (77,109 cells) and a die of 247.536 x 154.710 um. The figures below are those of run N (commit 5c613c8), whose netlist took 11,203 um2, and the floorplan report of every run gives them afresh.
 
 .. list-table::
    :header-rows: 1
@@ -351,34 +351,34 @@ The first synthesis replaced the planned 0.14 um2 a cell by the measured figure.
    * - quantity
      - value
      - basis
-   * - standard-cell area, base
-     - 10,789 um2
-     - first synthesis at 24 entries
+   * - standard-cell area
+     - 11,203 um2
+     - synthesized netlist, run N (80,040 cells)
    * - macro area
      - 14,934 um2
      - table of memories
    * - core area
-     - 37,432 um2
-     - 14,934 + 10,789 / 0.48, on whole sites and rows
+     - 38,363 um2
+     - at least 14,934 + 11,203 / 0.48, on whole sites and rows
    * - core
-     - 245.376 x 152.550 um
-     - 1.6:1 with the die, 4,544 sites of 0.054 um by 565 rows of 0.27 um
+     - 248.400 x 154.440 um
+     - 4,600 sites of 0.054 um by 572 rows of 0.27 um
    * - die
-     - 247.536 x 154.710 um
+     - 250.560 x 156.600 um
      - core inset 1.080 um on each side, 1.600:1
-   * - utilization, base
-     - 47.9%
-     - measured on the placed database by the floorplan check
-   * - utilization, final
-     - about 52%
-     - the final netlist in the same core, if it grows as the estimates do (48,000 to 52,000 cells)
+   * - utilization, synthesized
+     - 47.8%
+     - floorplan report, run N
+   * - utilization, routed
+     - 61.6%
+     - with taps, clock tree, hold and repair buffers, run N
 
 The final revision uses the same outline and the same pins.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every fakeram and register file has all its signal pins on its left edge on M4 and obstructs M1 to M4 only. Macros are therefore mirrored about the y axis (``MY``) where their pins must face east, and never rotated. Pins face logic or a channel at least 10 um wide, and M5 to M7 cross over the macros. Coordinates below are the lower-left corners in core coordinates, in um.
+Every fakeram and register file has all its signal pins on its left edge on M4 and obstructs M1 to M4 only. Macros are therefore mirrored about the y axis (``MY``) where their pins must face east, and never rotated. Pins face logic or a channel at least 10 um wide, and M5 to M7 cross over the macros. The floorplan stage places them from the outline (``flow/pnr/floorplan.tcl``); the coordinates below are the lower-left corners in die coordinates, in um, from run N's floorplan report.
 
 .. list-table::
    :header-rows: 1
@@ -388,39 +388,41 @@ Every fakeram and register file has all its signal pins on its left edge on M4 a
      - x
      - y
    * - queues, west column (pins east)
-     - payload queue 0, 1 and tile queue 0, ``MY``
-     - 0.00
-     - 19.60, 53.20, 86.80
-   * - queues, east column (pins west)
-     - payload queue 2, 3 and tile queue 1, ``R0``
-     - 18.36
-     - 19.60, 53.20, 86.80
-   * - packing ring, south pair
+     - payload queue memories 0, 1 and 2, ``MY``
+     - 1.080
+     - 1.104, 34.704, 68.304
+   * - queues, east column (pins east), 14 um from the west column
+     - payload queue memory 3, tile queue clear and field memories, ``MY``
+     - 23.490
+     - 1.104, 34.704, 62.736
+   * - packing ring, south pair, 16 um channel
      - macro 0 ``MY``, macro 1 ``R0``
-     - 46.00, 89.75
-     - 20.00
+     - 58.482, 107.784
+     - 31.536
    * - packing ring, north pair
      - macro 2 ``MY``, macro 3 ``R0``
-     - 46.00, 89.75
-     - 67.20
-   * - header cache, west pair
+     - 58.482, 107.784
+     - 78.336
+   * - header cache, west pair, 14 um channel
      - banks 0 ``MY`` and 1 ``R0``
-     - 127.91, 154.63
-     - 50.46
-   * - header cache, east pair
+     - 154.386, 185.112
+     - 71.520
+   * - header cache, east pair, 14 um channel
      - banks 2 ``MY`` and 3 ``R0``
-     - 171.75, 198.47
-     - 50.46
-   * - owner records, west pair
+     - 201.852, 232.578
+     - 71.520
+   * - owner records, west pair, 10 um channel
      - banks 0 ``MY`` and 1 ``R0``
-     - 127.00, 145.93
-     - 3.00
-   * - owner records, east pair
+     - 154.386, 173.340
+     - 1.104
+   * - owner records, east pair, 10 um channel
      - banks 2 ``MY`` and 3 ``R0``
-     - 158.00, 176.93
-     - 3.00
+     - 182.304, 201.258
+     - 1.104
 
-The logic follows the data from west to east. The west port registers, the tile sequencer, the synthesizer and the payload sideband flops sit in the queue channel and in the strip from x 27 to 46. The packer fills the channel of the packing ring (x 79.25 to 89.75) and the bands above and below it. The header cache logic sits in its two channels and in the band under it, and the allocator, the pending-write table and the AXI write master share the south-east band (x 127 to 215, y 0 to 50) with the owner records. The AHB slave and the ``hclk`` side of the crossings take the north-west corner above the queues.
+The header cache stands flush with the north-east corner of the core. West of it, between the ``l2rtn`` corridor (die x 107.6 to 142.9) and bank 0, a free column 11.4 um wide takes logic as well.
+
+The logic follows the data from west to east, as run N's layout picture at global route shows. The queues' logic and the tile sequencer take the west part, the packer the packing ring's channel (die x 91.7 to 107.8) and the bands round the ring, and the header cache logic its two channels and the column west of bank 0. The allocator takes the band between the header cache and the owner records, the owner records' channels and most of the rest of the south-east, and the AXI write master the east edge beside its pins. The AHB slave and the ``hclk`` side of the crossings take the north-west corner above the queues.
 
 Pins
 ~~~~
@@ -464,7 +466,7 @@ The pin order of ``l2rtn`` is given in the integration notes (*Lovosice-FCE inte
 Corridor
 ~~~~~~~~
 
-The ``l2rtn`` bus runs straight down a corridor 35.3 um wide near the middle of the die, from die x 106.1 to 141.4, over the east macros of the packing ring. Stage 1 sits in an exclusive placement region just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor and sized for a cell density of 0.2 (26.5 um tall since commit 76188ab). The flops have only an inverted output, so the inverter behind each flop is fenced with it and placed beside it. The flops stand in columns in bit order, so each is within one column's width of its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net. The router has no layer range per net, so the bus nets are typed as clock nets while they are globally routed, and the clock layers are M5 to M7. Each stage is chained for scan in bit order, because a scan hop between the columns of a stage would have to run on M6. The bus then stays on M5 and M7 apart from its pin access. Global route of the placed design, before the clock tree, ends without overflow (run B2, and run G's first placement), but after the tree the rows beside both stage regions overflow on M6, where the stage flops' pins compete with the tree's and the hold buffers' wiring (run G: 4,889 overflows in all, 4,368 of them on M6). In run G the inverters behind the flops stood outside the regions, and 413 of the 552 bus nets left the corridor on M5 and M6 to reach them. With the inverters fenced (commit 76188ab), a probe had 173 such nets, all of them detours round congestion, since no pin of a bus net stood outside the corridor.
+The ``l2rtn`` bus runs straight down a corridor 35.3 um wide near the middle of the die, from die x 107.6 to 142.9, over the east macros of the packing ring. Stage 1 sits in an exclusive placement region just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor and sized for a cell density of 0.2 (26.5 um tall since commit 76188ab). The flops have only an inverted output, so the inverter behind each flop is fenced with it and placed beside it. The flops stand in columns in bit order, so each is within one column's width of its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net. The router has no layer range per net, so the bus nets are typed as clock nets while they are globally routed, and the clock layers are M5 to M7. Each stage is chained for scan in bit order, because a scan hop between the columns of a stage would have to run on M6. The bus then stays on M5 and M7 apart from its pin access. Global route of the placed design, before the clock tree, ends without overflow (run B2, and run G's first placement), but after the tree the rows beside both stage regions overflow on M6, where the stage flops' pins compete with the tree's and the hold buffers' wiring (run G: 4,889 overflows in all, 4,368 of them on M6). In run G the inverters behind the flops stood outside the regions, and 413 of the 552 bus nets left the corridor on M5 and M6 to reach them. With the inverters fenced (commit 76188ab), a probe had 173 such nets, all of them detours round congestion, since no pin of a bus net stood outside the corridor.
 
 The track budget counts the power straps that cross the corridor.
 
