@@ -219,7 +219,8 @@ module fce_alloc
   line_t              reduce_room_drain;
 
   logic       grant_valid;
-  logic [2:0] grant_pointer;
+  line_t      grant_header_line;
+  logic [93:0] grant_fields;
   place_t     grant_place;
   logic       grant_cleared;
   logic       grant_last;
@@ -374,7 +375,11 @@ module fce_alloc
 
   // the replay copy of the place inputs is formed here, from a register, so that no adder waits on the grant
   always_ff @(posedge clk) begin
-    grant_pointer <= reduce_pointer;
+    // the entry's header line and fields are read here too, so that no
+    // write data waits on a pointer and an eight-way select (run N's worst
+    // setup paths ran from the grant pointer through that select)
+    grant_header_line <= queue_header_line[reduce_pointer];
+    grant_fields <= queue_fields[reduce_pointer];
     grant_place <= prepare(reduce_pointer, queue_lines[reduce_pointer]);
     grant_cleared <= queue_cleared[reduce_pointer];
     grant_last <= queue_last[reduce_pointer];
@@ -389,8 +394,6 @@ module fce_alloc
   end
 
   // GR grant, decided on registers only because its fan-out is wide
-  line_t       grant_header_line;
-  logic [93:0] grant_fields;
   logic        grant_bypass;
   logic        grant_needs_slot;
   logic [3:0]  grant_banks;
@@ -404,9 +407,6 @@ module fce_alloc
   logic [BYPASS_BITS:0] bypass_count;
   logic        bypass_space;
   logic [3:0]  owner_ready;
-
-  assign grant_header_line = queue_header_line[grant_pointer];
-  assign grant_fields = queue_fields[grant_pointer];
 
   // a fully cleared tile goes without a slot unless an older tile's header line waits in the slot ring
   assign grant_bypass = grant_cleared && !slot_waiting;
@@ -655,7 +655,26 @@ module fce_alloc
 
   assign bypass_push = grant && grant_bypass;
   assign bypass_count = bypass_write - bypass_read;
-  assign bypass_fields = bypass_queue_fields[bypass_read[BYPASS_BITS-1:0]];
+
+  // The head entry's fields stand in a register of their own, so that the
+  // write channel's header data waits on no read pointer and no select (run
+  // N's worst setup path ran from bypass_read through the select to the AXI
+  // write data). The register holds the entry at bypass_read: a pop loads the
+  // next entry, or the pushed fields when the pushed entry becomes the head.
+  logic [93:0]          bypass_head_fields;
+  logic [BYPASS_BITS:0] bypass_read_plus_one;
+
+  assign bypass_read_plus_one = bypass_read + 1'b1;
+  assign bypass_fields = bypass_head_fields;
+
+  always_ff @(posedge clk)
+    if (bypass_pop) begin
+      if (bypass_push && bypass_write == bypass_read_plus_one)
+        bypass_head_fields <= grant_fields;
+      else
+        bypass_head_fields <= bypass_queue_fields[bypass_read_plus_one[BYPASS_BITS-1:0]];
+    end else if (bypass_push && bypass_write == bypass_read)
+      bypass_head_fields <= grant_fields;
 
   always_ff @(posedge clk)
     if (bypass_push) begin
