@@ -47,6 +47,42 @@ proc arrange_stage {registers region_name} {
     }
 }
 
+# Partial blockages over the north half of the free columns beside the header
+# cache's banks: between the bus corridor and the first bank, and between
+# banks that stand apart (settings.tcl, room_max_density).
+proc header_cache_room {} {
+    set block [ord::get_db_block]
+    set banks {}
+    foreach inst [find_macros fakeram_256x128 *hdr_cache*] {
+        set box [$inst getBBox]
+        lappend banks [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    set banks [lsort -integer -index 0 $banks]
+    set corridor [lindex [[$block findRegion passthru_stage_1] getBoundaries] 0]
+    set core [$block getCoreArea]
+    set edges [list [$corridor xMax]]
+    foreach bank $banks {
+        lassign $bank xl xh
+        lappend edges $xl $xh
+    }
+    set halo [ord::microns_to_dbu $::macro_halo]
+    set boxes {}
+    set first [lindex $banks 0]
+    set yl [expr {([lindex $first 2] + [lindex $first 3]) / 2}]
+    foreach {xh_left xl_right} [lrange $edges 0 end-1] {
+        if {$xl_right - $xh_left > 4 * $halo} {
+            set blockage [odb::dbBlockage_create $block $xh_left $yl $xl_right [$core yMax]]
+            $blockage setMaxDensity $::room_max_density
+            lappend boxes $blockage
+            utl::info FLW 60 [format "room kept at %d%% in %.1f %.1f %.1f %.1f um" $::room_max_density \
+                [ord::dbu_to_microns $xh_left] [ord::dbu_to_microns $yl] \
+                [ord::dbu_to_microns $xl_right] [ord::dbu_to_microns [$core yMax]]]
+        }
+    }
+    return $boxes
+}
+set room_blockages [header_cache_room]
+
 # coarse placement, then the edge pins move next to their logic
 global_placement -skip_io -density $place_density
 apply_pin_constraints
@@ -78,6 +114,9 @@ foreach port {scan_en test_mode} {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $room_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 arrange_stage [passthru_stage [bus_ports l2rtn_in]] passthru_stage_1
 arrange_stage [passthru_stage [bus_ports l2rtn_out]] passthru_stage_2
 

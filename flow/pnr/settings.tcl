@@ -73,6 +73,16 @@ set regfile_m5_strap {width 0.312 spacing 0.456 pitch 1.536 offset 0.300}
 # At 0.60 the allocator's register arrays left no room for the clock tree's
 # balance chains and repair cells, and legalizing after repair failed (run D)
 set place_density 0.55
+# Room for the clock tree stage. In run N the channels beside the header
+# cache's north half were placed at 72 to 87% of their rows, against 52 to 54%
+# further south, because the placer's bins are wider than the 14 um channels
+# and the cache's write-data pins lie there. The tree stage's hold and balance
+# buffers then filled them to 96%, and its legalization fell back to a 150 um
+# window and moved 983 cells 20 to 90 um, which made the global-route overflow
+# over that area. Global placement sees these boxes at the given share of their
+# sites (partial blockages); the detailed placer would take a blockage for a
+# hard one, so they are removed again after global placement.
+set room_max_density 60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set signal_layers M2-M7
