@@ -634,5 +634,7 @@ The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`
 - the packer's hold leaves the write channel idle behind runs of fully cleared tiles, because their header lines keep W busy without counting as the drain's work (design review, row R3-2: 840 W beats in 2,605 cycles for one tile of four one-line superblocks and eight fully cleared tiles, repeated). Fixed by waiving the hold while the tile or superblock records are full in commit 4621aea, which ``test=cleared`` covers. That run then failed at 0.961 beats a cycle through the header cache's bank 0 (design review, row R3-3)
 - the header line lookup waited for bank 0 of the header cache, which also served every slot tile's header write and the W channel's read, so ``test=cleared`` gave 650 W beats in 676 cycles (design review, row R3-3). Fixed in commit 0a52326: the lookup takes the lowest bank without a waiting write, since every bank holds the header line, and the same run gives 650 W beats in 650 cycles
 
+- the allocator's write data for the header cache and the bypass queue waited on the grant pointer and an eight-way select of the allocation queue, and the write channel's header data on the bypass queue's read pointer and a select. Run N's sign-off timing at SS had its worst setup paths there: 725 endpoints from ``alloc.bypass_read`` to the AXI write data (worst -1.938 ns), and about 1,500 from ``alloc.grant_pointer`` and ``alloc.queue_fields`` to the header cache's pending data and the bypass queue (-1.925 to -0.969 ns). Changed in commit aa3497d: the grant stage reads the entry's header line and fields into registers with the rest of the entry, as it already did for the entry's other fields, and the bypass queue keeps its head entry's fields in a register that a pop loads with the next entry, or with the pushed fields when the pushed entry becomes the head. The behaviour at every port is unchanged, and sign-off's bench, coverage, mutants and goals pass on it
+
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
 
