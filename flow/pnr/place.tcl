@@ -83,6 +83,53 @@ proc header_cache_room {} {
 }
 set room_blockages [header_cache_room]
 
+# The placer counts every partial blockage's site fill against each region's
+# free area as well: with the room above, each stage region's 2,208 cells
+# (205 um2 in 935 um2) were placed at a target density of 0.86, and the
+# timing-driven placement diverged in the north region (GPL-0307) on the
+# netlist of commit aa3497d. The stage registers take their arranged places
+# before global placement instead, fixed, and each region gives way to a hard
+# blockage of its box, which keeps other cells out as the exclusive region
+# did. The regions and their groups come back before legalization.
+proc lift_stage_regions {} {
+    set block [ord::get_db_block]
+    set lifted {}
+    foreach {ports name} [list [bus_ports l2rtn_in] passthru_stage_1 [bus_ports l2rtn_out] passthru_stage_2] {
+        set registers [passthru_stage $ports]
+        arrange_stage $registers $name
+        set region [$block findRegion $name]
+        set box [lindex [$region getBoundaries] 0]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set group [$block findGroup $name]
+        set members [$group getInsts]
+        foreach inst $members {
+            $group removeInst $inst
+            $inst setPlacementStatus FIRM
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+        set blockage [odb::dbBlockage_create $block {*}$corners]
+        lappend lifted [list $name $corners $members $blockage]
+    }
+    return $lifted
+}
+proc restore_stage_regions {lifted} {
+    set block [ord::get_db_block]
+    foreach entry $lifted {
+        lassign $entry name corners members blockage
+        odb::dbBlockage_destroy $blockage
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region {*}$corners
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $group addInst $inst
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+set lifted_regions [lift_stage_regions]
+
 # coarse placement, then the edge pins move next to their logic
 global_placement -skip_io -density $place_density
 apply_pin_constraints
@@ -117,6 +164,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach blockage $room_blockages {
     odb::dbBlockage_destroy $blockage
 }
+restore_stage_regions $lifted_regions
 arrange_stage [passthru_stage [bus_ports l2rtn_in]] passthru_stage_1
 arrange_stage [passthru_stage [bus_ports l2rtn_out]] passthru_stage_2
 
