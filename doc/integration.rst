@@ -1,7 +1,7 @@
 Lovosice-FCE integration
 ========================
 
-Lovosice-FCE is delivered as one hard block in ASAP7, 250.560 x 156.600 um (run N), placed once in each shader core's writeback path. It writes compressed tiles to the L2 fabric over an AXI4 write port on its east edge, takes tiles from the tile buffer and the compressor on its west edge, is configured over AHB-Lite on its north edge, and passes the shader core's L2 read return bus from its north edge to its south edge. Signals use M1 to M7, and M8 and M9 carry power. Ports, registers and the behaviour at them are defined in the interface specification (*Lovosice-FCE interface*). The floorplan, budgets and power grid behind the numbers below are derived in the specification (*Lovosice-FCE specification*).
+Lovosice-FCE is delivered as one hard block in ASAP7, 250.992 x 156.870 um (run V), placed once in each shader core's writeback path. It writes compressed tiles to the L2 fabric over an AXI4 write port on its east edge, takes tiles from the tile buffer and the compressor on its west edge, is configured over AHB-Lite on its north edge, and passes the shader core's L2 read return bus from its north edge to its south edge. Signals use M1 to M7, and M8 and M9 carry power. Ports, registers and the behaviour at them are defined in the interface specification (*Lovosice-FCE interface*). The floorplan, budgets and power grid behind the numbers below are derived in the specification (*Lovosice-FCE specification*).
 
 Hand-off views
 --------------
@@ -36,7 +36,7 @@ The pins of each interface sit on the edge that faces its neighbour: the tile bu
 L2 return pins
 ~~~~~~~~~~~~~~
 
-The 552-bit L2 read return bus crosses the block in the L2's pin order. ``l2rtn_in`` enters at the middle of the north edge with bit 0 at the west end and the bits rising to the east. Each ``l2rtn_out`` bit leaves the south edge directly below its input bit, at the same x and on the same layer. Even bits are on M5 and odd bits on M7. Bit ``i`` has the nominal x of 107.664 + 0.064 ``i`` um in die coordinates, from 107.664 to 142.928 um (run N), and sits on the free track of its layer nearest to that position that keeps the bits of its layer in order. Next to a power strap a bit can therefore lie up to about 0.7 um from its nominal position, and the LEF gives the exact positions. The neighbours to the north and south must place their pins of this bus to match.
+The 552-bit L2 read return bus crosses the block in the L2's pin order. ``l2rtn_in`` enters at the middle of the north edge with bit 0 at the west end and the bits rising to the east. Each ``l2rtn_out`` bit leaves the south edge directly below its input bit, at the same x and on the same layer. Even bits are on M5 and odd bits on M7. Bit ``i`` has the nominal x of 107.856 + 0.064 ``i`` um in die coordinates, from 107.856 to 143.120 um (run V), and sits on the free track of its layer nearest to that position that keeps the bits of its layer in order. Next to a power strap a bit can therefore lie up to about 0.7 um from its nominal position, and the LEF gives the exact positions. The neighbours to the north and south must place their pins of this bus to match.
 
 ``l2rtn_out`` is ``l2rtn_in`` delayed by two ``clk`` cycles. The two register stages have no reset. The bus passes in any reset state of the block, as long as ``clk`` runs.
 

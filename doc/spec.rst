@@ -343,7 +343,7 @@ Outline
 
 Utilization is the synthesized netlist's standard-cell area over the core area outside the macros. The requirements give 48% with the base netlist and about 52% with the final one, which scales with the cell count, and this basis holds for both. The routed figure, with taps, clock tree and hold buffers, is reported beside it. Hold buffers alone on the macros' 2,260 inputs would lift a routed figure to about 55%.
 
-The floorplan stage sizes the core from the synthesized netlist's own standard-cell area by the rule above (48% of the core outside the macros), on whole sites and rows at 1.6:1. The first synthesis at 24 pending-write entries gave 10,789 um2 (77,109 cells) and a die of 247.536 x 154.710 um. The figures below are those of run N (commit 5c613c8), whose netlist took 11,203 um2, and the floorplan report of every run gives them afresh.
+The floorplan stage sizes the core from the synthesized netlist's own standard-cell area by the rule above (48% of the core outside the macros), on whole sites and rows at 1.6:1. The first synthesis at 24 pending-write entries gave 10,789 um2 (77,109 cells) and a die of 247.536 x 154.710 um. Run N's netlist (commit 5c613c8, 11,203 um2) gave 250.560 x 156.600 um. The figures below are those of run V (commit dca6b7a), whose netlist took 11,300 um2, and the floorplan report of every run gives them afresh. The outline therefore still moves with the netlist (see *Status* in the README).
 
 .. list-table::
    :header-rows: 1
@@ -352,33 +352,33 @@ The floorplan stage sizes the core from the synthesized netlist's own standard-c
      - value
      - basis
    * - standard-cell area
-     - 11,203 um2
-     - synthesized netlist, run N (80,040 cells)
+     - 11,300 um2
+     - synthesized netlist, run V (80,628 cells)
    * - macro area
      - 14,934 um2
      - table of memories
    * - core area
-     - 38,363 um2
-     - at least 14,934 + 11,203 / 0.48, on whole sites and rows
+     - 38,497 um2
+     - at least 14,934 + 11,300 / 0.48, on whole sites and rows
    * - core
-     - 248.400 x 154.440 um
-     - 4,600 sites of 0.054 um by 572 rows of 0.27 um
+     - 248.832 x 154.710 um
+     - 4,608 sites of 0.054 um by 573 rows of 0.27 um
    * - die
-     - 250.560 x 156.600 um
+     - 250.992 x 156.870 um
      - core inset 1.080 um on each side, 1.600:1
    * - utilization, synthesized
-     - 47.8%
-     - floorplan report, run N
+     - 48.0%
+     - floorplan report, run V
    * - utilization, routed
-     - 61.6%
-     - with taps, clock tree, hold and repair buffers, run N
+     - 59.5%
+     - with taps, clock tree, hold and repair buffers, run V
 
 The final revision uses the same outline and the same pins.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every fakeram and register file has all its signal pins on its left edge on M4 and obstructs M1 to M4 only. Macros are therefore mirrored about the y axis (``MY``) where their pins must face east, and never rotated. Pins face logic or a channel at least 10 um wide, and M5 to M7 cross over the macros. The floorplan stage places them from the outline (``flow/pnr/floorplan.tcl``); the coordinates below are the lower-left corners in die coordinates, in um, from run N's floorplan report.
+Every fakeram and register file has all its signal pins on its left edge on M4 and obstructs M1 to M4 only. Macros are therefore mirrored about the y axis (``MY``) where their pins must face east, and never rotated. Pins face logic or a channel at least 10 um wide, and M5 to M7 cross over the macros. The floorplan stage places them from the outline (``flow/pnr/floorplan.tcl``); the coordinates below are the lower-left corners in die coordinates, in um, from run V's floorplan report.
 
 .. list-table::
    :header-rows: 1
@@ -397,32 +397,32 @@ Every fakeram and register file has all its signal pins on its left edge on M4 a
      - 1.104, 34.704, 62.736
    * - packing ring, south pair, 16 um channel
      - macro 0 ``MY``, macro 1 ``R0``
-     - 58.482, 107.784
-     - 31.536
+     - 58.698, 108.000
+     - 31.680
    * - packing ring, north pair
      - macro 2 ``MY``, macro 3 ``R0``
-     - 58.482, 107.784
-     - 78.336
+     - 58.698, 108.000
+     - 78.480
    * - header cache, west pair, 14 um channel
      - banks 0 ``MY`` and 1 ``R0``
-     - 154.386, 185.112
-     - 71.520
+     - 154.818, 185.544
+     - 71.760
    * - header cache, east pair, 14 um channel
      - banks 2 ``MY`` and 3 ``R0``
-     - 201.852, 232.578
-     - 71.520
+     - 202.284, 233.010
+     - 71.760
    * - owner records, west pair, 10 um channel
      - banks 0 ``MY`` and 1 ``R0``
-     - 154.386, 173.340
+     - 154.818, 173.772
      - 1.104
    * - owner records, east pair, 10 um channel
      - banks 2 ``MY`` and 3 ``R0``
-     - 182.304, 201.258
+     - 182.736, 201.690
      - 1.104
 
-The header cache stands flush with the north-east corner of the core. West of it, between the ``l2rtn`` corridor (die x 107.6 to 142.9) and bank 0, a free column 11.4 um wide takes logic as well.
+The header cache stands flush with the north-east corner of the core. West of it, between the ``l2rtn`` corridor (die x 107.8 to 143.2) and bank 0, a free column 11.7 um wide takes logic as well.
 
-The logic follows the data from west to east, as run N's layout picture at global route shows. The queues' logic and the tile sequencer take the west part, the packer the packing ring's channel (die x 91.7 to 107.8) and the bands round the ring, and the header cache logic its two channels and the column west of bank 0. The allocator takes the band between the header cache and the owner records, the owner records' channels and most of the rest of the south-east, and the AXI write master the east edge beside its pins. The AHB slave and the ``hclk`` side of the crossings take the north-west corner above the queues.
+The logic follows the data from west to east, as run N's layout picture at global route shows. The queues' logic and the tile sequencer take the west part, the packer the packing ring's channel (die x 91.9 to 108.0) and the bands round the ring, and the header cache logic its two channels and the column west of bank 0. The allocator takes the band between the header cache and the owner records, the owner records' channels and most of the rest of the south-east, and the AXI write master the east edge beside its pins. The AHB slave and the ``hclk`` side of the crossings take the north-west corner above the queues.
 
 Pins
 ~~~~
@@ -466,7 +466,7 @@ The pin order of ``l2rtn`` is given in the integration notes (*Lovosice-FCE inte
 Corridor
 ~~~~~~~~
 
-The ``l2rtn`` bus runs straight down a corridor 35.3 um wide near the middle of the die, from die x 107.6 to 142.9, over the east macros of the packing ring. Stage 1 sits in an exclusive placement region just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor and sized for a cell density of 0.2 (26.5 um tall since commit 76188ab). The flops have only an inverted output, so the inverter behind each flop is fenced with it and placed beside it. The flops stand in columns in bit order, so each is within one column's width of its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net. The router has no layer range per net, so the bus nets are typed as clock nets while they are globally routed, and the clock layers are M5 to M7. Each stage is chained for scan in bit order, because a scan hop between the columns of a stage would have to run on M6. The bus then stays on M5 and M7 apart from its pin access. Global route of the placed design, before the clock tree, ends without overflow (run B2, and run G's first placement), but after the tree the rows beside both stage regions overflow on M6, where the stage flops' pins compete with the tree's and the hold buffers' wiring (run G: 4,889 overflows in all, 4,368 of them on M6). In run G the inverters behind the flops stood outside the regions, and 413 of the 552 bus nets left the corridor on M5 and M6 to reach them. With the inverters fenced (commit 76188ab), a probe had 173 such nets, all of them detours round congestion, since no pin of a bus net stood outside the corridor.
+The ``l2rtn`` bus runs straight down a corridor 35.3 um wide near the middle of the die, from die x 107.8 to 143.2 (run V), over the east macros of the packing ring. Stage 1 sits in an exclusive placement region just inside the north edge and stage 2 in one just inside the south edge, both as wide as the corridor and sized for a cell density of 0.2 (26.5 um tall since commit 76188ab). The flops have only an inverted output, so the inverter behind each flop is fenced with it and placed beside it. The flops stand in columns in bit order, so each is within one column's width of its pins. Between them the bus uses M5 and M7 only. The packer's own wiring under the corridor keeps to M2, M3, M4 and M6. A global-route region adjustment would cut capacity for every net, the bus included, so the flow gives the bus its layers by net. The router has no layer range per net, so the bus nets are typed as clock nets while they are globally routed, and the clock layers are M5 to M7. Each stage is chained for scan in bit order, because a scan hop between the columns of a stage would have to run on M6. The bus then stays on M5 and M7 apart from its pin access. Global route of the placed design, before the clock tree, ends without overflow (run B2, and run G's first placement), but after the tree the rows beside both stage regions overflow on M6, where the stage flops' pins compete with the tree's and the hold buffers' wiring (run G: 4,889 overflows in all, 4,368 of them on M6). In run G the inverters behind the flops stood outside the regions, and 413 of the 552 bus nets left the corridor on M5 and M6 to reach them. With the inverters fenced (commit 76188ab), a probe had 173 such nets, all of them detours round congestion, since no pin of a bus net stood outside the corridor.
 
 The track budget counts the power straps that cross the corridor.
 
@@ -627,7 +627,7 @@ RTL freeze
 
 The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`` must name in its commit message the report, review finding or failing test that calls for it. The runs after the freeze call for these, listed with their reasons in the run records:
 
-- the packer's landing select (``landing_macro``) drives the 256-bit read multiplexer and the AXI master's data path across the die, and is the worst path on global-route parasitics
+- the packer's landing select (``landing_macro``) drives the 256-bit read multiplexer and the AXI master's data path across the die, and is the worst path on global-route parasitics; in run V's sign-off it is the worst setup path at SS (-0.150 ns to ``axi_wr.axi_wdata[122]``, 486 endpoints in the AXI master's write data and queue), ahead of the payload queue's head to the packer (521 endpoints, -0.108 ns)
 - several clock-gate enables come from about 900 ps of logic, which the gate clock's earlier arrival leaves too little time for
 - the write channel idles for two cycles when a superblock of 23 lines follows one of 21 while the pending-write table is full, because the next write address leaves about nine cycles after the previous superblock drained and the write-data queue holds four jobs (a gate-level bench run of run E's sign-off, repeated on the RTL with the same inputs). Fixed by the packer's hold in commit 36e12de, which ``test=superblock_gap`` and ``test=rewrite`` from seeds 1 to 40 cover
 - runs of one-line superblocks ahead of a 32-line superblock leave the write channel idle for 6 to 8 cycles before the long superblock's first write, with the pending-write table full (``test=short_long``, 1,290 W beats in 1,325 cycles). Each one-line superblock took a padding cycle, so the fill wrote two beats in three cycles and the drain used up its lead. Fixed by carrying the padding with the last chunk in commit 450eec2, which ``test=superblock_gaps`` covers

@@ -205,6 +205,42 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not reached
      - not run
      - not recorded
+   * - run T (``run_v.rst``)
+     - 451e999, ``make signoff``, 8 threads
+     - global route, stopped
+     - -78.4 ps placed, -438.6 ps after the clock tree
+     - -6.71 ns placed, -106.5 ns after the clock tree
+     - -25.8 ps after the clock tree
+     - not reached
+     - not run
+     - not recorded
+   * - probe U (``run_v.rst``)
+     - 9418eb1's placement (room over the header cache) on run N's scan netlist, outside ``make``, 4 threads
+     - global route after the clock tree
+     - -69.3 ps placed, -200.0 ps after the clock tree, -233.4 ps global route
+     - -14.86 ns placed, -28.3 ns after the clock tree, -85.9 ns global route
+     - -34.4 ps after the clock tree, -40.7 ps global route
+     - 0
+     - not run
+     - not recorded
+   * - run U (``run_v.rst``)
+     - 7d935ff, ``make signoff``, 8 threads
+     - placement, failed (GPL-0307)
+     - none
+     - none
+     - none
+     - not reached
+     - not run
+     - not recorded
+   * - run V (``run_v.rst``)
+     - dca6b7a, ``make signoff``, 8 threads
+     - sign-off
+     - -87.1 ps placed, -86.2 ps after the clock tree, -110.8 ps global route, -150.0 ps sign-off
+     - -0.37 ns placed, -6.66 ns after the clock tree, -38.97 ns global route
+     - -30.3 ps after the clock tree, -29.3 ps global route, -6.6 ps at SS and -27.8 ps at FF sign-off
+     - 0
+     - none in the judged rules, 84 of 416 windows
+     - 14,028 um2 at sign-off
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
