@@ -241,6 +241,15 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 0
      - none in the judged rules, 84 of 416 windows
      - 14,028 um2 at sign-off
+   * - probe W (``run_v.rst``)
+     - the ECO stage of ``flow-eco`` on run V's routed database, outside ``make``, 8 threads
+     - ECO repair; its detailed route stopped (DRT-1231)
+     - -150.0 ps routed, -99.0 ps after the repair (estimates for the repaired cells)
+     - -46.8 ns routed, -7.9 ns after the repair
+     - -27.8 ps at FF routed, -10.0 ps after the repair
+     - 0
+     - not run
+     - not recorded
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 

@@ -235,13 +235,25 @@ The worst setup path at SS runs from the packer's landing select to the AXI writ
 
 CI (``.ci/run`` in a clean clone of dca6b7a with an empty home, ``FLOW_THREADS=4``) passed in 64.5 minutes, beside this run. At 7d935ff it had failed in placement like run U.
 
+Probe W: the ECO stage on run V's routed database
+-------------------------------------------------
+
+The ECO stage of the branch ``flow-eco`` (``flow/pnr/eco.tcl``, rebased onto 7d935ff) ran outside ``make`` on a copy of run V's ``5_route.odb``, by ``openroad -threads 8``. A first attempt at 4 threads, beside run V's sign-off, was stopped by the probe's own memory guard (under 6 GB available) in its detailed route. The second, alone on the machine::
+
+    [INFO FLW-0061] routed: worst setup slack -150.0 ps, total -46817.5 ps, 1802 endpoints; worst hold slack -6.6 ps at SS, -27.8 ps at FF, 27 endpoints
+    [INFO FLW-0062] repair: 490 cells added, 1173 resized
+    [INFO FLW-0065] 3497 nets to route
+    [ERROR DRT-1231] Pin front.payload_queue.head.landing_data\[98\]_reg/SE does not have access point
+
+Its setup repair on the extracted parasitics (sizing, pin and threshold swaps only) took the worst setup slack from -150.0 to -99.0 ps and the failing endpoints from 1,802 to 686 (their total from -46.8 to -7.9 ns), and its hold repair, which aims at 8 ps of margin, the worst hold from -27.8 to -10.0 ps with 490 hold buffers. The incremental detailed route of the 3,497 changed nets then stopped after 14 minutes on ``DRT-1231``, at 38.7 GB, on the scan-enable pin of a payload queue register. The stage needs to destroy the wires of the nets at such pins as well and route again; it stays on its branch. The figures after the repair are the repair's own, on the extracted parasitics with the changed cells not yet routed.
+
 Diagnosis and next steps
 ------------------------
 
 The room over the header cache removed the congestion that run N's tree stage created: the tree stage legalizes within its window, hold repair finishes, global route has no overflow, and detailed route converges in its four rounds. What remains is small and mostly local:
 
-- setup at SS: 1,636 endpoints, worst -150 ps, from the packer's landing select and the payload queue's head. The route stage repairs nothing on the route's parasitics; the ECO stage (branch ``flow-eco``) is the planned repair, below
+- setup at SS: 1,636 endpoints, worst -150 ps, from the packer's landing select and the payload queue's head. The route stage repairs nothing on the route's parasitics; the ECO stage (branch ``flow-eco``, probe W) repaired setup to -99.0 ps and hold to -10.0 ps on run V's extracted parasitics, and needs its incremental route to survive ``DRT-1231`` before it joins ``make``
 - hold at the owner records' write data and ``rst_n`` removal in shift: a few endpoints, for the same ECO stage and a look at the removal path's constraint
-- ``scan_out[8]``: the placement stage should release the bus nets while it buffers a scan port that ends on a stage register, or the stitcher should not end a chain there
+- ``scan_out[8]``: the branch ``scan-port-buffer`` releases the bus nets while the placement stage buffers the scan ports. Its placement stage on run V's scan netlist at 4 threads put all 24 scan ports on a buffer of their own (run V's placement: ``scan_out[8]`` on the register's QN and its stage inverter), with the same placed slack (-87.1 ps, TNS -0.37 ns). It waits for CI before it is merged
 - the 64 routing violations and 5 shorts: a few rounds more of detailed route, or the ECO's route
 - the outline moves with each netlist; it has to be fixed before the final RTL's re-close

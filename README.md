@@ -59,10 +59,10 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 
 - the cell count is 67.9% over the 48,000 estimate, so the placer raises its density from 0.55 to 0.70
-- timing: setup -0.150 ns at SS (1,636 endpoints), hold -0.007 to -0.028 ns at the owner records' write data, and `rst_n` removal -0.051 ns in shift at sign-off in run V. The route stage does not repair on the route's parasitics, and no ECO stage in `make` repairs the routed database yet: the stage on the branch `flow-eco` repaired run V's database on its extracted parasitics (setup -150.0 ps, hold -27.8 ps at FF) with 490 cells added and 1,173 resized, and its incremental route was stopped by a memory guard while sign-off ran beside it (`runs/run_v.rst`)
+- timing: setup -0.150 ns at SS (1,636 endpoints), hold -0.007 to -0.028 ns at the owner records' write data, and `rst_n` removal -0.051 ns in shift at sign-off in run V. The route stage does not repair on the route's parasitics, and no ECO stage in `make` repairs the routed database yet: the stage on the branch `flow-eco` (probe W, `runs/run_v.rst`) repaired run V's database on its extracted parasitics from -150.0 to -99.0 ps of setup (686 endpoints against 1,802) and from -27.8 to -10.0 ps of hold at FF, with 490 hold buffers and 1,173 cells resized (figures before the changed nets were routed), and its incremental detailed route then stopped on `DRT-1231` (a pin without an access point)
 - routing: 79 violations after detailed route, 64 rule violations and 5 shorts at sign-off, which LVS sees as 5 shorts
 - clock slew 98.9 ps at TT on 46 pins against 60 ps, and port-register skew 0.066 ns on 3 port registers; 13 pins over the slew limit at SS
-- `scan_out[8]` meets its chain's last flop without a port buffer: chain 8 ends on an `l2rtn` stage register, whose net the placement stage holds while it buffers the scan ports
+- `scan_out[8]` meets its chain's last flop without a port buffer: chain 8 ends on an `l2rtn` stage register, whose net the placement stage held while it buffered the scan ports. The fix (the bus released for that buffering) is on the branch `scan-port-buffer`: on run V's scan netlist at 4 threads it puts all 24 scan ports on a buffer of their own with the same placed slack, but it is not merged, since CI could not run on it before this record
 - the floorplan stage sizes the outline from each netlist's cell area, so the outline moved from 250.560 x 156.600 um (run N) to 250.992 x 156.870 um with the allocator change; it has to be fixed before the final RTL is closed in the same outline
 - design review R3-4: at most 16 of the packer's 32 superblock records are in use at once
 - the RTL changes named in *RTL freeze* for the packer's landing select and the clock-gate enables remain open: run V's worst setup path at SS runs from the landing select (`front.packer.landing_macro[1]`) to the AXI write data
