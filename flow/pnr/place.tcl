@@ -179,7 +179,12 @@ foreach bterm [$block getBTerms] {
     if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} continue
     if {[$bterm getNet] ne "NULL"} { lappend other_nets [$bterm getNet] }
 }
+# A chain may end on an l2rtn stage register, whose output net is one of the
+# held bus nets: run V's scan_out[8] stood on such a net without a buffer
+# (sign-off's port_buffers). The bus is released for this buffering, which
+# touches only the scan ports' nets, since every other port's net is held.
 foreach net $other_nets { $net setDoNotTouch 1 }
+hold_bus 0
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 foreach net $other_nets { $net setDoNotTouch 0 }
 hold_bus 1
