@@ -349,9 +349,8 @@ module fce_packer
 
   // packing ring, beat b in macro b % 4 at row b / 4
   logic [255:0] ring_macro_data [4];
-  logic [255:0] ring_landing [4];
+  logic [255:0] ring_landing;
   logic [1:0]   read_macro;
-  logic [1:0]   landing_macro;
 
   for (genvar m = 0; m < 4; m++) begin : g_ring
     logic read_here;
@@ -368,17 +367,15 @@ module fce_packer
         .write_data   (write_beat[write_first]),
         .read_data    (ring_macro_data[m])
     );
-
-    always_ff @(posedge clk)
-      ring_landing[m] <= ring_macro_data[m];
   end
 
+  // the read lands behind the macro select, so that the AXI master's data path starts at a register
   always_ff @(posedge clk) begin
     read_macro <= ring_read_index[1:0];
-    landing_macro <= read_macro;
+    ring_landing <= ring_macro_data[read_macro];
   end
 
-  assign ring_read_data = ring_landing[landing_macro];
+  assign ring_read_data = ring_landing;
 
   // superblock records, pushed when the superblock closes on a line
   logic [9:0] superblock_first_beat [SUPERBLOCK_RECORDS];
