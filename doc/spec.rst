@@ -343,7 +343,7 @@ Outline
 
 Utilization is the synthesized netlist's standard-cell area over the core area outside the macros. The requirements give 48% with the base netlist and about 52% with the final one, which scales with the cell count, and this basis holds for both. The routed figure, with taps, clock tree and hold buffers, is reported beside it. Hold buffers alone on the macros' 2,260 inputs would lift a routed figure to about 55%.
 
-The floorplan stage sizes the core from the synthesized netlist's own standard-cell area by the rule above (48% of the core outside the macros), on whole sites and rows at 1.6:1. The first synthesis at 24 pending-write entries gave 10,789 um2 (77,109 cells) and a die of 247.536 x 154.710 um. Run N's netlist (commit 5c613c8, 11,203 um2) gave 250.560 x 156.600 um. The figures below are those of run V (commit dca6b7a), whose netlist took 11,300 um2, and the floorplan report of every run gives them afresh. The outline therefore still moves with the netlist (see *Status* in the README).
+The outline was sized from the synthesized netlist's own standard-cell area by the rule above (48% of the core outside the macros), on whole sites and rows at 1.6:1. The first synthesis at 24 pending-write entries gave 10,789 um2 (77,109 cells) and a die of 247.536 x 154.710 um, and run N's netlist (commit 5c613c8, 11,203 um2) gave 250.560 x 156.600 um. Run V's netlist (commit dca6b7a, 11,300 um2) gave 250.992 x 156.870 um, and the outline stays there for both revisions. The floorplan stage takes it from the flow settings, stops when the core is not whole sites and rows, and warns when the netlist needs more than 48% of it. The table gives run V's figures. The floorplan report of every run gives the utilization afresh.
 
 .. list-table::
    :header-rows: 1

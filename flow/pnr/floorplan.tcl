@@ -55,7 +55,7 @@ read_verilog $::env(FCE_IN)
 link_design $design
 set block [ord::get_db_block]
 
-# outline from the netlist's own cell area
+# standard-cell and macro area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -68,16 +68,18 @@ foreach inst [$block getInsts] {
     }
 }
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
-set core_area [expr {$macro_area + $cell_area / $target_utilization}]
-# the smallest whole number of rows whose 1.6:1 die holds that core area
-set rows [expr {int(sqrt($core_area / $aspect_ratio) / $row_height) - 10}]
-while {1} {
-    set core_height [expr {round($rows * $row_height * 1000) / 1000.0}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
-    set die_width [expr {round(round($aspect_ratio * $die_height / $site_width) * $site_width * 1000) / 1000.0}]
-    set core_width [expr {$die_width - 2 * $core_margin}]
-    if {$core_width * $core_height >= $core_area} break
-    incr rows
+
+# fixed outline, on whole sites and rows
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set sites [expr {$core_width / $site_width}]
+set rows [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    utl::error FLW 8 "core $core_width x $core_height um is not whole sites and rows"
+}
+if {$core_width * $core_height < $macro_area + $cell_area / $target_utilization} {
+    utl::warn FLW 9 [format "the outline holds %.1f um2 of standard cells at %.0f%%, the netlist has %.1f" \
+        [expr {($core_width * $core_height - $macro_area) * $target_utilization}] [expr {100 * $target_utilization}] $cell_area]
 }
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

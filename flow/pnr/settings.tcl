@@ -31,6 +31,10 @@ set site_width 0.054
 set target_utilization 0.48
 set aspect_ratio 1.6
 set core_margin 1.080
+# The outline is run V's, sized by the rule of the specification from its
+# netlist (11,300 um2), and both revisions keep it.
+set die_width 250.992
+set die_height 156.870
 set channel_width 10.0
 # After the tree the header cache logic filled 92 and 95% of the free sites in
 # its two 10 um channels and the queue logic 79% of the queue channel, and 110
