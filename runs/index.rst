@@ -250,6 +250,15 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 0
      - not run
      - not recorded
+   * - run X (``run_x.rst``)
+     - ff87263, ``make signoff``, 8 threads
+     - sign-off
+     - -47.5 ps placed, -125.3 ps after the clock tree, -181.6 ps global route, -165.5 ps sign-off
+     - -0.38 ns placed, -79.94 ns after the clock tree, -230.8 ns global route, -160.9 ns sign-off
+     - -52.9 ps after the clock tree, -64.8 ps global route, -38.9 ps at SS and -60.8 ps at FF sign-off
+     - 0
+     - 3 markers in the judged rules, 84 of 416 windows
+     - 13,743 um2 at sign-off
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
