@@ -259,6 +259,15 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 0
      - 3 markers in the judged rules, 84 of 416 windows
      - 13,743 um2 at sign-off
+   * - run X2 (``run_x.rst``)
+     - 138f3d9 on the branch ``eco-reroute``, ``make signoff`` on run X's stages up to the route, 8 threads
+     - sign-off after the ECO stage
+     - -172.6 ps routed, -147.4 ps after the ECO, -129.2 ps sign-off
+     - -196.2 ns routed, -21.9 ns after the ECO, -16.2 ns sign-off
+     - -60.8 ps at FF routed, -16.4 ps at FF sign-off
+     - 0
+     - 24,103 of V1.M2.EN.2 and others, 84 of 416 windows; 35,264 routing violations at sign-off
+     - 13,773 um2 at sign-off
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 

@@ -109,7 +109,7 @@ Both that and the wider port-register skew (49 registers over at SS against 3) c
 
 The 61 routing violations and 4 shorts are what detailed route left (84 markers after round 3). Two of them make the two DRC markers of ``M4.AUX.3``, at the short of ``VDD`` and ``net9198`` on M4. The ``V6.S.1-2-3`` marker sits at a cut-spacing violation on ``_048445_`` at (29.07, 43.95). Run V drew 84 of the same 416 windows and had no such marker there.
 
-What was not run: the ECO stage, which is not in ``make`` at ff87263, and any timing at the hand-off views' level beyond their writing.
+What was not run in run X: the ECO stage, which is not in ``make`` at ff87263 (see run X2 below), and any timing at the hand-off views' level beyond their writing.
 
 ECO stage on run X's database (run X2)
 --------------------------------------
@@ -126,3 +126,47 @@ Run X2 is ``make signoff`` on that branch, in a build folder holding run X's sta
     [INFO FLW-0066] 88379 nets routed again
 
 The first attempt ran beside run X's sign-off and CI. Its detailed route reached 33.4 GB in its second round, and the kernel's out-of-memory killer stopped it (``eco: failed with status 137 after 2909 s``). The second attempt ran with the machine otherwise free from its detailed route on.
+
+The second attempt took 65 minutes (50 of them in detailed route, peak 34.6 GB) and left 89 violations after round 3 (31,597, 3,791, 2,452, 89), with no antenna violation::
+
+    [INFO FLW-0063] after the ECO: worst setup slack -147.4 ps, total -21882.4 ps, 1215 endpoints; worst hold slack -11.7 ps at SS, -16.4 ps at FF, 8 endpoints
+
+Its final stage then failed in the project's GDS check (``vias: 946912 in the DEF, 1018928 in the GDS``). The check counted a DEF via only after a point, and the route had written stacked vias one after another at one point. Commit 138f3d9 on the branch counts a via after another via too. It gives 1,018,928 for run X2's DEF, and the same counts as before for runs X (1,016,989) and V (1,023,396), which matched their GDS. ``make signoff`` then went on from the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run X
+     - run X2 (ECO)
+   * - setup at SS
+     - -0.165 ns, 2,820 of 40,675 endpoints, 160.9 ns
+     - -0.129 ns, 905 of 40,675 endpoints, 16.2 ns, worst ``axi_awready`` to a clock gate's enable
+   * - hold at SS, TT, FF
+     - -0.039, -0.053, -0.061 ns
+     - -0.012, -0.013, -0.016 ns (1, 3, 8 endpoints), worst at ``passthru.stage[391]_reg/SI`` behind a bus net that the stage holds
+   * - ``rst_n`` removal in shift
+     - -0.110 ns at SS
+     - met
+   * - output setup at SS
+     - -0.005 ns (``cmp_ready``)
+     - -0.016 ns (``cmp_ready``)
+   * - slew at SS
+     - 15 pins
+     - 2 pins (worst 0.346 ns)
+   * - port-register skew at SS, clock slew at TT
+     - 0.090 ns (49), 145.7 ps (130 pins)
+     - 0.088 ns (49), 148.3 ps (130 pins)
+   * - routing at sign-off
+     - 61 violations in 12 rule groups, 4 shorts
+     - 35,264 violations in 25 rule groups (21,197 ``Min_Area`` on M2, 6,252 ``Corner_Spacing`` on M3), 6 shorts
+   * - DRC on 84 of 416 windows, LVS
+     - 3 markers; 4 shorts
+     - 24,103 of ``V1.M2.EN.2`` and 2,108 of ``M3.S.6`` among others; 5 shorts, and 20 M2 shapes of the database missing from the GDS
+   * - verdict
+     - SIGNOFF FAIL, 22 passed
+     - SIGNOFF FAIL, 22 passed (drc failed; routing, lvs, slack, clocks, electrical open)
+
+The repair did what it was meant to: setup endpoints fell from 2,820 to 905 and TNS from 160.9 to 16.2 ns, hold came within 17 ps, and the delay cells closed ``rst_n``'s removal in shift at every corner. The routed database is much worse, though. The router's own count after round 3 was 89, like the route stage's 84, while sign-off's routing check finds 35,264 violations on the database and the kit's DRC 24,103 M2 enclosures of V1. The shapes that the router adds to meet minimum area and via enclosure are the likely loss, between the router's last round and the database that the stage writes, and the cause is not found yet. The 20 shapes missing from the GDS stand where the final stage's KLayout read reported ``Joining path (or parts of it) because of short-edged begin or end segments`` on M2 (21 such warnings, none in run X).
+
+The ECO stage therefore stays on the branch ``eco-reroute`` and out of ``make`` on main until its routed database is as clean as the route stage's. CI passed at a6e037f (61.0 min) and at 138f3d9 (51.7 min) on that branch.

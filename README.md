@@ -60,7 +60,7 @@ Closed:
 Open, each in `signoff/pending` with its figure:
 
 - the cell count is 66.9% over the 48,000 estimate, so the placer raises its density from 0.55 to 0.70
-- timing: setup -0.165 ns at SS (2,820 endpoints), hold -0.039 to -0.061 ns at the header cache's write data, output setup -0.005 ns on `cmp_ready`, and `rst_n` removal -0.110 ns in shift at sign-off in run X. The two largest setup families are the payload queue's head through the packer's beat rotator, an RTL item, and `cmp_valid` behind a hold buffer that the clock tree stage put on the port's net, into port registers whose clocks arrive before the mean. No ECO stage in `make` repairs the routed database yet (see *ECO stage* below)
+- timing: setup -0.165 ns at SS (2,820 endpoints), hold -0.039 to -0.061 ns at the header cache's write data, output setup -0.005 ns on `cmp_ready`, and `rst_n` removal -0.110 ns in shift at sign-off in run X. The two largest setup families are the payload queue's head through the packer's beat rotator, an RTL item, and `cmp_valid` behind a hold buffer that the clock tree stage put on the port's net, into port registers whose clocks arrive before the mean. No ECO stage in `make` on main repairs the routed database yet (see *ECO stage* below)
 - routing: 84 violations after detailed route, 61 rule violations and 4 shorts at sign-off, which LVS sees as 4 shorts; DRC has 3 markers in the judged rules at two of those violations (run V had none)
 - clock slew 145.7 ps at TT on 130 pins against 60 ps, and port-register skew 0.090 ns at SS on 49 port registers; 15 pins over the slew limit at SS
 - design review R3-4: at most 16 of the packer's 32 superblock records are in use at once
@@ -68,7 +68,7 @@ Open, each in `signoff/pending` with its figure:
 
 ECO stage:
 
-- The branch `eco-reroute` puts an ECO stage into `make` between detailed route and final: slew, setup (sizing and threshold swaps) and hold repair on the extracted parasitics of the routed database, two delay cells in front of the reset synchronizer for `rst_n`'s removal in shift, legalization of the changed cells only, and a detailed route of every signal net from its guides. Probe W (`runs/run_v.rst`) had shown that a detailed route which keeps the old wires fails (`DRT-1231`). On run X's database the stage repaired setup from -172.6 to -138.3 ps and hold at FF from -60.8 to -18.3 ps before its route (`runs/run_x.rst`). It needs about 34 GB in its detailed route, and a first attempt beside run X's sign-off was stopped by the kernel's out-of-memory killer.
+- The branch `eco-reroute` puts an ECO stage into `make` between detailed route and final: slew, setup (sizing and threshold swaps) and hold repair on the extracted parasitics of the routed database, two delay cells in front of the reset synchronizer for `rst_n`'s removal in shift, legalization of the changed cells only, and a detailed route of every signal net from its guides (probe W had shown that a route which keeps the old wires fails with `DRT-1231`). Run X2 (`runs/run_x.rst`), `make signoff` at 138f3d9 on run X's stages up to the route, gave setup -0.129 ns at SS on 905 endpoints (run X -0.165 ns on 2,820), hold -0.012 to -0.016 ns, and `rst_n`'s removal met. Its routed database, though, has 35,264 routing violations at sign-off against the router's own 89, and 24,103 V1 enclosure markers in DRC, with the cause not found, so the stage is not in `make` on main. The stage needs about 35 GB in its detailed route, so it must run alone.
 
 Limits of the project's own checks:
 
