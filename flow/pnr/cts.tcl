@@ -121,8 +121,13 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 # Slew and capacitance are repaired here, on placement estimates, with the bus
 # still held. In run H the route stage repaired them on global-route
 # parasitics (1,887 buffers), and the whole route that their legalization
-# called for overflowed 14,461 times against 4,889 before it.
+# called for overflowed 14,461 times against 4,889 before it. The scan
+# enable and test mode are released for it: the clock gates split above share
+# the scan enable's nets, and held at 0 those nets were left with 0.64 ns of
+# slew at 767 SE pins (run Y, 209 pins over the limit at sign-off).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach net $l2rtn_nets {
     $net setDoNotTouch 0
 }

@@ -4,11 +4,13 @@ source flow/pnr/corners.tcl
 read_kit 0
 read_db $::env(FCE_IN)
 
-# Detailed route ends after its round 3 (four rounds, 67 minutes on 8 threads
-# in run E), so that one session reaches the GDS and sign-off while global
-# route still overflows. Violations left after them stand for sign-off's
-# routing and DRC checks.
-set route_iterations 3
+# Detailed route ran only to its round 3 while global route overflowed (run
+# E), so that one session reached sign-off. Since global route has no
+# overflow the cut left 84 to 88 violations (runs X and Y, from 2,488 after
+# round 2), which sign-off counted as routing violations, shorts and LVS
+# shorts. The rounds after the third work only where markers stand, so the
+# route goes on to round 20 or to no violation, whichever comes first.
+set route_iterations 20
 
 # the kit has no antenna diode, so only jumpers can repair
 set_routing_layers -signal $signal_layers

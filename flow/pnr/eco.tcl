@@ -73,11 +73,6 @@ foreach net [$block getNets] {
     dict set connected [$net getName] [net_pins $net]
 }
 
-# the bus keeps its corridor wires, as in the clock tree stage
-set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
-foreach net $l2rtn_nets {
-    $net setDoNotTouch 1
-}
 
 # Incremental global route is opened before the repair, so that the nets
 # the repair and the legalization change get new guides when it closes.
@@ -90,8 +85,23 @@ set_routing_layers -signal $signal_layers
 routing_adjustments
 global_route -start_incremental -allow_congestion -congestion_iterations $eco_congestion_iterations
 
-# slew and capacitance first, on the routed wires
+# Slew and capacitance first, on the routed wires. The scan enable is
+# released from its case analysis for this repair, as in placement and the
+# tree stage: held at 0, its nets are not repaired, and in run Y the clock
+# gates that the tree stage split (767) left its nets with 0.64 ns of slew at
+# their SE pins (209 pins over the limit at sign-off).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The bus keeps its corridor wires through timing repair, as in the clock
+# tree stage. Slew repair above may buffer a bus net between the two stages,
+# which moves no cycle: in run Y two of them reached 0.58 and 0.38 ns at the
+# second stage's D pins, held from every repair since the tree stage.
+set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
+foreach net $l2rtn_nets {
+    $net setDoNotTouch 1
+}
 
 # Setup is repaired by sizing and pin and threshold swaps only. Moves that
 # rebuffer build a net's tree from its global route, and after a hold repair
@@ -306,8 +316,10 @@ report_eco_slack 67 "after the repair, before the route"
 # The router keeps every net that still has wires for its first three
 # rounds and routes only the others among them. It still builds its workers
 # over the whole die, and took 34 GB at 6 threads, as much as a whole route,
-# so it is held to 6 threads to leave the machine's other jobs theirs.
-set eco_route_iterations 3
+# so it is held to 6 threads to leave the machine's other jobs theirs. Like
+# the route stage it goes on past round 3, where only markers' areas are
+# routed again, to round 20 or to no violation.
+set eco_route_iterations 20
 set eco_route_threads 6
 set_thread_count [expr {min($::env(FLOW_THREADS), $eco_route_threads)}]
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -or_seed 1 -verbose 1
