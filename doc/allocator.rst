@@ -254,7 +254,7 @@ Runs and header lines are compared with every entry, but the in-flight bypasses 
 Models
 ------
 
-The write protocol and this pipeline are checked in Murphi by ``make model``, which runs rumur on ``model/murphi/writes.m`` and ``model/murphi/allocator.m``, compiles each verifier with ``-O2 -mcx16`` and fails on any assertion, invariant, unreached cover or deadlock. Both models use the smallest sizes at which requests collide: 2 pending entries, a pool of 4 lines, 2 header line positions, 2 slots, 3 tiles and runs of 1 or 2 lines, so that a run can wrap onto lines that are still pending or not yet sent, and two tiles can share a header line.
+The write protocol and this pipeline are checked in Murphi by ``make model``, which runs rumur on ``model/murphi/writes.m`` and ``model/murphi/allocator.m``, and on the final revision's ``model/murphi/planes.m`` (see Final revision). It compiles each verifier with ``-O2 -mcx16``, runs it on one thread, and fails on any assertion, invariant, unreached cover or deadlock, and on a model that has not finished after five minutes. The two models of the base revision use the smallest sizes at which requests collide: 2 pending entries, a pool of 4 lines, 2 header line positions, 2 slots, 3 tiles and runs of 1 or 2 lines, so that a run can wrap onto lines that are still pending or not yet sent, and two tiles can share a header line.
 
 ``allocator.m`` steps the pipeline edge by edge with every table and queue, and cuts each queue to the smallest depth at which it fills with three tiles:
 
@@ -289,15 +289,15 @@ The write protocol and this pipeline are checked in Murphi by ``make model``, wh
    * - model
      - checks
      - states
-     - time (2 threads)
+     - time (one thread)
    * - ``writes.m``, the messages
      - AW, W and B between the block and a fabric that lands writes and answers in any order across IDs, error responses, unknown IDs, pool wrap and release, slots
      - 17,057,630
-     - 172 s
+     - 265 s
    * - ``allocator.m``, the pipeline
      - the run path, drain, header path, header cache bank, write launch, write-job queue and B path above, edge by edge
      - 9,162,983
-     - 154 s
+     - 252 s
 
 Both check ownership (no AW to a line with a pending write, no run over an unsent or pending line, one owner per slot), data (when every tile is done, each pool line holds the tile that was last granted it and each header line the latest tile at that position) and order (no header line before every payload response of its tile, header lines in tile order), and both check for deadlock. In ``writes.m`` every receiver switches on its own state and any message that the state does not expect is an error, and a state from which no tile can finish is a deadlock because the run restarts once every tile is done. In ``allocator.m`` a clock edge is always possible, so a watchdog fails when eight edges pass without progress while the pool is fully released, the W channel fetches and the fabric holds no write. Eight edges allow for a run whose PL read ``release`` just before a commit, which is granted on the seventh edge after the commit. Its header lines carry the tile that the header cache row held when the W channel fetched it, so a slot that is written or taken again too early shows in the data check. Its cover properties show that an entry is reused three edges after its response (a state from which that follows), that ``head`` advances on two edges in a row, that a fully cleared tile takes a slot while an older header waits, that a run is replayed for the drain limit, that the bypass queue fills, that a grant waits for a full run queue, and that HS waits for the request queue.
 
@@ -458,14 +458,110 @@ Where plane requests meet inside the allocator
 Models
 ~~~~~~
 
-Since the allocator does not change, the models keep their sizes, their tables and their state. A 4x tile with a payload is, to the allocator, a group of consecutive tiles with runs at the header lines ``4t`` to ``4t + 3``, and a fully cleared 4x tile is a fully cleared tile at line ``4t``. The models stand for such a group by two consecutive tiles with runs at the header lines ``POOL`` and ``POOL + 1``, and for the fully cleared 4x tile by a fully cleared tile at ``POOL``. The arrival rule already creates every such sequence, so the final revision adds these covers and no new variable, and the state counts and times stay those of the table above:
+``planes.m`` checks plane tiles, and ``writes.m`` and ``allocator.m`` stay as they are for the base revision. It works at the level of ``writes.m``, one step for each grant, line write, header write and response, with a fabric that takes each write's AW and W in launch order and answers in any order across IDs. To that level it adds what plane tiles need: tiles of several allocation entries, in which the first entry takes the slot and the last one lets the header line go, the planes of a 4x tile one after the other with run sizes of their own, the slot ring of ``allocator.m``, which retires in order behind its ``done`` bits, and header data that is read from the slot's header cache row when the fabric takes the write. A unit below is a one-sample tile or one plane of a 4x tile. Each size is the smallest at which the requests listed under "Where plane requests meet inside the allocator" collide.
 
-- a plane waits at GR for a slot while the earlier plane of its group holds one (a one-sample tile in slot 0, plane 0 in slot 1, plane 1 replayed)
-- a plane's run is replayed for ``fits_release`` or ``fits_drain`` while the earlier plane's run is granted
-- plane 0's header line is launched while plane 1 waits at GR
-- the header line of a fully cleared tile at ``POOL`` waits at HD for the pending line of plane 0 of the group before it
-- a one-sample tile's header line at ``POOL + 1`` waits at HD for the pending line of plane 1
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
 
-Two planes are the smallest number at which a plane waits for another plane of its own tile, for a slot, for pool lines or for the drain limit. Planes 2 and 3 add nothing that the allocator can tell apart, since a plane's order among the planes is its order among the tiles. Three tiles allow a group of two planes and a third tile at one of its lines, and two slots let the second plane or the third tile find no slot. The invariants of the models already state the rules of the final revision for plane tiles: no AW to a line with a pending write, one owner for each slot, no header line before every payload response of its own plane, header lines in tile order, and each header line ending with the latest tile that wrote it. The models do not check that the lines of one group reach memory in plane order, because the fabric may answer the four lines in any order, and the interface specification promises only the order of their AW transfers. A cover that is not reached, or a counterexample, when the models run with these covers is a fault of the final revision's plan. It goes into the table of findings above with the rule it breaks, and into the bench as a case.
+   * - quantity
+     - RTL
+     - ``planes.m``
+     - smallest because
+   * - tiles
+     - any
+     - 2, each one-sample or 4x
+     - an older tile ahead of a 4x tile gives three units that need slots, and two 4x tiles at one position rewrite both plane lines
+   * - planes of a 4x tile
+     - 4
+     - 2
+     - a plane can wait for an earlier plane of its own tile only from two planes on. Planes 2 and 3 follow plane 1 as plane 1 follows plane 0, since a plane's order among the planes is its order among the units
+   * - entries of a unit
+     - 4
+     - 2, one entry for a fully cleared tile
+     - the entry that takes the slot and the entry after which the header line may go are different only from two entries on, and a stall can then fall inside a plane
+   * - lines of a run
+     - 1 to 32
+     - 0 to 2, 0 for a fully cleared superblock
+     - a run of 1 line never wraps past a skipped line, and a run of 2 lines at line 3 does
+   * - pool lines
+     - ``pool_size``
+     - 4
+     - the smallest pool in which a run of 2 lines that wraps past a skipped line can be granted, since it consumes 3 lines and one line always stays unused. Plane 1's run of superblock 0 then lands on lines of plane 0's run of the same superblock
+   * - slots
+     - 256
+     - 2
+     - an older tile and plane 0 hold both, so plane 1's grant meets the older tile's header line
+   * - pending-write entries
+     - 26
+     - 2
+     - a header line can meet a pending payload write of its plane, and two writes can be in flight over one line
+   * - header lines
+     - 4 a 4x tile
+     - 2
+     - the lines of planes 0 and 1 at one tile position, where a one-sample tile or a fully cleared tile can take either
 
-``writes.m`` checks the messages between the block and the fabric, which are the same for plane tiles, and it is not changed.
+``planes.m`` has 3,867,090 states and runs in 122 s on one thread with 237 MB. Its invariants, and the change to a copy of the model that makes each of them fail, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - invariant
+     - fails when
+   * - a line has one run or write in flight
+     - the drain limit is removed (plane 1's run of superblock 0 is granted over plane 0's unsent line), or the run compare with the table is removed (over plane 0's pending line)
+   * - free and live slots never overlap
+     - a slot returns to the free count at its own header response, out of ring order
+   * - a slot returns only after its write responses
+     - ``done`` is set when the header line is launched
+   * - a plane holds its slot from its first grant
+     - the slot is taken by the plane's last entry
+   * - a header line follows every payload response of its own plane
+     - the header line waits only for the entries granted so far
+   * - a stall holds the next plane upstream
+     - a grant does not clear ``STATUS.POOL_STALL``
+   * - memory ends with the latest unit and every payload
+     - ``done`` is set at the header launch and the two slot invariants above are removed, so a fully cleared tile takes plane 0's slot again and plane 0's header line is written with that tile's header
+
+The assertions and fabric errors of ``writes.m`` carry over: no line is written while another write to it is pending, no AW reuses an ID in use, and a response to a free entry, a header response without a header write and a payload response after its unit's header line are errors. The model also fails on deadlock, because it starts again once every unit is done. Its covers show a plane waiting for a slot held by an older tile's pending header line, plane runs of one superblock both in flight, a stall inside a plane after its first entry, plane 0's header line written while plane 1 waits at the grant, and a fully cleared tile waiting for the pending line of an older plane.
+
+The model leaves out the following.
+
+- The pipeline of the run path and the header path, with its speculative placement, compares and replays, is left to ``allocator.m``, in which every tile is one entry.
+- The allocation queue holds one unit, so the next unit enters once every entry of the one before is granted. The RTL's queue holds 8 entries, which changes when a unit enters but not the order of grants.
+- A slot retires in the step of its response, not three edges later, and the fabric takes AW and W together. Error responses and unknown IDs are left to ``writes.m``.
+- Software moves ``release`` one line at a time up to ``head``, and ``LOAD_HEAD`` is not modelled.
+- A 4x tile has one tile position, and the header line of a one-sample tile is either of its two lines.
+
+The fabric may answer the lines of one 4x tile in any order, so the model does not check that they reach memory in plane order. The interface specification promises only the order of their AW transfers.
+
+Bench cases of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every counterexample above is a case for the testbench, which checks memory against its reference model and that no AW goes to a line with a pending write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - expected
+   * - plane runs of one superblock
+     - a 4x tile whose superblocks 0 and 1 take 2 lines each in plane 0 on a pool of 4 lines, ``release`` committed up to ``HEAD`` after the first run, and plane 1's one-line run of superblock 0, once before plane 0's lines are launched and once with their responses held
+     - plane 1's run waits until plane 0's lines at its place are sent and have their responses
+   * - plane header responses out of order
+     - a 4x tile with one partly cleared superblock and one line a plane, with plane 1's header response given before plane 0's, and a tile behind it that needs a slot
+     - the tile behind waits for plane 0's header response, and plane 0's line holds plane 0's headers
+   * - slot taken again before the header data read
+     - the 4x tile of the case above, then a fully cleared one-sample tile at plane 1's header line, with ``axi_wready`` low after the AW of plane 0's header line
+     - the fully cleared tile takes a slot only after plane 0's header response, and plane 0's line holds plane 0's headers
+   * - slot of a plane whose superblock 0 is fully cleared
+     - every slot held by header lines whose responses are held back, then a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared
+     - ``STATUS.POOL_STALL`` set before superblock 0's entry is granted, and every plane line carrying superblock 0's sample-uniform header
+   * - header line after a plane's last entry
+     - a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared, with superblock 1's run held at the grant by a pool stall
+     - no AW of the plane's header line before superblock 1's run is granted and its lines have their responses
+   * - stall inside a plane
+     - a 4x tile with two runs of 2 lines in plane 0 on a pool of 4 lines, ``release`` at the pool start and then committed one line at a time
+     - ``STATUS.POOL_STALL`` set while superblock 1's run waits, cleared by its grant, and ``EVENTS.POOL_EMPTY`` raised once
