@@ -254,7 +254,7 @@ Runs and header lines are compared with every entry, but the in-flight bypasses 
 Models
 ------
 
-The write protocol and this pipeline are checked in Murphi by ``make model``, which runs rumur on ``model/murphi/writes.m`` and ``model/murphi/allocator.m``, and on the final revision's ``model/murphi/planes.m`` (see Final revision). It compiles each verifier with ``-O2 -mcx16``, runs it on one thread, and fails on any assertion, invariant, unreached cover or deadlock, and on a model that has not finished after five minutes. The two models of the base revision use the smallest sizes at which requests collide: 2 pending entries, a pool of 4 lines, 2 header line positions, 2 slots, 3 tiles and runs of 1 or 2 lines, so that a run can wrap onto lines that are still pending or not yet sent, and two tiles can share a header line.
+The write protocol and this pipeline are checked in Murphi by ``make model``, which runs rumur on ``model/murphi/writes.m`` and ``model/murphi/allocator.m``, and on the final revision's ``model/murphi/planes.m`` and ``model/murphi/plane_pipeline.m`` (see Final revision). It compiles each verifier with ``-O2 -mcx16``, runs it on one thread, and fails on any assertion, invariant, unreached cover or deadlock, and on a model that has not finished after five minutes. The two models of the base revision use the smallest sizes at which requests collide: 2 pending entries, a pool of 4 lines, 2 header line positions, 2 slots, 3 tiles and runs of 1 or 2 lines, so that a run can wrap onto lines that are still pending or not yet sent, and two tiles can share a header line.
 
 ``allocator.m`` steps the pipeline edge by edge with every table and queue, and cuts each queue to the smallest depth at which it fills with three tiles:
 
@@ -458,50 +458,90 @@ Where plane requests meet inside the allocator
 Models
 ~~~~~~
 
-``planes.m`` checks plane tiles, and ``writes.m`` and ``allocator.m`` stay as they are for the base revision. It works at the level of ``writes.m``, one step for each grant, line write, header write and response, with a fabric that takes each write's AW and W in launch order and answers in any order across IDs. To that level it adds what plane tiles need: tiles of several allocation entries, in which the first entry takes the slot and the last one lets the header line go, the planes of a 4x tile one after the other with run sizes of their own, the slot ring of ``allocator.m``, which retires in order behind its ``done`` bits, and header data that is read from the slot's header cache row when the fabric takes the write. A unit below is a one-sample tile or one plane of a 4x tile. Each size is the smallest at which the requests listed under "Where plane requests meet inside the allocator" collide.
+Two models check plane tiles, and ``writes.m`` and ``allocator.m`` stay as they are for the base revision. A unit below is a one-sample tile or one plane of a 4x tile, and it has an allocation entry for each superblock, or a single entry for a fully cleared tile. The first entry takes the slot and the header line may go only after the last.
+
+``planes.m`` works at the level of ``writes.m``, one step for each grant, line write, header write and response, with a fabric that takes each write's AW and W in launch order and answers in any order across IDs. To that level it adds units of several entries, the planes of a 4x tile one after the other with run sizes of their own, the slot ring of ``allocator.m``, which retires in order behind its ``done`` bits, and header data that is read from the slot's header cache row when the fabric takes the write.
+
+``plane_pipeline.m`` is ``allocator.m`` with units of several entries in place of one-entry tiles, stepped edge by edge with the same tables, queue depths, stalls and bypasses. Its ``sent`` pointer counts entries, and a slot is before it once the last entry of the slot's unit is. It has one header cache bank for each superblock, each with its own write register, written by the grant of that superblock's entry, or all of them by a fully cleared unit with a slot. HS reads the header line from the lowest bank without a waiting write, and the data read takes all banks. It checks the ``sent`` pointer over a unit that is only partly granted, replays inside a unit and the header data gathered from the banks, which ``allocator.m`` cannot reach with one entry a tile.
+
+Each size is the smallest at which the requests listed under "Where plane requests meet inside the allocator" collide in that model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 54
+   :widths: 18 10 13 13 46
 
    * - quantity
      - RTL
      - ``planes.m``
+     - ``plane_pipeline.m``
      - smallest because
-   * - tiles
+   * - tiles or units
      - any
-     - 2, each one-sample or 4x
-     - an older tile ahead of a 4x tile gives three units that need slots, and two 4x tiles at one position rewrite both plane lines
+     - 2 tiles, each one-sample or 4x
+     - 2 units
+     - ``planes.m``: an older tile ahead of a 4x tile gives three units that need slots, and two 4x tiles at one position rewrite both plane lines. ``plane_pipeline.m``: a unit behind another waits for its slot and can share its header line
    * - planes of a 4x tile
      - 4
      - 2
+     - not told apart from units
      - a plane can wait for an earlier plane of its own tile only from two planes on. Planes 2 and 3 follow plane 1 as plane 1 follows plane 0, since a plane's order among the planes is its order among the units
    * - entries of a unit
      - 4
-     - 2, one entry for a fully cleared tile
+     - 2
+     - 2
      - the entry that takes the slot and the entry after which the header line may go are different only from two entries on, and a stall can then fall inside a plane
    * - lines of a run
      - 1 to 32
-     - 0 to 2, 0 for a fully cleared superblock
-     - a run of 1 line never wraps past a skipped line, and a run of 2 lines at line 3 does
+     - 0 to 2
+     - 0 to 2
+     - a run of 1 line never wraps past a skipped line, and a run of 2 lines at line 3 does. A run of 0 lines stands for a fully cleared superblock
    * - pool lines
      - ``pool_size``
+     - 4
      - 4
      - the smallest pool in which a run of 2 lines that wraps past a skipped line can be granted, since it consumes 3 lines and one line always stays unused. Plane 1's run of superblock 0 then lands on lines of plane 0's run of the same superblock
    * - slots
      - 256
      - 2
-     - an older tile and plane 0 hold both, so plane 1's grant meets the older tile's header line
+     - 1
+     - in ``planes.m`` an older tile and plane 0 hold both, so plane 1's grant meets the older tile's header line. In ``plane_pipeline.m`` one slot does the same for the second of two units
+   * - header cache banks
+     - 4
+     - 1
+     - 2
+     - each entry of a unit writes its own bank, so a bank that no entry of the unit wrote shows in the data read
    * - pending-write entries
      - 26
+     - 2
      - 2
      - a header line can meet a pending payload write of its plane, and two writes can be in flight over one line
    * - header lines
      - 4 a 4x tile
      - 2
+     - 2
      - the lines of planes 0 and 1 at one tile position, where a one-sample tile or a fully cleared tile can take either
 
-``planes.m`` has 3,867,090 states and runs in 122 s on one thread with 237 MB. Its invariants, and the change to a copy of the model that makes each of them fail, are these:
+``plane_pipeline.m`` cuts the queues as ``allocator.m`` does (table under Models above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time (one thread)
+     - memory
+   * - ``planes.m``
+     - 3,867,090
+     - 122 s
+     - 237 MB
+   * - ``plane_pipeline.m``
+     - 3,310,677
+     - 96 s
+     - 298 MB
+
+``plane_pipeline.m`` with 3 units and 2 slots, which would also let a fully cleared unit hold a slot behind an older header, was stopped after 100 s with 4,920,000 states explored and 2.3 million queued, the queue still growing, so that case is left to ``planes.m`` and ``allocator.m``.
+
+The invariants of ``planes.m``, and the change to a copy of the model that makes each of them fail, are these:
 
 .. list-table::
    :header-rows: 1
@@ -524,17 +564,32 @@ Models
    * - memory ends with the latest unit and every payload
      - ``done`` is set at the header launch and the two slot invariants above are removed, so a fully cleared tile takes plane 0's slot again and plane 0's header line is written with that tile's header
 
-The assertions and fabric errors of ``writes.m`` carry over: no line is written while another write to it is pending, no AW reuses an ID in use, and a response to a free entry, a header response without a header write and a payload response after its unit's header line are errors. The model also fails on deadlock, because it starts again once every unit is done. Its covers show a plane waiting for a slot held by an older tile's pending header line, plane runs of one superblock both in flight, a stall inside a plane after its first entry, plane 0's header line written while plane 1 waits at the grant, and a fully cleared tile waiting for the pending line of an older plane.
+``plane_pipeline.m`` keeps the invariants, assertions, watchdog and data check of ``allocator.m``, with the data check taken over units. Its header data read returns the unit only where every bank of the slot holds it. It adds the assertion that no header line has its AW before every entry of its unit is granted and sent, and its covers show ``sent`` stopping at a unit whose last entry is not granted, the last entry of a unit replayed for pool lines, a unit waiting at GR for the slot of an older unit's pending header line, and a fully cleared unit waiting there for the slot while an older header waits.
 
-The model leaves out the following.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
 
-- The pipeline of the run path and the header path, with its speculative placement, compares and replays, is left to ``allocator.m``, in which every tile is one entry.
+   * - ``plane_pipeline.m`` check
+     - fails when
+   * - no header line before a payload response of its unit
+     - a slot counts as before ``sent`` once its unit's first entry is: HS takes the slot an edge after the first grant, and the last entry's line takes its table entry after HC has compared
+   * - no header line before every entry of its unit is granted and sent
+     - the same change with the check above removed: the header line's AW goes while the last entry's second line waits in the payload request queue
+   * - memory ends with the latest unit and every payload
+     - every entry writes bank 0, so bank 1 of the slot is never written and the data read finds the banks apart
+
+The assertions and fabric errors of ``writes.m`` carry over into ``planes.m``: no line is written while another write to it is pending, no AW reuses an ID in use, and a response to a free entry, a header response without a header write and a payload response after its unit's header line are errors. The model also fails on deadlock, because it starts again once every unit is done. Its covers show a plane waiting for a slot held by an older tile's pending header line, plane runs of one superblock both in flight, a stall inside a plane after its first entry, plane 0's header line written while plane 1 waits at the grant, and a fully cleared tile waiting for the pending line of an older plane.
+
+``planes.m`` leaves out the following.
+
+- The pipeline of the run path and the header path, with its speculative placement, compares and replays, is left to ``plane_pipeline.m`` and ``allocator.m``.
 - The allocation queue holds one unit, so the next unit enters once every entry of the one before is granted. The RTL's queue holds 8 entries, which changes when a unit enters but not the order of grants.
 - A slot retires in the step of its response, not three edges later, and the fabric takes AW and W together. Error responses and unknown IDs are left to ``writes.m``.
 - Software moves ``release`` one line at a time up to ``head``, and ``LOAD_HEAD`` is not modelled.
 - A 4x tile has one tile position, and the header line of a one-sample tile is either of its two lines.
 
-The fabric may answer the lines of one 4x tile in any order, so the model does not check that they reach memory in plane order. The interface specification promises only the order of their AW transfers.
+``plane_pipeline.m`` leaves out what ``allocator.m`` leaves out, except the superblocks of a tile, and it has two banks where the RTL has four. With one slot, HS never finds a bank's write waiting (a cover of it is not reached), so the choice among the banks is not modelled here either. Neither model checks that the lines of one 4x tile reach memory in plane order, because the fabric may answer them in any order. The interface specification promises only the order of their AW transfers.
 
 Bench cases of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,6 +617,12 @@ Every counterexample above is a case for the testbench, which checks memory agai
    * - header line after a plane's last entry
      - a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared, with superblock 1's run held at the grant by a pool stall
      - no AW of the plane's header line before superblock 1's run is granted and its lines have their responses
+   * - ``sent`` over a partly granted plane
+     - a 4x tile with superblock 0 fully cleared and superblock 1 of one line, and again of two lines, into an empty block with every ready at 1
+     - the plane's header line after every payload B of superblock 1, and its AW after the AW of superblock 1's last line
+   * - header fields from every bank
+     - a fully cleared tile, then a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared at the next tile position
+     - every plane line holding superblock 0's sample-uniform header and superblock 1's plane header
    * - stall inside a plane
      - a 4x tile with two runs of 2 lines in plane 0 on a pool of 4 lines, ``release`` at the pool start and then committed one line at a time
      - ``STATUS.POOL_STALL`` set while superblock 1's run waits, cleared by its grant, and ``EVENTS.POOL_EMPTY`` raised once

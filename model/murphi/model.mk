@@ -2,12 +2,13 @@ MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/murphi
 MODEL_THREADS ?= 1
 MODEL_TIMEOUT := 300
-MODELS := writes allocator planes
+MODELS := writes allocator planes plane_pipeline
 
-# the allocator's clock rule is always enabled, so its own watchdog assertion stands in for rumur's deadlock check
+# the pipelines' clock rule is always enabled, so their own watchdog assertion stands in for rumur's deadlock check
 writes_RUMUR_FLAGS := --deadlock-detection stuttering
 allocator_RUMUR_FLAGS := --deadlock-detection off
 planes_RUMUR_FLAGS := --deadlock-detection stuttering
+plane_pipeline_RUMUR_FLAGS := --deadlock-detection off
 
 .PHONY: model
 model: $(patsubst %,$(MODEL_BUILD)/%.log,$(MODELS))

@@ -65,7 +65,7 @@ Open, each in `signoff/pending` with its figure, or in the review table:
 - clock slew 60.6 ps at TT on 4 pins
 - gatesim: `test=backpressure` on the final netlist from seed 2, whose stall-length requirement the random start did not meet (a bench weakness)
 - design review rows C-1 to C-4 and C-6 (the tree's light leaves, one-sided port windows, stage leaf buffers outside their regions, sizing by delay), R4-14 (n <= 2m fully cleared tiles behind each tile with payload) and F-2 (payloads shorter than a beat below one beat a cycle in both revisions, found by a probe)
-- the final revision (4x-multisample surfaces): plan, review and the Murphi model of its plane slots (`model/murphi/planes.m`, 3,867,090 states in 122 s on one thread) done; RTL patch, bench and runs not started, and the model's counterexamples are bench cases still to be written (*Allocator pipeline*, section "Final revision")
+- the final revision (4x-multisample surfaces): plan, review and the Murphi models of its plane slots and of the allocator pipeline with plane tiles (`model/murphi/planes.m` and `plane_pipeline.m`, 122 s and 100 s on one thread) done; RTL patch, bench and runs not started, and the model's counterexamples are bench cases still to be written (*Allocator pipeline*, section "Final revision")
 
 Limits of the project's own checks:
 
