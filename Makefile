@@ -1,5 +1,8 @@
 FLOW_THREADS ?= 8
-BUILD ?= build/fce
+REVISION ?= base
+BASE_BUILD ?= build/fce
+FINAL_BUILD ?= build/final
+BUILD ?= $(if $(filter final,$(REVISION)),$(FINAL_BUILD),$(BASE_BUILD))
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
 
 export FCE_BUILD := $(BUILD)
@@ -7,6 +10,29 @@ export FCE_SDC := constraints/fce_func.sdc
 export FLOW_THREADS
 ifdef FCE_RTL
 export FCE_RTL
+endif
+
+# The final revision is built from a patched copy of rtl/, tb/ and model/ in
+# its own build folder, and takes every pin from the base revision's final
+# database. Its FCE_ variables are exported only in its own runs, because
+# every stage hashes them and the base revision's stages would run again.
+FINAL_PATCHES ?= eco/final_rtl.patch eco/final_tb.patch
+FINAL_TESTS ?= eco/final_bench_tests.txt
+FINAL_PINS ?= $(BASE_BUILD)/6_final.odb
+ifeq ($(REVISION),final)
+sources := $(BUILD)/src
+rtl_dir := $(sources)/rtl
+export FCE_RTL := $(abspath $(rtl_dir)/fce_pkg.sv \
+    $(sort $(filter-out %/fce_pkg.sv %/fce_clock_gate.sv,$(wildcard $(rtl_dir)/*.sv))))
+export FCE_REVISION := final
+signoff_config := signoff/fce_final.toml
+pdn_in := $(BUILD)/2_1_pins.odb
+pins_stage = $(stage) pins $(pdn_in) $(BUILD)/2_1_floorplan.odb $(FINAL_PINS) flow/pnr/pins.tcl flow/pnr/settings.tcl \
+    -- env FCE_IN=$(BUILD)/2_1_floorplan.odb FCE_PINS=$(FINAL_PINS) FCE_OUT=$(pdn_in) $(openroad) flow/pnr/pins.tcl
+else
+rtl_dir := rtl
+signoff_config := signoff/fce.toml
+pdn_in := $(BUILD)/2_1_floorplan.odb
 endif
 
 stage := flow/run_stage.sh
@@ -25,13 +51,13 @@ orfs_results := $(BUILD)/orfs/results/asap7/fce/base
 orfs_reports := $(BUILD)/orfs/reports/asap7/fce/base
 
 .PHONY: all synth floorplan scan place grt picture_grt picture_route cts route eco final views clock_reports signoff early check ci ci-flow ci-sources clean
-.PHONY: do-synth unit_stat do-unit-stat
+.PHONY: do-synth unit_stat do-unit-stat sources signoff_all
 
 all: grt
 
 # synthesis
 synth:
-	$(stage) synth $(BUILD)/1_synth.v rtl flow/config.mk flow/synth $(FCE_SDC) $(FCE_RTL) \
+	$(stage) synth $(BUILD)/1_synth.v $(rtl_dir) flow/config.mk flow/synth $(FCE_SDC) $(FCE_RTL) \
 	    -- $(MAKE) --no-print-directory do-synth
 
 do-synth:
@@ -47,7 +73,7 @@ orfs_units := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
         WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=units NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(dont_use)' \
         SYNTH_SCRIPT=$(CURDIR)/flow/scripts/unit_stat.tcl
 unit_stat: synth
-	$(stage) unit_stat $(BUILD)/reports/unit_stat.txt rtl flow/config.mk flow/synth flow/scripts/unit_stat.tcl $(FCE_SDC) $(FCE_RTL) \
+	$(stage) unit_stat $(BUILD)/reports/unit_stat.txt $(rtl_dir) flow/config.mk flow/synth flow/scripts/unit_stat.tcl $(FCE_SDC) $(FCE_RTL) \
 	    $(BUILD)/reports/synth_stat.txt $(BUILD)/1_synth.v -- $(MAKE) --no-print-directory do-unit-stat
 
 do-unit-stat:
@@ -59,8 +85,9 @@ do-unit-stat:
 floorplan: synth
 	$(stage) floorplan $(BUILD)/2_1_floorplan.odb $(BUILD)/1_synth.v flow/pnr/floorplan.tcl flow/pnr/settings.tcl \
 	    -- env FCE_IN=$(BUILD)/1_synth.v FCE_OUT=$(BUILD)/2_1_floorplan.odb $(openroad) flow/pnr/floorplan.tcl
-	$(stage) pdn $(BUILD)/2_floorplan.odb $(BUILD)/2_1_floorplan.odb flow/pnr/pdn.tcl flow/pnr/settings.tcl \
-	    -- env FCE_IN=$(BUILD)/2_1_floorplan.odb FCE_OUT=$(BUILD)/2_floorplan.odb $(openroad) flow/pnr/pdn.tcl
+	$(pins_stage)
+	$(stage) pdn $(BUILD)/2_floorplan.odb $(pdn_in) flow/pnr/pdn.tcl flow/pnr/settings.tcl \
+	    -- env FCE_IN=$(pdn_in) FCE_OUT=$(BUILD)/2_floorplan.odb $(openroad) flow/pnr/pdn.tcl
 
 # scan flops in before placement, because the flow's scan_replace crashes on asap7
 scan: floorplan
@@ -119,17 +146,32 @@ final: eco
 	$(stage) final $(BUILD)/6_final.odb $(BUILD)/5_eco.odb flow/pnr/final.tcl flow/pnr/gds.py flow/pnr/settings.tcl \
 	    -- env FCE_IN=$(BUILD)/5_eco.odb FCE_OUT=$(BUILD)/6_final.odb $(openroad) flow/pnr/final.tcl
 
-# hand-off views: SPEF, abstract LEF and SDC, then one Liberty model a corner
+# Hand-off views: SPEF and abstract LEF, then the SDC of each mode and one
+# Liberty model a corner. The kit ships one set of extraction rules
+# (rcx_patterns.rules), so the one SPEF serves every corner.
 view_corners := SS TT FF
+view_modes := func shift
+view_files = $(BUILD)/6_final.gds $(BUILD)/6_final.lef $(view_corners:%=$(BUILD)/6_final_%.lib) $(BUILD)/6_final.v \
+    $(BUILD)/6_final.spef $(view_modes:%=$(BUILD)/6_final_%.sdc)
 views: final
-	$(stage) --refuse '$(unmatched)' views $(BUILD)/6_final.spef $(BUILD)/6_final.odb flow/pnr/views.tcl \
-	    flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
+	$(stage) views $(BUILD)/6_final.spef $(BUILD)/6_final.odb flow/pnr/views.tcl flow/pnr/settings.tcl flow/pnr/corners.tcl \
 	    -- env FCE_IN=$(BUILD)/6_final.odb FCE_OUT=$(BUILD)/6_final.spef $(openroad) flow/pnr/views.tcl
+	for mode in $(view_modes); do \
+	    $(stage) --refuse '$(unmatched)' views_$$mode $(BUILD)/6_final_$$mode.sdc $(BUILD)/6_final.odb \
+	        $(BUILD)/6_final.spef flow/pnr/views.tcl flow/pnr/settings.tcl flow/pnr/corners.tcl constraints/fce_$$mode.sdc \
+	        -- env FCE_IN=$(BUILD)/6_final.odb FCE_SPEF=$(BUILD)/6_final.spef FCE_MODE=$$mode FCE_SDC=constraints/fce_$$mode.sdc \
+	        FCE_OUT=$(BUILD)/6_final_$$mode.sdc $(openroad) flow/pnr/views.tcl || exit 1; \
+	done
 	for corner in $(view_corners); do \
 	    $(stage) --refuse '$(unmatched)' views_$$corner $(BUILD)/6_final_$$corner.lib $(BUILD)/6_final.odb \
 	        $(BUILD)/6_final.spef flow/pnr/views.tcl flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
 	        -- env FCE_IN=$(BUILD)/6_final.odb FCE_SPEF=$(BUILD)/6_final.spef FCE_CORNER=$$corner \
 	        FCE_OUT=$(BUILD)/6_final_$$corner.lib $(openroad) flow/pnr/views.tcl || exit 1; \
+	done
+	@echo "views of $(BUILD):"
+	@for view in $(view_files); do \
+	    test -f $$view || { echo "views: $$view is missing" >&2; exit 1; }; \
+	    echo "    $$view"; \
 	done
 
 # skew and insertion delay at each corner, one session a corner
@@ -149,12 +191,19 @@ signoff: views
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory clock_reports || status=1; \
 	env FCE_IN=$(BUILD)/6_final.odb openroad -no_splash -exit flow/check_floorplan || status=1; \
-	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run $(signoff_config) -j $(SIGNOFF_THREADS) --record || status=1; \
+	exit $$status
+
+# the base revision first, because the final revision takes its pins from it
+signoff_all:
+	status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory final_signoff || status=1; \
 	exit $$status
 
 # constraints and taps against the specification, on the placed database
 early: place
-	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --early $(BUILD)/3_place.odb
+	signoff run $(signoff_config) -j $(SIGNOFF_THREADS) --early $(BUILD)/3_place.odb
 
 # floorplan and scan targets held to the placed design
 check: place
@@ -193,10 +242,30 @@ ci-flow: place
 	exit $$status
 
 ci-sources:
-	signoff run signoff/fce.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run $(signoff_config) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 clean:
 	rm -rf $(BUILD)
+
+# The final revision's targets run the base revision's targets of the same
+# name in its own build folder, on sources that are patched first.
+final_targets := final_synth final_unit_stat final_floorplan final_scan final_place final_grt final_cts final_route \
+    final_eco final_views final_clock_reports final_signoff final_early final_check final_ci-sources
+.PHONY: final_sources $(final_targets)
+$(final_targets): final_%: final_sources
+	$(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) $*
+
+final_sources:
+	$(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) sources
+
+# The patches must apply without fuzz, and a patch that touches anything
+# outside rtl/, tb/ and model/ fails.
+ifeq ($(REVISION),final)
+sources:
+	$(stage) sources $(sources)/design.json rtl tb model design.json flow/scripts/final_sources.py \
+	    $(FINAL_PATCHES) $(FINAL_TESTS) \
+	    -- python3 flow/scripts/final_sources.py $(sources) $(FINAL_PATCHES) --tests $(FINAL_TESTS)
+endif
 
 # zero-delay simulation of netlists
 .PHONY: scan-sim xcheck
@@ -224,7 +293,7 @@ scan-sim: place $(sim)/asap7_cells.v
 	env FCE_IN=$(SCAN_DB) FCE_OUT=$(sim)/scan_shift.v FCE_CHAINS=$(sim)/scan_chains.txt FCE_NETLIST_EDIT=$(SCAN_CASE) \
 	    $(openroad) flow/scripts/scan_netlist.tcl
 	$(iverilog) -s scan_shift_tb -o $(sim)/scan_shift.vvp tests/scan_shift/scan_shift_tb.sv $(sim)/scan_shift.v \
-	    tests/cells/asap7_flops.v $(sim)/asap7_cells.v rtl/macros/*.sv
+	    tests/cells/asap7_flops.v $(sim)/asap7_cells.v $(rtl_dir)/macros/*.sv
 	timeout 600 vvp -n $(sim)/scan_shift.vvp +chains=$(sim)/scan_chains.txt
 
 # no control output unknown after reset, on the synthesized netlist unless
@@ -233,7 +302,7 @@ XCHECK_NETLIST ?= $(BUILD)/1_synth.v
 XCHECK_CASE ?=
 xcheck: synth $(sim)/asap7_cells.v
 	$(iverilog) -s xcheck_tb $(if $(XCHECK_CASE),-s $(basename $(notdir $(XCHECK_CASE)))) -o $(sim)/xcheck.vvp \
-	    tests/xcheck/xcheck_tb.sv $(XCHECK_CASE) $(XCHECK_NETLIST) tests/cells/asap7_flops.v $(sim)/asap7_cells.v rtl/macros/*.sv
+	    tests/xcheck/xcheck_tb.sv $(XCHECK_CASE) $(XCHECK_NETLIST) tests/cells/asap7_flops.v $(sim)/asap7_cells.v $(rtl_dir)/macros/*.sv
 	timeout 300 vvp -n $(sim)/xcheck.vvp
 
 # protocol models

@@ -6,25 +6,34 @@ Lovosice-FCE is delivered as one hard block in ASAP7, 250.992 x 156.870 um (run 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout of the block. The base and final revisions have the same outline, pins and pin order, and one set of LEF and pin data serves both.
+The Makefile builds every view from a clean checkout of the block, ``make views`` for the base revision in ``build/fce`` and ``make final_views`` for the final revision in ``build/final``. Each target ends by listing the files below. None of them is committed. The base and final revisions have the same outline, pins and pin order, and one set of LEF and pin data serves both. The final revision's floorplan takes every pin from the base revision's final database and fixes it there, and its sign-off compares the pins, their order and the outline with that database.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
+     - ``6_final.gds``
      - the routed layout. The SRAMs are the kit's fakeram abstracts, which have no layout of their own.
    * - LEF
+     - ``6_final.lef``
      - outline, pins with their layers and positions, routing obstructions on M1 to M7, and the VDD and VSS pins on M9
    * - Liberty
+     - ``6_final_SS.lib``, ``6_final_TT.lib``, ``6_final_FF.lib``
      - timing model of the block at the SS, TT and FF corners, from the routed layout
    * - netlist
-     - the final Verilog netlist, scan chains included
+     - ``6_final.v``
+     - the final Verilog netlist, scan chains included, without fill, decap and tap cells
    * - SPEF
+     - ``6_final.spef``
      - parasitics extracted from the routed layout
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - ``6_final_func.sdc``, ``6_final_shift.sdc``
+     - the block's constraints for the ``func`` and ``shift`` modes, as read on the built clock tree
+
+The ASAP7 kit has one set of extraction rules and no RC corners, so there is one SPEF, and it goes with all three Liberty corners.
 
 The block is timed with each input driven by a BUFx4_ASAP7_75t_R and each output loaded with 5 fF. The chip must meet the external delays of the specification's section "Timing budgets" at every port, and its drivers and loads must be no weaker or heavier than these.
 

@@ -130,10 +130,18 @@ proc restore_stage_regions {lifted} {
 }
 set lifted_regions [lift_stage_regions]
 
-# coarse placement, then the edge pins move next to their logic
+# coarse placement, then the edge pins move next to their logic. The final
+# revision brings every pin fixed from the base revision, and place_pins
+# aborts on an assertion when no pin is left to place.
 global_placement -skip_io -density $place_density
-apply_pin_constraints
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
+set free_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] ne "FIRM"} { incr free_pins }
+}
+if {$free_pins} {
+    apply_pin_constraints
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.128
+}
 
 # Port buffers go in before the timing-driven placement, which spreads them
 # with their logic: put in after it, 1,363 of them packed the rows along the
