@@ -295,6 +295,24 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 0
      - not run; 43 routing violations at sign-off
      - not recorded
+   * - probe F1 (``final_flow.rst``)
+     - ea8906e, ``make final_place`` on the base RTL under an empty patch, with run Y's pins, 4 threads
+     - placement (probe)
+     - -25.0 ps placed
+     - -0.11 ns placed
+     - not timed
+     - not reached
+     - not run
+     - 12,825 um2 placed
+   * - probe F2 (``final_flow.rst``)
+     - ea8906e, ``make final_place`` with the RTL patch of e6fe812, with run Y's pins, 4 threads
+     - placement (probe)
+     - -34.6 ps placed
+     - -0.17 ns placed
+     - not timed
+     - not reached
+     - not run
+     - 13,023 um2 placed
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
