@@ -1,14 +1,14 @@
 Final revision flow: probes F1 and F2
 =====================================
 
-The final revision's targets were tried through placement at ``FLOW_THREADS=4``, each in a build folder of its own, before the final bench patch existed. Both probes take their pins from run Y's final database, since this checkout had not built the base revision, and run the base bench's list of runs. Probe F1 builds the base RTL of 9c62604 under an empty patch, so it differs from the base flow only in its pins stage. Probe F2 applies the RTL patch of commit e6fe812 (branch ``final-rtl``), which applies without fuzz to the six files it changes.
+The final revision's targets were tried through placement at ``FLOW_THREADS=4``, each in a build folder of its own, before the final bench patch existed. Both probes take their pins from run Y's final database, since this checkout had not built the base revision, and their design file names the base bench's list of runs. Probe F1 builds the base RTL of 9c62604 under an empty patch, so it differs from the base flow only in its pins stage. Probe F2 applies the RTL patch of commit e6fe812 (branch ``final-rtl``), which applies without fuzz to the six files it changes.
 
 Fixed pins
 ----------
 
-The pins stage copies all 2,026 signal pins of the base revision's final database with their shapes and fixes them. The placement stage then placed pins again after its coarse placement, and with no pin left to place ``place_pins`` aborted::
+The pins stage copies all 2,026 signal pins of the base revision's final database with their shapes and fixes them. The placement stage places pins again after its coarse placement. Run by hand on run Y's floorplan with the pins copied, that step's ``place_pins`` found no pin left to place and aborted::
 
-    [INFO PPL-0067] Restrict pins [ axi_awaddr[0] axi_awaddr[10] ... ] to region 0.00u-156.87u at the RIGHT edge.
+    [INFO PPL-0067] Restrict pins [ axi_awaddr[0] axi_awaddr[10] axi_awaddr[11] axi_awaddr[12] axi_awaddr[13] ... ] to region 0.00u-156.87u at the RIGHT edge.
     stl_vector.h:1130: ... Assertion '__n < this->size()' failed.
     Signal 6 received
 
