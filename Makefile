@@ -250,7 +250,8 @@ clean:
 # The final revision's targets run the base revision's targets of the same
 # name in its own build folder, on sources that are patched first.
 final_targets := final_synth final_unit_stat final_floorplan final_scan final_place final_grt final_cts final_route \
-    final_eco final_views final_clock_reports final_signoff final_early final_check final_ci-sources
+    final_eco final_views final_clock_reports final_signoff final_early final_check final_ci-sources final_xcheck \
+    final_scan-sim
 .PHONY: final_sources $(final_targets)
 $(final_targets): final_%: final_sources
 	$(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) $*

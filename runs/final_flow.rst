@@ -63,6 +63,8 @@ The final RTL adds 1,532 cells, 311 flops and 193.6 um2 of standard cells to the
      - 809 s
      - 1,012 s
 
+On probe F2, ``make final_xcheck`` printed ``xcheck: every checked output known after reset`` for the synthesized netlist, and ``make final_scan-sim`` shifted through all 12 chains of the placed database without a wrong bit (``scan shift: all 12 chains pass``).
+
 Probe F2's next worst paths run from ``front.packer.fill[0]_reg`` to the beat rotator's stage register (-9.4 ps) and from the tile queue's head to the packer's tile header lines (-7.9 ps). Probe F1 was repeated at one thread while probe F2 ran, and gave the same cells and slack.
 
 Not run
