@@ -65,7 +65,7 @@ Open, each in `signoff/pending` with its figure, or in the review table:
 - clock slew 60.6 ps at TT on 4 pins
 - gatesim: `test=backpressure` on the final netlist from seed 2, whose stall-length requirement the random start did not meet (a bench weakness)
 - design review rows C-1 to C-4 and C-6 (the tree's light leaves, one-sided port windows, stage leaf buffers outside their regions, sizing by delay), R4-14 (n <= 2m fully cleared tiles behind each tile with payload) and F-2 (payloads shorter than a beat below one beat a cycle in both revisions, found by a probe)
-- the final revision (4x-multisample surfaces): plan and review done; its make targets and sign-off configuration are in place and were tried through placement with its pins taken from run Y (probes F1 and F2, `runs/final_flow.rst`); its synthesized utilization of 48.3% misses the requirements' 52%, as the specification expects; models, RTL patch, bench and runs not landed
+- the final revision (4x-multisample surfaces): plan and review done; its make targets and sign-off configuration are in place and were tried through placement with its pins taken from run Y (probes F1 and F2, `runs/final_flow.rst`); with the RTL patch of e6fe812 its synthesized utilization of 48.3% misses the requirements' 52%, as the specification expects; models, RTL patch, bench and runs not landed
 
 Limits of the project's own checks:
 
