@@ -65,7 +65,7 @@ Open, each in `signoff/pending` with its figure, or in the review table:
 - clock slew 60.6 ps at TT on 4 pins
 - gatesim: `test=backpressure` on the final netlist from seed 2, whose stall-length requirement the random start did not meet (a bench weakness)
 - design review rows C-1 to C-4 and C-6 (the tree's light leaves, one-sided port windows, stage leaf buffers outside their regions, sizing by delay), R4-14 (n <= 2m fully cleared tiles behind each tile with payload) and F-2 (payloads shorter than a beat below one beat a cycle in both revisions, found by a probe)
-- the final revision (4x-multisample surfaces): plan, review and the Murphi models of its plane slots and of the allocator pipeline with plane tiles (`model/murphi/planes.m` and `plane_pipeline.m`, 122 s and 100 s on one thread) done; RTL patch, bench and runs not started, and the model's counterexamples are bench cases still to be written (*Allocator pipeline*, section "Final revision")
+- the final revision (4x-multisample surfaces): plan and review done; the Murphi models of its plane slots and of the allocator pipeline with plane tiles (`model/murphi/planes.m` and `plane_pipeline.m`, 122 s and 100 s on one thread) pass, and their counterexamples are bench cases still to be written (*Allocator pipeline*, section "Final revision"); its make targets and sign-off configuration are in place and were tried through placement with its pins taken from run Y (probes F1 and F2, `runs/final_flow.rst`); with a draft RTL patch its synthesized utilization of 48.3% misses the requirements' 52%, as the specification expects; RTL patch, bench and runs not landed
 
 Limits of the project's own checks:
 
@@ -87,6 +87,8 @@ The test command, which CI runs, is:
 It runs two sides at once. One synthesizes the block, builds the floorplan and power grid, swaps in scan flops, places the design with its chains, and then checks the placed design against the floorplan and scan targets (`flow/check_floorplan`) beside `signoff run --early` on the placed database, at 5 threads. The other runs `signoff run signoff/fce.toml --only lock,design,bench,coverage,mutants` at `-j 10`. Each side prints its time. From a clean clone with an empty HOME, `.ci/run` passed in 1,188 s at 541945e and `make ci` in 1,224 s at 6b0355d, both while run Y's sign-off shared the machine.
 
 Other targets: `make grt` (global route probe), `make picture_grt`, `make picture_route`, `make cts`, `make route`, `make eco`, `make final` (GDS), `make views` (hand-off views), `make scan-sim`, `make xcheck`, `make clock_reports`, `make unit_stat`, `make signoff` (everything from a clean checkout, then `signoff run` and the project's own checks), and `make model` (the Murphi models, outside CI). Each stage writes its database under `build/fce` and is redone only when the content of its inputs changes, the thread count included.
+
+The final revision (4x-multisample surfaces) is built by the same targets with the prefix `final_`, such as `make final_synth`, `make final_place`, `make final_views` and `make final_signoff`, in `build/final`. `make final_sources` copies `rtl/`, `tb/` and `model/` to `build/final/src`, applies `eco/final_rtl.patch` and `eco/final_tb.patch` with `patch -p1` and no fuzz, and writes the design file of those sources with the bench runs of `eco/final_bench_tests.txt`, one a line. The final revision's floorplan takes every pin from the base revision's `build/fce/6_final.odb`, so the base revision must have reached its final stage first. `make signoff_all` runs `make signoff` and then `make final_signoff`. `signoff/fce_final.toml` holds the final revision to the same limits and compares its pins, pin order and outline with the base revision's final database.
 
 Tools
 -----
