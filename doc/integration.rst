@@ -3,12 +3,12 @@ Lovosice-FCE integration
 
 Lovosice-FCE is one hard block in ASAP7, 250.992 x 156.870 um, placed once in the tile writeback path of each shader core. It takes tiles from the tile buffer and the compressor on its west edge, writes compressed tiles to the L2 fabric over an AXI4 write port on its east edge, is configured over AHB-Lite on its north edge, and carries the shader core's L2 read return bus from its north edge to its south edge. Signals use M1 to M7, and M8 and M9 carry power. The behaviour at the ports and in the registers is defined in the interface specification (*Lovosice-FCE interface*), and the floorplan, budgets and power grid behind the figures below are derived in the specification (*Lovosice-FCE specification*).
 
-The block has two revisions. The base revision is the one built and measured so far. The final revision adds 4x-multisample surfaces through encodings that the base revision reserves, and is specified to keep the outline, the port list and every pin, the pass-through latency, the register map and the 26 pending writes. Neither revision is signed off. Measured figures below are from run Y, the last whole run of the base revision, unless another run is named beside them. No run has built the final revision yet, so it has no measured timing, power, IR drop, pin positions or hand-off views.
+The block has two revisions. The base revision is the one built and measured so far. The final revision adds 4x-multisample surfaces through encodings that the base revision reserves, and is specified to keep the outline, the port list and the pins, the pass-through latency, the register map and the 26 pending writes. Neither revision is signed off. Measured figures below are from run Y, the last whole run of the base revision, unless another run is named beside them. No run has built the final revision yet, and it has no measured timing, power, IR drop, pin positions or hand-off views.
 
 Pins
 ----
 
-Every interface has its pins on the edge that faces its neighbour. The floorplan stage places the ``l2rtn`` bus and the four clock and reset pins at positions that it computes from the outline, so these are the same in every build of either revision. The pin placer places every other pin inside the edge and range given below, next to the logic that the pin reaches, once after the floorplan and again after global placement.
+Every interface has its pins on the edge that faces its neighbour. The floorplan stage places the ``l2rtn`` bus and the four clock and reset pins at positions that it computes from the outline, which both revisions share. The pin placer places the other pins inside the edges and ranges given below, next to the logic that the pin reaches, once after the floorplan and again after global placement.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ Every interface has its pins on the edge that faces its neighbour. The floorplan
 
 Pins of the floorplan stage are 0.024 um wide on M5 and 0.032 um on M7, and 0.432 um long. The pin placer keeps 0.128 um between the centres of its pins.
 
-The pin placer keeps each group to its edge, range and layers, but not to an order. The bits of a bus are interleaved with other buses and out of bit order, and a changed netlist or placement moves them. The LEF of a build is therefore the only exact record of its pin positions. The flow does not yet carry the base revision's positions over into another build, so the final revision's positions will be known only from its own LEF, and they must be compared with the base revision's before one abstract is used for both. Run Y placed the groups as follows (die coordinates in um, x on the north edge and y on the west and east edges).
+The pin placer keeps each group to its edge, range and layers, but not to an order. The bits of a bus are interleaved with other buses and out of bit order, and a changed netlist or placement moves them. The LEF of a build is therefore the only exact record of its pin positions. The flow does not yet carry the base revision's positions over into another build. The final revision's positions will therefore be known only from its own LEF, and they must be compared with the base revision's before one abstract is used for both. Run Y placed the groups as follows (die coordinates in um, x on the north edge and y on the west and east edges).
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ The pin placer keeps each group to its edge, range and layers, but not to an ord
      - ``axi_awaddr[39:6]``, ``axi_wstrb`` except bits 14 and 20, ``axi_bresp[0]``, and the constant AW bits ``awlen[0]``, ``awsize[0]``, ``awsize[2]``, ``awburst[0]`` and ``awcache[1]``
      - 0.732 to 9.680
    * - east
-     - ``axi_wdata``, ``axi_wstrb[14]``, ``axi_wstrb[20]`` and ``axi_awcache[0]``, with every handshake, ``axi_awid[4:0]``, ``axi_bid``, ``axi_wlast`` and ``axi_bresp[1]`` between 42.780 and 58.832
+     - ``axi_wdata``, ``axi_wstrb[14]``, ``axi_wstrb[20]`` and ``axi_awcache[0]``, with the handshakes, ``axi_awid[4:0]``, ``axi_bid``, ``axi_wlast`` and ``axi_bresp[1]`` between 42.780 and 58.832
      - 35.536 to 104.988
    * - east
      - ``axi_awaddr[5:0]``, ``axi_awid[5]`` and the other constant AW bits, which are 0
@@ -121,7 +121,7 @@ Clocks and resets
      - 28 ps, 8 ps
      - not in a run record
 
-Both clocks are asynchronous to each other, and every register uses the rising edge. The block has no divider, clock multiplexer or generated clock, and each clock has its own tree from its north pin. The port budgets below count from the mean arrival of the clock at the block's registers, so the parent's tree must deliver ``clk`` to the pin early by the block's insertion delay for the block's registers and the parent's port registers to be clocked together. Sign-off holds the port registers within 47 ps of the mean, and run Y has them within 23.6 ps at SS. Clock jitter and any skew to the pin beyond the block's uncertainties must come out of the parent's external delays.
+Both clocks are asynchronous to each other, and all registers use the rising edge. The block has no divider, clock multiplexer or generated clock, and each clock has a tree of its own from its north pin. The port budgets below count from the mean arrival of the clock at the block's registers. The parent's tree must therefore deliver ``clk`` to the pin earlier by the block's insertion delay, to clock the block's registers together with the parent's port registers. Sign-off holds the port registers within 47 ps of the mean, and run Y has them within 23.6 ps at SS. Clock jitter and any skew to the pin beyond the block's uncertainties must come out of the parent's external delays.
 
 ``rst_n``
 ~~~~~~~~~
@@ -140,19 +140,19 @@ Both clocks are asynchronous to each other, and every register uses the rising e
    * - fourth
      - the first B transfer can be taken
 
-The other ``clk`` flops take the logic's copy as a synchronous reset on every edge at which it is 0, which includes the three edges up to the release, so ``clk`` must run through the release. After the release the domain is unconfigured, and ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken (see Software). The pass-through is not reset. Every path from the ``rst_n`` pin is held to one ``clk`` period inside the block and has no hold check.
+The other ``clk`` flops take the logic's copy as a synchronous reset on the edges at which it is 0, up to and including the third edge, and ``clk`` must therefore run through the release. After the release the domain is unconfigured, and ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken (see Software). The pass-through is not reset. Every path from the ``rst_n`` pin is held to one ``clk`` period inside the block and has no hold check.
 
 ``hresetn``
 ~~~~~~~~~~~
 
-``hresetn`` resets the AHB slave and its registers. The slave uses it directly as a synchronous reset, so ``hclk`` must run while ``hresetn`` is 0, and ``hresetn`` must be released on a rising ``hclk`` edge, as AMBA requires. It is timed as an AHB input with the AHB external delay, and reaches the ``clk`` side of the handshakes through a two-flop synchronizer. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after the release. ``ahb_hreadyout`` is not gated by ``rst_n``, so the slave answers reads while the ``clk`` domain is in reset.
+``hresetn`` resets the AHB slave and its registers. The slave uses it directly as a synchronous reset, and ``hclk`` must run while ``hresetn`` is 0, and ``hresetn`` must be released on a rising ``hclk`` edge, as AMBA requires. It is timed as an AHB input with the AHB external delay, and reaches the ``clk`` side of the handshakes through a two-flop synchronizer. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after the release. ``ahb_hreadyout`` is not gated by ``rst_n``, and the slave answers reads while the ``clk`` domain is in reset.
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
 Port budgets
 ------------
 
-The external delays are the specification's and stand in the locked sign-off limits. Each is the parent's share of the cycle and counts from the mean arrival of the clock at the block's registers. At an input it is the time from that edge to the data's arrival at the pin, and at an output the time from the pin to the parent's next capture edge. The minimum external delay is 0 on every port.
+The external delays are the specification's and stand in the locked sign-off limits. Each is the parent's share of the cycle and counts from the mean arrival of the clock at the block's registers. At an input it is the time from that edge to the data's arrival at the pin, and at an output the time from the pin to the parent's next capture edge. The minimum external delay is 0 on all ports.
 
 .. list-table::
    :header-rows: 1
@@ -206,20 +206,20 @@ The external delays are the specification's and stand in the locked sign-off lim
      - 3,000 (30%)
      - 6,972
 
-The parent must provide the following at every port:
+The parent must provide the following at each port:
 
-- a path from its launching register to each input pin that arrives within the input delay, and a path from each output pin to its capture register that fits in the output delay with its own setup time and skew
+- a path from its launching register to each input pin that arrives within the input delay, and a path from each output pin to its capture register that fits in the output delay with the capture register's setup time and skew
 - input data that does not change before the block's mean clock arrival, and capture registers that meet hold on outputs that can change from that arrival on
 - a driver on each input no weaker than a BUFx4_ASAP7_75t_R with at most 5 fF of load on its side, and at most 5 fF on each output, clock pins included
 
-The block is signed off with exactly these drivers and loads, so the parent places its port buffers or registers at the pins. Every west and east input reaches its first register through a port buffer and a few gates, and none reaches a clock gate's enable, a memory or a register array. Every west and east output that changes leaves a register through a port buffer, with only the reset gate between them on the five gated outputs. The ``l2rtn`` pins meet the stage registers without a port buffer. Hold at the ports was met at SS, TT and FF in run Y. The parent times its side against the Liberty models, which carry the block's side of each path.
+The block is signed off with these drivers and loads, and the parent places its port buffers or registers at the pins to stay within them. Every west and east input reaches its first register through a port buffer and a few gates, and none reaches a clock gate's enable, a memory or a register array. Every west and east output that changes leaves a register through a port buffer, with only the reset gate between them on the five gated outputs. The ``l2rtn`` pins meet the stage registers without a port buffer. Hold at the ports was met at SS, TT and FF in run Y. The parent times its side against the Liberty models, which carry the block's side of each path.
 
 The fabric must answer each write within 49 ``clk`` cycles of its AW transfer for the block to sustain one W beat a cycle, and must accept 26 writes outstanding with IDs 0 to 25 (see Software, section "Write errors").
 
 L2 return bus
 -------------
 
-``l2rtn_out`` is ``l2rtn_in`` delayed by exactly two ``clk`` cycles, bit for bit. The two register stages have no reset and no enable, so the bus passes in every reset state of the block as long as ``clk`` runs. Stage 1 stands in a region just inside the north edge and stage 2 in one just inside the south edge, each across the corridor of die x 107.832 to 143.160 um, and the bus runs between them on M5 and M7. Each stage is a port register of its edge and is timed with the 420 ps external delay. The stages are scanned in bit order, so while ``scan_en`` is 1 they shift scan data and ``l2rtn_out`` carries it. The pins are given in section "L2 return pins".
+``l2rtn_out`` is ``l2rtn_in`` delayed by exactly two ``clk`` cycles, bit for bit. The two register stages have no reset and no enable, and the bus passes in any reset state of the block as long as ``clk`` runs. Stage 1 stands in a region just inside the north edge and stage 2 in one just inside the south edge, each across the corridor of die x 107.832 to 143.160 um, and the bus runs between them on M5 and M7. Each stage is a port register of its edge and is timed with the 420 ps external delay. The stages are scanned in bit order. While ``scan_en`` is 1 they shift scan data, and ``l2rtn_out`` carries it. The pins are given in section "L2 return pins".
 
 Power
 -----
@@ -228,7 +228,7 @@ The VDD and VSS pins are the M9 straps of the block's grid, 2.0 um wide and 7.2 
 
 The block's power at SS on the testbench's workload is 160.3 mW (run Y). It is the standard-cell power of the routed netlist with extracted parasitics, from the cell activity of the workload over its steady window (1,300 to 15,500 ns, after the first 1,024 W beats and before the last 400), plus 3 mW for each of the 18 SRAMs, 54 mW in all. The kit's fakeram views carry no usable power figures, so 3 mW a macro is the specification's basis for both power and IR drop and not a measured value, and the power and IR-drop figures are estimates. The final revision adds no macro. Its power has not been measured.
 
-The static IR drop inside the block is at most 2% of the supply per rail at SS, 12.6 mV of the 0.63 V supply on VDD and on VSS each. Sign-off feeds each rail at the points where the chip's micro-bumps are expected to land on the block's M9 straps, not along every strap, because a grid held at the supply along all its top straps shows almost no drop. The assumed bump map is given in the table below. Each bump's landing pad is taken as 16 um square, so it covers up to three straps of its rail, and sign-off reads each strap under a pad as three feed points 8 um apart, 204 points on each rail. The points are written into the sign-off configuration by ``flow/scripts/power_sources.py``.
+The static IR drop inside the block is at most 2% of the supply per rail at SS, 12.6 mV of the 0.63 V supply on VDD and on VSS each. Sign-off feeds each rail at the points where the chip's micro-bumps are expected to land on the block's M9 straps, not along the whole length of each strap, because a grid held at the supply along all its top straps shows almost no drop. The assumed bump map is given in the table below. Each bump's landing pad is taken as 16 um square and covers up to three straps of its rail. Sign-off reads each strap under a pad as three feed points 8 um apart, 204 points on each rail. The points are written into the sign-off configuration by ``flow/scripts/power_sources.py``.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ The static IR drop inside the block is at most 2% of the supply per rail at SS, 
      - 11, 54.2, 97.4, 140.6
      - 24
 
-The chip's bump map must give the block at least this density of bumps on each rail. Sign-off's IR-drop check passes in run Y, and the last figures in a run record are run X's, 1.80% on VDD and 1.68% on VSS. The drops of the levels add, so the chip's own drop up to the bumps comes on top of the block's 2% and must fit in the rest of the chip's budget.
+The chip's bump map must give the block at least this density of bumps on each rail. Sign-off's IR-drop check passes in run Y, and the last figures in a run record are run X's, 1.80% on VDD and 1.68% on VSS. The drops of the levels add, so the chip's drop up to the bumps comes on top of the block's 2% and must fit in the rest of the chip's budget.
 
 Scan and test
 -------------
@@ -270,12 +270,12 @@ Scan and test
      - input unused, output follows the last flop of the chain
      - chain 11, shifted on ``hclk``
 
-Both clocks run at 10 ns in ``shift``. Each chain holds flops of one clock only and needs no lockup latch. The two synchronizer flops of ``rst_n`` and the three reset copies stay out of the chains. Run Y has 11 ``clk`` chains of 1,651 to 1,652 flops and one ``hclk`` chain of 1,175, so the longest chain takes 1,652 shift cycles, 16.52 us at 100 MHz. A chain may invert between its input and output, because the kit's scan flop has only an inverted output. ``make scan-sim SCAN_DB=build/fce/6_final.odb``, which ``make signoff`` runs, traces every chain of the final database and lists each chain's clock, length and inversion in ``build/fce/sim/scan_chains.txt``. The netlist gives the order of the flops. The constraints time only the ``func`` and ``shift`` modes, and a capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not a mode of its own in them.
+Both clocks run at 10 ns in ``shift``. Each chain holds flops of one clock only and needs no lockup latch. The two synchronizer flops of ``rst_n`` and the three reset copies stay out of the chains. Run Y has 11 ``clk`` chains of 1,651 to 1,652 flops and one ``hclk`` chain of 1,175. The longest chain takes 1,652 shift cycles, 16.52 us at 100 MHz. A chain may invert between its input and output, because the kit's scan flop has only an inverted output. ``make scan-sim SCAN_DB=build/fce/6_final.odb``, which ``make signoff`` runs, traces the chains of the final database and lists each chain's clock, length and inversion in ``build/fce/sim/scan_chains.txt``. The netlist gives the order of the flops. The constraints time only the ``func`` and ``shift`` modes, and a capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not among them.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The files are written under the build folder ``build/fce``, which ``make BUILD=...`` moves. ``make views`` runs every stage before it, and ``make signoff`` builds the views and then runs the checks.
+The Makefile builds all views from a clean checkout. The files are written under the build folder ``build/fce``, which ``make BUILD=...`` moves. ``make views`` runs all stages before it, and ``make signoff`` builds the views and then runs the checks.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ The Makefile builds every view from a clean checkout. The files are written unde
    * - Liberty
      - ``6_final_SS.lib``, ``6_final_TT.lib``, ``6_final_FF.lib``
      - ``views``
-     - timing models (libraries ``fce_ss``, ``fce_tt`` and ``fce_ff``) from the extracted layout, written from the constraints without their driving cell, because the parent drives the clock pins with its own tree
+     - timing models (libraries ``fce_ss``, ``fce_tt`` and ``fce_ff``) from the extracted layout, written from the constraints without their driving cell, because the parent drives the clock pins from its tree
    * - SPEF
      - ``6_final.spef``
      - ``views``
@@ -317,7 +317,7 @@ The Makefile builds every view from a clean checkout. The files are written unde
      - none
      - the ``shift`` constraints, kept in the repository
 
-The parent routes nothing across the block, since the LEF obstructs every layer up to M9. Run Y's views were written by the Makefile's commands on the routed database without the ECO stage, whose route had stopped, and their timing was not checked beyond their writing. The SRAMs have only a typical timing view, derated by 10% in sign-off, so SRAM timing in the views rests on that view. The final revision has no views yet.
+The parent routes nothing across the block, since the LEF obstructs all layers up to M9. Run Y's views were written by the Makefile's commands on the routed database without the ECO stage, whose route had stopped, and their timing was not checked beyond their writing. The SRAMs have only a typical timing view, derated by 10% in sign-off, and SRAM timing in the views rests on that view. The final revision has no views yet.
 
 Software
 --------
@@ -350,7 +350,7 @@ The block does not reclaim pool lines. When the readers of a surface no longer n
 
 A pool stall sets ``STATUS.POOL_STALL`` and the event ``POOL_EMPTY``. A one-sample tile takes at most 128 pool lines, 32 for each superblock. Software that releases only whole tiles, after all of a tile's header lines have their responses, needs a pool of at least 160 lines for one-sample tiles (128 lines of one tile, 31 that a wrap can skip and the line that always stays unused). With a smaller pool such software can wait for ever, and it must release up to ``HEAD`` instead.
 
-A stream of fully cleared tiles behind a tile whose header line waits can take every free slot, because such tiles are granted one a cycle and leave one every two cycles. Allocation then waits for a slot with ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` set, as for a pool stall, and the wait ends as header responses free slots, without software. An interrupt handler for ``POOL_EMPTY`` therefore releases what the readers have finished with and otherwise waits.
+A stream of fully cleared tiles behind a tile whose header line waits can take all free slots, because such tiles are granted one a cycle and leave one every two cycles. Allocation then waits for a slot with ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` set, as for a pool stall, and the wait ends as header responses free slots, without software. An interrupt handler for ``POOL_EMPTY`` therefore releases what the readers have finished with and otherwise waits.
 
 Changing a surface or the pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +393,7 @@ Only then may software change the configuration.
 Software with 4x surfaces
 -------------------------
 
-The final revision accepts 4x tiles, and its registers, ports and the meaning of every field that the base revision uses are unchanged. On a stream of one-sample tiles it behaves at every port as the base revision does, cycle for cycle, so a driver of the base revision runs on it unchanged. No register tells the two revisions apart, and the base revision treats a 4x descriptor as a protocol error, so the driver must be told which revision it runs on. On the west ports a 4x tile takes one of the 64 tiles that the tile buffer may send ahead, and its descriptor must be transferred no later than its first plane 0 beat. The behaviour is defined in the interface specification, section "Final revision: 4x-multisample surfaces".
+The final revision accepts 4x tiles, and its registers, ports and the meaning of the fields that the base revision uses are unchanged. On a stream of one-sample tiles it behaves at the ports as the base revision does, cycle for cycle, and a driver of the base revision runs on it unchanged. No register tells the two revisions apart, and the base revision treats a 4x descriptor as a protocol error, so the driver must be told which revision it runs on. On the west ports a 4x tile takes one of the 64 tiles that the tile buffer may send ahead, and its descriptor must be transferred no later than its first plane 0 beat. The behaviour is defined in the interface specification, section "Final revision: 4x-multisample surfaces".
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +433,9 @@ The final revision accepts 4x tiles, and its registers, ports and the meaning of
 Header area and readers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A surface used for 4x tiles needs four header lines a tile from its header base, and no new register. Like every header line, these must lie outside the pool. A reader of a 4x tile takes line ``header_base + 4t`` first. A superblock whose header there has ``sample_uniform`` at 1 is cleared in all four samples, and its headers in the three following lines are not used. A fully cleared 4x tile writes only that first line and leaves the other three as an older tile wrote them, so a reader must never take those lines for such a superblock. Every other superblock has its plane ``p`` header in line ``4t + p``, each pointing to a run of its own.
+A surface used for 4x tiles needs four header lines a tile from its header base, and no new register. Like all header lines, these must lie outside the pool. A reader of a 4x tile takes line ``header_base + 4t`` first. A superblock whose header there has ``sample_uniform`` at 1 is cleared in all four samples, and its headers in the three following lines are not used. A fully cleared 4x tile writes only that first line and leaves the other three as an older tile wrote them, which a reader must not take for such a superblock. Every other superblock has its plane ``p`` header in line ``4t + p``, each pointing to a separate run.
 
-One-sample and 4x tiles may use one descriptor, but then the line of one-sample tile ``4t + p`` is also plane ``p``'s line of 4x tile ``t``, and the later tile's header is the one that stays. A driver that mixes sample counts therefore gives each its own header area.
+One-sample and 4x tiles may use one descriptor, but then the line of one-sample tile ``4t + p`` is also plane ``p``'s line of 4x tile ``t``, and the later tile's header is the one that stays. A driver that mixes sample counts therefore gives each a separate header area.
 
 Pool and stalls
 ~~~~~~~~~~~~~~~
@@ -447,12 +447,12 @@ A run or slot that waits stops allocation at its plane, with ``STATUS.POOL_STALL
 Configuration
 ~~~~~~~~~~~~~
 
-A 4x tile keeps the configuration that it took at plane 0 for all four planes. A commit is still acknowledged at once, so ``COMMIT_BUSY`` falls as in the base revision, but the pending surface descriptors, ``POOL_BASE``, ``POOL_SIZE`` and ``LOAD_HEAD`` wait for the tile boundary after plane 3. A committed release takes effect at once, also between planes. The procedure of section "Changing a surface or the pool" stays as it is, because ``STATUS.IDLE`` covers all four plane lines.
+A 4x tile keeps the configuration that it took at plane 0 for all four planes. A commit is still acknowledged at once, and ``COMMIT_BUSY`` falls as in the base revision, but the pending surface descriptors, ``POOL_BASE``, ``POOL_SIZE`` and ``LOAD_HEAD`` wait for the tile boundary after plane 3. A committed release takes effect at once, also between planes. The procedure of section "Changing a surface or the pool" stays as it is, because ``STATUS.IDLE`` covers all four plane lines.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
 
-The compressor sends a 4x tile plane by plane. It sends the plane 0 payloads of all uncleared subblocks in subblock order, then those of plane 1, and so on, with ``cmp_plane`` giving the plane of every beat. These are protocol errors in the final revision:
+The compressor sends a 4x tile plane by plane. It sends the plane 0 payloads of all uncleared subblocks in subblock order, then those of plane 1, and so on, with ``cmp_plane`` giving the plane of each beat. These are protocol errors in the final revision:
 
 - detected at the port at ``t + 1``: a descriptor with ``samples`` of 2 or 3 or a nonzero reserved field, ``cmp_bytes`` of 0 or over 32, a beat without ``cmp_eop`` that carries fewer than 32 bytes, a fifth beat of one payload, and a nonzero ``cmp_plane`` while no 4x tile is in flight
 - detected by ``t + D``, with ``D = 5 + A + C`` as the interface specification defines it: a ``cmp_sub`` other than the next uncleared subblock of the current plane, and a ``cmp_plane`` other than the current plane while a 4x tile is in flight
