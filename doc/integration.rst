@@ -50,7 +50,7 @@ Every interface has its pins on the edge that faces its neighbour. The floorplan
      - M4, M6
      - pin placer
 
-Pins of the floorplan stage are 0.024 um wide on M5 and 0.032 um on M7, and 0.432 um long. The pin placer keeps 0.128 um between the centres of its pins.
+Pins of the floorplan stage are 0.024 um wide on M5 and 0.032 um on M7, and 0.432 um long. The pin placer keeps at least 0.128 um between the centres of its pins on one layer.
 
 The pin placer keeps each group to its edge, range and layers, but not to an order. The bits of a bus are interleaved with other buses and out of bit order, and a changed netlist or placement moves them. The LEF of a build is therefore the only exact record of its pin positions. The flow does not yet carry the base revision's positions over into another build. The final revision's positions will therefore be known only from its own LEF, and they must be compared with the base revision's before one abstract is used for both. Run Y placed the groups as follows (die coordinates in um, x on the north edge and y on the west and east edges).
 
