@@ -179,7 +179,7 @@ Each of the following is a protocol error: a beat with ``cmp_plane`` other than 
 Protocol errors
 ---------------
 
-A protocol error sets ``EVENTS.PROTOCOL`` and ``STATUS.HALTED``. Errors of a single beat or descriptor are detected in the port register, one edge after their transfer, and the order and length errors of the compressor stream (a fifth beat included) when the tile sequencer reaches the beat, which can be up to 128 beats later. The edge of detection loads ``tb_ready`` and ``cmp_ready`` with 0, and they stay 0 until ``rst_n`` is asserted, so the last transfer on either west port can take place at that edge. Output already queued may still be written, and no result of the offending tile is defined.
+A protocol error sets ``EVENTS.PROTOCOL`` and ``STATUS.HALTED``. Errors of a single beat or descriptor, and a fifth beat of one payload, are detected in the port register, one edge after their transfer. The order errors of the compressor stream are detected when the tile sequencer reaches the beat, which can be up to 128 beats later. The edge of detection loads ``tb_ready`` and ``cmp_ready`` with 0, and they stay 0 until ``rst_n`` is asserted, so the last transfer on either west port can take place at that edge. Output already queued may still be written, and no result of the offending tile is defined.
 
 A single-beat or descriptor error transferred at edge ``t`` is detected at edge ``t + 1``. With both queues empty before the offending tile and no output stalled, a stream error of a beat transferred at edge ``t`` is detected by edge ``t + D``, with ``D = 5 + A + S + ceil(B / 32)``. Here 5 cycles cover the port register and the payload queue (register file write, read, landing register and head register), ``A`` is the number of beats queued ahead of the beat, ``S`` the number of fully cleared superblocks ahead of it in its tile, and ``B`` the bytes of constant payload ahead of it in its superblock, each taking a cycle a beat.
 

@@ -544,8 +544,8 @@ Pins
    * - north
      - clocks, resets, ``ahb_*``, ``scan_*``, ``test_mode``
      - 145
-     - M5
-     - west of the corridor, ``clk`` nearest to it
+     - M5 for the clocks and resets, M5 and M7 for the others
+     - west of the corridor, ``clk`` nearest to it, the others from 15% of the edge to 6 um short of the corridor
    * - south
      - ``l2rtn_out``
      - 552
@@ -554,13 +554,13 @@ Pins
    * - west
      - ``tb_*``, ``cmp_*``
      - 403
-     - M6
-     - spread over the edge, crossing the queue columns
+     - M4 and M6
+     - anywhere on the edge, next to the logic that each pin reaches
    * - east
      - ``axi_*``
      - 374
      - M4 and M6
-     - beside the south-east band, y 0 to 50
+     - anywhere on the edge, next to the logic that each pin reaches (run Y: mostly y 0 to 105, a few at 153 to 156)
 
 The pin order of ``l2rtn`` is given in the integration notes (*Lovosice-FCE integration*, section "L2 return pins").
 
