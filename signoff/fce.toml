@@ -50,7 +50,7 @@ reason = "every write is one line-aligned 64-byte INCR burst of two full 32-byte
 [[allow]]
 what = "constant_output"
 names = ["axi_awid[5]"]
-reason = "AWID is the pending-write entry number, below 24 at PENDING_ENTRIES = 24, and the port is six bits wide so that 48 entries fit"
+reason = "AWID is the pending-write entry number, below 26 at PENDING_ENTRIES = 26, and the port is six bits wide so that 48 entries fit"
 
 [[allow]]
 what = "constant_output"
