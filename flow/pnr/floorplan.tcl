@@ -119,8 +119,13 @@ set buffer_height [macro_height [lindex $packing_buffers 0]]
 set pair_right [expr {$corridor_right - 2.0}]
 set pair_left [expr {$pair_right - 2 * $buffer_width - $ring_channel_width}]
 set stack_bottom [expr {$y0 + ($core_height - 2 * $buffer_height) / 2}]
+# The upper pair stands four M4 tracks above the lower one. Abutted, the
+# upper macros' lowest pin (rd_out[0], 48 nm above their edge) could only be
+# reached by an M4 wire within spacing of the lower macros' blockage, and run Z's
+# route kept those two violations through round 20.
+set ring_stack_gap 0.192
 facing_pair [lrange $packing_buffers 0 1] $pair_left $stack_bottom $ring_channel_width
-facing_pair [lrange $packing_buffers 2 3] $pair_left [expr {$stack_bottom + $buffer_height}] $ring_channel_width
+facing_pair [lrange $packing_buffers 2 3] $pair_left [expr {$stack_bottom + $buffer_height + $ring_stack_gap}] $ring_channel_width
 
 # header cache: two facing pairs flush with the north-east corner
 set cache_width [macro_width [lindex $header_cache 0]]
