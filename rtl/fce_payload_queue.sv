@@ -62,11 +62,11 @@ module fce_payload_queue (
   logic [2:0] payload_beats;
   logic       plane_bad;
 
-  // an offending beat is queued like any other, because the sequencer halts on the next edge, long before the
-  // beat can reach it
-  // while a 4x tile is in flight the port cannot tell which tile a beat belongs to, and the sequencer checks the plane
+  // while a 4x tile is in flight the port cannot tell which tile a beat belongs to, so the sequencer checks its plane
   assign plane_bad = port_plane != 2'd0 && !multisample_in_flight;
 
+  // an offending beat is queued like any other, because the sequencer halts on the next edge, long before the
+  // beat can reach it
   assign queue_write = port_valid;
   assign port_error = port_valid && (port_bad || plane_bad || payload_beats == 3'd4);
 
