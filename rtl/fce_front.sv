@@ -49,11 +49,8 @@ module fce_front
   logic [23:0] tile_number;
   logic [63:0] tile_clear;
   logic [3:0]  tile_superblock_cleared;
-  logic        tile_multisample;
   logic        tile_take;
   logic        tile_queue_empty;
-  logic [1:0]  multisample_ended;
-  logic        multisample_in_flight;
 
   fce_tile_queue tile_queue (
       .clk                     (clk),
@@ -65,14 +62,11 @@ module fce_front
       .configured              (configured),
       .halt                    (halt),
       .port_error              (tile_port_error),
-      .multisample_ended       (multisample_ended),
-      .multisample_in_flight   (multisample_in_flight),
       .tile_valid              (tile_valid),
       .tile_surface            (tile_surface),
       .tile_number             (tile_number),
       .tile_clear              (tile_clear),
       .tile_superblock_cleared (tile_superblock_cleared),
-      .tile_multisample        (tile_multisample),
       .tile_take               (tile_take),
       .empty                   (tile_queue_empty)
   );
@@ -82,33 +76,30 @@ module fce_front
   logic [255:0] beat_data;
   logic [5:0]   beat_bytes;
   logic [5:0]   beat_sub;
-  logic [1:0]   beat_plane;
   logic         beat_eop;
   logic         beat_take;
   logic         payload_queue_empty;
 
   fce_payload_queue payload_queue (
-      .clk                   (clk),
-      .reset_n               (reset_n),
-      .cmp_valid             (cmp_valid),
-      .cmp_ready             (cmp_ready),
-      .cmp_data              (cmp_data),
-      .cmp_bytes             (cmp_bytes),
-      .cmp_sub               (cmp_sub),
-      .cmp_plane             (cmp_plane),
-      .cmp_eop               (cmp_eop),
-      .configured            (configured),
-      .halt                  (halt),
-      .multisample_in_flight (multisample_in_flight),
-      .port_error            (beat_port_error),
-      .beat_valid            (beat_valid),
-      .beat_data             (beat_data),
-      .beat_bytes            (beat_bytes),
-      .beat_sub              (beat_sub),
-      .beat_plane            (beat_plane),
-      .beat_eop              (beat_eop),
-      .beat_take             (beat_take),
-      .empty                 (payload_queue_empty)
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .cmp_valid  (cmp_valid),
+      .cmp_ready  (cmp_ready),
+      .cmp_data   (cmp_data),
+      .cmp_bytes  (cmp_bytes),
+      .cmp_sub    (cmp_sub),
+      .cmp_plane  (cmp_plane),
+      .cmp_eop    (cmp_eop),
+      .configured (configured),
+      .halt       (halt),
+      .port_error (beat_port_error),
+      .beat_valid (beat_valid),
+      .beat_data  (beat_data),
+      .beat_bytes (beat_bytes),
+      .beat_sub   (beat_sub),
+      .beat_eop   (beat_eop),
+      .beat_take  (beat_take),
+      .empty      (payload_queue_empty)
   );
 
   // sequencer
@@ -133,7 +124,6 @@ module fce_front
   logic [LINE_WIDTH-1:0] record_header_line;
   logic [1:0]            record_format;
   logic [63:0]           record_color;
-  logic                  record_multisample;
   logic                  packer_freeze;
   logic                  packer_pending_low;
   logic                  packer_padding;
@@ -151,14 +141,12 @@ module fce_front
       .tile_number               (tile_number),
       .tile_clear                (tile_clear),
       .tile_superblock_cleared   (tile_superblock_cleared),
-      .tile_multisample          (tile_multisample),
       .tile_take                 (tile_take),
       .tile_queue_empty          (tile_queue_empty),
       .beat_valid                (beat_valid),
       .beat_data                 (beat_data),
       .beat_bytes                (beat_bytes),
       .beat_sub                  (beat_sub),
-      .beat_plane                (beat_plane),
       .beat_eop                  (beat_eop),
       .beat_take                 (beat_take),
       .payload_queue_empty       (payload_queue_empty),
@@ -183,7 +171,6 @@ module fce_front
       .record_header_line        (record_header_line),
       .record_format             (record_format),
       .record_color              (record_color),
-      .record_multisample        (record_multisample),
       .packer_freeze             (packer_freeze),
       .packer_pending_low        (packer_pending_low),
       .packer_padding            (packer_padding),
@@ -191,7 +178,6 @@ module fce_front
       .packer_idle               (packer_idle),
       .tile_port_error           (tile_port_error),
       .beat_port_error           (beat_port_error),
-      .multisample_ended         (multisample_ended),
       .halt                      (halt),
       .halted                    (halted),
       .event_protocol            (event_protocol),
@@ -203,7 +189,6 @@ module fce_front
   logic [63:0] header_color;
   logic [15:0] header_cleared_mask;
   logic        header_all_cleared;
-  logic        header_multisample;
   logic [5:0]  header_lines;
   header_t     header;
 
@@ -216,7 +201,6 @@ module fce_front
       .header_color        (header_color),
       .header_cleared_mask (header_cleared_mask),
       .header_all_cleared  (header_all_cleared),
-      .header_multisample  (header_multisample),
       .header_lines        (header_lines),
       .header              (header)
   );
@@ -242,7 +226,6 @@ module fce_front
       .record_header_line        (record_header_line),
       .record_format             (record_format),
       .record_color              (record_color),
-      .record_multisample        (record_multisample),
       .freeze                    (packer_freeze),
       .pending_low               (packer_pending_low),
       .padding                   (packer_padding),
@@ -252,7 +235,6 @@ module fce_front
       .header_color              (header_color),
       .header_cleared_mask       (header_cleared_mask),
       .header_all_cleared        (header_all_cleared),
-      .header_multisample        (header_multisample),
       .header_lines              (header_lines),
       .header                    (header),
       .sb_valid                  (sb_valid),

@@ -24,7 +24,6 @@ module fce_packer
     input  logic [LINE_WIDTH-1:0] record_header_line,
     input  logic [1:0]            record_format,
     input  logic [63:0]           record_color,
-    input  logic                  record_multisample,
 
     // state to the sequencer
     output logic                  freeze,
@@ -38,7 +37,6 @@ module fce_packer
     output logic [63:0]           header_color,
     output logic [15:0]           header_cleared_mask,
     output logic                  header_all_cleared,
-    output logic                  header_multisample,
     output logic [5:0]            header_lines,
     input  header_t               header,
 
@@ -434,7 +432,6 @@ module fce_packer
   logic [LINE_WIDTH-1:0] tile_header_line [TILE_RECORDS];
   logic [1:0]            tile_format [TILE_RECORDS];
   logic [63:0]           tile_color [TILE_RECORDS];
-  logic                  tile_multisample [TILE_RECORDS];
   logic [2:0]            tile_count;
   logic [1:0]            tile_head;
   logic [1:0]            tile_tail;
@@ -452,7 +449,6 @@ module fce_packer
       tile_header_line[tile_tail] <= record_header_line;
       tile_format[tile_tail] <= record_format;
       tile_color[tile_tail] <= record_color;
-      tile_multisample[tile_tail] <= record_multisample;
     end
 
   always_ff @(posedge clk)
@@ -526,7 +522,6 @@ module fce_packer
   assign header_color = tile_color[tile_head];
   assign header_cleared_mask = tile_clear[tile_head][16*out_index +: 16];
   assign header_all_cleared = !emit_payload;
-  assign header_multisample = tile_multisample[tile_head];
   assign header_lines = emit_payload ? 6'(10'(end_beat - first_beat) >> 1) : 6'd0;
 
   always_ff @(posedge clk)

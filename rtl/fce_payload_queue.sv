@@ -14,7 +14,6 @@ module fce_payload_queue (
     // state that holds the port off
     input  logic         configured,
     input  logic         halt,
-    input  logic         multisample_in_flight,
     output logic         port_error,
 
     // oldest beat, to the sequencer
@@ -22,13 +21,12 @@ module fce_payload_queue (
     output logic [255:0] beat_data,
     output logic [5:0]   beat_bytes,
     output logic [5:0]   beat_sub,
-    output logic [1:0]   beat_plane,
     output logic         beat_eop,
     input  logic         beat_take,
     output logic         empty
 );
 
-  localparam int SIDEBAND = 14;
+  localparam int SIDEBAND = 12;
 
   // Port register, loaded in every cycle so that it stays on the ungated
   // clock. The queue writes its beat one cycle later and keeps room for it.
@@ -37,7 +35,6 @@ module fce_payload_queue (
   logic [255:0] port_data;
   logic [4:0]   port_bytes;
   logic [5:0]   port_sub;
-  logic [1:0]   port_plane;
   logic         port_eop;
 
   always_ff @(posedge clk)
@@ -47,28 +44,24 @@ module fce_payload_queue (
       port_valid <= cmp_valid && cmp_ready;
 
   always_ff @(posedge clk) begin
-    port_bad <= cmp_bytes == 6'd0
+    port_bad <= cmp_plane != 2'd0
+             || cmp_bytes == 6'd0
              || cmp_bytes > 6'd32
              || (!cmp_eop && cmp_bytes != 6'd32);
     port_data <= cmp_data;
     port_bytes <= cmp_bytes[4:0];
     port_sub <= cmp_sub;
-    port_plane <= cmp_plane;
     port_eop <= cmp_eop;
   end
 
   // beat checks, the fifth beat counted here so that the port stops on the next edge
   logic       queue_write;
   logic [2:0] payload_beats;
-  logic       plane_bad;
-
-  // while a 4x tile is in flight the port cannot tell which tile a beat belongs to, so the sequencer checks its plane
-  assign plane_bad = port_plane != 2'd0 && !multisample_in_flight;
 
   // an offending beat is queued like any other, because the sequencer halts on the next edge, long before the
   // beat can reach it
   assign queue_write = port_valid;
-  assign port_error = port_valid && (port_bad || plane_bad || payload_beats == 3'd4);
+  assign port_error = port_valid && (port_bad || payload_beats == 3'd4);
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -124,7 +117,7 @@ module fce_payload_queue (
 
   always_ff @(posedge clk)
     if (queue_write)
-      sideband[write_pointer] <= {port_bytes, port_sub, port_plane, port_eop};
+      sideband[write_pointer] <= {port_bytes, port_sub, port_eop};
 
   // read with the macro so that both reach the landing register together
   always_ff @(posedge clk)
@@ -152,7 +145,7 @@ module fce_payload_queue (
       .holding      (head_holding)
   );
 
-  assign {beat_data, head_bytes, beat_sub, beat_plane, beat_eop} = head_data;
+  assign {beat_data, head_bytes, beat_sub, beat_eop} = head_data;
   assign beat_bytes = {head_bytes == 5'd0, head_bytes};
   assign empty = stored == 8'd0 && !head_holding && !port_valid;
 

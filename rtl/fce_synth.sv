@@ -12,7 +12,6 @@ module fce_synth
     input  logic [63:0] header_color,
     input  logic [15:0] header_cleared_mask,
     input  logic        header_all_cleared,
-    input  logic        header_multisample,
     input  logic [5:0]  header_lines,
     output header_t     header
 );
@@ -39,7 +38,6 @@ module fce_synth
     header.format = header_format;
     header.cleared_mask = header_cleared_mask;
     header.all_cleared = header_all_cleared;
-    header.sample_uniform = header_multisample && header_all_cleared;
     header.lines_minus_one = header_all_cleared ? 5'd0 : lines_minus_one;
   end
 

@@ -15,17 +15,12 @@ module fce_tile_queue
     input  logic        halt,
     output logic        port_error,
 
-    // 4x tiles between the port and the end of their last plane
-    input  logic [1:0]  multisample_ended,
-    output logic        multisample_in_flight,
-
     // oldest tile, to the sequencer
     output logic        tile_valid,
     output logic [1:0]  tile_surface,
     output logic [23:0] tile_number,
     output logic [63:0] tile_clear,
     output logic [3:0]  tile_superblock_cleared,
-    output logic        tile_multisample,
     input  logic        tile_take,
     output logic        empty
 );
@@ -37,7 +32,6 @@ module fce_tile_queue
   logic [63:0] port_clear;
   logic [1:0]  port_surface;
   logic [23:0] port_tile;
-  logic        port_multisample;
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -46,13 +40,12 @@ module fce_tile_queue
       port_valid <= tb_valid && tb_ready;
 
   always_ff @(posedge clk) begin
-    port_bad <= tb_desc[DESC_SAMPLES_LSB +: 2] > 2'd1
+    port_bad <= tb_desc[DESC_SAMPLES_LSB +: 2] != 2'd0
              || tb_desc[7:4] != 4'd0
              || tb_desc[63:DESC_TILE_LSB+DESC_TILE_WIDTH] != '0;
     port_clear <= tb_clear;
     port_surface <= tb_desc[DESC_SURFACE_LSB +: 2];
     port_tile <= tb_desc[DESC_TILE_LSB +: DESC_TILE_WIDTH];
-    port_multisample <= tb_desc[DESC_SAMPLES_LSB +: 2] == 2'd1;
   end
 
   // descriptor checks
@@ -113,26 +106,26 @@ module fce_tile_queue
       .clk           (clk),
       .write_enable  (queue_write),
       .write_address (write_pointer),
-      .write_data    ({33'd0, port_multisample, superblock_cleared, port_tile, port_surface}),
+      .write_data    ({34'd0, superblock_cleared, port_tile, port_surface}),
       .read_enable   (read_start),
       .read_address  (read_pointer),
       .read_data     (fields_read)
   );
 
   // oldest entry
-  logic [94:0] head_data;
+  logic [93:0] head_data;
   logic        head_valid;
   logic        head_holding;
 
   fce_queue_head #(
-      .WIDTH          (95),
+      .WIDTH          (94),
       .BUFFER_ENTRIES (3),
       .START_ON_TAKE  (1'b0)
   ) head (
       .clk          (clk),
       .reset_n      (reset_n),
       .read_start   (read_start),
-      .read_data    ({clear_read, fields_read[30:0]}),
+      .read_data    ({clear_read, fields_read[29:0]}),
       .read_allowed (read_allowed),
       .head_valid   (head_valid),
       .head_data    (head_data),
@@ -141,24 +134,12 @@ module fce_tile_queue
   );
 
   assign tile_valid = head_valid;
-  assign {tile_clear, tile_multisample, tile_superblock_cleared, tile_number, tile_surface} = head_data;
+  assign {tile_clear, tile_superblock_cleared, tile_number, tile_surface} = head_data;
   assign empty = stored == 7'd0 && !head_holding && !port_valid;
 
   // the spare bits of the field memory are written as zero and never used
   logic unused_fields;
 
-  assign unused_fields = ^fields_read[63:31];
-
-  // The count rises as a 4x descriptor leaves the port register and falls when the sequencer ends the tile. A
-  // beat's plane check reads only this count and the port register, so it keeps the edge of the other beat checks.
-  logic [6:0] multisample_tiles;
-
-  always_ff @(posedge clk)
-    if (!reset_n)
-      multisample_tiles <= 7'd0;
-    else
-      multisample_tiles <= multisample_tiles + 7'(queue_write && port_multisample) - 7'(multisample_ended);
-
-  assign multisample_in_flight = multisample_tiles != 7'd0 || (port_valid && port_multisample);
+  assign unused_fields = ^fields_read[63:30];
 
 endmodule

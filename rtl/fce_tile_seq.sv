@@ -15,7 +15,6 @@ module fce_tile_seq
     input  logic [23:0]           tile_number,
     input  logic [63:0]           tile_clear,
     input  logic [3:0]            tile_superblock_cleared,
-    input  logic                  tile_multisample,
     output logic                  tile_take,
     input  logic                  tile_queue_empty,
 
@@ -24,7 +23,6 @@ module fce_tile_seq
     input  logic [255:0]          beat_data,
     input  logic [5:0]            beat_bytes,
     input  logic [5:0]            beat_sub,
-    input  logic [1:0]            beat_plane,
     input  logic                  beat_eop,
     output logic                  beat_take,
     input  logic                  payload_queue_empty,
@@ -55,7 +53,6 @@ module fce_tile_seq
     output logic [LINE_WIDTH-1:0] record_header_line,
     output logic [1:0]            record_format,
     output logic [63:0]           record_color,
-    output logic                  record_multisample,
 
     // packer state
     input  logic                  packer_freeze,
@@ -67,7 +64,6 @@ module fce_tile_seq
     // protocol errors and status
     input  logic                  tile_port_error,
     input  logic                  beat_port_error,
-    output logic [1:0]            multisample_ended,
     output logic                  halt,
     output logic                  halted,
     output logic                  event_protocol,
@@ -144,10 +140,6 @@ module fce_tile_seq
   logic        wide;
   run_t        run;
 
-  // a 4x tile is walked once for each sample plane, and stays at the head of the tile queue until its last pass enters
-  logic        multisample;
-  logic [1:0]  plane;
-
   // chunk choice
   logic chunk_open;
   logic current_cleared;
@@ -177,8 +169,7 @@ module fce_tile_seq
 
   assign attach_position = position + run.now;
   assign sub_error = (take_beat && beat_sub != {superblock, position})
-                  || (attach_beat && beat_sub != {superblock, attach_position})
-                  || (beat_take && beat_plane != plane);
+                  || (attach_beat && beat_sub != {superblock, attach_position});
 
   assign superblock_done = (take_cleared && attach_beat && beat_eop && run.end_now_beat)
                         || (take_cleared && !(attach_beat && beat_eop) && run.end_now)
@@ -214,7 +205,6 @@ module fce_tile_seq
   logic       entry_ready;
   logic       entry;
   logic       entry_cleared;
-  logic [1:0] entry_plane;
   logic [1:0] first_superblock;
 
   always_comb
@@ -225,14 +215,12 @@ module fce_tile_seq
       default: surface = active_config.surface[3];
     endcase
 
-  // An entry while a tile is active comes with its last chunk, so the pass that enters follows from registers. Passes
-  // 1 to 3 do not wait for a configuration update, which itself waits for the end of the tile.
-  assign entry_plane = active && multisample ? plane + 2'd1 : plane;
   assign entry_ready = tile_valid
                     && !halted
                     && !packer_freeze
                     && packer_tile_room
-                    && (entry_plane != 2'd0 || (!config_update_request && !config_update_accept));
+                    && !config_update_request
+                    && !config_update_accept;
   assign entry = entry_ready && (!active || tile_done);
   assign entry_cleared = &tile_superblock_cleared;
 
@@ -243,7 +231,7 @@ module fce_tile_seq
         first_superblock = 2'(s);
   end
 
-  assign tile_take = entry && (!tile_multisample || entry_cleared || entry_plane == 2'd3);
+  assign tile_take = entry;
   assign synth_format = surface.format;
   assign synth_color = surface.color;
 
@@ -256,11 +244,9 @@ module fce_tile_seq
   assign record_tile_cleared = entry_cleared;
   assign record_superblock_cleared = tile_superblock_cleared;
   assign record_clear = tile_clear;
-  assign record_header_line = surface.header_base
-                            + (tile_multisample ? LINE_WIDTH'({tile_number, entry_plane}) : LINE_WIDTH'(tile_number));
+  assign record_header_line = surface.header_base + LINE_WIDTH'(tile_number);
   assign record_format = surface.format;
   assign record_color = surface.color;
-  assign record_multisample = tile_multisample;
 
   // every way the window can move, each with its runs worked out ahead of the choice
   logic [15:0] entry_window;
@@ -365,21 +351,6 @@ module fce_tile_seq
          | pick_run(select_hold, run);
   end
 
-  // plane count, back to 0 after the last chunk of plane 3
-  always_ff @(posedge clk)
-    if (!reset_n) begin
-      multisample <= 1'b0;
-      plane <= 2'd0;
-    end else begin
-      if (entry)
-        multisample <= tile_multisample;
-      if (chunk_send && tile_done)
-        plane <= plane + 2'(multisample);
-    end
-
-  assign multisample_ended = 2'(chunk_send && tile_done && multisample && plane == 2'd3)
-                           + 2'(entry && entry_cleared && tile_multisample);
-
   always_ff @(posedge clk)
     if (select_entry) begin
       clear <= tile_clear;
@@ -397,7 +368,7 @@ module fce_tile_seq
     if (!reset_n)
       config_update_accept <= 1'b0;
     else
-      config_update_accept <= config_update_request && !config_update_accept && ((!active && plane == 2'd0) || halted);
+      config_update_accept <= config_update_request && !config_update_accept && (!active || halted);
 
   // protocol errors, sticky until reset
   logic error_now;
