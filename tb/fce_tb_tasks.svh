@@ -9,6 +9,7 @@
     if ($realtime - commit_written < 3.0 * HCLK_NS) commit_in_reset = 1;
     set_halted(0);
     lenient = 0;
+    lenient_lines.delete();
   endfunction
 
   function automatic void main_reset_release();
@@ -229,33 +230,40 @@
     endcase
   endfunction
 
-  function automatic logic [63:0] descriptor(int surface, int number);
-    return {32'd0, 24'(number), 4'd0, 2'd0, 2'(surface)};
+  function automatic logic [63:0] descriptor(int surface, int number, int samples = 1);
+    return {32'd0, 24'(number), 4'd0, (samples == 4) ? 2'd1 : 2'd0, 2'(surface)};
   endfunction
 
-  function automatic fce_tile make_tile(int surface, int number, logic [63:0] clear, int payload);
+  // each plane of a 4x tile gets payloads of its own sizes
+  function automatic fce_tile make_tile(int surface, int number, logic [63:0] clear, int payload, int samples = 1);
     fce_tile tile;
     logic [63:0] desc;
-    desc = descriptor(surface, number);
+    desc = descriptor(surface, number, samples);
     tile = new(desc, clear);
-    for (int n = 0; n < 64; n++) begin
-      if (!clear[n]) tile.add_payload(n, payload_size(payload));
+    for (int p = 0; p < samples; p++) begin
+      for (int n = 0; n < 64; n++) begin
+        if (!clear[n]) tile.add_plane_payload(p, n, payload_size(payload));
+      end
     end
     return tile;
   endfunction
 
-  // every superblock with lines > 0 is uncleared and packs into exactly that many lines
-  function automatic fce_tile make_tile_lines(int surface, int number, int lines[4]);
+  // every superblock with lines > 0 is uncleared and packs into exactly that many lines, in every plane
+  function automatic fce_tile make_tile_lines(int surface, int number, int lines[4], int samples = 1);
     fce_tile tile;
     logic [63:0] desc;
     logic [63:0] clear;
-    int unsigned sizes[64];
     clear = '1;
-    for (int index = 0; index < 4; index++) begin
-      if (lines[index] > 0) begin
+    for (int index = 0; index < 4; index++) if (lines[index] > 0) clear[16*index +: 16] = '0;
+    desc = descriptor(surface, number, samples);
+    tile = new(desc, clear);
+    for (int p = 0; p < samples; p++) begin
+      int unsigned sizes[64];
+      sizes = '{default: 0};
+      for (int index = 0; index < 4; index++) begin
         int total;
         int left;
-        clear[16*index +: 16] = '0;
+        if (lines[index] == 0) continue;
         total = 64 * lines[index] - $urandom_range(63);
         if (total < 16) total = 16;
         for (int i = 0; i < 16; i++) sizes[16*index + i] = 1;
@@ -271,11 +279,7 @@
           left -= add;
         end
       end
-    end
-    desc = descriptor(surface, number);
-    tile = new(desc, clear);
-    for (int n = 0; n < 64; n++) begin
-      if (!clear[n]) tile.add_payload(n, sizes[n]);
+      for (int n = 0; n < 64; n++) if (!clear[n]) tile.add_plane_payload(p, n, sizes[n]);
     end
     return tile;
   endfunction
