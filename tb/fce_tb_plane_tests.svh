@@ -142,6 +142,15 @@
     if (u_checker.header_cycles.size() != start + 356) begin
       fail($sformatf("%0d header lines for one 4x tile and 352 fully cleared ones", u_checker.header_cycles.size() - start));
     end else begin
+      int gaps;
+      gaps = 0;
+      for (int i = first; i < last && gaps < 4; i++) begin
+        if (u_checker.header_cycles[i + 1] - u_checker.header_cycles[i] > 2) begin
+          $display("bench: header lines of fully cleared 4x tiles in clk cycles %0d and %0d", u_checker.header_cycles[i],
+                   u_checker.header_cycles[i + 1]);
+          gaps++;
+        end
+      end
       cycles = u_checker.header_cycles[last] - u_checker.header_cycles[first];
       rate = real'(cycles) / real'(last - first);
       $display("FIGURE cleared_tile_cycles %0.3f", $ceil(rate * 1000.0) / 1000.0);
@@ -318,6 +327,7 @@
     start_watchdog(60000.0);
     configure(LARGE_POOL);
     stall_possible = 1;
+    start_polling();
     u_slave.latency_min = 4;
     u_slave.latency_max = 4;
     number = $urandom_range(1 << 20);
@@ -439,14 +449,16 @@
       wait_written(20000);
       for (int index = 0; index < 3; index++)
         send(make_tile(surface, number + 1000 * plane + index, clear_flags(CLEAR_NONE), PAYLOAD_WHOLE, 4));
+
+      // the pool registers take effect only with the commit, which is written during the reset
+      config_pool_head = config_pool_base + 34'h4000 + line_t'(plane) * 34'h1000;
+      config_release = config_pool_head;
+      write_pool();
       wait_plane_loaded(plane, surface, number + 1000 * plane + 100, 4000);
       fork
         pulse_main_reset(30);
         begin
           wait_hclk(4);
-          config_pool_head = config_pool_base + 34'h4000 + line_t'(plane) * 34'h1000;
-          config_release = config_pool_head;
-          write_pool();
           commit(1, 0);
         end
       join
