@@ -249,8 +249,8 @@ module fce_tb;
     void'($value$plusargs("latency=%d", fabric_latency));
     u_slave.latency_min = fabric_latency;
     u_slave.latency_max = fabric_latency;
-    $display("bench: test %s, seed %0d, clk period %0.3f ns%s", test_name, seed, period_ns,
-             multisample ? ", 4x tiles" : "");
+    $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (multisample) $display("bench: 4x tiles in the runs that carry a base run's name");
     $display("bench: %0d pending-write entries, fabric latency %0d cycles", PENDING_ENTRIES, fabric_latency);
     if (FABRIC_LATENCY < REQUIRED_LATENCY)
       fail($sformatf("the fabric latency 2N - k is %0d cycles, below the %0d that the block must hide",

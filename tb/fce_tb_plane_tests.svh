@@ -103,7 +103,9 @@
       int first;
       int samples;
       int tiles;
+      string kind;
       samples = (shape % 2 == 0) ? 1 : 4;
+      kind = (samples == 4) ? "4x" : "one-sample";
       subblocks = '{(shape < 2) ? 15 : 63};
       tiles = (samples == 1) ? 260 : 65;
       wait_written(20000);
@@ -114,8 +116,7 @@
       end
       wait_written(20000);
       measure_rate(first + 100, u_checker.w_cycles.size() - 100,
-                   $sformatf("%s tiles with one 4-byte payload in subblock %0d", samples == 4 ? "4x" : "one-sample",
-                             subblocks[0]), 0);
+                   $sformatf("%s tiles with one 4-byte payload in subblock %0d", kind, subblocks[0]), 0);
     end
     final_checks();
   endtask
