@@ -10,7 +10,7 @@
     return -1;
   endfunction
 
-  // superblocks with a 32-byte payload in one subblock and the rest of the tile fully cleared
+  // the given subblocks uncleared, with payloads of one size, and every other subblock cleared
   function automatic fce_tile make_tile_single(int surface, int number, int subblocks[$], int unsigned bytes,
                                                int samples);
     fce_tile tile;
@@ -74,7 +74,7 @@
       index++;
     end
 
-    // one partly cleared superblock of 15 cleared subblocks and a 32-byte payload last, first or last in the tile
+    // superblock 0 or 3 alone partly cleared, with a 32-byte payload in its last subblock
     for (int shape = 0; shape < 4; shape++) begin
       int subblocks[$];
       subblocks = '{(shape % 2 == 0) ? 15 : 63};
@@ -547,7 +547,7 @@
     end
   endtask
 
-  // protocol errors of the final revision, cases 10 on; the offending tile has no defined result
+  // protocol errors of the final revision, from case 10, where the offending tile has no defined result
   task automatic plane_protocol_case(int kind, int surface, int number);
     fce_tile tile;
     beat_queue_t beats;
@@ -584,7 +584,7 @@
         beats = older.beats();
         foreach (beats[i]) u_west.push_raw_beat(beats[i], 0);
 
-        // the older tile's walk adds to the bound, and its tile records may hold the entry for up to a hold
+        // the older tile's walk adds to the bound, and its tile records can hold back the entry for up to a hold
         walk = model.detect_bound(older, 3, 64, 0) - 5;
         tile = make_tile(surface, number, clear_flags(CLEAR_SPARSE), PAYLOAD_WHOLE);
         u_west.push_raw_tile(tile.desc, tile.clear, null, 0);
