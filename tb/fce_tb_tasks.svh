@@ -30,9 +30,11 @@
     event_uncertain[EVENT_CLK_RESET] = 1;
   endtask
 
-  // rst_n is asserted in the middle of a cycle, so the gating must act without an edge
+  // rst_n is asserted in the middle of a cycle, so the gating must act without an edge. It falls after a falling
+  // clk edge, since a fall on a rising edge races the checkers' sampling of the gated outputs.
   task automatic pulse_main_reset(int cycles);
-    #0.3;
+    @(negedge clk);
+    #0.1;
     main_reset_assert();
     #0.05;
     if (tb_ready || cmp_ready || axi_awvalid || axi_wvalid || axi_bready)
