@@ -105,8 +105,6 @@ module fce_axi_checker (
     end
     if (model.header_queue.size() > 0 && model.header_queue[0].line == line) begin
       write = model.header_queue.pop_front();
-      if (write.tile.parent != null ? write.tile.plane == 3 : write.tile.multisample())
-        if (multisample_in_flight > 0) multisample_in_flight--;
       if (write.tile.payload_sent != write.tile.payload_writes || write.tile.payload_open != 0)
         fail($sformatf("header line %h written before the payload responses of its tile (%0d of %0d open)",
                        line, write.tile.payload_open, write.tile.payload_writes));
@@ -114,7 +112,7 @@ module fce_axi_checker (
     end
     write = new(line, '0, 0, null);
     write.unchecked = 1;
-    if (lenient && (model.in_pool(line) || line == lenient_header || lenient_lines.exists(line))) begin
+    if (lenient && (model.in_pool(line) || line == lenient_header)) begin
       model.forget(line);
       return write;
     end

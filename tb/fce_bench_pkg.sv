@@ -86,14 +86,6 @@ package fce_bench_pkg;
   bit stall_possible = 0;
   bit lenient = 0;
   line_t lenient_header = '0;
-  bit lenient_lines[line_t];
-
-  // 4x tiles whose descriptor has been transferred and whose last plane line has not yet been sent
-  int multisample_in_flight = 0;
-
-  // +multisample runs the final revision's cases, and +latency sets the fabric latency
-  bit multisample = 0;
-  int fabric_latency = FABRIC_LATENCY;
 
   realtime ahb_reset_released = 0.0;
 

@@ -239,19 +239,13 @@ module fce_tb;
 
   `include "fce_tb_tasks.svh"
   `include "fce_tb_tests.svh"
-  `include "fce_tb_plane_tests.svh"
 
   initial begin
     model = new();
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    multisample = $test$plusargs("multisample");
-    void'($value$plusargs("latency=%d", fabric_latency));
-    u_slave.latency_min = fabric_latency;
-    u_slave.latency_max = fabric_latency;
     $display("bench: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    if (multisample) $display("bench: 4x tiles in the runs that carry a base run's name");
-    $display("bench: %0d pending-write entries, fabric latency %0d cycles", PENDING_ENTRIES, fabric_latency);
+    $display("bench: %0d pending-write entries, fabric latency %0d cycles", PENDING_ENTRIES, FABRIC_LATENCY);
     if (FABRIC_LATENCY < REQUIRED_LATENCY)
       fail($sformatf("the fabric latency 2N - k is %0d cycles, below the %0d that the block must hide",
                      FABRIC_LATENCY, REQUIRED_LATENCY));
@@ -279,14 +273,6 @@ module fce_tb;
       "overlap": test_overlap();
       "held_lines": test_held_lines();
       "random": test_random();
-      "workload_4x": test_workload_4x();
-      "one_line": test_one_line();
-      "cleared_4x": test_cleared_4x();
-      "planes": test_planes();
-      "plane_pool": test_plane_pool();
-      "plane_slots": test_plane_slots();
-      "rewrite_4x": test_rewrite_4x();
-      "config_planes": test_config_planes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -9,7 +9,6 @@
     if ($realtime - commit_written < 3.0 * HCLK_NS) commit_in_reset = 1;
     set_halted(0);
     lenient = 0;
-    lenient_lines.delete();
   endfunction
 
   function automatic void main_reset_release();
@@ -30,11 +29,9 @@
     event_uncertain[EVENT_CLK_RESET] = 1;
   endtask
 
-  // rst_n is asserted in the middle of a cycle, so the gating must act without an edge. It falls after a falling
-  // clk edge, since a fall on a rising edge races the checkers' sampling of the gated outputs.
+  // rst_n is asserted in the middle of a cycle, so the gating must act without an edge
   task automatic pulse_main_reset(int cycles);
-    @(negedge clk);
-    #0.1;
+    #0.3;
     main_reset_assert();
     #0.05;
     if (tb_ready || cmp_ready || axi_awvalid || axi_wvalid || axi_bready)
@@ -232,40 +229,33 @@
     endcase
   endfunction
 
-  function automatic logic [63:0] descriptor(int surface, int number, int samples = 1);
-    return {32'd0, 24'(number), 4'd0, (samples == 4) ? 2'd1 : 2'd0, 2'(surface)};
+  function automatic logic [63:0] descriptor(int surface, int number);
+    return {32'd0, 24'(number), 4'd0, 2'd0, 2'(surface)};
   endfunction
 
-  // each plane of a 4x tile gets payloads of its own sizes
-  function automatic fce_tile make_tile(int surface, int number, logic [63:0] clear, int payload, int samples = 1);
+  function automatic fce_tile make_tile(int surface, int number, logic [63:0] clear, int payload);
     fce_tile tile;
     logic [63:0] desc;
-    desc = descriptor(surface, number, samples);
+    desc = descriptor(surface, number);
     tile = new(desc, clear);
-    for (int p = 0; p < samples; p++) begin
-      for (int n = 0; n < 64; n++) begin
-        if (!clear[n]) tile.add_plane_payload(p, n, payload_size(payload));
-      end
+    for (int n = 0; n < 64; n++) begin
+      if (!clear[n]) tile.add_payload(n, payload_size(payload));
     end
     return tile;
   endfunction
 
-  // every superblock with lines > 0 is uncleared and packs into exactly that many lines, in every plane
-  function automatic fce_tile make_tile_lines(int surface, int number, int lines[4], int samples = 1);
+  // every superblock with lines > 0 is uncleared and packs into exactly that many lines
+  function automatic fce_tile make_tile_lines(int surface, int number, int lines[4]);
     fce_tile tile;
     logic [63:0] desc;
     logic [63:0] clear;
+    int unsigned sizes[64];
     clear = '1;
-    for (int index = 0; index < 4; index++) if (lines[index] > 0) clear[16*index +: 16] = '0;
-    desc = descriptor(surface, number, samples);
-    tile = new(desc, clear);
-    for (int p = 0; p < samples; p++) begin
-      int unsigned sizes[64];
-      sizes = '{default: 0};
-      for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 4; index++) begin
+      if (lines[index] > 0) begin
         int total;
         int left;
-        if (lines[index] == 0) continue;
+        clear[16*index +: 16] = '0;
         total = 64 * lines[index] - $urandom_range(63);
         if (total < 16) total = 16;
         for (int i = 0; i < 16; i++) sizes[16*index + i] = 1;
@@ -281,7 +271,11 @@
           left -= add;
         end
       end
-      for (int n = 0; n < 64; n++) if (!clear[n]) tile.add_plane_payload(p, n, sizes[n]);
+    end
+    desc = descriptor(surface, number);
+    tile = new(desc, clear);
+    for (int n = 0; n < 64; n++) begin
+      if (!clear[n]) tile.add_payload(n, sizes[n]);
     end
     return tile;
   endfunction

@@ -32,16 +32,14 @@
     while (model.beats_expected < 16500) begin
       fce_tile tile;
       int surface;
-      int samples;
       surface = (index + index / 8) % 4;
-      samples = (multisample && index % 3 == 1) ? 4 : 1;
       case (index % 8)
-        0: tile = make_tile(surface, number, clear_flags(CLEAR_NONE), PAYLOAD_WHOLE, samples);
-        1, 5: tile = make_tile(surface, number, clear_flags(CLEAR_ALL), PAYLOAD_WHOLE, samples);
-        2: tile = make_tile(surface, number, clear_flags(CLEAR_ALTERNATE), PAYLOAD_WHOLE, samples);
-        3, 6: tile = make_tile(surface, number, clear_flags(CLEAR_CLUSTERED), PAYLOAD_WHOLE, samples);
-        4: tile = make_tile(3, number, clear_flags(CLEAR_SPLIT), PAYLOAD_WHOLE, samples);
-        default: tile = make_tile(surface, number, clear_flags(CLEAR_RANDOM), PAYLOAD_WHOLE, samples);
+        0: tile = make_tile(surface, number, clear_flags(CLEAR_NONE), PAYLOAD_WHOLE);
+        1, 5: tile = make_tile(surface, number, clear_flags(CLEAR_ALL), PAYLOAD_WHOLE);
+        2: tile = make_tile(surface, number, clear_flags(CLEAR_ALTERNATE), PAYLOAD_WHOLE);
+        3, 6: tile = make_tile(surface, number, clear_flags(CLEAR_CLUSTERED), PAYLOAD_WHOLE);
+        4: tile = make_tile(3, number, clear_flags(CLEAR_SPLIT), PAYLOAD_WHOLE);
+        default: tile = make_tile(surface, number, clear_flags(CLEAR_RANDOM), PAYLOAD_WHOLE);
       endcase
       send(tile);
       number++;
@@ -63,27 +61,24 @@
     final_checks();
   endtask
 
-  // with 4x tiles, one-sample and 4x tiles alternate, and 256 tiles follow the first 96
   task automatic test_cleared();
     int number;
     int first;
     int last;
-    int count;
     longint cycles;
     real rate;
     start_watchdog(20000.0);
     configure(LARGE_POOL);
     start_polling();
     number = $urandom_range(1 << 20);
-    count = multisample ? 352 : 300;
-    for (int index = 0; index < count; index++) begin
-      send(make_tile(index % 4, number + index, '1, PAYLOAD_WHOLE, (multisample && index % 2 == 1) ? 4 : 1));
+    for (int index = 0; index < 300; index++) begin
+      send(make_tile(index % 4, number + index, '1, PAYLOAD_WHOLE));
     end
     wait_written(10000);
     first = 96;
-    last = count - 1;
-    if (u_checker.header_cycles.size() != count) begin
-      fail($sformatf("%0d header lines for %0d tiles", u_checker.header_cycles.size(), count));
+    last = 299;
+    if (u_checker.header_cycles.size() != 300) begin
+      fail($sformatf("%0d header lines for 300 tiles", u_checker.header_cycles.size()));
     end else begin
       cycles = u_checker.header_cycles[last] - u_checker.header_cycles[first];
       rate = real'(cycles) / real'(last - first);
@@ -547,8 +542,8 @@
     configure(LARGE_POOL);
     start_polling();
     // responses at the longest latency that the block must hide, so that every entry stays busy
-    u_slave.latency_min = fabric_latency;
-    u_slave.latency_max = fabric_latency;
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
     number = $urandom_range(1 << 20);
     for (int index = 0; index < 4; index++) begin
       if (index < 2) lines = '{21, 21, 21, 21};
@@ -589,8 +584,8 @@
     start_watchdog(20000.0);
     configure(LARGE_POOL);
     start_polling();
-    u_slave.latency_min = fabric_latency;
-    u_slave.latency_max = fabric_latency;
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
     start = u_checker.w_cycles.size();
     number = $urandom_range(1 << 20);
 
@@ -932,7 +927,6 @@
     for (int index = 0; index < 4; index++) send(random_tile($urandom_range(3), number + 300 + index, PAYLOAD_WHOLE));
     wait_commit();
     for (int index = 0; index < 8; index++) send(random_tile($urandom_range(3), number + 400 + index, PAYLOAD_WHOLE));
-    if (multisample) reset_main_planes(number + 5000);
     final_checks();
   endtask
 
@@ -995,7 +989,6 @@
     commit(0);
     send(make_tile(1, number + 501, clear_flags(CLEAR_CLUSTERED), PAYLOAD_ANY));
     send(make_tile(1, number + 502, '1, PAYLOAD_ANY));
-    if (multisample) reset_ahb_planes(number + 1000);
     final_checks();
   endtask
 
@@ -1036,20 +1029,14 @@
   task automatic test_protocol();
     int number;
     logic [31:0] value;
-    string names[18];
+    string names[10];
     names = '{"reserved bits 7:4", "reserved bits 63:32", "samples 1", "cmp_plane not 0", "cmp_bytes 0",
               "cmp_bytes 33", "short beat without cmp_eop", "fifth beat", "wrong cmp_sub",
-              "wrong cmp_sub behind queued beats", "samples 3", "plane 1 skipped",
-              "a plane 1 beat before the last plane 0 payload", "cmp_plane not 0 in a one-sample tile behind a 4x tile",
-              "cmp_plane not 0 at the edge of a later 4x descriptor",
-              "wrong cmp_sub behind constant chunks of superblock 0, one sample",
-              "wrong cmp_plane behind constant chunks of superblock 0, plane 0",
-              "wrong cmp_plane behind constant chunks of superblock 0, plane 2"};
-    if (multisample) names[2] = "samples 2";
+              "wrong cmp_sub behind queued beats"};
     start_watchdog(60000.0);
     configure(LARGE_POOL);
     number = $urandom_range(1 << 20);
-    for (int kind = 0; kind < (multisample ? 18 : 10); kind++) begin
+    for (int kind = 0; kind < 10; kind++) begin
       logic [63:0] desc;
       logic [63:0] clear;
       int surface;
@@ -1075,8 +1062,7 @@
       case (kind)
         0: u_west.push_raw_tile(desc | (64'h1 << (4 + $urandom_range(3))), clear, null, 1);
         1: u_west.push_raw_tile(desc | (64'h1 << (32 + $urandom_range(31))), clear, null, 1);
-        2: u_west.push_raw_tile(desc | (multisample ? 64'h8 : 64'h4), clear, null, 1);
-        10, 11, 12, 13, 14, 15, 16, 17: plane_protocol_case(kind, surface, number - 1);
+        2: u_west.push_raw_tile(desc | 64'h4, clear, null, 1);
         default: u_west.push_raw_tile(desc, clear, null, 0);
       endcase
       case (kind)
@@ -1145,7 +1131,6 @@
       commit(1);
     end
     send(make_tile($urandom_range(3), number, clear_flags(CLEAR_CLUSTERED), PAYLOAD_ANY));
-    if (multisample) send(make_tile($urandom_range(3), number + 1, clear_flags(CLEAR_RANDOM), PAYLOAD_ANY, 4));
     final_checks();
   endtask
 

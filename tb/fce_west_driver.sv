@@ -30,9 +30,6 @@ module fce_west_driver (
   int tiles_taken = 0;
   int beats_taken = 0;
   longint beat_cycles[$];
-  longint tile_cycles[$];
-  int last_plane = 0;
-  bit beat_with_tile = 0;
   int tb_idle_percent = 0;
   int cmp_idle_percent = 0;
   bit hold = 0;
@@ -65,8 +62,7 @@ module fce_west_driver (
     tiles_pushed++;
   endfunction
 
-  // Beats belong to the tile pushed last. A nonzero cmp_plane in a one-sample tile is given a negative bound: it is
-  // found at the port unless a 4x tile is in flight, and by the sequencer within the bound otherwise.
+  // beats belong to the tile pushed last
   function automatic void push_raw_beat(beat_t beat, bit bad, int detect_cycles = 0);
     beat_queue.push_back(beat);
     beat_tile.push_back(tiles_pushed - 1);
@@ -93,7 +89,6 @@ module fce_west_driver (
     beat_detect_cycles.delete();
     tiles_pushed = 0;
     tiles_taken = 0;
-    multisample_in_flight = 0;
   endfunction
 
   function automatic bit empty();
@@ -133,12 +128,10 @@ module fce_west_driver (
         void'(clear_queue.pop_front());
         // errors of one descriptor or beat are found in the port register, an edge after the transfer
         if (tile_bad.pop_front()) offending("descriptor", 1);
-        if (tb_desc[3:2] == 2'd1 && tb_desc[63:32] == 0 && tb_desc[7:4] == 0) multisample_in_flight++;
         tiles_taken++;
-        tile_cycles.push_back(clk_cycle);
         if (tile != null) begin
           tile.accepted = 1;
-          model.tiles_accepted += tile.header_lines();
+          model.tiles_accepted++;
           update_idle();
         end
         tb_busy = 0;
@@ -148,10 +141,8 @@ module fce_west_driver (
         void'(beat_queue.pop_front());
         void'(beat_tile.pop_front());
         detect_cycles = beat_detect_cycles.pop_front();
-        if (detect_cycles < 0) detect_cycles = (multisample_in_flight > 0) ? -detect_cycles : 0;
         if (beat_bad.pop_front())
           offending(detect_cycles > 0 ? "compressor stream" : "compressor beat", detect_cycles > 0 ? detect_cycles : 1);
-        last_plane = cmp_plane;
         beats_taken++;
         beat_cycles.push_back(clk_cycle);
         cmp_busy = 0;
@@ -168,8 +159,7 @@ module fce_west_driver (
         end
       end
       if (!cmp_busy) begin
-        if (beat_queue.size() > 0 && !hold && !cmp_hold && cmp_allowed
-            && (beat_tile[0] < tiles_taken || (beat_with_tile && beat_tile[0] == tiles_taken && tb_valid))
+        if (beat_queue.size() > 0 && beat_tile[0] < tiles_taken && !hold && !cmp_hold && cmp_allowed
             && $urandom_range(99) >= cmp_idle_percent) begin
           cmp_valid <= 1'b1;
           cmp_data <= beat_queue[0].data;
