@@ -300,7 +300,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - C-1
      - The tree is balanced to the leaf drivers' inputs, so each register adds its own leaf's delay. Splitting gates by placed group gives leaves of 1 to 20 registers, and at SS a BUFx5 or ICGx5 driving one register is about 28 ps faster than one driving 20 (18 ps at TT, 13 ps at FF). The sizing rounds cannot make it up, because the weaker cells are no slower at light load.
      - serious
-     - Open. Balance to the register clock pins: a delay buffer ahead of each light leaf driver, gates' registers split into equal groups and small ungated groups merged, and the spread reported at the clock pins at SS and FF.
+     - Open. Probe Z1 (branch ``clock2``, commit d73396f) balances the tree at the register clock pins: sizing rounds aim each cell at the registers' mean arrival, and each leaf that stays more than 12 ps early gets a delay buffer. On run Z's placement the registers' clocks span 327.4 to 397.7 ps at SS against 316.1 to 401.5 ps, and hold after repair is -19.2 ps against -39.1 ps. It is not in the flow, because a second run of the same stage gave 308 delay buffers against 309, so the stage does not repeat exactly, and TNS after its repair was -0.211 ns against -0.187 ns.
      - the clock report (``make clock_reports``) and sign-off's ``clocks`` check of run Y
    * - C-2
      - An input port register clocked after the mean needs an input path longer than a port buffer gives: at FF, 26 ps late needs about 37 ps where the buffer and wire give 14 to 15 ps, and hold repair on ``l2rtn_in`` cannot stay inside the fenced stage region. Output port registers clocked early fail the same way at the other end. The specification's sentence that hold at the ports is met by the inside path alone does not hold.
@@ -315,7 +315,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - C-4
      - The ``l2rtn`` stage regions are exclusive, so their leaf buffers are legalized outside them, and a group of 20 stage flops can hang on a stub of up to 26 um. At TT that gives a clock-pin slew of 61 ps with a 13 um stub and 76 ps with a 26 um stub, above 60 ps.
      - serious
-     - Open. Each stage's leaf buffers join their region's group and count in its density, or the stage leaves hold at most 10 flops with the buffer inside the region.
+     - None, because the case does not arise. A leaf buffer whose registers all lie in one fenced group joins that group when it is inserted, so each stage's leaf buffers are placed inside their region and count in its density. In run Y all 56 stage leaf buffers stand in their regions' groups, each within the rows of its registers, and the stage registers' clock-pin slew is 26.5 ps at TT after extraction. Run Y's four pins over 60 ps (60.6 ps, ``axi_wr.fifo_data[0][*]_reg``) have another cause. They share one ICGx5 leaf of 20 registers over 21 by 30 um, whose net of about 73 um was routed mostly on M3 and M4 (row C-5). The tree stage estimated that leaf at 45.1 ps at TT.
      - sign-off's clock slew at TT in run Y
    * - C-5
      - The tree is estimated on M5 (19.3 ohm/um) but its nets routed as signals on M2 to M7, where leaf nets land on M2 and M3 (46.2 and 36.3 ohm/um). A full leaf's worst slew at TT rises from 49.5 to 55.1 ps, and a 100 um trunk segment takes about 101 ps on M3 against 55 ps on M5.
@@ -325,7 +325,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - C-6
      - The sizing steps go by drive strength, but BUFx4 is slower than both BUFx3 and BUFx5 up to about 20 fF, two one-step rounds reach only ICGx3 from ICGx5, and a late, heavily loaded gate leaf cannot be sped up beyond ICGx5.
      - minor
-     - Open. Size by the delay read from the Liberty tables, allow the larger ICG sizes, and recompute the parent's load after each round.
+     - Open. Probe Z1 (branch ``clock2``) sizes each cell by trying every master of its list in place and timing it, with the larger ICG sizes allowed. It is held back with row C-1's change.
      - the tree stage's report
    * - C-7
      - The six register files have two clock pins each, so the tree has 24 macro clock pins, not 18, and the write and read pins need different arrivals.

@@ -313,6 +313,24 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not reached
      - not run
      - 13,023 um2 placed
+   * - probe Z1, unchanged tree (``probe_z1.rst``)
+     - 9c62604, the tree stage alone on run Z's placement, 4 threads
+     - clock tree (probe)
+     - -140.4 ps tree built, -45.3 ps after the clock tree
+     - -0.19 ns after the clock tree
+     - -39.1 ps after the clock tree
+     - not run
+     - not run
+     - not recorded
+   * - probe Z1, balanced at the clock pins (``probe_z1.rst``)
+     - d73396f, the tree stage alone on run Z's placement, 4 threads
+     - clock tree (probe)
+     - -163.3 ps tree built, -40.7 ps after the clock tree
+     - -0.21 ns after the clock tree
+     - -19.2 ps after the clock tree
+     - not run
+     - not run
+     - not recorded
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
