@@ -102,24 +102,33 @@ package fce_bench_pkg;
   bit event_uncertain[EVENT_COUNT] = '{default: 1'b1};
 
   // A ready (or a source's permission to raise valid) falls for 1, 2, 3 or a random number of cycles, starting 0 to
-  // 3 cycles after a transfer, and the 16 combinations follow in turn.
+  // 3 cycles after a transfer, and the 16 combinations follow in turn. A pattern made with a fixed length falls for
+  // exactly that many cycles right after every transfer instead.
   class stall_pattern;
     int step;
     int lead;
     int low;
     bit armed;
+    int fixed_low;
     int stalls[4][4];
 
-    function new();
+    function new(int fixed_cycles = -1);
       step = 0;
       lead = 0;
       low = 0;
       armed = 1;
+      fixed_low = fixed_cycles;
       foreach (stalls[i, j]) stalls[i][j] = 0;
     endfunction
 
     // the value for the next cycle, given whether a transfer took place at this edge
     function bit next(bit transfer);
+      if (fixed_low >= 0) begin
+        if (transfer) low = fixed_low;
+        if (low == 0) return 1;
+        low--;
+        return 0;
+      end
       if (armed) begin
         if (!transfer) return 1;
         lead = step % 4;
@@ -183,6 +192,16 @@ package fce_bench_pkg;
 
     function bit lengths_seen();
       for (int i = 0; i < 4; i++) if (seen[i][0] + seen[i][1] + seen[i][2] + seen[i][3] == 0) return 0;
+      return 1;
+    endfunction
+
+    function bit phase_seen(int phase);
+      for (int i = 0; i < 4; i++) if (seen[i][phase] == 0) return 0;
+      return 1;
+    endfunction
+
+    function bit all_seen();
+      for (int phase = 0; phase < 4; phase++) if (!phase_seen(phase)) return 0;
       return 1;
     endfunction
 

@@ -216,10 +216,115 @@
     end
   endtask
 
+  // waits for a count of transfers at one west port, or for a bound
+  task automatic wait_taken(bit compressor, int count, int limit);
+    int start;
+    int waited;
+    start = compressor ? u_west.beats_taken : u_west.tiles_taken;
+    waited = 0;
+    while ((compressor ? u_west.beats_taken : u_west.tiles_taken) - start < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_output_idle(int limit);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 16 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      quiet = (axi_awvalid || axi_wvalid || u_checker.pending_count() != 0) ? 0 : quiet + 1;
+    end
+    if (quiet < 16) fail("the output did not go idle while the compressor was held");
+  endtask
+
+  function automatic int first_phase_missing(stall_count stalls);
+    for (int phase = 0; phase < 4; phase++) if (!stalls.phase_seen(phase)) return phase;
+    return 0;
+  endfunction
+
+  // Each step holds the compressor until the output is idle, with the tile queue full of one-beat tiles, and then
+  // sends a few beats one every interval cycles. The sequencer reads a tile for each beat, and tb_valid pauses a set
+  // number of cycles after each transfer, which gives tb_ready stalls of interval - 1 - pause cycles once the
+  // interval exceeds the sequencer's own cycles for such a tile. The interval grows until every length is seen
+  // after that pause. Starting each step from an idle output keeps the write channel, which needs four beats for
+  // each of these tiles, from setting the pace. Stalls shorter than a one-beat tile's walk come from steps that mix
+  // fully cleared tiles in, which are repeated until they are seen.
+  localparam int PACED_INTERVALS = 16;
+  localparam int PACED_TRANSFERS = 6;
+  localparam int MIXED_ROUNDS = 12;
+
+  task automatic paced_tile_stalls(stall_count stalls, int number, ref int tiles);
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
+    for (int pause = 0; pause < 4; pause++) begin
+      u_west.tb_gaps = new(pause);
+      for (int interval = 2; interval <= PACED_INTERVALS && !stalls.phase_seen(pause); interval++) begin
+        u_west.cmp_hold = 1;
+        while (u_west.desc_queue.size() < 80) begin
+          send(one_beat_tile(0, number + tiles));
+          tiles++;
+        end
+        wait_port_held(0, 4000);
+        wait_output_idle(4000);
+        u_west.cmp_gaps = new(interval - 1);
+        u_west.cmp_hold = 0;
+        wait_taken(1, PACED_TRANSFERS, 40 * interval);
+        u_west.cmp_hold = 1;
+      end
+    end
+    u_west.cmp_gaps = null;
+    for (int round = 0; round < MIXED_ROUNDS && !stalls.all_seen(); round++) begin
+      u_west.tb_gaps = new(first_phase_missing(stalls));
+      u_west.cmp_hold = 1;
+      for (int index = 0; index < 80; index++) begin
+        if (index % 3 == 2) send(make_tile($urandom_range(3), number + tiles, '1, PAYLOAD_WHOLE));
+        else send(one_beat_tile($urandom_range(3), number + tiles));
+        tiles++;
+      end
+      wait_port_held(0, 4000);
+      u_west.cmp_hold = 0;
+      wait_taken(0, 60, 4000);
+    end
+    u_west.tb_gaps = null;
+    u_west.cmp_hold = 0;
+    wait_written(20000);
+  endtask
+
+  // Each step stops the output until the payload queue is full and the compressor waits, and then lets W take a
+  // beat every interval cycles. Each beat frees a ring beat, so that the packer advances and the sequencer reads one
+  // compressor beat. cmp_valid pauses a set number of cycles after each transfer, and the interval grows until every
+  // length is seen after that pause.
+  task automatic paced_payload_stalls(stall_count stalls, int number, ref int tiles);
+    for (int pause = 0; pause < 4; pause++) begin
+      u_west.cmp_gaps = new(pause);
+      for (int interval = 1; interval <= PACED_INTERVALS && !stalls.phase_seen(pause); interval++) begin
+        u_slave.w_stalls = null;
+        u_slave.wready_percent = 0;
+        while (u_west.beat_queue.size() < 700) begin
+          send(make_tile(tiles % 4, number + tiles, '0, PAYLOAD_WHOLE));
+          tiles++;
+        end
+        wait_port_held(1, 4000);
+        u_slave.w_stalls = new(interval - 1);
+        u_slave.wready_percent = 100;
+        wait_taken(1, PACED_TRANSFERS, 40 * interval);
+      end
+    end
+    u_slave.w_stalls = null;
+    u_slave.wready_percent = 100;
+    u_west.cmp_gaps = null;
+    wait_written(30000);
+  endtask
+
   // Every slice's downstream stalls for 1, 2, 3 and a random number of cycles, starting 0 to 3 cycles after a
   // transfer. AW and W take their readies from patterns, and B raises its valid in bursts. The west queues are filled
   // first, so that their readies fall whenever the sequencer has not read an entry, while both sources pause after
-  // their transfers in the same patterns.
+  // their transfers in the same patterns. Paced steps then give every stall length of tb_ready and cmp_ready after
+  // every pause that the random start left out.
   task automatic test_slice_stalls();
     int number;
     int tiles;
@@ -237,6 +342,9 @@
     stall_count aw_stalls;
     stall_count w_first_stalls;
     stall_count w_last_stalls;
+    stall_pattern aw_given;
+    stall_pattern w_given;
+    stall_pattern b_given;
     start_watchdog(60000.0);
     configure(LARGE_POOL);
     start_polling();
@@ -297,6 +405,18 @@
       tiles++;
     end
     wait_written(30000);
+    aw_given = u_slave.aw_stalls;
+    w_given = u_slave.w_stalls;
+    b_given = u_slave.b_stalls;
+    u_slave.aw_stalls = null;
+    u_slave.w_stalls = null;
+    u_slave.b_stalls = null;
+    u_slave.b_allowed = 1;
+    u_west.tb_gaps = null;
+    u_west.cmp_gaps = null;
+    paced_tile_stalls(tb_stalls, number, tiles);
+    paced_payload_stalls(cmp_stalls, number, tiles);
+    wait_written(30000);
     watching = 0;
 
     $display("bench: stalls seen by a waiting valid, by length 1, 2, 3, more and by cycles after a transfer 0, 1, 2, more");
@@ -305,14 +425,16 @@
     $display("bench:   axi_awready  %s", aw_stalls.text());
     $display("bench:   axi_wready   %s (first beat of a line)", w_first_stalls.text());
     $display("bench:   axi_wready   %s (second beat)", w_last_stalls.text());
-    $display("bench: patterns given on axi_awready %s, axi_wready %s, axi_bvalid %s", u_slave.aw_stalls.text(),
-             u_slave.w_stalls.text(), u_slave.b_stalls.text());
-    if (!tb_stalls.lengths_seen()) fail("tb_ready did not stall a waiting tb_valid for 1, 2, 3 and more cycles");
-    if (!cmp_stalls.lengths_seen()) fail("cmp_ready did not stall a waiting cmp_valid for 1, 2, 3 and more cycles");
+    $display("bench: patterns given on axi_awready %s, axi_wready %s, axi_bvalid %s", aw_given.text(), w_given.text(),
+             b_given.text());
+    if (!tb_stalls.all_seen())
+      fail("tb_ready did not stall a waiting tb_valid for 1, 2, 3 and more cycles at 0, 1, 2 and more cycles after a transfer");
+    if (!cmp_stalls.all_seen())
+      fail("cmp_ready did not stall a waiting cmp_valid for 1, 2, 3 and more cycles at 0, 1, 2 and more cycles after a transfer");
     if (!aw_stalls.lengths_seen()) fail("axi_awready did not stall a waiting axi_awvalid for 1, 2, 3 and more cycles");
     if (!w_first_stalls.lengths_seen() || !w_last_stalls.lengths_seen())
       fail("axi_wready did not stall each beat of a line for 1, 2, 3 and more cycles");
-    if (!u_slave.aw_stalls.complete() || !u_slave.w_stalls.complete() || !u_slave.b_stalls.complete())
+    if (!aw_given.complete() || !w_given.complete() || !b_given.complete())
       fail("a stall pattern did not reach every length and start");
 
     // every transfer once at each port
