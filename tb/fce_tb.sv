@@ -263,6 +263,7 @@ module fce_tb;
       "superblock_gap": test_superblock_gap();
       "short_long": test_short_long();
       "hold_latency": test_hold_latency();
+      "late_superblock": test_late_superblock();
       "superblock_gaps": test_superblock_gaps();
       "responses": test_responses();
       "reset_main": test_reset_main();

@@ -498,6 +498,32 @@
     reg_write(EVENTS, 32'h1 << EVENT_POOL_EMPTY);
   endtask
 
+  // Every superblock record in use. The pool stalls the first superblock of a tile, and the allocation queue holds
+  // that tile, a fully cleared tile and three superblocks of the next, so the packer holds the fourth and has
+  // handed on that tile. The four tiles behind it, of four one-line superblocks each, then close all 16 records.
+  task automatic all_records_pool(int number);
+    line_t base;
+    int lines[4];
+    base = random_pool_base();
+    config_pool_base = base;
+    config_pool_size = 64;
+    config_pool_head = base;
+    config_release = base;
+    write_pool();
+    commit(1);
+    lines = '{20, 20, 20, 3};
+    send(make_tile_lines(0, number, lines));
+    lines = '{1, 1, 1, 1};
+    send(make_tile_lines(1, number + 1, lines));
+    send(make_tile(2, number + 2, '1, PAYLOAD_WHOLE));
+    for (int index = 3; index < 9; index++) send(make_tile_lines(index % 4, number + index, lines));
+    wait_stalled(5000);
+    expect_stall(base + 63);
+    wait_clk(200);
+    resume(base + 40);
+    wait_written(5000);
+  endtask
+
   task automatic test_pool();
     line_t base;
     int lines[4];
@@ -619,6 +645,7 @@
     reg_read(EVENTS, value);
     u_slave.hold_line_on = 0;
     wait_written(10000);
+    all_records_pool(number + 400);
     final_checks();
   endtask
 
@@ -871,7 +898,51 @@
     final_checks();
   endtask
 
-  // both superblock rate tests and the hold latency in one run, with a power-on reset of both domains between them
+  // Superblock 2 of each tile is long, so the allocator runs dry after superblock 1 and its grant stage holds an
+  // idle entry. The tiles are sent while W reads a long run of header lines from the header cache, which one held
+  // response has kept back, so the owner record of superblock 1 often waits for a header read. One or two fully
+  // cleared tiles between the tiles move the idle entry through the queue positions.
+  task automatic test_late_superblock();
+    int number;
+    int lines[4];
+    int waited;
+    start_watchdog(30000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    number = $urandom_range(1 << 20);
+    for (int round = 0; round < 6; round++) begin
+      lines = '{1, 0, 0, 0};
+      send(make_tile_lines(0, number, lines));
+      number++;
+      u_slave.hold_line = model.payload_queue[model.payload_queue.size() - 1].line;
+      u_slave.hold_line_on = 1;
+      for (int index = 0; index < 180; index++) begin
+        send(make_tile(index % 4, number, '1, PAYLOAD_WHOLE));
+        number++;
+      end
+      waited = 0;
+      while (!u_west.empty() && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_clk(100);
+      u_slave.hold_line_on = 0;
+      for (int group = 0; group < 16; group++) begin
+        lines = '{8, 1, 16, 1};
+        send(make_tile_lines(group % 4, number, lines));
+        number++;
+        for (int index = 0; index <= (group + round) % 2; index++) begin
+          send(make_tile((group + index) % 4, number, '1, PAYLOAD_WHOLE));
+          number++;
+        end
+      end
+      wait_written(20000);
+    end
+    final_checks();
+  endtask
+
+  // the superblock rate tests, the hold latency and the late superblocks in one run, with a power-on reset of both
+  // domains between them
   task automatic test_superblock_gaps();
     test_superblock_gap();
     @(negedge clk);
@@ -880,6 +951,9 @@
     @(negedge clk);
     power_on();
     test_hold_latency();
+    @(negedge clk);
+    power_on();
+    test_late_superblock();
   endtask
 
   task automatic test_responses();
