@@ -89,14 +89,16 @@
     final_checks();
   endtask
 
-  // a tile of four one-line superblocks, then eight fully cleared tiles, repeated at full input rate
+  // A tile of four one-line superblocks, then n fully cleared tiles, repeated at full input rate. W must carry a
+  // beat every cycle for n = 8. The header cache keeps W busy only while n <= 2m for m payload lines a tile, so the
+  // stream with n = 12 has its rate printed and is not held to one beat a cycle yet.
   localparam int RUN_GROUPS = 40;
-  localparam int RUN_CLEARED_TILES = 8;
-  localparam int RUN_GROUP_BEATS = 2 * 4 + 2 + 2 * RUN_CLEARED_TILES;
+  localparam int RUN_PAYLOAD_LINES = 4;
 
-  task automatic test_cleared_runs();
+  task automatic test_cleared_runs(int cleared_tiles);
     int number;
     int lines[4];
+    int group_beats;
     int start;
     int first;
     int last;
@@ -106,13 +108,14 @@
     start_watchdog(20000.0);
     configure(LARGE_POOL);
     start_polling();
+    group_beats = 2 * RUN_PAYLOAD_LINES + 2 + 2 * cleared_tiles;
     start = u_checker.w_cycles.size();
     number = $urandom_range(1 << 20);
     lines = '{1, 1, 1, 1};
     for (int group = 0; group < RUN_GROUPS; group++) begin
       send(make_tile_one_line(group % 3, number, lines));
       number++;
-      for (int index = 0; index < RUN_CLEARED_TILES; index++) begin
+      for (int index = 0; index < cleared_tiles; index++) begin
         send(make_tile(index % 4, number, '1, PAYLOAD_WHOLE));
         number++;
       end
@@ -120,28 +123,35 @@
     wait_written(10000);
 
     // whole groups from the twelfth, past the first 96 tiles, to the fifth from the end
-    if (u_checker.w_cycles.size() - start != RUN_GROUPS * RUN_GROUP_BEATS) begin
+    if (u_checker.w_cycles.size() - start != RUN_GROUPS * group_beats) begin
       fail($sformatf("%0d W beats for %0d groups of %0d", u_checker.w_cycles.size() - start, RUN_GROUPS,
-                     RUN_GROUP_BEATS));
+                     group_beats));
     end else begin
-      first = start + 11 * RUN_GROUP_BEATS;
-      last = u_checker.w_cycles.size() - 4 * RUN_GROUP_BEATS;
+      first = start + 11 * group_beats;
+      last = u_checker.w_cycles.size() - 4 * group_beats;
       rate = beat_rate(first, last, window, beats);
-      $display("bench: runs of fully cleared tiles after one-line superblocks, %0d W beats in %0d cycles from cycle %0d",
-               beats, window, u_checker.w_cycles[first]);
-      $display("FIGURE beats_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
-      if (beats < window)
-        fail($sformatf("W idles behind runs of fully cleared tiles: %0d beats in %0d cycles", beats, window));
+      $display("bench: runs of %0d fully cleared tiles after one-line superblocks, %0d W beats in %0d cycles from cycle %0d",
+               cleared_tiles, beats, window, u_checker.w_cycles[first]);
+      if (cleared_tiles <= 2 * RUN_PAYLOAD_LINES) begin
+        $display("FIGURE beats_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
+        if (beats < window)
+          fail($sformatf("W idles behind runs of fully cleared tiles: %0d beats in %0d cycles", beats, window));
+      end else begin
+        $display("FIGURE cleared_runs_%0d_beats_per_cycle %0.3f", cleared_tiles, $floor(rate * 1000.0) / 1000.0);
+      end
     end
     final_checks();
   endtask
 
-  // both cleared-tile rate tests in one run, with a power-on reset of both domains between them
+  // the cleared-tile rate tests in one run, with a power-on reset of both domains between them
   task automatic test_cleared_rates();
     test_cleared();
     @(negedge clk);
     power_on();
-    test_cleared_runs();
+    test_cleared_runs(8);
+    @(negedge clk);
+    power_on();
+    test_cleared_runs(12);
   endtask
 
   task automatic test_backpressure();
