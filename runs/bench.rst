@@ -78,6 +78,18 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - bench on copies with bit 16 of ``compare_start`` held at 1 or at 0 in the compare of one entry
      - dbefead
      - ``test=overlap`` fails for each of the 24 entries, held at 1 and held at 0
+   * - ``test=backpressure`` on run Y's final netlist, seed 2
+     - f3bd39c
+     - failed: ``slice_stalls`` saw no 2-cycle ``cmp_ready`` stall
+   * - ``test=backpressure``, RTL seeds 1 to 20 with random reset
+     - 0b8a413 (RTL of 9c62604)
+     - 20 of 20, every stall length after every pause on ``tb_ready`` and ``cmp_ready``
+   * - ``test=slice_stalls`` on copies that drop the transfer ending a 2-cycle stall at one pause, seeds 1 to 10
+     - 9c62604 and 0b8a413
+     - at 9c62604 the ``cmp_ready`` copy escaped on 4 seeds and the ``tb_ready`` copy on 7; at 0b8a413 both fail on all 10
+   * - ``test=pool`` and ``test=superblock_gaps`` on copies with survivor 21 or 24
+     - 782a749
+     - survivor 21 fails ``test=pool`` on seeds 1 to 5, survivor 24 fails ``late_superblock`` on seeds 1 to 8; both pass on the RTL
 
 Figures of the workload and cleared-tile runs::
 
@@ -358,3 +370,71 @@ At dbefead every one of the 12 runs passed on the RTL of 9d461ff, and ``test=ove
     held at 0, entry 23: BENCH FAIL: AW to line 24a69a8d7, which has a pending write (clk cycle 9705, 9103.759 ns)
 
 These runs were Verilator builds outside sign-off, with the mutant chosen by a plusarg in the copy, written by hand in the form of sign-off's mutant. Only bit 16 was run. The inverted base gives every bit of a line address from 6 to 32 both values over the two pools, but no other bit was tried as a mutant, and sign-off's mutant check has not run on this testbench.
+
+
+Stall lengths at the west ports
+-------------------------------
+
+Sign-off's gate-level run of ``test=backpressure`` on run Y's final netlist failed from one of its random starts::
+
+    bench:   cmp_ready    5 4 0 7 / 0 0 0 0 / 3 0 1 0 / 14 1 3 3
+    BENCH FAIL: cmp_ready did not stall a waiting cmp_valid for 1, 2, 3 and more cycles (clk cycle 22463, 21070.763 ns)
+
+The counts are by stall length (1, 2, 3, more) and, within each, by the cycles from the last transfer to the stall (0, 1, 2, more). ``slice_stalls`` filled the west queues and let the block's own pace decide how long each ready stayed low, so which lengths appeared depended on the start state, and the check asked for each length in any one phase only. The RTL runs of the old case leave several of the 16 combinations at zero even where they pass (seed 2, random reset)::
+
+    bench:   tb_ready     2 3 0 2 / 4 1 0 0 / 3 2 0 0 / 20 3 1 3
+    bench:   cmp_ready    4 6 3 6 / 2 1 2 1 / 8 0 0 1 / 13 2 2 7
+
+Since 0b8a413 the case ends with paced steps for the combinations still missing, and it fails unless all 16 are seen on both readies. A stall pattern can be fixed to a set number of low cycles after every transfer, which sets the source's pause. For ``tb_ready`` the tile queue is filled with one-beat tiles while the compressor is held, the output is left to go idle, and the compressor then sends six beats, one every interval cycles, so that the sequencer reads one tile per beat. Stalls shorter than a one-beat tile's walk (about four cycles) come from rounds that mix fully cleared tiles in, repeated until they are seen. For ``cmp_ready`` the payload queue is filled while W is stopped, and W then takes a beat every interval cycles, so that the ring frees one beat and the sequencer reads one compressor beat in each interval. The stall is then exactly interval - 1 - pause cycles. The interval grows from step to step until each length has been seen after that pause, and each pause from 0 to 3 is taken in turn. The same seed then gives::
+
+    bench:   tb_ready     2 3 11 12 / 5 1 6 1 / 60 2 1 2 / 35 3 5 8
+    bench:   cmp_ready    11 16 4 6 / 8 7 2 1 / 8 6 1 1 / 13 7 5 7
+
+The run takes 26,802 clk cycles against 22,305. Seeds 1 to 20 with random reset all pass on the RTL; seeds 14 and 16 needed two and one of the mixed rounds. Copies of the RTL outside the repository dropped the transfer that ends a 2-cycle stall which began at a given pause, one at the payload queue (pause 3 or more) and one at the tile queue (pause 2). ``test=slice_stalls`` alone, seeds 1 to 10 with random reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - case of 9c62604
+     - case of 0b8a413
+   * - ``cmp_ready``, 2-cycle stall after a pause of 3 or more
+     - fails on 6 of 10 seeds
+     - fails on 10 of 10
+   * - ``tb_ready``, 2-cycle stall after a pause of 2
+     - fails on 3 of 10 seeds
+     - fails on 10 of 10
+
+The AW and W checks keep their form (every length in any phase), since the bench drives those readies itself. The case has not yet run at gate level.
+
+Survivors 21, 23 and 24
+-----------------------
+
+Sign-off's mutants at 6b0355d left three survivors::
+
+    survivor 21 (all): rtl/fce_packer.sv:415: front.packer.superblock_count[4] stuck at 0 (Yosys's $dff, pin Q, bit 4 of 5)
+    survivor 23 (all): rtl/fce_packer.sv:80: front.packer.fill[1] inverted in '6'(q) >= start', in the logic of front.packer.run_mask (Yosys's $ge, pin B, bit 1 of 6)
+    survivor 24 (all): rtl/fce_alloc.sv:515: bit 1 of a constant inverted in 'owner_slot[macro]', in the logic of alloc.owners[1].ram.address (Yosys's $memrd_v2, pin ADDR, bit 1 of 2)
+
+Survivor 21 reads a count of 16 superblock records as 0, so the packer hands nothing on and stops for good. No run filled all 16. ``test=pool`` now ends with a pool of 64 lines that a tile of 63 lines fills. The next tile waits at its first superblock, and the allocation queue takes that tile, a fully cleared tile and three superblocks of the tile after it (eight entries), so the packer holds that tile's last superblock and its tile record is free. Four tiles of four one-line superblocks then close all 16 records before the release. The mutant leaves the output incomplete after the release::
+
+    BENCH FAIL: output still incomplete after 5000 cycles (clk cycle 11172, 10479.805 ns)
+
+Survivor 23 inverts bit 1 of the start in the compare of byte 43 (``6'h2b >= start``). With 43 at 101011 in binary, ``start`` <= 43 holds exactly when bits 5 to 2 of ``start`` are 10 or less, so bit 1 never changes the result. The mutant is equivalent to the design, as survivor 25 of 450eec2 was, and no test can catch it. Sign-off's proof did not finish in its time.
+
+Survivor 24 writes the owner record of superblock 1 at the slot held for bank 3. Every bank's write register loads the grant's slot in each cycle in which it holds no waiting write, so the two registers differ only when the write of superblock 1 waits a cycle for W's read of a header line from the cache, and bank 3 meanwhile loads a different slot. The header reads are never in consecutive cycles, and the grant after superblock 1 is superblock 2 of the same tile, so bank 3 loads another slot only when superblock 2 has not reached the allocator and its grant stage holds an idle entry that would take a new slot. The new case ``late_superblock`` in ``test=superblock_gaps`` holds one payload response while 180 fully cleared tiles queue their header lines, and then sends 16 tiles of 8, 1, 16 and 1 lines with one or two fully cleared tiles between them while those header lines leave the cache, six times over. A copy outside the repository counted 4 to 9 such writes per run on seeds 1 to 8, and the mutant fails each of them on the header line::
+
+    BENCH FAIL: header line 01000e316 byte 16 is 00, expected 65 (...)
+
+Copies of the RTL outside the repository carried each mutant by hand in sign-off's form; they are not sign-off's mutant runs.
+
+Fully cleared tiles beyond two per payload line
+-----------------------------------------------
+
+``test=cleared`` runs the stream of design review row R3-2 a second time with 12 fully cleared tiles behind each tile of four one-line superblocks (row R4-14, n = 12 and m = 4), at the bench's fabric latency of 2N - k = 49 cycles, and prints the rate without holding it to one beat a cycle::
+
+    bench: runs of 12 fully cleared tiles after one-line superblocks, 850 W beats in 952 cycles from cycle 3329
+    FIGURE cleared_runs_12_beats_per_cycle 0.892
+
+Row R4-14 counts 3n + 2 = 38 header cache cycles for the 2m + 2n + 2 = 34 W beats of each group, which bounds the rate at 0.895. The stream with n = 8 still gives 650 W beats in 650 cycles.
+
