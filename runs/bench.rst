@@ -90,6 +90,9 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - ``test=pool`` and ``test=superblock_gaps`` on copies with survivor 21 or 24
      - 782a749
      - survivor 21 fails ``test=pool`` on seeds 1 to 5, survivor 24 fails ``late_superblock`` on seeds 1 to 8; both pass on the RTL
+   * - mutants
+     - f7fa291
+     - 29 of 30 drawn over all modules, 20 of 20 in control logic; survivor 23 alone survives
 
 Figures of the workload and cleared-tile runs::
 
@@ -426,7 +429,12 @@ Survivor 24 writes the owner record of superblock 1 at the slot held for bank 3.
 
     BENCH FAIL: header line 01000e316 byte 16 is 00, expected 65 (...)
 
-Copies of the RTL outside the repository carried each mutant by hand in sign-off's form; they are not sign-off's mutant runs.
+Copies of the RTL outside the repository carried each mutant by hand in sign-off's form. Sign-off's own mutants at f7fa291 (``--only mutants``, 1,534 s at 2 cores) then caught both, with the same draw::
+
+    21,all,caught,test=pool,"rtl/fce_packer.sv:415: front.packer.superblock_count[4] stuck at 0 (Yosys's $dff, pin Q, bit 4 of 5)"
+    24,all,caught,test=superblock_gaps,"rtl/fce_alloc.sv:550: bit 1 of a constant inverted in 'owner_slot[macro]', in the logic of alloc.owners[1].ram.address (Yosys's $memrd_v2, pin ADDR, bit 1 of 2)"
+    PASS  mutants      2 of 2 items passed, 1534 s
+            note: survivor 23 (all): rtl/fce_packer.sv:80: front.packer.fill[1] inverted in '6'(q) >= start', in the logic of front.packer.run_mask (Yosys's $ge, pin B, bit 1 of 6)
 
 Fully cleared tiles beyond two per payload line
 -----------------------------------------------

@@ -47,7 +47,7 @@ Closed:
 
 - specification, interface, integration notes, review table and the allocator's Murphi models (`make model`); the final revision's plan (4x-multisample surfaces) with its review, rows F-1 to F-9
 - RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; every change since is listed with its reason under *RTL freeze* in `doc/spec.rst`: the port slices, reset copies and 26 pending-write entries (20da227), the beat rotator's mask (608ece7), 16 superblock records (ee88d7a, row R3-4), clock-gate enables from registers (434e9e3), the header path (3fd427e) and the two loops
-- testbench, coverage and mutants in CI at 6b0355d: bench 16 of 16, coverage passing, mutants passing with survivors 21, 23 and 24 (below); the bench's new cases for the slices were each seen to fail on a broken copy of the RTL (`runs/bench.rst`)
+- testbench, coverage and mutants in CI at 6b0355d: bench 16 of 16, coverage passing, mutants passing with survivors 21, 23 and 24, of which 21 and 24 are caught since 782a749 (below); the bench's new cases for the slices were each seen to fail on a broken copy of the RTL (`runs/bench.rst`)
 - port slices: no `tb_*`, `cmp_*` or `axi_*` input reaches a clock gate, a memory's write port or an array's entry enables, and run X's port families are gone from sign-off's timing in run Y
 - clock tree: insertion delay at SS 141 to 232 ps and skew 91 ps (run X 222 to 414 ps, 266 ps), port-register skew met at every corner, no balance chains, 2,211 hold buffers after the tree stage (run V 3,559)
 - `rst_n` removal in shift, hold at SS and TT, setup at TT and FF, DRC in the judged rules, equivalence, `rtl`, crossings, grid, power, IR drop, macros, parasitics, corners, SDC, constraints, exceptions, placement, structure, size, design and lock pass in run Y
@@ -71,7 +71,7 @@ Limits of the project's own checks:
 
 - The scan shift simulation runs on a shift view of the netlist (the cones of every scan flop's SI, SE and CLK pins) with the project's own flop models.
 - The four-state check treats `axi_wlast` as known only while `axi_wvalid` is 1, as AXI allows; it is unknown while `axi_wvalid` is 0.
-- Sign-off's mutants in CI at 6b0355d leave three survivors within its bar. Survivor 21 holds bit 4 of the packer's superblock record count at 0: no bench run puts all 16 records in use. Survivor 23 inverts `fill[1]` in the packer's byte range, a bit that the compare ignores. Survivor 24 inverts bit 1 of a constant in an owner-record macro's address, which changes only where records are kept. Each needs a better test, not yet written.
+- Sign-off's mutants at f7fa291 (`signoff run signoff/fce.toml --only mutants`) catch 29 of 30 drawn over all modules and 20 of 20 in control logic. Survivor 21 (bit 4 of the packer's superblock record count at 0) is caught by `test=pool`, which now fills all 16 records, and survivor 24 (owner record 1 written at bank 3's slot) by `test=superblock_gaps`. Survivor 23 inverts `fill[1]` in the packer's compare of byte 43 (`6'h2b >= start`), which cannot change the result, so it is equivalent to the design and no test can catch it; sign-off's proof does not finish in its time.
 - The kit has no layout for the fakeram and register-file macros, so the GDS holds each as an empty cell of its name, and the macros' power (3 mW each) is the specification's basis, not a measured figure. Power and IR-drop figures are therefore estimates.
 - `flow/check_floorplan` reports the synthesized cells and their area without holding them to a size; sign-off's `size` check judges the cell count against the specification's limits.
 - The specification's limits give `cells = 160000` as a ceiling at twice the planned size, but sign-off reads `cells` as the planned size and allows 1.5 times it (`size_ratio`), so its size check would pass up to 240,000 cells.
