@@ -81,9 +81,9 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - ``test=backpressure`` on run Y's final netlist, seed 2
      - f3bd39c
      - failed: ``slice_stalls`` saw no 2-cycle ``cmp_ready`` stall
-   * - ``test=backpressure``, RTL seeds 1 to 20 with random reset
-     - 0b8a413 (RTL of 9c62604)
-     - 20 of 20, every stall length after every pause on ``tb_ready`` and ``cmp_ready``
+   * - ``test=backpressure``, RTL seeds 1 to 40 with random reset
+     - f7fa291 (RTL of 9c62604)
+     - 40 of 40, every stall length after every pause on ``tb_ready`` and ``cmp_ready``
    * - ``test=slice_stalls`` on copies that drop the transfer ending a 2-cycle stall at one pause, seeds 1 to 10
      - 9c62604 and 0b8a413
      - at 9c62604 the ``cmp_ready`` copy escaped on 4 seeds and the ``tb_ready`` copy on 7; at 0b8a413 both fail on all 10
@@ -93,6 +93,9 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
    * - mutants
      - f7fa291
      - 29 of 30 drawn over all modules, 20 of 20 in control logic; survivor 23 alone survives
+   * - bench and coverage
+     - f7fa291
+     - bench 16 of 16 items, every one of the 12 runs passing; coverage lines 99.7% (1,182 of 1,185), branches 99.6% (524 of 526)
 
 Figures of the workload and cleared-tile runs::
 
@@ -393,7 +396,7 @@ Since 0b8a413 the case ends with paced steps for the combinations still missing,
     bench:   tb_ready     2 3 11 12 / 5 1 6 1 / 60 2 1 2 / 35 3 5 8
     bench:   cmp_ready    11 16 4 6 / 8 7 2 1 / 8 6 1 1 / 13 7 5 7
 
-The run takes 26,802 clk cycles against 22,305. Seeds 1 to 20 with random reset all pass on the RTL; seeds 14 and 16 needed two and one of the mixed rounds. Copies of the RTL outside the repository dropped the transfer that ends a 2-cycle stall which began at a given pause, one at the payload queue (pause 3 or more) and one at the tile queue (pause 2). ``test=slice_stalls`` alone, seeds 1 to 10 with random reset:
+The run takes 26,802 clk cycles against 22,305, and 25,376 to 32,809 over seeds 1 to 40 with random reset, all of which pass on the RTL. Of seeds 1 to 20, seeds 14 and 16 needed two and one of the mixed rounds. Copies of the RTL outside the repository dropped the transfer that ends a 2-cycle stall which began at a given pause, one at the payload queue (pause 3 or more) and one at the tile queue (pause 2). ``test=slice_stalls`` alone, seeds 1 to 10 with random reset:
 
 .. list-table::
    :header-rows: 1
@@ -444,5 +447,9 @@ Fully cleared tiles beyond two per payload line
     bench: runs of 12 fully cleared tiles after one-line superblocks, 850 W beats in 952 cycles from cycle 3329
     FIGURE cleared_runs_12_beats_per_cycle 0.892
 
-Row R4-14 counts 3n + 2 = 38 header cache cycles for the 2m + 2n + 2 = 34 W beats of each group, which bounds the rate at 0.895. The stream with n = 8 still gives 650 W beats in 650 cycles.
+Row R4-14 counts 3n + 2 = 38 header cache cycles for the 2m + 2n + 2 = 34 W beats of each group, which bounds the rate at 0.895. The stream with n = 8 still gives 650 W beats in 650 cycles. RTL seeds 21 to 25 with random reset give the same 0.892. ``signoff run signoff/fce.toml --only bench,coverage`` at f7fa291 gave::
+
+    PASS  bench        16 of 16 items passed, 2653 s
+    PASS  coverage     6 of 6 items passed, 2654 s
+    figures: bench_beats_per_cycle=1 bench_cleared_tile_cycles=2 bench_cleared_runs_12_beats_per_cycle=0.892
 

@@ -63,7 +63,7 @@ Open, each in `signoff/pending` with its figure, or in the review table:
 - routing: 88 violations after detailed route, 66 rule violations and 8 shorts at sign-off, which LVS sees as 5 shorts
 - electrical: 209 slew pins at SS, at the test-enable pins of the split clock gates on `scan_en`, which the tree stage does not buffer again
 - clock slew 60.6 ps at TT on 4 pins
-- gatesim: `test=backpressure` on the final netlist from seed 2, whose stall-length requirement the random start did not meet (a bench weakness); since 0b8a413 `slice_stalls` paces every stall length after every pause on `tb_ready` and `cmp_ready` and passes on RTL seeds 1 to 20, not yet run at gate level
+- gatesim: `test=backpressure` on the final netlist from seed 2, whose stall-length requirement the random start did not meet (a bench weakness); since 0b8a413 `slice_stalls` paces every stall length after every pause on `tb_ready` and `cmp_ready` and passes on RTL seeds 1 to 40, not yet run at gate level
 - design review rows C-1 to C-4 and C-6 (the tree's light leaves, one-sided port windows, stage leaf buffers outside their regions, sizing by delay), R4-14 (n <= 2m fully cleared tiles behind each tile with payload; `test=cleared` gives 0.892 beats a cycle at n = 12 and m = 4, printed and not held to 1.0 until the requirement for such streams is decided) and F-2 (payloads shorter than a beat below one beat a cycle in both revisions, found by a probe)
 - the final revision (4x-multisample surfaces): plan and review done; models, RTL patch, bench and runs not started
 
