@@ -377,7 +377,6 @@ At dbefead every one of the 12 runs passed on the RTL of 9d461ff, and ``test=ove
 
 These runs were Verilator builds outside sign-off, with the mutant chosen by a plusarg in the copy, written by hand in the form of sign-off's mutant. Only bit 16 was run. The inverted base gives every bit of a line address from 6 to 32 both values over the two pools, but no other bit was tried as a mutant, and sign-off's mutant check has not run on this testbench.
 
-
 Stall lengths at the west ports
 -------------------------------
 
@@ -452,4 +451,6 @@ Row R4-14 counts 3n + 2 = 38 header cache cycles for the 2m + 2n + 2 = 34 W beat
     PASS  bench        16 of 16 items passed, 2653 s
     PASS  coverage     6 of 6 items passed, 2654 s
     figures: bench_beats_per_cycle=1 bench_cleared_tile_cycles=2 bench_cleared_runs_12_beats_per_cycle=0.892
+
+The three bench figures were then written to ``runs/signoff.csv`` by ``signoff run signoff/fce.toml --only bench --record`` at the same commit (bench 16 of 16 again), so that a whole run's ``record`` check finds the new figure and run Y's missing ``bench_cleared_tile_cycles``.
 

@@ -1,5 +1,7 @@
 name,figure,value
 fce,bench_beats_per_cycle,1
+fce,bench_cleared_runs_12_beats_per_cycle,0.892
+fce,bench_cleared_tile_cycles,2
 fce,cell_area_um2,13480.7
 fce,core_area_um2,38496.8
 fce,die_area_um2,39373.1
