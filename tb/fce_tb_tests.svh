@@ -89,14 +89,16 @@
     final_checks();
   endtask
 
-  // a tile of four one-line superblocks, then eight fully cleared tiles, repeated at full input rate
+  // A tile of four one-line superblocks, then n fully cleared tiles, repeated at full input rate. W must carry a
+  // beat every cycle for n = 8. The header cache keeps W busy only while n <= 2m for m payload lines a tile, so the
+  // stream with n = 12 has its rate printed and is not held to one beat a cycle yet.
   localparam int RUN_GROUPS = 40;
-  localparam int RUN_CLEARED_TILES = 8;
-  localparam int RUN_GROUP_BEATS = 2 * 4 + 2 + 2 * RUN_CLEARED_TILES;
+  localparam int RUN_PAYLOAD_LINES = 4;
 
-  task automatic test_cleared_runs();
+  task automatic test_cleared_runs(int cleared_tiles);
     int number;
     int lines[4];
+    int group_beats;
     int start;
     int first;
     int last;
@@ -106,13 +108,14 @@
     start_watchdog(20000.0);
     configure(LARGE_POOL);
     start_polling();
+    group_beats = 2 * RUN_PAYLOAD_LINES + 2 + 2 * cleared_tiles;
     start = u_checker.w_cycles.size();
     number = $urandom_range(1 << 20);
     lines = '{1, 1, 1, 1};
     for (int group = 0; group < RUN_GROUPS; group++) begin
       send(make_tile_one_line(group % 3, number, lines));
       number++;
-      for (int index = 0; index < RUN_CLEARED_TILES; index++) begin
+      for (int index = 0; index < cleared_tiles; index++) begin
         send(make_tile(index % 4, number, '1, PAYLOAD_WHOLE));
         number++;
       end
@@ -120,28 +123,35 @@
     wait_written(10000);
 
     // whole groups from the twelfth, past the first 96 tiles, to the fifth from the end
-    if (u_checker.w_cycles.size() - start != RUN_GROUPS * RUN_GROUP_BEATS) begin
+    if (u_checker.w_cycles.size() - start != RUN_GROUPS * group_beats) begin
       fail($sformatf("%0d W beats for %0d groups of %0d", u_checker.w_cycles.size() - start, RUN_GROUPS,
-                     RUN_GROUP_BEATS));
+                     group_beats));
     end else begin
-      first = start + 11 * RUN_GROUP_BEATS;
-      last = u_checker.w_cycles.size() - 4 * RUN_GROUP_BEATS;
+      first = start + 11 * group_beats;
+      last = u_checker.w_cycles.size() - 4 * group_beats;
       rate = beat_rate(first, last, window, beats);
-      $display("bench: runs of fully cleared tiles after one-line superblocks, %0d W beats in %0d cycles from cycle %0d",
-               beats, window, u_checker.w_cycles[first]);
-      $display("FIGURE beats_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
-      if (beats < window)
-        fail($sformatf("W idles behind runs of fully cleared tiles: %0d beats in %0d cycles", beats, window));
+      $display("bench: runs of %0d fully cleared tiles after one-line superblocks, %0d W beats in %0d cycles from cycle %0d",
+               cleared_tiles, beats, window, u_checker.w_cycles[first]);
+      if (cleared_tiles <= 2 * RUN_PAYLOAD_LINES) begin
+        $display("FIGURE beats_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
+        if (beats < window)
+          fail($sformatf("W idles behind runs of fully cleared tiles: %0d beats in %0d cycles", beats, window));
+      end else begin
+        $display("FIGURE cleared_runs_%0d_beats_per_cycle %0.3f", cleared_tiles, $floor(rate * 1000.0) / 1000.0);
+      end
     end
     final_checks();
   endtask
 
-  // both cleared-tile rate tests in one run, with a power-on reset of both domains between them
+  // the cleared-tile rate tests in one run, with a power-on reset of both domains between them
   task automatic test_cleared_rates();
     test_cleared();
     @(negedge clk);
     power_on();
-    test_cleared_runs();
+    test_cleared_runs(8);
+    @(negedge clk);
+    power_on();
+    test_cleared_runs(12);
   endtask
 
   task automatic test_backpressure();
@@ -216,10 +226,115 @@
     end
   endtask
 
+  // waits for a count of transfers at one west port, or for a bound
+  task automatic wait_taken(bit compressor, int count, int limit);
+    int start;
+    int waited;
+    start = compressor ? u_west.beats_taken : u_west.tiles_taken;
+    waited = 0;
+    while ((compressor ? u_west.beats_taken : u_west.tiles_taken) - start < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_output_idle(int limit);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 16 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      quiet = (axi_awvalid || axi_wvalid || u_checker.pending_count() != 0) ? 0 : quiet + 1;
+    end
+    if (quiet < 16) fail("the output did not go idle while the compressor was held");
+  endtask
+
+  function automatic int first_phase_missing(stall_count stalls);
+    for (int phase = 0; phase < 4; phase++) if (!stalls.phase_seen(phase)) return phase;
+    return 0;
+  endfunction
+
+  // Each step holds the compressor until the output is idle, with the tile queue full of one-beat tiles, and then
+  // sends a few beats one every interval cycles. The sequencer reads a tile for each beat, and tb_valid pauses a set
+  // number of cycles after each transfer, which gives tb_ready stalls of interval - 1 - pause cycles once the
+  // interval exceeds the sequencer's own cycles for such a tile. The interval grows until every length is seen
+  // after that pause. Starting each step from an idle output keeps the write channel, which needs four beats for
+  // each of these tiles, from setting the pace. Stalls shorter than a one-beat tile's walk come from steps that mix
+  // fully cleared tiles in, which are repeated until they are seen.
+  localparam int PACED_INTERVALS = 16;
+  localparam int PACED_TRANSFERS = 6;
+  localparam int MIXED_ROUNDS = 12;
+
+  task automatic paced_tile_stalls(stall_count stalls, int number, ref int tiles);
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
+    for (int pause = 0; pause < 4; pause++) begin
+      u_west.tb_gaps = new(pause);
+      for (int interval = 2; interval <= PACED_INTERVALS && !stalls.phase_seen(pause); interval++) begin
+        u_west.cmp_hold = 1;
+        while (u_west.desc_queue.size() < 80) begin
+          send(one_beat_tile(0, number + tiles));
+          tiles++;
+        end
+        wait_port_held(0, 4000);
+        wait_output_idle(4000);
+        u_west.cmp_gaps = new(interval - 1);
+        u_west.cmp_hold = 0;
+        wait_taken(1, PACED_TRANSFERS, 40 * interval);
+        u_west.cmp_hold = 1;
+      end
+    end
+    u_west.cmp_gaps = null;
+    for (int round = 0; round < MIXED_ROUNDS && !stalls.all_seen(); round++) begin
+      u_west.tb_gaps = new(first_phase_missing(stalls));
+      u_west.cmp_hold = 1;
+      for (int index = 0; index < 80; index++) begin
+        if (index % 3 == 2) send(make_tile($urandom_range(3), number + tiles, '1, PAYLOAD_WHOLE));
+        else send(one_beat_tile($urandom_range(3), number + tiles));
+        tiles++;
+      end
+      wait_port_held(0, 4000);
+      u_west.cmp_hold = 0;
+      wait_taken(0, 60, 4000);
+    end
+    u_west.tb_gaps = null;
+    u_west.cmp_hold = 0;
+    wait_written(20000);
+  endtask
+
+  // Each step stops the output until the payload queue is full and the compressor waits, and then lets W take a
+  // beat every interval cycles. Each beat frees a ring beat, so that the packer advances and the sequencer reads one
+  // compressor beat. cmp_valid pauses a set number of cycles after each transfer, and the interval grows until every
+  // length is seen after that pause.
+  task automatic paced_payload_stalls(stall_count stalls, int number, ref int tiles);
+    for (int pause = 0; pause < 4; pause++) begin
+      u_west.cmp_gaps = new(pause);
+      for (int interval = 1; interval <= PACED_INTERVALS && !stalls.phase_seen(pause); interval++) begin
+        u_slave.w_stalls = null;
+        u_slave.wready_percent = 0;
+        while (u_west.beat_queue.size() < 700) begin
+          send(make_tile(tiles % 4, number + tiles, '0, PAYLOAD_WHOLE));
+          tiles++;
+        end
+        wait_port_held(1, 4000);
+        u_slave.w_stalls = new(interval - 1);
+        u_slave.wready_percent = 100;
+        wait_taken(1, PACED_TRANSFERS, 40 * interval);
+      end
+    end
+    u_slave.w_stalls = null;
+    u_slave.wready_percent = 100;
+    u_west.cmp_gaps = null;
+    wait_written(30000);
+  endtask
+
   // Every slice's downstream stalls for 1, 2, 3 and a random number of cycles, starting 0 to 3 cycles after a
   // transfer. AW and W take their readies from patterns, and B raises its valid in bursts. The west queues are filled
   // first, so that their readies fall whenever the sequencer has not read an entry, while both sources pause after
-  // their transfers in the same patterns.
+  // their transfers in the same patterns. Paced steps then give every stall length of tb_ready and cmp_ready after
+  // every pause that the random start left out.
   task automatic test_slice_stalls();
     int number;
     int tiles;
@@ -237,6 +352,9 @@
     stall_count aw_stalls;
     stall_count w_first_stalls;
     stall_count w_last_stalls;
+    stall_pattern aw_given;
+    stall_pattern w_given;
+    stall_pattern b_given;
     start_watchdog(60000.0);
     configure(LARGE_POOL);
     start_polling();
@@ -297,6 +415,18 @@
       tiles++;
     end
     wait_written(30000);
+    aw_given = u_slave.aw_stalls;
+    w_given = u_slave.w_stalls;
+    b_given = u_slave.b_stalls;
+    u_slave.aw_stalls = null;
+    u_slave.w_stalls = null;
+    u_slave.b_stalls = null;
+    u_slave.b_allowed = 1;
+    u_west.tb_gaps = null;
+    u_west.cmp_gaps = null;
+    paced_tile_stalls(tb_stalls, number, tiles);
+    paced_payload_stalls(cmp_stalls, number, tiles);
+    wait_written(30000);
     watching = 0;
 
     $display("bench: stalls seen by a waiting valid, by length 1, 2, 3, more and by cycles after a transfer 0, 1, 2, more");
@@ -305,14 +435,16 @@
     $display("bench:   axi_awready  %s", aw_stalls.text());
     $display("bench:   axi_wready   %s (first beat of a line)", w_first_stalls.text());
     $display("bench:   axi_wready   %s (second beat)", w_last_stalls.text());
-    $display("bench: patterns given on axi_awready %s, axi_wready %s, axi_bvalid %s", u_slave.aw_stalls.text(),
-             u_slave.w_stalls.text(), u_slave.b_stalls.text());
-    if (!tb_stalls.lengths_seen()) fail("tb_ready did not stall a waiting tb_valid for 1, 2, 3 and more cycles");
-    if (!cmp_stalls.lengths_seen()) fail("cmp_ready did not stall a waiting cmp_valid for 1, 2, 3 and more cycles");
+    $display("bench: patterns given on axi_awready %s, axi_wready %s, axi_bvalid %s", aw_given.text(), w_given.text(),
+             b_given.text());
+    if (!tb_stalls.all_seen())
+      fail("tb_ready did not stall a waiting tb_valid for 1, 2, 3 and more cycles at 0, 1, 2 and more cycles after a transfer");
+    if (!cmp_stalls.all_seen())
+      fail("cmp_ready did not stall a waiting cmp_valid for 1, 2, 3 and more cycles at 0, 1, 2 and more cycles after a transfer");
     if (!aw_stalls.lengths_seen()) fail("axi_awready did not stall a waiting axi_awvalid for 1, 2, 3 and more cycles");
     if (!w_first_stalls.lengths_seen() || !w_last_stalls.lengths_seen())
       fail("axi_wready did not stall each beat of a line for 1, 2, 3 and more cycles");
-    if (!u_slave.aw_stalls.complete() || !u_slave.w_stalls.complete() || !u_slave.b_stalls.complete())
+    if (!aw_given.complete() || !w_given.complete() || !b_given.complete())
       fail("a stall pattern did not reach every length and start");
 
     // every transfer once at each port
@@ -374,6 +506,32 @@
     if (model.allocator_head() !== head)
       fail($sformatf("the model stalls at line %h, the test plans %h", model.allocator_head(), head));
     reg_write(EVENTS, 32'h1 << EVENT_POOL_EMPTY);
+  endtask
+
+  // Every superblock record in use. The pool stalls the first superblock of a tile, and the allocation queue holds
+  // that tile, a fully cleared tile and three superblocks of the next, so the packer holds the fourth and has
+  // handed on that tile. The four tiles behind it, of four one-line superblocks each, then close all 16 records.
+  task automatic all_records_pool(int number);
+    line_t base;
+    int lines[4];
+    base = random_pool_base();
+    config_pool_base = base;
+    config_pool_size = 64;
+    config_pool_head = base;
+    config_release = base;
+    write_pool();
+    commit(1);
+    lines = '{20, 20, 20, 3};
+    send(make_tile_lines(0, number, lines));
+    lines = '{1, 1, 1, 1};
+    send(make_tile_lines(1, number + 1, lines));
+    send(make_tile(2, number + 2, '1, PAYLOAD_WHOLE));
+    for (int index = 3; index < 9; index++) send(make_tile_lines(index % 4, number + index, lines));
+    wait_stalled(5000);
+    expect_stall(base + 63);
+    wait_clk(200);
+    resume(base + 40);
+    wait_written(5000);
   endtask
 
   task automatic test_pool();
@@ -497,6 +655,7 @@
     reg_read(EVENTS, value);
     u_slave.hold_line_on = 0;
     wait_written(10000);
+    all_records_pool(number + 400);
     final_checks();
   endtask
 
@@ -749,7 +908,51 @@
     final_checks();
   endtask
 
-  // both superblock rate tests and the hold latency in one run, with a power-on reset of both domains between them
+  // Superblock 2 of each tile is long, so the allocator runs dry after superblock 1 and its grant stage holds an
+  // idle entry. The tiles are sent while W reads a long run of header lines from the header cache, which one held
+  // response has kept back, so the owner record of superblock 1 often waits for a header read. One or two fully
+  // cleared tiles between the tiles move the idle entry through the queue positions.
+  task automatic test_late_superblock();
+    int number;
+    int lines[4];
+    int waited;
+    start_watchdog(30000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    number = $urandom_range(1 << 20);
+    for (int round = 0; round < 6; round++) begin
+      lines = '{1, 0, 0, 0};
+      send(make_tile_lines(0, number, lines));
+      number++;
+      u_slave.hold_line = model.payload_queue[model.payload_queue.size() - 1].line;
+      u_slave.hold_line_on = 1;
+      for (int index = 0; index < 180; index++) begin
+        send(make_tile(index % 4, number, '1, PAYLOAD_WHOLE));
+        number++;
+      end
+      waited = 0;
+      while (!u_west.empty() && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_clk(100);
+      u_slave.hold_line_on = 0;
+      for (int group = 0; group < 16; group++) begin
+        lines = '{8, 1, 16, 1};
+        send(make_tile_lines(group % 4, number, lines));
+        number++;
+        for (int index = 0; index <= (group + round) % 2; index++) begin
+          send(make_tile((group + index) % 4, number, '1, PAYLOAD_WHOLE));
+          number++;
+        end
+      end
+      wait_written(20000);
+    end
+    final_checks();
+  endtask
+
+  // the superblock rate tests, the hold latency and the late superblocks in one run, with a power-on reset of both
+  // domains between them
   task automatic test_superblock_gaps();
     test_superblock_gap();
     @(negedge clk);
@@ -758,6 +961,9 @@
     @(negedge clk);
     power_on();
     test_hold_latency();
+    @(negedge clk);
+    power_on();
+    test_late_superblock();
   endtask
 
   task automatic test_responses();
