@@ -1022,12 +1022,15 @@ module fce_alloc
           < (BYPASS_BITS+1)'(BYPASS_DEPTH);
     end
 
+  // Every slot's header line has its response once send has reached alloc with the request queue and the table
+  // empty. retire is not used here, because it passes done slots one a cycle and, behind one late header response,
+  // can trail the last response by up to 255 cycles.
   always_ff @(posedge clk)
     if (!reset_n)
       back_idle <= 1'b0;
     else
       back_idle <= queue_count == 4'd0 && !place_valid && !compare_valid && !reduce_valid && !grant_valid
-          && !run_available && !drain_busy && payload_count == 2'd0 && busy == '0 && retire_pointer == alloc_pointer
+          && !run_available && !drain_busy && payload_count == 2'd0 && busy == '0 && send_pointer == alloc_pointer
           && bypass_count == '0 && header_in_flight == 3'd0 && write_idle;
 
 endmodule
