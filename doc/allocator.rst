@@ -390,8 +390,8 @@ Every counterexample is a case that the testbench must run. The bench checks eac
      - ``axi_wready`` low so that the write-job queue fills while a tile's last payload line waits in front of WL, then released
      - the tile's header AW follows the AW of that line
    * - slot retire order
-     - one tile's header response held back while 256 or more later tiles are sent
-     - allocation stalls with ``POOL_STALL`` once the ring reaches the held slot, and resumes when the response arrives, with memory matching the model
+     - one tile's header response held back while 256 or more later tiles are sent, once with the held slot at 0 and once at 250 so that the ring wraps
+     - allocation stalls with ``POOL_STALL`` once the ring reaches the held slot, and resumes when the response arrives, with memory matching the model. ``STATUS.IDLE`` reads 1 within 3 ``clk`` cycles and 16 ``hclk`` cycles of the last response, although ``retire`` may still be passing done slots
    * - fully cleared tiles behind a payload tile
      - a tile with a payload, then fully cleared tiles back to back at mixed positions, with ``axi_awready`` low for stretches so that the header path and the request queue stay full
      - header lines in tile order, and the bypass queue fills without loss

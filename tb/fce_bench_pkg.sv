@@ -83,6 +83,7 @@ package fce_bench_pkg;
   realtime clk_period_ns = 0.937;
   bit idle = 1;
   realtime idle_changed = 0.0;
+  realtime idle_settle_ns = SETTLE_NS;
   bit stall_possible = 0;
   bit lenient = 0;
   line_t lenient_header = '0;
@@ -293,7 +294,7 @@ package fce_bench_pkg;
       fail($sformatf("STATUS.HALTED reads %b, expected %b", value[STATUS_HALTED], halted));
     if (!stall_possible && value[STATUS_POOL_STALL])
       fail("STATUS.POOL_STALL is 1 although no run lacks lines");
-    if (now - idle_changed > SETTLE_NS && !clk_in_reset && !halted && !lenient && now - clk_reset_changed > SETTLE_NS
+    if (now - idle_changed > idle_settle_ns && !clk_in_reset && !halted && !lenient && now - clk_reset_changed > SETTLE_NS
         && value[STATUS_IDLE] != idle)
       fail($sformatf("STATUS.IDLE reads %b, expected %b (%0d tiles accepted, %0d done)",
                      value[STATUS_IDLE], idle, model.tiles_accepted, model.tiles_done));

@@ -376,6 +376,82 @@
     reg_write(EVENTS, 32'h1 << EVENT_POOL_EMPTY);
   endtask
 
+  // tiles sent beyond the 255 that fill the slot ring behind the held slot
+  localparam int SLOT_WAITERS = 6;
+
+  // STATUS.IDLE follows the last B transfer through the B path's three registered edges and the 16 hclk cycles of the
+  // status report, also when retire still has to pass the 255 slots behind the held one
+  localparam int IDLE_RESPONSE_CYCLES = 3;
+
+  // longest wait for a late IDLE, so that its delay is reported
+  localparam realtime IDLE_SEEN_NS = 2000.0;
+
+  // one tile's header response is held while one-sample tiles take every other slot and more wait behind them
+  task automatic held_header_case(int number, int held_slot);
+    fce_tile held;
+    fce_tile later[$];
+    int granted;
+    int quiet;
+    int accepted;
+    realtime last_response;
+    realtime bound_ns;
+    logic [31:0] value;
+
+    held = make_tile(0, number, ~64'h1, PAYLOAD_SMALL);
+    send(held);
+    u_slave.hold_line = held.header_line;
+    u_slave.hold_line_on = 1;
+    for (int index = 1; index < 256 + SLOT_WAITERS; index++) begin
+      fce_tile tile;
+      tile = make_tile(index % 3, number + index, ~64'h1, PAYLOAD_SMALL);
+      later.push_back(tile);
+      send(tile);
+    end
+
+    // ring full
+    quiet = 0;
+    accepted = -1;
+    while (quiet < 300) begin
+      @(posedge clk);
+      if (model.tiles_accepted == accepted && u_checker.pending_count() == 1 && u_checker.data_wait.size() == 0) quiet++;
+      else quiet = 0;
+      accepted = model.tiles_accepted;
+    end
+    granted = 0;
+    foreach (later[i]) if (later[i].payload_sent > 0) granted++;
+    $display("bench: header response of slot %0d held, %0d later tiles granted, %0d accepted", held_slot, granted,
+             accepted);
+    if (granted != 255) fail($sformatf("%0d tiles were granted behind the held slot, not 255", granted));
+    if (held.done) fail("the held header line has its response");
+    cause_event(EVENT_POOL_EMPTY);
+    wait_hclk(24);
+    reg_read(STATUS, value);
+    if (!value[STATUS_POOL_STALL]) fail("STATUS.POOL_STALL is 0 while the next tile waits for the held slot");
+    if (value[STATUS_IDLE]) fail("STATUS.IDLE is 1 while a header line waits for its response");
+    reg_read(EVENTS, value);
+
+    // release and wait for IDLE
+    bound_ns = IDLE_RESPONSE_CYCLES * clk_period_ns + 16.0 * HCLK_NS + 2.0 * HCLK_NS;
+    idle_settle_ns = IDLE_SEEN_NS;
+    u_slave.hold_line_on = 0;
+    wait_written(20000);
+    last_response = $realtime;
+    do begin
+      reg_read(STATUS, value);
+    end while (!value[STATUS_IDLE] && $realtime - last_response <= IDLE_SEEN_NS);
+    if (!value[STATUS_IDLE])
+      fail($sformatf("STATUS.IDLE still reads 0 %0.1f ns after the last response", $realtime - last_response));
+    else if ($realtime - last_response > bound_ns)
+      fail($sformatf("STATUS.IDLE reads 1 only %0.1f ns after the last response, later than %0.1f ns",
+                     $realtime - last_response, bound_ns));
+    else
+      $display("bench: STATUS.IDLE reads 1 %0.1f ns after the last response", $realtime - last_response);
+    idle_settle_ns = SETTLE_NS;
+    if (value[STATUS_POOL_STALL]) fail("STATUS.POOL_STALL stays 1 after the held response");
+    check_memory();
+    reg_write(EVENTS, 32'h1 << EVENT_POOL_EMPTY);
+  endtask
+
   task automatic test_pool();
     line_t base;
     int lines[4];
@@ -461,6 +537,22 @@
       wait_clk(5);
       reg_write(EVENTS, 32'h1F);
     end
+
+    // slot ring full behind a held header response, from slot 0 and again from slot 250 so that it wraps
+    config_pool_base = random_pool_base();
+    config_pool_size = 4096;
+    config_pool_head = config_pool_base;
+    config_release = config_pool_base;
+    write_pool();
+    commit(1);
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
+    held_header_case(number + 1000, 0);
+    for (int index = 0; index < 250 - SLOT_WAITERS; index++)
+      send(make_tile(index % 3, number + 2000 + index, ~64'h1, PAYLOAD_SMALL));
+    held_header_case(number + 3000, 250);
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
 
     // slots run out while one payload response of the oldest tile is held
     config_pool_base = random_pool_base();
