@@ -389,7 +389,7 @@ The registers from 0x00 to 0x9F are the configuration registers. Every register 
      - ``CLK_IN_RESET``: the ``clk`` domain is in reset
      - reserved
 
-``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4 and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change and within 16 ``hclk`` cycles after either reset ends, and an event is never lost.
+``IDLE`` rises in the ``clk`` domain within three ``clk`` cycles of the B transfer of the last header line, also when that response came late and many later slots were answered before it. ``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4 and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change and within 16 ``hclk`` cycles after either reset ends, and an event is never lost.
 
 Configuration
 -------------
