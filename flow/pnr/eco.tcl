@@ -189,12 +189,15 @@ foreach net [$block getNets] {
     }
 }
 
-# The router's first round cuts the die into workers of seven gcells from the
-# grid's origin and finds a kept net's pins by the wires that touch them. A
-# wire that runs along a pin shape into a worker that holds none of the pin's
-# access points stops it with DRT-1231, as on front.packer.merge[250]_reg/SE in
-# run Y, whose M2 pin crosses the worker edge at x = 55.86 um with a stub of its
-# SE net on the far side. Such nets are routed again.
+# The router cuts the die into workers of seven gcells, offset by 0, -2 and -5
+# gcells in its first three rounds, and finds a kept net's pins by the wires
+# that touch them. A wire that runs along a pin shape into a worker that holds
+# none of the pin's access points stops it with DRT-1231, as on
+# front.packer.merge[250]_reg/SE in run Y's first round, whose M2 pin crosses
+# the worker edge at x = 55.86 um with a stub of its SE net on the far side,
+# and on front.tile_queue.port_clear[42]_reg/D in run Z's third round, when
+# only the first round's workers were checked. Such nets are routed again. The
+# later rounds build workers only where markers stand.
 proc routing_pin_shapes {mterm bottom_level} {
     set shapes {}
     foreach mpin [$mterm getMPins] {
@@ -240,8 +243,14 @@ proc wire_segments {net} {
     return $segments
 }
 
-proc worker_of {x y} {
-    return [list [expr {($x - $::worker_origin_x) / $::worker_size}] [expr {($y - $::worker_origin_y) / $::worker_size}]]
+proc workers_of {x y} {
+    set workers {}
+    foreach offset $::worker_offsets {
+        set column [expr {($x - $::worker_origin_x - $offset * $::gcell_width) / (7 * $::gcell_width)}]
+        set row [expr {($y - $::worker_origin_y - $offset * $::gcell_height) / (7 * $::gcell_height)}]
+        lappend workers "$offset,$column,$row"
+    }
+    return $workers
 }
 
 # a wire on the pin's own shape in a worker without its preferred access point
@@ -249,7 +258,7 @@ proc wire_off_access {segments iterm shapes} {
     set inst [$iterm getInst]
     set access {}
     foreach point [$iterm getPrefAccessPoints] {
-        lappend access [worker_of {*}[placed_point $inst {*}[$point getPoint]]]
+        lappend access {*}[workers_of {*}[placed_point $inst {*}[$point getPoint]]]
     }
     foreach {pin_layer xmin ymin xmax ymax} $shapes {
         lassign [placed_point $inst $xmin $ymin] x0 y0
@@ -262,8 +271,8 @@ proc wire_off_access {segments iterm shapes} {
             set right [expr {min(max($wx0, $wx1), [lindex $pin 2])}]
             set top [expr {min(max($wy0, $wy1), [lindex $pin 3])}]
             if {$left > $right || $bottom > $top} continue
-            foreach corner [list [worker_of $left $bottom] [worker_of $right $top]] {
-                if {$corner ni $access} { return 1 }
+            foreach worker [concat [workers_of $left $bottom] [workers_of $right $top]] {
+                if {$worker ni $access} { return 1 }
             }
         }
     }
@@ -274,7 +283,9 @@ set gcell_x [[$block getGCellGrid] getGridX]
 set gcell_y [[$block getGCellGrid] getGridY]
 set worker_origin_x [lindex $gcell_x 0]
 set worker_origin_y [lindex $gcell_y 0]
-set worker_size [expr {7 * ([lindex $gcell_x 1] - [lindex $gcell_x 0])}]
+set gcell_width [expr {[lindex $gcell_x 1] - [lindex $gcell_x 0]}]
+set gcell_height [expr {[lindex $gcell_y 1] - [lindex $gcell_y 0]}]
+set worker_offsets {0 -2 -5}
 set bottom_level [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
 set routing_pins {}
 foreach lib [[ord::get_db] getLibs] {
