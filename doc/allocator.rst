@@ -594,7 +594,7 @@ The assertions and fabric errors of ``writes.m`` carry over into ``planes.m``: n
 Bench cases of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every counterexample above is a case for the testbench, which checks memory against its reference model and that no AW goes to a line with a pending write.
+Every counterexample above is a case for the testbench, which checks memory against its reference model and that no AW goes to a line with a pending write. The RTL has 256 slots where the models have one or two, so the slot cases first fill the ring behind a held response. The last column names the bench run that holds the case.
 
 .. list-table::
    :header-rows: 1
@@ -602,27 +602,36 @@ Every counterexample above is a case for the testbench, which checks memory agai
    * - case
      - stimulus
      - expected
+     - run
    * - plane runs of one superblock
      - a 4x tile whose superblocks 0 and 1 take 2 lines each in plane 0 on a pool of 4 lines, ``release`` committed up to ``HEAD`` after the first run, and plane 1's one-line run of superblock 0, once before plane 0's lines are launched and once with their responses held
      - plane 1's run waits until plane 0's lines at its place are sent and have their responses
+     - ``test=pool +multisample`` (``plane_runs``)
    * - plane header responses out of order
      - a 4x tile with one partly cleared superblock and one line a plane, with plane 1's header response given before plane 0's, and a tile behind it that needs a slot
      - the tile behind waits for plane 0's header response, and plane 0's line holds plane 0's headers
+     - ``test=plane_slots``, with the stall before planes 0 and 2
    * - slot taken again before the header data read
      - the 4x tile of the case above, then a fully cleared one-sample tile at plane 1's header line, with ``axi_wready`` low after the AW of plane 0's header line
      - the fully cleared tile takes a slot only after plane 0's header response, and plane 0's line holds plane 0's headers
+     - ``test=plane_slots``, with ``axi_wready`` low from the response that releases the header line
    * - slot of a plane whose superblock 0 is fully cleared
      - every slot held by header lines whose responses are held back, then a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared
      - ``STATUS.POOL_STALL`` set before superblock 0's entry is granted, and every plane line carrying superblock 0's sample-uniform header
+     - ``test=plane_slots``, with the stall before planes 1 and 3
    * - header line after a plane's last entry
      - a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared, with superblock 1's run held at the grant by a pool stall
      - no AW of the plane's header line before superblock 1's run is granted and its lines have their responses
+     - ``test=pool +multisample`` (``plane_runs``)
    * - ``sent`` over a partly granted plane
      - a 4x tile with superblock 0 fully cleared and superblock 1 of one line, and again of two lines, into an empty block with every ready at 1
      - the plane's header line after every payload B of superblock 1, and its AW after the AW of superblock 1's last line
+     - ``test=superblock_gaps +multisample`` (``plane_shapes``)
    * - header fields from every bank
      - a fully cleared tile, then a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared at the next tile position
      - every plane line holding superblock 0's sample-uniform header and superblock 1's plane header
+     - ``test=superblock_gaps +multisample`` (``plane_shapes``)
    * - stall inside a plane
      - a 4x tile with two runs of 2 lines in plane 0 on a pool of 4 lines, ``release`` at the pool start and then committed one line at a time
      - ``STATUS.POOL_STALL`` set while superblock 1's run waits, cleared by its grant, and ``EVENTS.POOL_EMPTY`` raised once
+     - ``test=pool +multisample`` (``plane_runs``)

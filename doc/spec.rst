@@ -968,4 +968,37 @@ Every bench run of the base revision is kept and its one-sample cases pass uncha
      - ``hresetn`` alone in mid-traffic on a 4x surface with a commit outstanding, once while ``STATUS.COMMIT_BUSY`` is 1 and once after it has fallen, and an AHB write and read-back in the first ``hclk`` cycle after ``hresetn`` rises
      - the 4x tile's four lines with the configuration it took. After the boundary that follows plane 3, the committed values where the ``clk`` side captured the request before ``hresetn`` fell, as the model decides from the edge of that capture, and no change otherwise. After ``COMMIT_BUSY`` has fallen, the committed values. The write and read-back correct
 
-Each counterexample that the Murphi models give becomes a bench case as well.
+Each counterexample that the Murphi models give becomes a bench case as well (*Allocator pipeline*, section "Bench cases of the final revision").
+
+Sign-off takes at most 12 runs of a bench, so the final revision's bench list names each base run with ``+multisample``, which appends the final revision's cases of the same kind to the base cases. A power-on reset of both domains separates two cases of one run, each case keeps a watchdog of its own, and the fabric latency returns to 49 cycles at each reset unless the case sets another. The power figures take their activity from the one-sample case at the start of the first run, as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run
+     - cases, in order
+   * - ``test=workload +multisample``
+     - ``workload`` with one-sample tiles, then with one-sample and 4x tiles at 49 and at 48 cycles
+   * - ``test=workload_4x +multisample``
+     - ``workload_4x`` at 49 and at 48 cycles
+   * - ``test=cleared +multisample``
+     - ``cleared`` with one-sample tiles and with alternating tiles, the runs of 8 and of 12 fully cleared tiles behind one-line superblocks, ``cleared_4x``
+   * - ``test=backpressure``
+     - the base run
+   * - ``test=pool +multisample``
+     - ``pool``, ``plane_pool``, ``plane_runs``
+   * - ``test=rewrite +multisample``
+     - ``rewrite``, ``rewrite_4x``
+   * - ``test=superblock_gaps +multisample``
+     - ``superblock_gaps`` at 49 and at 48 cycles, ``one_line``, ``plane_shapes``
+   * - ``test=responses +multisample``
+     - ``responses``, ``planes``
+   * - ``test=resets +multisample``
+     - ``reset_main`` and ``reset_ahb``, each with its 4x rounds, then ``config_planes``
+   * - ``test=protocol +multisample``
+     - ``protocol`` with the cases of the final revision, ``registers``
+   * - ``test=overlap +multisample``
+     - ``overlap``, ``random``
+   * - ``test=plane_slots``
+     - ``plane_slots``, then the slot cases of the plane models

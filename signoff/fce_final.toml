@@ -110,7 +110,7 @@ from = ["cdc.held_halted_reg", "cdc.held_pool_stall_reg", "cdc.held_idle_reg", "
 reason = "the status copy is loaded only while no report is in flight and stays unchanged until its acknowledge, and the hclk side captures it only on the synchronized request"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,multisample"
 # the bench's steady-state window for beats_per_cycle, clk cycles 1368 to 16548
 from_ns = 1300
 to_ns = 15500
