@@ -454,3 +454,65 @@ Row R4-14 counts 3n + 2 = 38 header cache cycles for the 2m + 2n + 2 = 34 W beat
 
 The three bench figures were then written to ``runs/signoff.csv`` by ``signoff run signoff/fce.toml --only bench --record`` at the same commit (bench 16 of 16 again), so that a whole run's ``record`` check finds the new figure and run Y's missing ``bench_cleared_tile_cycles``.
 
+
+Final revision's bench in 12 runs
+---------------------------------
+
+The final revision's bench list held 25 runs, and sign-off's ``design`` check refused it::
+
+    fail bench/runs: 25 runs (at most 12)
+
+The testbench patch of the final revision was first rebuilt on the current base testbench. The old patch was applied to the base testbench of 9c62604, that result was merged three ways with the base changes since then (the paced ``slice_stalls`` steps, ``late_superblock``, ``all_records_pool`` and the stream of row R4-14), and the merge was taken as a diff against the current base. No hunk conflicted, and the patch now applies without offsets, where the old one needed offsets of 2 and 162 lines.
+
+The list now names each base run with ``+multisample``, which appends the final revision's cases of the same kind behind a power-on reset (*Lovosice-FCE specification*, section "Verification of the final revision"). The first grouped build failed in three ways that came from the grouping alone::
+
+    BENCH FAIL: only 0 W beats, too few for the window (clk cycle 17376, 16299.061 ns)
+    BENCH FAIL: only 2688 W beats, too few for the window (clk cycle 18360, 17222.149 ns)
+    BENCH FAIL: STATUS.IDLE reads 0, expected 1 (801 tiles accepted, 801 done) (clk cycle 6600, 6191.561 ns)
+    BENCH FAIL: stopping after 12 errors
+
+The workload cases stopped sending once the run's total of expected beats passed their target, and several cases took their windows, counts and the AW count of ``reset_ahb``'s hresetn pulses from the start of the run. Each case now measures from its own start. A new watchdog retires the one before, so that each case keeps its own limit. A wrong ``STATUS.IDLE`` is reported once until it reads right again, because the known miss of ``plane_slots`` otherwise used up the run's 12 errors before its last cases.
+
+The counterexamples of ``planes.m`` and ``plane_pipeline.m`` were then added as cases (*Allocator pipeline*, section "Bench cases of the final revision"). ``plane_runs`` drives a pool of 4 lines. Its first version failed on the bench itself::
+
+    BENCH FAIL: HEAD reads line 20cea6e8e, which is no run boundary of the allocator (clk cycle 454, 426.561 ns)
+
+Debug prints showed the pool bases 144ea6e8e before the commit and 20ee20a90 after it. The value read is ``HEAD_HI`` of the new pointer with ``HEAD_LO`` of the old one, because the case polled ``HEAD`` while a ``LOAD_HEAD`` took effect and the register pair is not read atomically. The case now reads ``HEAD_LO`` again after ``HEAD_HI`` and repeats the pair while it moves.
+
+On the RTL of the final revision (copies outside the repository, built with Verilator at ``-O0``), 10 of the 12 runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``test=cleared +multisample``
+     - fails on row R4-14: the runs of 12 fully cleared tiles give 850 W beats in 952 cycles (0.892 a cycle), and ``cleared_4x`` 530 cycles for 255 tiles (2.079 a tile). The other three cases pass at 2.000 cycles a tile and 1.000 beats a cycle
+   * - ``test=plane_slots``
+     - fails on ``STATUS.IDLE``, which reads 0 after each of the 8 cases that fill the slot ring behind a held header response. Every stall falls before the plane that the case plans, and memory matches the model
+   * - the other 10 runs
+     - pass, with ``beats_per_cycle`` 1.000 in each case of ``test=workload +multisample`` and ``test=workload_4x +multisample``
+
+Copies of the bench with a bad input made each new or changed check fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failure
+   * - the 48-cycle cases at 60 cycles
+     - ``W carried 15148 beats in 18360 cycles, below one a cycle`` (workload), 13,630 in 16,512 (``workload_4x``), 496 in 606 (``superblock_gap``), 1,290 in 1,565 (``short_long``)
+   * - the second ``cleared`` case at 200 cycles
+     - ``2020 cycles for 255 fully cleared tiles, above two a tile``
+   * - ``rewrite_4x`` with every tile at its own position
+     - ``no header line met a pending write to it``, after ``rewrite`` had met such writes in the same run
+   * - a 500 ns watchdog in ``plane_shapes``, last in its run
+     - ``watchdog: the run is still going after 500 ns``
+   * - one free line too many in the model's pool of 4 lines
+     - ``payload line 20ee20a90 written although its run lacks free lines`` and ``HEAD does not reach the stall`` (``plane_runs``)
+   * - ``sample_uniform`` at 0 in the model's plane lines
+     - ``header line 040237c50 byte 7 is 04, expected 00`` (``plane_shapes``)
+   * - the held 4x tile counted as one slot
+     - ``the slot stall falls before plane 1, the test places it before plane 0``
+   * - the waiting tile's headers expected in plane 0's line
+     - ``line 0402388cc holds ...`` at the end of ``plane_slots``
