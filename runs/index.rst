@@ -295,6 +295,24 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 0
      - not run; 43 routing violations at sign-off
      - not recorded
+   * - run Z (``run_z.rst``)
+     - 9c62604, ``make signoff``, 8 threads, stopped in the ECO stage's route (round 2); final, views and sign-off by hand on the routed database
+     - sign-off without the ECO
+     - -24.1 ps placed, -45.3 ps after the clock tree, -102.1 ps global route, -112.2 ps sign-off
+     - -0.06 ns placed, -0.19 ns after the clock tree, -8.32 ns global route, -12.82 ns sign-off
+     - -39.1 ps after the clock tree, -20.8 ps global route, -9.4 ps at FF sign-off
+     - 0
+     - DRC passes; 2 routing violations at sign-off, LVS clean
+     - 13,496 um2 at sign-off
+   * - probe Z2 (``run_z.rst``)
+     - 9c62604 with 9c0ff38, the ECO stage on run Z's routed database, 8 threads (route at 6)
+     - ECO (probe), stopped by the out-of-memory killer in its route's round 1
+     - -112.2 ps routed, -26.8 ps after the ECO's repair
+     - -12.55 ns routed, -0.34 ns after the ECO's repair
+     - -9.4 ps at FF after the ECO's repair
+     - 0
+     - not run
+     - not recorded
    * - probe F1 (``final_flow.rst``)
      - ea8906e, ``make final_place`` on the base RTL under an empty patch, with run Y's pins, 4 threads
      - placement (probe)

@@ -3,69 +3,73 @@ Lovosice-FCE
 
 Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shader core's tile writeback path. For each 32x32-pixel tile it takes a descriptor and 64 clear flags from the tile buffer and the payloads of the uncleared subblocks from the compressor, replaces cleared subblocks by constant-color payloads, packs each superblock into 64-byte lines from a memory pool, and writes payload and header lines over a 256-bit AXI4 write port. An AHB-Lite slave holds the configuration. The block also carries the neighbouring 552-bit L2 read return bus from its north edge to its south edge through two register stages. It is built flat in ASAP7 at 1.067 GHz with 18 SRAM macros.
 
-![layout after detailed route, run Y](runs/run_y_route_layout.png)
+![layout after detailed route, run Z](runs/run_z_route_layout.png)
 
-The block is **not signed off**. Run Y (`runs/run_y.rst`) is the last whole run: `make signoff` from a clean clone of commit f3bd39c with an empty build folder, which stopped in the ECO stage's detailed route on `DRT-1231`; the final stage, the views, the project's own checks and a whole `signoff run` in both modes at SS, TT and FF were then run by hand in the same clone on the routed database, with the Makefile's commands. Its verdict is SIGNOFF FAIL: 17 checks pass; bench, coverage, mutants, gatesim and goals fail or were not judged on `test=cleared`, which the header path of 3fd427e fixes after f3bd39c, `drc` fails only on its stale pending row (no marker in the judged rules), and routing, LVS, slack, clocks and electrical are open under their pending rows. Against run X (ff87263), run Y has register slices on every west and east port, reset copies beside each interface, 26 pending-write entries, the packer's byte mask behind the beat rotator, 16 superblock records, clock-gate enables from registers, a clock tree redesigned from its sinks with its upper nets on M5 to M7, and the ECO stage in `make`. Setup at sign-off is -0.087 ns at SS on 348 endpoints (run X -0.165 ns on 2,820), led by the allocator's pool pointer loop, and met at TT and FF; the `clk` tree's insertion delay at SS is 141 to 232 ps with 91 ps of skew (run X 222 to 414 ps, 266 ps). The commits after f3bd39c that are in this checkout and not in run Y are listed under *Status*.
+The block is **not signed off**. Run Z (`runs/run_z.rst`) is the last whole run: `make signoff` from a clean clone of commit 9c62604 with an empty build folder, which stopped in the ECO stage's detailed route on `DRT-1231` in the route's third round; the final stage, the views, the project's own checks and a whole `signoff run` in both modes at SS, TT and FF were then run by hand in the same clone on the routed database, with the Makefile's commands. Its verdict is SIGNOFF FAIL: 22 checks pass; `lvs` and `gatesim` fail only because their pending rows had nothing left to cover (LVS clean, gate-level simulation passing), and routing (2 violations), slack, clocks and electrical are open under their pending rows. The commits after 9c62604 that are in this checkout and not in run Z are listed under *Status*; they change the RTL, so the next whole run is needed before any figure below applies to this checkout.
 
 Targets and results
 -------------------
 
-Figures are from run Y, made in a clean clone of commit f3bd39c at 8 threads (sign-off on the routed database without the ECO stage, see above), unless the last column names another run. The design is flat, so the flat timing of the whole block is the sign-off timing. Sign-off's figures are in `runs/signoff.csv`.
+Figures are from run Z, made in a clean clone of commit 9c62604 at 8 threads (sign-off on the routed database without the ECO stage, see above), unless the last column names another run. The design is flat, so the flat timing of the whole block is the sign-off timing. Sign-off's figures are in `runs/signoff.csv` (run Z's, and `bench_cleared_runs_12_beats_per_cycle` from the bench of f7fa291).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock `clk` at SS with 5% OCV, 28 ps setup uncertainty | 937 ps (1.067 GHz) | sign-off, extracted: worst setup slack -0.087 ns at SS (348 of 41,693 endpoints, 3.99 ns in all), led by the allocator's pool pointer loop (`alloc.place` to `alloc.head`); +0.112 ns at TT, +0.177 ns at FF | Y |
-| the same, before routing | 937 ps | placed -25.2 ps (ideal clocks, TNS -0.22 ns), after the clock tree and repair -58.2 ps (TNS -0.60 ns), at global route -85.8 ps (TNS -8.47 ns); ECO repair on the routed database -33.1 ps before its route | Y |
-| hold at SS and FF, 8 ps uncertainty | met | sign-off: met at SS and TT, -0.006 ns at FF (10 endpoints); `rst_n` removal in shift met | Y |
-| `clk` skew and insertion delay, extracted (`report_clock_skew`) | as small as the tree allows | SS: latency 140.9 to 232.1 ps, skew 91.2 ps; registers 177.5 to 223.3 ps | Y |
-| `clk` port-register skew (sign-off) | 0.047 ns | met at SS, TT and FF (23.6 ps from the mean at most at SS); clock slew 60.6 ps at TT on 4 pins (60 ps allowed) | Y |
-| slew, capacitance, port buffers | Liberty and SDC limits | 209 pins over the slew limit at SS (worst 0.636 ns, test-enable pins of the split clock gates), none over the capacitance limit; every port buffered | Y |
-| cells | about 80,000, the measured base netlist, in place of the 48,000 trial estimate; 160,000 for sign-off's size check | 81,178 synthesized standard cells and 18 macros (11,233 um2 of standard cells) | Y |
-| `PENDING_ENTRIES` | 24 to 48, smallest with 2N - k of 48 cycles or more | 26 (k = 3, 49 cycles hidden) | Y |
-| throughput while output-bound | 1.0 beat a cycle | 1.000 in sign-off's bench; `test=cleared` 0.992 at 49 cycles of fabric latency in run Y, 1.000 since 3fd427e (CI at 6b0355d) | Y, CI |
-| fully cleared tile | at most 2 cycles | 2.000 in CI at 6b0355d; not measured in run Y | CI |
-| outline | rectangle 1.6:1, long edges north and south | 250.992 x 156.870 um die (39,373 um2), 1.600 | Y |
-| utilization | 48% (synthesized cells over core outside macros) | 47.7% synthesized, 57.2% routed; 47.5% synthesized at 6b0355d | Y, CI |
-| SLVT share | at most 25% | 0% (6.2% LVT) | Y |
-| scan | 12 chains, one clock each | 11 `clk` chains of 1,651 to 1,652 flops and 1 `hclk` chain of 1,175; the shift simulation passes on every chain of the final netlist | Y |
-| clock gating | clock gates from synthesis | 107 gates for `clk` from synthesis, split by the tree stage into 767 by placed group | Y |
-| signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, upper clock nets on M5 to M7, supply pins on M9 | Y |
-| global-route overflow | 0 | **0** | Y |
-| detailed route | no violation | 88 violations after four rounds; sign-off finds 66 rule violations in 13 rule groups, 8 of them shorts | Y |
-| DRC (kit deck), LVS | no error beyond a stock block's | DRC: no marker in the judged rules on 84 of 416 windows; LVS 5 shorts | Y |
-| antennas | none | the kit defines no antenna rule, so sign-off has nothing to judge | Y |
-| static IR drop at SS, SRAMs at 3 mW each | at most 2% a rail | `ir` passes | Y |
-| power at SS on the workload | stated | 160.3 mW (estimate, SRAMs at 3 mW each) | Y |
-| four-state check after reset | no control output unknown | every checked output known, on the synthesized and the final netlist | Y |
+| main clock `clk` at SS with 5% OCV, 28 ps setup uncertainty | 937 ps (1.067 GHz) | sign-off, extracted: worst setup slack -0.112 ns at SS (689 of 41,577 endpoints, 12.82 ns in all), led by `front.tile_seq.active` to the packer's `staged_beat` (312 endpoints) and `axi_wready` to `axi_wr.axi_wdata` (65, -0.020 ns) | Z |
+| the same, before routing and in the ECO | 937 ps | placed -24.1 ps (ideal clocks, TNS -0.06 ns), after the clock tree and repair -45.3 ps (TNS -0.19 ns), at global route -102.1 ps (TNS -8.32 ns); the ECO's repair on the routed database -26.8 ps (TNS -0.34 ns) before its route, which stopped | Z |
+| hold at SS and FF, 8 ps uncertainty | met | sign-off: met at SS and TT, -0.009 ns at FF (7 endpoints, scan hops in the `l2rtn` stages); `rst_n` removal in shift met | Z |
+| `clk` skew and insertion delay, extracted (`report_clock_skew`) | as small as the tree allows | SS: latency 141.9 to 231.6 ps, skew 89.7 ps (SRAM clock pins at both ends); registers 176.5 to 228.8 ps | Z |
+| `clk` port-register skew (sign-off) | 0.047 ns | met at SS, TT and FF (port registers within 27.9 ps of the mean at SS) | Z |
+| clock slew at TT | 60 ps | 65.2 ps on 12 of 19,294 clock pins (sign-off) | Z |
+| slew, capacitance, port buffers | Liberty and SDC limits | 259 pins over the slew limit at SS (worst 0.543 ns, test-enable pins of the split clock gates), none over the capacitance limit; every port buffered | Z |
+| cells | about 80,000, the measured base netlist, in place of the 48,000 trial estimate; 160,000 for sign-off's size check | 80,584 synthesized standard cells and 18 macros (11,197 um2 of standard cells) | Z |
+| `PENDING_ENTRIES` | 24 to 48, smallest with 2N - k of 48 cycles or more | 26 (k = 3, 49 cycles hidden) | Z |
+| throughput while output-bound | 1.0 beat a cycle | 1.000 in sign-off's bench; the stream of design review row R4-14 (12 fully cleared tiles behind each tile of four one-line superblocks) gives 0.892 on the RTL of f7fa291 and later, a listed miss | Z, f7fa291 |
+| fully cleared tile | at most 2 cycles | 2.000 in sign-off's bench; 2.079 in the final revision's `cleared_4x` stream, which is the same row R4-14 | Z, final bench |
+| outline | rectangle 1.6:1, long edges north and south | 250.992 x 156.870 um die (39,373 um2), 1.600 | Z |
+| utilization | 48% (synthesized cells over core outside macros) | 47.5% synthesized, 57.2% routed (13,496 um2) | Z |
+| scan | 12 chains, one clock each | 11 `clk` chains and 1 `hclk` chain; the shift simulation passes on every chain of the final netlist | Z |
+| clock gating | clock gates from synthesis | 110 gates for `clk` from synthesis, split by the tree stage into 777 by placed group | Z |
+| signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, upper clock nets on M5 to M7, supply pins on M9 | Z |
+| global-route overflow | 0 | **0** | Z |
+| detailed route | no violation | 2 after round 20 (M4 spacing at the packing ring's `rd_out[0]` against the abutting macro); sign-off finds the same 2, no short | Z |
+| DRC (kit deck), LVS | no error beyond a stock block's | DRC passes, LVS clean | Z |
+| antennas | none | the kit defines no antenna rule, so sign-off has nothing to judge | Z |
+| static IR drop at SS, SRAMs at 3 mW each | at most 2% a rail | `ir` passes | Z |
+| power at SS on the workload | stated | 160.6 mW (estimate, SRAMs at 3 mW each) | Z |
+| four-state check after reset | no control output unknown | every checked output known, on the synthesized and the final netlist | Z |
 
 Status
 ------
 
-Commits after f3bd39c, in this checkout and not in run Y: the header path of six lines (3fd427e, design review row R4-5, `test=cleared` 650 W beats in 650 cycles), the pool pointer's and the tile sequencer's loops restructured (25a3ab9, 6c01cef, 12162d0, 26781be), the ECO stage's check of kept wires against the router's workers (e0d60c2, untested in a detailed route), the final revision's plan and its review, the clock tree's review, and the records. CI passes at 6b0355d, whose code is this checkout's but for `flow/pnr/eco.tcl`.
+Commits after 9c62604, in this checkout and not in run Z:
+
+- RTL: the allocator's idle term no longer waits for the slot ring's retire pointer (27ac3a5), found by the final revision's bench and present in the base RTL: `STATUS.IDLE` came up to 233 cycles after the last header response; `doc/spec.rst`, *RTL freeze*, names it
+- bench: `slice_stalls` paced through every stall length and phase (0b8a413), tests that catch mutants 21 and 24 (782a749), the row R4-14 stream held to one beat a cycle and failing (ec6372b), and `test=pool`'s held header response with `STATUS.IDLE` checked within 47.8 ns (c47ef1f)
+- flow: the packing ring's upper macros 0.192 um above the lower ones (f242b49), the ECO stage's access check over the router's first three rounds (9c0ff38), and the final revision's targets, pins stage and configuration
+- the final revision's RTL patch, bench patch and Murphi models; the integration guide for both revisions; probes Z1 (clock tree balanced at the clock pins, branch `clock2`, not merged) and Z2 (the ECO stage with 9c0ff38, stopped by the out-of-memory killer)
+
+CI: CI_RESULT
 
 Closed:
 
-- specification, interface, integration notes, review table and the allocator's Murphi models (`make model`); the final revision's plan (4x-multisample surfaces) with its review, rows F-1 to F-9
-- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; every change since is listed with its reason under *RTL freeze* in `doc/spec.rst`: the port slices, reset copies and 26 pending-write entries (20da227), the beat rotator's mask (608ece7), 16 superblock records (ee88d7a, row R3-4), clock-gate enables from registers (434e9e3), the header path (3fd427e) and the two loops
-- testbench, coverage and mutants in CI at 6b0355d: bench 16 of 16, coverage passing, mutants passing with survivors 21, 23 and 24, of which 21 and 24 are caught since 782a749 (below); the bench's new cases for the slices were each seen to fail on a broken copy of the RTL (`runs/bench.rst`)
-- port slices: no `tb_*`, `cmp_*` or `axi_*` input reaches a clock gate, a memory's write port or an array's entry enables, and run X's port families are gone from sign-off's timing in run Y
-- clock tree: insertion delay at SS 141 to 232 ps and skew 91 ps (run X 222 to 414 ps, 266 ps), port-register skew met at every corner, no balance chains, 2,211 hold buffers after the tree stage (run V 3,559)
-- `rst_n` removal in shift, hold at SS and TT, setup at TT and FF, DRC in the judged rules, equivalence, `rtl`, crossings, grid, power, IR drop, macros, parasitics, corners, SDC, constraints, exceptions, placement, structure, size, design and lock pass in run Y
-- the ECO stage's lost patch shapes: extraction rewrote every wire and dropped them, and the stage now extracts only in sessions that do not write the database (probe Y2: 43 routing violations at sign-off against run X2's 35,264)
-- the outline: fixed at 250.992 x 156.870 um in the flow settings, for both revisions
-- size: the planned size is the measured base netlist, about 80,000 cells, since the block stays far above the 48,000-cell trial estimate at every accepted `PENDING_ENTRIES`; `make unit_stat` gives cells, flops and area by unit (*First synthesis and the pending-write table size*, section "Cells by unit")
-- CI in 19.8 minutes at 541945e and 20.4 minutes at 6b0355d, with the flow through placement beside the bench, coverage and mutants, while sign-off of run Y shared the machine
+- specification, interface, integration guide for both revisions, review table and the allocator's Murphi models (`make model`, four models, each under five minutes on one thread)
+- RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; every change since is listed with its reason under *RTL freeze* in `doc/spec.rst`
+- testbench, coverage and mutants: run Z's sign-off passes bench 16 of 16, coverage and mutants (survivors 21, 23, 24 at 9c62604; 21 and 24 are caught since 782a749, and 23 is equivalent to the design)
+- routing and LVS shorts: detailed route now runs to round 20, and run Z's sign-off finds no short, LVS clean and DRC passing
+- port slices, `rst_n` removal in shift, port-register skew at every corner, hold at SS and TT, setup at TT and FF, equivalence, `rtl`, crossings, grid, power, IR drop, macros, parasitics, corners, SDC, constraints, exceptions, placement, structure, size, design and lock pass in run Z
+- the final revision's RTL (`eco/final_rtl.patch`: 82,259 cells, 48.3% synthesized after 27ac3a5) and bench (`eco/final_tb.patch`, 12 runs), applied by `make final_sources`; its pins come from the base revision's final database
 
 Open, each in `signoff/pending` with its figure, or in the review table:
 
-- timing: setup -0.087 ns at SS on 348 endpoints, led by the pool pointer's loop, which commits after run Y restructure; hold -0.006 ns at FF on 10 endpoints; both without the ECO stage's repair, whose route stopped in run Y
-- the ECO stage's route stopped on `DRT-1231` in run Y; the fix of e0d60c2 is untested in a detailed route
-- routing: 88 violations after detailed route, 66 rule violations and 8 shorts at sign-off, which LVS sees as 5 shorts
-- electrical: 209 slew pins at SS, at the test-enable pins of the split clock gates on `scan_en`, which the tree stage does not buffer again
-- clock slew 60.6 ps at TT on 4 pins
-- gatesim: `test=backpressure` on the final netlist from seed 2, whose stall-length requirement the random start did not meet (a bench weakness); since 0b8a413 `slice_stalls` paces every stall length after every pause on `tb_ready` and `cmp_ready` and passes on RTL seeds 1 to 40, not yet run at gate level
-- design review rows C-1 to C-4 and C-6 (the tree's light leaves, one-sided port windows, stage leaf buffers outside their regions, sizing by delay), R4-14 (n <= 2m fully cleared tiles behind each tile with payload; `test=cleared` gives 0.892 beats a cycle at n = 12 and m = 4, printed and not held to 1.0 until the requirement for such streams is decided) and F-2 (payloads shorter than a beat below one beat a cycle in both revisions, found by a probe)
-- the final revision (4x-multisample surfaces): plan and review done; the Murphi models of its plane slots and of the allocator pipeline with plane tiles (`model/murphi/planes.m` and `plane_pipeline.m`, 122 s and 100 s on one thread) pass, and their counterexamples are bench cases still to be written (*Allocator pipeline*, section "Final revision"); its make targets and sign-off configuration are in place and were tried through placement with its pins taken from run Y (probes F1 and F2, `runs/final_flow.rst`); with a draft RTL patch its synthesized utilization of 48.3% misses the requirements' 52%, as the specification expects; RTL patch, bench and runs not landed
+- timing: setup -0.112 ns at SS on 689 endpoints and hold -0.009 ns at FF on 7, both without the ECO stage's repair (-26.8 ps before its route in run Z)
+- the ECO stage's route stopped on `DRT-1231` in run Z's third round; 9c0ff38 checks all three first rounds' workers and is untested in a detailed route (probe Z2 was killed for memory in round 1)
+- electrical: 259 slew pins at SS at the split clock gates' SE pins: the tree stage buffers the scan enable on placement estimates, which the routed nets miss; the ECO stage's repair sees them
+- clock slew 65.2 ps at TT on 12 pins; the project's clock report reads 23.5 ps on the same database and is to be compared with sign-off's extraction
+- routing: 2 M4 spacing violations at the packing ring's `rd_out[0]`, which f242b49 should remove (not yet run)
+- throughput: design review row R4-14 (a fully cleared tile takes the header cache three times), 0.892 beats a cycle and 2.079 cycles a fully cleared 4x tile on such streams; an RTL change of both revisions, with a review, is needed
+- design review rows C-1, C-2, C-3, C-5, C-6 and C-7 (tree balanced at the clock pins, one-sided port windows, leaf nets' layers, write and read pins of the register files), F-2 (payloads shorter than a beat below one beat a cycle in both revisions)
+- the final revision: no layout yet; its bench's 12-run form has not run through sign-off's own build (its `-O1` compile took over 58 minutes beside other jobs); synthesized utilization 48.3% against the requirements' 52% (`final_utilization`), as the specification expects
+- hand-off views of both revisions: built by `make views` and `make final_views`, and only run Z's base views exist
 
 Limits of the project's own checks:
 
@@ -100,7 +104,7 @@ Documents
 
 - `doc/spec.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports, registers and their behaviour
-- `doc/integration.rst`: pin order, resets, clocks and software rules
+- `doc/integration.rst`: the integration guide of both revisions (pins, clocks and resets, port budgets, the `l2rtn` bus, power, views, software)
 - `doc/allocator.rst`: the allocator pipeline and its Murphi models
 - `doc/design_review.rst`: the review table
 - `runs/`: the run table and a record of each run that decided something
