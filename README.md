@@ -57,7 +57,7 @@ Closed:
 - testbench, coverage and mutants: run Z's sign-off passes bench 16 of 16, coverage and mutants (survivors 21, 23, 24 at 9c62604; 21 and 24 are caught since 782a749, and 23 is equivalent to the design)
 - routing and LVS shorts: detailed route now runs to round 20, and run Z's sign-off finds no short, LVS clean and DRC passing
 - port slices, `rst_n` removal in shift, port-register skew at every corner, hold at SS and TT, setup at TT and FF, equivalence, `rtl`, crossings, grid, power, IR drop, macros, parasitics, corners, SDC, constraints, exceptions, placement, structure, size, design and lock pass in run Z
-- the final revision's RTL (`eco/final_rtl.patch`: 82,259 cells, 48.3% synthesized after 27ac3a5) and bench (`eco/final_tb.patch`, 12 runs), applied by `make final_sources`; its pins come from the base revision's final database
+- the final revision's RTL (`eco/final_rtl.patch`: 82,259 cells and 11,414 um2, 48.4%, in a synthesis with 27ac3a5) and bench (`eco/final_tb.patch`, 12 runs), applied by `make final_sources`; its pins come from the base revision's final database
 
 Open, each in `signoff/pending` with its figure, or in the review table:
 
