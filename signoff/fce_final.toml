@@ -109,6 +109,13 @@ scheme = "qualified"
 from = ["cdc.held_halted_reg", "cdc.held_pool_stall_reg", "cdc.held_idle_reg", "cdc.held_unconfigured_reg", "cdc.held_head_line*", "cdc.held_events*"]
 reason = "the status copy is loaded only while no report is in flight and stays unchanged until its acknowledge, and the hclk side captures it only on the synchronized request"
 
+# W must carry a beat every cycle behind runs of 12 fully cleared tiles after each tile of four one-line
+# superblocks (design review, row R4-14). The bench prints the rate and the goal holds it, since a failing bench
+# run would leave coverage and mutants unjudged.
+[[goal]]
+figure = "bench_cleared_runs_12_beats_per_cycle"
+min = 1.0
+
 [power]
 workload = "test=workload,multisample"
 # the bench's steady-state window for beats_per_cycle, clk cycles 1368 to 16548
