@@ -44,7 +44,7 @@ Status
 Commits after 9c62604, in this checkout and not in run Z:
 
 - RTL: the allocator's idle term no longer waits for the slot ring's retire pointer (27ac3a5), found by the final revision's bench and present in the base RTL: `STATUS.IDLE` came up to 233 cycles after the last header response; `doc/spec.rst`, *RTL freeze*, names it
-- bench: `slice_stalls` paced through every stall length and phase (0b8a413), tests that catch mutants 21 and 24 (782a749), the row R4-14 stream held to one beat a cycle and failing (ec6372b), and `test=pool`'s held header response with `STATUS.IDLE` checked within 47.8 ns (c47ef1f)
+- bench: `slice_stalls` paced through every stall length and phase (0b8a413), tests that catch mutants 21 and 24 (782a749), the row R4-14 stream held to one beat a cycle by a sign-off goal, which it misses (a failing bench run would leave coverage and mutants unjudged, as CI at cfedc9e showed), and `test=pool`'s held header response with `STATUS.IDLE` checked within 47.8 ns (c47ef1f)
 - flow: the packing ring's upper macros 0.192 um above the lower ones (f242b49), the ECO stage's access check over the router's first three rounds (9c0ff38), and the final revision's targets, pins stage and configuration
 - the final revision's RTL patch, bench patch and Murphi models; the integration guide for both revisions; probes Z1 (clock tree balanced at the clock pins, branch `clock2`, not merged) and Z2 (the ECO stage with 9c0ff38, stopped by the out-of-memory killer)
 
@@ -66,7 +66,7 @@ Open, each in `signoff/pending` with its figure, or in the review table:
 - electrical: 259 slew pins at SS at the split clock gates' SE pins: the tree stage buffers the scan enable on placement estimates, which the routed nets miss; the ECO stage's repair sees them
 - clock slew 65.2 ps at TT on 12 pins; the project's clock report reads 23.5 ps on the same database and is to be compared with sign-off's extraction
 - routing: 2 M4 spacing violations at the packing ring's `rd_out[0]`, which f242b49 should remove (not yet run)
-- throughput: design review row R4-14 (a fully cleared tile takes the header cache three times), 0.892 beats a cycle and 2.079 cycles a fully cleared 4x tile on such streams; an RTL change of both revisions, with a review, is needed
+- throughput: design review row R4-14 (a fully cleared tile takes the header cache three times), 0.892 beats a cycle (goal `bench_cleared_runs_12_beats_per_cycle`) and 2.079 cycles a fully cleared 4x tile (the final revision's `cleared_4x`, a failing run that leaves the final revision's coverage and mutants unjudged) on such streams; an RTL change of both revisions, with a review, is needed
 - design review rows C-1, C-2, C-3, C-5, C-6 and C-7 (tree balanced at the clock pins, one-sided port windows, leaf nets' layers, write and read pins of the register files), F-2 (payloads shorter than a beat below one beat a cycle in both revisions)
 - the final revision: no layout yet; its bench's 12-run form has not run through sign-off's own build (its `-O1` compile took over 58 minutes beside other jobs); synthesized utilization 48.3% against the requirements' 52% (`final_utilization`), as the specification expects
 - hand-off views of both revisions: built by `make views` and `make final_views`, and only run Z's base views exist
