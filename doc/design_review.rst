@@ -251,7 +251,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Each fully cleared tile that waits behind a header line takes the header cache three times (its four-bank write, its lookup and its line's read), so a group of one tile with ``m`` payload lines and ``n`` fully cleared tiles needs 3n + 2 header cache cycles for 2m + 2n + 2 W beats. W stays busy through the slot path only while n <= 2m. The bench's stream of row R3-2 has n = 8 and m = 4, exactly at the bound, and a stream with more fully cleared tiles behind each tile with payload falls below one beat a cycle.
      - moderate
      - Open. Found by reasoning from the trace of row R4-5. The bench confirms it: with n = 12 and m = 4 at 2N - k = 49 cycles, W carries 850 beats in 952 cycles (0.892 a cycle), close to the 34 beats in 38 header cache cycles (0.895) that the count above gives. A fully cleared tile could skip the header cache when its header line's only wait is for the order (it needs no payload responses), which would remove two of its three uses.
-     - ``test=cleared`` (``cleared_runs`` with n = 12 prints ``FIGURE cleared_runs_12_beats_per_cycle`` and fails below one beat a cycle, since the requirements give a fully cleared tile two cycles; a listed miss until the RTL is changed), and ``test=cleared_4x`` of the final revision (2.079 cycles a tile)
+     - ``test=cleared`` (``cleared_runs`` with n = 12 prints ``FIGURE cleared_runs_12_beats_per_cycle``, and sign-off's goal on that figure fails below one beat a cycle, since the requirements give a fully cleared tile two cycles; a listed miss until the RTL is changed), and ``test=cleared_4x`` of the final revision (2.079 cycles a tile)
    * - F-1
      - The final revision's throughput rested on the base revision's ``N`` without naming it. At 24 entries and a fabric latency of 48 cycles each entry is busy 51 cycles a write, so 24 entries carry 48 beats in 51 cycles (0.94 beats a cycle), and the slot figures and the area table rested on a value that no document gave.
      - serious

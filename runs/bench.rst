@@ -441,7 +441,7 @@ Copies of the RTL outside the repository carried each mutant by hand in sign-off
 Fully cleared tiles beyond two per payload line
 -----------------------------------------------
 
-``test=cleared`` runs the stream of design review row R3-2 a second time with 12 fully cleared tiles behind each tile of four one-line superblocks (row R4-14, n = 12 and m = 4), at the bench's fabric latency of 2N - k = 49 cycles, and prints the rate without holding it to one beat a cycle::
+``test=cleared`` runs the stream of design review row R3-2 a second time with 12 fully cleared tiles behind each tile of four one-line superblocks (row R4-14, n = 12 and m = 4), at the bench's fabric latency of 2N - k = 49 cycles, and prints the rate. Sign-off's goal ``bench_cleared_runs_12_beats_per_cycle`` (at least 1.0, in ``signoff/fce.toml``) holds it to one beat a cycle, so the miss fails a check while the bench runs still pass, which coverage and mutants need. Held in the bench instead (ec6372b), the failing run left both unjudged in CI at cfedc9e (``error run: run test=cleared of fce_tb does not pass``)::
 
     bench: runs of 12 fully cleared tiles after one-line superblocks, 850 W beats in 952 cycles from cycle 3329
     FIGURE cleared_runs_12_beats_per_cycle 0.892
