@@ -48,7 +48,7 @@ Commits after 9c62604, in this checkout and not in run Z:
 - flow: the packing ring's upper macros 0.192 um above the lower ones (f242b49), the ECO stage's access check over the router's first three rounds (9c0ff38), and the final revision's targets, pins stage and configuration
 - the final revision's RTL patch, bench patch and Murphi models; the integration guide for both revisions; probes Z1 (clock tree balanced at the clock pins, branch `clock2`, not merged) and Z2 (the ECO stage with 9c0ff38, stopped by the out-of-memory killer)
 
-CI: CI_RESULT
+CI: `.ci/run` from a clean clone of 620ad15 with an empty HOME passed in 1,490 s (flow through placement and its checks in 1,033 s at 5 threads, beside the bench 16 of 16, coverage and mutants at `-j 10`; mutants leave only survivor 23, which is equivalent to the design). The commits after 620ad15 change only documents. CI at cfedc9e had failed: its bench held the row R4-14 stream to one beat a cycle, and sign-off's coverage and mutants, which need every run to pass, were left unjudged; a sign-off goal now holds that rate instead. Placement in CI at 620ad15 gave -93.0 ps at SS (TNS -1.54 ns), led by `cdc.config_update_request` to `alloc.distance`, a path across the die, against -24.1 ps in run Z at 9c62604 and 8 threads; its cause is not yet traced.
 
 Closed:
 
