@@ -61,7 +61,7 @@ Closed:
 
 Open, each in `signoff/pending` with its figure, or in the review table:
 
-- timing: setup -0.112 ns at SS on 689 endpoints and hold -0.009 ns at FF on 7, both without the ECO stage's repair (-26.8 ps before its route in run Z)
+- timing: setup -0.112 ns at SS on 689 endpoints and hold -0.009 ns at FF on 7, both without the ECO stage's repair (-26.8 ps before its route in run Z); placement of this checkout in CI gave -93.0 ps (`cdc.config_update_request` to `alloc.distance`), not yet traced
 - the ECO stage's route stopped on `DRT-1231` in run Z's third round; 9c0ff38 checks all three first rounds' workers and is untested in a detailed route (probe Z2 was killed for memory in round 1)
 - electrical: 259 slew pins at SS at the split clock gates' SE pins: the tree stage buffers the scan enable on placement estimates, which the routed nets miss; the ECO stage's repair sees them
 - clock slew 65.2 ps at TT on 12 pins; the project's clock report reads 23.5 ps on the same database and is to be compared with sign-off's extraction
