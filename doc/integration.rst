@@ -126,7 +126,7 @@ Both clocks are asynchronous to each other, and all registers use the rising edg
 ``rst_n``
 ~~~~~~~~~
 
-``rst_n`` resets the ``clk`` domain and is also the ARESETn of the AXI write port, so the L2 fabric's port must be reset with it. The block accepts an asynchronous assertion and release. Its assertion clears a two-flop synchronizer and the three reset copies behind it, and the copies force ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once through the gate after each output's register. Because the fabric shares the signal, the parent must still release it on a rising ``clk`` edge, as AXI requires of ARESETn. The release passes the synchronizer, and all three copies rise together.
+``rst_n`` resets the ``clk`` domain and is also the ARESETn of the AXI write port, so the L2 fabric's port must be reset with it. The block accepts an asynchronous assertion and release. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). Its assertion clears a two-flop synchronizer and the three reset copies behind it, and the copies force ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once through the gate after each output's register. Because the fabric shares the signal, the parent must still release it on a rising ``clk`` edge, as AXI requires of ARESETn. The release passes the synchronizer, and all three copies rise together.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +330,7 @@ After both resets the ``clk`` domain is unconfigured and holds ``tb_ready`` and 
 1. Write the surface descriptors that the first tiles use, ``POOL_BASE``, ``POOL_SIZE``, ``POOL_HEAD`` (normally the pool base) and ``POOL_RELEASE`` (equal to the head while no lines are live).
 2. Write ``COMMIT`` with ``COMMIT`` and ``LOAD_HEAD`` set.
 3. Read ``STATUS`` until ``UNCONFIGURED`` is 0. The tile buffer and the compressor may send from then on.
-4. Write ``IRQ_ENABLE`` for the events that software handles.
+4. Clear ``EVENTS`` and write ``IRQ_ENABLE`` for the events that software handles.
 
 Header lines must lie outside the pool, which the block does not check.
 
@@ -344,9 +344,9 @@ A write to a configuration register or to ``COMMIT`` while a commit is outstandi
 Releasing pool lines
 ~~~~~~~~~~~~~~~~~~~~
 
-The block does not reclaim pool lines. When the readers of a surface no longer need its older tiles, software advances ``POOL_RELEASE`` and commits without ``LOAD_HEAD``. The new release pointer takes effect as soon as the commit reaches the ``clk`` domain, also in the middle of a tile, and ends a pool stall at once. The release pointer must stay within the pool and must never pass the pool pointer. ``HEAD`` shows the pool pointer as last reported, which can lag the allocator but never runs ahead of it, so a release pointer up to the value read is safe.
+The block does not reclaim pool lines. When the readers of a surface no longer need its older tiles, software advances ``POOL_RELEASE`` and commits without ``LOAD_HEAD``. The new release pointer takes effect as soon as the commit reaches the ``clk`` domain, also in the middle of a tile, and a run that waits for release can be granted from then on. The release pointer must stay within the pool and must never pass the pool pointer. ``HEAD`` shows the pool pointer as last reported, which can lag the allocator but never runs ahead of it, so a release pointer up to the value read is safe.
 
-A pool stall sets ``STATUS.POOL_STALL`` and the event ``POOL_EMPTY``. A one-sample tile takes at most 128 pool lines, 32 for each superblock. Software that releases only whole tiles, after all of a tile's header lines have their responses, needs a pool of at least 160 lines for one-sample tiles (128 lines of one tile, 31 that a wrap can skip and the line that always stays unused). With a smaller pool such software can wait for ever, and it must release up to ``HEAD`` instead.
+A pool stall sets ``STATUS.POOL_STALL`` and the event ``POOL_EMPTY``. A one-sample tile takes at most 128 pool lines, 32 for each superblock. Software that releases only whole tiles, after all of a tile's header lines have their responses, needs a pool of at least 160 lines for one-sample tiles (128 lines of one tile, 31 that a wrap can skip and the line that always stays unused). With a smaller pool such software can wait for ever, and it must release up to ``HEAD`` instead. With a pool of at least 64 lines, the smallest that the block allows, a release up to ``HEAD`` always lets the next run in.
 
 A stream of fully cleared tiles behind a tile whose header line waits can take all free slots, because such tiles are granted one a cycle and leave one every two cycles. Allocation then waits for a slot with ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` set, as for a pool stall, and the wait ends as header responses free slots, without software. An interrupt handler for ``POOL_EMPTY`` therefore releases what the readers have finished with and otherwise waits.
 
@@ -438,7 +438,7 @@ One-sample and 4x tiles may use one descriptor, but then the line of one-sample 
 Pool and stalls
 ~~~~~~~~~~~~~~~
 
-A 4x tile takes up to 16 runs of 1 to 32 lines, plane 0 superblocks 0 to 3 first, then plane 1, and so on. Software that releases only whole tiles needs ``POOL_SIZE`` of at least 544 lines for a surface used for 4x tiles (512 lines of one tile, 31 that a wrap can skip and the line that always stays unused). With a smaller pool such a tile can find no room for its later runs and never complete, and software must release up to ``HEAD`` instead.
+A 4x tile takes up to 16 runs of 1 to 32 lines, plane 0 superblocks 0 to 3 first, then plane 1, and so on. Software that releases only whole tiles needs ``POOL_SIZE`` of at least 544 lines for a surface used for 4x tiles (512 lines of one tile, 31 that a wrap can skip and the line that always stays unused). With a smaller pool such a tile can find no room for its later runs and never complete, and software must release up to ``HEAD`` instead. With a pool of at least 64 lines, a release up to ``HEAD`` always lets the next run in.
 
 A run or slot that waits stops allocation at its plane, with ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` as in the base revision. The earlier planes are written and their header lines follow their payload responses, ``HEAD`` stands after the last allocated run, and a committed release ends the wait at once, also between planes.
 
@@ -453,11 +453,11 @@ Protocol errors
 The compressor sends a 4x tile plane by plane. It sends the plane 0 payloads of all uncleared subblocks in subblock order, then those of plane 1, and so on, with ``cmp_plane`` giving the plane of each beat. These are protocol errors in the final revision:
 
 - detected at the port at ``t + 1``: a descriptor with ``samples`` of 2 or 3 or a nonzero reserved field, ``cmp_bytes`` of 0 or over 32, a beat without ``cmp_eop`` that carries fewer than 32 bytes, a fifth beat of one payload, and a nonzero ``cmp_plane`` while no 4x tile is in flight
-- detected by ``t + D``, with ``D = 5 + A + C`` as the interface specification defines it: a ``cmp_sub`` other than the next uncleared subblock of the current plane, and a ``cmp_plane`` other than the current plane while a 4x tile is in flight
+- detected by ``t + D``, with ``D = 5 + A + C`` as the interface specification defines it: a ``cmp_sub``, on any beat, other than the subblock whose payload is due in the current plane, and a ``cmp_plane`` other than the current plane while a 4x tile is in flight
 
 Recovery is the base revision's, an ``rst_n`` followed by the steps of section "After ``rst_n`` alone". An ``rst_n`` in the middle of a 4x tile drops all its planes, and which of its lines were written before the reset is undefined. The block then expects the tile buffer and the compressor to start again at a tile boundary with plane 0, and a compressor that goes on with the dropped tile's later planes causes a protocol error. An ``hresetn`` alone lets the 4x tile finish all four planes with the configuration that it took.
 
 Throughput
 ~~~~~~~~~~
 
-With the fabric answering within 49 cycles and every AXI ready at 1, the block writes one W beat a cycle on tiles whose compressor payloads are whole beats, in the final revision on any mix of one-sample and 4x tiles, and a stream of fully cleared tiles takes two cycles a tile. Payloads under a whole beat are not covered. The base revision's RTL gives 0.886 beats a cycle on one-sample tiles at 32 bpp with random clear flags and payloads of 1 to 128 bytes (*Lovosice-FCE specification*, section "Final revision"). The final revision's rate has not been measured.
+With the fabric answering within 49 cycles and every AXI ready at 1, the block writes one W beat a cycle on tiles whose compressor payloads are whole beats, in the final revision on any mix of one-sample and 4x tiles, and a stream of fully cleared tiles takes two cycles a tile. The rates hold for streams in which no header line is written again while an earlier write to it is pending. Payloads under a whole beat are not covered. The base revision's RTL gives 0.886 beats a cycle on one-sample tiles at 32 bpp with random clear flags and payloads of 1 to 128 bytes (*Lovosice-FCE specification*, section "Final revision"). The final revision's rate has not been measured.

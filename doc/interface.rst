@@ -174,14 +174,28 @@ These rules hold between the two west ports:
 - A tile's tile-buffer transfer takes place no later than the first beat of its first payload.
 - Neither source waits for the other: the tile buffer may run up to 64 tiles ahead, and the compressor may send any payloads that those rules allow.
 
-Each of the following is a protocol error: a beat with ``cmp_plane`` other than 0; ``cmp_bytes`` of 0 or over 32; a beat without ``cmp_eop`` that carries fewer than 32 bytes; a fifth beat of one payload; a ``cmp_sub`` other than the next uncleared subblock of the tile in order.
+Each of the following is a protocol error: a beat with ``cmp_plane`` other than 0; ``cmp_bytes`` of 0 or over 32; a beat without ``cmp_eop`` that carries fewer than 32 bytes; a fifth beat of one payload; a ``cmp_sub``, on any beat, other than the subblock whose payload is due.
 
 Protocol errors
 ---------------
 
 A protocol error sets ``EVENTS.PROTOCOL`` and ``STATUS.HALTED``. Errors of a single beat or descriptor, and a fifth beat of one payload, are detected in the port register, one edge after their transfer. The order errors of the compressor stream are detected when the tile sequencer reaches the beat, which can be up to 128 beats later. The edge of detection loads ``tb_ready`` and ``cmp_ready`` with 0, and they stay 0 until ``rst_n`` is asserted, so the last transfer on either west port can take place at that edge. Output already queued may still be written, and no result of the offending tile is defined.
 
-A single-beat or descriptor error transferred at edge ``t`` is detected at edge ``t + 1``. With both queues empty before the offending tile and no output stalled, a stream error of a beat transferred at edge ``t`` is detected by edge ``t + D``, with ``D = 5 + A + S + ceil(B / 32)``. Here 5 cycles cover the port register and the payload queue (register file write, read, landing register and head register), ``A`` is the number of beats queued ahead of the beat, ``S`` the number of fully cleared superblocks ahead of it in its tile, and ``B`` the bytes of constant payload ahead of it in its superblock, each taking a cycle a beat.
+A single-beat or descriptor error transferred at edge ``t`` is detected at edge ``t + 1``. With both queues empty before the offending tile, no tile record of an older tile left in the packer and no output stalled, a stream error of a beat transferred at edge ``t`` is detected by edge ``t + D``, with ``D = 5 + A + C``. The bound follows the beat edge by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - the beat
+   * - ``t``
+     - lands in the compressor port's forward register
+   * - ``t + 1`` to ``t + 4``
+     - is written into the payload queue, read, lands and reaches the queue head, where the sequencer can take it from ``t + 4`` on
+   * - ``t + 5 + A + C`` at the latest
+     - has been taken, and its compare has set ``EVENTS.PROTOCOL`` and ``STATUS.HALTED`` and cleared both readies
+
+``A`` is the number of beats of the tile ahead of the beat, since the sequencer takes at most one beat a cycle. ``C`` is the number of cycles of the sequencer's walk of the tile, up to the beat, in which it takes no beat: the cycle in which the tile enters, each chunk of constant payload alone (a cleared run of up to 32 bytes, or 4 subblocks at 64 bpp, that does not take a beat with it), and each padding cycle of its own. A fully cleared superblock takes no cycle. The tile's descriptor is transferred no later than its first beat and passes a forward register and a queue of the same depth, so the tile enters by the cycle in which its first beat could be taken. For example, with both queues empty and no output stalled, a tile whose first beat (subblock 0 uncleared) carries ``cmp_sub`` = 1 at edge ``t`` has ``A`` = 0 and ``C`` = 1, and the error is detected at ``t + 6``. The reference model counts ``C`` for every beat.
 
 Surfaces and constant payloads
 ------------------------------
@@ -262,7 +276,7 @@ Superblocks are allocated in order, tile after tile, once each superblock's payl
 - starts at ``head`` if ``head + L <= pool_base + pool_size``, and needs ``L <= free``. ``head`` then becomes ``head + L``, or ``pool_base`` where that equals the pool's end.
 - Otherwise starts at ``pool_base``, and needs ``pool_base + pool_size - head + L <= free``, since the lines skipped at the pool's end count as used. ``head`` then becomes ``pool_base + L``.
 
-A run also needs a free slot (below) for the first superblock of its tile, waits while any pending write (below) is to one of its lines, and waits while one of its lines belongs to an earlier run whose writes have not all been sent (this shows only as timing). Header lines must lie outside the pool, which the block does not check. While a run waits for ``release`` to make room or for a slot, ``STATUS.POOL_STALL`` is 1, and ``EVENTS.POOL_EMPTY`` is set when such a wait begins. The wait stops the tile sequencer and, through the queues, ``tb_ready`` and ``cmp_ready``. It ends as soon as a new ``release`` is committed, also in the middle of a tile.
+A run also needs a free slot (below) for the first superblock of its tile, waits while any pending write (below) is to one of its lines, and waits while one of its lines belongs to an earlier run whose writes have not all been sent (this shows only as timing). Header lines must lie outside the pool, which the block does not check. While a run waits for ``release`` to make room or for a slot, ``EVENTS.POOL_EMPTY`` is set when such a wait begins. The wait stops the tile sequencer and, through the queues, ``tb_ready`` and ``cmp_ready``. It ends as soon as a new ``release`` is committed, also in the middle of a tile. ``STATUS.POOL_STALL`` rises when such a wait begins and falls when the waiting run or slot is granted, which can come after the release, once a pending write to one of the run's lines has its response.
 
 Slots
 -----
@@ -274,7 +288,7 @@ AXI writes
 
 Every write is one line: ``awlen`` = 1, ``awsize`` = 5, ``awburst`` = INCR, ``awaddr`` line-aligned, two beats with ``wstrb`` all ones and ``wlast`` on the second. The other attributes are constant: ``awlock`` = 0, ``awcache`` = 0011, ``awprot`` = 000, ``awqos`` = 0000. ``axi_bready`` is 1 whenever the ``clk`` domain is out of reset.
 
-A superblock's payload lines are written in increasing address order, and superblocks in allocation order. A tile's header line is written once every payload write of the tile has its response. Header lines are written in tile order. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
+A superblock's payload lines are written in increasing address order, and superblocks in allocation order. A tile's header line is written, its AW transfer and both W beats, only after every payload write of the tile has its response. Header lines are written in tile order. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
 
 Pending writes
 --------------
@@ -286,12 +300,12 @@ An entry freed by a B transfer at clock edge ``t`` is taken again at edge ``t + 
 Write responses
 ---------------
 
-Responses may arrive in any order. OKAY and EXOKAY are success. SLVERR and DECERR set ``EVENTS.AXI_ERROR``. The entry is freed as usual and the tile goes on, its header line still written. A response whose ID has no entry in use (including IDs of ``N`` and above) is accepted, sets ``EVENTS.UNKNOWN_ID`` and changes nothing else.
+Responses may arrive in any order. OKAY and EXOKAY are success. SLVERR and DECERR set ``EVENTS.AXI_ERROR``. The entry is freed as usual and the tile goes on, its header line still written. A response whose ID has no entry in use (including IDs of ``N`` and above) is accepted, sets ``EVENTS.UNKNOWN_ID`` and changes nothing else. A response is matched against the entries in use at the edge after its B transfer, so a response at the edge at which a write takes that entry answers that write.
 
 Throughput
 ----------
 
-With the fabric latency at most ``2N - 3`` cycles, every AXI ready at 1, and a tile stream whose compressor payloads are whole beats, the block writes one W beat every cycle. A stream of fully cleared tiles takes two cycles a tile, its header line's two beats.
+With the fabric latency at most ``2N - 3`` cycles, every AXI ready at 1, and a tile stream whose compressor payloads are whole beats, the block writes one W beat every cycle. A stream of fully cleared tiles takes two cycles a tile, its header line's two beats. The rates hold for streams in which no header line is written again while an earlier write to it is pending.
 
 Registers
 ---------
@@ -332,7 +346,7 @@ Registers are 32 bits at word addresses ``haddr[7:0]``. Bits 31:8 of ``haddr`` a
    * - 0x88, 0x8C
      - ``POOL_SIZE_LO``, ``_HI``
      - RW
-     - pool size in bytes, a multiple of 64
+     - pool size in bytes, a multiple of 64 and at least 64 lines (4 KB)
    * - 0x90, 0x94
      - ``POOL_HEAD_LO``, ``_HI``
      - RW
@@ -352,7 +366,7 @@ Registers are 32 bits at word addresses ``haddr[7:0]``. Bits 31:8 of ``haddr`` a
    * - 0xA8
      - ``EVENTS``
      - R, write 1 to clear
-     - sticky events, below
+     - sticky events, below. A write of 1 clears only what was set before its data phase, and an event that arrives in that cycle stays set
    * - 0xAC
      - ``IRQ_ENABLE``
      - RW
@@ -384,12 +398,12 @@ The registers from 0x00 to 0x9F are the configuration registers. Every register 
      - ``POOL_EMPTY``: such a wait began
    * - 4
      - ``IDLE``: every accepted tile's header line write has its response, and no tile or payload is queued
-     - ``CLK_RESET``: the ``clk`` domain was reset
+     - ``CLK_RESET``: the ``clk`` domain was reset. It is set while the ``hclk`` side, out of ``hresetn``, sees the ``clk`` domain in reset, so after power-up it is set when ``rst_n`` rises after ``hresetn``
    * - 5
      - ``CLK_IN_RESET``: the ``clk`` domain is in reset
      - reserved
 
-``IDLE`` rises in the ``clk`` domain within three ``clk`` cycles of the B transfer of the last header line, also when that response came late and many later slots were answered before it. ``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4 and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change and within 16 ``hclk`` cycles after either reset ends, and an event is never lost.
+``IDLE`` rises in the ``clk`` domain within three ``clk`` cycles of the B transfer of the last header line, also when that response came late and many later slots were answered before it. ``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4, the ``EVENTS`` bits and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change and within 16 ``hclk`` cycles after either reset ends, and an event is never lost.
 
 Configuration
 -------------
@@ -405,9 +419,9 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls once the gates have switched. The gates switch through the asynchronous path from the ``rst_n`` pin, so a fall of ``rst_n`` within about that path's delay plus the external delay before an edge can still let the source see a handshake at that edge. Such a transfer is dropped with the rest of the domain's state, like a tile or write held in the block, and the tile buffer and fabric recover it as for any other ``rst_n`` (see the integration notes). Every tile, payload and pending write held in the ``clk`` domain is dropped, including a transfer in a west port register and writes waiting in the AW and W slices, and the fabric must be reset with it. The ``clk`` domain leaves reset on the third rising ``clk`` edge after ``rst_n`` rises, with every port at once. ``axi_bready`` is 1 from that edge, so the first B transfer can take place at the fourth edge. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. A commit that is outstanding when ``rst_n`` is asserted stays outstanding and is taken once the ``clk`` domain leaves reset, so a configuration write during the reset is held with wait states until then. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. The pass-through is not reset.
+``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls once the gates have switched. The gates switch through the asynchronous path from the ``rst_n`` pin, so a fall of ``rst_n`` within about that path's delay plus the external delay before an edge can still let the source see a handshake at that edge. Such a transfer is dropped with the rest of the domain's state, like a tile or write held in the block, and the tile buffer and fabric recover it as for any other ``rst_n`` (see the integration notes). Every tile, payload and pending write held in the ``clk`` domain is dropped, including a transfer in a west port register and writes waiting in the AW and W slices, and the fabric must be reset with it. The ``clk`` domain leaves reset on the third rising ``clk`` edge after ``rst_n`` rises, with every port at once. ``axi_bready`` is 1 from that edge, so the first B transfer can take place at the fourth edge. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. A commit that is outstanding when ``rst_n`` is asserted stays outstanding and is taken once the ``clk`` domain leaves reset, so a configuration write during the reset is held with wait states until then. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). The pass-through is not reset.
 
-``hresetn`` alone resets the AHB slave and its registers, ``EVENTS``, ``IRQ_ENABLE`` and the ``hclk`` side of both handshakes, and lowers ``ahb_irq``. It leaves the holding copy as it was, so a capture in flight is either wholly the committed values or does not happen. The ``clk`` domain goes on with the configuration it has. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises. Software must write every configuration register and commit without ``LOAD_HEAD`` before it changes anything.
+``hresetn`` alone resets the AHB slave and its registers, ``EVENTS``, ``IRQ_ENABLE`` and the ``hclk`` side of both handshakes, and lowers ``ahb_irq``. An event of the ``clk`` domain while ``hresetn`` is asserted is shown in ``EVENTS`` after the reset. It leaves the holding copy as it was, so a capture in flight is either wholly the committed values or does not happen. The ``clk`` domain goes on with the configuration it has. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises. Software must write every configuration register and commit without ``LOAD_HEAD`` before it changes anything.
 
 Pass-through
 ------------
@@ -482,23 +496,9 @@ Protocol errors
 
 These are detected at the port, at edge ``t + 1`` for a transfer at edge ``t``: a descriptor with ``samples`` = 2 or 3 or a nonzero reserved field, ``cmp_bytes`` of 0 or over 32, a beat without ``cmp_eop`` that carries fewer than 32 bytes, a fifth beat of one payload, and a beat with ``cmp_plane`` other than 0 while no 4x tile is in flight. A 4x tile is in flight from the edge at which its descriptor is transferred (a beat at that same edge included) until the last chunk of its plane 3 has been taken.
 
-These are stream errors, detected by edge ``t + D``: a ``cmp_sub`` other than the next uncleared subblock of the current plane, and a ``cmp_plane`` other than the current plane while a 4x tile is in flight. The current plane of a one-sample tile is 0, so a beat of a one-sample tile with ``cmp_plane`` other than 0 that arrives while an older or later 4x tile is in flight is a stream error.
+These are stream errors, detected by edge ``t + D``: a ``cmp_sub``, on any beat, other than the subblock whose payload is due in the current plane, and a ``cmp_plane`` other than the current plane while a 4x tile is in flight. The current plane of a one-sample tile is 0, so a beat of a one-sample tile with ``cmp_plane`` other than 0 that arrives while an older or later 4x tile is in flight is a stream error.
 
-With both queues empty before the offending tile, no tile record of an older tile left in the packer and no output stalled, a stream error of a beat transferred at edge ``t`` is detected by edge ``t + D``, with ``D = 5 + A + C``, in one-sample and 4x tiles alike. The bound follows the beat edge by edge:
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - the beat
-   * - ``t``
-     - lands in the compressor port's forward register
-   * - ``t + 1`` to ``t + 4``
-     - is written into the payload queue, read, lands and reaches the queue head, where the sequencer can take it from ``t + 4`` on
-   * - ``t + 5 + A + C`` at the latest
-     - has been taken, and its compare has set ``EVENTS.PROTOCOL`` and ``STATUS.HALTED`` and cleared both readies
-
-``A`` is the number of beats of the tile ahead of the beat, of every earlier plane included, since the sequencer takes at most one beat a cycle. ``C`` is the number of cycles of the sequencer's walk of the tile, up to the beat, in which it takes no beat: the cycle in which the tile enters, each chunk of constant payload alone (a cleared run of up to 32 bytes, or 4 subblocks at 64 bpp, that does not take a beat with it), and each padding cycle of its own. A fully cleared superblock takes no cycle, and planes 1 to 3 enter in the cycle of the previous plane's last chunk, so neither adds to ``C``. The tile's descriptor is transferred no later than its first beat and passes a forward register and a queue of the same depth, so the tile enters by the cycle in which its first beat could be taken. For example, in a 4x tile at 64 bpp whose superblock 0 holds one payload beat in subblock 0 and 15 cleared subblocks, and whose subblock 16 is uncleared, a plane 0 beat of subblock 16 with ``cmp_plane`` = 1 has ``A`` = 1. ``C`` counts the entry, the constant chunks of 32, 32 and 24 bytes that follow the 32 bytes taken with the beat, and a padding cycle where the packer's rules give one after the last of them, so ``C`` is 4 or 5 and the error is detected by ``t + 10`` or ``t + 11``. The reference model counts ``C`` for every beat.
+A stream error of a beat transferred at edge ``t`` is detected by edge ``t + D``, with ``D = 5 + A + C`` and its conditions as in the base revision's section "Protocol errors", in one-sample and 4x tiles alike. In a 4x tile ``A`` also counts the beats of every earlier plane, and planes 1 to 3 enter in the cycle of the previous plane's last chunk, so they add nothing to ``C``. For example, in a 4x tile at 64 bpp whose superblock 0 holds one payload beat in subblock 0 and 15 cleared subblocks, and whose subblock 16 is uncleared, a plane 0 beat of subblock 16 with ``cmp_plane`` = 1 has ``A`` = 1. ``C`` counts the entry, the constant chunks of 32, 32 and 24 bytes that follow the 32 bytes taken with the beat, and a padding cycle where the packer's rules give one after the last of them, so ``C`` is 4 or 5 and the error is detected by ``t + 10`` or ``t + 11``.
 
 Header lines of a 4x tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,7 +582,7 @@ A 4x tile takes the surface descriptor in force when its plane 0 enters the tile
 Throughput of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fabric latency at most ``2N - 3`` = 49 cycles, every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
+With the fabric latency at most ``2N - 3`` = 49 cycles, every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. The rates hold for streams in which no header line is written again while an earlier write to it is pending. Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
 
 Where requests meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -897,7 +897,7 @@ Both revisions write one W beat a cycle on any stream of tiles whose compressor 
 - Slots. A tile or plane tile with a payload holds its slot while its payload waits in the packing ring and for about ``2L + 15`` cycles after its last payload write, so at most about 156 slots are in use at ``L`` = 49, below 256 (*Allocator pipeline*, section "Final revision"). Fully cleared tiles that take slots behind a waiting tile can fill the ring on a long stream, which stalls allocation but not W, since 256 header lines then wait for W.
 - A fully cleared 4x tile is one sequencer cycle, one allocation entry, one bypass or slot grant and one header line of two W beats, as a fully cleared one-sample tile is, so a stream of them takes two cycles a tile.
 
-The rate holds only with whole-beat payloads. The last beat of a payload under a whole beat takes a sequencer cycle for less than a beat of output, so the fill falls behind W where such beats are common. A stream of one-sample tiles at 32 bpp with random clear flags and payloads of 1 to 128 bytes gives 0.886 beats a cycle in the testbench on the base revision's RTL at 49 cycles, against 1.000 with whole-beat payloads and the same flags. Short payloads also let a partly cleared superblock pack into one line, and a tile or plane tile whose only partly cleared superblock is such a superblock 0 writes four W beats for five cycles of hand-off. A stream of such one-sample tiles at 32 bpp, each with one 4-byte payload in subblock 15 and three fully cleared superblocks, gives 1,040 W beats in 1,299 cycles (0.80 beats a cycle), while the same stream with the one-line superblock in superblock 3 gives 1,040 in 1,040. A 4x tile of that shape hands on four such plane tiles and runs at the same 0.80. Such streams are measured, and not held to one beat a cycle (design review, row F-2).
+The rate holds only with whole-beat payloads. The last beat of a payload under a whole beat takes a sequencer cycle for less than a beat of output, so the fill falls behind W where such beats are common. A stream of one-sample tiles at 32 bpp with random clear flags and payloads of 1 to 128 bytes gives 0.886 beats a cycle in the testbench on the base revision's RTL at 49 cycles, against 1.000 with whole-beat payloads and the same flags. Short payloads also let a partly cleared superblock pack into one line, and a tile or plane tile whose only partly cleared superblock is such a superblock 0 writes four W beats for five cycles of hand-off. A stream of such one-sample tiles at 32 bpp, each with one 4-byte payload in subblock 15 and three fully cleared superblocks, gives 0.80 beats a cycle, while the same stream with the one-line superblock in superblock 3 gives 1.00, both from the 100th W beat to the 100th from the end. A 4x tile of that shape hands on four such plane tiles and runs at the same 0.80. Such streams are measured, and not held to one beat a cycle (design review, row F-2).
 
 Decisions
 ~~~~~~~~~
