@@ -132,14 +132,19 @@ route: cts
 	    -- env FCE_IN=$(BUILD)/5_1_grt.odb FCE_OUT=$(BUILD)/5_route.odb $(openroad) flow/pnr/droute.tcl
 
 # timing repair on the routed database, then a detailed route of the nets it
-# changed; the routed wires are extracted in a session of their own first
+# changed; the routed wires are extracted in a session of their own first,
+# and a route that stops on DRT-1231 (status 3) is done again on every net
+eco_route = env FCE_IN=$(BUILD)/5_eco_repair.odb FCE_OUT=$(BUILD)/5_eco.odb $(openroad) flow/pnr/eco_route.tcl
 eco: route
 	$(stage) eco_parasitics $(BUILD)/5_route.spef $(BUILD)/5_route.odb flow/pnr/eco.tcl flow/pnr/settings.tcl \
 	    flow/pnr/corners.tcl \
 	    -- env FCE_IN=$(BUILD)/5_route.odb FCE_OUT=$(BUILD)/5_route.spef $(openroad) flow/pnr/eco.tcl
-	$(stage) --refuse '$(unmatched)' eco $(BUILD)/5_eco.odb $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/pnr/eco.tcl \
+	$(stage) --refuse '$(unmatched)' eco $(BUILD)/5_eco_repair.odb $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/pnr/eco.tcl \
 	    flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
-	    -- env FCE_IN=$(BUILD)/5_route.odb FCE_SPEF=$(BUILD)/5_route.spef FCE_OUT=$(BUILD)/5_eco.odb $(openroad) flow/pnr/eco.tcl
+	    -- env FCE_IN=$(BUILD)/5_route.odb FCE_SPEF=$(BUILD)/5_route.spef FCE_OUT=$(BUILD)/5_eco_repair.odb $(openroad) flow/pnr/eco.tcl
+	$(stage) --refuse '$(unmatched)' eco_route $(BUILD)/5_eco.odb $(BUILD)/5_eco_repair.odb flow/pnr/eco_route.tcl \
+	    flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
+	    -- sh -c '$(eco_route); status=$$?; test $$status -eq 3 || exit $$status; FCE_ROUTE_ALL=1 $(eco_route)'
 
 # final database, DEF, netlist and GDS
 final: eco

@@ -324,32 +324,6 @@ foreach net [$block getNets] {
 utl::info FLW 65 "[llength $changed_cells] cells changed pins, [dict size $rerouted] nets to route, $kept nets keep their wires"
 report_eco_slack 67 "after the repair, before the route"
 
-# The router keeps every net that still has wires for its first three
-# rounds and routes only the others among them. It still builds its workers
-# over the whole die, and took 34 GB at 6 threads, as much as a whole route,
-# so it is held to 6 threads to leave the machine's other jobs theirs. Like
-# the route stage it goes on past round 3, where only markers' areas are
-# routed again, to round 20 or to no violation.
-set eco_route_iterations 20
-set eco_route_threads 6
-set_thread_count [expr {min($::env(FLOW_THREADS), $eco_route_threads)}]
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_route_iterations -or_seed 1 -verbose 1
-set_thread_count $::env(FLOW_THREADS)
-check_antennas -report_file $reports/eco_antennas.rpt
-
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-report_design_area
-
+# The route of the changed nets is a stage of its own (eco_route.tcl), so
+# that a route that stops can start again from this database.
 write_db $::env(FCE_OUT)
-
-# timing on the new wires, after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(FCE_OUT)].spef
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-report_eco_slack 63 "after the ECO"

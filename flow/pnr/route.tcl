@@ -32,38 +32,7 @@ foreach bterm [$block getBTerms] {
     utl::info FLW 43 "[$bterm getName]: stale port buffer removed"
 }
 
-# The router has no layer range per net, but it routes a net typed clock on
-# the clock layers. The bus nets and the clock tree's upper nets, which drive
-# only tree buffers and clock gates, are typed so for global routing, and get
-# M5 to M7, the layer of the tree's wire estimate. Leaf nets, each a group of
-# registers within 30 um of its driver, route as signals on the lower layers.
-# All are typed back once they are routed.
-proc tree_load {iterm} {
-    set master [[[$iterm getInst] getMaster] getName]
-    expr {[$iterm getIoType] ne "INPUT" || [string match {BUF*} $master] || [string match {ICG*} $master]}
-}
-set tree_nets {}
-set upper_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    lappend tree_nets $net
-    set upper 1
-    foreach iterm [$net getITerms] {
-        if {![tree_load $iterm]} { set upper 0 }
-    }
-    if {$upper} {
-        lappend upper_nets $net
-    } else {
-        $net setSigType SIGNAL
-    }
-}
-set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
-foreach net $l2rtn_nets {
-    $net setSigType CLOCK
-    $net setDoNotTouch 1
-}
-set_routing_layers -signal $signal_layers -clock $bus_layers
-routing_adjustments
+lassign [type_route_nets] tree_nets upper_nets l2rtn_nets
 
 # Upper tree nets keep twice the spacing on their layers against coupling.
 # Run D4's tree, with about 2,800 nets under such rules, left global route

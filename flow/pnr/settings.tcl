@@ -281,3 +281,40 @@ proc parasitics_setup {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+# The router has no layer range per net, but it routes a net typed clock on
+# the clock layers. The bus nets and the clock tree's upper nets, which drive
+# only tree buffers and clock gates, are typed so for global routing, and get
+# M5 to M7, the layer of the tree's wire estimate. Leaf nets, each a group of
+# registers within 30 um of its driver, route as signals on the lower layers.
+# The caller types all of them back once they are routed.
+proc tree_load {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    expr {[$iterm getIoType] ne "INPUT" || [string match {BUF*} $master] || [string match {ICG*} $master]}
+}
+
+proc type_route_nets {} {
+    set tree_nets {}
+    set upper_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        lappend tree_nets $net
+        set upper 1
+        foreach iterm [$net getITerms] {
+            if {![tree_load $iterm]} { set upper 0 }
+        }
+        if {$upper} {
+            lappend upper_nets $net
+        } else {
+            $net setSigType SIGNAL
+        }
+    }
+    set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
+    foreach net $l2rtn_nets {
+        $net setSigType CLOCK
+        $net setDoNotTouch 1
+    }
+    set_routing_layers -signal $::signal_layers -clock $::bus_layers
+    routing_adjustments
+    return [list $tree_nets $upper_nets $l2rtn_nets]
+}
