@@ -78,7 +78,7 @@ module fce_alloc
   // pool bounds and release pointer
   line_t pool_base_q;
   line_t pool_size_q;
-  line_t pool_end_q;
+  distance_t pool_end_q;
   line_t release_q;
 
   // upper bits of the base plus one, so that adding a run length is a 6-bit add and a select
@@ -87,7 +87,8 @@ module fce_alloc
   always_ff @(posedge clk) begin
     pool_base_q <= pool_base;
     pool_size_q <= pool_size;
-    pool_end_q <= pool_base + pool_size;
+    // one bit wider than a line, because a pool may end at the top of the address space
+    pool_end_q <= {1'b0, pool_base} + {1'b0, pool_size};
     release_q <= release_line;
     base_upper_plus_one <= pool_base_q[LINE_WIDTH-1:6] + 1'b1;
   end
@@ -286,8 +287,8 @@ module fce_alloc
                             : add_lines(head, head_upper_plus_one, {1'b0, place.lines_less_one});
   end
 
-  assign head_distance = {1'b0, pool_end_q} - {1'b0, head_load ? head_value : head};
-  assign replay_distance = {1'b0, pool_end_q} - {1'b0, grant_before};
+  assign head_distance = pool_end_q - {1'b0, head_load ? head_value : head};
+  assign replay_distance = pool_end_q - {1'b0, grant_before};
 
   always_ff @(posedge clk)
     if (!reset_n) begin
