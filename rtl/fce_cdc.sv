@@ -295,8 +295,11 @@ module fce_cdc
         status_halted <= held_halted;
         status_pool_stall <= held_pool_stall;
         status_idle <= held_idle;
-        status_head <= held_head_line;
       end
+
+      // the head of an unconfigured domain is its reset value, so HEAD keeps the last configured one
+      if (capture && !held_unconfigured)
+        status_head <= held_head_line;
 
       event_set <= {!clk_running_synced, capture ? held_events : 4'd0};
     end
