@@ -102,34 +102,36 @@ module fce_cdc
   );
 
   // hclk side: commit request
-  logic commit_request;
-  logic commit_busy_last;
-  logic clk_running_last;
-  logic commit_retake;
+  logic       commit_request;
+  logic       clk_running_last;
+  logic [3:0] commit_settle;
+  logic       commit_retake;
 
+  // COMMIT_BUSY holds for four cycles after the acknowledge is seen to fall. An
+  // rst_n asserted before that fall is seen within three cycles of it, whichever
+  // of the two arrives first, so the commit is retaken without a gap in COMMIT_BUSY.
   always_ff @(posedge hclk)
     if (!hresetn) begin
-      commit_busy_last <= 1'b0;
       clk_running_last <= 1'b0;
+      commit_settle <= '0;
     end else begin
-      commit_busy_last <= commit_busy;
       clk_running_last <= clk_running_synced;
+      commit_settle <= {commit_settle[2:0], commit_acknowledge_synced};
     end
 
-  // A capture that rst_n drops before the handshake ends is requested again,
-  // because the commit still counts as outstanding. The reset reaches this side
-  // no later than the fall of the acknowledge, as both cross in one synchronizer.
-  assign commit_retake = commit_busy_last && clk_running_last && !clk_running_synced;
+  assign commit_retake = commit_busy && !clk_running_synced;
 
+  // An acknowledge counts only after two cycles of a running domain, because the
+  // first stage can still hold an acknowledge that the reset has already cleared.
   always_ff @(posedge hclk)
     if (!hresetn)
       commit_request <= 1'b0;
     else if (commit || commit_retake)
       commit_request <= 1'b1;
-    else if (commit_acknowledge_synced && clk_running_synced)
+    else if (commit_acknowledge_synced && clk_running_synced && clk_running_last)
       commit_request <= 1'b0;
 
-  assign commit_busy = commit_request | commit_active_synced | commit_acknowledge_synced;
+  assign commit_busy = commit_request | commit_active_synced | commit_acknowledge_synced | |commit_settle;
 
   // clk side: view of the hclk side
   logic commit_request_synced;
