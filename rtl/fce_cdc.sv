@@ -85,20 +85,23 @@ module fce_cdc
   logic commit_active_synced;
   logic commit_acknowledge_synced;
   logic status_request_synced;
+  logic event_request_synced;
   logic clk_running_synced;
   logic commit_active;
   logic commit_acknowledge;
   logic status_request;
+  logic event_request;
 
   // kept through hresetn, because a cleared copy of the clk side would let a commit
   // overwrite the holding copy during a capture, and a false CLK_RESET would follow
   fce_sync #(
-      .WIDTH (4)
+      .WIDTH (5)
   ) hclk_sync (
       .clk     (hclk),
       .reset_n (1'b1),
-      .data    ({commit_active, commit_acknowledge, status_request, reset_n}),
-      .synced  ({commit_active_synced, commit_acknowledge_synced, status_request_synced, clk_running_synced})
+      .data    ({commit_active, commit_acknowledge, status_request, event_request, reset_n}),
+      .synced  ({commit_active_synced, commit_acknowledge_synced, status_request_synced, event_request_synced,
+                 clk_running_synced})
   );
 
   // hclk side: commit request
@@ -136,17 +139,19 @@ module fce_cdc
   // clk side: view of the hclk side
   logic commit_request_synced;
   logic status_acknowledge_synced;
+  logic event_acknowledge_synced;
   logic hclk_running_synced;
   logic status_acknowledge;
+  logic event_acknowledge;
 
   // kept through rst_n, so a report never starts against a stale acknowledge
   fce_sync #(
-      .WIDTH (3)
+      .WIDTH (4)
   ) clk_sync (
       .clk     (clk),
       .reset_n (1'b1),
-      .data    ({commit_request, status_acknowledge, hresetn}),
-      .synced  ({commit_request_synced, status_acknowledge_synced, hclk_running_synced})
+      .data    ({commit_request, status_acknowledge, event_acknowledge, hresetn}),
+      .synced  ({commit_request_synced, status_acknowledge_synced, event_acknowledge_synced, hclk_running_synced})
   );
 
   // clk side: commit capture
@@ -233,26 +238,17 @@ module fce_cdc
   logic                  held_idle;
   logic                  held_unconfigured;
   logic [LINE_WIDTH-1:0] held_head_line;
-  logic [3:0]            held_events;
-  logic [3:0]            new_events;
-  logic [3:0]            pending_events;
   logic                  report;
 
-  assign new_events = {event_pool_empty, event_unknown_id, event_axi_error, event_protocol};
   assign report = !status_request && !status_acknowledge_synced;
 
   always_ff @(posedge clk)
-    if (!reset_n) begin
+    if (!reset_n)
       status_request <= 1'b0;
-      pending_events <= '0;
-    end else if (report) begin
+    else if (report)
       status_request <= 1'b1;
-      pending_events <= '0;
-    end else begin
-      pending_events <= pending_events | new_events;
-      if (status_acknowledge_synced)
-        status_request <= 1'b0;
-    end
+    else if (status_acknowledge_synced)
+      status_request <= 1'b0;
 
   // no reset, so the values stay stable for a capture that overlaps rst_n
   always_ff @(posedge clk)
@@ -262,14 +258,53 @@ module fce_cdc
       held_idle <= front_idle && back_idle;
       held_unconfigured <= !configured;
       held_head_line <= head_line;
-      held_events <= pending_events | new_events;
     end
+
+  // clk side: event report
+  logic [3:0] new_events;
+  logic [3:0] pending_events;
+  logic [3:0] held_events;
+  logic       event_report;
+
+  assign new_events = {event_pool_empty, event_unknown_id, event_axi_error, event_protocol};
+  assign event_report = !event_request && !event_acknowledge_synced && |(pending_events | new_events);
+
+  // Only both resets together clear this handshake, so events raised up to the
+  // first edge of an rst_n are still reported, once, and a report in flight
+  // completes across either reset alone.
+  always_ff @(posedge clk)
+    if (!reset_n && !hclk_running_synced) begin
+      event_request <= 1'b0;
+      pending_events <= '0;
+    end else if (event_report) begin
+      event_request <= 1'b1;
+      pending_events <= '0;
+    end else begin
+      pending_events <= pending_events | new_events;
+      if (event_acknowledge_synced)
+        event_request <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (event_report)
+      held_events <= pending_events | new_events;
 
   // hclk side: status capture
   logic capture;
+  logic event_capture;
 
   assign capture = status_request_synced && !status_acknowledge && clk_running_synced;
+  assign event_capture = event_request_synced && !event_acknowledge && hresetn;
   assign status_clk_in_reset = !clk_running_synced;
+
+  // held through hresetn alone, so a report taken before it is not taken again
+  always_ff @(posedge hclk)
+    if (!hresetn && !clk_running_synced)
+      event_acknowledge <= 1'b0;
+    else if (event_capture)
+      event_acknowledge <= 1'b1;
+    else if (!event_request_synced)
+      event_acknowledge <= 1'b0;
 
   always_ff @(posedge hclk)
     if (!hresetn) begin
@@ -303,7 +338,7 @@ module fce_cdc
       if (capture && !held_unconfigured)
         status_head <= held_head_line;
 
-      event_set <= {!clk_running_synced, capture ? held_events : 4'd0};
+      event_set <= {!clk_running_synced, event_capture ? held_events : 4'd0};
     end
 
 endmodule
