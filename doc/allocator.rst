@@ -89,7 +89,7 @@ Every entry of the allocation queue passes the four stages below, one stage a cy
      - grant when ``pool_ok`` is 1 and each resource that the entry needs is free (below). Otherwise replay.
      - grant: ``head_granted`` takes ``next``, slot taken, header cache and owner record writes loaded, run pushed to the run queue or tile to the bypass queue. Replay: see below.
 
-``pool_base + lines`` is formed when the entry is read from the allocation queue. The tests of ``head`` against the pool end read the register ``distance`` = ``pool_end - head`` (35 bits, so that a ``head`` past the end is negative), whose bits 34 to 6 are zero wherever the run can reach the end. ``wrap`` is then a zero test and a 6-bit compare with ``lines``, and the exact fit (``next`` = ``pool_base``) an equality on 6 bits. ``distance`` takes ``distance - lines``, ``pool_size - lines`` or ``pool_size`` under the same select as ``head``, so the loop from ``head`` and ``distance`` through PL back to them is a 6-bit add and a short compare, followed by selects. The upper 28 bits of ``head + lines`` are either ``head``'s or their increment, which is formed beside the add with an AND of the lower bits for each bit, not a carry chain. That loop advances ``head`` once per cycle with runs back to back. A replay loads ``distance`` with ``pool_end - h0``, a load of the pool pointer with ``pool_end`` less the loaded value, and every cycle without an entry in PL with ``pool_end - head``, each from registers. The pool bounds change only while the allocator is idle (interface specification, section "Configuration"), so ``distance`` always matches the bounds that PL reads. The range compare with its fan-out to ``N`` entries fills CM, and the reduction of ``N`` match bits fills RD. GR decides on registers alone, because its outputs fan out to the queues, the ring and eight macro write registers.
+``pool_base + lines`` is formed when the entry is read from the allocation queue. The tests of ``head`` against the pool end read the register ``distance`` = ``pool_end - head`` (35 bits, so that a ``head`` past the end is negative, with ``pool_end`` also of 35 bits, so that a pool may end at the top of the address space), whose bits 34 to 6 are zero wherever the run can reach the end. ``wrap`` is then a zero test and a 6-bit compare with ``lines``, and the exact fit (``next`` = ``pool_base``) an equality on 6 bits. ``distance`` takes ``distance - lines``, ``pool_size - lines`` or ``pool_size`` under the same select as ``head``, so the loop from ``head`` and ``distance`` through PL back to them is a 6-bit add and a short compare, followed by selects. The upper 28 bits of ``head + lines`` are either ``head``'s or their increment, which is formed beside the add with an AND of the lower bits for each bit, not a carry chain. That loop advances ``head`` once per cycle with runs back to back. A replay loads ``distance`` with ``pool_end - h0``, a load of the pool pointer with ``pool_end`` less the loaded value, and every cycle without an entry in PL with ``pool_end - head``, each from registers. The pool bounds change only while the allocator is idle (interface specification, section "Configuration"), so ``distance`` always matches the bounds that PL reads. The range compare with its fan-out to ``N`` entries fills CM, and the reduction of ``N`` match bits fills RD. GR decides on registers alone, because its outputs fan out to the queues, the ring and eight macro write registers.
 
 GR replays an entry for any of these reasons:
 

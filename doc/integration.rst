@@ -140,7 +140,7 @@ Both clocks are asynchronous to each other, and all registers use the rising edg
    * - fourth
      - the first B transfer can be taken
 
-The other ``clk`` flops take the logic's copy as a synchronous reset on the edges at which it is 0, up to and including the third edge, and ``clk`` must therefore run through the release. After the release the domain is unconfigured, and ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken (see Software). The pass-through is not reset. Every path from the ``rst_n`` pin is held to one ``clk`` period inside the block and has no hold check.
+The other ``clk`` flops take the logic's copy as a synchronous reset on the edges at which it is 0, up to and including the third edge, and ``clk`` must therefore run through the release. The event handshake between the clock domains is cleared only while both resets are asserted, so at power-up ``rst_n`` and ``hresetn`` must be asserted together for at least three ``hclk`` cycles with both clocks running. After the release the domain is unconfigured, and ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken (see Software). The pass-through is not reset. Every path from the ``rst_n`` pin is held to one ``clk`` period inside the block and has no hold check.
 
 ``hresetn``
 ~~~~~~~~~~~
@@ -337,7 +337,7 @@ Header lines must lie outside the pool, which the block does not check.
 Commits
 ~~~~~~~
 
-A write to a configuration register or to ``COMMIT`` while a commit is outstanding is held with AHB wait states until the commit is acknowledged. While ``rst_n`` holds the ``clk`` domain in reset, an outstanding commit stays outstanding, and such a write would hold the AHB bus for as long as the reset lasts. Software therefore reads ``COMMIT`` (or ``STATUS.COMMIT_BUSY``) until it is 0 before each configuration write, and does not write ``COMMIT`` while ``STATUS.CLK_IN_RESET`` is 1.
+A write to a configuration register or to ``COMMIT`` while a commit is outstanding is held with AHB wait states until ``COMMIT_BUSY`` falls, four ``hclk`` cycles after the acknowledge. A commit still outstanding when ``STATUS.CLK_IN_RESET`` rises stays outstanding through the reset and is taken after it, and such a write would hold the AHB bus for as long as the reset lasts. Software therefore reads ``COMMIT`` (or ``STATUS.COMMIT_BUSY``) until it is 0 before each configuration write, and does not write ``COMMIT`` while ``STATUS.CLK_IN_RESET`` is 1.
 
 ``LOAD_HEAD`` loads the allocator's pool pointer from ``POOL_HEAD``. A commit without it leaves the pool pointer running, which is the normal case during traffic.
 

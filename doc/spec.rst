@@ -333,8 +333,11 @@ Crossings
      - commit request, configuration
      - request and acknowledge through two-flop synchronizers, with the holding copy stable while the request is up
    * - ``clk``, ``hclk``
-     - ``STATUS`` bits, events, pool pointer
+     - ``STATUS`` bits, pool pointer
      - the same scheme in the other direction
+   * - ``clk``, ``hclk``
+     - events
+     - the same scheme, with a request and acknowledge of their own that only both resets together clear
    * - ``hclk``, ``clk``
      - ``hresetn``
      - two-flop synchronizer, used only by the ``clk`` side of the handshakes
@@ -347,9 +350,11 @@ Crossings
 
 Every synchronizer is the two-flop wrapper. Data that crosses beside a request is bounded by ``set_max_delay -ignore_clock_latency`` to one period of the receiving clock, with ``set_false_path -hold``, because the request reaches the receiving side no sooner than one period after the data.
 
-The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which only a commit loads and no reset clears, and raises the request. The ``clk`` side copies the holding copy into a pending copy when the request arrives and acknowledges at once. The wait states of a following AHB write then last only for the handshake, even while the sequencer is stalled in the middle of a tile. The pending copy is applied to the live configuration at the next tile boundary of the sequencer, except for the release pointer, which applies when the request arrives. A second commit before that boundary replaces the pending copy, and a ``LOAD_HEAD`` stays pending until it is applied. A capture is made only while neither side is in reset. After an ``hresetn`` alone the request is low and the holding copy unchanged, so a capture in flight either completes with the committed values or does not happen.
+The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which only a commit loads and no reset clears, and raises the request. The ``clk`` side copies the holding copy into a pending copy when the request arrives and acknowledges at once. The wait states of a following AHB write then last only for the handshake, even while the sequencer is stalled in the middle of a tile. The pending copy is applied to the live configuration at the next tile boundary of the sequencer, except for the release pointer, which applies when the request arrives. A second commit before that boundary replaces the pending copy, and a ``LOAD_HEAD`` stays pending until it is applied. A capture is made only while neither side is in reset. After an ``hresetn`` alone the request is low and the holding copy unchanged, so a capture in flight either completes with the committed values or does not happen. ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge is seen to fall, and while it is 1 the ``hclk`` side raises the request again in every cycle in which it sees the ``clk`` domain in reset. The ``rst_n`` path to the synchronizer is held to one ``clk`` period, so an ``rst_n`` asserted before the acknowledge's fall is seen within three ``hclk`` cycles of it, whichever of the two arrives first, and the commit is taken again after the reset with ``COMMIT_BUSY`` held at 1. The request is cleared only by an acknowledge seen after two cycles of a running ``clk`` domain, because for one cycle after the release a late first stage can still show an acknowledge that the reset has cleared.
 
-The status path sends ``STATUS`` bits 1 to 4, the events and the pool pointer whenever one of them changes, and once more after either side leaves reset. The ``hclk`` side then holds current values again within 16 ``hclk`` cycles of ``hresetn`` rising.
+The status path sends ``STATUS`` bits 1 to 4 and the pool pointer whenever one of them changes, and once more after either side leaves reset. The ``hclk`` side then holds current values again within 16 ``hclk`` cycles of ``hresetn`` rising. It takes the pool pointer only from a report of a configured ``clk`` domain, because an unconfigured domain reports its reset value.
+
+Events have a handshake of their own. The ``clk`` side gathers the units' event flops at every edge, also in reset, and sends what it has gathered whenever the handshake is idle. Its request and gathered events, and the ``hclk`` side's acknowledge, are cleared only while both resets are asserted, which they are together at power-up. Either reset alone therefore lets a report in flight complete, the ``hclk`` side takes no report during ``hresetn`` and keeps its acknowledge, and every event is reported exactly once. The status reports carry no events, so a report from before an ``rst_n`` never brings old status after it.
 
 Resets
 ~~~~~~
@@ -784,6 +789,13 @@ The placement of the port slices' RTL (``make place`` at 83f453c, 4 threads, ide
 - the placement of that change (``make place``, 4 threads) gave ``placed at SS: worst slack -31.4 ps, total negative slack -64.9 ps``, with ``alloc.distance[1]_reg -> alloc.compare_consumed[33]_reg`` at -31.4 ps through the ripple carry of ``distance + lines``, the lines that a wrapped run consumes. Changed: that sum takes the same form, with the increment of ``distance``'s upper bits. The sum is the same
 
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
+
+Faults seen at the ports call for these changes, in both revisions:
+
+- ``HEAD`` read 0 after ``rst_n`` alone, because the allocator resets ``head_line`` with the ``clk`` domain and the first report after the reset carried that 0. Changed: the ``hclk`` side takes ``HEAD`` only from a report of a configured domain
+- a pool whose last line is line 2^34 - 1 stalled with lines free, because ``pool_end`` was 34 bits and wrapped to 0, so every run took the wrap. Changed: ``pool_end`` is 35 bits, as ``distance`` already was
+- a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. Changed: ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge's fall, the retake is made in every cycle in which the reset is seen while it is 1, and an acknowledge counts only after two cycles of a running domain (see Crossings)
+- events raised shortly before an ``rst_n`` were lost, because the events gathered since the last report and those of a report in flight were cleared by the ``clk`` domain's reset. Changed: events cross in a handshake of their own that only both resets together clear, and the status report no longer carries them (see Crossings)
 
 
 Final revision
