@@ -796,6 +796,7 @@ Faults seen at the ports call for these changes, in both revisions:
 - a pool whose last line is line 2^34 - 1 stalled with lines free, because ``pool_end`` was 34 bits and wrapped to 0, so every run took the wrap. Changed: ``pool_end`` is 35 bits, as ``distance`` already was
 - a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. Changed: ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge's fall, the retake is made in every cycle in which the reset is seen while it is 1, and an acknowledge counts only after two cycles of a running domain (see Crossings)
 - events raised shortly before an ``rst_n`` were lost, because the events gathered since the last report and those of a report in flight were cleared by the ``clk`` domain's reset. Changed: events cross in a handshake of their own that only both resets together clear, and the status report no longer carries them (see Crossings)
+- the allocator's two compares of ``head`` with ``release`` and the drain pointer were written as ``x - head - 1``, which synthesis maps as a three-input sum without the Kogge-Stone carry tree. After the tree stage (``make cts`` of d35cb5d, 12 threads) ``alloc.head[2]`` to ``alloc.compare_release_direct[33]`` led the setup paths at -112.9 ps after the tree stage's repair, through 25 cells. Changed: both are written ``x + ~head``, the same value as one two-input adder.
 
 
 Final revision

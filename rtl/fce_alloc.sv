@@ -342,8 +342,10 @@ module fce_alloc
     compare_before <= head;
     compare_next <= place_next_head;
     compare_consumed <= place_consumed;
-    compare_release_direct <= {1'b0, release_q} - {1'b0, head} - 1'b1;
-    compare_drain_direct <= {1'b0, drain_pointer} - {1'b0, head} - 1'b1;
+    // x + ~y is x - y - 1 as one adder; written as two subtractions it became a
+    // three-input sum that synthesis maps without the fast carry tree
+    compare_release_direct <= {1'b0, release_q} + {1'b1, ~head};
+    compare_drain_direct <= {1'b0, drain_pointer} + {1'b1, ~head};
   end
 
   // CM compare; the room before release and drain was started in PL from values at most a cycle older, which only
