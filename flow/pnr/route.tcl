@@ -61,7 +61,37 @@ utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# The stage routes once. Run H repaired slew and capacitance here on
+# Setup is repaired here by sizing and threshold swaps only, so that cells
+# keep their places and only the nets of resized cells are routed again.
+# On the global route of d35cb5d (12 threads) this took TNS from -20.2 to
+# -11.0 ns and 853 failing endpoints to 613, with the worst path as it was.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+set grt_repair_passes 3
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $grt_repair_passes \
+    -sequence sizeup,swap,vt_swap -phases LEGACY
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] eq [$inst getMaster] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+legalize_after_repair
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_repair_congestion.rpt
+estimate_parasitics -global_routing
+utl::info FLW 73 [format "after sizing: worst setup slack %.1f ps, total %.1f ps, %d endpoints, worst hold slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [sta::endpoint_violation_count max] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Slew and capacitance are not repaired here. Run H repaired them here on
 # global-route parasitics (1,887 buffers in 792 nets, legalized with the
 # 150 um fallback) and routed the whole design again, which raised the
 # overflow from 4,889 to 14,461 and left detailed route 39,969 violations.
