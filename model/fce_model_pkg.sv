@@ -307,20 +307,23 @@ package fce_model_pkg;
           byte_queue_t list;
           int lines;
           line_t start;
-          line_t pool_end;
+          logic [34:0] pool_end;
+          logic [34:0] run_end;
           fce_run run;
           list = superblock_bytes(tile, index);
           lines = (list.size() + 63) / 64;
-          pool_end = pool_base + pool_size;
+          // a pool may end at the top of the address space, so its end takes one more bit
+          pool_end = 35'(pool_base) + 35'(pool_size);
+          run_end = 35'(head) + 35'(lines);
           run = new();
           run.head_before = head;
-          if (head + line_t'(lines) <= pool_end) begin
+          if (run_end <= pool_end) begin
             start = head;
             run.need = lines;
-            head = (head + line_t'(lines) == pool_end) ? pool_base : head + line_t'(lines);
+            head = (run_end == pool_end) ? pool_base : head + line_t'(lines);
           end else begin
             start = pool_base;
-            run.need = longint'(pool_end - head) + lines;
+            run.need = longint'(pool_end - 35'(head)) + lines;
             head = pool_base + line_t'(lines);
           end
           head_seen[head] = 1;
@@ -378,7 +381,7 @@ package fce_model_pkg;
     endfunction
 
     function bit in_pool(line_t line);
-      return line >= pool_base && line < pool_base + pool_size;
+      return line >= pool_base && 35'(line) < 35'(pool_base) + 35'(pool_size);
     endfunction
   endclass
 

@@ -612,6 +612,61 @@
     reg_write(EVENTS, 32'h1 << EVENT_POOL_EMPTY);
   endtask
 
+  // the last line of this pool is the last line of the 40-bit address space
+  localparam line_t TOP_POOL_BASE = 34'h3_FFFF_FED4;
+  localparam line_t TOP_POOL_LINES = 300;
+
+  // subblocks 0 to 3 of every superblock carry 64 bytes each, so a superblock packs into 5 lines, or 6 at 64 bpp
+  function automatic fce_tile top_pool_tile(int surface, int number);
+    fce_tile tile;
+    logic [63:0] desc;
+    logic [63:0] clear;
+    clear = ~64'h000F_000F_000F_000F;
+    desc = descriptor(surface, number);
+    tile = new(desc, clear);
+    for (int n = 0; n < 64; n++) if (!clear[n]) tile.add_payload(n, 64);
+    return tile;
+  endfunction
+
+  // Runs start at the pool base and, in the second pass, 20 lines before the pool's end, where three runs of 6
+  // lines leave 2 lines and the fourth wraps to the base.
+  task automatic top_pool_case(int number);
+    line_t heads[2];
+    heads = '{TOP_POOL_BASE, TOP_POOL_BASE + TOP_POOL_LINES - 20};
+    foreach (heads[pass]) begin
+      int writes;
+      int waited;
+      logic [31:0] value;
+      config_pool_base = TOP_POOL_BASE;
+      config_pool_size = TOP_POOL_LINES;
+      config_pool_head = heads[pass];
+      config_release = heads[pass];
+      write_pool();
+      commit(1);
+      writes = u_checker.aw_count;
+      send(top_pool_tile(3, number + 2 * pass));
+      send(top_pool_tile(2, number + 2 * pass + 1));
+      waited = 0;
+      while (!written() && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!written()) begin
+        reg_read(STATUS, value);
+        fail($sformatf("pool of %0d lines from line %h with the pool pointer at %h: %0d AW transfers in %0d cycles, STATUS %h",
+                       TOP_POOL_LINES, TOP_POOL_BASE, heads[pass], u_checker.aw_count - writes, waited, value));
+        report_state();
+        pulse_main_reset(5);
+        wait_clk(5);
+      end else begin
+        $display("bench: pool ending at the top of the address space, pool pointer at %h: %0d writes", heads[pass],
+                 u_checker.aw_count - writes);
+        wait_hclk(24);
+        check_head();
+      end
+    end
+  endtask
+
   task automatic test_pool();
     line_t base;
     int lines[4];
@@ -750,6 +805,7 @@
     u_slave.hold_line_on = 0;
     wait_written(10000);
     all_records_pool(number + 400);
+    top_pool_case(number + 500);
     final_checks();
   endtask
 
