@@ -1360,13 +1360,53 @@
     u_ahb.wait_done(read);
   endtask
 
+  // HEAD keeps the pool pointer through rst_n alone, so that software can place the new pointer beyond it
+  task automatic reset_head_case(int number);
+    line_t last_head;
+    line_t read_back;
+    logic [31:0] value;
+    configure(34'd65536);
+    for (int index = 0; index < 6; index++) send(random_tile(index % 4, number + index, PAYLOAD_WHOLE));
+    wait_written(5000);
+    wait_hclk(24);
+    check_head();
+    last_head = model.allocator_head();
+    @(posedge clk);
+    pulse_main_reset(10);
+    wait_hclk(60);
+    reg_read(STATUS, value);
+    if (value[STATUS_CLK_IN_RESET]) fail("STATUS.CLK_IN_RESET reads 1 60 hclk cycles after rst_n rose");
+    read_head(read_back);
+    if (read_back !== last_head)
+      fail($sformatf("HEAD reads line %h 60 hclk cycles after rst_n alone, and read line %h before it", read_back, last_head));
+
+    // recovery as the integration guide gives it
+    config_pool_head = last_head + 34'd128;
+    config_release = config_pool_head;
+    write_pool();
+    commit(1);
+    reg_write(EVENTS, 32'h1 << EVENT_CLK_RESET);
+    for (int index = 0; index < 4; index++) send(random_tile(index % 4, number + 10 + index, PAYLOAD_WHOLE));
+    wait_written(5000);
+    wait_hclk(24);
+    check_head();
+  endtask
+
   // both reset tests in one run, with a power-on reset of both domains between them
   task automatic test_resets();
+    int number;
     test_reset_main();
     // power_on drops rst_n 1 ns after it starts, which from a falling clk edge is clear of the rising ones
     @(negedge clk);
     power_on();
     test_reset_ahb();
+
+    // rst_n against HEAD
+    @(negedge clk);
+    power_on();
+    number = $urandom_range(1 << 20);
+    reset_head_case(number);
+    final_checks();
   endtask
 
   // A stream error is found only when the sequencer reaches the beat. With the queues empty before the tile and
