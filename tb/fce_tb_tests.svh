@@ -1392,6 +1392,81 @@
     check_head();
   endtask
 
+  // The event is raised at the edge after the B transfer, and rst_n follows k edges later. A response still in its port
+  // register when rst_n falls is dropped with the domain, so k counts from that edge.
+  task automatic event_reset_step(int index, int k, int number, ref int lost[$]);
+    int waited;
+    logic [31:0] value;
+    if (index == EVENT_AXI_ERROR) commit(1);
+    if (index == EVENT_UNKNOWN_ID) begin
+      u_slave.inject_unknown(6'd63, 2'b00);
+    end else begin
+      u_slave.error_percent = 100;
+      send(make_tile(k % 4, number, '1, PAYLOAD_WHOLE));
+    end
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (axi_bvalid && axi_bready && (index == EVENT_UNKNOWN_ID ? axi_bid == 6'd63 : axi_bresp[1])) break;
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("no B transfer for EVENTS bit %0d within 500 cycles", index));
+        return;
+      end
+    end
+    @(posedge clk);
+    u_slave.error_percent = 0;
+    // the sweep judges this bit itself
+    event_caused[index] = -1000.0;
+    event_uncertain[index] = 1;
+    repeat (k) @(posedge clk);
+    pulse_main_reset(2 + k % 9);
+
+    // EVENTS holds the event within 16 hclk cycles of the domain leaving reset
+    wait_clk(3);
+    wait_hclk(17);
+    reg_read(EVENTS, value);
+    if (!value[index]) lost.push_back(k);
+    reg_write(EVENTS, 32'h1F);
+  endtask
+
+  function automatic string list_text(int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  // k = 0 to 31, with rst_n held for 2 to 10 cycles
+  task automatic event_reset_sweep(int number);
+    int lost_unknown[$];
+    int lost_error[$];
+    logic [31:0] value;
+    configure(34'd4096);
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
+    reg_write(IRQ_ENABLE, (32'h1 << EVENT_UNKNOWN_ID) | (32'h1 << EVENT_AXI_ERROR));
+    reg_write(EVENTS, 32'h1F);
+    for (int k = 0; k < 32; k++) event_reset_step(EVENT_UNKNOWN_ID, k, number + k, lost_unknown);
+    for (int k = 0; k < 32; k++) event_reset_step(EVENT_AXI_ERROR, k, number + 32 + k, lost_error);
+    $display("bench: events followed by rst_n, k = 0 to 31: UNKNOWN_ID kept for %0d, AXI_ERROR for %0d",
+             32 - lost_unknown.size(), 32 - lost_error.size());
+    if (lost_unknown.size() > 0)
+      fail($sformatf("EVENTS.UNKNOWN_ID reads 0 after rst_n for %0d of 32 k:%s", lost_unknown.size(),
+                     list_text(lost_unknown)));
+    if (lost_error.size() > 0)
+      fail($sformatf("EVENTS.AXI_ERROR reads 0 after rst_n for %0d of 32 k:%s", lost_error.size(),
+                     list_text(lost_error)));
+
+    // each event is shown once, so EVENTS stays clear after the last one
+    wait_hclk(20);
+    reg_read(EVENTS, value);
+    reg_write(IRQ_ENABLE, 32'h0);
+    commit(1);
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
+  endtask
+
   // both reset tests in one run, with a power-on reset of both domains between them
   task automatic test_resets();
     int number;
@@ -1401,11 +1476,12 @@
     power_on();
     test_reset_ahb();
 
-    // rst_n against HEAD
+    // rst_n against HEAD and events
     @(negedge clk);
     power_on();
     number = $urandom_range(1 << 20);
     reset_head_case(number);
+    event_reset_sweep(number + 100);
     final_checks();
   endtask
 
