@@ -1467,6 +1467,149 @@
     u_slave.latency_max = FABRIC_LATENCY;
   endtask
 
+  // COMMIT read back to back from a commit write on
+  bit commit_reading = 0;
+  ahb_transfer commit_reads[$];
+
+  task automatic read_commit_back_to_back();
+    while (commit_reading) begin
+      if (u_ahb.queue.size() < 2) commit_reads.push_back(u_ahb.post({24'($urandom), COMMIT}, '0, 0));
+      @(posedge hclk);
+    end
+  endtask
+
+  // A LOAD_HEAD commit with rst_n asserted delay ns after the write. A commit that COMMIT shows as outstanding when
+  // rst_n falls must read 1 without a break until it is taken after the reset, and the block must then be configured.
+  task automatic commit_reset_step(int number, realtime delay, output string trouble, output bit outstanding);
+    ahb_transfer write;
+    realtime written_at;
+    realtime fall;
+    realtime left_reset;
+    realtime zero_at;
+    int last_before;
+    int first_after;
+    int waited;
+    bit settled;
+    int lines[4];
+    logic [31:0] value;
+    trouble = "";
+    config_pool_head = config_pool_base + line_t'($urandom_range(3000));
+    config_release = config_pool_head;
+    reg_write(POOL_HEAD_LO, line_low(config_pool_head));
+    reg_write(POOL_HEAD_LO + 8'h4, line_high(config_pool_head));
+    reg_write(POOL_RELEASE_LO, line_low(config_release));
+    reg_write(POOL_RELEASE_LO + 8'h4, line_high(config_release));
+    model.configure(config_surface, config_pool_base, config_pool_size);
+    model.load_head(config_pool_head);
+    model.commit_release(config_release);
+    commit_reads.delete();
+    write = u_ahb.post({24'($urandom), COMMIT}, 32'h3, 1);
+    commit_reading = 1;
+    fork
+      read_commit_back_to_back();
+    join_none
+    while (!write.done) #0.01;
+    written_at = write.finished;
+    if (written_at + delay > $realtime) #(written_at + delay - $realtime);
+    main_reset_assert();
+    fall = $realtime;
+    wait_hclk(20);
+    @(posedge clk);
+    #0.4;
+    main_reset_release();
+    while (clk_in_reset) @(posedge clk);
+    left_reset = $realtime;
+
+    // reads until COMMIT falls after the reset
+    waited = 0;
+    settled = 0;
+    while (!settled && waited < 200) begin
+      @(posedge hclk);
+      waited++;
+      foreach (commit_reads[i])
+        if (commit_reads[i].done && commit_reads[i].finished > left_reset && !commit_reads[i].read_data[0]) settled = 1;
+    end
+    commit_reading = 0;
+    u_ahb.wait_idle();
+
+    last_before = -1;
+    first_after = -1;
+    zero_at = -1.0;
+    foreach (commit_reads[i]) begin
+      if (!commit_reads[i].done) continue;
+      if (commit_reads[i].finished <= fall) last_before = commit_reads[i].read_data[0];
+      else if (first_after < 0) first_after = commit_reads[i].read_data[0];
+    end
+    outstanding = last_before != 0 && first_after == 1;
+    foreach (commit_reads[i]) begin
+      realtime at;
+      if (!commit_reads[i].done || trouble != "") continue;
+      at = commit_reads[i].finished - fall;
+      if (!commit_reads[i].read_data[0]) begin
+        if (zero_at < 0.0) zero_at = at;
+        if (outstanding && commit_reads[i].finished < left_reset)
+          trouble = $sformatf("COMMIT reads 0 %0.1f ns after rst_n fell, before the clk domain left reset", at);
+      end else if (zero_at >= 0.0) begin
+        trouble = $sformatf("COMMIT reads 1 %0.1f ns after rst_n fell, after reading 0 at %0.1f ns, with no commit written since",
+                            at, zero_at);
+      end
+    end
+    if (trouble == "" && zero_at < 0.0)
+      trouble = $sformatf("COMMIT still reads 1 %0d hclk cycles after the clk domain left reset", waited);
+
+    // taken after the reset, so the block is configured and takes tiles
+    wait_hclk(17);
+    reg_read(STATUS, value);
+    if (trouble != "") trouble = $sformatf("%s, and STATUS reads %h after it", trouble, value);
+    else if (outstanding && value[STATUS_UNCONFIGURED])
+      trouble = $sformatf("STATUS reads %h after the reset, the commit outstanding as rst_n fell was not taken", value);
+    if (value[STATUS_UNCONFIGURED]) begin
+      commit(1);
+    end else begin
+      model.load_head(config_pool_head);
+    end
+    lines = '{2, 0, 1, 0};
+    send(make_tile_lines(number % 4, number, lines));
+    send(make_tile((number + 1) % 4, number + 1, '1, PAYLOAD_WHOLE));
+    waited = 0;
+    while (!written() && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!written() && trouble == "") trouble = "the tiles sent after the reset were not written in 1000 cycles";
+  endtask
+
+  // rst_n from the commit write to 20 ns after it, in steps of 0.5 ns, across the phases of clk and hclk
+  task automatic commit_reset_sweep(int number);
+    string failed;
+    int failures;
+    int outstanding_steps;
+    configure(34'd4096);
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
+    failed = "";
+    failures = 0;
+    outstanding_steps = 0;
+    for (int step = 0; step <= 40; step++) begin
+      string trouble;
+      bit outstanding;
+      realtime delay;
+      delay = 0.5 * step;
+      commit_reset_step(number + 2 * step, delay, trouble, outstanding);
+      outstanding_steps += outstanding;
+      if (trouble != "") begin
+        if (failures == 0) fail($sformatf("rst_n %0.1f ns after a LOAD_HEAD commit write: %s", delay, trouble));
+        else $display("bench: rst_n %0.1f ns after a LOAD_HEAD commit write: %s", delay, trouble);
+        failed = {failed, $sformatf(" %0.1f", delay)};
+        failures++;
+      end
+    end
+    $display("bench: commit across rst_n at 41 delays, %0d with the commit outstanding as rst_n fell", outstanding_steps);
+    if (failures > 1) fail($sformatf("the commit across rst_n failed at %0d of 41 delays (ns):%s", failures, failed));
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
+  endtask
+
   // both reset tests in one run, with a power-on reset of both domains between them
   task automatic test_resets();
     int number;
@@ -1476,12 +1619,13 @@
     power_on();
     test_reset_ahb();
 
-    // rst_n against HEAD and events
+    // rst_n against HEAD, events and a commit
     @(negedge clk);
     power_on();
     number = $urandom_range(1 << 20);
     reset_head_case(number);
     event_reset_sweep(number + 100);
+    commit_reset_sweep(number + 200);
     final_checks();
   endtask
 
