@@ -516,3 +516,48 @@ Copies of the bench with a bad input made each new or changed check fail:
      - ``the slot stall falls before plane 1, the test places it before plane 0``
    * - the waiting tile's headers expected in plane 0's line
      - ``line 0402388cc holds ...`` at the end of ``plane_slots``
+
+Resets, events and a pool at the top of the address space
+---------------------------------------------------------
+
+Four cases check the interface at ``rst_n`` and at the top of the address space. ``test=pool`` ends with a pool of 300 lines whose last line is line 2^34 - 1, first with the pool pointer at the base and then 20 lines before the end, where the fourth run of a tile wraps. ``test=resets`` ends, behind a power-on reset of both domains, with three cases: ``HEAD`` read 60 ``hclk`` cycles after ``rst_n`` alone, an unknown-ID and an error response each followed by ``rst_n`` 0 to 31 edges after the edge that raises its event (held 2 to 10 cycles), and a ``LOAD_HEAD`` commit with ``rst_n`` 0 to 20 ns after its write in steps of 0.5 ns, with ``COMMIT`` read back to back. The reference model now takes the pool end in 35 bits, in the base model and in the final model's ``place_run``.
+
+The runs were Verilator builds at ``-O0`` outside sign-off, of the bench at 6f7e64f with the RTL of main (def7d37) and with the RTL of branch rtl-cdc at 41caa86:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - commit
+     - RTL of def7d37
+     - RTL of 41caa86
+   * - pool at the top of the address space (``test=pool``)
+     - ad622fc
+     - fails: no AW in 3,000 cycles with the pointer at the base, and the first run at the base with the pointer 20 lines before the end
+     - passes, 46 writes in each pass
+   * - ``HEAD`` after ``rst_n`` (``test=resets``)
+     - df9efc8
+     - fails: ``HEAD`` reads line 0, and line 121d4b221 before the reset
+     - passes
+   * - events before ``rst_n`` (``test=resets``)
+     - 2dbfa10
+     - fails: ``UNKNOWN_ID`` lost for k = 0 1 2 4 5, ``AXI_ERROR`` for 15 of 32
+     - passes, 32 of 32 in each sweep
+   * - commit across ``rst_n`` (``test=resets``)
+     - 6f7e64f
+     - fails at 22 of 41 delays, from 3.0 to 14.5 ns, with the commit lost or ``COMMIT`` falling and rising again
+     - fails at 4 of 41 delays (18.0, 18.5, 19.5 and 20.0 ns), with the commit lost
+
+On the RTL of main the sweep printed::
+
+    BENCH FAIL: rst_n 3.0 ns after a LOAD_HEAD commit write: COMMIT reads 0 9.5 ns after rst_n fell, before the clk domain left reset, and STATUS reads 00000010 after it
+    BENCH FAIL: the commit across rst_n failed at 22 of 41 delays (ns): 3.0 3.5 5.0 5.5 6.0 6.5 7.0 7.5 8.0 8.5 9.0 9.5 10.0 10.5 11.0 11.5 12.0 12.5 13.0 13.5 14.0 14.5
+
+and on the RTL of 41caa86::
+
+    BENCH FAIL: rst_n 18.0 ns after a LOAD_HEAD commit write: COMMIT reads 0 9.5 ns after rst_n fell, before the clk domain left reset, and STATUS reads 00000012 after it
+    BENCH FAIL: the commit across rst_n failed at 4 of 41 delays (ns): 18.0 18.5 19.5 20.0
+
+At 41caa86 ``COMMIT`` reads 1 when ``rst_n`` falls at every one of the 41 delays. At the four failing delays it falls 27.5 ns after the write, while the ``clk`` domain is still in reset, and ``STATUS`` then reads ``UNCONFIGURED`` and ``IDLE``. The interface text of that branch gives this outcome for an ``rst_n`` in the last four ``hclk`` cycles of ``COMMIT_BUSY``. The case holds the rule that the interface specification gave at def7d37, under which a commit outstanding when ``rst_n`` is asserted is taken after the reset, so it fails on that RTL until the RTL or the rule changes. The other 11 runs pass on that RTL. On the RTL of branch rtl-cdc2 at 0aa9302 the results are the same, with the sweep failing at 18.0, 19.5 and 20.0 ns. ``test=resets`` takes 33,385 ``clk`` cycles there (31.3 us against its 40 us watchdog, 3.1 s).
+
+The final revision's bench of 6100b5a, built on the RTL of main's ``eco/final_rtl.patch``, which carries none of these changes yet, fails ``test=pool +multisample`` and ``test=resets +multisample`` on the new cases with the messages of the base RTL (``UNKNOWN_ID`` lost for 5 of 32 k, ``AXI_ERROR`` for 13, the commit sweep at 22 of 41 delays). ``test=cleared +multisample`` fails on row R4-14 as before, and the other 9 runs pass. ``test=resets +multisample`` takes 44,371 ``clk`` cycles.
