@@ -1392,8 +1392,8 @@
     check_head();
   endtask
 
-  // The event is raised at the edge after the B transfer, and rst_n follows k edges later. A response still in its port
-  // register when rst_n falls is dropped with the domain, so k counts from that edge.
+  // rst_n falls 0.3 ns after the k-th edge that follows the B transfer, so at k = 0 the response still stands in its
+  // port register
   task automatic event_reset_step(int index, int k, int number, ref int lost[$]);
     int waited;
     logic [31:0] value;
@@ -1414,7 +1414,6 @@
         return;
       end
     end
-    @(posedge clk);
     u_slave.error_percent = 0;
     // the sweep judges this bit itself
     event_caused[index] = -1000.0;
