@@ -4,6 +4,12 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $::env(FLOW_THREADS)
 
+# timing
+# The timer leaves preset and clear arcs out unless told. rst_n reaches the
+# gated ready and valid outputs and the hclk synchronizer only through the
+# clear arcs of the reset copies, so they are needed for its set_max_delay.
+set ::sta_preset_clear_arcs_enabled 1
+
 # kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
