@@ -10,6 +10,10 @@ gds = "build/fce/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/fce_func.sdc"]
+# The timer leaves preset and clear arcs untimed by default, and rst_n reaches the
+# gated ready and valid outputs and the hclk synchronizer only through the reset
+# copies' clear arcs, so the set_max_delay on rst_n needs them.
+vars = { sta_preset_clear_arcs_enabled = "1" }
 
 [[mode]]
 name = "shift"
