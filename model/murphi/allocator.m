@@ -139,8 +139,10 @@ var
   peek: slot_count_t;
   sent_tile: count_t;
 
-  -- bypass queue, every count from its read pointer
+  -- bypass queue, every count from its read pointer, with the slot tiles ahead of each entry that have not
+  -- passed HD (the RTL's slot ring position at the grant, counted from send)
   bypass_tile: array [0..BYPASS_DEPTH - 1] of tag_t;
+  bypass_ahead: array [0..BYPASS_DEPTH - 1] of slot_count_t;
   bypass_count: bypass_count_t;
   bypass_sent: bypass_count_t;
   bypass_peek: bypass_count_t;
@@ -291,6 +293,7 @@ begin
   peek := 0;
   sent_tile := 0;
   undefine bypass_tile;
+  undefine bypass_ahead;
   bypass_count := 0;
   bypass_sent := 0;
   bypass_peek := 0;
@@ -479,7 +482,11 @@ ruleset b: 0..ENTRIES; fetch: boolean do
     push := hd.valid & !hd.hit;
     in_flight := header_in_flight();
     peek_slot := (slot_alloc + SLOTS - waiting + peek) % SLOTS;
-    from_bypass := bypass_peek < bypass_count;
+    -- a bypass entry goes once HS has taken every slot tile ahead of it
+    from_bypass := false;
+    if bypass_peek < bypass_count then
+      from_bypass := bypass_ahead[bypass_peek] = peek;
+    endif;
     from_slot := !from_bypass & peek < waiting;
     if from_slot then
       from_slot := slot_tile[peek_slot] < sent_tile;
@@ -520,7 +527,7 @@ ruleset b: 0..ENTRIES; fetch: boolean do
     replay := false;
     if gr.valid then
       alias tile: tiles[gr.tile] do
-        bypass_grant := tile.lines = 0 & waiting = 0;
+        bypass_grant := tile.lines = 0;
         needs_slot := !bypass_grant;
         slot_ok := !needs_slot | used < SLOTS;
         write_ok := !needs_slot | !(bank.valid & data_read);
@@ -618,7 +625,13 @@ ruleset b: 0..ENTRIES; fetch: boolean do
           assert bypass_sent > 0 "bypass data fetched before its header was passed";
           fabric[job].data := bypass_tile[0];
           for i: 0..BYPASS_DEPTH - 1 do
-            if i + 1 < bypass_count then bypass_tile[i] := bypass_tile[i + 1]; else undefine bypass_tile[i]; endif;
+            if i + 1 < bypass_count then
+              bypass_tile[i] := bypass_tile[i + 1];
+              bypass_ahead[i] := bypass_ahead[i + 1];
+            else
+              undefine bypass_tile[i];
+              undefine bypass_ahead[i];
+            endif;
           end;
           bypass_count := bypass_count - 1;
           bypass_sent := bypass_sent - 1;
@@ -704,6 +717,11 @@ ruleset b: 0..ENTRIES; fetch: boolean do
         assert slot_tile[(slot_alloc + SLOTS - waiting) % SLOTS] = t "header of a slot out of ring order";
         waiting := waiting - 1;
         new_peek := new_peek - 1;
+        for i: 0..BYPASS_DEPTH - 1 do
+          if i < bypass_count then
+            if bypass_ahead[i] > 0 then bypass_ahead[i] := bypass_ahead[i] - 1; endif;
+          endif;
+        end;
       endif;
       request_count := request_count + 1;
     endif;
@@ -771,6 +789,7 @@ ruleset b: 0..ENTRIES; fetch: boolean do
             used := used + 1;
           else
             bypass_tile[bypass_count] := t;
+            bypass_ahead[bypass_count] := waiting;
             bypass_count := bypass_count + 1;
           endif;
         else
@@ -884,8 +903,8 @@ cover "entry reused three edges after its response"
 cover "head advances on two edges in a row"
   cm.valid & rd.valid & tiles[cm.tile].lines > 0 & tiles[rd.tile].lines > 0;
 
-cover "fully cleared tile takes a slot while an older header waits"
-  exists u: tile_t do u < created & tiles[u].lines = 0 & tiles[u].has_slot end;
+cover "fully cleared tile waits in the bypass queue behind an older header"
+  exists i: 0..BYPASS_DEPTH - 1 do i < bypass_count & bypass_ahead[i] > 0 end;
 
 cover "run replayed for the drain limit"
   gr.valid & !gr.fits_drain;
@@ -894,7 +913,7 @@ cover "bypass queue full"
   bypass_count = BYPASS_DEPTH;
 
 cover "grant waits for a full run queue"
-  gr.valid & !(tiles[gr.tile].lines = 0 & waiting = 0) & runs_queued() = RUN_DEPTH;
+  gr.valid & tiles[gr.tile].lines > 0 & runs_queued() = RUN_DEPTH;
 
 cover "header select waits for the request queue"
   header_in_flight() = HEADER_DEPTH & request_count > 0 & (bypass_peek < bypass_count | peek < waiting);

@@ -148,8 +148,10 @@ var
   peek: slot_count_t;
   sent_sb: count_t;
 
-  -- bypass queue, every count from its read pointer
+  -- bypass queue, every count from its read pointer, with the slot units ahead of each entry that have not
+  -- passed HD (the RTL's slot ring position at the grant, counted from send)
   bypass_unit: array [0..BYPASS_DEPTH - 1] of tag_t;
+  bypass_ahead: array [0..BYPASS_DEPTH - 1] of slot_count_t;
   bypass_count: bypass_count_t;
   bypass_sent: bypass_count_t;
   bypass_peek: bypass_count_t;
@@ -313,6 +315,7 @@ begin
   peek := 0;
   sent_sb := 0;
   undefine bypass_unit;
+  undefine bypass_ahead;
   bypass_count := 0;
   bypass_sent := 0;
   bypass_peek := 0;
@@ -522,7 +525,11 @@ ruleset b: 0..ENTRIES; fetch: boolean do
     push := hd.valid & !hd.hit;
     in_flight := header_in_flight();
     peek_slot := (slot_alloc + SLOTS - waiting + peek) % SLOTS;
-    from_bypass := bypass_peek < bypass_count;
+    -- a bypass entry goes once HS has taken every slot unit ahead of it
+    from_bypass := false;
+    if bypass_peek < bypass_count then
+      from_bypass := bypass_ahead[bypass_peek] = peek;
+    endif;
     from_slot := !from_bypass & peek < waiting;
     line_found := false;
     -- sent counts entries here, where the RTL counts ring positions, so a slot is before it once its unit's last entry is
@@ -570,15 +577,11 @@ ruleset b: 0..ENTRIES; fetch: boolean do
     replay := false;
     if gr.valid then
       alias item: sbs[gr.sb] do
-        bypass_grant := item.cleared & waiting = 0;
+        bypass_grant := item.cleared;
         needs_slot := !bypass_grant & gr.sb = item.first;
         slot_ok := !needs_slot | used < SLOTS;
         own_bank := gr.sb - item.first;
-        if item.cleared then
-          write_ok := bypass_grant | !(data_read & exists k: bank_t do bank[k].valid end);
-        else
-          write_ok := !(data_read & bank[own_bank].valid);
-        endif;
+        write_ok := bypass_grant | !(data_read & bank[own_bank].valid);
         if bypass_grant then
           queue_ok := bypass_count < BYPASS_DEPTH;
         else
@@ -679,7 +682,13 @@ ruleset b: 0..ENTRIES; fetch: boolean do
           assert bypass_sent > 0 "bypass data fetched before its header was passed";
           fabric[job].data := bypass_unit[0];
           for i: 0..BYPASS_DEPTH - 1 do
-            if i + 1 < bypass_count then bypass_unit[i] := bypass_unit[i + 1]; else undefine bypass_unit[i]; endif;
+            if i + 1 < bypass_count then
+              bypass_unit[i] := bypass_unit[i + 1];
+              bypass_ahead[i] := bypass_ahead[i + 1];
+            else
+              undefine bypass_unit[i];
+              undefine bypass_ahead[i];
+            endif;
           end;
           bypass_count := bypass_count - 1;
           bypass_sent := bypass_sent - 1;
@@ -769,6 +778,11 @@ ruleset b: 0..ENTRIES; fetch: boolean do
         assert slot_unit[(slot_alloc + SLOTS - waiting) % SLOTS] = t "header of a slot out of ring order";
         waiting := waiting - 1;
         new_peek := new_peek - 1;
+        for i: 0..BYPASS_DEPTH - 1 do
+          if i < bypass_count then
+            if bypass_ahead[i] > 0 then bypass_ahead[i] := bypass_ahead[i] - 1; endif;
+          endif;
+        end;
       endif;
       request_count := request_count + 1;
     endif;
@@ -836,13 +850,14 @@ ruleset b: 0..ENTRIES; fetch: boolean do
             item.has_slot := true;
           else
             bypass_unit[bypass_count] := t;
+            bypass_ahead[bypass_count] := waiting;
             bypass_count := bypass_count + 1;
           endif;
 
-          -- a fully cleared unit with a slot writes every bank, any other entry its own superblock's
+          -- every entry with a slot writes its own superblock's bank
           if !bypass_grant then
             for k: bank_t do
-              if item.cleared | k = own_bank then
+              if k = own_bank then
                 bank[k].valid := true;
                 bank[k].slot := item.slot;
                 bank[k].sb := item.first;
@@ -961,8 +976,8 @@ cover "entry reused three edges after its response"
 cover "head advances on two edges in a row"
   cm.valid & rd.valid & sbs[cm.sb].lines > 0 & sbs[rd.sb].lines > 0;
 
-cover "fully cleared unit waits for the slot while an older header waits"
-  gr.valid & sbs[gr.sb].cleared & waiting > 0 & used = SLOTS;
+cover "fully cleared unit waits in the bypass queue behind an older header"
+  exists i: 0..BYPASS_DEPTH - 1 do i < bypass_count & bypass_ahead[i] > 0 end;
 
 cover "run replayed for the drain limit"
   gr.valid & !gr.fits_drain;
@@ -971,7 +986,7 @@ cover "bypass queue full"
   bypass_count = BYPASS_DEPTH;
 
 cover "grant waits for a full run queue"
-  gr.valid & !(sbs[gr.sb].cleared & waiting = 0) & runs_queued() = RUN_DEPTH;
+  gr.valid & !sbs[gr.sb].cleared & runs_queued() = RUN_DEPTH;
 
 cover "sent stops at a unit whose last entry is not granted"
   exists u: sb_t do
@@ -983,5 +998,5 @@ cover "last entry of a unit replayed for pool lines"
   gr.valid & gr.sb != sbs[gr.sb].first & sbs[gr.sb].lines > 0 & (!gr.fits_release | !gr.fits_drain | gr.overlap);
 
 cover "unit waits for the slot of an older unit's header line"
-  gr.valid & gr.sb = sbs[gr.sb].first & !(sbs[gr.sb].cleared & waiting = 0) & used = SLOTS
+  gr.valid & gr.sb = sbs[gr.sb].first & !sbs[gr.sb].cleared & used = SLOTS
   & sbs[slot_unit[0]].state = T_HEADER;

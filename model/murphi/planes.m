@@ -296,7 +296,7 @@ begin
 end;
 
 -- allocation: one entry at a time in order, the slot at a unit's first entry, and a fully cleared tile
--- without a slot while no slot tile waits for its header line
+-- without a slot
 
 rule "grant"
   allocating < created
@@ -315,9 +315,7 @@ begin
   alias unit: units[u] do
     assert unit.state = U_QUEUED "grant of a unit not queued";
     index := unit.granted;
-    needs_slot := index = 0
-      & (!unit.cleared
-         | exists v: unit_t do v < u & units[v].has_slot & (units[v].state = U_QUEUED | units[v].state = U_GRANTED) end);
+    needs_slot := index = 0 & !unit.cleared;
     if needs_slot & used = SLOTS then
       pool_stall := true;
       return;

@@ -128,11 +128,6 @@ begin
   error "no free entry";
 end;
 
-function header_waiting(): boolean;
-begin
-  return headers < allocated;
-end;
-
 procedure send(e: entry_t; x: line_t; t: tile_t; is_header: boolean);
 begin
   assert !pending(x) "line written while another write to it is pending";
@@ -268,7 +263,7 @@ begin
   t := allocated;
   alias tile: tiles[t] do
     assert tile.state = T_QUEUED "grant of a tile not queued";
-    needs_slot := tile.lines > 0 | header_waiting();
+    needs_slot := tile.lines > 0;
     slot_found := false;
     for s: slot_t do
       if !slot_found & slot_owner[s] = TILES then
