@@ -68,7 +68,7 @@ module fce_alloc
   localparam int QUEUE_DEPTH = 8;
   localparam int RUN_DEPTH = 8;
   localparam int HEADER_DEPTH = 6;
-  localparam int BYPASS_DEPTH = 8;
+  localparam int BYPASS_DEPTH = 32;
   localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
 
   typedef logic [LINE_WIDTH-1:0] line_t;
@@ -127,7 +127,6 @@ module fce_alloc
   logic [255:0]  slot_done;
   slot_pointer_t tile_pointer;
   logic          slot_free;
-  logic          slot_waiting;
 
   // allocation queue
   logic [3:0]  queue_write;
@@ -443,17 +442,10 @@ module fce_alloc
   logic        bypass_space;
   logic [3:0]  owner_ready;
 
-  // a fully cleared tile goes without a slot unless an older tile's header line waits in the slot ring
-  assign grant_bypass = grant_cleared && !slot_waiting;
-  assign grant_needs_slot = grant_cleared ? !grant_bypass : grant_index == 2'd0;
-
-  always_comb
-    if (grant_bypass)
-      grant_banks = 4'b0000;
-    else if (grant_cleared)
-      grant_banks = 4'b1111;
-    else
-      grant_banks = 4'b0001 << grant_index;
+  // a fully cleared tile never takes a slot, and its header waits in the bypass queue
+  assign grant_bypass = grant_cleared;
+  assign grant_needs_slot = !grant_cleared && grant_index == 2'd0;
+  assign grant_banks = grant_cleared ? 4'b0000 : 4'b0001 << grant_index;
 
   assign grant_slot_ok = !grant_needs_slot || slot_free;
   assign grant_write_ok = &(~grant_banks | (header_write_ready & owner_ready));
@@ -685,43 +677,53 @@ module fce_alloc
         sent_pointer <= granted_pointer;
     end
 
-  // bypass queue for fully cleared tiles without a slot
+  // Bypass queue for fully cleared tiles. Each entry keeps the slot ring position that the next slot tile will
+  // take, so that HS can keep header lines in tile order, and only the header fields that a fully cleared tile
+  // can vary: color, sample_uniform and format.
+  typedef logic [66:0] cleared_fields_t;
+
   logic [BYPASS_BITS:0] bypass_write;
   logic [BYPASS_BITS:0] bypass_peek;
   logic [BYPASS_BITS:0] bypass_send;
   logic [BYPASS_BITS:0] bypass_read;
-  logic [93:0] bypass_queue_fields [BYPASS_DEPTH];
-  line_t       bypass_queue_line [BYPASS_DEPTH];
-  logic        bypass_push;
+  cleared_fields_t bypass_queue_fields [BYPASS_DEPTH];
+  line_t           bypass_queue_line [BYPASS_DEPTH];
+  slot_pointer_t   bypass_queue_order [BYPASS_DEPTH];
+  cleared_fields_t bypass_push_fields;
+  logic            bypass_push;
 
   assign bypass_push = grant && grant_bypass;
   assign bypass_count = bypass_write - bypass_read;
+  assign bypass_push_fields = {grant_fields[93:30], grant_fields[24:22]};
 
   // The head entry's fields stand in a register of their own, so that the
   // write channel's header data waits on no read pointer and no select (run
   // N's worst setup path ran from bypass_read through the select to the AXI
   // write data). The register holds the entry at bypass_read: a pop loads the
   // next entry, or the pushed fields when the pushed entry becomes the head.
-  logic [93:0]          bypass_head_fields;
+  cleared_fields_t      bypass_head_fields;
   logic [BYPASS_BITS:0] bypass_read_plus_one;
 
   assign bypass_read_plus_one = bypass_read + 1'b1;
-  assign bypass_fields = bypass_head_fields;
+
+  // lines_minus_one 0, all_cleared 1, cleared_mask all ones, reserved 0
+  assign bypass_fields = {bypass_head_fields[66:3], 5'd0, bypass_head_fields[2:0], 16'hFFFF, 1'b1, 5'd0};
 
   always_ff @(posedge clk)
     if (bypass_pop) begin
       if (bypass_push && bypass_write == bypass_read_plus_one)
-        bypass_head_fields <= grant_fields;
+        bypass_head_fields <= bypass_push_fields;
       else
         bypass_head_fields <= bypass_queue_fields[bypass_read_plus_one[BYPASS_BITS-1:0]];
     end else if (bypass_push && bypass_write == bypass_read)
-      bypass_head_fields <= grant_fields;
+      bypass_head_fields <= bypass_push_fields;
 
   // the free entry is written in every cycle and counted only on a push, as in the run queue
   always_ff @(posedge clk)
     if (bypass_space) begin
-      bypass_queue_fields[bypass_write[BYPASS_BITS-1:0]] <= grant_fields;
+      bypass_queue_fields[bypass_write[BYPASS_BITS-1:0]] <= bypass_push_fields;
       bypass_queue_line[bypass_write[BYPASS_BITS-1:0]] <= grant_header_line;
+      bypass_queue_order[bypass_write[BYPASS_BITS-1:0]] <= alloc_pointer;
     end
 
   // header path stage registers
@@ -764,6 +766,7 @@ module fce_alloc
   assign request_pop = header_take;
 
   // HS select
+  slot_pointer_t bypass_peek_order;
   logic       select_from_bypass;
   logic       select_from_slot;
   logic       header_credit;
@@ -774,11 +777,15 @@ module fce_alloc
   assign header_in_flight = {2'd0, select_valid} + {2'd0, check_valid} + {2'd0, reduce_header_valid}
       + {2'd0, decide_valid} + request_count;
   assign header_credit = header_in_flight < 3'(HEADER_DEPTH);
-  assign select_from_bypass = bypass_peek != bypass_write;
+
+  // Header lines leave in tile order, so a bypass entry waits until HS has taken every slot tile ahead of it.
+  // The lookup does not wait for that choice, which keeps the order compare off the header cache's inputs, and
+  // a lookup that HS then passes over only reads a bank that nothing else wanted.
+  assign select_from_bypass = bypass_peek != bypass_write && bypass_peek_order == peek_pointer;
   assign select_from_slot = !select_from_bypass && peek_pointer != sent_pointer;
   assign select_take = !header_flush && header_credit
       && (select_from_bypass || (select_from_slot && header_line_ready));
-  assign header_line_read = !header_flush && header_credit && select_from_slot;
+  assign header_line_read = !header_flush && header_credit && peek_pointer != sent_pointer;
   assign header_line_slot = peek_pointer[7:0];
 
   always_ff @(posedge clk)
@@ -794,6 +801,22 @@ module fce_alloc
       else
         peek_pointer <= peek_pointer + 1'b1;
     end
+
+  // The ring position of the entry at bypass_peek stands in a register of its own, loaded as the pointer moves, so
+  // that HS compares two registers. A pointer that moves onto the entry being pushed takes the pushed position.
+  logic [BYPASS_BITS:0] bypass_peek_plus_one;
+
+  assign bypass_peek_plus_one = bypass_peek + 1'b1;
+
+  always_ff @(posedge clk)
+    if (header_flush)
+      bypass_peek_order <= bypass_push && bypass_write == bypass_send
+          ? alloc_pointer : bypass_queue_order[bypass_send[BYPASS_BITS-1:0]];
+    else if (select_take && select_from_bypass)
+      bypass_peek_order <= bypass_push && bypass_write == bypass_peek_plus_one
+          ? alloc_pointer : bypass_queue_order[bypass_peek_plus_one[BYPASS_BITS-1:0]];
+    else if (bypass_push && bypass_write == bypass_peek)
+      bypass_peek_order <= alloc_pointer;
 
   // stage valids; the HS line read lands during HL
   always_ff @(posedge clk)
@@ -897,7 +920,7 @@ module fce_alloc
       request_bypass[request_write] <= decide_bypass;
     end
 
-  // WL write launch, header lines first
+  // WL write launch, header and payload lines in turn while both wait
   logic                       entry_available;
   logic [$clog2(ENTRIES)-1:0] free_entry;
   logic                       want;
@@ -916,19 +939,32 @@ module fce_alloc
       end
   end
 
+  logic header_turn;
+  logic header_first;
+
+  // A stream of bypass header lines keeps the request queue full, and with header lines always first the payload
+  // lines of the tiles behind would wait until it ends, so that their header lines then wait for responses
+  // with nothing for W to carry.
+  assign header_first = header_waiting && (!payload_valid || header_turn);
   assign want = (header_waiting || payload_valid) && entry_available && job_ready;
   assign take = want && aw_ready;
-  assign header_take = take && header_waiting;
-  assign payload_take = take && !header_waiting;
-  assign take_line = header_waiting ? request_line[request_read] : payload_line[payload_read[0]];
-  assign take_slot = header_waiting ? request_slot[request_read] : payload_tile[payload_read[0]][7:0];
-  assign take_bypass = header_waiting && request_bypass[request_read];
+  assign header_take = take && header_first;
+  assign payload_take = take && !header_first;
+  assign take_line = header_first ? request_line[request_read] : payload_line[payload_read[0]];
+  assign take_slot = header_first ? request_slot[request_read] : payload_tile[payload_read[0]][7:0];
+  assign take_bypass = header_first && request_bypass[request_read];
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      header_turn <= 1'b1;
+    else if (take)
+      header_turn <= !header_first;
 
   assign aw_load = take;
   assign aw_id = 6'(free_entry);
   assign aw_line = take_line;
   assign job_push = take;
-  assign job_header = header_waiting;
+  assign job_header = header_first;
   assign job_bypass = take_bypass;
   assign job_slot = take_slot;
 
@@ -957,7 +993,7 @@ module fce_alloc
     if (want) begin
       entry_line[free_entry] <= take_line;
       entry_slot[free_entry] <= take_slot;
-      entry_header[free_entry] <= header_waiting;
+      entry_header[free_entry] <= header_first;
       entry_bypass[free_entry] <= take_bypass;
     end
 
@@ -996,7 +1032,6 @@ module fce_alloc
       send_pointer <= '0;
       slot_done <= '0;
       slot_free <= 1'b1;
-      slot_waiting <= 1'b0;
     end else begin
       alloc_pointer <= alloc_next;
       retire_pointer <= retire_next;
@@ -1006,7 +1041,6 @@ module fce_alloc
       if (slot_done_valid)
         slot_done[slot_done_slot] <= 1'b1;
       slot_free <= !(alloc_next[8] != retire_next[8] && alloc_next[7:0] == retire_next[7:0]);
-      slot_waiting <= alloc_next != send_next;
     end
 
   // bypass entries leave once their header data has gone to the write channel
