@@ -48,8 +48,8 @@ Tables
      - pointers ``alloc``, ``send``, ``peek``, ``retire`` over 256 slots, the ``sent`` pointer, and a ``done`` bit per slot
      - flops
    * - bypass queue
-     - fully cleared tiles without a slot: header fields and header line, with pointers ``write``, ``peek``, ``send`` and ``read``
-     - 8 entries, flops
+     - fully cleared tiles: color, format, ``sample_uniform``, header line and the ``alloc`` position at the grant, with pointers ``write``, ``peek``, ``send`` and ``read``
+     - 32 entries, flops
    * - header request queue
      - header lines that have passed HD and wait for WL: line, slot, ``bypass``
      - 6 entries, flops
@@ -94,7 +94,7 @@ Every entry of the allocation queue passes the four stages below, one stage a cy
 GR replays an entry for any of these reasons:
 
 - ``overlap``, or ``fits_release`` or ``fits_drain`` false (entries with a run only)
-- no free slot, where the entry needs one: the first superblock of a tile with a payload, or a fully cleared tile while a slot tile waits (see Header path)
+- no free slot, where the entry needs one: the first superblock of a tile with a payload
 - the run queue full, for every entry that does not go to the bypass queue, also one without a run
 - the bypass queue full, for a fully cleared tile that goes there
 - the write register of a header cache bank or owner record bank that the entry writes still held by a data read (see Header cache and owner records)
@@ -124,7 +124,7 @@ A header line is written when its tile is the oldest whose header line has not b
      - work in the cycle
      - registered at its end
    * - HS select
-     - takes the bypass queue's entry at its ``peek`` when there is one. Otherwise takes the slot at ``peek`` when ``peek`` is before ``sent``, no data read is made in this cycle and at least one header cache bank has no waiting write, and reads the slot's header line from the lowest such bank.
+     - takes the bypass queue's entry at its ``peek`` when there is one and its ``alloc`` position equals the ring's ``peek``. Otherwise takes the slot at ``peek`` when ``peek`` is before ``sent``, no data read is made in this cycle and at least one header cache bank has no waiting write, and reads the slot's header line from the lowest such bank.
      - slot or bypass entry, header line of a bypass entry
    * - HL line
      - the bank's read lands
@@ -141,12 +141,12 @@ A header line is written when its tile is the oldest whose header line has not b
 
 Slots pass HS in ring order, and ``peek`` only runs ahead of ``send`` by the tiles in HL to HD, so header lines reach the request queue, and WL, in tile order.
 
-A fully cleared tile needs no payload and is granted without a slot, into the bypass queue, whenever no slot tile is waiting for its header line (``send`` = ``alloc``), even while the header path or the request queue hold header lines. Otherwise it takes a slot at GR like the first superblock of any tile, and its header waits in the header cache behind the older one. HS serves the bypass queue ahead of the ring. This keeps tile order, because a tile enters the bypass queue only when every older slot tile has passed HD, so every slot tile still before ``send`` is younger than every tile in the bypass queue. A bypass entry leaves the queue when the W channel has fetched its header data.
+A fully cleared tile needs no payload and is always granted without a slot, into the bypass queue, and writes no header cache or owner record bank. Its entry keeps ``alloc`` as GR saw it, the ring position of the first slot tile younger than it, so the positions along the queue never decrease. HS takes the entry once the ring's ``peek`` has reached that position, which is when every older slot tile has been taken, and a flush returns both ``peek`` pointers to their ``send`` pointers, so header lines of both kinds reach the request queue in tile order. The position of the entry at ``peek`` is kept in a register that moves with the pointer, so HS compares two registers. The header line lookup goes whenever the slot at ``peek`` is before ``sent`` and does not wait for that choice. A lookup that HS then passes over reads a bank that nothing else wanted. A bypass entry leaves the queue when the W channel has fetched its header data. Its header fields other than color, format and ``sample_uniform`` are constant for a fully cleared tile and are not stored.
 
 Header cache and owner records
 ------------------------------
 
-A grant loads the write register of each bank that it writes: the superblock's own bank, or all four for a fully cleared tile with a slot, and a bypass grant none. Each bank holds one waiting write, and a grant that finds a bank's write register still held is replayed. Each bank serves one access a cycle, in this order:
+A grant loads the write register of each bank that it writes: the superblock's own bank, and a bypass grant none. Each bank holds one waiting write, and a grant that finds a bank's write register still held is replayed. Each bank serves one access a cycle, in this order:
 
 .. list-table::
    :header-rows: 1
@@ -164,12 +164,12 @@ A grant loads the write register of each bank that it writes: the superblock's o
      - HS takes a slot
      - the lowest header cache bank without a waiting write
 
-Data reads come at most every other cycle, so a waiting write is held for at most one cycle. Every bank holds the tile's header line in bits 33 to 0 of the superblock's header, and a tile writes all four banks before its slot passes ``sent``: a fully cleared tile with a slot at its one grant, any other tile at the grants of its four superblocks, which ``sent`` waits for. The header line is therefore taken at HS from any bank whose write register is empty (the lowest), and the header fields and the runs' first lines at the data read. The slot cannot be taken again before that read, because it retires only after the header line's response, which follows its W beats.
+Data reads come at most every other cycle, so a waiting write is held for at most one cycle. Every bank holds the tile's header line in bits 33 to 0 of the superblock's header, and a tile writes all four banks before its slot passes ``sent``, at the grants of its four superblocks, which ``sent`` waits for. The header line is therefore taken at HS from any bank whose write register is empty (the lowest), and the header fields and the runs' first lines at the data read. The slot cannot be taken again before that read, because it retires only after the header line's response, which follows its W beats.
 
 Write launch
 ------------
 
-The launch stage (WL) takes one line a cycle: the oldest header request first, otherwise the oldest payload request. It picks the lowest free entry, writes the line into the AW slice with ``awid`` = entry number, and pushes a job to the AXI unit's write-job queue, from which the W channel fetches the beats in AW order. WL waits while no entry is free, while the write-job queue is full, and while the AW slice has no room, which the AXI unit gives as a register. ``axi_awready`` never reaches WL. The entry's ``line``, ``slot``, ``is_header`` and ``bypass`` are written whenever WL has a line, a free entry and room in the write-job queue, also while the slice is full, and only ``busy`` waits until the slice takes the write. The fields of a free entry are never read, so the early write changes nothing. The entry is reserved from the edge at which the write enters the AW slice, one edge or more before the AW transfer, so a write that waits in the slice is covered by both compares. The write-job queue holds 4 writes and the beat pipeline behind it 5 beats, so W trails AW by at most 4 writes plus 5 cycles.
+The launch stage (WL) takes one line a cycle, the oldest header request or the oldest payload request. While both wait it takes them in turn, and otherwise the one that waits. A stream of bypass header lines fills the request queue at one line a cycle, and with header requests always first the payload lines of the tiles behind it would wait for its end, so that their header lines then wait for responses while W has nothing to carry. It picks the lowest free entry, writes the line into the AW slice with ``awid`` = entry number, and pushes a job to the AXI unit's write-job queue, from which the W channel fetches the beats in AW order. WL waits while no entry is free, while the write-job queue is full, and while the AW slice has no room, which the AXI unit gives as a register. ``axi_awready`` never reaches WL. The entry's ``line``, ``slot``, ``is_header`` and ``bypass`` are written whenever WL has a line, a free entry and room in the write-job queue, also while the slice is full, and only ``busy`` waits until the slice takes the write. The fields of a free entry are never read, so the early write changes nothing. The entry is reserved from the edge at which the write enters the AW slice, one edge or more before the AW transfer, so a write that waits in the slice is covered by both compares. The write-job queue holds 4 writes and the beat pipeline behind it 5 beats, so W trails AW by at most 4 writes plus 5 cycles.
 
 The B path has three registered steps:
 
@@ -244,7 +244,7 @@ A commit's ``release`` is registered once in the allocator and read by the next 
 Throughput
 ----------
 
-A run of ``lines`` lines is granted in one GR cycle and sent as ``lines`` line writes, each two W beats. Header lines take one WL cycle each. With ``L <= 2N - 3`` an entry is always free when WL needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. Such a stream uses the bypass queue whenever no slot tile waits, and otherwise its slots turn over with the header line latency. A replay costs four cycles of the run path, which the allocation queue, the run queue and the packing buffers hide while the drain is busy.
+A run of ``lines`` lines is granted in one GR cycle and sent as ``lines`` line writes, each two W beats. Header lines take one WL cycle each. With ``L <= 2N - 3`` an entry is always free when WL needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. Behind a waiting header line its entries stay in the bypass queue for about ``L + k`` + 8 cycles after the waiting tile's last payload AW, about 60 cycles at ``L`` = 49, and W drains one of them every two cycles, so the queue holds 32 entries. A full queue replays the next fully cleared tile at GR. A replay costs four cycles of the run path, which the allocation queue, the run queue and the packing buffers hide while the drain is busy.
 
 Pool and header areas
 ---------------------
@@ -274,7 +274,7 @@ The write protocol and this pipeline are checked in Murphi by ``make model``, wh
      - 2
      - 2
    * - bypass queue
-     - 8
+     - 32
      - 2
    * - header lines in HL to HD and the request queue
      - 6
@@ -292,14 +292,14 @@ The write protocol and this pipeline are checked in Murphi by ``make model``, wh
      - time (one thread)
    * - ``writes.m``, the messages
      - AW, W and B between the block and a fabric that lands writes and answers in any order across IDs, error responses, unknown IDs, pool wrap and release, slots
-     - 17,057,630
-     - 265 s
+     - 16,704,698
+     - 319 s, on a machine loaded by other jobs
    * - ``allocator.m``, the pipeline
      - the run path, drain, header path, header cache bank, write launch, write-job queue and B path above, edge by edge
-     - 9,162,983
-     - 252 s
+     - 8,647,939
+     - 275 s
 
-Both check ownership (no AW to a line with a pending write, no run over an unsent or pending line, one owner per slot), data (when every tile is done, each pool line holds the tile that was last granted it and each header line the latest tile at that position) and order (no header line before every payload response of its tile, header lines in tile order), and both check for deadlock. In ``writes.m`` every receiver switches on its own state and any message that the state does not expect is an error, and a state from which no tile can finish is a deadlock because the run restarts once every tile is done. In ``allocator.m`` a clock edge is always possible, so a watchdog fails when eight edges pass without progress while the pool is fully released, the W channel fetches and the fabric holds no write. Eight edges allow for a run whose PL read ``release`` just before a commit, which is granted on the seventh edge after the commit. Its header lines carry the tile that the header cache row held when the W channel fetched it, so a slot that is written or taken again too early shows in the data check. Its cover properties show that an entry is reused three edges after its response (a state from which that follows), that ``head`` advances on two edges in a row, that a fully cleared tile takes a slot while an older header waits, that a run is replayed for the drain limit, that the bypass queue fills, that a grant waits for a full run queue, and that HS waits for the request queue.
+Both check ownership (no AW to a line with a pending write, no run over an unsent or pending line, one owner per slot), data (when every tile is done, each pool line holds the tile that was last granted it and each header line the latest tile at that position) and order (no header line before every payload response of its tile, header lines in tile order), and both check for deadlock. In ``writes.m`` every receiver switches on its own state and any message that the state does not expect is an error, and a state from which no tile can finish is a deadlock because the run restarts once every tile is done. In ``allocator.m`` a clock edge is always possible, so a watchdog fails when eight edges pass without progress while the pool is fully released, the W channel fetches and the fabric holds no write. Eight edges allow for a run whose PL read ``release`` just before a commit, which is granted on the seventh edge after the commit. Its header lines carry the tile that the header cache row held when the W channel fetched it, so a slot that is written or taken again too early shows in the data check. Its cover properties show that an entry is reused three edges after its response (a state from which that follows), that ``head`` advances on two edges in a row, that a fully cleared tile waits in the bypass queue behind an older header, that a run is replayed for the drain limit, that the bypass queue fills, that a grant waits for a full run queue, and that HS waits for the request queue.
 
 The models leave out the following.
 
@@ -309,6 +309,7 @@ The models leave out the following.
 - ``writes.m`` sends W after AW and has no ``LOAD_HEAD``. ``allocator.m`` loads ``head`` only before the first tile.
 - The first tile of ``allocator.m`` takes header position 0, because the positions are symmetric.
 - Throughput is not modelled. It is measured by the bench.
+- WL takes a waiting header line before a waiting payload line, where the RTL takes the two in turn. The interleavings that the turns add are not checked.
 - ``distance`` is not modelled. The model tests the wrap on ``head`` as PL's row states it, and ``distance`` is ``pool_end - head`` in every cycle in which PL reads it.
 
 A copy of ``allocator.m`` in which HS reads the header line without waiting for the write register of the bank that it reads passed at these sizes, because a stale read needs three slots at once. The same copy with 3 slots and runs of 1 line fails, as listed below, so the wait stays.
@@ -343,11 +344,11 @@ Each counterexample below was found by ``allocator.m``, or by ``writes.m`` where
      - the payload request queue in the ``sent`` pointer
      - Tile 1's second line waits in the payload request queue while the drain and the run queue are empty, so ``sent`` moves past tile 1. Its header passes HD and is launched before that line.
    * - ``allocator.m``
-     - the condition ``send`` = ``alloc`` for the bypass queue
-     - Tiles 0 and 1 take slots, and the fully cleared tile 2 goes to the bypass queue while tile 0's header is still in the header path. HS serves the bypass queue first, and tile 2's header line is launched before tile 0's.
-   * - ``allocator.m`` with 3 slots and runs of 1 line
+     - the wait of a bypass entry for the ring's ``peek`` to reach its ``alloc`` position
+     - A tile with a payload takes a slot, and a fully cleared tile behind it enters the bypass queue while the older header line waits. HS takes the bypass entry first, and the fully cleared tile's header line is launched before the older one.
+   * - ``allocator.m`` with 3 slots and runs of 1 line, while fully cleared tiles behind a waiting header line still took slots
      - the wait of HS for the write register of the bank that it reads
-     - Tile 0 has a payload and takes slot 0, and the fully cleared tiles 1 and 2 take slots 1 and 2, each because the tile before waits. Tile 2 is granted as tile 1 passes HD. In the next cycle the W channel reads tile 0's header data, so tile 2's bank 0 write waits. In the cycle after, tile 2 is sent and HS reads its header line while the write is still waiting, and gets the slot's old contents.
+     - Tile 0 has a payload and takes slot 0, and the fully cleared tiles 1 and 2 take slots 1 and 2, each because the tile before waits. Tile 2 is granted as tile 1 passes HD. In the next cycle the W channel reads tile 0's header data, so tile 2's bank 0 write waits. In the cycle after, tile 2 is sent and HS reads its header line while the write is still waiting, and gets the slot's old contents. The wait stays.
    * - ``allocator.m``
      - the restore of ``head`` on a replay
      - Tile 1 takes lines 0 and 1, and tile 2 is placed at lines 2 and 3, finds no room and is replayed. ``head`` keeps the value 0 that tile 2's placement gave it, so the retry places tile 2 at lines 0 and 1, and both room terms see an empty pool because ``head`` has come round to ``release`` and ``drain``. Tile 2 is granted over tile 1's unsent lines.
@@ -357,7 +358,7 @@ These points had to be decided while writing the models:
 - A run stops at the nearer of ``release`` and ``drain``. Software may release lines that the block has not yet written, and the interface specification allows it, so the block protects its own unsent lines instead of relying on software.
 - A stall replays the run path from GR rather than holding PL, because the checks take three cycles and ``head`` must still advance once a cycle.
 - ``release`` and ``drain`` may be read before the table, never after it.
-- Slots retire in ring order behind ``done`` bits. A fully cleared tile uses the bypass queue only while no slot tile waits before ``send``, and HS serves the bypass queue first.
+- Slots retire in ring order behind ``done`` bits. A fully cleared tile always uses the bypass queue, and HS takes a bypass entry only once every older slot tile has passed HS.
 - ``sent`` counts a tile as sent only when none of its lines is left in the payload request queue, the drain register or the run queue.
 - A header line in HR is compared again with HD and the request queue, because HC cannot see the stage ahead of it.
 - ``STATUS.POOL_STALL`` reflects only waits for ``release`` or a slot, the waits that software can end.
@@ -417,7 +418,7 @@ References
 Final revision
 --------------
 
-In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator does not tell a plane tile from a one-sample tile, so every table, stage, stall and bypass above stays as it is. A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 22 flops there, so they return in the final revision's netlist.
+In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator does not tell a plane tile from a one-sample tile, so every table, stage, stall and bypass above stays as it is. A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 46 flops there, so they return in the final revision's netlist.
 
 Slots in use
 ~~~~~~~~~~~~
@@ -429,7 +430,7 @@ A 4x tile with a payload takes its four slots one at a time, and a plane tile ho
 
 At most about 156 slots at ``L`` = 49 are then in use, below the 256 of the slot ring. A one-sample stream of tiles of the same shape uses as many.
 
-Fully cleared tiles, one-sample or 4x, take slots on the same terms: a fully cleared tile granted while a slot tile waits before ``send`` takes a slot and holds it until its header line's response. The budget above does not bound these. GR can grant them one a cycle, while their header lines leave one every two cycles, so behind one waiting tile the slots in use can grow by up to half a slot a cycle for as long as the stream lasts, and a stream of a few hundred of them can fill the ring. GR then replays for a slot with ``STATUS.POOL_STALL`` set, and ``EVENTS.POOL_EMPTY`` rises, although only header responses can end the wait. W keeps its rate meanwhile, because the header lines of the 256 tiles that hold slots wait for it, and ``test=cleared_4x`` allows both flags. When slots do run out, as when a header response is held back, GR replays the plane's index 0 entry as for any tile, with ``STATUS.POOL_STALL`` set, until ``retire`` frees a slot. A slot stall therefore always falls between two planes and never inside one.
+Fully cleared tiles, one-sample or 4x, take no slot. When slots do run out, as when a header response is held back, GR replays the plane's index 0 entry as for any tile, with ``STATUS.POOL_STALL`` set, until ``retire`` frees a slot. A slot stall therefore always falls between two planes and never inside one.
 
 Stalls in the middle of a 4x tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,17 +530,14 @@ Each size is the smallest at which the requests listed under "Where plane reques
    * - model
      - states
      - time (one thread)
-     - memory
    * - ``planes.m``
-     - 3,867,090
-     - 122 s
-     - 237 MB
+     - 3,856,822
+     - 138 s
    * - ``plane_pipeline.m``
-     - 3,310,677
-     - 96 s
-     - 298 MB
+     - 3,275,231
+     - 117 s
 
-``plane_pipeline.m`` with 3 units and 2 slots, which would also let a fully cleared unit hold a slot behind an older header, was stopped after 100 s with 4,920,000 states explored and 2.3 million queued, the queue still growing, so that case is left to ``planes.m`` and ``allocator.m``.
+``plane_pipeline.m`` with 3 units and 2 slots was stopped after 100 s with 4,920,000 states explored and 2.3 million queued, the queue still growing, so that case is left to ``planes.m`` and ``allocator.m``.
 
 The invariants of ``planes.m``, and the change to a copy of the model that makes each of them fail, are these:
 
@@ -562,9 +560,9 @@ The invariants of ``planes.m``, and the change to a copy of the model that makes
    * - a stall holds the next plane upstream
      - a grant does not clear ``STATUS.POOL_STALL``
    * - memory ends with the latest unit and every payload
-     - ``done`` is set at the header launch and the two slot invariants above are removed, so a fully cleared tile takes plane 0's slot again and plane 0's header line is written with that tile's header
+     - ``done`` is set at the header launch and the three slot invariants above are removed, so a later unit takes plane 0's slot again and plane 0's header line is written with that unit's header
 
-``plane_pipeline.m`` keeps the invariants, assertions, watchdog and data check of ``allocator.m``, with the data check taken over units. Its header data read returns the unit only where every bank of the slot holds it. It adds the assertion that no header line has its AW before every entry of its unit is granted and sent, and its covers show ``sent`` stopping at a unit whose last entry is not granted, the last entry of a unit replayed for pool lines, a unit waiting at GR for the slot of an older unit's pending header line, and a fully cleared unit waiting there for the slot while an older header waits.
+``plane_pipeline.m`` keeps the invariants, assertions, watchdog and data check of ``allocator.m``, with the data check taken over units. Its header data read returns the unit only where every bank of the slot holds it. It adds the assertion that no header line has its AW before every entry of its unit is granted and sent, and its covers show ``sent`` stopping at a unit whose last entry is not granted, the last entry of a unit replayed for pool lines, a unit waiting at GR for the slot of an older unit's pending header line, and a fully cleared unit waiting in the bypass queue behind an older header.
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +610,8 @@ Every counterexample above is a case for the testbench, which checks memory agai
      - the tile behind waits for plane 0's header response, and plane 0's line holds plane 0's headers
      - ``test=plane_slots``, with the stall before planes 0 and 2
    * - slot taken again before the header data read
-     - the 4x tile of the case above, then a fully cleared one-sample tile at plane 1's header line, with ``axi_wready`` low after the AW of plane 0's header line
-     - the fully cleared tile takes a slot only after plane 0's header response, and plane 0's line holds plane 0's headers
+     - the 4x tile of the case above, then a one-sample tile with a payload at plane 1's header line, with ``axi_wready`` low after the AW of plane 0's header line
+     - the one-sample tile takes a slot only after plane 0's header response, and plane 0's line holds plane 0's headers
      - ``test=plane_slots``, with ``axi_wready`` low from the response that releases the header line
    * - slot of a plane whose superblock 0 is fully cleared
      - every slot held by header lines whose responses are held back, then a 4x tile with superblock 0 fully cleared and superblock 1 partly cleared

@@ -250,8 +250,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R4-14
      - Each fully cleared tile that waits behind a header line takes the header cache three times (its four-bank write, its lookup and its line's read), so a group of one tile with ``m`` payload lines and ``n`` fully cleared tiles needs 3n + 2 header cache cycles for 2m + 2n + 2 W beats. W stays busy through the slot path only while n <= 2m. The bench's stream of row R3-2 has n = 8 and m = 4, exactly at the bound, and a stream with more fully cleared tiles behind each tile with payload falls below one beat a cycle.
      - moderate
-     - Open. Found by reasoning from the trace of row R4-5. The bench confirms it: with n = 12 and m = 4 at 2N - k = 49 cycles, W carries 850 beats in 952 cycles (0.892 a cycle), close to the 34 beats in 38 header cache cycles (0.895) that the count above gives. A fully cleared tile could skip the header cache when its header line's only wait is for the order (it needs no payload responses), which would remove two of its three uses.
-     - ``test=cleared`` (``cleared_runs`` with n = 12 prints ``FIGURE cleared_runs_12_beats_per_cycle``, and sign-off's goal on that figure fails below one beat a cycle, since the requirements give a fully cleared tile two cycles; a listed miss until the RTL is changed), and ``test=cleared_4x`` of the final revision (2.079 cycles a tile)
+     - A fully cleared tile never takes a slot and never uses the header cache. Its header waits in the bypass queue, whose 32 entries each keep the slot ring position that the next slot tile takes, and HS takes a bypass entry only once it has taken every slot tile ahead of it, so header lines stay in tile order. With cleared header lines no longer paced by the header cache, HS fills the request queue at one line a cycle, so WL takes header and payload lines in turn while both wait; with header lines first, the payload lines of the tiles behind waited for the end of each header stream and their own header lines then waited for responses with W idle. The change is in ``fce_alloc`` alone and holds in both revisions. ``test=cleared`` gives 1.000 beats a cycle for n = 12 and m = 4. On a copy of the bench outside the repository, groups of one tile with 2 payload lines and 4, 6, 8 or 12 fully cleared tiles give 1.000, and 400 fully cleared tiles behind a tile with payload take 2.000 cycles a tile. The bypass queue grows from 8 entries of 128 bits to 32 of 110 bits, about 2,460 flops.
+     - ``test=cleared`` (``cleared_runs`` with n = 12 prints ``FIGURE cleared_runs_12_beats_per_cycle``, held to one beat a cycle by sign-off's goal), and ``test=cleared_4x`` of the final revision
    * - F-1
      - The final revision's throughput rested on the base revision's ``N`` without naming it. At 24 entries and a fabric latency of 48 cycles each entry is busy 51 cycles a write, so 24 entries carry 48 beats in 51 cycles (0.94 beats a cycle), and the slot figures and the area table rested on a value that no document gave.
      - serious
@@ -275,7 +275,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - F-5
      - The slot budget counted only tiles with payload. Fully cleared tiles behind a waiting tile each take a slot, are granted one a cycle and leave one every two cycles, so in ``test=cleared_4x`` the slot ring can fill, with ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` raised, while the run expected neither.
      - minor
-     - The allocator's section on slots in use and the interface's section on slots and runs of a 4x tile state it, in both revisions, and that W keeps its rate. The flags are kept, since they report a slot wait as for any tile. ``test=cleared_4x`` allows them and checks the rate.
+     - Superseded by the fix of row R4-14: a fully cleared tile takes no slot, so the slot budget counts only tiles with payload, and a long stream of fully cleared tiles raises neither flag.
      - ``test=cleared_4x``
    * - F-6
      - A plane pass was said to end at its last chunk, and a fully cleared superblock 3 seemed to need a sequencer cycle after it, under the next pass's record.

@@ -348,8 +348,6 @@ The block does not reclaim pool lines. When the readers of a surface no longer n
 
 A pool stall sets ``STATUS.POOL_STALL`` and the event ``POOL_EMPTY``. A one-sample tile takes at most 128 pool lines, 32 for each superblock. Software that releases only whole tiles, after all of a tile's header lines have their responses, needs a pool of at least 160 lines for one-sample tiles (128 lines of one tile, 31 that a wrap can skip and the line that always stays unused). With a smaller pool such software can wait for ever, and it must release up to ``HEAD`` instead.
 
-A stream of fully cleared tiles behind a tile whose header line waits can take all free slots, because such tiles are granted one a cycle and leave one every two cycles. Allocation then waits for a slot with ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` set, as for a pool stall, and the wait ends as header responses free slots, without software. An interrupt handler for ``POOL_EMPTY`` therefore releases what the readers have finished with and otherwise waits.
-
 Changing a surface or the pool
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -267,7 +267,7 @@ A run also needs a free slot (below) for the first superblock of its tile, waits
 Slots
 -----
 
-Each tile in flight holds a slot, one of 256, from the allocation of its first superblock until the response to its header line write. A slot holds the tile's four headers in the header cache and the four runs' first lines in the owner records. A fully cleared tile takes a slot only while an older tile's header line is still waiting, and otherwise goes straight to the header write.
+Each tile in flight holds a slot, one of 256, from the allocation of its first superblock until the response to its header line write. A slot holds the tile's four headers in the header cache and the four runs' first lines in the owner records. A fully cleared tile takes no slot. Its header line waits in the block's own queue for the older header lines, and a wait for room in that queue sets neither ``STATUS.POOL_STALL`` nor ``EVENTS.POOL_EMPTY``.
 
 AXI writes
 ----------
@@ -539,7 +539,7 @@ Each plane tile holds a slot of its own, from the allocation of the plane's supe
      - runs
      - header lines
    * - one-sample, fully cleared
-     - 0, or 1 while an older tile's header line waits
+     - 0
      - 0
      - 1
    * - one-sample, otherwise
@@ -547,7 +547,7 @@ Each plane tile holds a slot of its own, from the allocation of the plane's supe
      - one for each partly cleared superblock, 1 to 4
      - 1
    * - 4x, fully cleared
-     - 0, or 1 while an older tile's header line waits
+     - 0
      - 0
      - 1
    * - 4x, otherwise
@@ -558,8 +558,6 @@ Each plane tile holds a slot of its own, from the allocation of the plane's supe
 The runs of a 4x tile are allocated in the order plane 0 superblocks 0 to 3, plane 1 superblocks 0 to 3, and so on, each as the section "Pool and allocation" defines. Between two plane runs of one superblock lie the runs of the same plane's later superblocks and the next plane's earlier ones. A 4x tile takes at most 512 pool lines. Its slots are taken one at a time in plane order, never together.
 
 Software that advances ``release`` only past whole tiles, after all of a tile's header lines have their responses, needs ``pool_size`` of at least 544 lines for a surface used for 4x tiles: 512 lines of one tile, 31 lines that a wrap can skip and the line that always stays unused. For one-sample tiles alone it needs 160 lines (128, 31 and 1). With a smaller pool such software can wait for ever, because a 4x tile whose later runs find no free lines never completes. Otherwise software must release lines up to ``HEAD`` without waiting for the tile to complete.
-
-A fully cleared tile that takes a slot behind a waiting tile holds it until its own header line has its response. Such tiles can be granted one a cycle, while header lines leave one every two cycles, so a long enough stream of them behind one waiting tile can take every free slot. Allocation then waits for a slot with ``STATUS.POOL_STALL`` set and ``EVENTS.POOL_EMPTY`` raised, as for any slot wait, and the wait ends as header responses free slots, without software. W keeps its rate, because the header lines of the tiles that hold the slots wait for it. This holds in the base revision as well.
 
 A run or a plane's slot that has to wait stops the allocation at that plane's superblock, with ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` as in the base revision, and the wait ends in the same way. Runs allocated before it, also the earlier plane runs of the same superblock, are written, and the header line of every plane whose runs are all allocated is written once its payload writes have their responses. ``HEAD`` stands after the last allocated run. For example, with superblock 0 the only partly cleared superblock, a plane 2 run that finds too few free lines lets the lines ``4 * tile`` and ``4 * tile + 1`` be written while it waits, and the lines ``4 * tile + 2`` and ``4 * tile + 3`` follow once a release makes room.
 

@@ -146,9 +146,9 @@ Header cache and AXI writes
 
 Each superblock's 16-byte header is written into bank ``superblock`` of the header cache at row ``slot``. When all payload writes of a tile have their responses, the four banks are read together as the tile's header line. Header lines are written in tile order, in the way that a reorder buffer retires instructions in order (*Advanced microarchitecture*, section 7.1, "The Reorder Buffer"). An older tile's header can then never land after a newer one's on the same line.
 
-A fully cleared tile has no payload. While an older tile's header line still waits, it takes a slot in the header cache like any other tile and leaves in order behind it. When no older header line waits, it bypasses the header cache and goes straight to the header write. A stream of cleared tiles behind a tile with payload therefore keeps the sequencer moving instead of stopping the output.
+A fully cleared tile has no payload, takes no slot and does not use the header cache. Its header waits in the allocator's bypass queue, in tile order with the slot tiles (*Allocator pipeline*, section "Header path"). A stream of cleared tiles behind a tile with payload therefore keeps the sequencer moving instead of stopping the output.
 
-The AXI write master sends payload lines as the drain delivers them and header lines as they become ready, with header lines first when both wait. Each write takes an entry of the pending-write table when it enters the AW slice, one edge or more before its AW transfer, and keeps it until its B transfer, as the interface specification (section "Pending writes") defines. A write that waits in the slice for ``axi_awready`` is therefore in the table, and a run or header line to its line waits for it like for any other pending write.
+The AXI write master sends payload lines as the drain delivers them and header lines as they become ready, taking header and payload lines in turn when both wait. Each write takes an entry of the pending-write table when it enters the AW slice, one edge or more before its AW transfer, and keeps it until its B transfer, as the interface specification (section "Pending writes") defines. A write that waits in the slice for ``axi_awready`` is therefore in the table, and a run or header line to its line waits for it like for any other pending write.
 
 Throughput and pending writes
 -----------------------------
@@ -204,9 +204,11 @@ A fully cleared tile is one header line, two W beats and one entry. A stream of 
 
 At ``L`` = 2N - k every entry is taken again in the first cycle that the turnaround allows, so an entry comes free every other cycle and W holds only the beats of writes already launched. A cycle in which WL has a free entry but no line is never made up, and WL must find a header line or a payload line at every entry release.
 
-Behind a tile whose header line waits, fully cleared tiles take slots, and each slot tile uses the header cache three times: the grant's write, the line lookup at HS and the data read for W. The data read holds all four banks for a cycle, and so does the write of a fully cleared tile, while a payload superblock writes one bank and leaves the lookup another. A group of one tile with ``m`` payload lines and ``n`` fully cleared tiles therefore needs 3n + 2 cycles of the header cache and gives 2m + 2n + 2 W beats, and W can stay busy only while ``n`` <= 2m. The stream of design review row R3-2 (``m`` = 4, ``n`` = 8) is at that bound: 9 data reads and 8 four-bank writes leave exactly the 9 cycles that its 9 lookups need in each 26 cycles, so HS must select in every cycle that leaves it a bank.
+A fully cleared tile behind a tile whose header line waits holds a bypass queue entry until W fetches its header, because header lines leave in tile order. The waiting header line leaves about ``L + k`` + 8 cycles after its tile's last payload AW (the response, the retry from HC to HD and the request queue), about 60 cycles at ``L`` = 49, and W drains one fully cleared tile every two cycles behind it. The bypass queue therefore holds 32 entries, the power of two above 60 / 2. When it is full, GR replays the next fully cleared tile without setting ``STATUS.POOL_STALL``, as for a full run queue.
 
-HS stops while HL, HC, HR, HD and the header request queue hold the header path's limit of lines. A line spends four cycles in HL to HD, and then waits in the request queue for the next entry release, since WL takes header lines first. In that stream the cycles left to HS come in runs of up to four, between the data reads that W's header fetches bring every other cycle and the writes of cleared grants. During such a run HS selects in every cycle, up to four lines stand in HL to HD, and the queue still holds up to two lines selected earlier, because lines reach it at up to one a cycle and leave at one every other cycle. The limit must therefore be 4 + 2 = 6 lines, and the request queue holds six. With a limit of four, HS lost 5 of its 231 free cycles in the bench's steady window of that stream at ``N`` = 26 and ``L`` = 49, and W lost the same 5 cycles (650 W beats in 655 cycles). A limit of five gave 650 beats in 652 cycles. With six, HS selects in all 228 free cycles of the window and W carries 650 beats in 650 cycles (design review, row R4-5). The limit of four had kept W busy in the same stream at 24 entries and 45 cycles, where the table is as full, but the stream leaves no margin at either size.
+While both wait, WL takes header and payload lines in turn. HS passes bypass lines at one a cycle, so with header lines always first, the payload lines of the tiles behind a stream of them waited for its end, and the header lines of those tiles then waited for their responses with nothing for W to carry. The stream of design review row R4-14 (``m`` = 4 payload lines and ``n`` = 12 fully cleared tiles a group) gives 1.000 beats a cycle in ``test=cleared``. On copies outside the repository the same stream gave 0.757 with header lines first and 32 entries, and 0.744 with turns and 16 entries.
+
+HS stops while HL, HC, HR, HD and the header request queue hold the header path's limit of 6 lines, so the request queue never overflows. A line spends four cycles in HL to HD and then waits in the request queue for WL. The limit was set while fully cleared tiles behind a waiting header line took slots and shared the header cache with the lookups (design review, row R4-5), and it is kept.
 
 Port slices
 -----------
@@ -767,6 +769,7 @@ The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`
 - the packer kept 32 superblock records, of which at most 16 can be in use (design review, row R3-4). Changed after run X: the packer keeps 16, and the sequencer's room check and the hold's waiver on full superblock records are removed, since neither could be true with 32 records. The waiver on full tile records covers every cycle in which all 16 are in use
 - the write channel idled for one or two cycles at a time in ``test=cleared`` at 26 entries and 49 cycles of fabric latency (650 W beats in 655 cycles, design review, row R4-5). The header path allowed four lines in HL to HD and the request queue, and HS passed up cycles in which the header cache had a bank free while four lines were held, although the stream leaves it no cycle to spare. Changed after run X: the path holds six lines and the request queue six entries (see Throughput and pending writes). This adds 95 flops, and synthesis gives 80,998 cells and 11,248 um2 of standard cells (47.74%) against 81,196 cells and 11,236 um2 without it
 - ``STATUS.IDLE`` stayed 0 long after the last response whenever many done slots waited behind one late header response. The final revision's testbench failed ``test=plane_slots`` on it: with one header response held until the slot ring was full, the last B transfer came at about clk cycle 2309, and every read of ``STATUS`` from cycle 2376 on returned 0 where 1 was due. The same stream of one-sample tiles fails on the base RTL. The idle term waited for ``retire`` to reach ``alloc``, and ``retire`` passes done slots one a cycle, so after the late response it reached ``alloc`` one cycle later for each done slot behind it, up to 255. On the base RTL, 270 one-sample tiles behind the held line raised the term 169 cycles after the last response. Changed: the term takes ``send`` equal to ``alloc`` with the header request queue and the pending-write table empty, which holds from the second edge after the last response. ``retire`` frees slots as before, and the meaning of ``STATUS.IDLE`` is unchanged. Synthesis gives 80,376 standard cells and 11,169 um2 with the same 19,294 flops, against 80,584 cells and 11,197 um2 before. The final revision's synthesis moves the other way, to 82,259 standard cells and 11,414 um2 against 82,116 cells and 11,385 um2, so both differences come from the mapping, since the change replaces one 9-bit equality of registers with another
+- fully cleared tiles behind a waiting header line slowed the output (design review, row R4-14): ``test=cleared`` gave 850 W beats in 952 cycles (0.892) for 12 fully cleared tiles behind each tile of four one-line superblocks, ``cleared_4x`` of the final revision 2.079 cycles a tile, and 400 fully cleared tiles behind one tile with payload 2.27 cycles a tile. Each such tile took a slot and used the header cache three times, and a long stream never returned to the bypass queue. Changed: a fully cleared tile always goes to the bypass queue, which grows from 8 to 32 entries and keeps in each entry the slot ring position of the next slot tile, so that HS keeps header lines in tile order, and WL takes header and payload lines in turn while both wait (see Throughput and pending writes). Each entry keeps only the fields that a fully cleared tile can vary, 110 bits in place of 128, and the queue adds about 2,460 flops in the base revision
 
 Run X (``make signoff`` at ff87263) calls for the port slices, the reset copies and the pending-write table size. Its sign-off timing at SS and the review of the plan name these:
 
@@ -845,8 +848,8 @@ The final revision adds no macro and no macro row. Plane slots are rows of the e
      - 0
      - none
    * - ``fce_alloc``
-     - none. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 8 in the bypass queue and 1 in its head register
-     - 18
+     - none. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 32 in the bypass queue and 1 in its head register
+     - 42
      - none
    * - ``fce_hdr_cache``
      - none. ``sample_uniform`` returns in the four banks' write registers
@@ -858,10 +861,10 @@ The final revision adds no macro and no macro row. Plane slots are rows of the e
      - none
    * - total
      -
-     - 310
+     - 334
      - none
 
-The added flops join the ``clk`` chains, about 28 a chain.
+The added flops join the ``clk`` chains, about 30 a chain.
 
 Area
 ~~~~
@@ -894,8 +897,8 @@ Both revisions write one W beat a cycle on any stream of tiles whose compressor 
 - Sequencer and packer. A fully cleared superblock takes no sequencer cycle, and a cleared run that ends at an uncleared subblock takes that subblock's first beat in the same cycle while the merge register holds at most 32 bytes. A partly cleared superblock then takes no more cycles than its output beats, apart from the padding cycles of the section "Packer", and each tile's header line adds two W beats that the fill does not write. This derivation does not bound the padding cycles of a tile. Streams of whole-beat tiles with random, clustered, alternating and sparse clear flags at 32 and 64 bpp, without fully cleared tiles between them, keep one beat a cycle in the testbench on the base revision's RTL at 49 cycles. A plane pass enters in the cycle of the previous pass's last chunk and never waits for the tile queue, because its tile stands at the queue's head, nor for a configuration update. The chunk stream of a 4x tile is therefore the one that four one-sample tiles with the same clear flags and the plane payloads would give, and every unit behind the sequencer sees a one-sample stream.
 - Hand-off to the allocator and run path. Both take one entry a cycle, four for a tile or plane tile with a payload and one for a fully cleared tile. In the cycle after a tile's last entry leaves, the packer holds three tile records, the waiver on full records lapses, and a superblock 0 with payload that is still in its hold waits for that cycle. A tile or plane tile with a payload can therefore take five cycles to hand on. With whole-beat payloads a partly cleared superblock packs into two lines or more (15 cleared subblocks and one 32-byte payload give 92 bytes at 4-byte constants and 152 at 8-byte ones), so such a tile writes at least six W beats, four of payload and its header line. A fully cleared tile takes one cycle for its two W beats.
 - Pending writes. Every run line and header line, of a plane tile as of a one-sample tile, is one line write of two beats, so the 26 entries carry one write every two cycles while ``L`` is at most 49 cycles. The bench runs at 49 cycles and at the requirements' 48.
-- Slots. A tile or plane tile with a payload holds its slot while its payload waits in the packing ring and for about ``2L + 15`` cycles after its last payload write, so at most about 156 slots are in use at ``L`` = 49, below 256 (*Allocator pipeline*, section "Final revision"). Fully cleared tiles that take slots behind a waiting tile can fill the ring on a long stream, which stalls allocation but not W, since 256 header lines then wait for W.
-- A fully cleared 4x tile is one sequencer cycle, one allocation entry, one bypass or slot grant and one header line of two W beats, as a fully cleared one-sample tile is, so a stream of them takes two cycles a tile.
+- Slots. A tile or plane tile with a payload holds its slot while its payload waits in the packing ring and for about ``2L + 15`` cycles after its last payload write, so at most about 156 slots are in use at ``L`` = 49, below 256 (*Allocator pipeline*, section "Final revision"). Fully cleared tiles take no slot.
+- A fully cleared 4x tile is one sequencer cycle, one allocation entry, one bypass grant and one header line of two W beats, as a fully cleared one-sample tile is, so a stream of them takes two cycles a tile.
 
 The rate holds only with whole-beat payloads. The last beat of a payload under a whole beat takes a sequencer cycle for less than a beat of output, so the fill falls behind W where such beats are common. A stream of one-sample tiles at 32 bpp with random clear flags and payloads of 1 to 128 bytes gives 0.886 beats a cycle in the testbench on the base revision's RTL at 49 cycles, against 1.000 with whole-beat payloads and the same flags. Short payloads also let a partly cleared superblock pack into one line, and a tile or plane tile whose only partly cleared superblock is such a superblock 0 writes four W beats for five cycles of hand-off. A stream of such one-sample tiles at 32 bpp, each with one 4-byte payload in subblock 15 and three fully cleared superblocks, gives 1,040 W beats in 1,299 cycles (0.80 beats a cycle), while the same stream with the one-line superblock in superblock 3 gives 1,040 in 1,040. A 4x tile of that shape hands on four such plane tiles and runs at the same 0.80. Such streams are measured, and not held to one beat a cycle (design review, row F-2).
 
@@ -942,8 +945,8 @@ Every bench run of the base revision is kept and its one-sample cases pass uncha
      - at least 352 fully cleared tiles, one-sample and 4x alternating
      - ``FIGURE cleared_tile_cycles`` at most 2.0 over at least 256 tiles after the first 96
    * - ``test=cleared_4x``
-     - a 4x tile with a payload, then at least 352 fully cleared 4x tiles, the first of which take slots behind its plane lines
-     - ``FIGURE cleared_tile_cycles`` at most 2.0 over at least 256 tiles after the first 96. ``STATUS.POOL_STALL`` and ``EVENTS.POOL_EMPTY`` are allowed, since the cleared tiles with slots can fill the slot ring
+     - a 4x tile with a payload, then at least 352 fully cleared 4x tiles, the first of which wait in the bypass queue behind its plane lines
+     - ``FIGURE cleared_tile_cycles`` at most 2.0 over at least 256 tiles after the first 96
    * - ``test=planes``
      - 4x tiles with plane payloads of 1 to 128 bytes and random clear flags, tiles with superblock 3 fully cleared and with superblocks 1 to 3 fully cleared, payload responses delayed and reordered across IDs
      - every plane line's AW after the last payload B of its plane, plane lines in plane order, the sample-uniform headers of the fully cleared superblocks in all four plane lines
