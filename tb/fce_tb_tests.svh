@@ -145,6 +145,132 @@
     final_checks();
   endtask
 
+  // Fully cleared tiles behind a header line that waits for its payload responses, on the 32 bpp surface. The
+  // tile ahead has one payload beat in subblock 0, so superblock 0 packs 92 bytes into 2 lines. W is measured from
+  // the 100th beat to the last beat before the last tile-buffer transfer, while the input still keeps it busy.
+  localparam int WAITING_GROUPS = 60;
+  localparam int WAITING_CLEARED_TILES[3] = '{4, 6, 8};
+
+  longint tile_transfer_cycle = 0;
+
+  always @(posedge clk) if (tb_valid && tb_ready) tile_transfer_cycle = clk_cycle;
+
+  task automatic test_waiting_header_runs(int cleared_tiles);
+    int number;
+    int start;
+    int first;
+    int last;
+    int beats;
+    longint window;
+    real rate;
+    start_watchdog(30000.0);
+    configure(LARGE_POOL);
+    start_polling();
+    start = u_checker.w_cycles.size();
+    number = $urandom_range(1 << 20);
+    for (int group = 0; group < WAITING_GROUPS; group++) begin
+      fce_tile tile;
+      logic [63:0] desc;
+      desc = descriptor(2, number);
+      tile = new(desc, ~64'h1);
+      tile.add_payload(0, 32);
+      send(tile);
+      number++;
+      for (int index = 0; index < cleared_tiles; index++) begin
+        send(make_tile(2, number, '1, PAYLOAD_WHOLE));
+        number++;
+      end
+    end
+    wait_written(10000);
+
+    first = start + 99;
+    last = u_checker.w_cycles.size() - 1;
+    while (last > first && u_checker.w_cycles[last] >= tile_transfer_cycle) last--;
+    if (last - first < 400) begin
+      fail($sformatf("%0d W beats before the last tile-buffer transfer, too few for the window", last - first));
+    end else begin
+      rate = beat_rate(first, last, window, beats);
+      $display("bench: %0d fully cleared tiles behind a one-beat tile, %0d W beats in %0d cycles from cycle %0d",
+               cleared_tiles, beats, window, u_checker.w_cycles[first]);
+      $display("FIGURE waiting_header_%0d_beats_per_cycle %0.3f", cleared_tiles, $floor(rate * 1000.0) / 1000.0);
+      if (beats < window)
+        fail($sformatf("W idles behind %0d fully cleared tiles a group: %0d beats in %0d cycles", cleared_tiles, beats,
+                       window));
+    end
+    final_checks();
+  endtask
+
+  // One tile with a 32-byte payload in each of subblocks 0 to 7, then 400 fully cleared tiles. The header-line AW
+  // transfers of the 256 fully cleared tiles after the first 96 must average two cycles a tile or less. The tiles
+  // behind the waiting header line may fill the slot ring, which raises POOL_STALL and POOL_EMPTY.
+  task automatic test_waiting_header_stream();
+    fce_tile tile;
+    fce_tile cleared[$];
+    logic [63:0] desc;
+    int number;
+    int first;
+    int last;
+    int gaps;
+    longint cycles;
+    real rate;
+    start_watchdog(30000.0);
+    configure(LARGE_POOL);
+    stall_possible = 1;
+    start_polling();
+    number = $urandom_range(1 << 20);
+    desc = descriptor(2, number);
+    tile = new(desc, ~64'hFF);
+    for (int n = 0; n < 8; n++) tile.add_payload(n, 32);
+    send(tile);
+    for (int index = 0; index < 400; index++) begin
+      tile = make_tile(2, number + 1 + index, '1, PAYLOAD_WHOLE);
+      cleared.push_back(tile);
+      send(tile);
+    end
+    wait_written(10000);
+
+    first = 96;
+    last = first + 256;
+    gaps = 0;
+    for (int index = first; index <= last; index++) begin
+      if (!u_checker.last_address.exists(cleared[index].header_line)) begin
+        fail($sformatf("no AW to the header line %h of fully cleared tile %0d", cleared[index].header_line, index));
+        gaps = -1;
+        break;
+      end
+    end
+    if (gaps == 0) begin
+      for (int index = first; index < last && gaps < 4; index++) begin
+        if (u_checker.last_address[cleared[index + 1].header_line] - u_checker.last_address[cleared[index].header_line] > 2) begin
+          $display("bench: header-line AW of fully cleared tiles %0d and %0d in clk cycles %0d and %0d", index, index + 1,
+                   u_checker.last_address[cleared[index].header_line], u_checker.last_address[cleared[index + 1].header_line]);
+          gaps++;
+        end
+      end
+      cycles = u_checker.last_address[cleared[last].header_line] - u_checker.last_address[cleared[first].header_line];
+      rate = real'(cycles) / real'(last - first);
+      $display("bench: header-line AW of %0d fully cleared tiles behind a waiting header line in %0d cycles",
+               last - first, cycles);
+      $display("FIGURE waiting_header_tile_cycles %0.3f", $ceil(rate * 1000.0) / 1000.0);
+      if (cycles > 2 * (last - first))
+        fail($sformatf("%0d cycles for %0d fully cleared tiles behind a waiting header line, above two a tile", cycles,
+                       last - first));
+    end
+    final_checks();
+  endtask
+
+  // the waiting-header streams, each behind a power-on reset of both domains
+  task automatic waiting_header_cases();
+    foreach (WAITING_CLEARED_TILES[i]) begin
+      @(negedge clk);
+      power_on();
+      test_waiting_header_runs(WAITING_CLEARED_TILES[i]);
+    end
+    @(negedge clk);
+    power_on();
+    test_waiting_header_stream();
+  endtask
+
   // the cleared-tile rate tests in one run, with a power-on reset of both domains between them
   task automatic test_cleared_rates();
     test_cleared();
@@ -154,6 +280,7 @@
     @(negedge clk);
     power_on();
     test_cleared_runs(12);
+    waiting_header_cases();
   endtask
 
   task automatic test_backpressure();
