@@ -90,10 +90,8 @@
   endtask
 
   // A tile of four one-line superblocks, then n fully cleared tiles, repeated at full input rate. W must carry a
-  // beat every cycle, for n = 8 and for n = 12. The header cache keeps W busy only while n <= 2m for m payload lines
-  // a tile, so the stream with n = 12 misses on the current RTL (design review, row R4-14). Its rate is held to one
-  // beat a cycle by a goal of the sign-off configuration rather than here, because coverage and mutants need every
-  // run to pass.
+  // beat every cycle, for n = 8 and for n = 12 (design review, rows R3-2 and R4-14). The stream with n = 12 prints
+  // its rate under a name of its own, which a goal of the sign-off configuration also reads.
   localparam int RUN_GROUPS = 40;
   localparam int RUN_PAYLOAD_LINES = 4;
 
@@ -134,13 +132,13 @@
       rate = beat_rate(first, last, window, beats);
       $display("bench: runs of %0d fully cleared tiles after one-line superblocks, %0d W beats in %0d cycles from cycle %0d",
                cleared_tiles, beats, window, u_checker.w_cycles[first]);
-      if (cleared_tiles <= 2 * RUN_PAYLOAD_LINES) begin
+      if (cleared_tiles <= 2 * RUN_PAYLOAD_LINES)
         $display("FIGURE beats_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
-        if (beats < window)
-          fail($sformatf("W idles behind runs of fully cleared tiles: %0d beats in %0d cycles", beats, window));
-      end else begin
+      else
         $display("FIGURE cleared_runs_%0d_beats_per_cycle %0.3f", cleared_tiles, $floor(rate * 1000.0) / 1000.0);
-      end
+      if (beats < window)
+        fail($sformatf("W idles behind runs of %0d fully cleared tiles: %0d beats in %0d cycles", cleared_tiles, beats,
+                       window));
     end
     final_checks();
   endtask
