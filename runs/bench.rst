@@ -516,3 +516,47 @@ Copies of the bench with a bad input made each new or changed check fail:
      - ``the slot stall falls before plane 1, the test places it before plane 0``
    * - the waiting tile's headers expected in plane 0's line
      - ``line 0402388cc holds ...`` at the end of ``plane_slots``
+
+Fully cleared tiles behind a waiting header line
+------------------------------------------------
+
+``test=cleared`` runs four more cases after the stream of row R4-14, each behind a power-on reset, on the 32 bpp surface with every tile at a tile number of its own, responses 49 cycles after each AW transfer in AW order, every ready at 1 and both west sources without pause. The interface specification's section "Throughput" gives one W beat a cycle and two cycles a fully cleared tile for these streams.
+
+- ``waiting_header_runs`` sends 60 groups of one tile and n fully cleared tiles, for n = 4, 6 and 8. The tile's only uncleared subblock is subblock 0, with one 32-byte payload beat, so superblock 0 packs 92 bytes into 2 lines and its header line waits for their responses. The rate is taken from the case's 100th W beat to the last W beat before the last tile-buffer transfer, and must be one beat a cycle.
+- ``waiting_header_stream`` sends a tile with a 32-byte payload in each of subblocks 0 to 7 and superblocks 1 to 3 fully cleared, then 400 fully cleared tiles. The header-line AW transfers of fully cleared tiles 96 to 352 must take at most 512 cycles. The final revision's ``test=cleared +multisample`` runs the same four cases and then the stream with every tile 4x.
+
+Runs with Verilator at ``-O0`` (copies of the tree outside the repository, ``+test=cleared`` and ``+test=cleared +multisample``, seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - RTL of d35cb5d
+     - allocator of 25a5112
+   * - ``waiting_header_runs``, n = 4
+     - ``waiting_header_4_beats_per_cycle``
+     - 0.942 (478 W beats in 507 cycles), fails
+     - 1.000 (447 in 447), passes
+   * - ``waiting_header_runs``, n = 6
+     - ``waiting_header_6_beats_per_cycle``
+     - 0.827 (738 in 892), fails
+     - 1.000 (713 in 713), passes
+   * - ``waiting_header_runs``, n = 8
+     - ``waiting_header_8_beats_per_cycle``
+     - 0.789 (662 in 839), fails
+     - 1.000 (958 in 958), passes
+   * - ``waiting_header_stream``
+     - ``waiting_header_tile_cycles``
+     - 2.266 (580 cycles for 256 tiles), fails
+     - 2.000 (512 cycles), passes
+   * - ``waiting_header_stream`` with 4x tiles, final revision
+     - ``waiting_header_4x_tile_cycles``
+     - 2.258 (578 cycles), fails
+     - 2.000 (512 cycles), passes
+   * - row R4-14 stream, n = 12
+     - ``cleared_runs_12_beats_per_cycle``
+     - 0.892 (850 in 952), fails (bench of 56e9938) and misses the goal
+     - 1.000 (850 in 850), passes
+
+The final revision's figures for the one-sample cases equal the base revision's. The row R4-14 stream has failed in the bench below one beat a cycle since 56e9938, besides sign-off's goal on its figure, and ``test=cleared`` passes on the allocator of 25a5112 with seeds 1 to 4. On the final revision with that allocator, ``test=cleared +multisample`` passes, with ``cleared_4x`` at 2.000 cycles a tile (2.079 at d35cb5d), on the bench of 771e36d. The groups of ``waiting_header_runs`` with every tile 4x gave 1.000 at n = 4, 6 and 8 on the final revision's RTL of d35cb5d. They are left out of the bench because they do not fail before the change.
