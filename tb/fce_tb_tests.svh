@@ -737,6 +737,61 @@
     reg_write(EVENTS, 32'h1 << EVENT_POOL_EMPTY);
   endtask
 
+  // the last line of this pool is the last line of the 40-bit address space
+  localparam line_t TOP_POOL_BASE = 34'h3_FFFF_FED4;
+  localparam line_t TOP_POOL_LINES = 300;
+
+  // subblocks 0 to 3 of every superblock carry 64 bytes each, so a superblock packs into 5 lines, or 6 at 64 bpp
+  function automatic fce_tile top_pool_tile(int surface, int number);
+    fce_tile tile;
+    logic [63:0] desc;
+    logic [63:0] clear;
+    clear = ~64'h000F_000F_000F_000F;
+    desc = descriptor(surface, number);
+    tile = new(desc, clear);
+    for (int n = 0; n < 64; n++) if (!clear[n]) tile.add_payload(n, 64);
+    return tile;
+  endfunction
+
+  // Runs start at the pool base and, in the second pass, 20 lines before the pool's end, where three runs of 6
+  // lines leave 2 lines and the fourth wraps to the base.
+  task automatic top_pool_case(int number);
+    line_t heads[2];
+    heads = '{TOP_POOL_BASE, TOP_POOL_BASE + TOP_POOL_LINES - 20};
+    foreach (heads[pass]) begin
+      int writes;
+      int waited;
+      logic [31:0] value;
+      config_pool_base = TOP_POOL_BASE;
+      config_pool_size = TOP_POOL_LINES;
+      config_pool_head = heads[pass];
+      config_release = heads[pass];
+      write_pool();
+      commit(1);
+      writes = u_checker.aw_count;
+      send(top_pool_tile(3, number + 2 * pass));
+      send(top_pool_tile(2, number + 2 * pass + 1));
+      waited = 0;
+      while (!written() && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!written()) begin
+        reg_read(STATUS, value);
+        fail($sformatf("pool of %0d lines from line %h with the pool pointer at %h: %0d AW transfers in %0d cycles, STATUS %h",
+                       TOP_POOL_LINES, TOP_POOL_BASE, heads[pass], u_checker.aw_count - writes, waited, value));
+        report_state();
+        pulse_main_reset(5);
+        wait_clk(5);
+      end else begin
+        $display("bench: pool ending at the top of the address space, pool pointer at %h: %0d writes", heads[pass],
+                 u_checker.aw_count - writes);
+        wait_hclk(24);
+        check_head();
+      end
+    end
+  endtask
+
   task automatic test_pool();
     line_t base;
     int lines[4];
@@ -875,6 +930,7 @@
     u_slave.hold_line_on = 0;
     wait_written(10000);
     all_records_pool(number + 400);
+    top_pool_case(number + 500);
     final_checks();
   endtask
 
@@ -1429,13 +1485,273 @@
     u_ahb.wait_done(read);
   endtask
 
+  // HEAD keeps the pool pointer through rst_n alone, so that software can place the new pointer beyond it
+  task automatic reset_head_case(int number);
+    line_t last_head;
+    line_t read_back;
+    logic [31:0] value;
+    configure(34'd65536);
+    for (int index = 0; index < 6; index++) send(random_tile(index % 4, number + index, PAYLOAD_WHOLE));
+    wait_written(5000);
+    wait_hclk(24);
+    check_head();
+    last_head = model.allocator_head();
+    @(posedge clk);
+    pulse_main_reset(10);
+    wait_hclk(60);
+    reg_read(STATUS, value);
+    if (value[STATUS_CLK_IN_RESET]) fail("STATUS.CLK_IN_RESET reads 1 60 hclk cycles after rst_n rose");
+    read_head(read_back);
+    if (read_back !== last_head)
+      fail($sformatf("HEAD reads line %h 60 hclk cycles after rst_n alone, and read line %h before it", read_back, last_head));
+
+    // recovery as the integration guide gives it
+    config_pool_head = last_head + 34'd128;
+    config_release = config_pool_head;
+    write_pool();
+    commit(1);
+    reg_write(EVENTS, 32'h1 << EVENT_CLK_RESET);
+    for (int index = 0; index < 4; index++) send(random_tile(index % 4, number + 10 + index, PAYLOAD_WHOLE));
+    wait_written(5000);
+    wait_hclk(24);
+    check_head();
+  endtask
+
+  // The event is raised at the edge after the B transfer, and rst_n follows k edges later. A response still in its port
+  // register when rst_n falls is dropped with the domain, so k counts from that edge.
+  task automatic event_reset_step(int index, int k, int number, ref int lost[$]);
+    int waited;
+    logic [31:0] value;
+    if (index == EVENT_AXI_ERROR) commit(1);
+    if (index == EVENT_UNKNOWN_ID) begin
+      u_slave.inject_unknown(6'd63, 2'b00);
+    end else begin
+      u_slave.error_percent = 100;
+      send(make_tile(k % 4, number, '1, PAYLOAD_WHOLE));
+    end
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (axi_bvalid && axi_bready && (index == EVENT_UNKNOWN_ID ? axi_bid == 6'd63 : axi_bresp[1])) break;
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("no B transfer for EVENTS bit %0d within 500 cycles", index));
+        return;
+      end
+    end
+    @(posedge clk);
+    u_slave.error_percent = 0;
+    // the sweep judges this bit itself
+    event_caused[index] = -1000.0;
+    event_uncertain[index] = 1;
+    repeat (k) @(posedge clk);
+    pulse_main_reset(2 + k % 9);
+
+    // EVENTS holds the event within 16 hclk cycles of the domain leaving reset
+    wait_clk(3);
+    wait_hclk(17);
+    reg_read(EVENTS, value);
+    if (!value[index]) lost.push_back(k);
+    reg_write(EVENTS, 32'h1F);
+  endtask
+
+  function automatic string list_text(int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  // k = 0 to 31, with rst_n held for 2 to 10 cycles
+  task automatic event_reset_sweep(int number);
+    int lost_unknown[$];
+    int lost_error[$];
+    logic [31:0] value;
+    configure(34'd4096);
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
+    reg_write(IRQ_ENABLE, (32'h1 << EVENT_UNKNOWN_ID) | (32'h1 << EVENT_AXI_ERROR));
+    reg_write(EVENTS, 32'h1F);
+    for (int k = 0; k < 32; k++) event_reset_step(EVENT_UNKNOWN_ID, k, number + k, lost_unknown);
+    for (int k = 0; k < 32; k++) event_reset_step(EVENT_AXI_ERROR, k, number + 32 + k, lost_error);
+    $display("bench: events followed by rst_n, k = 0 to 31: UNKNOWN_ID kept for %0d, AXI_ERROR for %0d",
+             32 - lost_unknown.size(), 32 - lost_error.size());
+    if (lost_unknown.size() > 0)
+      fail($sformatf("EVENTS.UNKNOWN_ID reads 0 after rst_n for %0d of 32 k:%s", lost_unknown.size(),
+                     list_text(lost_unknown)));
+    if (lost_error.size() > 0)
+      fail($sformatf("EVENTS.AXI_ERROR reads 0 after rst_n for %0d of 32 k:%s", lost_error.size(),
+                     list_text(lost_error)));
+
+    // each event is shown once, so EVENTS stays clear after the last one
+    wait_hclk(20);
+    reg_read(EVENTS, value);
+    reg_write(IRQ_ENABLE, 32'h0);
+    commit(1);
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
+  endtask
+
+  // COMMIT read back to back from a commit write on
+  bit commit_reading = 0;
+  ahb_transfer commit_reads[$];
+
+  task automatic read_commit_back_to_back();
+    while (commit_reading) begin
+      if (u_ahb.queue.size() < 2) commit_reads.push_back(u_ahb.post({24'($urandom), COMMIT}, '0, 0));
+      @(posedge hclk);
+    end
+  endtask
+
+  // A LOAD_HEAD commit with rst_n asserted delay ns after the write. A commit that COMMIT shows as outstanding when
+  // rst_n falls must read 1 without a break until it is taken after the reset, and the block must then be configured.
+  task automatic commit_reset_step(int number, realtime delay, output string trouble, output bit outstanding);
+    ahb_transfer write;
+    realtime written_at;
+    realtime fall;
+    realtime left_reset;
+    realtime zero_at;
+    int last_before;
+    int first_after;
+    int waited;
+    bit settled;
+    int lines[4];
+    logic [31:0] value;
+    trouble = "";
+    config_pool_head = config_pool_base + line_t'($urandom_range(3000));
+    config_release = config_pool_head;
+    reg_write(POOL_HEAD_LO, line_low(config_pool_head));
+    reg_write(POOL_HEAD_LO + 8'h4, line_high(config_pool_head));
+    reg_write(POOL_RELEASE_LO, line_low(config_release));
+    reg_write(POOL_RELEASE_LO + 8'h4, line_high(config_release));
+    model.configure(config_surface, config_pool_base, config_pool_size);
+    model.load_head(config_pool_head);
+    model.commit_release(config_release);
+    commit_reads.delete();
+    write = u_ahb.post({24'($urandom), COMMIT}, 32'h3, 1);
+    commit_reading = 1;
+    fork
+      read_commit_back_to_back();
+    join_none
+    while (!write.done) #0.01;
+    written_at = write.finished;
+    if (written_at + delay > $realtime) #(written_at + delay - $realtime);
+    main_reset_assert();
+    fall = $realtime;
+    wait_hclk(20);
+    @(posedge clk);
+    #0.4;
+    main_reset_release();
+    while (clk_in_reset) @(posedge clk);
+    left_reset = $realtime;
+
+    // reads until COMMIT falls after the reset
+    waited = 0;
+    settled = 0;
+    while (!settled && waited < 200) begin
+      @(posedge hclk);
+      waited++;
+      foreach (commit_reads[i])
+        if (commit_reads[i].done && commit_reads[i].finished > left_reset && !commit_reads[i].read_data[0]) settled = 1;
+    end
+    commit_reading = 0;
+    u_ahb.wait_idle();
+
+    last_before = -1;
+    first_after = -1;
+    zero_at = -1.0;
+    foreach (commit_reads[i]) begin
+      if (!commit_reads[i].done) continue;
+      if (commit_reads[i].finished <= fall) last_before = commit_reads[i].read_data[0];
+      else if (first_after < 0) first_after = commit_reads[i].read_data[0];
+    end
+    outstanding = last_before != 0 && first_after == 1;
+    foreach (commit_reads[i]) begin
+      realtime at;
+      if (!commit_reads[i].done || trouble != "") continue;
+      at = commit_reads[i].finished - fall;
+      if (!commit_reads[i].read_data[0]) begin
+        if (zero_at < 0.0) zero_at = at;
+        if (outstanding && commit_reads[i].finished < left_reset)
+          trouble = $sformatf("COMMIT reads 0 %0.1f ns after rst_n fell, before the clk domain left reset", at);
+      end else if (zero_at >= 0.0) begin
+        trouble = $sformatf("COMMIT reads 1 %0.1f ns after rst_n fell, after reading 0 at %0.1f ns, with no commit written since",
+                            at, zero_at);
+      end
+    end
+    if (trouble == "" && zero_at < 0.0)
+      trouble = $sformatf("COMMIT still reads 1 %0d hclk cycles after the clk domain left reset", waited);
+
+    // taken after the reset, so the block is configured and takes tiles
+    wait_hclk(17);
+    reg_read(STATUS, value);
+    if (trouble != "") trouble = $sformatf("%s, and STATUS reads %h after it", trouble, value);
+    else if (outstanding && value[STATUS_UNCONFIGURED])
+      trouble = $sformatf("STATUS reads %h after the reset, the commit outstanding as rst_n fell was not taken", value);
+    if (value[STATUS_UNCONFIGURED]) begin
+      commit(1);
+    end else begin
+      model.load_head(config_pool_head);
+    end
+    lines = '{2, 0, 1, 0};
+    send(make_tile_lines(number % 4, number, lines));
+    send(make_tile((number + 1) % 4, number + 1, '1, PAYLOAD_WHOLE));
+    waited = 0;
+    while (!written() && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!written() && trouble == "") trouble = "the tiles sent after the reset were not written in 1000 cycles";
+  endtask
+
+  // rst_n from the commit write to 20 ns after it, in steps of 0.5 ns, across the phases of clk and hclk
+  task automatic commit_reset_sweep(int number);
+    string failed;
+    int failures;
+    int outstanding_steps;
+    configure(34'd4096);
+    u_slave.latency_min = 4;
+    u_slave.latency_max = 4;
+    failed = "";
+    failures = 0;
+    outstanding_steps = 0;
+    for (int step = 0; step <= 40; step++) begin
+      string trouble;
+      bit outstanding;
+      realtime delay;
+      delay = 0.5 * step;
+      commit_reset_step(number + 2 * step, delay, trouble, outstanding);
+      outstanding_steps += outstanding;
+      if (trouble != "") begin
+        if (failures == 0) fail($sformatf("rst_n %0.1f ns after a LOAD_HEAD commit write: %s", delay, trouble));
+        else $display("bench: rst_n %0.1f ns after a LOAD_HEAD commit write: %s", delay, trouble);
+        failed = {failed, $sformatf(" %0.1f", delay)};
+        failures++;
+      end
+    end
+    $display("bench: commit across rst_n at 41 delays, %0d with the commit outstanding as rst_n fell", outstanding_steps);
+    if (failures > 1) fail($sformatf("the commit across rst_n failed at %0d of 41 delays (ns):%s", failures, failed));
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
+  endtask
+
   // both reset tests in one run, with a power-on reset of both domains between them
   task automatic test_resets();
+    int number;
     test_reset_main();
     // power_on drops rst_n 1 ns after it starts, which from a falling clk edge is clear of the rising ones
     @(negedge clk);
     power_on();
     test_reset_ahb();
+
+    // rst_n against HEAD, events and a commit
+    @(negedge clk);
+    power_on();
+    number = $urandom_range(1 << 20);
+    reset_head_case(number);
+    event_reset_sweep(number + 100);
+    commit_reset_sweep(number + 200);
+    final_checks();
   endtask
 
   // A stream error is found only when the sequencer reaches the beat. With the queues empty before the tile and

@@ -32,38 +32,7 @@ foreach bterm [$block getBTerms] {
     utl::info FLW 43 "[$bterm getName]: stale port buffer removed"
 }
 
-# The router has no layer range per net, but it routes a net typed clock on
-# the clock layers. The bus nets and the clock tree's upper nets, which drive
-# only tree buffers and clock gates, are typed so for global routing, and get
-# M5 to M7, the layer of the tree's wire estimate. Leaf nets, each a group of
-# registers within 30 um of its driver, route as signals on the lower layers.
-# All are typed back once they are routed.
-proc tree_load {iterm} {
-    set master [[[$iterm getInst] getMaster] getName]
-    expr {[$iterm getIoType] ne "INPUT" || [string match {BUF*} $master] || [string match {ICG*} $master]}
-}
-set tree_nets {}
-set upper_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    lappend tree_nets $net
-    set upper 1
-    foreach iterm [$net getITerms] {
-        if {![tree_load $iterm]} { set upper 0 }
-    }
-    if {$upper} {
-        lappend upper_nets $net
-    } else {
-        $net setSigType SIGNAL
-    }
-}
-set l2rtn_nets [bus_nets [passthru_stage [bus_ports l2rtn_in]]]
-foreach net $l2rtn_nets {
-    $net setSigType CLOCK
-    $net setDoNotTouch 1
-}
-set_routing_layers -signal $signal_layers -clock $bus_layers
-routing_adjustments
+lassign [type_route_nets] tree_nets upper_nets l2rtn_nets
 
 # Upper tree nets keep twice the spacing on their layers against coupling.
 # Run D4's tree, with about 2,800 nets under such rules, left global route
@@ -92,7 +61,37 @@ utl::info FLW 40 [format "global route: worst setup slack %.1f ps, total %.1f ps
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# The stage routes once. Run H repaired slew and capacitance here on
+# Setup is repaired here by sizing and threshold swaps only, so that cells
+# keep their places and only the nets of resized cells are routed again.
+# On the global route of d35cb5d (12 threads) this took TNS from -20.2 to
+# -11.0 ns and 853 failing endpoints to 613, with the worst path as it was.
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+set grt_repair_passes 3
+global_route -start_incremental -allow_congestion
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -max_passes $grt_repair_passes \
+    -sequence sizeup,swap,vt_swap -phases LEGACY
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] eq [$inst getMaster] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+legalize_after_repair
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_repair_congestion.rpt
+estimate_parasitics -global_routing
+utl::info FLW 73 [format "after sizing: worst setup slack %.1f ps, total %.1f ps, %d endpoints, worst hold slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [sta::endpoint_violation_count max] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Slew and capacitance are not repaired here. Run H repaired them here on
 # global-route parasitics (1,887 buffers in 792 nets, legalized with the
 # 150 um fallback) and routed the whole design again, which raised the
 # overflow from 4,889 to 14,461 and left detailed route 39,969 violations.
