@@ -604,4 +604,4 @@ Runs with Verilator at ``-O0`` (copies of the tree outside the repository, ``+te
      - 0.892 (850 in 952), fails (bench of 56e9938) and misses the goal
      - 1.000 (850 in 850), passes
 
-The final revision's figures for the one-sample cases equal the base revision's. The row R4-14 stream has failed in the bench below one beat a cycle since 56e9938, besides sign-off's goal on its figure, and ``test=cleared`` passes on the allocator of 25a5112 with seeds 1 to 4. On the final revision with that allocator, ``test=cleared +multisample`` passes, with ``cleared_4x`` at 2.000 cycles a tile (2.079 at d35cb5d), on the bench of 771e36d. The groups of ``waiting_header_runs`` with every tile 4x gave 1.000 at n = 4, 6 and 8 on the final revision's RTL of d35cb5d. They are left out of the bench because they do not fail before the change.
+The final revision's figures for the one-sample cases equal the base revision's. The row R4-14 stream has failed in the bench below one beat a cycle since 56e9938, besides sign-off's goal on its figure, and ``test=cleared`` passes on the allocator of 25a5112 with seeds 1 to 4. On the final revision with that allocator, ``test=cleared +multisample`` passes, with ``cleared_4x`` at 2.000 cycles a tile (2.079 at d35cb5d), on the bench of 4ae5c49. The groups of ``waiting_header_runs`` with every tile 4x gave 1.000 at n = 4, 6 and 8 on the final revision's RTL of d35cb5d. They are left out of the bench because they do not fail before the change.
