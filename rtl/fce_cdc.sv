@@ -51,7 +51,8 @@ module fce_cdc
     input  logic [LINE_WIDTH-1:0] head_line
 );
 
-  typedef enum logic {
+  typedef enum logic [1:0] {
+    COMMIT_WAIT,
     COMMIT_IDLE,
     COMMIT_DONE
   } commit_state_t;
@@ -109,6 +110,7 @@ module fce_cdc
   logic       clk_running_last;
   logic [3:0] commit_settle;
   logic       commit_retake;
+  logic       commit_outstanding;
 
   // COMMIT_BUSY holds for four cycles after the acknowledge is seen to fall. An
   // rst_n asserted before that fall is seen within three cycles of it, whichever
@@ -122,19 +124,32 @@ module fce_cdc
       commit_settle <= {commit_settle[2:0], commit_acknowledge_synced};
     end
 
-  assign commit_retake = commit_busy && !clk_running_synced;
+  assign commit_outstanding = commit || commit_request || commit_retake || |commit_settle;
+
+  // A commit outstanding while the clk domain is seen in reset is retaken with a
+  // new request after two cycles of a running domain. The request stays low in
+  // between, because the clk side leaves its reset waiting for a low request, so
+  // that it never takes the request from before the reset.
+  always_ff @(posedge hclk)
+    if (!hresetn)
+      commit_retake <= 1'b0;
+    else if (!clk_running_synced)
+      commit_retake <= commit_outstanding;
+    else if (clk_running_last)
+      commit_retake <= 1'b0;
 
   // An acknowledge counts only after two cycles of a running domain, because the
   // first stage can still hold an acknowledge that the reset has already cleared.
   always_ff @(posedge hclk)
-    if (!hresetn)
+    if (!hresetn || !clk_running_synced)
       commit_request <= 1'b0;
-    else if (commit || commit_retake)
+    else if (commit || (commit_retake && clk_running_last))
       commit_request <= 1'b1;
-    else if (commit_acknowledge_synced && clk_running_synced && clk_running_last)
+    else if (commit_acknowledge_synced && clk_running_last)
       commit_request <= 1'b0;
 
-  assign commit_busy = commit_request | commit_active_synced | commit_acknowledge_synced | |commit_settle;
+  assign commit_busy = commit_request | commit_retake | commit_active_synced | commit_acknowledge_synced
+                     | |commit_settle;
 
   // clk side: view of the hclk side
   logic commit_request_synced;
@@ -168,7 +183,7 @@ module fce_cdc
 
   always_ff @(posedge clk)
     if (!reset_n) begin
-      commit_state <= COMMIT_IDLE;
+      commit_state <= COMMIT_WAIT;
       release_line <= '0;
       pending_valid <= 1'b0;
       pending_load_head <= 1'b0;
@@ -178,6 +193,8 @@ module fce_cdc
         commit_state <= COMMIT_DONE;
         release_line <= held_release;
       end else if (commit_state == COMMIT_DONE && !commit_request_synced) begin
+        commit_state <= COMMIT_IDLE;
+      end else if (commit_state == COMMIT_WAIT && !commit_request_synced && hclk_running_synced) begin
         commit_state <= COMMIT_IDLE;
       end
 
@@ -229,7 +246,7 @@ module fce_cdc
   assign head_load = update && pending_load_head;
 
   // active covers the whole capture, so the holding copy stays put until it is taken even after hresetn
-  assign commit_active = commit_state != COMMIT_IDLE;
+  assign commit_active = commit_state == COMMIT_DONE;
   assign commit_acknowledge = commit_state == COMMIT_DONE;
 
   // clk side: status report
