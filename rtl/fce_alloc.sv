@@ -487,14 +487,16 @@ module fce_alloc
   always_ff @(posedge clk)
     if (!reset_n) begin
       pool_stall <= 1'b0;
-      event_pool_empty <= 1'b0;
     end else begin
       if (grant)
         pool_stall <= 1'b0;
       else if (stall_reason)
         pool_stall <= 1'b1;
-      event_pool_empty <= stall_reason && !pool_stall;
     end
+
+  // event flops have no reset, so a condition standing as rst_n falls is still reported
+  always_ff @(posedge clk)
+    event_pool_empty <= stall_reason && !pool_stall;
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -970,13 +972,14 @@ module fce_alloc
   always_ff @(posedge clk)
     if (!reset_n) begin
       slot_done_valid <= 1'b0;
-      event_axi_error <= 1'b0;
-      event_unknown_id <= 1'b0;
     end else begin
       slot_done_valid <= response_known && entry_header[response_entry] && !entry_bypass[response_entry];
-      event_axi_error <= response_known && response_error;
-      event_unknown_id <= response_valid && !response_known;
     end
+
+  always_ff @(posedge clk) begin
+    event_axi_error <= response_known && response_error;
+    event_unknown_id <= response_valid && !response_known;
+  end
 
   always_ff @(posedge clk)
     slot_done_slot <= entry_slot[response_entry];

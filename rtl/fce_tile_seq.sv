@@ -379,12 +379,14 @@ module fce_tile_seq
   always_ff @(posedge clk)
     if (!reset_n) begin
       halted <= 1'b0;
-      event_protocol <= 1'b0;
       front_idle <= 1'b1;
     end else begin
       halted <= halt;
-      event_protocol <= error_now && !halted;
       front_idle <= tile_queue_empty && payload_queue_empty && !active && packer_idle;
     end
+
+  // no reset, so an error detected as rst_n falls is still reported
+  always_ff @(posedge clk)
+    event_protocol <= error_now && !halted;
 
 endmodule
