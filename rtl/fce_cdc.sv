@@ -151,22 +151,36 @@ module fce_cdc
   assign commit_busy = commit_request | commit_retake | commit_active_synced | commit_acknowledge_synced
                      | |commit_settle;
 
+  // hclk side: event flush
+  logic event_flush;
+
+  // Raised by hresetn and held until the clk domain is seen running, so that a clk
+  // domain whose clock started after hresetn still clears its event handshake
+  // during its own reset.
+  always_ff @(posedge hclk)
+    if (!hresetn)
+      event_flush <= 1'b1;
+    else if (clk_running_synced && clk_running_last)
+      event_flush <= 1'b0;
+
   // clk side: view of the hclk side
   logic commit_request_synced;
   logic status_acknowledge_synced;
   logic event_acknowledge_synced;
+  logic event_flush_synced;
   logic hclk_running_synced;
   logic status_acknowledge;
   logic event_acknowledge;
 
   // kept through rst_n, so a report never starts against a stale acknowledge
   fce_sync #(
-      .WIDTH (4)
+      .WIDTH (5)
   ) clk_sync (
       .clk     (clk),
       .reset_n (1'b1),
-      .data    ({commit_request, status_acknowledge, event_acknowledge, hresetn}),
-      .synced  ({commit_request_synced, status_acknowledge_synced, event_acknowledge_synced, hclk_running_synced})
+      .data    ({commit_request, status_acknowledge, event_acknowledge, event_flush, hresetn}),
+      .synced  ({commit_request_synced, status_acknowledge_synced, event_acknowledge_synced, event_flush_synced,
+                 hclk_running_synced})
   );
 
   // clk side: commit capture
@@ -282,6 +296,7 @@ module fce_cdc
   logic [3:0] pending_events;
   logic [3:0] held_events;
   logic       event_report;
+  logic       event_clear;
 
   assign new_events = {event_pool_empty, event_unknown_id, event_axi_error, event_protocol};
   assign event_report = !event_request && !event_acknowledge_synced && |(pending_events | new_events);
@@ -289,8 +304,10 @@ module fce_cdc
   // Only both resets together clear this handshake, so events raised up to the
   // first edge of an rst_n are still reported, once, and a report in flight
   // completes across either reset alone.
+  assign event_clear = !reset_n && (!hclk_running_synced || event_flush_synced);
+
   always_ff @(posedge clk)
-    if (!reset_n && !hclk_running_synced) begin
+    if (event_clear) begin
       event_request <= 1'b0;
       pending_events <= '0;
     end else if (event_report) begin
@@ -311,14 +328,13 @@ module fce_cdc
   logic event_capture;
 
   assign capture = status_request_synced && !status_acknowledge && clk_running_synced;
-  assign event_capture = event_request_synced && !event_acknowledge && hresetn;
+  assign event_capture = event_request_synced && !event_acknowledge && hresetn && !event_flush;
   assign status_clk_in_reset = !clk_running_synced;
 
-  // held through hresetn alone, so a report taken before it is not taken again
+  // No reset, so a report taken before hresetn is not taken again. A power-up
+  // value clears once the request is seen low, and no report is taken before.
   always_ff @(posedge hclk)
-    if (!hresetn && !clk_running_synced)
-      event_acknowledge <= 1'b0;
-    else if (event_capture)
+    if (event_capture)
       event_acknowledge <= 1'b1;
     else if (!event_request_synced)
       event_acknowledge <= 1'b0;
