@@ -140,7 +140,7 @@ Both clocks are asynchronous to each other, and all registers use the rising edg
    * - fourth
      - the first B transfer can be taken
 
-The other ``clk`` flops take the logic's copy as a synchronous reset on the edges at which it is 0, up to and including the third edge, and ``clk`` must therefore run through the release. The event handshake between the clock domains is cleared only while both resets are asserted, so at power-up ``rst_n`` and ``hresetn`` must be asserted together for at least three ``hclk`` cycles with both clocks running. After the release the domain is unconfigured, and ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken (see Software). The pass-through is not reset. Every path from the ``rst_n`` pin is held to one ``clk`` period inside the block and has no hold check.
+The other ``clk`` flops take the logic's copy as a synchronous reset on the edges at which it is 0, up to and including the third edge, and ``clk`` must therefore run through the release. After the release the domain is unconfigured, and ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken (see Software). The pass-through is not reset. Every path from the ``rst_n`` pin is held to one ``clk`` period inside the block and has no hold check.
 
 ``hresetn``
 ~~~~~~~~~~~

@@ -403,7 +403,7 @@ The registers from 0x00 to 0x9F are the configuration registers. Every register 
      - ``CLK_IN_RESET``: the ``clk`` domain is in reset
      - reserved
 
-``IDLE`` rises in the ``clk`` domain within three ``clk`` cycles of the B transfer of the last header line, also when that response came late and many later slots were answered before it. ``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4, the ``EVENTS`` bits and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change and within 16 ``hclk`` cycles after either reset ends, and an event is never lost. ``HEAD`` is not taken from the ``clk`` domain while it is unconfigured, so after ``rst_n`` alone it keeps its last value until a commit with ``LOAD_HEAD`` has been applied. Every event raised in the ``clk`` domain sets its bit of ``EVENTS`` exactly once, also when either reset alone follows it. ``AXI_ERROR`` and ``UNKNOWN_ID`` are raised at the edge after the B transfer, ``PROTOCOL`` at the edge of detection and ``POOL_EMPTY`` at the edge at which ``STATUS.POOL_STALL`` rises in the ``clk`` domain. A B transfer that still stands in its port register when ``rst_n`` falls is dropped with it and raises no event.
+``IDLE`` rises in the ``clk`` domain within three ``clk`` cycles of the B transfer of the last header line, also when that response came late and many later slots were answered before it. ``ahb_irq`` is 1 while any bit of ``EVENTS`` is set with its enable, and is driven from a register. ``STATUS`` bits 1 to 4, the ``EVENTS`` bits and ``HEAD`` reach the ``hclk`` side within 16 ``hclk`` cycles of a change and within 16 ``hclk`` cycles after either reset ends, and an event is never lost. ``HEAD`` is not taken from the ``clk`` domain while it is unconfigured, so after ``rst_n`` alone it keeps its last value until a commit with ``LOAD_HEAD`` has been applied. Every event raised in the ``clk`` domain sets its bit of ``EVENTS`` exactly once, also when either reset alone follows it, within the limits given in Resets. ``AXI_ERROR`` and ``UNKNOWN_ID`` are raised at the edge after the B transfer, ``PROTOCOL`` at the edge of detection and ``POOL_EMPTY`` at the edge at which ``STATUS.POOL_STALL`` rises in the ``clk`` domain. Each is raised also when that edge is the first one after ``rst_n`` falls, so a B transfer at the last edge before ``rst_n`` falls still sets ``UNKNOWN_ID`` or ``AXI_ERROR``, and a protocol error detected at the first edge after it still sets ``PROTOCOL``.
 
 Configuration
 -------------
@@ -419,9 +419,11 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls once the gates have switched. The gates switch through the asynchronous path from the ``rst_n`` pin, so a fall of ``rst_n`` within about that path's delay plus the external delay before an edge can still let the source see a handshake at that edge. Such a transfer is dropped with the rest of the domain's state, like a tile or write held in the block, and the tile buffer and fabric recover it as for any other ``rst_n`` (see the integration notes). Every tile, payload and pending write held in the ``clk`` domain is dropped, including a transfer in a west port register and writes waiting in the AW and W slices, and the fabric must be reset with it. The ``clk`` domain leaves reset on the third rising ``clk`` edge after ``rst_n`` rises, with every port at once. ``axi_bready`` is 1 from that edge, so the first B transfer can take place at the fourth edge. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. An outstanding commit is taken once the ``clk`` domain leaves reset when ``COMMIT_BUSY`` is still 1 in the ``hclk`` cycle in which ``STATUS.CLK_IN_RESET`` rises, which is so for every ``rst_n`` asserted before the acknowledge has been seen to fall (see Configuration). ``COMMIT_BUSY`` then stays 1 without a break until that take has been acknowledged, so a configuration write during the reset is held with wait states until then. An ``rst_n`` asserted later, in the last four ``hclk`` cycles of ``COMMIT_BUSY``, can find it at 0 when ``STATUS.CLK_IN_RESET`` rises, and the commit is then not taken again. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). The pass-through is not reset.
+``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls once the gates have switched. The gates switch through the asynchronous path from the ``rst_n`` pin, so a fall of ``rst_n`` within about that path's delay plus the external delay before an edge can still let the source see a handshake at that edge. Such a transfer is dropped with the rest of the domain's state, like a tile or write held in the block, and the tile buffer and fabric recover it as for any other ``rst_n`` (see the integration notes). Every tile, payload and pending write held in the ``clk`` domain is dropped, including a transfer in a west port register and writes waiting in the AW and W slices, and the fabric must be reset with it. The ``clk`` domain leaves reset on the third rising ``clk`` edge after ``rst_n`` rises, with every port at once. ``axi_bready`` is 1 from that edge, so the first B transfer can take place at the fourth edge. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. An outstanding commit is taken exactly once after the ``clk`` domain leaves reset when ``COMMIT_BUSY`` is still 1 in the ``hclk`` cycle in which ``STATUS.CLK_IN_RESET`` rises and ``hresetn`` has not been asserted since the commit was written, which is so for every ``rst_n`` asserted before the acknowledge has been seen to fall (see Configuration). ``COMMIT_BUSY`` then stays 1 without a break until that take has been acknowledged, so a configuration write during the reset is held with wait states until then. An ``rst_n`` asserted later, in the last four ``hclk`` cycles of ``COMMIT_BUSY``, can find it at 0 when ``STATUS.CLK_IN_RESET`` rises, and the commit is then not taken again. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). The pass-through is not reset.
 
-``hresetn`` alone resets the AHB slave and its registers, ``EVENTS``, ``IRQ_ENABLE`` and the ``hclk`` side of the commit and status handshakes, and lowers ``ahb_irq``. An event of the ``clk`` domain that is raised while ``hresetn`` is asserted, or that has not reached ``EVENTS`` when it is asserted, is shown in ``EVENTS`` after the reset. It leaves the holding copy as it was, so a capture in flight is either wholly the committed values or does not happen. The ``clk`` domain goes on with the configuration it has. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises. Software must write every configuration register and commit without ``LOAD_HEAD`` before it changes anything.
+When both resets are asserted together, the events of the ``clk`` domain that the ``hclk`` side has not taken are dropped. An ``rst_n`` that falls less than 8 ns after the ``hclk`` edge on which ``hresetn`` is released counts as both resets here, because the ``clk`` side learns of that release only through a synchronizer, so events raised before such an ``rst_n`` can be lost. The bound is made of two ``hclk`` cycles in which the ``hclk`` side sees the ``clk`` domain running, one ``clk`` period on the path to the ``clk`` side and two ``clk`` cycles in its synchronizer.
+
+``hresetn`` alone resets the AHB slave and its registers, ``EVENTS``, ``IRQ_ENABLE`` and the ``hclk`` side of the commit and status handshakes, and lowers ``ahb_irq``. An event of the ``clk`` domain that the ``hclk`` side has not taken by the last ``hclk`` edge before ``hresetn`` is asserted, including one raised during the reset, is shown in ``EVENTS`` after the reset. One taken at that edge or earlier is cleared with ``EVENTS``. It leaves the holding copy as it was, so a capture in flight is either wholly the committed values or does not happen. The ``clk`` domain goes on with the configuration it has. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises. Software must write every configuration register and commit without ``LOAD_HEAD`` before it changes anything.
 
 Pass-through
 ------------
@@ -466,7 +468,7 @@ Where requests meet
    * - payloads of two superblocks of a tile
      - allocated and written in superblock order
    * - ``rst_n`` and an outstanding commit
-     - the commit is taken after the reset when ``COMMIT_BUSY`` is 1 as ``STATUS.CLK_IN_RESET`` rises (see Resets)
+     - the commit is taken once after the reset when ``COMMIT_BUSY`` is 1 as ``STATUS.CLK_IN_RESET`` rises (see Resets)
    * - ``hresetn`` and an outstanding commit
      - the ``clk`` domain takes the committed values or nothing
 

@@ -339,8 +339,8 @@ Crossings
      - events
      - the same scheme, with a request and acknowledge of their own that only both resets together clear
    * - ``hclk``, ``clk``
-     - ``hresetn``
-     - two-flop synchronizer, used only by the ``clk`` side of the handshakes
+     - ``hresetn``, event flush
+     - two-flop synchronizers, used only by the ``clk`` side of the handshakes
    * - ``clk``, ``hclk``
      - ``rst_n`` state
      - two-flop synchronizer, ``STATUS.CLK_IN_RESET`` and the ``hclk`` side of the handshakes
@@ -350,11 +350,11 @@ Crossings
 
 Every synchronizer is the two-flop wrapper. Data that crosses beside a request is bounded by ``set_max_delay -ignore_clock_latency`` to one period of the receiving clock, with ``set_false_path -hold``, because the request reaches the receiving side no sooner than one period after the data.
 
-The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which only a commit loads and no reset clears, and raises the request. The ``clk`` side copies the holding copy into a pending copy when the request arrives and acknowledges at once. The wait states of a following AHB write then last only for the handshake, even while the sequencer is stalled in the middle of a tile. The pending copy is applied to the live configuration at the next tile boundary of the sequencer, except for the release pointer, which applies when the request arrives. A second commit before that boundary replaces the pending copy, and a ``LOAD_HEAD`` stays pending until it is applied. A capture is made only while neither side is in reset. After an ``hresetn`` alone the request is low and the holding copy unchanged, so a capture in flight either completes with the committed values or does not happen. ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge is seen to fall, and while it is 1 the ``hclk`` side raises the request again in every cycle in which it sees the ``clk`` domain in reset. The ``rst_n`` path to the synchronizer is held to one ``clk`` period, so an ``rst_n`` asserted before the acknowledge's fall is seen within three ``hclk`` cycles of it, whichever of the two arrives first, and the commit is taken again after the reset with ``COMMIT_BUSY`` held at 1. The request is cleared only by an acknowledge seen after two cycles of a running ``clk`` domain, because for one cycle after the release a late first stage can still show an acknowledge that the reset has cleared.
+The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which only a commit loads and no reset clears, and raises the request. The ``clk`` side copies the holding copy into a pending copy when the request arrives and acknowledges at once. The wait states of a following AHB write then last only for the handshake, even while the sequencer is stalled in the middle of a tile. The pending copy is applied to the live configuration at the next tile boundary of the sequencer, except for the release pointer, which applies when the request arrives. A second commit before that boundary replaces the pending copy, and a ``LOAD_HEAD`` stays pending until it is applied. A capture is made only while neither side is in reset. After an ``hresetn`` alone the request is low and the holding copy unchanged, so a capture in flight either completes with the committed values or does not happen. ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge is seen to fall. A commit that the ``hclk`` side still holds (its request, a settle cycle or a retake) when it sees the ``clk`` domain in reset is retaken. The request is held low while the domain is seen in reset and raised again once the domain has been seen running for two cycles, and a retake flag keeps ``COMMIT_BUSY`` at 1 in between. The ``rst_n`` path to the synchronizer is held to one ``clk`` period, so an ``rst_n`` asserted before the acknowledge's fall is seen within three ``hclk`` cycles of it, whichever of the two arrives first. The ``clk`` side leaves reset in a waiting state and captures only after it has seen the request low, so a request from before the reset that its synchronizer still shows is never taken, and the retake is taken exactly once. The request is cleared only by an acknowledge seen after two cycles of a running ``clk`` domain, because for one cycle after the release a late first stage can still show an acknowledge that the reset has cleared. ``hresetn`` clears the request, the settle cycles and the retake, so an ``rst_n`` after it retakes nothing, and a random power-up state of the ``clk`` side never starts a commit.
 
 The status path sends ``STATUS`` bits 1 to 4 and the pool pointer whenever one of them changes, and once more after either side leaves reset. The ``hclk`` side then holds current values again within 16 ``hclk`` cycles of ``hresetn`` rising. It takes the pool pointer only from a report of a configured ``clk`` domain, because an unconfigured domain reports its reset value.
 
-Events have a handshake of their own. The ``clk`` side gathers the units' event flops at every edge, also in reset, and sends what it has gathered whenever the handshake is idle. Its request and gathered events, and the ``hclk`` side's acknowledge, are cleared only while both resets are asserted, which they are together at power-up. Either reset alone therefore lets a report in flight complete, the ``hclk`` side takes no report during ``hresetn`` and keeps its acknowledge, and every event is reported exactly once. The status reports carry no events, so a report from before an ``rst_n`` never brings old status after it.
+Events have a handshake of their own. The units' event flops have no reset, so the condition standing as ``rst_n`` falls still sets them at the first edge in reset. The ``clk`` side gathers them at every edge, also in reset, and sends what it has gathered whenever the handshake is idle. Its request and gathered events are cleared only in its own reset and only while it sees ``hresetn`` asserted or the event flush set. The flush is an ``hclk`` flop that ``hresetn`` sets and that falls once the ``hclk`` side has seen the ``clk`` domain running for two cycles, so a ``clk`` domain whose clock starts after ``hresetn`` has been released still clears its handshake in its reset, with the resets released in either order. The ``hclk`` side takes no report while the flush is set. Its acknowledge has no reset and falls whenever the request is seen low, so it comes up clear before the first report can be taken. Either reset alone lets a report in flight complete, the ``hclk`` side keeps its acknowledge through ``hresetn``, and every event is reported exactly once. The flush stays set for two ``hclk`` cycles after ``hresetn`` is released, so an ``rst_n`` that falls within 8 ns of that release clears the events as both resets do (interface specification, "Resets"). The status reports carry no events, so a report from before an ``rst_n`` never brings old status after it.
 
 Resets
 ~~~~~~
@@ -794,8 +794,8 @@ Faults seen at the ports call for these changes, in both revisions:
 
 - ``HEAD`` read 0 after ``rst_n`` alone, because the allocator resets ``head_line`` with the ``clk`` domain and the first report after the reset carried that 0. Changed: the ``hclk`` side takes ``HEAD`` only from a report of a configured domain
 - a pool whose last line is line 2^34 - 1 stalled with lines free, because ``pool_end`` was 34 bits and wrapped to 0, so every run took the wrap. Changed: ``pool_end`` is 35 bits, as ``distance`` already was
-- a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. Changed: ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge's fall, the retake is made in every cycle in which the reset is seen while it is 1, and an acknowledge counts only after two cycles of a running domain (see Crossings)
-- events raised shortly before an ``rst_n`` were lost, because the events gathered since the last report and those of a report in flight were cleared by the ``clk`` domain's reset. Changed: events cross in a handshake of their own that only both resets together clear, and the status report no longer carries them (see Crossings)
+- a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. A short ``rst_n`` just after a capture could also have the commit taken twice, once from the old request that the ``clk`` side's synchronizer still showed after its reset and once by the retake. Changed: ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge's fall, a commit still held when the reset is seen is retaken with a new request after the reset, the ``clk`` side captures after its reset only a request that it has seen low, and an acknowledge counts only after two cycles of a running domain (see Crossings)
+- events raised shortly before an ``rst_n`` were lost, because the events gathered since the last report and those of a report in flight were cleared by the ``clk`` domain's reset, and a B transfer or protocol error in the cycle in which ``rst_n`` fell was lost because the units' event flops were reset. Changed: events cross in a handshake of their own that only both resets together clear, the event flops have no reset, and the status report no longer carries events. A flush flag from the ``hclk`` side clears the handshake after power-up for either order of release and a late clock, without a rule on the overlap of the resets (see Crossings)
 - the allocator's two compares of ``head`` with ``release`` and the drain pointer were written as ``x - head - 1``, which synthesis maps as a three-input sum without the Kogge-Stone carry tree. After the tree stage (``make cts`` of d35cb5d, 12 threads) ``alloc.head[2]`` to ``alloc.compare_release_direct[33]`` led the setup paths at -112.9 ps after the tree stage's repair, through 25 cells. Changed: both are written ``x + ~head``, the same value as one two-input adder.
 
 
