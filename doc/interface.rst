@@ -421,7 +421,7 @@ No port accepts a transfer while the logic behind it is in reset.
 
 ``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls once the gates have switched. The gates switch through the asynchronous path from the ``rst_n`` pin, so a fall of ``rst_n`` within about that path's delay plus the external delay before an edge can still let the source see a handshake at that edge. Such a transfer is dropped with the rest of the domain's state, like a tile or write held in the block, and the tile buffer and fabric recover it as for any other ``rst_n`` (see the integration notes). Every tile, payload and pending write held in the ``clk`` domain is dropped, including a transfer in a west port register and writes waiting in the AW and W slices, and the fabric must be reset with it. The ``clk`` domain leaves reset on the third rising ``clk`` edge after ``rst_n`` rises, with every port at once. ``axi_bready`` is 1 from that edge, so the first B transfer can take place at the fourth edge. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. An outstanding commit is taken exactly once after the ``clk`` domain leaves reset when ``COMMIT_BUSY`` is still 1 in the ``hclk`` cycle in which ``STATUS.CLK_IN_RESET`` rises and ``hresetn`` has not been asserted since the commit was written, which is so for every ``rst_n`` asserted before the acknowledge has been seen to fall (see Configuration). ``COMMIT_BUSY`` then stays 1 without a break until that take has been acknowledged, so a configuration write during the reset is held with wait states until then. An ``rst_n`` asserted later, in the last four ``hclk`` cycles of ``COMMIT_BUSY``, can find it at 0 when ``STATUS.CLK_IN_RESET`` rises, and the commit is then not taken again. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). The pass-through is not reset.
 
-When both resets are asserted together, the events of the ``clk`` domain that the ``hclk`` side has not taken are dropped. An ``rst_n`` that falls less than 8 ns after the ``hclk`` edge on which ``hresetn`` is released counts as both resets here, because the ``clk`` side learns of that release only through a synchronizer, so events raised before such an ``rst_n`` can be lost. The bound is made of two ``hclk`` cycles in which the ``hclk`` side sees the ``clk`` domain running, one ``clk`` period on the path to the ``clk`` side and two ``clk`` cycles in its synchronizer.
+When both resets are asserted together, with the ``clk`` domain counted as in reset until the third ``clk`` edge after ``rst_n`` rises, the events of the ``clk`` domain that the ``hclk`` side has not taken are dropped. An ``rst_n`` that falls less than 8 ns after the ``hclk`` edge on which ``hresetn`` is released counts as both resets here, because the ``clk`` side learns of that release only through a synchronizer, so events raised before such an ``rst_n`` can be lost. The bound is made of two ``hclk`` cycles in which the ``hclk`` side sees the ``clk`` domain running, one ``clk`` period on the path to the ``clk`` side and two ``clk`` cycles in its synchronizer.
 
 ``hresetn`` alone resets the AHB slave and its registers, ``EVENTS``, ``IRQ_ENABLE`` and the ``hclk`` side of the commit and status handshakes, and lowers ``ahb_irq``. An event of the ``clk`` domain that the ``hclk`` side has not taken by the last ``hclk`` edge before ``hresetn`` is asserted, including one raised during the reset, is shown in ``EVENTS`` after the reset. One taken at that edge or earlier is cleared with ``EVENTS``. It leaves the holding copy as it was, so a capture in flight is either wholly the committed values or does not happen. The ``clk`` domain goes on with the configuration it has. The slave takes a transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises. Software must write every configuration register and commit without ``LOAD_HEAD`` before it changes anything.
 
