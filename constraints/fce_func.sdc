@@ -77,10 +77,12 @@ set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$hclk_outside -max [expr {0.3 * $hclk_period}] [get_ports {scan_out[11]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[11]}]
 
-# rst_n is asynchronous. Its assertion clears the synchronizer and forces the
-# ready and valid outputs low without a clock edge, and its release is retimed
-# by the synchronizer's two stages, so every path from the pin is held to one
-# clk period and has no hold check.
+# rst_n is asynchronous. Its assertion clears the synchronizers on clk and
+# hclk and forces the ready and valid outputs low without a clock edge, and its
+# release is retimed by each synchronizer's two stages, so every path from the
+# pin is held to one clk period and has no hold check. The bound on the hclk
+# synchronizer's clear path is what lets the hclk side see the reset within one
+# clk period of the pin.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -76,5 +76,8 @@ set_max_delay [expr {0.3 * $hclk_period + $clk_period}] -ignore_clock_latency -f
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # clk to hclk. The same synchronizers and held status copy in this direction.
+# rst_n is a clk input here, and test_mode hands it past the hclk reset
+# synchronizer to the hclk flops, so these exceptions also cover its paths to
+# them and the removal check at that synchronizer's flops.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

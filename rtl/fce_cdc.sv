@@ -67,6 +67,23 @@ module fce_cdc
       .east_reset_n (east_reset_n)
   );
 
+  // The hclk side's own copy of rst_n, so that it sees the clk domain enter
+  // reset within the rst_n path's delay and not two hclk edges after reset_n.
+  // Its release is still read from reset_n through hclk_sync, which comes
+  // later because the clk domain leaves reset on its third clk edge.
+  logic clk_reset_released;
+
+  fce_reset_sync #(
+      .INTERFACE_COPIES (1'b0)
+  ) hclk_reset_sync (
+      .clk          (hclk),
+      .rst_n        (rst_n),
+      .test_mode    (test_mode),
+      .reset_n      (clk_reset_released),
+      .west_reset_n (),
+      .east_reset_n ()
+  );
+
   // hclk side: holding copy of the commit
   config_t               held_config;
   logic [LINE_WIDTH-1:0] held_head;
@@ -105,26 +122,28 @@ module fce_cdc
                  clk_running_synced})
   );
 
+  // either view of the clk domain's reset
+  logic clk_running;
+  logic event_flush;
+
+  assign clk_running = clk_running_synced && clk_reset_released;
+
   // hclk side: commit request
-  logic       commit_request;
-  logic       clk_running_last;
-  logic [3:0] commit_settle;
-  logic       commit_retake;
-  logic       commit_outstanding;
+  logic commit_request;
+  logic clk_running_last;
+  logic commit_retake;
+  logic commit_outstanding;
 
-  // COMMIT_BUSY holds for four cycles after the acknowledge is seen to fall. An
-  // rst_n asserted before that fall is seen within three cycles of it, whichever
-  // of the two arrives first, so the commit is retaken without a gap in COMMIT_BUSY.
   always_ff @(posedge hclk)
-    if (!hresetn) begin
+    if (!hresetn)
       clk_running_last <= 1'b0;
-      commit_settle <= '0;
-    end else begin
-      clk_running_last <= clk_running_synced;
-      commit_settle <= {commit_settle[2:0], commit_acknowledge_synced};
-    end
+    else
+      clk_running_last <= clk_running;
 
-  assign commit_outstanding = commit || commit_request || commit_retake || |commit_settle;
+  // An acknowledge before the clk domain is first seen running after hresetn
+  // is its power-up state and no commit.
+  assign commit_outstanding = commit || commit_request || commit_retake
+                            || (commit_active_synced || commit_acknowledge_synced) && !event_flush;
 
   // A commit outstanding while the clk domain is seen in reset is retaken with a
   // new request after two cycles of a running domain. The request stays low in
@@ -133,34 +152,36 @@ module fce_cdc
   always_ff @(posedge hclk)
     if (!hresetn)
       commit_retake <= 1'b0;
-    else if (!clk_running_synced)
+    else if (!clk_running)
       commit_retake <= commit_outstanding;
     else if (clk_running_last)
       commit_retake <= 1'b0;
 
-  // An acknowledge counts only after two cycles of a running domain, because the
-  // first stage can still hold an acknowledge that the reset has already cleared.
+  // The request reads only the synchronized view of the reset. rst_n reaches
+  // the retake without a synchronizer, so at one edge the retake can see the
+  // reset and the request not, or the other way round, and the request then
+  // stays until the retake has taken it. An acknowledge counts only after two
+  // cycles of a running domain, because the first stage can still hold an
+  // acknowledge that the reset has already cleared.
   always_ff @(posedge hclk)
-    if (!hresetn || !clk_running_synced)
+    if (!hresetn)
       commit_request <= 1'b0;
-    else if (commit || (commit_retake && clk_running_last))
+    else if (commit_retake)
+      commit_request <= clk_running_synced && clk_running_last;
+    else if (commit && clk_running_synced)
       commit_request <= 1'b1;
     else if (commit_acknowledge_synced && clk_running_last)
       commit_request <= 1'b0;
 
-  assign commit_busy = commit_request | commit_retake | commit_active_synced | commit_acknowledge_synced
-                     | |commit_settle;
+  assign commit_busy = commit_request | commit_retake | commit_active_synced | commit_acknowledge_synced;
 
-  // hclk side: event flush
-  logic event_flush;
-
-  // Raised by hresetn and held until the clk domain is seen running, so that a clk
-  // domain whose clock started after hresetn still clears its event handshake
-  // during its own reset.
+  // The event flush is raised by hresetn and held until the clk domain is seen
+  // running, so that a clk domain whose clock started after hresetn still
+  // clears its event handshake during its own reset.
   always_ff @(posedge hclk)
     if (!hresetn)
       event_flush <= 1'b1;
-    else if (clk_running_synced && clk_running_last)
+    else if (clk_running && clk_running_last)
       event_flush <= 1'b0;
 
   // clk side: view of the hclk side
@@ -327,9 +348,9 @@ module fce_cdc
   logic capture;
   logic event_capture;
 
-  assign capture = status_request_synced && !status_acknowledge && clk_running_synced;
+  assign capture = status_request_synced && !status_acknowledge && clk_running;
   assign event_capture = event_request_synced && !event_acknowledge && hresetn && !event_flush;
-  assign status_clk_in_reset = !clk_running_synced;
+  assign status_clk_in_reset = !clk_running;
 
   // No reset, so a report taken before hresetn is not taken again. A power-up
   // value clears once the request is seen low, and no report is taken before.
@@ -355,7 +376,7 @@ module fce_cdc
         status_acknowledge <= 1'b0;
 
       // while the clk domain is in reset its status is its reset state
-      if (!clk_running_synced) begin
+      if (!clk_running) begin
         status_unconfigured <= 1'b1;
         status_halted <= 1'b0;
         status_pool_stall <= 1'b0;
@@ -371,7 +392,7 @@ module fce_cdc
       if (capture && !held_unconfigured)
         status_head <= held_head_line;
 
-      event_set <= {!clk_running_synced, event_capture ? held_events : 4'd0};
+      event_set <= {!clk_running, event_capture ? held_events : 4'd0};
     end
 
 endmodule

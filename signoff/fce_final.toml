@@ -78,12 +78,19 @@ module = "fce_reset_sync"
 text = ["test_mode ? rst_n : core_stage", "test_mode ? rst_n : west_stage", "test_mode ? rst_n : east_stage"]
 reason = "test_mode is 1 only in scan, which the functional bench never enters. The scan shift simulation runs the netlist with it at 1, so that rst_n reaches the clk flops directly."
 
-# rst_n into the clk domain
+# rst_n in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode hands rst_n past both reset synchronizers in scan, so that the flops behind them stay controllable, and rst_n then reaches the hclk side's view of the clk domain's reset without a synchronizer. The tester holds rst_n steady while the chains shift"
+
+# rst_n into the clk domain and the hclk side
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted and released asynchronously and reaches only the flops of cdc.reset_sync: the two synchronizer stages and the three copies behind them, whose outputs are the clk domain's synchronous reset and the inputs of the west and east reset gates"
+reason = "rst_n is asserted and released asynchronously and reaches only the flops of cdc.reset_sync and cdc.hclk_reset_sync. In cdc.reset_sync these are the two synchronizer stages and the three copies behind them, whose outputs are the clk domain's synchronous reset and the inputs of the west and east reset gates. cdc.hclk_reset_sync has two stages and one copy on hclk, which tell the hclk side that the clk domain is in reset as soon as rst_n falls"
 
 # hclk to clk
 [[crossing]]
