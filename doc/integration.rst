@@ -126,7 +126,7 @@ Both clocks are asynchronous to each other, and all registers use the rising edg
 ``rst_n``
 ~~~~~~~~~
 
-``rst_n`` resets the ``clk`` domain and is also the ARESETn of the AXI write port, so the L2 fabric's port must be reset with it. The block accepts an asynchronous assertion and release. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). Its assertion clears a two-flop synchronizer and the three reset copies behind it, and the copies force ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once through the gate after each output's register. Because the fabric shares the signal, the parent must still release it on a rising ``clk`` edge, as AXI requires of ARESETn. The release passes the synchronizer, and all three copies rise together.
+``rst_n`` resets the ``clk`` domain and is also the ARESETn of the AXI write port, so the L2 fabric's port must be reset with it. The block accepts an asynchronous assertion and release. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). Its assertion clears a two-flop synchronizer and the three reset copies behind it, and a second synchronizer on ``hclk`` through which the AHB side sees the ``clk`` domain's reset at once. The copies force ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once through the gate after each output's register. Because the fabric shares the signal, the parent must still release it on a rising ``clk`` edge, as AXI requires of ARESETn. The release passes the synchronizer, and all three copies rise together.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Scan and test
      - 1, every clock gate open through its test enable
    * - ``test_mode``
      - 0
-     - 1, ``rst_n`` reaches the ``clk`` flops without the synchronizer
+     - 1, ``rst_n`` reaches the ``clk`` flops and the ``hclk`` side's view of their reset without the synchronizers
    * - ``scan_in[10:0]``, ``scan_out[10:0]``
      - inputs unused, outputs follow the last flop of each chain
      - chains 0 to 10, shifted on ``clk``
@@ -270,7 +270,7 @@ Scan and test
      - input unused, output follows the last flop of the chain
      - chain 11, shifted on ``hclk``
 
-Both clocks run at 10 ns in ``shift``. Each chain holds flops of one clock only and needs no lockup latch. The two synchronizer flops of ``rst_n`` and the three reset copies stay out of the chains. Run Y has 11 ``clk`` chains of 1,651 to 1,652 flops and one ``hclk`` chain of 1,175. The longest chain takes 1,652 shift cycles, 16.52 us at 100 MHz. A chain may invert between its input and output, because the kit's scan flop has only an inverted output. ``make scan-sim SCAN_DB=build/fce/6_final.odb``, which ``make signoff`` runs, traces the chains of the final database and lists each chain's clock, length and inversion in ``build/fce/sim/scan_chains.txt``. The netlist gives the order of the flops. The constraints time only the ``func`` and ``shift`` modes, and a capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not among them.
+Both clocks run at 10 ns in ``shift``. Each chain holds flops of one clock only and needs no lockup latch. The eight flops of the two ``rst_n`` synchronizers, five on ``clk`` with the three reset copies and three on ``hclk``, stay out of the chains. Run Y has 11 ``clk`` chains of 1,651 to 1,652 flops and one ``hclk`` chain of 1,175. The longest chain takes 1,652 shift cycles, 16.52 us at 100 MHz. A chain may invert between its input and output, because the kit's scan flop has only an inverted output. ``make scan-sim SCAN_DB=build/fce/6_final.odb``, which ``make signoff`` runs, traces the chains of the final database and lists each chain's clock, length and inversion in ``build/fce/sim/scan_chains.txt``. The netlist gives the order of the flops. The constraints time only the ``func`` and ``shift`` modes, and a capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not among them.
 
 Hand-off views
 --------------
@@ -337,7 +337,7 @@ Header lines must lie outside the pool, which the block does not check.
 Commits
 ~~~~~~~
 
-A write to a configuration register or to ``COMMIT`` while a commit is outstanding is held with AHB wait states until ``COMMIT_BUSY`` falls, four ``hclk`` cycles after the acknowledge. A commit still outstanding when ``STATUS.CLK_IN_RESET`` rises stays outstanding through the reset and is taken after it, and such a write would hold the AHB bus for as long as the reset lasts. Software therefore reads ``COMMIT`` (or ``STATUS.COMMIT_BUSY``) until it is 0 before each configuration write, and does not write ``COMMIT`` while ``STATUS.CLK_IN_RESET`` is 1.
+A write to a configuration register or to ``COMMIT`` while a commit is outstanding is held with AHB wait states until ``COMMIT_BUSY`` falls, after the acknowledge. A commit still outstanding when ``rst_n`` falls stays outstanding through the reset and is taken after it, and such a write would hold the AHB bus for as long as the reset lasts. Software therefore reads ``COMMIT`` (or ``STATUS.COMMIT_BUSY``) until it is 0 before each configuration write, and does not write ``COMMIT`` while ``STATUS.CLK_IN_RESET`` is 1.
 
 ``LOAD_HEAD`` loads the allocator's pool pointer from ``POOL_HEAD``. A commit without it leaves the pool pointer running, which is the normal case during traffic.
 

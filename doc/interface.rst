@@ -408,7 +408,7 @@ The registers from 0x00 to 0x9F are the configuration registers. Every register 
 Configuration
 -------------
 
-Software writes the configuration registers and then writes ``COMMIT`` with bit 0 set. The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which no reset clears, and raises a request to the ``clk`` domain, which acknowledges it. ``COMMIT_BUSY`` is 1 from the commit write until four ``hclk`` cycles after the acknowledge has been seen to fall. While it is 1, a write to a configuration register or to ``COMMIT`` is held with wait states until it falls, so that a capture is never half old and half new.
+Software writes the configuration registers and then writes ``COMMIT`` with bit 0 set. The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which no reset clears, and raises a request to the ``clk`` domain, which acknowledges it. ``COMMIT_BUSY`` is 1 from the commit write until the acknowledge has been seen to fall. While it is 1, a write to a configuration register or to ``COMMIT`` is held with wait states until it falls, so that a capture is never half old and half new.
 
 On the request the ``clk`` domain copies the holding copy into a pending copy of its own, takes ``release`` at once, also in the middle of a tile, and acknowledges. It applies the pending surface descriptors, ``pool_base`` and ``pool_size`` at the next tile boundary of the tile sequencer, and with ``LOAD_HEAD`` it loads ``head`` from the pool pointer register at the same time. A commit that arrives before that boundary replaces the pending values, and a ``LOAD_HEAD`` stays pending until it is applied. A commit without ``LOAD_HEAD`` leaves ``head`` where the allocator has it. Tiles that have entered the sequencer keep the configuration that they took. Because the acknowledge never waits for a tile boundary, a commit that only advances ``release`` always completes, also while a tile waits for pool lines. ``LOAD_HEAD`` written without ``COMMIT`` has no effect.
 
@@ -419,7 +419,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset.
 
-``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls once the gates have switched. The gates switch through the asynchronous path from the ``rst_n`` pin, so a fall of ``rst_n`` within about that path's delay plus the external delay before an edge can still let the source see a handshake at that edge. Such a transfer is dropped with the rest of the domain's state, like a tile or write held in the block, and the tile buffer and fabric recover it as for any other ``rst_n`` (see the integration notes). Every tile, payload and pending write held in the ``clk`` domain is dropped, including a transfer in a west port register and writes waiting in the AW and W slices, and the fabric must be reset with it. The ``clk`` domain leaves reset on the third rising ``clk`` edge after ``rst_n`` rises, with every port at once. ``axi_bready`` is 1 from that edge, so the first B transfer can take place at the fourth edge. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. An outstanding commit is taken exactly once after the ``clk`` domain leaves reset when ``COMMIT_BUSY`` is still 1 in the ``hclk`` cycle in which ``STATUS.CLK_IN_RESET`` rises and ``hresetn`` has not been asserted since the commit was written, which is so for every ``rst_n`` asserted before the acknowledge has been seen to fall (see Configuration). ``COMMIT_BUSY`` then stays 1 without a break until that take has been acknowledged, so a configuration write during the reset is held with wait states until then. An ``rst_n`` asserted later, in the last four ``hclk`` cycles of ``COMMIT_BUSY``, can find it at 0 when ``STATUS.CLK_IN_RESET`` rises, and the commit is then not taken again. The ``hclk`` side sees ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). The pass-through is not reset.
+``rst_n`` alone resets the ``clk`` domain. Its assertion sets ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` to 0 at once, without a clock edge, so no transfer completes on the edge after ``rst_n`` falls once the gates have switched. The gates switch through the asynchronous path from the ``rst_n`` pin, so a fall of ``rst_n`` within about that path's delay plus the external delay before an edge can still let the source see a handshake at that edge. Such a transfer is dropped with the rest of the domain's state, like a tile or write held in the block, and the tile buffer and fabric recover it as for any other ``rst_n`` (see the integration notes). Every tile, payload and pending write held in the ``clk`` domain is dropped, including a transfer in a west port register and writes waiting in the AW and W slices, and the fabric must be reset with it. The ``clk`` domain leaves reset on the third rising ``clk`` edge after ``rst_n`` rises, with every port at once. ``axi_bready`` is 1 from that edge, so the first B transfer can take place at the fourth edge. It is then unconfigured: ``tb_ready`` and ``cmp_ready`` stay 0 until a commit with ``LOAD_HEAD`` is taken. The ``hclk`` side sees the ``clk`` domain in reset from the first ``hclk`` edge that follows the fall of ``rst_n`` by more than the ``rst_n`` path's delay, which is at most one ``clk`` period, and out of reset from the second or third ``hclk`` edge after the domain has left it. It shows this in ``STATUS.CLK_IN_RESET`` and ``EVENTS.CLK_RESET``. A commit that ``COMMIT_BUSY`` shows as outstanding when ``rst_n`` falls is taken exactly once after the ``clk`` domain leaves reset, unless ``hresetn`` has been asserted since the commit was written. ``COMMIT_BUSY`` then stays 1 without a break until that take has been acknowledged, so a configuration write during the reset is held with wait states until then. The one exception is a ``COMMIT_BUSY`` that falls at an ``hclk`` edge following the fall of ``rst_n`` by no more than that path's delay. The ``clk`` domain has then acknowledged the commit, and it is not taken again. ``rst_n`` must stay low for at least 2.5 ns (one ``hclk`` period). The pass-through is not reset.
 
 When both resets are asserted together, with the ``clk`` domain counted as in reset until the third ``clk`` edge after ``rst_n`` rises, the events of the ``clk`` domain that the ``hclk`` side has not taken are dropped. An ``rst_n`` that falls less than 8 ns after the ``hclk`` edge on which ``hresetn`` is released counts as both resets here, because the ``clk`` side learns of that release only through a synchronizer, so events raised before such an ``rst_n`` can be lost. The bound is made of two ``hclk`` cycles in which the ``hclk`` side sees the ``clk`` domain running, one ``clk`` period on the path to the ``clk`` side and two ``clk`` cycles in its synchronizer.
 
@@ -468,7 +468,7 @@ Where requests meet
    * - payloads of two superblocks of a tile
      - allocated and written in superblock order
    * - ``rst_n`` and an outstanding commit
-     - the commit is taken once after the reset when ``COMMIT_BUSY`` is 1 as ``STATUS.CLK_IN_RESET`` rises (see Resets)
+     - the commit is taken once after the reset when ``COMMIT_BUSY`` is 1 as ``rst_n`` falls (see Resets)
    * - ``hresetn`` and an outstanding commit
      - the ``clk`` domain takes the committed values or nothing
 

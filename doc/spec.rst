@@ -347,10 +347,13 @@ Crossings
    * - outside, ``clk``
      - ``rst_n``
      - two-flop synchronizer with asynchronous assertion, followed by three copy flops (see Resets)
+   * - outside, ``hclk``
+     - ``rst_n``
+     - two-flop synchronizer with asynchronous assertion and one copy flop, for the assertion only
 
 Every synchronizer is the two-flop wrapper. Data that crosses beside a request is bounded by ``set_max_delay -ignore_clock_latency`` to one period of the receiving clock, with ``set_false_path -hold``, because the request reaches the receiving side no sooner than one period after the data.
 
-The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which only a commit loads and no reset clears, and raises the request. The ``clk`` side copies the holding copy into a pending copy when the request arrives and acknowledges at once. The wait states of a following AHB write then last only for the handshake, even while the sequencer is stalled in the middle of a tile. The pending copy is applied to the live configuration at the next tile boundary of the sequencer, except for the release pointer, which applies when the request arrives. A second commit before that boundary replaces the pending copy, and a ``LOAD_HEAD`` stays pending until it is applied. A capture is made only while neither side is in reset. After an ``hresetn`` alone the request is low and the holding copy unchanged, so a capture in flight either completes with the committed values or does not happen. ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge is seen to fall. A commit that the ``hclk`` side still holds (its request, a settle cycle or a retake) when it sees the ``clk`` domain in reset is retaken. The request is held low while the domain is seen in reset and raised again once the domain has been seen running for two cycles, and a retake flag keeps ``COMMIT_BUSY`` at 1 in between. The ``rst_n`` path to the synchronizer is held to one ``clk`` period, so an ``rst_n`` asserted before the acknowledge's fall is seen within three ``hclk`` cycles of it, whichever of the two arrives first. The ``clk`` side leaves reset in a waiting state and captures only after it has seen the request low, so a request from before the reset that its synchronizer still shows is never taken, and the retake is taken exactly once. The request is cleared only by an acknowledge seen after two cycles of a running ``clk`` domain, because for one cycle after the release a late first stage can still show an acknowledge that the reset has cleared. ``hresetn`` clears the request, the settle cycles and the retake, so an ``rst_n`` after it retakes nothing, and a random power-up state of the ``clk`` side never starts a commit.
+The commit copies the configuration registers into a holding copy in the ``hclk`` domain, which only a commit loads and no reset clears, and raises the request. The ``clk`` side copies the holding copy into a pending copy when the request arrives and acknowledges at once. The wait states of a following AHB write then last only for the handshake, even while the sequencer is stalled in the middle of a tile. The pending copy is applied to the live configuration at the next tile boundary of the sequencer, except for the release pointer, which applies when the request arrives. A second commit before that boundary replaces the pending copy, and a ``LOAD_HEAD`` stays pending until it is applied. A capture is made only while neither side is in reset. After an ``hresetn`` alone the request is low and the holding copy unchanged, so a capture in flight either completes with the committed values or does not happen. The ``hclk`` side counts the ``clk`` domain as in reset while either of two views says so. One is the domain's reset copy through the two-flop synchronizer, which alone decides when the domain has left reset, since that copy rises on the third ``clk`` edge after ``rst_n`` rises. The other is an ``hclk`` reset synchronizer of its own, which ``rst_n`` clears asynchronously, so its assertion is seen at the first ``hclk`` edge after the ``rst_n`` path's delay, which the constraints hold to one ``clk`` period. A commit that ``COMMIT_BUSY`` shows (its request, the synchronized acknowledge or a retake) when the ``hclk`` side sees the domain in reset is retaken, so ``COMMIT_BUSY`` cannot fall at an edge that follows the fall of ``rst_n`` by more than that delay. The retake flag keeps ``COMMIT_BUSY`` at 1 through the reset. While it is set, the request is held low until the domain has been seen running for two cycles, and is then raised once. The request follows only the synchronized view, because ``rst_n`` reaches the flag and the request without a synchronizer and either can see it one edge before the other. The ``clk`` side leaves reset in a waiting state and captures only after it has seen the request low, so a request from before the reset that its synchronizer still shows is never taken, and the retake is taken exactly once. The request is cleared only by an acknowledge seen after two cycles of a running ``clk`` domain, because for one cycle after the release a late first stage can still show an acknowledge that the reset has cleared. ``hresetn`` clears the request and the retake, and an acknowledge counts toward a retake only once the event flush has fallen, so an ``rst_n`` after it retakes nothing, and a random power-up state of the ``clk`` side never starts a commit.
 
 The status path sends ``STATUS`` bits 1 to 4 and the pool pointer whenever one of them changes, and once more after either side leaves reset. The ``hclk`` side then holds current values again within 16 ``hclk`` cycles of ``hresetn`` rising. It takes the pool pointer only from a report of a configured ``clk`` domain, because an unconfigured domain reports its reset value.
 
@@ -359,7 +362,7 @@ Events have a handshake of their own. The units' event flops have no reset, so t
 Resets
 ~~~~~~
 
-``rst_n`` passes the two-flop synchronizer, whose output feeds three copy flops: one for the block's logic, one for the west reset gates and one for the east reset gates. All five flops are cleared asynchronously by ``rst_n`` and stay out of the scan chains. Every copy has three stages from ``rst_n`` and samples the same resolved second stage, so all three fall as soon as ``rst_n`` falls and rise together on the third ``clk`` edge after ``rst_n`` rises. Copies fed straight from ``rst_n`` could each resolve its release in a different cycle. The logic's copy is the synchronous reset of the other ``clk`` flops, which lets any functional flop become a scan flop.
+``rst_n`` passes the two-flop synchronizer, whose output feeds three copy flops: one for the block's logic, one for the west reset gates and one for the east reset gates. All five flops are cleared asynchronously by ``rst_n`` and stay out of the scan chains. Every copy has three stages from ``rst_n`` and samples the same resolved second stage, so all three fall as soon as ``rst_n`` falls and rise together on the third ``clk`` edge after ``rst_n`` rises. Copies fed straight from ``rst_n`` could each resolve its release in a different cycle. The logic's copy is the synchronous reset of the other ``clk`` flops, which lets any functional flop become a scan flop. The same wrapper on ``hclk``, with the copy for the logic only, gives the ``hclk`` side its view of the ``clk`` domain's reset (see Crossings). Its three flops are cleared by ``rst_n`` in the same way and stay out of the scan chains, and ``test_mode`` hands ``rst_n`` past them as it does on ``clk``.
 
 ``tb_ready``, ``cmp_ready``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` each pass one AND gate after their register, whose other input is the copy of their own interface. A ready or valid taken straight from its register would still be 1 in the cycle in which ``rst_n`` falls, and a transfer at the next edge would be lost in the domain's reset (design review, row R4-2). With the gate no transfer completes on the edge after ``rst_n`` falls. The west and east copies drive only their gates, so each is placed beside its interface, and the gate's reset input comes from a flop a few microns away instead of from the reset tree of the whole domain (``axi_bready`` is the east copy itself). ``hresetn`` is released on an ``hclk`` edge by its source and is used directly as the synchronous reset of the AHB slave. The slave therefore leaves reset on the same edge as its master and takes a transfer in the first cycle. ``fce_passthru`` has no reset. The behaviour seen at the ports after each reset alone is given in the interface specification, section "Resets".
 
@@ -709,7 +712,7 @@ Registers keep their placed locations through the tree stage, and clock cells ke
 Scan
 ----
 
-The flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock. The ``hclk`` flops take as many chains as their share of all flops gives, rounded, and at least one. The ``clk`` flops share the rest, balanced so that the longest ``clk`` chain is at most 5% longer than the shortest. Chains are stitched by placement after global placement, in a snake over rows of the core ordered by position alone. A link between two gated subtrees meets their difference in clock arrival, which run E's chains met on 9,140 of 19,068 links. Keeping each clock gate's flops together (run F) cut those links to 98 but saved only 5% of the hold buffers, and its longer links cost about 10,000 global-route overflows, so placement keeps the order by position. After the clock tree and before hold repair, the clock tree stage puts each chain's flops in the order of their clock leaf (the cell driving the flop's clock pin): each chain keeps its flops, its first and last flop and its port wiring, the l2rtn stage registers stay in bit order, leaves follow a snake of 10 um bands and each leaf's flops follow by nearest neighbour. On run N's placement this cut the links between two leaves from 13,224 to 2,538, the hold endpoints that repair found from 8,157 to 3,677, and the hold buffers on scan inputs from 3,088 to 848 (probe R, ``runs/run_n.rst``). The two ``rst_n`` synchronizer flops and the three reset copies behind them stay out of the chains, since the kit's scan flop has no asynchronous clear, and no chain ends on the first stage of a synchronizer. Chains may invert, because the kit's scan flop has only an inverted output, and the scan shift simulation accounts for it.
+The flops form 12 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock. The ``hclk`` flops take as many chains as their share of all flops gives, rounded, and at least one. The ``clk`` flops share the rest, balanced so that the longest ``clk`` chain is at most 5% longer than the shortest. Chains are stitched by placement after global placement, in a snake over rows of the core ordered by position alone. A link between two gated subtrees meets their difference in clock arrival, which run E's chains met on 9,140 of 19,068 links. Keeping each clock gate's flops together (run F) cut those links to 98 but saved only 5% of the hold buffers, and its longer links cost about 10,000 global-route overflows, so placement keeps the order by position. After the clock tree and before hold repair, the clock tree stage puts each chain's flops in the order of their clock leaf (the cell driving the flop's clock pin): each chain keeps its flops, its first and last flop and its port wiring, the l2rtn stage registers stay in bit order, leaves follow a snake of 10 um bands and each leaf's flops follow by nearest neighbour. On run N's placement this cut the links between two leaves from 13,224 to 2,538, the hold endpoints that repair found from 8,157 to 3,677, and the hold buffers on scan inputs from 3,088 to 848 (probe R, ``runs/run_n.rst``). The flops of both ``rst_n`` synchronizers, the three reset copies included, stay out of the chains, since the kit's scan flop has no asynchronous clear, and no chain ends on the first stage of a synchronizer. Chains may invert, because the kit's scan flop has only an inverted output, and the scan shift simulation accounts for it.
 
 The flop counts below are planning estimates, which the first scan insertion replaces.
 
@@ -794,7 +797,7 @@ Faults seen at the ports call for these changes, in both revisions:
 
 - ``HEAD`` read 0 after ``rst_n`` alone, because the allocator resets ``head_line`` with the ``clk`` domain and the first report after the reset carried that 0. Changed: the ``hclk`` side takes ``HEAD`` only from a report of a configured domain
 - a pool whose last line is line 2^34 - 1 stalled with lines free, because ``pool_end`` was 34 bits and wrapped to 0, so every run took the wrap. Changed: ``pool_end`` is 35 bits, as ``distance`` already was
-- a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. A short ``rst_n`` just after a capture could also have the commit taken twice, once from the old request that the ``clk`` side's synchronizer still showed after its reset and once by the retake. Changed: ``COMMIT_BUSY`` holds for four ``hclk`` cycles after the acknowledge's fall, a commit still held when the reset is seen is retaken with a new request after the reset, the ``clk`` side captures after its reset only a request that it has seen low, and an acknowledge counts only after two cycles of a running domain (see Crossings)
+- a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. A short ``rst_n`` just after a capture could also have the commit taken twice, once from the old request that the ``clk`` side's synchronizer still showed after its reset and once by the retake. An ``rst_n`` in the last two ``hclk`` cycles before ``COMMIT_BUSY`` fell still reached the ``hclk`` side only through the synchronizer of the domain's reset copy, so it was seen after that fall, although ``COMMIT_BUSY`` had read 1 when ``rst_n`` fell. Changed: the ``hclk`` side also sees the reset through an ``hclk`` synchronizer that ``rst_n`` clears at once, a commit that ``COMMIT_BUSY`` still shows when the reset is seen is retaken with a new request after the reset, the ``clk`` side captures after its reset only a request that it has seen low, and an acknowledge counts only after two cycles of a running domain (see Crossings)
 - events raised shortly before an ``rst_n`` were lost, because the events gathered since the last report and those of a report in flight were cleared by the ``clk`` domain's reset, and a B transfer or protocol error in the cycle in which ``rst_n`` fell was lost because the units' event flops were reset. Changed: events cross in a handshake of their own that only both resets together clear, the event flops have no reset, and the status report no longer carries events. A flush flag from the ``hclk`` side clears the handshake after power-up for either order of release and a late clock, without a rule on the overlap of the resets (see Crossings)
 - the allocator's two compares of ``head`` with ``release`` and the drain pointer were written as ``x - head - 1``, which synthesis maps as a three-input sum without the Kogge-Stone carry tree. After the tree stage (``make cts`` of d35cb5d, 12 threads) ``alloc.head[2]`` to ``alloc.compare_release_direct[33]`` led the setup paths at -112.9 ps after the tree stage's repair, through 25 cells. Changed: both are written ``x + ~head``, the same value as one two-input adder.
 
