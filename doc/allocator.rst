@@ -141,7 +141,9 @@ A header line is written when its tile is the oldest whose header line has not b
 
 Slots pass HS in ring order, and ``peek`` only runs ahead of ``send`` by the tiles in HL to HD, so header lines reach the request queue, and WL, in tile order.
 
-A fully cleared tile needs no payload and is always granted without a slot, into the bypass queue, and writes no header cache or owner record bank. Its entry keeps ``alloc`` as GR saw it, the ring position of the first slot tile younger than it, so the positions along the queue never decrease. HS takes the entry once the ring's ``peek`` has reached that position, which is when every older slot tile has been taken, and a flush returns both ``peek`` pointers to their ``send`` pointers, so header lines of both kinds reach the request queue in tile order. The position of the entry at ``peek`` is kept in a register that moves with the pointer, so HS compares two registers. The header line lookup goes whenever the slot at ``peek`` is before ``sent`` and does not wait for that choice. A lookup that HS then passes over reads a bank that nothing else wanted. A bypass entry leaves the queue when the W channel has fetched its header data. Its header fields other than color, format and ``sample_uniform`` are constant for a fully cleared tile and are not stored.
+A fully cleared tile needs no payload and is always granted without a slot, into the bypass queue, and writes no header cache or owner record bank. Its entry keeps ``alloc`` as GR saw it, the ring position of the first slot tile younger than it, so the positions along the queue never decrease. HS takes the entry once the ring's ``peek`` has reached that position, which is when every older slot tile has been taken, and a flush returns both ``peek`` pointers to their ``send`` pointers, so header lines of both kinds reach the request queue in tile order. The position of the entry at ``peek`` is kept in a register that moves with the pointer, so HS compares two registers. The header line lookup goes whenever the slot at ``peek`` is before ``sent`` and does not wait for that choice. A lookup that HS then passes over reads a bank that nothing else wanted. A bypass entry leaves the queue when the W channel has fetched its header data.
+
+An entry holds the tile's surface number, ``sample_uniform``, header line and ring position, 46 bits. The other header fields of a fully cleared tile are constant, and its format and color are those of its surface descriptor. The head register that feeds the W channel takes them from the allocator's copy of the applied descriptors as it loads, through a four-way select ahead of the register. This is sound because software changes a descriptor in use only while ``STATUS.IDLE`` is 1, when the queue is empty, and a tile sent after the commit write enters the sequencer only once the commit has been applied. The commit request rises at the ``hclk`` edge that ends the write, and the pending copy holds the sequencer's entry from the fourth ``clk`` edge after it (the fifth when the synchronizer's first stage resolves late). A tile transferred at the first ``clk`` edge after the write can enter no earlier than the sixth, five edges later, because the tile queue's port register, memory and head each take their own edges. A change to that path or to the commit's synchronizer must keep this order.
 
 Header cache and owner records
 ------------------------------

@@ -273,6 +273,7 @@ module fce #(
       .release_line       (release_line),
       .head_load          (head_load),
       .head_value         (head_value),
+      .surface            (active_config.surface),
       .pool_stall         (pool_stall),
       .event_pool_empty   (event_pool_empty),
       .event_axi_error    (event_axi_error),

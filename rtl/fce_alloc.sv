@@ -20,6 +20,10 @@ module fce_alloc
     input  logic [LINE_WIDTH-1:0]  release_line,
     input  logic                   head_load,
     input  logic [LINE_WIDTH-1:0]  head_value,
+    // header_base goes unused, because header lines come with the superblock
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  surface_t [3:0]         surface,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // status
     output logic                   pool_stall,
@@ -135,6 +139,7 @@ module fce_alloc
   logic [3:0]  queue_grant;
   logic [3:0]  queue_count;
   logic        queue_cleared [QUEUE_DEPTH];
+  logic [1:0]  queue_surface [QUEUE_DEPTH];
   logic        queue_last [QUEUE_DEPTH];
   logic [1:0]  queue_index [QUEUE_DEPTH];
   logic [5:0]  queue_lines [QUEUE_DEPTH];
@@ -156,6 +161,7 @@ module fce_alloc
   always_ff @(posedge clk)
     if (queue_push) begin
       queue_cleared[queue_write[2:0]] <= sb.tile_cleared;
+      queue_surface[queue_write[2:0]] <= sb.surface;
       queue_last[queue_write[2:0]] <= sb.last;
       queue_index[queue_write[2:0]] <= sb.index;
       queue_lines[queue_write[2:0]] <= sb.lines;
@@ -219,6 +225,7 @@ module fce_alloc
 
   logic       grant_valid;
   line_t      grant_header_line;
+  logic [1:0] grant_surface;
   logic [93:0] grant_fields;
   place_t     grant_place;
   logic       grant_cleared;
@@ -419,6 +426,7 @@ module fce_alloc
     grant_fields <= queue_fields[reduce_pointer];
     grant_place <= prepare(reduce_pointer, queue_lines[reduce_pointer]);
     grant_cleared <= queue_cleared[reduce_pointer];
+    grant_surface <= queue_surface[reduce_pointer];
     grant_last <= queue_last[reduce_pointer];
     grant_index <= queue_index[reduce_pointer];
     grant_lines <= queue_lines[reduce_pointer];
@@ -681,50 +689,60 @@ module fce_alloc
     end
 
   // Bypass queue for fully cleared tiles. Each entry keeps the slot ring position that the next slot tile will
-  // take, so that HS can keep header lines in tile order, and only the header fields that a fully cleared tile
-  // can vary: color, sample_uniform and format.
+  // take, so that HS can keep header lines in tile order. Format and color are not stored: they are read from the
+  // applied descriptor of the entry's surface as the head register loads. A descriptor in use changes only while
+  // STATUS.IDLE is 1, and a tile accepted after the commit enters the sequencer after the change, so every entry
+  // finds the descriptor that it entered with.
   typedef logic [66:0] cleared_fields_t;
 
   logic [BYPASS_BITS:0] bypass_write;
   logic [BYPASS_BITS:0] bypass_peek;
   logic [BYPASS_BITS:0] bypass_send;
   logic [BYPASS_BITS:0] bypass_read;
-  cleared_fields_t bypass_queue_fields [BYPASS_DEPTH];
+  logic [1:0]      bypass_queue_surface [BYPASS_DEPTH];
+  logic            bypass_queue_uniform [BYPASS_DEPTH];
   line_t           bypass_queue_line [BYPASS_DEPTH];
   slot_pointer_t   bypass_queue_order [BYPASS_DEPTH];
-  cleared_fields_t bypass_push_fields;
   logic            bypass_push;
 
   assign bypass_push = grant && grant_bypass;
   assign bypass_count = bypass_write - bypass_read;
-  assign bypass_push_fields = {grant_fields[93:30], grant_fields[24:22]};
 
   // The head entry's fields stand in a register of their own, so that the
   // write channel's header data waits on no read pointer and no select (run
   // N's worst setup path ran from bypass_read through the select to the AXI
   // write data). The register holds the entry at bypass_read: a pop loads the
-  // next entry, or the pushed fields when the pushed entry becomes the head.
+  // next entry, or the pushed one when the pushed entry becomes the head.
   cleared_fields_t      bypass_head_fields;
   logic [BYPASS_BITS:0] bypass_read_plus_one;
+  logic                 bypass_head_load;
+  logic                 bypass_head_pushed;
+  logic [1:0]           bypass_head_surface;
+  logic                 bypass_head_uniform;
 
   assign bypass_read_plus_one = bypass_read + 1'b1;
 
   // lines_minus_one 0, all_cleared 1, cleared_mask all ones, reserved 0
   assign bypass_fields = {bypass_head_fields[66:3], 5'd0, bypass_head_fields[2:0], 16'hFFFF, 1'b1, 5'd0};
 
+  // head register source
+  assign bypass_head_pushed = bypass_pop ? bypass_write == bypass_read_plus_one : bypass_write == bypass_read;
+  assign bypass_head_load = bypass_pop || (bypass_push && bypass_write == bypass_read);
+  assign bypass_head_surface = bypass_push && bypass_head_pushed
+      ? grant_surface : bypass_queue_surface[bypass_read_plus_one[BYPASS_BITS-1:0]];
+  assign bypass_head_uniform = bypass_push && bypass_head_pushed
+      ? grant_fields[24] : bypass_queue_uniform[bypass_read_plus_one[BYPASS_BITS-1:0]];
+
   always_ff @(posedge clk)
-    if (bypass_pop) begin
-      if (bypass_push && bypass_write == bypass_read_plus_one)
-        bypass_head_fields <= bypass_push_fields;
-      else
-        bypass_head_fields <= bypass_queue_fields[bypass_read_plus_one[BYPASS_BITS-1:0]];
-    end else if (bypass_push && bypass_write == bypass_read)
-      bypass_head_fields <= bypass_push_fields;
+    if (bypass_head_load)
+      bypass_head_fields <= {surface[bypass_head_surface].color, bypass_head_uniform,
+                             surface[bypass_head_surface].format};
 
   // the free entry is written in every cycle and counted only on a push, as in the run queue
   always_ff @(posedge clk)
     if (bypass_space) begin
-      bypass_queue_fields[bypass_write[BYPASS_BITS-1:0]] <= bypass_push_fields;
+      bypass_queue_surface[bypass_write[BYPASS_BITS-1:0]] <= grant_surface;
+      bypass_queue_uniform[bypass_write[BYPASS_BITS-1:0]] <= grant_fields[24];
       bypass_queue_line[bypass_write[BYPASS_BITS-1:0]] <= grant_header_line;
       bypass_queue_order[bypass_write[BYPASS_BITS-1:0]] <= alloc_pointer;
     end

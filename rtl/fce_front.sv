@@ -119,6 +119,7 @@ module fce_front
   logic [63:0]           chunk_pattern;
   logic                  record_push;
   logic                  record_tile_cleared;
+  logic [1:0]            record_surface;
   logic [3:0]            record_superblock_cleared;
   logic [63:0]           record_clear;
   logic [LINE_WIDTH-1:0] record_header_line;
@@ -166,6 +167,7 @@ module fce_front
       .chunk_pattern             (chunk_pattern),
       .record_push               (record_push),
       .record_tile_cleared       (record_tile_cleared),
+      .record_surface            (record_surface),
       .record_superblock_cleared (record_superblock_cleared),
       .record_clear              (record_clear),
       .record_header_line        (record_header_line),
@@ -221,6 +223,7 @@ module fce_front
       .chunk_pattern             (chunk_pattern),
       .record_push               (record_push),
       .record_tile_cleared       (record_tile_cleared),
+      .record_surface            (record_surface),
       .record_superblock_cleared (record_superblock_cleared),
       .record_clear              (record_clear),
       .record_header_line        (record_header_line),

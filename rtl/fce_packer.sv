@@ -19,6 +19,7 @@ module fce_packer
     // tile record from the sequencer
     input  logic                  record_push,
     input  logic                  record_tile_cleared,
+    input  logic [1:0]            record_surface,
     input  logic [3:0]            record_superblock_cleared,
     input  logic [63:0]           record_clear,
     input  logic [LINE_WIDTH-1:0] record_header_line,
@@ -427,6 +428,7 @@ module fce_packer
 
   // tile records
   logic                  tile_cleared [TILE_RECORDS];
+  logic [1:0]            tile_surface [TILE_RECORDS];
   logic [3:0]            tile_superblock_cleared [TILE_RECORDS];
   logic [63:0]           tile_clear [TILE_RECORDS];
   logic [LINE_WIDTH-1:0] tile_header_line [TILE_RECORDS];
@@ -444,6 +446,7 @@ module fce_packer
   always_ff @(posedge clk)
     if (tile_room) begin
       tile_cleared[tile_tail] <= record_tile_cleared;
+      tile_surface[tile_tail] <= record_surface;
       tile_superblock_cleared[tile_tail] <= record_superblock_cleared;
       tile_clear[tile_tail] <= record_clear;
       tile_header_line[tile_tail] <= record_header_line;
@@ -535,6 +538,7 @@ module fce_packer
     if (out_free) begin
       sb.tile_cleared <= emit_cleared_tile;
       sb.last <= emit_cleared_tile || out_index == 2'd3;
+      sb.surface <= tile_surface[tile_head];
       sb.index <= emit_cleared_tile ? 2'd0 : out_index;
       sb.lines <= header_lines;
       sb.ring_start <= emit_payload ? first_beat[7:0] : 8'd0;

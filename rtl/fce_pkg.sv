@@ -45,6 +45,7 @@ package fce_pkg;
   typedef struct packed {
     logic                  tile_cleared;
     logic                  last;
+    logic [1:0]            surface;
     logic [1:0]            index;
     logic [5:0]            lines;
     logic [7:0]            ring_start;

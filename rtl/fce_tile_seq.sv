@@ -48,6 +48,7 @@ module fce_tile_seq
     // tile record to the packer
     output logic                  record_push,
     output logic                  record_tile_cleared,
+    output logic [1:0]            record_surface,
     output logic [3:0]            record_superblock_cleared,
     output logic [63:0]           record_clear,
     output logic [LINE_WIDTH-1:0] record_header_line,
@@ -240,6 +241,7 @@ module fce_tile_seq
 
   assign unused_pool = ^{active_config.pool_base, active_config.pool_size};
 
+  assign record_surface = tile_surface;
   assign record_push = entry;
   assign record_tile_cleared = entry_cleared;
   assign record_superblock_cleared = tile_superblock_cleared;
