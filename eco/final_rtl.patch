@@ -1,5 +1,5 @@
 diff --git a/rtl/fce_front.sv b/rtl/fce_front.sv
-index 3c0d0e8..d06b7e6 100644
+index 7e67a3d..4dc7383 100644
 --- a/rtl/fce_front.sv
 +++ b/rtl/fce_front.sv
 @@ -49,8 +49,11 @@ module fce_front
@@ -82,7 +82,7 @@ index 3c0d0e8..d06b7e6 100644
    );
  
    // sequencer
-@@ -124,6 +133,7 @@ module fce_front
+@@ -125,6 +134,7 @@ module fce_front
    logic [LINE_WIDTH-1:0] record_header_line;
    logic [1:0]            record_format;
    logic [63:0]           record_color;
@@ -90,7 +90,7 @@ index 3c0d0e8..d06b7e6 100644
    logic                  packer_freeze;
    logic                  packer_pending_low;
    logic                  packer_padding;
-@@ -141,12 +151,14 @@ module fce_front
+@@ -142,12 +152,14 @@ module fce_front
        .tile_number               (tile_number),
        .tile_clear                (tile_clear),
        .tile_superblock_cleared   (tile_superblock_cleared),
@@ -105,7 +105,7 @@ index 3c0d0e8..d06b7e6 100644
        .beat_eop                  (beat_eop),
        .beat_take                 (beat_take),
        .payload_queue_empty       (payload_queue_empty),
-@@ -171,6 +183,7 @@ module fce_front
+@@ -173,6 +185,7 @@ module fce_front
        .record_header_line        (record_header_line),
        .record_format             (record_format),
        .record_color              (record_color),
@@ -113,7 +113,7 @@ index 3c0d0e8..d06b7e6 100644
        .packer_freeze             (packer_freeze),
        .packer_pending_low        (packer_pending_low),
        .packer_padding            (packer_padding),
-@@ -178,6 +191,7 @@ module fce_front
+@@ -180,6 +193,7 @@ module fce_front
        .packer_idle               (packer_idle),
        .tile_port_error           (tile_port_error),
        .beat_port_error           (beat_port_error),
@@ -121,7 +121,7 @@ index 3c0d0e8..d06b7e6 100644
        .halt                      (halt),
        .halted                    (halted),
        .event_protocol            (event_protocol),
-@@ -189,6 +203,7 @@ module fce_front
+@@ -191,6 +205,7 @@ module fce_front
    logic [63:0] header_color;
    logic [15:0] header_cleared_mask;
    logic        header_all_cleared;
@@ -129,7 +129,7 @@ index 3c0d0e8..d06b7e6 100644
    logic [5:0]  header_lines;
    header_t     header;
  
-@@ -201,6 +216,7 @@ module fce_front
+@@ -203,6 +218,7 @@ module fce_front
        .header_color        (header_color),
        .header_cleared_mask (header_cleared_mask),
        .header_all_cleared  (header_all_cleared),
@@ -137,7 +137,7 @@ index 3c0d0e8..d06b7e6 100644
        .header_lines        (header_lines),
        .header              (header)
    );
-@@ -226,6 +242,7 @@ module fce_front
+@@ -229,6 +245,7 @@ module fce_front
        .record_header_line        (record_header_line),
        .record_format             (record_format),
        .record_color              (record_color),
@@ -145,7 +145,7 @@ index 3c0d0e8..d06b7e6 100644
        .freeze                    (packer_freeze),
        .pending_low               (packer_pending_low),
        .padding                   (packer_padding),
-@@ -235,6 +252,7 @@ module fce_front
+@@ -238,6 +255,7 @@ module fce_front
        .header_color              (header_color),
        .header_cleared_mask       (header_cleared_mask),
        .header_all_cleared        (header_all_cleared),
@@ -154,10 +154,10 @@ index 3c0d0e8..d06b7e6 100644
        .header                    (header),
        .sb_valid                  (sb_valid),
 diff --git a/rtl/fce_packer.sv b/rtl/fce_packer.sv
-index a6084d0..eff0f80 100644
+index 55b3763..e055392 100644
 --- a/rtl/fce_packer.sv
 +++ b/rtl/fce_packer.sv
-@@ -24,6 +24,7 @@ module fce_packer
+@@ -25,6 +25,7 @@ module fce_packer
      input  logic [LINE_WIDTH-1:0] record_header_line,
      input  logic [1:0]            record_format,
      input  logic [63:0]           record_color,
@@ -165,7 +165,7 @@ index a6084d0..eff0f80 100644
  
      // state to the sequencer
      output logic                  freeze,
-@@ -37,6 +38,7 @@ module fce_packer
+@@ -38,6 +39,7 @@ module fce_packer
      output logic [63:0]           header_color,
      output logic [15:0]           header_cleared_mask,
      output logic                  header_all_cleared,
@@ -173,7 +173,7 @@ index a6084d0..eff0f80 100644
      output logic [5:0]            header_lines,
      input  header_t               header,
  
-@@ -432,6 +434,7 @@ module fce_packer
+@@ -434,6 +436,7 @@ module fce_packer
    logic [LINE_WIDTH-1:0] tile_header_line [TILE_RECORDS];
    logic [1:0]            tile_format [TILE_RECORDS];
    logic [63:0]           tile_color [TILE_RECORDS];
@@ -181,7 +181,7 @@ index a6084d0..eff0f80 100644
    logic [2:0]            tile_count;
    logic [1:0]            tile_head;
    logic [1:0]            tile_tail;
-@@ -449,6 +452,7 @@ module fce_packer
+@@ -452,6 +455,7 @@ module fce_packer
        tile_header_line[tile_tail] <= record_header_line;
        tile_format[tile_tail] <= record_format;
        tile_color[tile_tail] <= record_color;
@@ -189,7 +189,7 @@ index a6084d0..eff0f80 100644
      end
  
    always_ff @(posedge clk)
-@@ -522,6 +526,7 @@ module fce_packer
+@@ -525,6 +529,7 @@ module fce_packer
    assign header_color = tile_color[tile_head];
    assign header_cleared_mask = tile_clear[tile_head][16*out_index +: 16];
    assign header_all_cleared = !emit_payload;
@@ -406,7 +406,7 @@ index acd2d97..b7e2f13 100644
  
  endmodule
 diff --git a/rtl/fce_tile_seq.sv b/rtl/fce_tile_seq.sv
-index b4662df..e2b0fae 100644
+index 4aabff8..c7ebfe4 100644
 --- a/rtl/fce_tile_seq.sv
 +++ b/rtl/fce_tile_seq.sv
 @@ -15,6 +15,7 @@ module fce_tile_seq
@@ -425,7 +425,7 @@ index b4662df..e2b0fae 100644
      input  logic                  beat_eop,
      output logic                  beat_take,
      input  logic                  payload_queue_empty,
-@@ -53,6 +55,7 @@ module fce_tile_seq
+@@ -54,6 +56,7 @@ module fce_tile_seq
      output logic [LINE_WIDTH-1:0] record_header_line,
      output logic [1:0]            record_format,
      output logic [63:0]           record_color,
@@ -433,7 +433,7 @@ index b4662df..e2b0fae 100644
  
      // packer state
      input  logic                  packer_freeze,
-@@ -64,6 +67,7 @@ module fce_tile_seq
+@@ -65,6 +68,7 @@ module fce_tile_seq
      // protocol errors and status
      input  logic                  tile_port_error,
      input  logic                  beat_port_error,
@@ -441,7 +441,7 @@ index b4662df..e2b0fae 100644
      output logic                  halt,
      output logic                  halted,
      output logic                  event_protocol,
-@@ -140,6 +144,10 @@ module fce_tile_seq
+@@ -141,6 +145,10 @@ module fce_tile_seq
    logic        wide;
    run_t        run;
  
@@ -452,7 +452,7 @@ index b4662df..e2b0fae 100644
    // chunk choice
    logic chunk_open;
    logic current_cleared;
-@@ -169,7 +177,8 @@ module fce_tile_seq
+@@ -170,7 +178,8 @@ module fce_tile_seq
  
    assign attach_position = position + run.now;
    assign sub_error = (take_beat && beat_sub != {superblock, position})
@@ -462,7 +462,7 @@ index b4662df..e2b0fae 100644
  
    assign superblock_done = (take_cleared && attach_beat && beat_eop && run.end_now_beat)
                          || (take_cleared && !(attach_beat && beat_eop) && run.end_now)
-@@ -205,6 +214,7 @@ module fce_tile_seq
+@@ -206,6 +215,7 @@ module fce_tile_seq
    logic       entry_ready;
    logic       entry;
    logic       entry_cleared;
@@ -470,7 +470,7 @@ index b4662df..e2b0fae 100644
    logic [1:0] first_superblock;
  
    always_comb
-@@ -215,12 +225,14 @@ module fce_tile_seq
+@@ -216,12 +226,14 @@ module fce_tile_seq
        default: surface = active_config.surface[3];
      endcase
  
@@ -487,7 +487,7 @@ index b4662df..e2b0fae 100644
    assign entry = entry_ready && (!active || tile_done);
    assign entry_cleared = &tile_superblock_cleared;
  
-@@ -231,7 +243,7 @@ module fce_tile_seq
+@@ -232,7 +244,7 @@ module fce_tile_seq
          first_superblock = 2'(s);
    end
  
@@ -496,7 +496,7 @@ index b4662df..e2b0fae 100644
    assign synth_format = surface.format;
    assign synth_color = surface.color;
  
-@@ -244,9 +256,11 @@ module fce_tile_seq
+@@ -246,9 +258,11 @@ module fce_tile_seq
    assign record_tile_cleared = entry_cleared;
    assign record_superblock_cleared = tile_superblock_cleared;
    assign record_clear = tile_clear;
@@ -509,7 +509,7 @@ index b4662df..e2b0fae 100644
  
    // every way the window can move, each with its runs worked out ahead of the choice
    logic [15:0] entry_window;
-@@ -351,6 +365,21 @@ module fce_tile_seq
+@@ -353,6 +367,21 @@ module fce_tile_seq
           | pick_run(select_hold, run);
    end
  
@@ -531,7 +531,7 @@ index b4662df..e2b0fae 100644
    always_ff @(posedge clk)
      if (select_entry) begin
        clear <= tile_clear;
-@@ -368,7 +397,7 @@ module fce_tile_seq
+@@ -370,7 +399,7 @@ module fce_tile_seq
      if (!reset_n)
        config_update_accept <= 1'b0;
      else
