@@ -774,7 +774,7 @@ The RTL is frozen at commit a6e757c, the RTL of run D. A later change to ``rtl/`
 - the packer kept 32 superblock records, of which at most 16 can be in use (design review, row R3-4). Changed after run X: the packer keeps 16, and the sequencer's room check and the hold's waiver on full superblock records are removed, since neither could be true with 32 records. The waiver on full tile records covers every cycle in which all 16 are in use
 - the write channel idled for one or two cycles at a time in ``test=cleared`` at 26 entries and 49 cycles of fabric latency (650 W beats in 655 cycles, design review, row R4-5). The header path allowed four lines in HL to HD and the request queue, and HS passed up cycles in which the header cache had a bank free while four lines were held, although the stream leaves it no cycle to spare. Changed after run X: the path holds six lines and the request queue six entries (see Throughput and pending writes). This adds 95 flops, and synthesis gives 80,998 cells and 11,248 um2 of standard cells (47.74%) against 81,196 cells and 11,236 um2 without it
 - ``STATUS.IDLE`` stayed 0 long after the last response whenever many done slots waited behind one late header response. The final revision's testbench failed ``test=plane_slots`` on it: with one header response held until the slot ring was full, the last B transfer came at about clk cycle 2309, and every read of ``STATUS`` from cycle 2376 on returned 0 where 1 was due. The same stream of one-sample tiles fails on the base RTL. The idle term waited for ``retire`` to reach ``alloc``, and ``retire`` passes done slots one a cycle, so after the late response it reached ``alloc`` one cycle later for each done slot behind it, up to 255. On the base RTL, 270 one-sample tiles behind the held line raised the term 169 cycles after the last response. Changed: the term takes ``send`` equal to ``alloc`` with the header request queue and the pending-write table empty, which holds from the second edge after the last response. ``retire`` frees slots as before, and the meaning of ``STATUS.IDLE`` is unchanged. Synthesis gives 80,376 standard cells and 11,169 um2 with the same 19,294 flops, against 80,584 cells and 11,197 um2 before. The final revision's synthesis moves the other way, to 82,259 standard cells and 11,414 um2 against 82,116 cells and 11,385 um2, so both differences come from the mapping, since the change replaces one 9-bit equality of registers with another
-- fully cleared tiles behind a waiting header line slowed the output (design review, row R4-14): ``test=cleared`` gave 850 W beats in 952 cycles (0.892) for 12 fully cleared tiles behind each tile of four one-line superblocks, ``cleared_4x`` of the final revision 2.079 cycles a tile, and 400 fully cleared tiles behind one tile with payload 2.27 cycles a tile. Each such tile took a slot and used the header cache three times, and a long stream never returned to the bypass queue. Changed: a fully cleared tile always goes to the bypass queue, which grows from 8 to 32 entries and keeps in each entry the slot ring position of the next slot tile, so that HS keeps header lines in tile order, and WL takes header and payload lines in turn while both wait (see Throughput and pending writes). Each entry keeps the tile's surface number, ``sample_uniform``, header line and ring position, 46 bits in place of 128, and the head register takes format and color from the applied descriptor of the entry's surface as it loads (*Allocator pipeline*, section "Header path"). The queue adds about 440 flops in the base revision. ``make synth`` of the base revision at the commit that made this change gives 82,775 standard cells and 11,493 um2 (48.8% of the core outside the macros)
+- fully cleared tiles behind a waiting header line slowed the output (design review, row R4-14): ``test=cleared`` gave 850 W beats in 952 cycles (0.892) for 12 fully cleared tiles behind each tile of four one-line superblocks, ``cleared_4x`` of the final revision 2.079 cycles a tile, and 400 fully cleared tiles behind one tile with payload 2.27 cycles a tile. Each such tile took a slot and used the header cache three times, and a long stream never returned to the bypass queue. Changed: a fully cleared tile always goes to the bypass queue, which grows from 8 to 32 entries and keeps in each entry the slot ring position of the next slot tile, so that HS keeps header lines in tile order, and WL takes header and payload lines in turn while both wait (see Throughput and pending writes). Each entry keeps the tile's surface number, ``sample_uniform``, header line and ring position, 46 bits in place of 128, and the head register takes format and color from the applied descriptor of the entry's surface as it loads (*Allocator pipeline*, section "Header path"). The queue adds about 440 flops in the base revision. ``make synth`` of the base revision at the commit that made this change gives 82,775 standard cells and 11,493 um2 (48.8% of the core outside the macros), and ``make final_synth`` 84,812 cells and 11,739 um2 (49.8%)
 
 Run X (``make signoff`` at ff87263) calls for the port slices, the reset copies and the pending-write table size. Its sign-off timing at SS and the review of the plan name these:
 
