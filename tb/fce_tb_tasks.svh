@@ -426,14 +426,23 @@
     $finish;
   endtask
 
+  // A run of several cases starts a watchdog for each, and each new one retires the one before, so that every case
+  // is held to its own limit.
+  int watchdog_round = 0;
+
   task automatic start_watchdog(realtime limit);
+    int round;
+    watchdog_round++;
+    round = watchdog_round;
     fork
       begin
         #(limit);
-        fail($sformatf("watchdog: the run is still going after %0.0f ns", limit));
-        report_state();
-        $display("BENCH FAIL: watchdog");
-        $finish;
+        if (round == watchdog_round) begin
+          fail($sformatf("watchdog: the run is still going after %0.0f ns", limit));
+          report_state();
+          $display("BENCH FAIL: watchdog");
+          $finish;
+        end
       end
     join_none
   endtask

@@ -1191,6 +1191,8 @@
     int number;
     int lines[4];
     int waited;
+    int idle;
+    int taken;
     start_watchdog(30000.0);
     configure(LARGE_POOL);
     start_polling();
@@ -1205,10 +1207,17 @@
         send(make_tile(index % 4, number, '1, PAYLOAD_WHOLE));
         number++;
       end
+      // the block may stop taking tiles at any depth behind the held response, so the wait ends once it has taken
+      // none for 200 cycles
       waited = 0;
-      while (!u_west.empty() && waited < 2000) begin
+      idle = 0;
+      taken = u_west.tiles_taken;
+      while (!u_west.empty() && idle < 200 && waited < 2000) begin
         @(posedge clk);
         waited++;
+        idle++;
+        if (u_west.tiles_taken != taken) idle = 0;
+        taken = u_west.tiles_taken;
       end
       wait_clk(100);
       u_slave.hold_line_on = 0;
