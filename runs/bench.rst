@@ -97,8 +97,8 @@ The testbench runs through ``signoff run signoff/fce.toml --only lock,design,ben
      - f7fa291
      - bench 16 of 16 items, every one of the 12 runs passing; coverage lines 99.7% (1,182 of 1,185), branches 99.6% (524 of 526)
    * - ``test=superblock_gaps`` with a watchdog for each case and ``late_superblock`` waiting until no tile is taken for 200 cycles
-     - 8492b1c (RTL of 25a5112)
-     - passed in 22,857 clk cycles (1.95 s), ``late_superblock`` alone in 15,357 against 25,514; before it the run failed on the 20,000 ns watchdog of its first case at clk cycle 21,342
+     - 3f215db (RTL of 25a5112)
+     - passed in 22,857 clk cycles (1.95 s), ``late_superblock`` alone in 15,357 against 25,514; before it the run failed on the 20,000 ns watchdog of its first case at clk cycle 21,342. The final revision's ``test=superblock_gaps +multisample`` (its patch rebuilt on 818702a, before the bench of 78b8ca3, with the final RTL of main) passed in 52,865 clk cycles (4.4 s)
 
 Figures of the workload and cleared-tile runs::
 
