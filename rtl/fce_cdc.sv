@@ -80,8 +80,10 @@ module fce_cdc
       .rst_n        (rst_n),
       .test_mode    (test_mode),
       .reset_n      (clk_reset_released),
+      /* verilator lint_off PINCONNECTEMPTY */
       .west_reset_n (),
       .east_reset_n ()
+      /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // hclk side: holding copy of the commit
