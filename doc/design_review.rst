@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows R5-1 to R5-5 come from the review of the mends of ``HEAD``, the pool end, commits and events across ``rst_n``, and rows R5-10 and R5-11 from the review of the mend of row R4-14, each working cases through the plan and, where timing decided, through a zero-delay simulation of the unit alone. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +252,41 @@ The plan was reviewed against the requirements by working concrete cases through
      - moderate
      - A fully cleared tile never takes a slot and never uses the header cache. Its header waits in the bypass queue, whose 32 entries each keep the slot ring position that the next slot tile takes, and HS takes a bypass entry only once it has taken every slot tile ahead of it, so header lines stay in tile order. With cleared header lines no longer paced by the header cache, HS fills the request queue at one line a cycle, so WL takes header and payload lines in turn while both wait; with header lines first, the payload lines of the tiles behind waited for the end of each header stream and their own header lines then waited for responses with W idle. The change is in ``fce_alloc`` alone and holds in both revisions. ``test=cleared`` gives 1.000 beats a cycle for n = 12 and m = 4. On a copy of the bench outside the repository, groups of one tile with 2 payload lines and 4, 6, 8 or 12 fully cleared tiles give 1.000, and 400 fully cleared tiles behind a tile with payload take 2.000 cycles a tile. The bypass queue grows from 8 entries of 128 bits to 32 of 110 bits, about 2,460 flops.
      - ``test=cleared`` (``cleared_runs`` with n = 12 prints ``FIGURE cleared_runs_12_beats_per_cycle``, held to one beat a cycle by sign-off's goal), and ``test=cleared_4x`` of the final revision
+   * - R5-1
+     - After an ``rst_n`` of 2.6 ns whose fall comes between the ``clk`` side's capture of a commit and the ``hclk`` side's sight of its acknowledge, the ``clk`` side leaves reset while its synchronizer still shows the old request and captures it again, and the ``hclk`` side then retakes the commit, so ``LOAD_HEAD`` is applied twice, the second time with ``tb_ready`` at 1. Present before the mends too. 13 of 1,610 phase and offset points in a simulation of the crossing alone.
+     - serious
+     - After its reset the ``clk`` side captures only a request that it has seen low. The ``hclk`` side holds the request low while it sees the ``clk`` domain in reset, keeps ``COMMIT_BUSY`` up through a retake flag, and raises a fresh request once it has seen the domain running for two cycles. None of 6,135 points captures twice.
+     - ``test=resets`` (the commit sweep, rst_n 0 to 20 ns after a ``LOAD_HEAD`` commit), and the reviewer's phase sweep of the crossing alone, which is not part of the repository
+   * - R5-2
+     - The event handshake of the plan cleared only while both resets were asserted together, a new rule for the integrator. With ``hresetn`` released before ``clk`` starts and ``rst_n`` released later, its flops were never cleared, and ``EVENTS`` read unknown in a four-state simulation.
+     - moderate
+     - An ``hclk`` flag set by ``hresetn`` and cleared once the ``clk`` domain has been seen running clears the handshake in the ``clk`` domain's reset, so any order of the two resets leaves it known and empty. The overlap rule is gone.
+     - ``make xcheck`` (four-state check after reset), and the reviewer's 144 power-up orders of the crossing alone
+   * - R5-3
+     - An event raised after ``hresetn`` ends is cleared when ``rst_n`` follows within the synchronizer's delay, since the ``clk`` side still counts both resets.
+     - moderate
+     - Cannot be closed through a synchronizer. The interface specification ("Resets") states the bound: an ``rst_n`` that falls less than 8 ns after the ``hclk`` edge that releases ``hresetn`` counts as both resets for events.
+     - stated bound only; no bench case
+   * - R5-4
+     - A B transfer with an unused ID at edge ``E`` and ``rst_n`` falling in the next cycle: the allocator's event flop is held at 0 by the reset at ``E + 1``, so ``EVENTS.UNKNOWN_ID`` stays 0 (the fault's ``k`` = 0). The same holds for ``AXI_ERROR`` and ``PROTOCOL``.
+     - moderate
+     - The event flops of the allocator and the tile sequencer have no reset, so a condition that stands in the cycle ``rst_n`` falls still sets them at the first edge in reset, where the crossing, which runs in reset, takes them.
+     - ``test=resets`` (events followed by ``rst_n``, ``k`` = 0 to 31)
+   * - R5-5
+     - The plan's text said that an event not yet in ``EVENTS`` when ``hresetn`` is asserted is shown after it, but one that the ``hclk`` side takes at the last edge before ``hresetn`` is cleared with ``EVENTS``.
+     - minor
+     - Words corrected in "Resets": such an event is cleared with ``EVENTS``.
+     - stated only
+   * - R5-10
+     - With every fully cleared tile held in the bypass queue behind the slot tile ahead of it and WL serving header lines first, W carries only payload lines during that tile's header wait, and they run out. A cycle model gave 0.887, 0.795 and 0.772 beats a cycle on the fault's input A at 32 entries, and 0.763 on the row R4-14 stream, and no depth held every such stream.
+     - serious
+     - WL takes header and payload lines in turn while both wait, each kind in its own order. With 32 entries every measured stream gives one beat a cycle (input A at n = 4 to 12 and the row R4-14 stream 1.000, n = 20 0.999).
+     - ``test=cleared`` (``waiting_header_runs`` at n = 4, 6 and 8, ``waiting_header_stream``, ``cleared_runs`` with n = 12), and ``test=cleared`` of the final revision with 4x tiles
+   * - R5-11
+     - 32 entries of 110 bits (color, format, header line, order tag) add about 2,500 flops and take the base revision's synthesized utilization from 47.4% to 52.8%, outside the specification's 48% within one point.
+     - serious
+     - An entry keeps the surface number, ``sample_uniform``, the header line and the tag (46 bits), and the bypass head register takes format and color from the applied surface descriptors, which cannot change while a tile of that surface is queued. Synthesis gives 48.8% for the base revision and 49.8% for the final one.
+     - ``flow/check_floorplan`` (synthesized utilization), ``test=workload`` (header bytes of every surface against the model)
    * - F-1
      - The final revision's throughput rested on the base revision's ``N`` without naming it. At 24 entries and a fabric latency of 48 cycles each entry is busy 51 cycles a write, so 24 entries carry 48 beats in 51 cycles (0.94 beats a cycle), and the slot figures and the area table rested on a value that no document gave.
      - serious
