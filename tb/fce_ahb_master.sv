@@ -234,6 +234,7 @@ module fce_ahb_master (
       end
       if (advance || !hresetn) begin
         data_phase = address_phase;
+        if (data_phase != null) data_phase.sampled = $realtime;
         data_selected <= hsel;
         if (data_phase != null && data_phase.write) hwdata <= data_phase.data;
         else hwdata <= $urandom;

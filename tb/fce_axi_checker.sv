@@ -228,7 +228,7 @@ module fce_axi_checker (
 
   always @(posedge clk) begin
     bit sample_in_reset;
-    sample_in_reset = !rst_n || !out_of_reset;
+    sample_in_reset = (!rst_n && $realtime > clk_reset_changed) || !out_of_reset;
     if (checks_on && sample_in_reset) begin
       if (awvalid) fail("axi_awvalid is 1 while the clk domain is in reset");
       if (wvalid) fail("axi_wvalid is 1 while the clk domain is in reset");

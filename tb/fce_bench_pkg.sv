@@ -49,6 +49,7 @@ package fce_bench_pkg;
     bit aborted;
     logic [31:0] read_data;
     int wait_states;
+    realtime sampled;
     realtime finished;
 
     function new(logic [31:0] address_value, logic [31:0] data_value, logic [2:0] size_value,
@@ -62,6 +63,7 @@ package fce_bench_pkg;
       aborted = 0;
       read_data = '0;
       wait_states = 0;
+      sampled = 0.0;
       finished = 0.0;
     endfunction
   endclass

@@ -184,10 +184,11 @@ module fce_tb;
 
   always @(posedge clk) begin
     if (checks_on) begin
-      if (!rst_n || !ready_out_of_reset) begin
+      // an rst_n that falls at this very edge may still show the readies at it, as the gates switch after the fall
+      if ((!rst_n && $realtime > clk_reset_changed) || !ready_out_of_reset) begin
         if (tb_ready) fail("tb_ready is 1 while the clk domain is in reset");
         if (cmp_ready) fail("cmp_ready is 1 while the clk domain is in reset");
-      end else if (unconfigured && unconfigured_known) begin
+      end else if (rst_n && unconfigured && unconfigured_known) begin
         if (tb_ready) fail("tb_ready is 1 before a commit with LOAD_HEAD");
         if (cmp_ready) fail("cmp_ready is 1 before a commit with LOAD_HEAD");
       end

@@ -1604,13 +1604,16 @@
 
   // A LOAD_HEAD commit with rst_n asserted delay ns after the write. A commit that COMMIT shows as outstanding when
   // rst_n falls must read 1 without a break until it is taken after the reset, and the block must then be configured.
-  task automatic commit_reset_step(int number, realtime delay, output string trouble, output bit outstanding);
+  // One that COMMIT shows as done leaves the block unconfigured.
+  task automatic commit_reset_step(int number, realtime delay, output string trouble, output bit outstanding,
+                                   output bit fell_at_edge);
     ahb_transfer write;
     realtime written_at;
     realtime fall;
     realtime left_reset;
     realtime zero_at;
-    int last_before;
+    realtime first_after_at;
+    int at_fall;
     int first_after;
     int waited;
     bit settled;
@@ -1656,29 +1659,43 @@
     commit_reading = 0;
     u_ahb.wait_idle();
 
-    last_before = -1;
+    // The slave takes COMMIT into its read data at the edge that ends the read's address phase, so the first read
+    // sampled after rst_n fell gives COMMIT_BUSY as rst_n fell. A read sampled at the very edge at which rst_n fell
+    // counts as before it, which lets COMMIT_BUSY fall at that edge, the interface's exception with a zero rst_n path.
+    at_fall = -1;
     first_after = -1;
-    zero_at = -1.0;
+    first_after_at = 0.0;
     foreach (commit_reads[i]) begin
       if (!commit_reads[i].done) continue;
-      if (commit_reads[i].finished <= fall) last_before = commit_reads[i].read_data[0];
-      else if (first_after < 0) first_after = commit_reads[i].read_data[0];
+      if (commit_reads[i].sampled > fall - 0.0005 && commit_reads[i].sampled < fall + 0.0005) begin
+        at_fall = commit_reads[i].read_data[0];
+      end else if (commit_reads[i].sampled > fall && first_after < 0) begin
+        first_after = commit_reads[i].read_data[0];
+        first_after_at = commit_reads[i].sampled - fall;
+      end
     end
-    outstanding = last_before != 0 && first_after == 1;
+    outstanding = first_after == 1;
+    fell_at_edge = at_fall == 1 && first_after == 0;
+    if (first_after < 0 || first_after_at > HCLK_NS + 0.0005)
+      trouble = "no COMMIT read was sampled in the hclk cycle in which rst_n fell";
+
+    zero_at = 0.0;
+    settled = 0;
     foreach (commit_reads[i]) begin
       realtime at;
       if (!commit_reads[i].done || trouble != "") continue;
-      at = commit_reads[i].finished - fall;
+      at = commit_reads[i].sampled - fall;
       if (!commit_reads[i].read_data[0]) begin
-        if (zero_at < 0.0) zero_at = at;
-        if (outstanding && commit_reads[i].finished < left_reset)
-          trouble = $sformatf("COMMIT reads 0 %0.1f ns after rst_n fell, before the clk domain left reset", at);
-      end else if (zero_at >= 0.0) begin
-        trouble = $sformatf("COMMIT reads 1 %0.1f ns after rst_n fell, after reading 0 at %0.1f ns, with no commit written since",
+        if (!settled) zero_at = at;
+        settled = 1;
+        if (outstanding && at > 0.0 && commit_reads[i].sampled < left_reset)
+          trouble = $sformatf("COMMIT sampled %0.1f ns after rst_n fell reads 0, before the clk domain left reset", at);
+      end else if (settled) begin
+        trouble = $sformatf("COMMIT sampled %0.1f ns after rst_n fell reads 1, after reading 0 at %0.1f ns, with no commit written since",
                             at, zero_at);
       end
     end
-    if (trouble == "" && zero_at < 0.0)
+    if (trouble == "" && !settled)
       trouble = $sformatf("COMMIT still reads 1 %0d hclk cycles after the clk domain left reset", waited);
 
     // taken after the reset, so the block is configured and takes tiles
@@ -1687,6 +1704,8 @@
     if (trouble != "") trouble = $sformatf("%s, and STATUS reads %h after it", trouble, value);
     else if (outstanding && value[STATUS_UNCONFIGURED])
       trouble = $sformatf("STATUS reads %h after the reset, the commit outstanding as rst_n fell was not taken", value);
+    else if (!outstanding && !value[STATUS_UNCONFIGURED])
+      trouble = $sformatf("STATUS reads %h after the reset, although the commit was done as rst_n fell", value);
     if (value[STATUS_UNCONFIGURED]) begin
       commit(1);
     end else begin
@@ -1708,19 +1727,23 @@
     string failed;
     int failures;
     int outstanding_steps;
+    int edge_steps;
     configure(34'd4096);
     u_slave.latency_min = 4;
     u_slave.latency_max = 4;
     failed = "";
     failures = 0;
     outstanding_steps = 0;
+    edge_steps = 0;
     for (int step = 0; step <= 40; step++) begin
       string trouble;
       bit outstanding;
+      bit fell_at_edge;
       realtime delay;
       delay = 0.5 * step;
-      commit_reset_step(number + 2 * step, delay, trouble, outstanding);
+      commit_reset_step(number + 2 * step, delay, trouble, outstanding, fell_at_edge);
       outstanding_steps += outstanding;
+      edge_steps += fell_at_edge;
       if (trouble != "") begin
         if (failures == 0) fail($sformatf("rst_n %0.1f ns after a LOAD_HEAD commit write: %s", delay, trouble));
         else $display("bench: rst_n %0.1f ns after a LOAD_HEAD commit write: %s", delay, trouble);
@@ -1728,7 +1751,8 @@
         failures++;
       end
     end
-    $display("bench: commit across rst_n at 41 delays, %0d with the commit outstanding as rst_n fell", outstanding_steps);
+    $display("bench: commit across rst_n at 41 delays, %0d with the commit outstanding as rst_n fell, %0d with COMMIT_BUSY falling at that edge",
+             outstanding_steps, edge_steps);
     if (failures > 1) fail($sformatf("the commit across rst_n failed at %0d of 41 delays (ns):%s", failures, failed));
     u_slave.latency_min = FABRIC_LATENCY;
     u_slave.latency_max = FABRIC_LATENCY;
