@@ -550,6 +550,10 @@ The runs were Verilator builds at ``-O0`` outside sign-off, of the bench at 6f7e
      - 6f7e64f
      - fails at 22 of 41 delays, from 3.0 to 14.5 ns, with the commit lost or ``COMMIT`` falling and rising again
      - fails at 4 of 41 delays (18.0, 18.5, 19.5 and 20.0 ns), with the commit lost
+   * - commit across ``rst_n``, ``COMMIT_BUSY`` taken at each read's sampling edge (``test=resets``)
+     - 95fede8
+     - fails at 19 of 41 delays, from 2.5 to 14.5 ns (RTL of d35cb5d, with the stop after 12 errors lifted in a copy)
+     - fails at 4 of 41 delays (18.0, 19.0, 19.5 and 20.0 ns), with ``COMMIT`` sampled 0 during the reset
 
 On the RTL of main the sweep printed::
 
@@ -564,6 +568,8 @@ and on the RTL of 41caa86::
 At 41caa86 ``COMMIT`` reads 1 when ``rst_n`` falls at every one of the 41 delays. At the four failing delays it falls 27.5 ns after the write, while the ``clk`` domain is still in reset, and ``STATUS`` then reads ``UNCONFIGURED`` and ``IDLE``. The interface text of that branch gives this outcome for an ``rst_n`` in the last four ``hclk`` cycles of ``COMMIT_BUSY``. The case holds the rule that the interface specification gave at def7d37, under which a commit outstanding when ``rst_n`` is asserted is taken after the reset, so it fails on that RTL until the RTL or the rule changes. The other 11 runs pass on that RTL. On the RTL of branch rtl-cdc2 at 0aa9302 the results are the same, with the sweep failing at 18.0, 19.5 and 20.0 ns. ``test=resets`` takes 33,385 ``clk`` cycles there (31.3 us against its 40 us watchdog, 3.1 s).
 
 The final revision's bench of 6100b5a, built on the RTL of main's ``eco/final_rtl.patch``, which carries none of these changes yet, fails ``test=pool +multisample`` and ``test=resets +multisample`` on the new cases with the messages of the base RTL (``UNKNOWN_ID`` lost for 5 of 32 k, ``AXI_ERROR`` for 13, the commit sweep at 22 of 41 delays). ``test=cleared +multisample`` fails on row R4-14 as before, and the other 9 runs pass. ``test=resets +multisample`` takes 44,371 ``clk`` cycles.
+
+Up to 7d863a5 the sweep took the first ``COMMIT`` read that finished after ``rst_n`` fell as ``COMMIT_BUSY`` at the fall. The slave takes its read data at the edge that ends the address phase, so that read showed ``COMMIT_BUSY`` as it stood up to two ``hclk`` cycles before the fall, and on the RTL of 7d863a5 the sweep failed at 13.0, 13.5, 14.0 and 14.5 ns, where ``COMMIT_BUSY`` had fallen before ``rst_n``. From 95fede8 the first read sampled after the fall gives the state at the fall, and a read sampled at the edge at which ``rst_n`` falls counts as before it. The same run also reported ``tb_ready``, ``cmp_ready`` and ``axi_bready`` at 1 at 26437.061 ns, where ``rst_n`` fell at the same time step as a ``clk`` edge. The bench no longer checks the readies at that edge. On the RTL of 7d863a5 ``test=resets`` then passes, with the commit outstanding at 26 of the 41 delays and ``COMMIT_BUSY`` falling at the edge of the fall at none. With the RTL of 53009c7 (bench of 40e76c5) all 12 runs pass, with the same figures for the sweep.
 
 Fully cleared tiles behind a waiting header line
 ------------------------------------------------
