@@ -93,9 +93,9 @@ reason = "rst_n is asserted and released asynchronously and reaches only the flo
 # hclk to clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn", "cdc.commit_request_reg", "cdc.status_acknowledge_reg"]
+from = ["hresetn", "cdc.commit_request_reg", "cdc.status_acknowledge_reg", "cdc.event_acknowledge_reg", "cdc.event_flush_reg"]
 to = ["cdc.clk_sync.first*"]
-reason = "the AHB reset, the commit request and the status acknowledge pass the two-flop synchronizer cdc.clk_sync"
+reason = "the AHB reset, the commit request, the status and event acknowledges and the event flush pass the two-flop synchronizer cdc.clk_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -105,9 +105,15 @@ reason = "the commit's holding copy is loaded only by a commit and stays unchang
 # clk to hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["cdc.reset_sync.core_stage_reg", "cdc.commit_acknowledge_reg", "cdc.status_request_reg"]
+from = ["cdc.reset_sync.core_stage_reg", "cdc.status_request_reg", "cdc.event_request_reg"]
 to = ["cdc.hclk_sync.first*"]
-reason = "the clk domain's reset state, the commit acknowledge and the status request pass the two-flop synchronizer cdc.hclk_sync"
+reason = "the clk domain's reset state, the status request and the event request pass the two-flop synchronizer cdc.hclk_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["cdc.commit_state[*]_reg"]
+to = ["cdc.hclk_sync.first*"]
+reason = "the commit acknowledge is commit_state == COMMIT_DONE, a decode of the two state bits (COMMIT_WAIT 00, COMMIT_IDLE 01, COMMIT_DONE 10) ahead of cdc.hclk_sync. The state moves only 00 to 01, 01 to 10, 10 to 01 and any state to 00 in reset, so the one two-bit change (01 to 10) passes through 00 or 11, both 0, and the decode cannot pulse; a flop of its own would let the synchroniser scheme verify it"
 
 [[crossing]]
 scheme = "qualified"
