@@ -349,6 +349,33 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not run
      - not run
      - not recorded
+   * - probe AA0 (``run_aa.rst``)
+     - d35cb5d, ``make cts`` and the route stage's global route with a sizing probe, 12 threads, on a new machine
+     - global route (probe)
+     - -93.0 ps placed, -112.9 ps after the clock tree, -131.8 ps global route, -134.4 ps after sizing
+     - -1.54 ns placed, -3.05 ns after the clock tree, -20.24 ns global route, -11.00 ns after sizing
+     - -1.6 ps after the clock tree, -9.3 ps global route
+     - **0**
+     - not run
+     - not recorded
+   * - probe AA1 (``run_aa.rst``)
+     - 818702a, ``make place``, 8 threads
+     - placement (probe)
+     - -65.6 ps placed
+     - -0.55 ns placed
+     - not timed
+     - not reached
+     - not run
+     - 12,446 um2 synthesized (52.8%)
+   * - run AA (``run_aa.rst``)
+     - 7202c2a, ``make signoff`` from a clean clone, 12 threads
+     - sign-off
+     - -24.8 ps placed, -120.5 ps after the clock tree, -140.6 ps global route after sizing, -153.7 ps after the ECO, -0.154 ns at sign-off
+     - -0.09 ns placed, -0.97 ns after the clock tree, -1.68 ns global route, -3.66 ns after the ECO, -4.70 ns at sign-off
+     - -60.3 ps at FF after the ECO, -0.060 ns at FF at sign-off (7 endpoints)
+     - **0**
+     - **0** after detailed route and after the ECO's route
+     - 11,527 um2 synthesized (48.9%), 59.7% routed
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
