@@ -1,3 +1,18 @@
+diff --git a/rtl/fce_alloc.sv b/rtl/fce_alloc.sv
+index fedaf89..11579e4 100644
+--- a/rtl/fce_alloc.sv
++++ b/rtl/fce_alloc.sv
+@@ -75,8 +75,8 @@ module fce_alloc
+   // with N (specification, section "Throughput and pending writes").
+   localparam int BYPASS_DEPTH = PENDING_ENTRIES + 11;
+   localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
+-  // a bypass entry keeps its header line as the offset from its surface's header base, the tile number
+-  localparam int BYPASS_OFFSET_WIDTH = 24;
++  // a bypass entry keeps its header line as the offset from its surface's header base, 4 * tile + plane
++  localparam int BYPASS_OFFSET_WIDTH = 26;
+ 
+   typedef logic [LINE_WIDTH-1:0] line_t;
+   typedef logic [8:0] slot_pointer_t;
 diff --git a/rtl/fce_front.sv b/rtl/fce_front.sv
 index 7e67a3d..4dc7383 100644
 --- a/rtl/fce_front.sv
@@ -406,7 +421,7 @@ index acd2d97..b7e2f13 100644
  
  endmodule
 diff --git a/rtl/fce_tile_seq.sv b/rtl/fce_tile_seq.sv
-index 4aabff8..c7ebfe4 100644
+index c553253..c9da0de 100644
 --- a/rtl/fce_tile_seq.sv
 +++ b/rtl/fce_tile_seq.sv
 @@ -15,6 +15,7 @@ module fce_tile_seq

@@ -20,10 +20,8 @@ module fce_alloc
     input  logic [LINE_WIDTH-1:0]  release_line,
     input  logic                   head_load,
     input  logic [LINE_WIDTH-1:0]  head_value,
-    // header_base goes unused, because header lines come with the superblock
-    /* verilator lint_off UNUSEDSIGNAL */
+    // header lines come with the superblock, and header_base is read only for the bypass queue's entries
     input  surface_t [3:0]         surface,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // status
     output logic                   pool_stall,
@@ -72,8 +70,13 @@ module fce_alloc
   localparam int QUEUE_DEPTH = 8;
   localparam int RUN_DEPTH = 8;
   localparam int HEADER_DEPTH = 6;
-  localparam int BYPASS_DEPTH = 32;
+  // Fully cleared tiles behind a waiting header line fill the bypass queue while that line waits for its payload
+  // responses, which takes longer as the fabric latency that N entries hide (2N - 3) grows, so the queue grows
+  // with N (specification, section "Throughput and pending writes").
+  localparam int BYPASS_DEPTH = PENDING_ENTRIES + 11;
   localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
+  // a bypass entry keeps its header line as the offset from its surface's header base, the tile number
+  localparam int BYPASS_OFFSET_WIDTH = 24;
 
   typedef logic [LINE_WIDTH-1:0] line_t;
   typedef logic [8:0] slot_pointer_t;
@@ -451,6 +454,7 @@ module fce_alloc
   logic        run_space;
   logic [BYPASS_BITS:0] bypass_count;
   logic        bypass_space;
+  typedef logic [BYPASS_BITS:0] bypass_pointer_t;
   logic [3:0]  owner_ready;
 
   // a fully cleared tile never takes a slot, and its header waits in the bypass queue
@@ -697,18 +701,28 @@ module fce_alloc
   // finds the descriptor that it entered with.
   typedef logic [66:0] cleared_fields_t;
 
-  logic [BYPASS_BITS:0] bypass_write;
-  logic [BYPASS_BITS:0] bypass_peek;
-  logic [BYPASS_BITS:0] bypass_send;
-  logic [BYPASS_BITS:0] bypass_read;
+  // A pointer is an entry index and a lap bit, so that the depth need not be a power of two.
+  function automatic bypass_pointer_t bypass_next(bypass_pointer_t pointer);
+    if (pointer[BYPASS_BITS-1:0] == BYPASS_BITS'(BYPASS_DEPTH - 1))
+      return {~pointer[BYPASS_BITS], BYPASS_BITS'(0)};
+    return pointer + 1'b1;
+  endfunction
+
+  bypass_pointer_t bypass_write;
+  bypass_pointer_t bypass_peek;
+  bypass_pointer_t bypass_send;
+  bypass_pointer_t bypass_read;
   logic [1:0]      bypass_queue_surface [BYPASS_DEPTH];
   logic            bypass_queue_uniform [BYPASS_DEPTH];
-  line_t           bypass_queue_line [BYPASS_DEPTH];
+  logic [BYPASS_OFFSET_WIDTH-1:0] bypass_queue_offset [BYPASS_DEPTH];
   slot_pointer_t   bypass_queue_order [BYPASS_DEPTH];
   logic            bypass_push;
+  logic [BYPASS_OFFSET_WIDTH-1:0] grant_header_offset;
 
   assign bypass_push = grant && grant_bypass;
-  assign bypass_count = bypass_write - bypass_read;
+  // The header base of a surface in use changes only while STATUS.IDLE is 1, when the queue is empty, so an entry
+  // finds at its read the base that its line was made from (see the format and color above).
+  assign grant_header_offset = BYPASS_OFFSET_WIDTH'(grant_header_line - surface[grant_surface].header_base);
 
   // The head entry's fields stand in a register of their own, so that the
   // write channel's header data waits on no read pointer and no select (run
@@ -716,13 +730,13 @@ module fce_alloc
   // write data). The register holds the entry at bypass_read: a pop loads the
   // next entry, or the pushed one when the pushed entry becomes the head.
   cleared_fields_t      bypass_head_fields;
-  logic [BYPASS_BITS:0] bypass_read_plus_one;
+  bypass_pointer_t      bypass_read_plus_one;
   logic                 bypass_head_load;
   logic                 bypass_head_pushed;
   logic [1:0]           bypass_head_surface;
   logic                 bypass_head_uniform;
 
-  assign bypass_read_plus_one = bypass_read + 1'b1;
+  assign bypass_read_plus_one = bypass_next(bypass_read);
 
   // lines_minus_one 0, all_cleared 1, cleared_mask all ones, reserved 0
   assign bypass_fields = {bypass_head_fields[66:3], 5'd0, bypass_head_fields[2:0], 16'hFFFF, 1'b1, 5'd0};
@@ -745,7 +759,7 @@ module fce_alloc
     if (bypass_space) begin
       bypass_queue_surface[bypass_write[BYPASS_BITS-1:0]] <= grant_surface;
       bypass_queue_uniform[bypass_write[BYPASS_BITS-1:0]] <= grant_fields[24];
-      bypass_queue_line[bypass_write[BYPASS_BITS-1:0]] <= grant_header_line;
+      bypass_queue_offset[bypass_write[BYPASS_BITS-1:0]] <= grant_header_offset;
       bypass_queue_order[bypass_write[BYPASS_BITS-1:0]] <= alloc_pointer;
     end
 
@@ -820,16 +834,16 @@ module fce_alloc
       bypass_peek <= bypass_send;
     end else if (select_take) begin
       if (select_from_bypass)
-        bypass_peek <= bypass_peek + 1'b1;
+        bypass_peek <= bypass_peek_plus_one;
       else
         peek_pointer <= peek_pointer + 1'b1;
     end
 
   // The ring position of the entry at bypass_peek stands in a register of its own, loaded as the pointer moves, so
   // that HS compares two registers. A pointer that moves onto the entry being pushed takes the pushed position.
-  logic [BYPASS_BITS:0] bypass_peek_plus_one;
+  bypass_pointer_t bypass_peek_plus_one;
 
-  assign bypass_peek_plus_one = bypass_peek + 1'b1;
+  assign bypass_peek_plus_one = bypass_next(bypass_peek);
 
   always_ff @(posedge clk)
     if (header_flush)
@@ -858,7 +872,8 @@ module fce_alloc
   always_ff @(posedge clk) begin
     select_bypass <= select_from_bypass;
     select_slot <= peek_pointer[7:0];
-    select_line <= bypass_queue_line[bypass_peek[BYPASS_BITS-1:0]];
+    select_line <= surface[bypass_queue_surface[bypass_peek[BYPASS_BITS-1:0]]].header_base
+        + line_t'(bypass_queue_offset[bypass_peek[BYPASS_BITS-1:0]]);
     check_bypass <= select_bypass;
     check_slot <= select_slot;
     check_bypass_line <= select_line;
@@ -933,7 +948,7 @@ module fce_alloc
           request_held[request] <= 1'b0;
       header_waiting <= request_count_next != 3'd0;
       if (request_push && decide_bypass)
-        bypass_send <= bypass_send + 1'b1;
+        bypass_send <= bypass_next(bypass_send);
     end
 
   always_ff @(posedge clk)
@@ -1072,10 +1087,14 @@ module fce_alloc
     if (!reset_n) begin
       bypass_write <= '0;
       bypass_read <= '0;
+      bypass_count <= '0;
       bypass_space <= 1'b1;
     end else begin
-      bypass_write <= bypass_write + (BYPASS_BITS+1)'(bypass_push);
-      bypass_read <= bypass_read + (BYPASS_BITS+1)'(bypass_pop);
+      if (bypass_push)
+        bypass_write <= bypass_next(bypass_write);
+      if (bypass_pop)
+        bypass_read <= bypass_read_plus_one;
+      bypass_count <= bypass_count + (BYPASS_BITS+1)'(bypass_push) - (BYPASS_BITS+1)'(bypass_pop);
       bypass_space <= bypass_count + (BYPASS_BITS+1)'(bypass_push) - (BYPASS_BITS+1)'(bypass_pop)
           < (BYPASS_BITS+1)'(BYPASS_DEPTH);
     end
