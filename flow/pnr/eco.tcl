@@ -123,16 +123,6 @@ foreach net $l2rtn_nets {
     $net setDoNotTouch 0
 }
 
-# In shift, rst_n goes straight to the synchronizer's flops and missed its
-# removal check there (run X -0.110 ns at SS). The functional constraints
-# leave that path without a hold check, so hold repair never sees it. Two
-# delay cells in series in front of both reset pins add about 150 ps.
-set sync_resets [get_pins {cdc.reset_sync.first_reg/RESETN cdc.reset_sync.second_reg/RESETN}]
-foreach stage {0 1} {
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $sync_resets \
-        -buffer_name reset_delay_$stage -net_name reset_delayed_$stage
-}
-
 # Legalization moved 13,368 cells that the repair had not touched on run H's
 # database, and each moved cell loses its wires. Cells that kept their master
 # are held in place, so that only the added and resized ones move.

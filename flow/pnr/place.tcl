@@ -168,7 +168,79 @@ foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# In shift, test_mode hands rst_n past the synchronizer, and its release is
+# checked at the synchronizer's clear pins against the clock (removal). The
+# functional constraints give these paths no hold check, while the functional
+# bound through the copies' clear arcs pulls them short, so fixed delay cells
+# stand in front of the clear pins from here on and every stage times that
+# bound with them. An HB3xp67 adds about 55 ps at SS and 28 ps at FF.
+set synchronizer [get_pins {cdc.reset_sync.first_reg/RESETN cdc.reset_sync.second_reg/RESETN}]
+foreach stage {0 1} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $synchronizer \
+        -buffer_name reset_delay_$stage -net_name reset_delayed_$stage
+}
+foreach {copy name} {
+    cdc.reset_sync.core_stage_reg core
+    cdc.reset_sync.interfaces.west_stage_reg west
+    cdc.reset_sync.interfaces.east_stage_reg east
+} {
+    insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins [get_pins $copy/RESETN] \
+        -buffer_name reset_delay_$name -net_name reset_delayed_$name
+}
+set delay_cells 0
+foreach inst [$block getInsts] {
+    if {![string match reset_delay_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [signal_iterms_of $inst OUTPUT] {
+        [$iterm getNet] setDoNotTouch 1
+    }
+    incr delay_cells
+}
+if {$delay_cells != 5} { utl::error FLW 82 "expected 5 reset delay cells, found $delay_cells" }
+
+# The west and east reset copies drive only their interface's reset gates, so
+# each is held beside the mean place of its gated outputs' pins. Left free,
+# the placer puts them by the rst_n pin and the gates' inputs cross the die.
+set core [$block getCoreArea]
+set row_orients {}
+foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set reset_copies {}
+foreach {name ports} {
+    cdc.reset_sync.interfaces.west_stage_reg {tb_ready cmp_ready}
+    cdc.reset_sync.interfaces.east_stage_reg {axi_awvalid axi_wvalid axi_bready}
+} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 80 "no reset copy $name" }
+    set x 0
+    set y 0
+    foreach port $ports {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $ports]}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $ports]}]
+    }
+    set inset [ord::microns_to_dbu 6.0]
+    if {$x - [$core xMin] < [$core xMax] - $x} {
+        set x [expr {[$core xMin] + $inset}]
+    } else {
+        set x [expr {[$core xMax] - $inset - [[$inst getMaster] getWidth]}]
+    }
+    set site [ord::microns_to_dbu $site_width]
+    set row_pitch [ord::microns_to_dbu $row_height]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_pitch * $row_pitch}]
+    $inst setOrient [dict get $row_orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend reset_copies $inst
+    utl::info FLW 81 [format "%s held at %.3f %.3f um" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $reset_copies {
+    $inst setPlacementStatus PLACED
+}
 foreach blockage $room_blockages {
     odb::dbBlockage_destroy $blockage
 }
