@@ -174,29 +174,41 @@ foreach port {scan_en test_mode} {
 # bound through the copies' clear arcs pulls them short, so fixed delay cells
 # stand in front of the clear pins from here on and every stage times that
 # bound with them. An HB3xp67 adds about 55 ps at SS and 28 ps at FF.
-set synchronizer [get_pins {cdc.reset_sync.first_reg/RESETN cdc.reset_sync.second_reg/RESETN}]
-foreach stage {0 1} {
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $synchronizer \
-        -buffer_name reset_delay_$stage -net_name reset_delayed_$stage
-}
-foreach {copy name} {
-    cdc.reset_sync.core_stage_reg core
-    cdc.reset_sync.interfaces.west_stage_reg west
-    cdc.reset_sync.interfaces.east_stage_reg east
-} {
-    insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins [get_pins $copy/RESETN] \
-        -buffer_name reset_delay_$name -net_name reset_delayed_$name
-}
-set delay_cells 0
-foreach inst [$block getInsts] {
-    if {![string match reset_delay_* [$inst getName]]} continue
-    $inst setDoNotTouch 1
-    foreach iterm [signal_iterms_of $inst OUTPUT] {
-        [$iterm getNet] setDoNotTouch 1
+# The cells and their nets are held, and each chain is fed by a plain buffer
+# that repair may size, since no buffer can be put in front of a held pin.
+proc net_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
     }
-    incr delay_cells
+    utl::error FLW 82 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
 }
-if {$delay_cells != 5} { utl::error FLW 82 "expected 5 reset delay cells, found $delay_cells" }
+set held {}
+foreach {name pins cells} {
+    synchronizer {cdc.reset_sync.first_reg/RESETN cdc.reset_sync.second_reg/RESETN} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    core cdc.reset_sync.core_stage_reg/RESETN HB3xp67_ASAP7_75t_R
+    west cdc.reset_sync.interfaces.west_stage_reg/RESETN HB3xp67_ASAP7_75t_R
+    east cdc.reset_sync.interfaces.east_stage_reg/RESETN HB3xp67_ASAP7_75t_R
+} {
+    set loads [get_pins $pins]
+    lassign [split [lindex $pins 0] /] first_load pin_name
+    set load [[$block findInst $first_load] findITerm $pin_name]
+    set stage [llength $cells]
+    foreach cell $cells {
+        incr stage -1
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name reset_delay_${name}_$stage \
+            -net_name reset_delayed_${name}_$stage
+        set inst [net_driver $load]
+        lappend held $inst [$load getNet]
+        set load [$inst findITerm A]
+        set loads [get_pins [$inst getName]/A]
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name reset_feed_$name -net_name reset_fed_$name
+    lappend held [$load getNet]
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
+if {[llength $held] != 14} { utl::error FLW 83 "expected 5 reset delay cells and 9 nets to hold, found [llength $held]" }
 
 # The west and east reset copies drive only their interface's reset gates, so
 # each is held beside the mean place of its gated outputs' pins. Left free,
