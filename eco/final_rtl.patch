@@ -1,14 +1,14 @@
 diff --git a/rtl/fce_alloc.sv b/rtl/fce_alloc.sv
-index fedaf89..11579e4 100644
+index a4c9b0d..b39f644 100644
 --- a/rtl/fce_alloc.sv
 +++ b/rtl/fce_alloc.sv
 @@ -75,8 +75,8 @@ module fce_alloc
-   // with N (specification, section "Throughput and pending writes").
+   // with N.
    localparam int BYPASS_DEPTH = PENDING_ENTRIES + 11;
    localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
--  // a bypass entry keeps its header line as the offset from its surface's header base, the tile number
+-  // a bypass entry keeps the header line's low bits, as wide as the tile number
 -  localparam int BYPASS_OFFSET_WIDTH = 24;
-+  // a bypass entry keeps its header line as the offset from its surface's header base, 4 * tile + plane
++  // a bypass entry keeps the header line's low bits, as wide as 4 * tile + plane
 +  localparam int BYPASS_OFFSET_WIDTH = 26;
  
    typedef logic [LINE_WIDTH-1:0] line_t;

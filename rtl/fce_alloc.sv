@@ -72,10 +72,10 @@ module fce_alloc
   localparam int HEADER_DEPTH = 6;
   // Fully cleared tiles behind a waiting header line fill the bypass queue while that line waits for its payload
   // responses, which takes longer as the fabric latency that N entries hide (2N - 3) grows, so the queue grows
-  // with N (specification, section "Throughput and pending writes").
+  // with N.
   localparam int BYPASS_DEPTH = PENDING_ENTRIES + 11;
   localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
-  // a bypass entry keeps its header line as the offset from its surface's header base, the tile number
+  // a bypass entry keeps the header line's low bits, as wide as the tile number
   localparam int BYPASS_OFFSET_WIDTH = 24;
 
   typedef logic [LINE_WIDTH-1:0] line_t;
@@ -708,21 +708,27 @@ module fce_alloc
     return pointer + 1'b1;
   endfunction
 
+  // each pointer but write has its successor in a register beside it, which keeps the wrap off the array selects
   bypass_pointer_t bypass_write;
   bypass_pointer_t bypass_peek;
+  bypass_pointer_t bypass_peek_plus_one;
   bypass_pointer_t bypass_send;
+  bypass_pointer_t bypass_send_plus_one;
   bypass_pointer_t bypass_read;
   logic [1:0]      bypass_queue_surface [BYPASS_DEPTH];
   logic            bypass_queue_uniform [BYPASS_DEPTH];
-  logic [BYPASS_OFFSET_WIDTH-1:0] bypass_queue_offset [BYPASS_DEPTH];
+  logic [BYPASS_OFFSET_WIDTH-1:0] bypass_queue_low [BYPASS_DEPTH];
+  logic            bypass_queue_carry [BYPASS_DEPTH];
   slot_pointer_t   bypass_queue_order [BYPASS_DEPTH];
   logic            bypass_push;
-  logic [BYPASS_OFFSET_WIDTH-1:0] grant_header_offset;
+  logic            grant_header_carry;
 
   assign bypass_push = grant && grant_bypass;
-  // The header base of a surface in use changes only while STATUS.IDLE is 1, when the queue is empty, so an entry
-  // finds at its read the base that its line was made from (see the format and color above).
-  assign grant_header_offset = BYPASS_OFFSET_WIDTH'(grant_header_line - surface[grant_surface].header_base);
+  // The line is header_base + tile, so its upper bits are the base's, plus the carry out of the low bits. The
+  // header base of a surface in use changes only while STATUS.IDLE is 1, when the queue is empty, so an entry
+  // finds at HS the base that its line was made from (see the format and color above).
+  assign grant_header_carry = grant_header_line[BYPASS_OFFSET_WIDTH-1:0]
+      < surface[grant_surface].header_base[BYPASS_OFFSET_WIDTH-1:0];
 
   // The head entry's fields stand in a register of their own, so that the
   // write channel's header data waits on no read pointer and no select (run
@@ -736,7 +742,6 @@ module fce_alloc
   logic [1:0]           bypass_head_surface;
   logic                 bypass_head_uniform;
 
-  assign bypass_read_plus_one = bypass_next(bypass_read);
 
   // lines_minus_one 0, all_cleared 1, cleared_mask all ones, reserved 0
   assign bypass_fields = {bypass_head_fields[66:3], 5'd0, bypass_head_fields[2:0], 16'hFFFF, 1'b1, 5'd0};
@@ -759,7 +764,8 @@ module fce_alloc
     if (bypass_space) begin
       bypass_queue_surface[bypass_write[BYPASS_BITS-1:0]] <= grant_surface;
       bypass_queue_uniform[bypass_write[BYPASS_BITS-1:0]] <= grant_fields[24];
-      bypass_queue_offset[bypass_write[BYPASS_BITS-1:0]] <= grant_header_offset;
+      bypass_queue_low[bypass_write[BYPASS_BITS-1:0]] <= grant_header_line[BYPASS_OFFSET_WIDTH-1:0];
+      bypass_queue_carry[bypass_write[BYPASS_BITS-1:0]] <= grant_header_carry;
       bypass_queue_order[bypass_write[BYPASS_BITS-1:0]] <= alloc_pointer;
     end
 
@@ -829,21 +835,22 @@ module fce_alloc
     if (!reset_n) begin
       peek_pointer <= '0;
       bypass_peek <= '0;
+      bypass_peek_plus_one <= bypass_pointer_t'(1);
     end else if (header_flush) begin
       peek_pointer <= send_pointer;
       bypass_peek <= bypass_send;
+      bypass_peek_plus_one <= bypass_send_plus_one;
     end else if (select_take) begin
-      if (select_from_bypass)
+      if (select_from_bypass) begin
         bypass_peek <= bypass_peek_plus_one;
-      else
+        bypass_peek_plus_one <= bypass_next(bypass_peek_plus_one);
+      end else begin
         peek_pointer <= peek_pointer + 1'b1;
+      end
     end
 
   // The ring position of the entry at bypass_peek stands in a register of its own, loaded as the pointer moves, so
   // that HS compares two registers. A pointer that moves onto the entry being pushed takes the pushed position.
-  bypass_pointer_t bypass_peek_plus_one;
-
-  assign bypass_peek_plus_one = bypass_next(bypass_peek);
 
   always_ff @(posedge clk)
     if (header_flush)
@@ -872,8 +879,9 @@ module fce_alloc
   always_ff @(posedge clk) begin
     select_bypass <= select_from_bypass;
     select_slot <= peek_pointer[7:0];
-    select_line <= surface[bypass_queue_surface[bypass_peek[BYPASS_BITS-1:0]]].header_base
-        + line_t'(bypass_queue_offset[bypass_peek[BYPASS_BITS-1:0]]);
+    select_line <= {surface[bypass_queue_surface[bypass_peek[BYPASS_BITS-1:0]]].header_base[LINE_WIDTH-1:BYPASS_OFFSET_WIDTH]
+                        + (LINE_WIDTH-BYPASS_OFFSET_WIDTH)'(bypass_queue_carry[bypass_peek[BYPASS_BITS-1:0]]),
+                    bypass_queue_low[bypass_peek[BYPASS_BITS-1:0]]};
     check_bypass <= select_bypass;
     check_slot <= select_slot;
     check_bypass_line <= select_line;
@@ -935,6 +943,7 @@ module fce_alloc
       request_held <= '0;
       header_waiting <= 1'b0;
       bypass_send <= '0;
+      bypass_send_plus_one <= bypass_pointer_t'(1);
     end else begin
       if (request_push)
         request_write <= request_write == 3'(HEADER_DEPTH - 1) ? 3'd0 : request_write + 3'd1;
@@ -947,8 +956,10 @@ module fce_alloc
         else if (request_pop && request_read == 3'(request))
           request_held[request] <= 1'b0;
       header_waiting <= request_count_next != 3'd0;
-      if (request_push && decide_bypass)
-        bypass_send <= bypass_next(bypass_send);
+      if (request_push && decide_bypass) begin
+        bypass_send <= bypass_send_plus_one;
+        bypass_send_plus_one <= bypass_next(bypass_send_plus_one);
+      end
     end
 
   always_ff @(posedge clk)
@@ -1087,13 +1098,16 @@ module fce_alloc
     if (!reset_n) begin
       bypass_write <= '0;
       bypass_read <= '0;
+      bypass_read_plus_one <= bypass_pointer_t'(1);
       bypass_count <= '0;
       bypass_space <= 1'b1;
     end else begin
       if (bypass_push)
         bypass_write <= bypass_next(bypass_write);
-      if (bypass_pop)
+      if (bypass_pop) begin
         bypass_read <= bypass_read_plus_one;
+        bypass_read_plus_one <= bypass_next(bypass_read_plus_one);
+      end
       bypass_count <= bypass_count + (BYPASS_BITS+1)'(bypass_push) - (BYPASS_BITS+1)'(bypass_pop);
       bypass_space <= bypass_count + (BYPASS_BITS+1)'(bypass_push) - (BYPASS_BITS+1)'(bypass_pop)
           < (BYPASS_BITS+1)'(BYPASS_DEPTH);
