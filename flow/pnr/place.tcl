@@ -172,10 +172,14 @@ foreach port {scan_en test_mode} {
 # checked at the synchronizer's clear pins against the clock (removal). The
 # functional constraints give these paths no hold check, while the functional
 # bound through the copies' clear arcs pulls them short, so fixed delay cells
-# stand in front of the clear pins from here on and every stage times that
-# bound with them. An HB3xp67 adds about 55 ps at SS and 28 ps at FF.
-# The cells and their nets are held, and each chain is fed by a plain buffer
-# that repair may size, since no buffer can be put in front of a held pin.
+# stand in front of the clear pins of the two stages and the logic's copy from
+# here on, and every stage times that bound with them. The west and east
+# copies get their delay from the wire across the die instead, since they
+# stand beside their interfaces (below), where a delay cell would break the
+# functional bound to their gated outputs. An HB3xp67 adds about 55 ps at SS
+# and 28 ps at FF. The cells and their nets are held, and each chain is fed
+# by a plain buffer that repair may size, since no buffer can be put in front
+# of a held pin.
 proc net_driver {iterm} {
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { return [$other getInst] }
@@ -186,8 +190,6 @@ set held {}
 foreach {name pins cells} {
     synchronizer {cdc.reset_sync.first_reg/RESETN cdc.reset_sync.second_reg/RESETN} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     core cdc.reset_sync.core_stage_reg/RESETN HB3xp67_ASAP7_75t_R
-    west cdc.reset_sync.interfaces.west_stage_reg/RESETN HB3xp67_ASAP7_75t_R
-    east cdc.reset_sync.interfaces.east_stage_reg/RESETN HB3xp67_ASAP7_75t_R
 } {
     set loads [get_pins $pins]
     lassign [split [lindex $pins 0] /] first_load pin_name
@@ -208,7 +210,7 @@ foreach {name pins cells} {
 foreach object $held {
     $object setDoNotTouch 1
 }
-if {[llength $held] != 14} { utl::error FLW 83 "expected 5 reset delay cells and 9 nets to hold, found [llength $held]" }
+if {[llength $held] != 8} { utl::error FLW 83 "expected 3 reset delay cells and 5 nets to hold, found [llength $held]" }
 
 # The west and east reset copies drive only their interface's reset gates, so
 # each is held beside the mean place of its gated outputs' pins. Left free,
