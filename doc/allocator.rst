@@ -48,8 +48,8 @@ Tables
      - pointers ``alloc``, ``send``, ``peek``, ``retire`` over 256 slots, the ``sent`` pointer, and a ``done`` bit per slot
      - flops
    * - bypass queue
-     - fully cleared tiles: color, format, ``sample_uniform``, header line and the ``alloc`` position at the grant, with pointers ``write``, ``peek``, ``send`` and ``read``
-     - 32 entries, flops
+     - fully cleared tiles: surface number, ``sample_uniform``, the header line's low bits and carry, and the ``alloc`` position at the grant, with pointers ``write``, ``peek``, ``send`` and ``read``
+     - ``N`` + 11 entries, flops
    * - header request queue
      - header lines that have passed HD and wait for WL: line, slot, ``bypass``
      - 6 entries, flops
@@ -143,7 +143,7 @@ Slots pass HS in ring order, and ``peek`` only runs ahead of ``send`` by the til
 
 A fully cleared tile needs no payload and is always granted without a slot, into the bypass queue, and writes no header cache or owner record bank. Its entry keeps ``alloc`` as GR saw it, the ring position of the first slot tile younger than it, so the positions along the queue never decrease. HS takes the entry once the ring's ``peek`` has reached that position, which is when every older slot tile has been taken, and a flush returns both ``peek`` pointers to their ``send`` pointers, so header lines of both kinds reach the request queue in tile order. The position of the entry at ``peek`` is kept in a register that moves with the pointer, so HS compares two registers. The header line lookup goes whenever the slot at ``peek`` is before ``sent`` and does not wait for that choice. A lookup that HS then passes over reads a bank that nothing else wanted. A bypass entry leaves the queue when the W channel has fetched its header data.
 
-An entry holds the tile's surface number, ``sample_uniform``, header line and ring position, 46 bits. The other header fields of a fully cleared tile are constant, and its format and color are those of its surface descriptor. The head register that feeds the W channel takes them from the allocator's copy of the applied descriptors as it loads, through a four-way select ahead of the register. This is sound because software changes a descriptor in use only while ``STATUS.IDLE`` is 1, when the queue is empty, and a tile sent after the commit write enters the sequencer only once the commit has been applied. The commit request rises at the ``hclk`` edge that ends the write, and the pending copy holds the sequencer's entry from the fourth ``clk`` edge after it (the fifth when the synchronizer's first stage resolves late). A tile transferred at the first ``clk`` edge after the write can enter no earlier than the sixth, five edges later, because the tile queue's port register, memory and head each take their own edges. A change to that path or to the commit's synchronizer must keep this order.
+An entry holds the tile's surface number, ``sample_uniform``, ring position, the header line's low 24 bits and the carry out of them in ``header_base + tile``, 37 bits (the low 26 bits and 39 in the final revision, whose lines are ``header_base + 4 * tile + p``). The other header fields of a fully cleared tile are constant, and its format and color are those of its surface descriptor. The head register that feeds the W channel takes them from the allocator's copy of the applied descriptors as it loads, through a four-way select ahead of the register, and HS forms the line's upper bits as the header base's plus the carry as it selects the entry. Pointers carry a lap bit, because the depth is not a power of two, and each pointer but ``write`` has its successor in a register beside it, so the array selects take registers only. Both are sound because software changes a descriptor in use only while ``STATUS.IDLE`` is 1, when the queue is empty, and a tile sent after the commit write enters the sequencer only once the commit has been applied. The commit request rises at the ``hclk`` edge that ends the write, and the pending copy holds the sequencer's entry from the fourth ``clk`` edge after it (the fifth when the synchronizer's first stage resolves late). A tile transferred at the first ``clk`` edge after the write can enter no earlier than the sixth, five edges later, because the tile queue's port register, memory and head each take their own edges. A change to that path or to the commit's synchronizer must keep this order.
 
 Header cache and owner records
 ------------------------------
@@ -246,7 +246,7 @@ A commit's ``release`` is registered once in the allocator and read by the next 
 Throughput
 ----------
 
-A run of ``lines`` lines is granted in one GR cycle and sent as ``lines`` line writes, each two W beats. Header lines take one WL cycle each. With ``L <= 2N - 3`` an entry is always free when WL needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. Behind a waiting header line its entries stay in the bypass queue for about ``L + k`` + 8 cycles after the waiting tile's last payload AW, about 60 cycles at ``L`` = 49, and W drains one of them every two cycles, so the queue holds 32 entries. A full queue replays the next fully cleared tile at GR. A replay costs four cycles of the run path, which the allocation queue, the run queue and the packing buffers hide while the drain is busy.
+A run of ``lines`` lines is granted in one GR cycle and sent as ``lines`` line writes, each two W beats. Header lines take one WL cycle each. With ``L <= 2N - 3`` an entry is always free when WL needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. Behind a waiting header line its entries stay in the bypass queue until that line leaves, about ``L + k`` + 8 cycles after the waiting tile's last payload AW, and W drains one of them every two cycles. A full queue replays the next fully cleared tile at GR, and a tile with payload behind it waits for the grant, so the queue holds ``N`` + 11 entries to keep W busy through that wait at ``L`` = 2N - 3 (*Lovosice-FCE specification*, section "Throughput and pending writes"). A replay costs four cycles of the run path, which the allocation queue, the run queue and the packing buffers hide while the drain is busy.
 
 Pool and header areas
 ---------------------
@@ -276,7 +276,7 @@ The write protocol and this pipeline are checked in Murphi by ``make model``, wh
      - 2
      - 2
    * - bypass queue
-     - 32
+     - ``N`` + 11, 37
      - 2
    * - header lines in HL to HD and the request queue
      - 6
@@ -420,7 +420,7 @@ References
 Final revision
 --------------
 
-In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator does not tell a plane tile from a one-sample tile, so every table, stage, stall and bypass above stays as it is. A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 46 flops there, so they return in the final revision's netlist.
+In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator does not tell a plane tile from a one-sample tile, so every table, stage, stall and bypass above stays as it is, except that a bypass entry keeps 26 low bits of the header line for the 4x header lines. A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 51 flops there, so they return in the final revision's netlist.
 
 Slots in use
 ~~~~~~~~~~~~

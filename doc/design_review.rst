@@ -287,6 +287,36 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - An entry keeps the surface number, ``sample_uniform``, the header line and the tag (46 bits), and the bypass head register takes format and color from the applied surface descriptors, which cannot change while a tile of that surface is queued. Synthesis gives 48.8% for the base revision and 49.8% for the final one.
      - ``flow/check_floorplan`` (synthesized utilization), ``test=workload`` (header bytes of every surface against the model)
+   * - R6-1
+     - Behind a tile with 8 or more payload lines, a run of fully cleared tiles longer than about the bypass queue leaves W idle during that tile's header wait. With the tile granted only as the queue drains, WL takes its payload lines in turn with the queued header lines, and the packer holds its first superblock after the run, so fewer header lines are left for the wait. At ``N`` = 26 with 37 entries, 8, 16 and 32 payload lines followed by 48 fully cleared tiles give 0.966, 0.872 and 0.753 beats a cycle (16 lines and 32 tiles 0.990); at ``N`` = 48 with 59 entries, 16 lines and 64 tiles give 0.895 and 32 lines and 64 tiles 0.782. The 32-entry queue gave 0.730 to 0.949 on the same streams.
+     - serious
+     - Open. The depth needed grows by about one entry a payload line, some 190 entries for a tile of 128 lines, beyond the specification's utilization. On a copy with 40 entries, WL taking payload lines first gave 0.985 to 0.994 for 16 lines and 0.85 to 0.92 for 32. A waiver of the packer's hold while GR replays for a full bypass queue is not tried. The interface specification and the integration guide state the limit.
+     - measured on copies of the bench outside the repository at e5baf0f (streams of 40 groups, the window from the 12th group to the 5th from the end), not in the bench
+   * - R6-2
+     - ``test=cleared``'s waiting-header cases at ``N`` = 48 end with too few W beats before the last tile-buffer transfer for their window (379 at n = 4).
+     - moderate
+     - The group count follows from ``n`` so that each case sends about 2,600 W beats.
+     - ``test=cleared`` at ``N`` = 26 and 48
+   * - R6-3
+     - A bypass entry keeps the header line's low bits and rebuilds the rest from the surface's header base, which holds while software keeps the rule that a descriptor in use changes only while ``STATUS.IDLE`` is 1. Outside the rule a change between the sequencer and the grant sends the line to an address that is neither the old nor the new one, while the interface said that tiles then use the new values.
+     - minor
+     - The interface specification ("Configuration") states it: outside the rule a fully cleared tile's header line may go to either or to neither.
+     - stated only
+   * - R6-4
+     - The bench's tile numbers stay below 2^20 and its header bases never make the low bits carry, so neither the carry nor the final revision's 26 bits are exercised.
+     - serious
+     - Bench cases with a carry out of the low bits, a header base at the top of the line space and 4x tiles at or above 2^22.
+     - see ``runs/bench.rst``
+   * - R6-5
+     - HS rebuilt the line through the 37-way select, a base select and a 34-bit add, and the successors of the pointers went through the wrap ahead of the array selects. The placement of 286d42c gave -258.5 ps into ``alloc.select_line`` and -161.1 ps on 333 endpoints into the entries through a 34-bit subtract.
+     - serious
+     - The entry keeps the low bits and the carry (a 10-bit increment at HS, a compare at the grant), and the successors of ``read``, ``peek`` and ``send`` stand in registers.
+     - run AB's placement (``runs/run_ab.rst``)
+   * - R6-6
+     - Other structures sized from ``L`` = 49: the slot ring needs about 128 + (2L + 15) / 4, 178 of 256 slots at ``L`` = 93. The packing ring holds the ``L + k`` + 8 beats of granted lead and a 64-beat superblock, 168 of 256 beats. The header path's six lines, the run, allocation and write-job queues, and the tile and payload queues do not depend on ``L``.
+     - note
+     - No change.
+     - arithmetic only
    * - F-1
      - The final revision's throughput rested on the base revision's ``N`` without naming it. At 24 entries and a fabric latency of 48 cycles each entry is busy 51 cycles a write, so 24 entries carry 48 beats in 51 cycles (0.94 beats a cycle), and the slot figures and the area table rested on a value that no document gave.
      - serious

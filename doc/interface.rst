@@ -305,7 +305,7 @@ Responses may arrive in any order. OKAY and EXOKAY are success. SLVERR and DECER
 Throughput
 ----------
 
-With the fabric latency at most ``2N - 3`` cycles, every AXI ready at 1, and a tile stream whose compressor payloads are whole beats, the block writes one W beat every cycle. A stream of fully cleared tiles takes two cycles a tile, its header line's two beats. The rates hold for streams in which no header line is written again while an earlier write to it is pending.
+With the fabric latency at most ``2N - 3`` cycles, every AXI ready at 1, and a tile stream whose compressor payloads are whole beats, the block writes one W beat every cycle. A stream of fully cleared tiles takes two cycles a tile, its header line's two beats. The rates hold for streams in which no header line is written again while an earlier write to it is pending. They do not hold behind a tile with many payload lines that is followed by a long run of fully cleared tiles, where W can idle while that tile's header line waits for its responses. At ``N`` = 26, 8, 16 and 32 payload lines followed by 48 fully cleared tiles, repeated, give 0.966, 0.872 and 0.753 beats a cycle, and 16 lines followed by 32 give 0.990.
 
 Registers
 ---------
@@ -412,7 +412,7 @@ Software writes the configuration registers and then writes ``COMMIT`` with bit 
 
 On the request the ``clk`` domain copies the holding copy into a pending copy of its own, takes ``release`` at once, also in the middle of a tile, and acknowledges. It applies the pending surface descriptors, ``pool_base`` and ``pool_size`` at the next tile boundary of the tile sequencer, and with ``LOAD_HEAD`` it loads ``head`` from the pool pointer register at the same time. A commit that arrives before that boundary replaces the pending values, and a ``LOAD_HEAD`` stays pending until it is applied. A commit without ``LOAD_HEAD`` leaves ``head`` where the allocator has it. Tiles that have entered the sequencer keep the configuration that they took. Because the acknowledge never waits for a tile boundary, a commit that only advances ``release`` always completes, also while a tile waits for pool lines. ``LOAD_HEAD`` written without ``COMMIT`` has no effect.
 
-Software may change a surface descriptor in use, ``pool_base`` or ``pool_size``, or set ``LOAD_HEAD``, only while ``STATUS.IDLE`` is 1. Otherwise tiles already accepted use the new values. ``release`` may be advanced at any time. It must stay within the pool, and it must never pass ``head``.
+Software may change a surface descriptor in use, ``pool_base`` or ``pool_size``, or set ``LOAD_HEAD``, only while ``STATUS.IDLE`` is 1. Otherwise tiles already accepted may use the new values, and the header line of a fully cleared tile may be written to an address that is neither the old one nor the new one. ``release`` may be advanced at any time. It must stay within the pool, and it must never pass ``head``.
 
 Resets
 ------
@@ -582,7 +582,7 @@ A 4x tile takes the surface descriptor in force when its plane 0 enters the tile
 Throughput of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fabric latency at most ``2N - 3`` = 49 cycles, every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. The rates hold for streams in which no header line is written again while an earlier write to it is pending. Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
+With the fabric latency at most ``2N - 3`` = 49 cycles, every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. The rates hold for streams in which no header line is written again while an earlier write to it is pending, and not behind a tile or 4x tile with many payload lines followed by a long run of fully cleared tiles (see Throughput). Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
 
 Where requests meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

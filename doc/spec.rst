@@ -204,7 +204,7 @@ A fully cleared tile is one header line, two W beats and one entry. A stream of 
 
 At ``L`` = 2N - k every entry is taken again in the first cycle that the turnaround allows, so an entry comes free every other cycle and W holds only the beats of writes already launched. A cycle in which WL has a free entry but no line is never made up, and WL must find a header line or a payload line at every entry release.
 
-A fully cleared tile behind a tile whose header line waits holds a bypass queue entry until W fetches its header, because header lines leave in tile order. The waiting header line leaves about ``L + k`` + 8 cycles after its tile's last payload AW (the response, the retry from HC to HD and the request queue), about 60 cycles at ``L`` = 49, and W drains one fully cleared tile every two cycles behind it. The bypass queue therefore holds 32 entries, the power of two above 60 / 2. When it is full, GR replays the next fully cleared tile without setting ``STATUS.POOL_STALL``, as for a full run queue.
+A fully cleared tile behind a tile whose header line waits holds a bypass queue entry until W fetches its header, because header lines leave in tile order. When the queue is full, GR replays the next fully cleared tile without setting ``STATUS.POOL_STALL``, as for a full run queue, and the tiles behind it wait. A tile with payload behind a run of fully cleared tiles is therefore granted only once the last of them have entries, and from then until its own header line leaves, W carries only the queued header lines, two beats each, and the tile's payload lines. That header line leaves about ``L + k`` + 8 cycles after the tile's last payload AW (the response, the retry from HC to HD and the request queue), and this AW follows the grant by the run path, the drain and WL. The queue's depth ``D`` must therefore grow with ``L``, so with ``N`` at ``L`` = 2N - k. Behind a tile with two payload lines a longer run of fully cleared tiles adds nothing, since it only keeps the queue full while W drains it. In direct Verilator builds of the testbench at commit e5baf0f with the depth overridden, streams of one tile with a single 32-byte payload (two payload lines) and ``n`` fully cleared tiles, ``n`` from 4 to 128, keep one beat a cycle with ``D`` = N + 10 at ``N`` = 24, 26, 32 and 48, and lose beats with N + 9 at ``N`` = 26 (0.999 at ``n`` = 128) and N + 8 (0.984). The queue holds N + 11 entries, 37 at ``N`` = 26 and 59 at 48. Behind a tile with more payload lines it does not suffice for long runs, because WL takes the tile's payload lines in turn with the queued header lines and the packer holds the tile's first superblock after a run, so fewer header lines are left for the wait. At ``N`` = 26, 8, 16 and 32 payload lines followed by 48 fully cleared tiles, repeated, give 0.966, 0.872 and 0.753 beats a cycle, and 16 lines followed by 32 give 0.990 (design review, row R6-1).
 
 While both wait, WL takes header and payload lines in turn. HS passes bypass lines at one a cycle, so with header lines always first, the payload lines of the tiles behind a stream of them waited for its end, and the header lines of those tiles then waited for their responses with nothing for W to carry. The stream of design review row R4-14 (``m`` = 4 payload lines and ``n`` = 12 fully cleared tiles a group) gives 1.000 beats a cycle in ``test=cleared``. On copies outside the repository the same stream gave 0.757 with header lines first and 32 entries, and 0.744 with turns and 16 entries.
 
@@ -387,7 +387,7 @@ Modes
      - 1
      - both 10 ns
 
-In ``shift`` every clock gate is open through its test enable and ``rst_n`` reaches the ``clk`` flops without its synchronizer. Each chain holds flops of one clock only, and needs no lockup latch.
+In ``shift`` every clock gate is open through its test enable and ``rst_n`` reaches the ``clk`` flops without its synchronizer. Its release is then checked against ``clk`` at the clear pins of the synchronizer's five flops (removal), a check that the functional constraints do not make, while they bound ``rst_n`` through the copies' clear arcs to one period. The place stage therefore puts delay cells that no repair may change in front of the clear pins of both synchronizer stages (two HB4xp67 in series) and of the logic's copy (an HB3xp67), and every later stage times the functional bound with them. The west and east copies stand beside their interfaces, and ``rst_n`` crosses the die to reach them, which gives them the delay. Each chain holds flops of one clock only, and needs no lockup latch.
 
 Timing budgets
 --------------
@@ -803,6 +803,7 @@ Faults seen at the ports call for these changes, in both revisions:
 - a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. A short ``rst_n`` just after a capture could also have the commit taken twice, once from the old request that the ``clk`` side's synchronizer still showed after its reset and once by the retake. An ``rst_n`` in the last two ``hclk`` cycles before ``COMMIT_BUSY`` fell still reached the ``hclk`` side only through the synchronizer of the domain's reset copy, so it was seen after that fall, although ``COMMIT_BUSY`` had read 1 when ``rst_n`` fell. Changed: the ``hclk`` side also sees the reset through an ``hclk`` synchronizer that ``rst_n`` clears at once, a commit that ``COMMIT_BUSY`` still shows when the reset is seen is retaken with a new request after the reset, the ``clk`` side captures after its reset only a request that it has seen low, and an acknowledge counts only after two cycles of a running domain (see Crossings)
 - events raised shortly before an ``rst_n`` were lost, because the events gathered since the last report and those of a report in flight were cleared by the ``clk`` domain's reset, and a B transfer or protocol error in the cycle in which ``rst_n`` fell was lost because the units' event flops were reset. Changed: events cross in a handshake of their own that only both resets together clear, the event flops have no reset, and the status report no longer carries events. A flush flag from the ``hclk`` side clears the handshake after power-up for either order of release and a late clock, without a rule on the overlap of the resets (see Crossings)
 - the allocator's two compares of ``head`` with ``release`` and the drain pointer were written as ``x - head - 1``, which synthesis maps as a three-input sum without the Kogge-Stone carry tree. After the tree stage (``make cts`` of d35cb5d, 12 threads) ``alloc.head[2]`` to ``alloc.compare_release_direct[33]`` led the setup paths at -112.9 ps after the tree stage's repair, through 25 cells. Changed: both are written ``x + ~head``, the same value as one two-input adder.
+- fully cleared tiles behind a waiting header line still slowed the output at 48 pending-write entries (93 cycles of fabric latency) and at 26 entries behind runs of 20 or more, because the bypass queue's 32 entries covered only 49 cycles of latency and short runs. At 26 entries, 20, 32, 64 and 128 fully cleared tiles behind each tile with a one-beat payload gave 0.998, 0.976, 0.992 and 0.984 beats a cycle (a direct Verilator build of e5baf0f with 32 entries). Changed: the queue holds ``N`` + 11 entries, each with the header line's low 24 bits and their carry in place of the line, 37 bits in place of 46, and its pointers carry a lap bit (see Throughput and pending writes). ``make synth`` of the base revision at a42427b gives 83,498 standard cells and 11,540 um2 (49.0% of the core outside the macros).
 
 
 Final revision
@@ -864,7 +865,7 @@ The final revision adds no macro and no macro row. Plane slots are rows of the e
      - 0
      - none
    * - ``fce_alloc``
-     - none. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 32 in the bypass queue and 1 in its head register
+     - none. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 37 in the bypass queue and 1 in its head register
      - 42
      - none
    * - ``fce_hdr_cache``
@@ -908,7 +909,7 @@ The requirements give 52,000 cells for the final revision, a trial estimate like
 Throughput
 ~~~~~~~~~~
 
-Both revisions write one W beat a cycle on any stream of tiles whose compressor payloads are whole beats, with every AXI ready at 1 and the fabric latency ``L`` at most ``2N - k`` = 49 cycles, and take two cycles a fully cleared tile. In the final revision the stream may mix one-sample and 4x tiles in any order. Each stage below is at least as fast as W on every such tile.
+Both revisions write one W beat a cycle on any stream of tiles whose compressor payloads are whole beats, with every AXI ready at 1 and the fabric latency ``L`` at most ``2N - k`` = 49 cycles, and take two cycles a fully cleared tile. In the final revision the stream may mix one-sample and 4x tiles in any order. Each stage below is at least as fast as W on every such tile. A long run of fully cleared tiles behind a tile with many payload lines is the exception that the base revision has too (see Throughput and pending writes).
 
 - Sequencer and packer. A fully cleared superblock takes no sequencer cycle, and a cleared run that ends at an uncleared subblock takes that subblock's first beat in the same cycle while the merge register holds at most 32 bytes. A partly cleared superblock then takes no more cycles than its output beats, apart from the padding cycles of the section "Packer", and each tile's header line adds two W beats that the fill does not write. This derivation does not bound the padding cycles of a tile. Streams of whole-beat tiles with random, clustered, alternating and sparse clear flags at 32 and 64 bpp, without fully cleared tiles between them, keep one beat a cycle in the testbench on the base revision's RTL at 49 cycles. A plane pass enters in the cycle of the previous pass's last chunk and never waits for the tile queue, because its tile stands at the queue's head, nor for a configuration update. The chunk stream of a 4x tile is therefore the one that four one-sample tiles with the same clear flags and the plane payloads would give, and every unit behind the sequencer sees a one-sample stream.
 - Hand-off to the allocator and run path. Both take one entry a cycle, four for a tile or plane tile with a payload and one for a fully cleared tile. In the cycle after a tile's last entry leaves, the packer holds three tile records, the waiver on full records lapses, and a superblock 0 with payload that is still in its hold waits for that cycle. A tile or plane tile with a payload can therefore take five cycles to hand on. With whole-beat payloads a partly cleared superblock packs into two lines or more (15 cleared subblocks and one 32-byte payload give 92 bytes at 4-byte constants and 152 at 8-byte ones), so such a tile writes at least six W beats, four of payload and its header line. A fully cleared tile takes one cycle for its two W beats.
