@@ -28,6 +28,38 @@ foreach register $l2rtn_stages {
     $register setPlacementStatus FIRM
 }
 
+# The west and east reset copies stand beside their interfaces, and rst_n's
+# buffered wire across the die gives their clear pins too little delay for
+# the removal check in shift (0.040 ns short at SS and 0.026 ns at FF on the
+# east copy of run AB's placement). Each gets a delay cell beside it, fed by
+# a plain buffer there, so that the cell sees a sharp edge and this stage's
+# repair buffers rst_n's wire up to the feed with the cell in the functional
+# bound. The cells and their nets are held, as in placement.
+set block [ord::get_db_block]
+set held {}
+foreach name {west east} {
+    set copy [$block findInst cdc.reset_sync.interfaces.${name}_stage_reg]
+    set clear [$copy findITerm RESETN]
+    insert_buffer -buffer_cell HB3xp67_ASAP7_75t_R -load_pins [get_pins [$copy getName]/RESETN] \
+        -buffer_name reset_delay_$name -net_name reset_delayed_$name
+    foreach iterm [[$clear getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set delay [$iterm getInst] }
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$delay getName]/A] \
+        -buffer_name reset_feed_$name -net_name reset_fed_$name
+    foreach iterm [[[$delay findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set feed [$iterm getInst] }
+    }
+    foreach inst [list $delay $feed] {
+        $inst setLocation [[$copy getBBox] xMin] [[$copy getBBox] yMin]
+        $inst setPlacementStatus PLACED
+    }
+    lappend held $delay [$clear getNet] [[$delay findITerm A] getNet]
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
+
 # The scan enable reaches all 19,198 scan flops. Case analysis holds it in the
 # functional constraints, so placement's repair left it one net, which kept
 # global route from converging. It is released for one repair here, which
