@@ -140,7 +140,7 @@ eco: route
 	    flow/pnr/corners.tcl \
 	    -- env FCE_IN=$(BUILD)/5_route.odb FCE_OUT=$(BUILD)/5_route.spef $(openroad) flow/pnr/eco.tcl
 	$(stage) --refuse '$(unmatched)' eco $(BUILD)/5_eco_repair.odb $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/pnr/eco.tcl \
-	    flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \
+	    flow/pnr/reset_delays.tcl flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) constraints/fce_shift.sdc \
 	    -- env FCE_IN=$(BUILD)/5_route.odb FCE_SPEF=$(BUILD)/5_route.spef FCE_OUT=$(BUILD)/5_eco_repair.odb $(openroad) flow/pnr/eco.tcl
 	$(stage) --refuse '$(unmatched)' eco_route $(BUILD)/5_eco.odb $(BUILD)/5_eco_repair.odb flow/pnr/eco_route.tcl \
 	    flow/pnr/settings.tcl flow/pnr/corners.tcl $(FCE_SDC) \

@@ -74,6 +74,35 @@ foreach net [$block getNets] {
 }
 
 
+# The delay cells in front of the three reset copies' clear pins were chosen
+# on estimated wires. Each is now the smallest that keeps rst_n's removal in
+# shift at least 15 ps in hand at SS and FF on the routed wires, timed in a
+# session of its own with the shift constraints, since every cell it saves
+# is functional margin on the same path through the copy's clear arc.
+set choices $reports/eco_reset_delays.txt
+exec env FCE_OUT=$choices openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/pnr/reset_delays.tcl \
+    >& $build/logs/eco_reset_delays.log
+set chosen {}
+set report [open $choices]
+foreach line [split [string trim [read $report]] \n] {
+    lassign $line name inst cell slow fast
+    if {![dict exists $chosen $name] && min($slow, $fast) >= 15.0} { dict set chosen $name [list $inst $cell $slow $fast] }
+    set last($name) [list $inst $cell $slow $fast]
+}
+close $report
+foreach name {core west east} {
+    if {![info exists last($name)]} { utl::error FLW 87 "no removal figures for the $name copy in $choices" }
+    if {![dict exists $chosen $name]} { dict set chosen $name $last($name) }
+    lassign [dict get $chosen $name] inst cell slow fast
+    set delay [$block findInst $inst]
+    $delay setDoNotTouch 0
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$cell] 0]
+    $delay setDoNotTouch 1
+    utl::info FLW 85 [format "%s copy: %s in front of its clear pin, removal in shift %.1f ps at SS and %.1f ps at FF" \
+        $name $cell $slow $fast]
+}
+report_eco_slack 88 "after the reset delay cells"
+
 # Incremental global route is opened before the repair, so that the nets
 # the repair and the legalization change get new guides when it closes.
 # Congestion is allowed throughout, or every net through an overflowing
