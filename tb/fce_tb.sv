@@ -238,6 +238,8 @@ module fce_tb;
   string test_name = "workload";
   int seed = 1;
 
+  `include "fce_tb_offsets.svh"
+
   `include "fce_tb_tasks.svh"
   `include "fce_tb_tests.svh"
 

@@ -932,6 +932,11 @@
     all_records_pool(number + 400);
     top_pool_case(number + 500);
     final_checks();
+
+    // header lines of fully cleared tiles across bit 24 and the top of the line space
+    @(negedge clk);
+    power_on();
+    header_offset_case();
   endtask
 
   task automatic test_rewrite();
