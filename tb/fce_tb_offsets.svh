@@ -77,7 +77,7 @@
     offset_add(cleared, used, 3, 0);
     offset_add(cleared, used, 3, 1);
     offset_add(cleared, used, 3, OFFSET_TOP_TILE);
-    for (int index = 0; index < OFFSET_GROUPS; index++) offset_add(waiting, used, index, 'h20 + index);
+    for (int index = 0; index < OFFSET_GROUPS; index++) offset_add(waiting, used, index % 4, 'h20 + index);
     while (cleared.size() < OFFSET_GROUPS * OFFSET_GROUP_TILES)
       offset_add(cleared, used, $urandom_range(3), $urandom_range(OFFSET_TOP_TILE));
     cleared.shuffle();
