@@ -91,6 +91,11 @@
       tile = offset_cleared_tile(alone[0]);
       send(tile);
       wait_written(2000);
+      if (offset_transfers.size() != 1 || !u_checker.last_address.exists(tile.header_line)) begin
+        fail($sformatf("the fully cleared tile sent alone has no AW to its header line %h", tile.header_line));
+        report_state();
+        return;
+      end
       alone_wait = u_checker.last_address[tile.header_line] - offset_transfers[0];
     end
 
