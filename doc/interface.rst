@@ -162,7 +162,7 @@ Tile descriptor
      - reserved
      - 0
 
-The tile's header line address is ``header_base + tile``, where ``header_base`` is the surface descriptor's header base in lines. A descriptor with a nonzero reserved field or ``samples`` other than 0 is a protocol error.
+The tile's header line address is ``header_base + tile`` modulo 2^34, where ``header_base`` is the surface descriptor's header base in lines. A descriptor with a nonzero reserved field or ``samples`` other than 0 is a protocol error.
 
 Compressor stream
 -----------------

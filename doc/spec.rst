@@ -387,7 +387,7 @@ Modes
      - 1
      - both 10 ns
 
-In ``shift`` every clock gate is open through its test enable and ``rst_n`` reaches the ``clk`` flops without its synchronizer. Its release is then checked against ``clk`` at the clear pins of the synchronizer's five flops (removal), a check that the functional constraints do not make, while they bound ``rst_n`` through the copies' clear arcs to one period. The place stage therefore puts delay cells that no repair may change in front of the clear pins of both synchronizer stages (two HB4xp67 in series) and of the logic's copy (an HB3xp67), and every later stage times the functional bound with them. The west and east copies stand beside their interfaces, and ``rst_n`` crosses the die to reach them, which gives them the delay. Each chain holds flops of one clock only, and needs no lockup latch.
+In ``shift`` every clock gate is open through its test enable and ``rst_n`` reaches the ``clk`` flops without its synchronizer. Its release is then checked against ``clk`` at the clear pins of the synchronizer's five flops (removal), a check that the functional constraints do not make, while they bound ``rst_n`` through the copies' clear arcs to one period. Delay cells that no repair may change therefore stand in front of the five clear pins, each fed by a buffer that repair may size: two HB4xp67 in series before both synchronizer stages and an HB3xp67 before the logic's copy from the place stage on, and an HB3xp67 beside each of the west and east copies from the clock tree stage on, since those copies stand beside their interfaces and their cells must sit beside them to see a sharp edge. Every stage after them times the functional bound with the cells. On the routed database the ECO stage times the removal checks with the shift constraints in a session of its own and gives each copy the smallest of HB1xp67 to HB4xp67 that keeps 15 ps in hand at SS and FF, since every picosecond that the cell does not need is functional margin on the same path. Each chain holds flops of one clock only, and needs no lockup latch.
 
 Timing budgets
 --------------

@@ -376,6 +376,24 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - **0**
      - **0** after detailed route and after the ECO's route
      - 11,527 um2 synthesized (48.9%), 59.7% routed
+   * - probe AB0 (``run_ab.rst``)
+     - c6435c0, ``make signoff`` from a clean clone, 12 threads
+     - placement, stopped by RSZ-3006 in the timing-driven placement
+     - not reached
+     - not reached
+     - not timed
+     - not reached
+     - not run
+     - 11,531 um2 synthesized (48.9%)
+   * - probe AB1 (``run_ab.rst``)
+     - 286d42c, ``make signoff`` from a clean clone, 12 threads, stopped after placement
+     - placement
+     - -258.5 ps placed
+     - -85.76 ns placed
+     - not timed
+     - not reached
+     - not run
+     - 11,531 um2 synthesized (48.9%)
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
