@@ -144,16 +144,19 @@
   endtask
 
   // Fully cleared tiles behind a header line that waits for its payload responses, on the 32 bpp surface. The
-  // tile ahead has one payload beat in subblock 0, so superblock 0 packs 92 bytes into 2 lines. W is measured from
-  // the 100th beat to the last beat before the last tile-buffer transfer, while the input still keeps it busy.
-  localparam int WAITING_GROUPS = 60;
-  localparam int WAITING_CLEARED_TILES[3] = '{4, 6, 8};
+  // tile ahead has one payload beat in subblock 0, so superblock 0 packs 92 bytes into 2 lines, and a group of it
+  // and n fully cleared tiles gives 6 + 2n W beats. Each stream has whole groups for about 2,600 beats, so that the
+  // longest runs still repeat. W is measured from the 100th beat to the last beat before the last tile-buffer
+  // transfer, while the input still keeps it busy.
+  localparam int WAITING_BEATS = 2600;
+  localparam int WAITING_CLEARED_TILES[7] = '{4, 6, 8, 12, 20, 32, 64};
 
   longint tile_transfer_cycle = 0;
 
   always @(posedge clk) if (tb_valid && tb_ready) tile_transfer_cycle = clk_cycle;
 
   task automatic test_waiting_header_runs(int cleared_tiles);
+    int groups;
     int number;
     int start;
     int first;
@@ -165,8 +168,9 @@
     configure(LARGE_POOL);
     start_polling();
     start = u_checker.w_cycles.size();
+    groups = (WAITING_BEATS + 5 + 2 * cleared_tiles) / (6 + 2 * cleared_tiles);
     number = $urandom_range(1 << 20);
-    for (int group = 0; group < WAITING_GROUPS; group++) begin
+    for (int group = 0; group < groups; group++) begin
       fce_tile tile;
       logic [63:0] desc;
       desc = descriptor(2, number);
