@@ -1,6 +1,11 @@
 package fce_model_pkg;
 
+  // FCE_PENDING_ENTRIES builds the bench and the design at another size
+`ifdef FCE_PENDING_ENTRIES
+  localparam int PENDING_ENTRIES = `FCE_PENDING_ENTRIES;
+`else
   localparam int PENDING_ENTRIES = 26;
+`endif
   localparam int TURNAROUND = 3;
 
   typedef logic [33:0] line_t;

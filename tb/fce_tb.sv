@@ -77,7 +77,11 @@ module fce_tb;
   logic [551:0]  l2rtn_in = '0;
   logic [551:0]  l2rtn_out;
 
+`ifdef FCE_PENDING_ENTRIES
+  fce #(.PENDING_ENTRIES(PENDING_ENTRIES)) dut (.*);
+`else
   fce dut (.*);
+`endif
 
   fce_ahb_master u_ahb (
     .hclk      (hclk),
