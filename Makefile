@@ -50,7 +50,7 @@ orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 orfs_results := $(BUILD)/orfs/results/asap7/fce/base
 orfs_reports := $(BUILD)/orfs/reports/asap7/fce/base
 
-.PHONY: all synth floorplan scan place grt picture_grt picture_route cts route eco final views clock_reports signoff early check ci ci-flow ci-sources clean
+.PHONY: all synth floorplan scan place grt picture_grt picture_route cts route eco final views clock_reports signoff early check ci ci-flow ci-sources bench_n48 clean
 .PHONY: do-synth unit_stat do-unit-stat sources signoff_all
 
 all: grt
@@ -246,8 +246,48 @@ ci-flow: place
 	cat $(BUILD)/logs/ci_check.log; \
 	exit $$status
 
+# the bench at 48 entries builds on two cores beside sign-off's builds
 ci-sources:
-	signoff run $(signoff_config) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	mkdir -p $(BUILD)/logs; \
+	$(MAKE) --no-print-directory bench_n48 >$(BUILD)/logs/bench_n48.log 2>&1 & n48=$$!; \
+	status=0; \
+	signoff run $(signoff_config) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci || status=1; \
+	wait $$n48 || status=1; \
+	cat $(BUILD)/logs/bench_n48.log; \
+	exit $$status
+
+# Sign-off's bench builds the design at its default of 26 pending-write
+# entries. This one builds the bench and the design at 48, the top of the
+# range that the specification accepts, so the fabric latency is 93 cycles,
+# and runs the cleared-tile streams and the workload there. The final
+# revision's runs add its own cases.
+BENCH_THREADS ?= 2
+n48_build := $(BUILD)/bench_n48
+n48_design := $(if $(filter final,$(REVISION)),$(sources)/design.json,design.json)
+n48_sources = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    print(" ".join(["-I" + path for path in d["bench"]["inc"] + d["inc"]] + d["files"] + d["bench"]["files"]))' $(n48_design))
+n48_runs := cleared workload
+n48_plusargs := $(if $(filter final,$(REVISION)),+multisample)
+bench_n48:
+	rm -rf $(n48_build)
+	mkdir -p $(n48_build)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFCE_PENDING_ENTRIES=48 \
+	    --x-initial unique --x-assign unique --top-module fce_tb -I$(rtl_dir) $(n48_sources) $(rtl_dir)/macros/*.sv \
+	    --Mdir $(n48_build)/obj -o bench -j $(BENCH_THREADS) -CFLAGS -O0 -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+	    >$(n48_build)/build.log 2>&1 || { tail -20 $(n48_build)/build.log; exit 1; }
+	status=0; \
+	for run in $(n48_runs); do \
+	    start=$$(date +%s); \
+	    timeout 600 $(n48_build)/obj/bench +test=$$run $(n48_plusargs) +period_ns=0.937 >$(n48_build)/$$run.log 2>&1; \
+	    grep '^FIGURE\|^BENCH' $(n48_build)/$$run.log | sed "s/^/bench_n48 $$run: /"; \
+	    if grep -q '^BENCH PASS' $(n48_build)/$$run.log && ! grep -q 'BENCH FAIL\|^%Error' $(n48_build)/$$run.log; then \
+	        echo "bench_n48 $$run: passed in $$(($$(date +%s) - start)) s"; \
+	    else \
+	        echo "bench_n48 $$run: FAILED, see $(n48_build)/$$run.log"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
@@ -256,7 +296,7 @@ clean:
 # name in its own build folder, on sources that are patched first.
 final_targets := final_synth final_unit_stat final_floorplan final_scan final_place final_grt final_cts final_route \
     final_eco final_views final_clock_reports final_signoff final_early final_check final_ci-sources final_xcheck \
-    final_scan-sim
+    final_scan-sim final_bench_n48
 .PHONY: final_sources $(final_targets)
 $(final_targets): final_%: final_sources
 	$(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) $*
