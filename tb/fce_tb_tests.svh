@@ -156,9 +156,9 @@
   always @(posedge clk) if (tb_valid && tb_ready) tile_transfer_cycle = clk_cycle;
 
   task automatic test_waiting_header_runs(int cleared_tiles);
-    int groups;
     int number;
     int start;
+    int expected;
     int first;
     int last;
     int beats;
@@ -168,9 +168,9 @@
     configure(LARGE_POOL);
     start_polling();
     start = u_checker.w_cycles.size();
-    groups = (WAITING_BEATS + 5 + 2 * cleared_tiles) / (6 + 2 * cleared_tiles);
+    expected = model.beats_expected;
     number = $urandom_range(1 << 20);
-    for (int group = 0; group < groups; group++) begin
+    while (model.beats_expected - expected < WAITING_BEATS) begin
       fce_tile tile;
       logic [63:0] desc;
       desc = descriptor(2, number);
