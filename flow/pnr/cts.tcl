@@ -28,13 +28,12 @@ foreach register $l2rtn_stages {
     $register setPlacementStatus FIRM
 }
 
-# The west and east reset copies stand beside their interfaces, and rst_n's
-# buffered wire across the die gives their clear pins too little delay for
-# the removal check in shift (0.040 ns short at SS and 0.026 ns at FF on the
-# east copy of run AB's placement). Each gets a delay cell beside it, fed by
-# a plain buffer there, so that the cell sees a sharp edge and this stage's
-# repair buffers rst_n's wire up to the feed with the cell in the functional
-# bound. The cells and their nets are held, as in placement.
+# The west and east reset copies stand beside their interfaces, far from the
+# rst_n pin, and get the delay cells of their clear pins here (see place.tcl).
+# Each cell stands beside its copy, fed by a plain buffer there, so that it
+# sees a sharp edge and this stage's repair buffers rst_n's wire up to the
+# feed with the cell in the functional bound. The cells and their nets are
+# held, as in placement.
 set block [ord::get_db_block]
 set held {}
 foreach name {west east} {

@@ -174,12 +174,11 @@ foreach port {scan_en test_mode} {
 # bound through the copies' clear arcs pulls them short, so fixed delay cells
 # stand in front of the clear pins of the two stages and the logic's copy from
 # here on, and every stage times that bound with them. The west and east
-# copies get their delay from the wire across the die instead, since they
-# stand beside their interfaces (below), where a delay cell would break the
-# functional bound to their gated outputs. An HB3xp67 adds about 55 ps at SS
-# and 28 ps at FF. The cells and their nets are held, and each chain is fed
-# by a plain buffer that repair may size, since no buffer can be put in front
-# of a held pin.
+# copies, which stand beside their interfaces (below), get theirs in the
+# clock tree stage, and the ECO stage sizes the copies' cells on the routed
+# wires. The cells and their nets are held, and each chain is fed by a plain
+# buffer that repair may size, since no buffer can be put in front of a held
+# pin.
 proc net_driver {iterm} {
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { return [$other getInst] }
