@@ -420,7 +420,7 @@ References
 Final revision
 --------------
 
-In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator does not tell a plane tile from a one-sample tile, so every table, stage, stall and bypass above stays as it is, except that a bypass entry keeps 26 low bits of the header line for the 4x header lines. A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 51 flops there, so they return in the final revision's netlist.
+In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator does not tell a plane tile from a one-sample tile, so every table, stage, stall and bypass above stays as it is, except that the bypass queue holds ``N`` + 14 entries, each with 26 low bits of the header line for the 4x header lines (*Lovosice-FCE specification*, section "Throughput and pending writes"). A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 54 flops there, so they return in the final revision's netlist.
 
 Slots in use
 ~~~~~~~~~~~~

@@ -204,7 +204,7 @@ A fully cleared tile is one header line, two W beats and one entry. A stream of 
 
 At ``L`` = 2N - k every entry is taken again in the first cycle that the turnaround allows, so an entry comes free every other cycle and W holds only the beats of writes already launched. A cycle in which WL has a free entry but no line is never made up, and WL must find a header line or a payload line at every entry release.
 
-A fully cleared tile behind a tile whose header line waits holds a bypass queue entry until W fetches its header, because header lines leave in tile order. When the queue is full, GR replays the next fully cleared tile without setting ``STATUS.POOL_STALL``, as for a full run queue, and the tiles behind it wait. A tile with payload behind a run of fully cleared tiles is therefore granted only once the last of them have entries, and from then until its own header line leaves, W carries only the queued header lines, two beats each, and the tile's payload lines. That header line leaves about ``L + k`` + 8 cycles after the tile's last payload AW (the response, the retry from HC to HD and the request queue), and this AW follows the grant by the run path, the drain and WL. The queue's depth ``D`` must therefore grow with ``L``, so with ``N`` at ``L`` = 2N - k. Behind a tile with two payload lines a longer run of fully cleared tiles adds nothing, since it only keeps the queue full while W drains it. In direct Verilator builds of the testbench at commit e5baf0f with the depth overridden, streams of one tile with a single 32-byte payload (two payload lines) and ``n`` fully cleared tiles, ``n`` from 4 to 128, keep one beat a cycle with ``D`` = N + 10 at ``N`` = 24, 26, 32 and 48, and lose beats with N + 9 at ``N`` = 26 (0.999 at ``n`` = 128) and N + 8 (0.984). The queue holds N + 11 entries, 37 at ``N`` = 26 and 59 at 48. Behind a tile with more payload lines it does not suffice for long runs, because WL takes the tile's payload lines in turn with the queued header lines and the packer holds the tile's first superblock after a run, so fewer header lines are left for the wait. At ``N`` = 26, 8, 16 and 32 payload lines followed by 48 fully cleared tiles, repeated, give 0.966, 0.872 and 0.753 beats a cycle, and 16 lines followed by 32 give 0.990 (design review, row R6-1).
+A fully cleared tile behind a tile whose header line waits holds a bypass queue entry until W fetches its header, because header lines leave in tile order. When the queue is full, GR replays the next fully cleared tile without setting ``STATUS.POOL_STALL``, as for a full run queue, and the tiles behind it wait. A tile with payload behind a run of fully cleared tiles is therefore granted only once the last of them have entries, and from then until its own header line leaves, W carries only the queued header lines, two beats each, and the tile's payload lines. That header line leaves about ``L + k`` + 8 cycles after the tile's last payload AW (the response, the retry from HC to HD and the request queue), and this AW follows the grant by the run path, the drain and WL. The queue's depth ``D`` must therefore grow with ``L``, so with ``N`` at ``L`` = 2N - k. Behind a tile with two payload lines a longer run of fully cleared tiles adds nothing, since it only keeps the queue full while W drains it. In direct Verilator builds of the testbench at commit e5baf0f with the depth overridden, streams of one tile with a single 32-byte payload (two payload lines) and ``n`` fully cleared tiles, ``n`` from 4 to 128, keep one beat a cycle with ``D`` = N + 10 at ``N`` = 24, 26, 32 and 48, and lose beats with N + 9 at ``N`` = 26 (0.999 at ``n`` = 128) and N + 8 (0.984). The queue holds N + 11 entries, 37 at ``N`` = 26 and 59 at 48. The final revision's queue holds N + 14, because its streams of one-sample and 4x tiles in turn with 64 fully cleared tiles behind each waiting tile gave 0.993 beats a cycle with N + 11 at ``N`` = 26, and 1.000 with N + 12 and more on copies of its bench, and with N + 14 in its bench at ``N`` = 26 and 48. Behind a tile with more payload lines it does not suffice for long runs, because WL takes the tile's payload lines in turn with the queued header lines and the packer holds the tile's first superblock after a run, so fewer header lines are left for the wait. At ``N`` = 26, 8, 16 and 32 payload lines followed by 48 fully cleared tiles, repeated, give 0.966, 0.872 and 0.753 beats a cycle, and 16 lines followed by 32 give 0.990 (design review, row R6-1).
 
 While both wait, WL takes header and payload lines in turn. HS passes bypass lines at one a cycle, so with header lines always first, the payload lines of the tiles behind a stream of them waited for its end, and the header lines of those tiles then waited for their responses with nothing for W to carry. The stream of design review row R4-14 (``m`` = 4 payload lines and ``n`` = 12 fully cleared tiles a group) gives 1.000 beats a cycle in ``test=cleared``. On copies outside the repository the same stream gave 0.757 with header lines first and 32 entries, and 0.744 with turns and 16 entries.
 
@@ -865,8 +865,8 @@ The final revision adds no macro and no macro row. Plane slots are rows of the e
      - 0
      - none
    * - ``fce_alloc``
-     - none. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 37 in the bypass queue and 1 in its head register
-     - 42
+     - the bypass queue holds ``N`` + 14 entries (40) with 26 low bits of the header line. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 40 in the bypass queue and 1 in its head register
+     - 238
      - none
    * - ``fce_hdr_cache``
      - none. ``sample_uniform`` returns in the four banks' write registers

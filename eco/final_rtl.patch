@@ -1,10 +1,13 @@
 diff --git a/rtl/fce_alloc.sv b/rtl/fce_alloc.sv
-index a4c9b0d..b39f644 100644
+index a4c9b0d..062f776 100644
 --- a/rtl/fce_alloc.sv
 +++ b/rtl/fce_alloc.sv
-@@ -75,8 +75,8 @@ module fce_alloc
+@@ -73,10 +73,10 @@ module fce_alloc
+   // Fully cleared tiles behind a waiting header line fill the bypass queue while that line waits for its payload
+   // responses, which takes longer as the fabric latency that N entries hide (2N - 3) grows, so the queue grows
    // with N.
-   localparam int BYPASS_DEPTH = PENDING_ENTRIES + 11;
+-  localparam int BYPASS_DEPTH = PENDING_ENTRIES + 11;
++  localparam int BYPASS_DEPTH = PENDING_ENTRIES + 14;
    localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
 -  // a bypass entry keeps the header line's low bits, as wide as the tile number
 -  localparam int BYPASS_OFFSET_WIDTH = 24;
