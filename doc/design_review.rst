@@ -281,7 +281,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - With every fully cleared tile held in the bypass queue behind the slot tile ahead of it and WL serving header lines first, W carries only payload lines during that tile's header wait, and they run out. A cycle model gave 0.887, 0.795 and 0.772 beats a cycle on the fault's input A at 32 entries, and 0.763 on the row R4-14 stream, and no depth held every such stream.
      - serious
      - WL takes header and payload lines in turn while both wait, each kind in its own order. With 32 entries every measured stream gives one beat a cycle (input A at n = 4 to 12 and the row R4-14 stream 1.000, n = 20 0.999).
-     - ``test=cleared`` (``waiting_header_runs`` at n = 4, 6 and 8, ``waiting_header_stream``, ``cleared_runs`` with n = 12), and ``test=cleared`` of the final revision with 4x tiles
+     - ``test=cleared`` (``waiting_header_runs`` at n = 4 to 64, ``waiting_header_stream``, ``cleared_runs`` with n = 12) at 26 entries and in ``make bench_n48``, and ``test=cleared`` of the final revision with 4x tiles and with one-sample and 4x tiles in turn
    * - R5-11
      - 32 entries of 110 bits (color, format, header line, order tag) add about 2,500 flops and take the base revision's synthesized utilization from 47.4% to 52.8%, outside the specification's 48% within one point.
      - serious
@@ -295,8 +295,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R6-2
      - ``test=cleared``'s waiting-header cases at ``N`` = 48 end with too few W beats before the last tile-buffer transfer for their window (379 at n = 4).
      - moderate
-     - The group count follows from ``n`` so that each case sends about 2,600 W beats.
-     - ``test=cleared`` at ``N`` = 26 and 48
+     - Each stream adds groups until it carries about 2,600 W beats.
+     - ``test=cleared`` at ``N`` = 26 and in ``make bench_n48``
    * - R6-3
      - A bypass entry keeps the header line's low bits and rebuilds the rest from the surface's header base, which holds while software keeps the rule that a descriptor in use changes only while ``STATUS.IDLE`` is 1. Outside the rule a change between the sequencer and the grant sends the line to an address that is neither the old nor the new one, while the interface said that tiles then use the new values.
      - minor
@@ -305,8 +305,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R6-4
      - The bench's tile numbers stay below 2^20 and its header bases never make the low bits carry, so neither the carry nor the final revision's 26 bits are exercised.
      - serious
-     - Bench cases with a carry out of the low bits, a header base at the top of the line space and 4x tiles at or above 2^22.
-     - see ``runs/bench.rst``
+     - Bench cases with a carry out of the low bits, a header base at the top of the line space and 4x tiles at or above 2^22. A carry compare written ``<=`` passed every earlier bench run and fails the new case.
+     - ``test=pool`` (the header-line offset case), in both revisions
    * - R6-5
      - HS rebuilt the line through the 37-way select, a base select and a 34-bit add, and the successors of the pointers went through the wrap ahead of the array selects. The placement of 286d42c gave -258.5 ps into ``alloc.select_line`` and -161.1 ps on 333 endpoints into the entries through a 34-bit subtract.
      - serious

@@ -582,7 +582,7 @@ A 4x tile takes the surface descriptor in force when its plane 0 enters the tile
 Throughput of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fabric latency at most ``2N - 3`` = 49 cycles, every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. The rates hold for streams in which no header line is written again while an earlier write to it is pending, and not behind a tile or 4x tile with many payload lines followed by a long run of fully cleared tiles (see Throughput). Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
+With the fabric latency at most ``2N - 3`` cycles (49 at ``N`` = 26), every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. The rates hold for streams in which no header line is written again while an earlier write to it is pending, and not behind a tile or 4x tile with many payload lines followed by a long run of fully cleared tiles (see Throughput). Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
 
 Where requests meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
