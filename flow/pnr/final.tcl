@@ -1,7 +1,20 @@
 source flow/pnr/settings.tcl
 
 load_stage
+
+# global_connect passes over held instances, which left the reset delay
+# cells' supply pins on no net in run AB, so they are released for it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
 set stem [file rootname $::env(FCE_OUT)]
 
 write_def $stem.def
