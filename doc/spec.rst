@@ -803,7 +803,7 @@ Faults seen at the ports call for these changes, in both revisions:
 - a commit acknowledged just before or during an ``rst_n`` was lost, or ``COMMIT_BUSY`` fell and rose again, because the retake depended on whether the acknowledge's fall or the reset state reached the ``hclk`` side first. A short ``rst_n`` just after a capture could also have the commit taken twice, once from the old request that the ``clk`` side's synchronizer still showed after its reset and once by the retake. An ``rst_n`` in the last two ``hclk`` cycles before ``COMMIT_BUSY`` fell still reached the ``hclk`` side only through the synchronizer of the domain's reset copy, so it was seen after that fall, although ``COMMIT_BUSY`` had read 1 when ``rst_n`` fell. Changed: the ``hclk`` side also sees the reset through an ``hclk`` synchronizer that ``rst_n`` clears at once, a commit that ``COMMIT_BUSY`` still shows when the reset is seen is retaken with a new request after the reset, the ``clk`` side captures after its reset only a request that it has seen low, and an acknowledge counts only after two cycles of a running domain (see Crossings)
 - events raised shortly before an ``rst_n`` were lost, because the events gathered since the last report and those of a report in flight were cleared by the ``clk`` domain's reset, and a B transfer or protocol error in the cycle in which ``rst_n`` fell was lost because the units' event flops were reset. Changed: events cross in a handshake of their own that only both resets together clear, the event flops have no reset, and the status report no longer carries events. A flush flag from the ``hclk`` side clears the handshake after power-up for either order of release and a late clock, without a rule on the overlap of the resets (see Crossings)
 - the allocator's two compares of ``head`` with ``release`` and the drain pointer were written as ``x - head - 1``, which synthesis maps as a three-input sum without the Kogge-Stone carry tree. After the tree stage (``make cts`` of d35cb5d, 12 threads) ``alloc.head[2]`` to ``alloc.compare_release_direct[33]`` led the setup paths at -112.9 ps after the tree stage's repair, through 25 cells. Changed: both are written ``x + ~head``, the same value as one two-input adder.
-- fully cleared tiles behind a waiting header line still slowed the output at 48 pending-write entries (93 cycles of fabric latency) and at 26 entries behind runs of 20 or more, because the bypass queue's 32 entries covered only 49 cycles of latency and short runs. At 26 entries, 20, 32, 64 and 128 fully cleared tiles behind each tile with a one-beat payload gave 0.998, 0.976, 0.992 and 0.984 beats a cycle (a direct Verilator build of e5baf0f with 32 entries). Changed: the queue holds ``N`` + 11 entries, each with the header line's low 24 bits and their carry in place of the line, 37 bits in place of 46, and its pointers carry a lap bit (see Throughput and pending writes). ``make synth`` of the base revision at a42427b gives 83,498 standard cells and 11,540 um2 (49.0% of the core outside the macros).
+- fully cleared tiles behind a waiting header line still slowed the output at 48 pending-write entries (93 cycles of fabric latency) and at 26 entries behind runs of 20 or more, because the bypass queue's 32 entries covered only 49 cycles of latency and short runs. At 26 entries, 20, 32 and 64 fully cleared tiles behind each tile with a one-beat payload gave 0.998, 0.976 and 0.992 beats a cycle, and at 48 entries 4 to 64 gave 0.695 to 0.991 (``test=cleared`` and ``make bench_n48`` on the RTL of 4f20d8e, ``runs/bench.rst``). Changed: the queue holds ``N`` + 11 entries, each with the header line's low 24 bits and their carry in place of the line, 37 bits in place of 46, and its pointers carry a lap bit (see Throughput and pending writes). ``make synth`` of the base revision at a42427b gives 83,498 standard cells and 11,540 um2 (49.0% of the core outside the macros).
 
 
 Final revision

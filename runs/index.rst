@@ -394,6 +394,15 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - not reached
      - not run
      - 11,531 um2 synthesized (48.9%)
+   * - run AB (``run_ab.rst``)
+     - 93929f7 through placement, b0b502d through detailed route, 9351bbd for the ECO stage, bb8648f from the final stage; ``make signoff`` in a clean clone, 12 threads; sign-off's checks in three ``--only`` groups
+     - sign-off (partial)
+     - -78.8 ps placed, -125.1 ps after the clock tree, -296.2 ps global route after sizing, -271.1 ps after the ECO, -0.271 ns at sign-off
+     - -3.15 ns placed, -4.48 ns after the clock tree, -10.12 ns global route, -4.83 ns after the ECO, -4.92 ns at sign-off
+     - -9.5 ps at FF after the ECO, -0.009 ns at FF at sign-off (1 endpoint); ``rst_n`` removal in shift met
+     - **0**
+     - **0** after detailed route and after the ECO's route
+     - 11,540 um2 synthesized (49.0%), 59.1% routed
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 
