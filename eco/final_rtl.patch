@@ -1,11 +1,11 @@
 diff --git a/rtl/fce_alloc.sv b/rtl/fce_alloc.sv
-index aa26e50..42726c2 100644
+index e926544..0525c2a 100644
 --- a/rtl/fce_alloc.sv
 +++ b/rtl/fce_alloc.sv
 @@ -79,8 +79,8 @@ module fce_alloc
+   // answers in order
    localparam int WAITING_DEPTH = PENDING_ENTRIES + 8;
    localparam int WAITING_BITS = $clog2(WAITING_DEPTH);
-   localparam int WAITING_LINE_BITS = 12;
 -  // a bypass entry keeps the header line's low bits, as wide as the tile number
 -  localparam int BYPASS_OFFSET_WIDTH = 24;
 +  // a bypass entry keeps the header line's low bits, as wide as 4 * tile + plane
@@ -13,137 +13,15 @@ index aa26e50..42726c2 100644
  
    typedef logic [LINE_WIDTH-1:0] line_t;
    typedef logic [8:0] slot_pointer_t;
-@@ -147,6 +147,7 @@ module fce_alloc
-   logic [3:0]  queue_count;
-   logic        queue_cleared [QUEUE_DEPTH];
-   logic [1:0]  queue_surface [QUEUE_DEPTH];
-+  logic        queue_multisample [QUEUE_DEPTH];
-   logic        queue_last [QUEUE_DEPTH];
-   logic [1:0]  queue_index [QUEUE_DEPTH];
-   logic [5:0]  queue_lines [QUEUE_DEPTH];
-@@ -169,6 +170,7 @@ module fce_alloc
-     if (queue_push) begin
-       queue_cleared[queue_write[2:0]] <= sb.tile_cleared;
-       queue_surface[queue_write[2:0]] <= sb.surface;
-+      queue_multisample[queue_write[2:0]] <= sb.multisample;
-       queue_last[queue_write[2:0]] <= sb.last;
-       queue_index[queue_write[2:0]] <= sb.index;
-       queue_lines[queue_write[2:0]] <= sb.lines;
-@@ -233,6 +235,7 @@ module fce_alloc
-   logic       grant_valid;
-   line_t      grant_header_line;
-   logic [1:0] grant_surface;
-+  logic       grant_multisample;
-   logic [93:0] grant_fields;
-   place_t     grant_place;
-   logic       grant_cleared;
-@@ -446,6 +449,7 @@ module fce_alloc
-     grant_place <= prepare(reduce_pointer, queue_lines[reduce_pointer]);
-     grant_cleared <= queue_cleared[reduce_pointer];
-     grant_surface <= queue_surface[reduce_pointer];
-+    grant_multisample <= queue_multisample[reduce_pointer];
-     grant_last <= queue_last[reduce_pointer];
-     grant_index <= queue_index[reduce_pointer];
-     grant_lines <= queue_lines[reduce_pointer];
-@@ -782,18 +786,21 @@ module fce_alloc
-       bypass_queue_order[bypass_write[BYPASS_BITS-1:0]] <= alloc_pointer;
-     end
+@@ -795,7 +795,7 @@ module fce_alloc
  
--  // Waiting-line table, one entry for each slot from send to alloc in ring order, with the slot tile's surface
--  // and the low bits of its header line. Two header lines of one surface that differ there differ, so a bypass
--  // entry that matches no entry has no older header line of its own line waiting. A slot granted while the table
--  // is full is left out. The table then takes no slot until it is empty, takes the slots from waiting_from on, and
--  // is whole again once send reaches waiting_from.
-+  // Waiting-line table, one entry for each slot from send to alloc in ring order, with the slot tile's surface,
-+  // whether it is a plane of a 4x tile, and the low bits of its header line. Every header line of a surface is its
-+  // header base plus less than 2^26, so two lines of one surface are equal exactly where their bits 25:0 are, and a
-+  // bypass entry that matches no entry has no older header line of its own line waiting. A slot granted while the
-+  // table is full is left out. The table then takes no slot until it is empty, takes the slots from waiting_from on,
-+  // and is whole again once send reaches waiting_from.
-   typedef logic [WAITING_BITS:0] waiting_pointer_t;
- 
-   waiting_pointer_t        waiting_write;
-   waiting_pointer_t        waiting_read;
-   logic [WAITING_BITS:0]   waiting_count;
-   logic [WAITING_DEPTH-1:0] waiting_valid;
--  logic [WAITING_LINE_BITS+1:0] waiting_key [WAITING_DEPTH];
-+  logic [1:0]              waiting_surface [WAITING_DEPTH];
-+  logic                    waiting_multisample [WAITING_DEPTH];
-+  logic [BYPASS_OFFSET_WIDTH-1:0] waiting_low [WAITING_DEPTH];
-   logic                    waiting_push;
-   logic                    waiting_pop;
-   logic                    waiting_space;
-@@ -807,6 +814,7 @@ module fce_alloc
-   logic       select_bypass;
-   logic       select_ahead;
-   logic [1:0] select_surface;
-+  logic       select_multisample;
-   logic [7:0] select_slot;
-   line_t      select_line;
- 
-@@ -814,6 +822,7 @@ module fce_alloc
-   logic       check_bypass;
-   logic       check_ahead;
-   logic [1:0] check_surface;
-+  logic       check_multisample;
-   logic [7:0] check_slot;
-   line_t      check_bypass_line;
- 
-@@ -945,6 +954,7 @@ module fce_alloc
-     select_bypass <= select_from_bypass;
-     select_ahead <= select_from_bypass && !bypass_in_order;
-     select_surface <= bypass_queue_surface[bypass_peek[BYPASS_BITS-1:0]];
-+    select_multisample <= bypass_queue_uniform[bypass_peek[BYPASS_BITS-1:0]];
-     select_slot <= peek_pointer[7:0];
-     select_line <= {surface[bypass_queue_surface[bypass_peek[BYPASS_BITS-1:0]]].header_base[LINE_WIDTH-1:BYPASS_OFFSET_WIDTH]
-                         + (LINE_WIDTH-BYPASS_OFFSET_WIDTH)'(bypass_queue_carry[bypass_peek[BYPASS_BITS-1:0]]),
-@@ -952,6 +962,7 @@ module fce_alloc
-     check_bypass <= select_bypass;
-     check_ahead <= select_ahead;
-     check_surface <= select_surface;
-+    check_multisample <= select_multisample;
-     check_slot <= select_slot;
-     check_bypass_line <= select_line;
-   end
-@@ -973,13 +984,22 @@ module fce_alloc
-   assign check_line = check_bypass ? check_bypass_line : header_line_data;
-   assign check_older = older_header(check_line);
- 
-+  // Two one-sample lines are compared in bits 11:0 alone, so that one-sample tiles are held exactly where the base
-+  // revision holds them. Where either line belongs to a 4x tile, bits 25:12 must agree as well.
-   logic check_waiting;
- 
-   always_comb begin
-     check_waiting = 1'b0;
--    for (int entry = 0; entry < WAITING_DEPTH; entry++)
--      if (waiting_valid[entry] && waiting_key[entry] == {check_surface, check_bypass_line[WAITING_LINE_BITS-1:0]})
-+    for (int entry = 0; entry < WAITING_DEPTH; entry++) begin
-+      logic low_equal;
-+      logic high_equal;
-+      low_equal = waiting_low[entry][WAITING_LINE_BITS-1:0] == check_bypass_line[WAITING_LINE_BITS-1:0];
-+      high_equal = waiting_low[entry][BYPASS_OFFSET_WIDTH-1:WAITING_LINE_BITS]
-+          == check_bypass_line[BYPASS_OFFSET_WIDTH-1:WAITING_LINE_BITS];
-+      if (waiting_valid[entry] && waiting_surface[entry] == check_surface && low_equal
-+          && (high_equal || (!waiting_multisample[entry] && !check_multisample)))
-         check_waiting = 1'b1;
-+    end
-   end
- 
-   always_comb
-@@ -1118,8 +1138,11 @@ module fce_alloc
-     end
- 
-   always_ff @(posedge clk)
--    if (waiting_space)
--      waiting_key[waiting_write[WAITING_BITS-1:0]] <= {grant_surface, grant_header_line[WAITING_LINE_BITS-1:0]};
-+    if (waiting_space) begin
-+      waiting_surface[waiting_write[WAITING_BITS-1:0]] <= grant_surface;
-+      waiting_multisample[waiting_write[WAITING_BITS-1:0]] <= grant_multisample;
-+      waiting_low[waiting_write[WAITING_BITS-1:0]] <= grant_header_line[BYPASS_OFFSET_WIDTH-1:0];
-+    end
- 
-   // WL write launch
-   logic                       entry_available;
+   // Waiting-line table, one entry for each slot from send to alloc in ring order, with the slot tile's surface
+   // and the low bits of its header line, as many as a bypass entry keeps. Every header line of a surface is its
+-  // base plus a tile number below 2^24, so two lines of one surface are equal exactly where these bits are, and a
++  // base plus less than 2^26, so two lines of one surface are equal exactly where these bits are, and a
+   // bypass entry hits only an entry of its own line. A slot granted while the table is full is left out. The table
+   // then takes no slot until it is empty, takes the slots from waiting_from on, and is whole again once send
+   // reaches waiting_from.
 diff --git a/rtl/fce_front.sv b/rtl/fce_front.sv
 index 7e67a3d..4dc7383 100644
 --- a/rtl/fce_front.sv

@@ -71,14 +71,14 @@ module fce_alloc
   localparam int RUN_DEPTH = 8;
   localparam int HEADER_DEPTH = 6;
   // Fully cleared tiles go ahead of header lines that wait for responses, so their entries wait only for HS and
-  // W, about 20 cycles at two cycles a tile.
-  localparam int BYPASS_DEPTH = 12;
+  // W. With the allocation queue and the held runs, 20 entries carry W through the 75 or so cycles that the packer
+  // takes to fill a 64-beat superblock behind a run of them.
+  localparam int BYPASS_DEPTH = 20;
   localparam int BYPASS_BITS = $clog2(BYPASS_DEPTH);
   // one entry for each slot between send and alloc, which the pending writes bound to about N while the fabric
   // answers in order
   localparam int WAITING_DEPTH = PENDING_ENTRIES + 8;
   localparam int WAITING_BITS = $clog2(WAITING_DEPTH);
-  localparam int WAITING_LINE_BITS = 12;
   // a bypass entry keeps the header line's low bits, as wide as the tile number
   localparam int BYPASS_OFFSET_WIDTH = 24;
 
@@ -215,6 +215,10 @@ module fce_alloc
   line_t      compare_last;
   line_t      compare_before;
   line_t      compare_next;
+  // the consumed length of a wrapping run takes its upper bits' step here, off the head loop
+  logic [LINE_WIDTH-7:0] compare_consumed_upper;
+  logic       compare_consumed_carry;
+  logic [5:0] compare_consumed_low;
   line_t      compare_consumed;
   logic [LINE_WIDTH:0] compare_release_direct;
   logic [LINE_WIDTH:0] compare_drain_direct;
@@ -242,6 +246,7 @@ module fce_alloc
   logic       grant_run;
   line_t      grant_start;
   line_t      grant_before;
+  distance_t  grant_before_distance;
   line_t      grant_next;
   logic       grant_fits_release;
   logic       grant_pool_ok;
@@ -258,18 +263,16 @@ module fce_alloc
   line_t     place_start;
   line_t     place_next_head;
   distance_t place_next_distance;
-  line_t     place_consumed;
+  logic [6:0] place_consumed_low;
   line_t     place_last;
   distance_t head_distance;
   distance_t load_distance;
   distance_t replay_distance;
   logic [LINE_WIDTH-7:0] head_upper_plus_one;
-  logic [LINE_WIDTH-7:0] distance_upper_plus_one;
   logic [LINE_WIDTH-6:0] distance_upper_less_one;
   logic [6:0]            distance_lower;
 
   assign head_upper_plus_one = (LINE_WIDTH-6)'(upper_step({1'b0, head[LINE_WIDTH-1:6]}, 1'b0));
-  assign distance_upper_plus_one = (LINE_WIDTH-6)'(upper_step({1'b0, distance[LINE_WIDTH-1:6]}, 1'b0));
   assign distance_upper_less_one = upper_step(distance[LINE_WIDTH:6], 1'b1);
   assign distance_lower = {1'b0, distance[5:0]} - {1'b0, place.lines};
 
@@ -293,19 +296,20 @@ module fce_alloc
       place_next_distance = {distance_lower[6] ? distance_upper_less_one : distance[LINE_WIDTH:6], distance_lower[5:0]};
     end
     if (!place_run)
-      place_consumed = '0;
+      place_consumed_low = '0;
     else if (place_wrap)
-      place_consumed = add_lines(distance[LINE_WIDTH-1:0], distance_upper_plus_one, place.lines);
+      place_consumed_low = {1'b0, distance[5:0]} + {1'b0, place.lines};
     else
-      place_consumed = {28'd0, place.lines};
+      place_consumed_low = {1'b0, place.lines};
     place_last = place_wrap ? place.base_plus_last
                             : add_lines(head, head_upper_plus_one, {1'b0, place.lines_less_one});
   end
 
-  // both differences are formed before the load's select, which arrives late from the sequencer
+  // both differences are formed before the load's select, which arrives late from the sequencer, and the replay's
+  // at GR
   assign head_distance = pool_end_q - {1'b0, head};
   assign load_distance = pool_end_q - {1'b0, head_value};
-  assign replay_distance = pool_end_q - {1'b0, grant_before};
+  assign replay_distance = grant_before_distance;
 
   always_ff @(posedge clk)
     if (!reset_n) begin
@@ -358,7 +362,9 @@ module fce_alloc
     compare_last <= place_last;
     compare_before <= head;
     compare_next <= place_next_head;
-    compare_consumed <= place_consumed;
+    compare_consumed_upper <= place_wrap ? distance[LINE_WIDTH-1:6] : '0;
+    compare_consumed_carry <= place_wrap && place_consumed_low[6];
+    compare_consumed_low <= place_consumed_low[5:0];
     // x + ~y is x - y - 1 as one adder; written as two subtractions it is a
     // three-input sum, with a carry-save stage ahead of the carry tree
     compare_release_direct <= {1'b0, release_q} + {1'b1, ~head};
@@ -392,6 +398,10 @@ module fce_alloc
       compare_match[entry] = busy[entry] && compare_run && (in_first || in_second);
     end
 
+  assign compare_consumed = {compare_consumed_carry
+                                 ? (LINE_WIDTH-6)'(upper_step({1'b0, compare_consumed_upper}, 1'b0))
+                                 : compare_consumed_upper,
+                             compare_consumed_low};
   assign compare_room_release = ring_room(compare_release_direct);
   assign compare_room_drain = ring_room(compare_drain_direct);
 
@@ -452,6 +462,7 @@ module fce_alloc
     grant_run <= reduce_run;
     grant_start <= reduce_start;
     grant_before <= reduce_before;
+    grant_before_distance <= pool_end_q - {1'b0, reduce_before};
     grant_next <= reduce_next;
     grant_fits_release <= reduce_fits_release;
     grant_pool_ok <= !reduce_run || (!reduce_overlap && reduce_fits_release && reduce_fits_drain);
@@ -783,17 +794,18 @@ module fce_alloc
     end
 
   // Waiting-line table, one entry for each slot from send to alloc in ring order, with the slot tile's surface
-  // and the low bits of its header line. Two header lines of one surface that differ there differ, so a bypass
-  // entry that matches no entry has no older header line of its own line waiting. A slot granted while the table
-  // is full is left out. The table then takes no slot until it is empty, takes the slots from waiting_from on, and
-  // is whole again once send reaches waiting_from.
+  // and the low bits of its header line, as many as a bypass entry keeps. Every header line of a surface is its
+  // base plus a tile number below 2^24, so two lines of one surface are equal exactly where these bits are, and a
+  // bypass entry hits only an entry of its own line. A slot granted while the table is full is left out. The table
+  // then takes no slot until it is empty, takes the slots from waiting_from on, and is whole again once send
+  // reaches waiting_from.
   typedef logic [WAITING_BITS:0] waiting_pointer_t;
 
   waiting_pointer_t        waiting_write;
   waiting_pointer_t        waiting_read;
   logic [WAITING_BITS:0]   waiting_count;
   logic [WAITING_DEPTH-1:0] waiting_valid;
-  logic [WAITING_LINE_BITS+1:0] waiting_key [WAITING_DEPTH];
+  logic [BYPASS_OFFSET_WIDTH+1:0] waiting_key [WAITING_DEPTH];
   logic                    waiting_push;
   logic                    waiting_pop;
   logic                    waiting_space;
@@ -978,7 +990,7 @@ module fce_alloc
   always_comb begin
     check_waiting = 1'b0;
     for (int entry = 0; entry < WAITING_DEPTH; entry++)
-      if (waiting_valid[entry] && waiting_key[entry] == {check_surface, check_bypass_line[WAITING_LINE_BITS-1:0]})
+      if (waiting_valid[entry] && waiting_key[entry] == {check_surface, check_bypass_line[BYPASS_OFFSET_WIDTH-1:0]})
         check_waiting = 1'b1;
   end
 
@@ -1119,7 +1131,7 @@ module fce_alloc
 
   always_ff @(posedge clk)
     if (waiting_space)
-      waiting_key[waiting_write[WAITING_BITS-1:0]] <= {grant_surface, grant_header_line[WAITING_LINE_BITS-1:0]};
+      waiting_key[waiting_write[WAITING_BITS-1:0]] <= {grant_surface, grant_header_line[BYPASS_OFFSET_WIDTH-1:0]};
 
   // WL write launch
   logic                       entry_available;
