@@ -29,10 +29,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 937
 # ABC cannot restructure, which cost 1.4 ns on the allocator's line sums
 export ADDER_MAP_FILE =
 
-# clock gates: groups under 16 flops keep a mux, because the ICG's enable
-# setup at the rising edge cost 140 ps on the payload queue's 12-bit entries
+# clock gates: groups under 8 flops keep a mux. Groups of 8 to 15 flops, the
+# payload queue's 128 sideband entries of 12 among them, take a gate, whose
+# enable there comes from the port register and the write pointer. Their load
+# selects cost 1.8 points of synthesized utilization (49.3% against 47.5%).
 export FCE_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
-export FCE_CLOCK_GATE_MIN_FLOPS = 16
+export FCE_CLOCK_GATE_MIN_FLOPS = 8
 export FCE_SCAN_ENABLE = scan_en
 
 # scan

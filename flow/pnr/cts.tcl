@@ -156,8 +156,12 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 # enable and test mode are released for it: the clock gates split above share
 # the scan enable's nets, and held at 0 those nets were left with 0.64 ns of
 # slew at 767 SE pins (run Y, 209 pins over the limit at sign-off).
+# The repair aims 20% under the limits. With none, sign-off read 29 SE pins
+# of split clock gates at 0.32 to 0.36 ns against 0.32 ns on run AD's
+# extracted wires, up to 12% over a limit that both repairs had met.
+set cts_slew_margin 20
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $cts_slew_margin -cap_margin $cts_slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach net $l2rtn_nets {
     $net setDoNotTouch 0
