@@ -178,7 +178,7 @@ index 7e67a3d..4dc7383 100644
        .header                    (header),
        .sb_valid                  (sb_valid),
 diff --git a/rtl/fce_packer.sv b/rtl/fce_packer.sv
-index 55b3763..ae007f0 100644
+index 55b3763..e055392 100644
 --- a/rtl/fce_packer.sv
 +++ b/rtl/fce_packer.sv
 @@ -25,6 +25,7 @@ module fce_packer
@@ -221,14 +221,6 @@ index 55b3763..ae007f0 100644
    assign header_lines = emit_payload ? 6'(10'(end_beat - first_beat) >> 1) : 6'd0;
  
    always_ff @(posedge clk)
-@@ -539,6 +544,7 @@ module fce_packer
-       sb.tile_cleared <= emit_cleared_tile;
-       sb.last <= emit_cleared_tile || out_index == 2'd3;
-       sb.surface <= tile_surface[tile_head];
-+      sb.multisample <= tile_multisample[tile_head];
-       sb.index <= emit_cleared_tile ? 2'd0 : out_index;
-       sb.lines <= header_lines;
-       sb.ring_start <= emit_payload ? first_beat[7:0] : 8'd0;
 diff --git a/rtl/fce_payload_queue.sv b/rtl/fce_payload_queue.sv
 index 008063a..fa61962 100644
 --- a/rtl/fce_payload_queue.sv
@@ -314,18 +306,6 @@ index 008063a..fa61962 100644
    assign beat_bytes = {head_bytes == 5'd0, head_bytes};
    assign empty = stored == 8'd0 && !head_holding && !port_valid;
  
-diff --git a/rtl/fce_pkg.sv b/rtl/fce_pkg.sv
-index b9e797a..38de690 100644
---- a/rtl/fce_pkg.sv
-+++ b/rtl/fce_pkg.sv
-@@ -46,6 +46,7 @@ package fce_pkg;
-     logic                  tile_cleared;
-     logic                  last;
-     logic [1:0]            surface;
-+    logic                  multisample;
-     logic [1:0]            index;
-     logic [5:0]            lines;
-     logic [7:0]            ring_start;
 diff --git a/rtl/fce_synth.sv b/rtl/fce_synth.sv
 index 41980c8..80e1a50 100644
 --- a/rtl/fce_synth.sv
