@@ -118,10 +118,11 @@ global_route -start_incremental -allow_congestion -congestion_iterations $eco_co
 # released from its case analysis for this repair, as in placement and the
 # tree stage: held at 0, its nets are not repaired, and in run Y the clock
 # gates that the tree stage split (767) left its nets with 0.64 ns of slew at
-# their SE pins (209 pins over the limit at sign-off). It aims 10% under
+# their SE pins (209 pins over the limit at sign-off). It aims 20% under
 # the limits: on run AD's routed database it left 29 SE pins that sign-off
-# read at 0.32 to 0.36 ns against 0.32 ns.
-set eco_slew_margin 10
+# read at 0.32 to 0.36 ns against 0.32 ns, at least 12.5% over what the
+# repair took them for, so the margin must exceed 11%.
+set eco_slew_margin 20
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
