@@ -49,9 +49,9 @@ Tables
      - flops
    * - bypass queue
      - fully cleared tiles: surface number, ``sample_uniform``, the header line's low bits and carry, and the ``alloc`` position at the grant, with pointers ``write``, ``peek``, ``send`` and ``read``
-     - 12 entries, flops
+     - 20 entries, flops
    * - waiting-line table
-     - one entry for each slot from ``send`` to ``alloc``: surface number and header-line bits 11 to 0
+     - one entry for each slot from ``send`` to ``alloc``: surface number and header-line bits 23 to 0
      - ``N`` + 8 entries, flops
    * - header request queue
      - header lines that have passed HD and wait for WL: line, slot, ``bypass``
@@ -81,9 +81,9 @@ Every entry of the allocation queue passes the four stages below, one stage a cy
      - registered at its end
    * - PL place
      - ``wrap`` = ``head > pool_end - lines``, tested as ``distance < lines``. ``start`` = ``wrap ? pool_base : head``. ``next`` = ``wrap ? pool_base + lines : head + lines``, or ``pool_base`` where that equals ``pool_end``. ``head`` takes ``next``. ``consumed`` = ``dist(head, next)``, 0 for no run. ``room_release`` = ``(release - head - 1) mod pool_size`` and ``room_drain`` = ``(drain - head - 1) mod pool_size`` are started from the pointers as they stand.
-     - ``start``, ``lines``, ``h0`` (``head`` before the run), ``next``, ``consumed``, both room differences
+     - ``start``, ``lines``, ``h0`` (``head`` before the run), ``next``, ``consumed`` as its upper bits, low bits and carry, both room differences
    * - CM compare
-     - each entry: ``match[e]`` = ``busy[e]`` and ``start <= line[e] < start + lines``. The room differences are wrapped into the pool.
+     - each entry: ``match[e]`` = ``busy[e]`` and ``start <= line[e] < start + lines``. The room differences are wrapped into the pool. ``consumed`` takes its upper bits' increment where the carry is set.
      - ``match``, ``room_release``, ``room_drain``
    * - RD reduce
      - ``overlap`` = OR over ``match[e]`` and ``busy[e]`` as it stands now. ``fits_release`` = ``consumed <= room_release``. ``fits_drain`` = ``consumed <= room_drain``.
@@ -102,7 +102,7 @@ GR replays an entry for any of these reasons:
 - the bypass queue full, for a fully cleared tile that goes there
 - the write register of a header cache bank or owner record bank that the entry writes still held by a data read (see Header cache and owner records)
 
-A replay at GR cancels every younger entry in PL, CM and RD, loads ``head`` with the replayed run's ``h0`` (and ``distance`` to match), and moves the allocation queue's read pointer back to the entry after the replayed one, which itself enters PL in the next cycle. A run that cannot be granted therefore retries every four cycles, each time against the table, ``release`` and ``drain`` as they stand. The cancelled entries changed nothing but ``head``, ``distance`` and the read pointer, so the replay needs no other recovery. This is the allocation-list recovery of *CPU Register Renaming Interview: True Dependencies, Free Lists, and Recovery*, section "Recover ownership rather than every historical free event", with one list: everything younger than the replayed run.
+A replay at GR cancels every younger entry in PL, CM and RD, loads ``head`` with the replayed run's ``h0`` (and ``distance`` with ``pool_end - h0``, formed as the entry enters GR), and moves the allocation queue's read pointer back to the entry after the replayed one, which itself enters PL in the next cycle. A run that cannot be granted therefore retries every four cycles, each time against the table, ``release`` and ``drain`` as they stand. The cancelled entries changed nothing but ``head``, ``distance`` and the read pointer, so the replay needs no other recovery. This is the allocation-list recovery of *CPU Register Renaming Interview: True Dependencies, Free Lists, and Recovery*, section "Recover ownership rather than every historical free event", with one list: everything younger than the replayed run.
 
 The two ``room`` terms give the run the nearer of two limits. ``release`` is software's limit. ``drain`` is the allocator's own: lines of runs that are granted, or still in the pipeline ahead, but not yet sent are never free to a younger run, even where software has already released them. Lines that are sent and still pending are covered by the compare. ``release`` and ``drain`` are read in PL, one cycle before CM reads the table. Both only move forward, so the older value can only shorten the room. Every line of an older run is then either at or beyond ``drain`` as PL read it, or was sent before PL and is in the table when CM reads it, or has had its response. A line that WL takes while the compare is in flight therefore needs no compare of its own.
 
@@ -146,7 +146,7 @@ Slots pass HS in ring order, bypass entries in queue order, and ``peek`` only ru
 
 A fully cleared tile needs no payload and is always granted without a slot, into the bypass queue, and writes no header cache or owner record bank. Its entry keeps ``alloc`` as GR saw it, the ring position of the first slot tile younger than it, so the positions along the queue never decrease. HS takes the entry in order once the ring's ``peek`` has reached that position, which is when every older slot tile has been taken, and a flush returns both ``peek`` pointers to their ``send`` pointers. The position of the entry at ``peek`` is kept in a register that moves with the pointer, so HS compares two registers. A bypass entry leaves the queue when the W channel has fetched its header data.
 
-HS takes the entry ahead of the slot at ``peek`` while that slot cannot go: its payload is not all sent (``peek`` equals ``sent``), or it still has a pending payload write. The second is a register, the OR over the pending-write table of ``busy``, not a header, and ``slot`` equal to ``peek``, kept with the ``peek`` that it was formed for and used only while the two are equal, so it is at most a cycle late and only ever delays. An entry taken ahead must not pass an older header line to its own line. The waiting-line table holds one entry for each slot from ``send`` to ``alloc`` in ring order, ``N`` + 8 entries, each the slot tile's surface and header-line bits 11 to 0. GR pushes one with each slot, and HD pops one as ``send`` moves past a slot. At HC the ahead entry's surface and line bits are compared with every valid entry, and a hit flushes like any other and closes ahead selection until a bypass entry leaves, by which time the entry goes in order if it must. Header lines of one surface that differ in bits 11 to 0 differ, and the interface requires the header areas of the surfaces in use not to overlap, so a bypass entry that matches no entry passes no older header line to its line. The table also holds younger slots, whose hits only delay the entry. A slot granted while the table is full is left out. The table then takes no slot until it is empty, takes the slots from the next grant on (``waiting_from``), and opens ahead selection again once ``send`` has reached ``waiting_from``. The header line lookup goes whenever the slot at ``peek`` is before ``sent`` and does not wait for the choice. A lookup that HS then passes over reads a bank that nothing else wanted.
+HS takes the entry ahead of the slot at ``peek`` while that slot cannot go: its payload is not all sent (``peek`` equals ``sent``), or it still has a pending payload write. The second is a register, the OR over the pending-write table of ``busy``, not a header, and ``slot`` equal to ``peek``, kept with the ``peek`` that it was formed for and used only while the two are equal, so it is at most a cycle late and only ever delays. An entry taken ahead must not pass an older header line to its own line. The waiting-line table holds one entry for each slot from ``send`` to ``alloc`` in ring order, ``N`` + 8 entries, each the slot tile's surface and header-line bits 23 to 0, the bits that a bypass entry keeps. GR pushes one with each slot, and HD pops one as ``send`` moves past a slot. At HC the ahead entry's surface and line bits are compared with every valid entry, and a hit flushes like any other and closes ahead selection until a bypass entry leaves, by which time the entry goes in order if it must. Every header line of a surface is its header base plus a tile number below 2^24, so two lines of one surface are equal exactly where bits 23 to 0 are, and the interface requires the header areas of the surfaces in use not to overlap. A bypass entry that matches no entry therefore passes no older header line to its line, and a hit is always an equal line. The table also holds younger slots, whose hits only delay the entry. A slot granted while the table is full is left out. The table then takes no slot until it is empty, takes the slots from the next grant on (``waiting_from``), and opens ahead selection again once ``send`` has reached ``waiting_from``. The header line lookup goes whenever the slot at ``peek`` is before ``sent`` and does not wait for the choice. A lookup that HS then passes over reads a bank that nothing else wanted.
 
 An entry holds the tile's surface number, ``sample_uniform``, ring position, the header line's low 24 bits and the carry out of them in ``header_base + tile``, 37 bits (the low 26 bits and 39 in the final revision, whose lines are ``header_base + 4 * tile + p``). The other header fields of a fully cleared tile are constant, and its format and color are those of its surface descriptor. The head register that feeds the W channel takes them from the allocator's copy of the applied descriptors as it loads, through a four-way select ahead of the register, and HS forms the line's upper bits as the header base's plus the carry as it selects the entry. Pointers of both queues carry a lap bit, because their depths are not powers of two, and each bypass pointer but ``write`` has its successor in a register beside it, so the array selects take registers only. Both are sound because software changes a descriptor in use only while ``STATUS.IDLE`` is 1, when the queue is empty, and a tile sent after the commit write enters the sequencer only once the commit has been applied. The commit request rises at the ``hclk`` edge that ends the write, and the pending copy holds the sequencer's entry from the fourth ``clk`` edge after it (the fifth when the synchronizer's first stage resolves late). A tile transferred at the first ``clk`` edge after the write can enter no earlier than the sixth, five edges later, because the tile queue's port register, memory and head each take their own edges. A change to that path or to the commit's synchronizer must keep this order.
 
@@ -251,7 +251,7 @@ A commit's ``release`` is registered once in the allocator and read by the next 
 Throughput
 ----------
 
-A run of ``lines`` lines is granted in one GR cycle and sent as ``lines`` line writes, each two W beats. Header lines take one WL cycle each. With ``L <= 2N - 3`` an entry is always free when WL needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. Behind a waiting header line its header line goes ahead, so it waits only for HS and W, and a full queue, which replays the next fully cleared tile at GR, means that W is busy. The queue's 12 entries and the header-first order of WL are derived in the *Lovosice-FCE specification*, section "Throughput and pending writes". A replay costs four cycles of the run path, which the allocation queue, the run queue and the packing buffers hide while the drain is busy.
+A run of ``lines`` lines is granted in one GR cycle and sent as ``lines`` line writes, each two W beats. Header lines take one WL cycle each. With ``L <= 2N - 3`` an entry is always free when WL needs one, and with runs granted ahead of the drain the W channel carries one beat a cycle. A fully cleared tile holds each stage of the run path and of the header path for one cycle, and its header line takes two W beats, so a stream of them takes two cycles a tile. Behind a waiting header line its header line goes ahead, so it waits only for HS and W, and a full queue, which replays the next fully cleared tile at GR, means that W is busy. The queue's 20 entries and the header-first order of WL are derived in the *Lovosice-FCE specification*, section "Throughput and pending writes". A replay costs four cycles of the run path, which the allocation queue, the run queue and the packing buffers hide while the drain is busy.
 
 Pool and header areas
 ---------------------
@@ -322,7 +322,7 @@ The models leave out the following.
 - The first tile of ``allocator.m`` takes header position 0, because the positions are symmetric.
 - Throughput is not modelled. It is measured by the bench.
 - ``distance`` is not modelled. The model tests the wrap on ``head`` as PL's row states it, and ``distance`` is ``pool_end - head`` in every cycle in which PL reads it.
-- The waiting-line table of ``allocator.m`` keys on the whole header line, where the RTL keys on the surface and line bits 11 to 0. Hits on lines 4096 apart, which only delay an entry, and the configuration rule that the header areas of surfaces in use do not overlap are not modelled.
+- The waiting-line table of ``allocator.m`` keys on the whole header line, where the RTL keys on the surface and line bits 23 to 0, which are equal exactly where the lines of one surface are. The configuration rule that the header areas of surfaces in use do not overlap is not modelled.
 - ``peek_waits`` is stored with the slot number that it was formed for, where the RTL stores the ring position with its lap bit. With two slots the two differ only after a flush from two slots past ``send``, and the register then holds the writes of that same slot a cycle late, as the RTL's does in any other cycle.
 - The table holds one entry, so the second of two tiles with payload that wait at once is left out, and two entries are never compared at once. A copy with two entries, as many as slots, passed every check with 4,687,129 states in 156 s, and only the two covers of a slot left out were not reached there.
 - ``writes.m`` keeps no event flags. A response with an unknown ID changes no table and an error response acts as OKAY, and no check reads ``EVENTS.UNKNOWN_ID`` or ``EVENTS.AXI_ERROR``, which are left to the bench.
@@ -448,7 +448,7 @@ References
 Final revision
 --------------
 
-In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator treats a plane tile as a one-sample tile, so every table, stage, stall and bypass above stays as it is, except for the bypass queue's line bits and the waiting-line table. Each bypass queue entry holds 26 low bits of the header line for the 4x header lines (*Lovosice-FCE specification*, section "Throughput and pending writes"). The packer hands on a multisample bit with each entry, which the allocation queue and the grant registers carry, and each waiting-line table entry holds that bit, the surface number and header-line bits 25 to 0 (29 bits in place of 14). At HC an entry taken ahead hits a table entry of its surface whose bits 11 to 0 equal its own, as in the base revision, but where the table entry is a plane tile or the bypass entry a fully cleared 4x tile (``sample_uniform`` set), bits 25 to 12 must be equal too. Every header line of a surface is its header base plus less than 2^26, so that compare finds exactly the equal lines, and between one-sample tiles the table holds a fully cleared tile where the base revision does. A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 54 flops there, so they return in the final revision's netlist.
+In the final revision the packer hands on a 4x tile that is not fully cleared as four plane tiles in plane order (*Lovosice-FCE specification*, section "Final revision"). Each plane tile has four entries in the allocation queue, index 0 to 3 with ``last`` on index 3, and its own header line ``header_base + 4 * tile + p``. A fully cleared 4x tile is one entry, as a fully cleared one-sample tile is. The allocator treats a plane tile as a one-sample tile, so every table, stage, stall and bypass above stays as it is, except for the bypass queue's line bits and the waiting-line table. Each bypass queue entry holds 26 low bits of the header line for the 4x header lines (*Lovosice-FCE specification*, section "Throughput and pending writes"). Each waiting-line table entry holds the surface number and header-line bits 25 to 0, the bits that a bypass entry keeps (28 bits in place of 26). Every header line of a surface is its header base plus less than 2^26, so the compare at HC finds exactly the equal lines, of one-sample and 4x tiles alike. A plane slot is an ordinary slot, taken by the plane's index 0 entry at GR and returned by ``retire`` after the response to the plane's header line. The header fields carry ``sample_uniform`` in bit 58, which the allocation queue, the grant registers, the header cache's write registers and the bypass queue hold. In the base revision the bit is always 0 and synthesis removes its 54 flops there, so they return in the final revision's netlist.
 
 Slots in use
 ~~~~~~~~~~~~

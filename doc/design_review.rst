@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows R5-1 to R5-5 come from the review of the mends of ``HEAD``, the pool end, commits and events across ``rst_n``, and rows R5-10 and R5-11 from the review of the mend of row R4-14, each working cases through the plan and, where timing decided, through a zero-delay simulation of the unit alone. Rows R7-1 to R7-3 come from the review of the fix of row R6-1, which worked cases through the allocator pipeline and through bench builds with streams of its own, and rows R7-4 and R7-5 from the final revision's bench run on that fix. Rows R8-1 to R8-3 come from the review of the final revision's waiting-line compare of 4x header lines, which worked header lines, tile pairs and cycle sequences through the patched allocator and compared the synthesized netlists of the final revision before and after the change. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows R5-1 to R5-5 come from the review of the mends of ``HEAD``, the pool end, commits and events across ``rst_n``, and rows R5-10 and R5-11 from the review of the mend of row R4-14, each working cases through the plan and, where timing decided, through a zero-delay simulation of the unit alone. Rows R7-1 to R7-3 come from the review of the fix of row R6-1, which worked cases through the allocator pipeline and through bench builds with streams of its own, and rows R7-4 and R7-5 from the final revision's bench run on that fix. Rows R8-1 to R8-3 come from the review of the final revision's waiting-line compare of 4x header lines, which worked header lines, tile pairs and cycle sequences through the patched allocator and compared the synthesized netlists of the final revision before and after the change. Row R9-1 comes from a bench stream of two header-line layers on one surface. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +320,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R7-1
      - W still idles behind a run of fully cleared tiles when the tiles before the run carry little payload and the next tile's first superblock is large. Nine groups of a tile with one 32-byte payload (two lines) and 32 fully cleared tiles, then a tile whose superblock 0 has 32 lines and 32 fully cleared tiles, repeated at ``L`` = 2N - 3, give 0.992 beats a cycle at ``N`` = 26 and 0.997 at 48 (0.934 to 0.973 before the fix of row R6-1). While the packer fills a 64-beat superblock, about 75 cycles pass before its first W beat, and the 8 tiles of the allocation queue, the 12 of the bypass queue and at most 8 held runs of short payloads cover about 45 of them.
      - serious
-     - Open. 20 bypass entries give 1.000 on these streams and keep every ``test=cleared`` figure, but ``make synth`` gives 26,260.0 um2 with the macros against 26,067.8 at 12 entries, about 49.5% synthesized utilization against the specification's 48% within one point. An entry that stands for a run of consecutive fully cleared tiles would hold more tiles at the same cost, and is not designed. The interface specification states the limit.
-     - measured on copies of the bench outside the repository at 79dd656, not in the bench
+     - Fixed. The bypass queue holds 20 entries in both revisions. The streams give 1.000 at ``N`` = 24, 26, 37 and 48 with the runs on another surface and on the surface of the tile before them, against 0.993 with 12 entries and 0.999 with 16 at 26. The entries' area is found in clock gates for register groups of 8 flops or more, in place of their load selects, which the payload queue's 128 sideband entries of 12 flops had kept: the base revision synthesizes to 48.3% of the core outside the macros.
+     - ``test=cleared``'s ``superblock_after_runs`` streams at 26 entries and in ``make bench_n48``, both failing on the RTL with 12 entries, and direct builds at 24 and 37 entries (``runs/bench.rst``)
    * - R7-2
      - With HS taking the slot at ``peek`` whenever that slot's late ``peek_waits`` was formed for another slot, a slot with a pending payload write is taken, flushed at HD and taken again after every flush, and ahead selection never opens while it waits: 0.971 beats a cycle for 8 payload lines followed by 32 fully cleared tiles and 0.833 on the row R4-14 stream, with 125 to 261 flushes.
      - serious
@@ -335,7 +335,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R7-4
      - In the final revision's ``test=cleared +multisample``, the stream of one-sample and 4x tiles in turn on one surface, each followed by 64 fully cleared tiles, gives 0.984 beats a cycle (2,380 W beats in 2,417 cycles at ``N`` = 26), and at ``N`` = 48 the same streams with 4, 20, 32 and 64 fully cleared tiles give 0.999, 0.971, 0.928 and 0.967. A fully cleared one-sample tile ``t`` agrees in header-line bits 11 to 0 with plane ``p`` of a waiting 4x tile ``t'`` where ``t`` = 4 ``t'`` + ``p`` modulo 4,096, so the compare holds it in tile order, the bypass queue fills and W idles until the plane's header line leaves.
      - moderate
-     - Fixed in the final revision's RTL (19134f6). Each table entry keeps header-line bits 25 to 0 and the packer's multisample bit, and where either line belongs to a 4x tile the compare takes bits 25 to 12 as well. Every header line of a surface is its base plus less than 2^26, so that compare is exact. Between one-sample tiles it compares bits 11 to 0 as before, and one-sample streams give the same AXI traces as before. The change adds 522 flops, and ``make final_synth`` gives 50.4% of the core outside the macros against 49.8%. The interface specification ("Writes of a 4x tile") lets a fully cleared tile pass a line that only agrees with its own in bits 11 to 0 where either tile is 4x, and the bench's reference model takes the same rule. The stream gives 1.000 at ``N`` = 26, and at 48 the streams with 20, 32 and 64 fully cleared tiles give 1.000. The stream with 4 gives 0.999 at 48 as before the change (2,108 W beats in 2,109 cycles, no W beat in clk cycle 30618 in both), so that gap has another cause. In the cycles before it the bypass queue was empty, the allocator granted the plane entries of a one-beat 4x tile, three of every four without a run, and WL found no line in 8 of 14 cycles. It is not traced further.
+     - Fixed in the final revision's RTL (19134f6), and since row R9-1 by the compare of every line in bits 25 to 0, without the multisample bit. At 19134f6 each table entry kept header-line bits 25 to 0 and the packer's multisample bit, and where either line belonged to a 4x tile the compare took bits 25 to 12 as well. Every header line of a surface is its base plus less than 2^26, so that compare is exact. Between one-sample tiles it compares bits 11 to 0 as before, and one-sample streams give the same AXI traces as before. The change adds 522 flops, and ``make final_synth`` gives 50.4% of the core outside the macros against 49.8%. The interface specification ("Writes of a 4x tile") lets a fully cleared tile pass a line that only agrees with its own in bits 11 to 0 where either tile is 4x, and the bench's reference model takes the same rule. The stream gives 1.000 at ``N`` = 26, and at 48 the streams with 20, 32 and 64 fully cleared tiles give 1.000. The stream with 4 gives 0.999 at 48 as before the change (2,108 W beats in 2,109 cycles, no W beat in clk cycle 30618 in both), so that gap has another cause. In the cycles before it the bypass queue was empty, the allocator granted the plane entries of a one-beat 4x tile, three of every four without a run, and WL found no line in 8 of 14 cycles. It is not traced further.
      - ``test=cleared +multisample`` of the final revision, which fails at 48 entries on the stream with 4 fully cleared tiles a group, and ``test=rewrite +multisample``, whose last case puts a fully cleared tile at the header line of a waiting tile of the other sample count and fails on a copy of the RTL that compares only entries of equal sample count
    * - R7-5
      - In the final revision's ``test=cleared +multisample``, ``cleared_4x`` gives 2.448 cycles a fully cleared 4x tile at ``N`` = 26 (2.600 at 48) and the 4x waiting-header stream 2.016, against at most 2. Header lines go first at WL, so the payload lines of the first 4x tile's last plane wait behind the fully cleared tiles' header lines and share W. ``cleared_4x`` takes the header lines by their order, and the last one that it counts is that plane's, written about 117 cycles after the last fully cleared tile's while the plane waits for its responses (a trace of seed 1: header lines in clk cycles 1641 and 1758, W idle from 1706). The stream's 2.016 is not traced.
@@ -345,7 +345,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R8-1
      - The interface specification ("Writes of a 4x tile") says that where the fully cleared tile or the earlier tile is a 4x tile, the fully cleared tile waits only for an earlier header line equal to its own, and its section "Throughput of the final revision" says that a fully cleared tile waits for a different line only where both tiles are one-sample. The allocator keeps such a tile in tile order in two further cases, which the interface does not state. After a hit in the waiting-line table at HC, ahead selection stops until a bypass entry leaves, so HS takes the tile only once it has taken every slot tile ahead of it. On one surface, a one-sample tile ``4 * t`` with payload, then a one-sample tile ``u`` with payload on another line, then a fully cleared 4x tile ``t``, while both tiles with payload wait for their payload responses, give the 4x tile's header line after the header line of tile ``u``, which waits for the payload responses of ``u``. While more than ``N`` + 8 slots lie between ``send`` and ``alloc``, the table leaves slots out and no entry is taken ahead until it is whole again. A 4x tile whose plane 0 payload response is held, followed by eight 4x tiles with payload (36 plane slots), holds a fully cleared tile on any line behind that plane's header line.
      - minor
-     - Fixed in the interface specification ("Writes of a 4x tile"), which now says that a line that only agrees in bits 11 to 0 holds the fully cleared tile only between one-sample tiles, and gives both cases in which it may keep tile order. The order is correct in both, since the compare hits wherever the lines are equal.
+     - Fixed in the interface specification, whose section "AXI writes" gives both cases in which a fully cleared tile may keep tile order, in both revisions. The order is correct in both, since the compare hits wherever the lines are equal. Since row R9-1 only an equal line holds a fully cleared tile.
      - traced in the RTL (``ahead_blocked``, ``waiting_whole``), no bench run. The bench's order check accepts the tile order in both cases
    * - R8-2
      - On the synthesized netlists of ``make final_synth`` at c514d12 and at 19134f6, whose RTL differs only in this change, setup at SS with ideal clocks and the functional constraints (OpenSTA) goes from 1 failing endpoint (-14.3 ps at ``alloc.compare_consumed[33]``) to 185 (WNS -71.7 ps, TNS -2,903.3 ps, 137 of them in the allocator). None of the worst paths holds logic that the change touches. The head loop from ``alloc.distance`` to ``alloc.compare_consumed[33]`` is the same RTL, mapped as a chain of 12 OR gates (two OR4 and ten OR3) where the earlier netlist has 10 (OR2 to OR5), and arrives at 931.7 ps against 896.1. ``front.tile_seq.chunk_lead_bytes[2]`` goes from +3.7 to -48.0 ps, ``front.packer.fill[14]`` from +72.0 to -39.3 ps, and ``grant_valid`` to ``slot_free`` from 250.7 to 184.6 ps. The change's own paths keep their depth. ``grant`` is formed by the same two gates in about 190 ps in both netlists, its fan-out is unchanged because the table's new bits load under ``waiting_space``, and the compare into ``reduce_header_waiting`` has 346.7 ps of slack against 331.4.
@@ -357,6 +357,11 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - Fixed. The specification's "Area" under the final revision now gives the synthesized figures in place of the estimate, and the 34 clock gates. The flop count (522), the units table's total (1,052) and the standard-cell areas (11,742.0 and 11,885.4 um2) agree with the synthesis reports.
      - ``make final_synth`` at c514d12 and 19134f6 (``synth_stat.txt``)
+   * - R9-1
+     - Two layers of 4,096 tiles on one 64 bpp surface, sent tile by tile in turn: tile ``p`` with 8, 16, 32 or 128 payload lines, tile ``p`` + 4,096 fully cleared, then 16, 32 or 64 pairs of fully cleared tiles ``q`` and ``q`` + 4,096, with every response at ``2N - 3`` cycles. Tile ``p`` + 4,096's header line agrees with tile ``p``'s in bits 11 to 0, so the waiting-line table held it in tile order, ahead selection stopped, and every fully cleared tile behind it waited for tile ``p``'s header line, about ``L + k`` + 8 cycles after its last payload write. The streams gave 0.60 to 0.85 beats a cycle at ``N`` = 26 and 0.47 to 0.79 at 48, in both revisions. The interface specification excluded such streams from its throughput, which is a condition of the table and not of the input.
+     - serious
+     - Fixed. The table keeps the header-line bits that a bypass entry keeps, 23 to 0 (25 to 0 in the final revision, whose special case for 4x lines is removed). Every header line of a surface is its base plus less than 2^24 (2^26), so the compare finds exactly the equal lines, and a fully cleared tile waits only for an earlier line equal to its own (interface specification, "AXI writes"). The condition is removed from the interface specification and the integration guide. The table's 34 entries grow from 14 to 26 bits.
+     - ``test=cleared``'s ``layers_*`` streams at 26 entries and in ``make bench_n48``, in both revisions, failing on the RTL with bits 11 to 0; ``test=rewrite``'s keyed case, which holds a fully cleared tile behind a waiting line only where the lines are equal
    * - F-1
      - The final revision's throughput rested on the base revision's ``N`` without naming it. At 24 entries and a fabric latency of 48 cycles each entry is busy 51 cycles a write, so 24 entries carry 48 beats in 51 cycles (0.94 beats a cycle), and the slot figures and the area table rested on a value that no document gave.
      - serious

@@ -458,4 +458,4 @@ Recovery is the base revision's, an ``rst_n`` followed by the steps of section "
 Throughput
 ~~~~~~~~~~
 
-With the fabric answering within 49 cycles and every AXI ready at 1, the block writes one W beat a cycle on tiles whose compressor payloads are whole beats, in the final revision on any mix of one-sample and 4x tiles, and a stream of fully cleared tiles takes two cycles a tile. The rates hold for tiles with any number of payload lines and runs of fully cleared tiles of any length, in streams in which no header line is written again while an earlier write to it is pending and no fully cleared tile waits for an earlier header line that agrees with its own in line-address bits 11 to 0. Payload lines that wait behind a run of fully cleared tiles share W with it, and behind tiles with little payload a large first superblock after a run can leave W idle for a few cycles (*Lovosice-FCE interface*, section "Throughput"). Payloads under a whole beat are not covered. The base revision's RTL gives 0.886 beats a cycle on one-sample tiles at 32 bpp with random clear flags and payloads of 1 to 128 bytes (*Lovosice-FCE specification*, section "Final revision"). The final revision's rate has not been measured.
+With the fabric answering within 49 cycles and every AXI ready at 1, the block writes one W beat a cycle on tiles whose compressor payloads are whole beats, in the final revision on any mix of one-sample and 4x tiles, and a stream of fully cleared tiles takes two cycles a tile. The rates hold for tiles with any number of payload lines and runs of fully cleared tiles of any length, in streams in which no tile has the header line of an earlier tile whose header line is not yet written or still pending. Payload lines that wait behind a run of fully cleared tiles share W with it (*Lovosice-FCE interface*, section "Throughput"). Payloads under a whole beat are not covered. The base revision's RTL gives 0.886 beats a cycle on one-sample tiles at 32 bpp with random clear flags and payloads of 1 to 128 bytes (*Lovosice-FCE specification*, section "Final revision"). The final revision's rate has not been measured.

@@ -288,7 +288,7 @@ AXI writes
 
 Every write is one line: ``awlen`` = 1, ``awsize`` = 5, ``awburst`` = INCR, ``awaddr`` line-aligned, two beats with ``wstrb`` all ones and ``wlast`` on the second. The other attributes are constant: ``awlock`` = 0, ``awcache`` = 0011, ``awprot`` = 000, ``awqos`` = 0000. ``axi_bready`` is 1 whenever the ``clk`` domain is out of reset.
 
-A superblock's payload lines are written in increasing address order, and superblocks in allocation order. A tile's header line is written, its AW transfer and both W beats, only after every payload write of the tile has its response. The header lines of tiles with payload are written in tile order, and so are those of fully cleared tiles. A fully cleared tile's header line may be written before the payload writes and the header lines of earlier tiles with payload. It waits for the header line of such a tile where both tiles are on one surface and their header lines agree in line-address bits 11 to 0, so that two writes to one header line are always in tile order. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
+A superblock's payload lines are written in increasing address order, and superblocks in allocation order. A tile's header line is written, its AW transfer and both W beats, only after every payload write of the tile has its response. The header lines of tiles with payload are written in tile order, and so are those of fully cleared tiles. A fully cleared tile's header line may be written before the payload writes and the header lines of earlier tiles with payload. It waits for the header line of such a tile only where that line is equal to its own, so that two writes to one header line are always in tile order. It may also keep tile order in two more cases: behind a fully cleared tile that waits for an equal line, until that one leaves, and while more than ``N`` + 8 tiles with payload wait for their header lines. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
 
 Pending writes
 --------------
@@ -305,7 +305,7 @@ Responses may arrive in any order. OKAY and EXOKAY are success. SLVERR and DECER
 Throughput
 ----------
 
-With the fabric latency at most ``2N - 3`` cycles, every AXI ready at 1, and a tile stream whose compressor payloads are whole beats, the block writes one W beat every cycle. A stream of fully cleared tiles takes two cycles a tile, its header line's two beats. At a fabric latency of exactly ``2N - 3`` cycles every pending-write entry is in use and is taken again exactly ``2N`` cycles after its previous AW transfer, so the AW transfers repeat the pattern of the ``N`` before them. The two cycles a tile then hold for AW transfers over whole periods of ``2N`` cycles, and a window of another length can be a few cycles longer while W stays busy. A header line goes to AW before any payload line that waits with it, so the payload lines of an earlier tile that wait behind a run of fully cleared tiles share W with the run, whose header lines are then more than two cycles apart while W stays busy. The rates hold for tiles with any number of payload lines and for runs of fully cleared tiles of any length. They hold for streams in which no header line is written again while an earlier write to it is pending, and in which no fully cleared tile waits for an earlier header line that agrees with its own in line-address bits 11 to 0 (see AXI writes). After a run of fully cleared tiles behind tiles with little payload, a first superblock of more than about 16 lines in the next tile can leave W idle for a few cycles while the packer fills it: nine tiles with one 32-byte payload each followed by 32 fully cleared tiles, then a tile whose superblock 0 has 32 lines followed by 32 fully cleared tiles, repeated, give 0.992 beats a cycle at ``N`` = 26 and 0.997 at 48.
+With the fabric latency at most ``2N - 3`` cycles, every AXI ready at 1, and a tile stream whose compressor payloads are whole beats, the block writes one W beat every cycle. A stream of fully cleared tiles takes two cycles a tile, its header line's two beats. At a fabric latency of exactly ``2N - 3`` cycles every pending-write entry is in use and is taken again exactly ``2N`` cycles after its previous AW transfer, so the AW transfers repeat the pattern of the ``N`` before them. The two cycles a tile then hold for AW transfers over whole periods of ``2N`` cycles, and a window of another length can be a few cycles longer while W stays busy. A header line goes to AW before any payload line that waits with it, so the payload lines of an earlier tile that wait behind a run of fully cleared tiles share W with the run, whose header lines are then more than two cycles apart while W stays busy. The rates hold for tiles with any number of payload lines and for runs of fully cleared tiles of any length. They hold for streams in which no tile has the header line of an earlier tile whose header line is not yet written or still pending, since such a tile waits for that write (see AXI writes).
 
 Registers
 ---------
@@ -446,7 +446,7 @@ Where requests meet
    * - two tiles with the same header line
      - header lines are written in tile order, and the second waits while the first is pending, so memory ends with the later tile's
    * - a fully cleared tile and an earlier tile with payload whose header line has not been written
-     - the fully cleared tile's header line may be written first, also before the earlier tile's payload writes. Where both are on one surface and their header lines agree in line-address bits 11 to 0, it is written after the earlier one
+     - the fully cleared tile's header line may be written first, also before the earlier tile's payload writes. Where the two header lines are equal, it is written after the earlier one
    * - a run and a pending write to one of its lines
      - the run waits until the write's response
    * - a header line and a pending write to it
@@ -568,7 +568,7 @@ A run or a plane's slot that has to wait stops the allocation at that plane's su
 Writes of a 4x tile
 ~~~~~~~~~~~~~~~~~~~
 
-Plane tiles follow the section "AXI writes" as tiles. A plane's header line is written once every payload write of that plane has its response, and the header lines of plane tiles and one-sample tiles with payload are written in tile order, with the planes of a tile in plane order. A fully cleared tile's header line may go ahead of them as the section "AXI writes" states. Where the fully cleared tile or the earlier tile is a 4x tile, an earlier header line holds it only if it is equal to its own. Between two one-sample tiles the rule of that section stands, so the fully cleared tile also waits for an earlier line on its surface that agrees with its own in line-address bits 11 to 0. As in the base revision, a fully cleared tile may also keep tile order in two more cases: behind a fully cleared tile that waits for an earlier line, until that one leaves, and while more than ``N`` + 8 tiles with payload wait for their header lines. The header line of plane ``p`` therefore follows every payload response of planes 0 to ``p``. Payload writes of later planes and later tiles may go before it.
+Plane tiles follow the section "AXI writes" as tiles. A plane's header line is written once every payload write of that plane has its response, and the header lines of plane tiles and one-sample tiles with payload are written in tile order, with the planes of a tile in plane order. A fully cleared tile's header line, one-sample or 4x, may go ahead of them as the section "AXI writes" states, and an earlier header line holds it only where that line is equal to its own. The header line of plane ``p`` therefore follows every payload response of planes 0 to ``p``. Payload writes of later planes and later tiles may go before it.
 
 Configuration and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,7 +584,7 @@ A 4x tile takes the surface descriptor in force when its plane 0 enters the tile
 Throughput of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the fabric latency at most ``2N - 3`` cycles (49 at ``N`` = 26), every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. The rates hold under the conditions of the section "Throughput", for tiles and 4x tiles with any number of payload lines and runs of fully cleared tiles of any length. The condition of that section on header lines that agree in bits 11 to 0 concerns only pairs of one-sample tiles, because a line that only agrees with its own in those bits holds a fully cleared tile only where both tiles are one-sample (see Writes of a 4x tile). On a surface used for both sample counts, one-sample tile ``t`` and plane ``p`` of 4x tile ``t'`` agree in those bits when ``t`` = 4 ``t'`` + ``p`` modulo 4,096, and neither tile waits for the other there. Behind a 4x tile, a run of fully cleared tiles that keeps W busy takes it ahead of the payload lines of the tile's last plane that still wait, as the section "Throughput" states for any tile, so those lines follow the run and the plane's header line follows them by about ``L`` + 8 cycles, after every header line of the run. Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
+With the fabric latency at most ``2N - 3`` cycles (49 at ``N`` = 26), every AXI ready at 1, and compressor payloads of whole beats, the block writes one W beat every cycle on any mix of one-sample and 4x tiles. A stream of fully cleared tiles, one-sample, 4x or mixed, takes two cycles a tile. The rates hold under the conditions of the section "Throughput", for tiles and 4x tiles with any number of payload lines and runs of fully cleared tiles of any length. Behind a 4x tile, a run of fully cleared tiles that keeps W busy takes it ahead of the payload lines of the tile's last plane that still wait, as the section "Throughput" states for any tile, so those lines follow the run and the plane's header line follows them by about ``L`` + 8 cycles, after every header line of the run. Payloads under a whole beat are not covered. Their last beats carry less than a beat of output each, and a stream of tiles, or of 4x tiles, whose only partly cleared superblock is superblock 0 and packs into one line writes four W beats in five cycles.
 
 Where requests meet in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,8 +616,6 @@ These add to the table of the section "Where requests meet", which holds with pl
      - the eight AWs are in tile and plane order, each later write waits for the response of the earlier one to its line, and each of the four lines ends with the later tile's
    * - a one-sample tile and a plane tile with the same header line, through one descriptor used with both sample counts
      - header lines are written in tile order, and the line ends with the later tile's
-   * - a fully cleared tile and an earlier tile with payload on one surface, one of them 4x, whose header lines agree in line-address bits 11 to 0 and differ
-     - the order is free
    * - a commit and a 4x tile in its planes
      - the surface descriptors, ``pool_base``, ``pool_size`` and ``LOAD_HEAD`` wait for the tile boundary after plane 3, and a new ``release`` takes effect at once
    * - a run that waits for pool lines or a slot in the middle of a 4x tile

@@ -206,9 +206,9 @@ At ``L`` = 2N - k every entry is taken again in the first cycle that the turnaro
 
 A fully cleared tile holds a bypass queue entry from its grant until W fetches its header. Were header lines kept in tile order, every fully cleared tile behind a tile whose header line waits for its responses would keep its entry until that line leaves, about ``L + k`` + 8 cycles after the tile's last payload AW. A run longer than the queue would stop the grant, so the next tile with payload would not be granted and W would idle for most of that wait. No depth holds one beat a cycle for runs of any length in that order, because during the wait W can carry only the payload of tiles granted after the whole run (design review, row R6-1).
 
-A fully cleared tile's header line therefore goes ahead of the header lines of earlier tiles with payload that cannot go yet, where no two writes to one line change order (*Lovosice-FCE interface*, section "AXI writes"). The allocator compares the entry with a table of the slot tiles between ``send`` and ``alloc``, which holds each one's surface and header-line bits 11 to 0 (*Allocator pipeline*, section "Header path"). While the fabric answers in order within ``L``, each slot tile whose header line waits holds a pending payload write, so the table holds at most about ``N`` such tiles, and the tiles granted but not yet sent and those in the header path add a few more. It holds ``N`` + 8 entries. A slot granted while it is full is left out, and fully cleared tiles keep tile order until the table is whole again. Header lines of one surface that differ in bits 11 to 0 differ, so only tiles whose header lines agree there, tile numbers equal modulo 4,096 for one-sample tiles, keep their order where they need not.
+A fully cleared tile's header line therefore goes ahead of the header lines of earlier tiles with payload that cannot go yet, where no two writes to one line change order (*Lovosice-FCE interface*, section "AXI writes"). The allocator compares the entry with a table of the slot tiles between ``send`` and ``alloc``, which holds each one's surface and the header-line bits that a bypass entry keeps, 23 to 0 (25 to 0 in the final revision) (*Allocator pipeline*, section "Header path"). While the fabric answers in order within ``L``, each slot tile whose header line waits holds a pending payload write, so the table holds at most about ``N`` such tiles, and the tiles granted but not yet sent and those in the header path add a few more. It holds ``N`` + 8 entries. A slot granted while it is full is left out, and fully cleared tiles keep tile order until the table is whole again. Every header line of a surface is its base plus a tile number below 2^24 (plus less than 2^26 in the final revision), so lines of one surface are equal exactly where those bits are, and a fully cleared tile keeps its order only behind an equal line.
 
-Fully cleared tiles then wait only for HS and W, so a tile with payload is granted as soon as the fully cleared tiles ahead of it have been, at two cycles a tile. After a run, though, the packer must fill the next tile's first superblock before it can be granted, up to 64 beats after the tile enters the sequencer, and W needs other lines for that time. WL takes header lines first whenever one waits. The payload lines of the tile before the run then wait behind the run's header lines, in the packing buffers at no cost, and carry W through that fill. With header and payload lines in turn, the run's header lines would have to wait in the bypass queue instead. In direct Verilator builds of the testbench at commit f62628c with the order and the depth changed, 32 payload lines followed by 48 fully cleared tiles gave 0.850, 0.991 and 1.000 beats a cycle with turns and 12, 20 and 28 entries, and 128 payload lines followed by 128 fully cleared tiles 0.925, 0.954 and 0.984. With header lines first the queue holds 12 entries in both revisions, which cover the header path and the write-job queue at two cycles a tile, and the same builds give 1.000 beats a cycle for 8, 16, 32 and 128 payload lines followed by 32, 48, 64 and 128 fully cleared tiles, and for 24 and 48 tiles with one 32-byte payload (two lines) followed by 64 and 32 fully cleared tiles, at ``N`` = 26 and 48. The bench holds these streams (``runs/bench.rst``). The stream of design review row R4-14 (4 payload lines and 12 fully cleared tiles a group), which lost beats with header lines first while header lines kept tile order, gives 1.000 in ``test=cleared``.
+Fully cleared tiles then wait only for HS and W, so a tile with payload is granted as soon as the fully cleared tiles ahead of it have been, at two cycles a tile. After a run, though, the packer must fill the next tile's first superblock before it can be granted, up to 64 beats after the tile enters the sequencer, and W needs other lines for that time. WL takes header lines first whenever one waits. The payload lines of the tile before the run then wait behind the run's header lines, in the packing buffers at no cost, and carry W through that fill. With header and payload lines in turn, the run's header lines would have to wait in the bypass queue instead. In direct Verilator builds of the testbench at commit f62628c with the order and the depth changed, 32 payload lines followed by 48 fully cleared tiles gave 0.850, 0.991 and 1.000 beats a cycle with turns and 12, 20 and 28 entries, and 128 payload lines followed by 128 fully cleared tiles 0.925, 0.954 and 0.984. With header lines first, 12 entries cover the header path and the write-job queue at two cycles a tile, and the same builds give 1.000 beats a cycle for 8, 16, 32 and 128 payload lines followed by 32, 48, 64 and 128 fully cleared tiles, and for 24 and 48 tiles with one 32-byte payload (two lines) followed by 64 and 32 fully cleared tiles, at ``N`` = 26 and 48. The bench holds these streams (``runs/bench.rst``). The stream of design review row R4-14 (4 payload lines and 12 fully cleared tiles a group), which lost beats with header lines first while header lines kept tile order, gives 1.000 in ``test=cleared``. Behind tiles with little payload the held payload lines are few, and the fill of a 64-beat first superblock after a run takes about 75 cycles before its first W beat, which the 8 tiles of the allocation queue, 12 bypass entries and at most 8 held runs cover for only about 45 (design review, row R7-1). The queue therefore holds 20 entries in both revisions. Nine groups of a tile with one 32-byte payload and 32 fully cleared tiles, then a tile whose superblock 0 has 32 lines and 32 fully cleared tiles, repeated, give 0.993 beats a cycle with 12 entries, 0.999 with 16 and 1.000 with 18 and 20 at ``N`` = 26, and 1.000 with 20 at 24, 37 and 48.
 
 HS stops while HL, HC, HR, HD and the header request queue hold the header path's limit of 6 lines, so the request queue never overflows. A line spends four cycles in HL to HD and then waits in the request queue for WL. The limit was set while fully cleared tiles behind a waiting header line took slots and shared the header cache with the lookups (design review, row R4-5), and it is kept.
 
@@ -795,6 +795,7 @@ The placement of the port slices' RTL (``make place`` at 83f453c, 4 threads, ide
 - the tile sequencer kept in its run register the subblock that an attached beat must carry (``attach_position``), formed for each way the walk can move by a 4-bit add behind the search of the run and then chosen by the chunk choice. The placement had ``front.tile_seq.run[8]_reg -> front.tile_seq.run[4]_reg`` at -21.3 ps, from the run's attach flag through the chunk choice to the lowest bit of that position. Changed: the sequencer forms the position from the walk's registers where the beat's subblock number is checked (``position + now``), which is what the register held in every cycle in which a beat can be attached. Every port is unchanged cycle for cycle
 - with the compare gone, the placement of the two changes above (``make place``, 4 threads) gave ``placed at SS: worst slack -33.6 ps, total negative slack -104.8 ps``. The worst paths were the ripple carries of two increments, ``alloc.drain_line[2]_reg -> alloc.drain_line[33]_reg`` at -33.6 ps through 17 OR gates of ``drain_line + 1``, and ``alloc.head[0]_reg -> alloc.head[30]_reg`` at -19.4 ps through the carry of ``head + lines``. Synthesis had mapped both sums as ripple carries. Changed: ``head + lines``, ``head + lines - 1``, ``distance - lines`` and ``drain_line + 1`` add their low 6 bits and select the upper bits or their step by one, each upper bit flipping where an AND of the bits below it is 1. The sums are the same
 - the placement of that change (``make place``, 4 threads) gave ``placed at SS: worst slack -31.4 ps, total negative slack -64.9 ps``, with ``alloc.distance[1]_reg -> alloc.compare_consumed[33]_reg`` at -31.4 ps through the ripple carry of ``distance + lines``, the lines that a wrapped run consumes. Changed: that sum takes the same form, with the increment of ``distance``'s upper bits. The sum is the same
+- run AD's sign-off timing at SS (``signoff run`` at 3b57159) had ``alloc.place[74]_reg -> alloc.compare_consumed[32]_reg`` at -0.046 ns, through the 6-bit add of ``lines`` and a ripple of eleven OR3 cells that synthesis built from ``upper_step``'s terms behind its carry, and ``alloc.grant_before[2]_reg -> alloc.distance[34]_reg`` at -0.026 ns through the replay's 35-bit subtract. Changed: the consumed length keeps its upper bits, carry and low bits in CM's registers and takes the step there, and the replay's distance is formed from RD's ``before`` into a register of GR
 
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
 
@@ -807,6 +808,8 @@ Faults seen at the ports call for these changes, in both revisions:
 - the allocator's two compares of ``head`` with ``release`` and the drain pointer were written as ``x - head - 1``, which synthesis maps as a three-input sum without the Kogge-Stone carry tree. After the tree stage (``make cts`` of d35cb5d, 12 threads) ``alloc.head[2]`` to ``alloc.compare_release_direct[33]`` led the setup paths at -112.9 ps after the tree stage's repair, through 25 cells. Changed: both are written ``x + ~head``, the same value as one two-input adder.
 - fully cleared tiles behind a waiting header line still slowed the output at 48 pending-write entries (93 cycles of fabric latency) and at 26 entries behind runs of 20 or more, because the bypass queue's 32 entries covered only 49 cycles of latency and short runs. At 26 entries, 20, 32 and 64 fully cleared tiles behind each tile with a one-beat payload gave 0.998, 0.976 and 0.992 beats a cycle, and at 48 entries 4 to 64 gave 0.695 to 0.991 (``test=cleared`` and ``make bench_n48`` on the RTL of 4f20d8e, ``runs/bench.rst``). Changed: the queue holds ``N`` + 11 entries, each with the header line's low 24 bits and their carry in place of the line, 37 bits in place of 46, and its pointers carry a lap bit (see Throughput and pending writes). ``make synth`` of the base revision at a42427b gives 83,498 standard cells and 11,540 um2 (49.0% of the core outside the macros).
 - a tile with 8 or more payload lines followed by a long run of fully cleared tiles still slowed the output (design review, row R6-1): at 26 entries 8, 16 and 32 payload lines followed by 48 fully cleared tiles gave 0.966, 0.872 and 0.753 beats a cycle, because header lines left in tile order and the run filled the bypass queue. Changed: a fully cleared tile's header line goes ahead of waiting header lines of other lines, checked against a waiting-line table of ``N`` + 8 entries, WL takes header lines first, and the bypass queue holds 12 entries in both revisions (see Throughput and pending writes). The pool distance's two differences are formed ahead of the head load's select, which run AB's placement put in front of the carry chain (``runs/probe_ab2.rst``), and the bypass entry's carry is formed at RD as a two-input sum. ``make synth`` of the base revision at 79dd656 gives 82,865 standard cells and 11,479 um2 (48.7% of the core outside the macros).
+- fully cleared tiles whose header lines agreed with a waiting header line in bits 11 to 0 and differed were held in tile order behind it, because the waiting-line table kept only those bits. Two layers of 4,096 tiles on one 64 bpp surface sent tile by tile in turn (tile ``p`` with 8 to 128 payload lines, then ``p`` + 4,096 and 16 to 64 pairs of fully cleared tiles) gave 0.60 to 0.85 beats a cycle at 26 entries and 0.47 to 0.79 at 48. Changed: the table keeps the bits that a bypass entry keeps (23 to 0, 25 to 0 in the final revision) and finds exactly the equal lines
+- behind runs of fully cleared tiles that follow tiles with little payload, a 32-line first superblock left W idle for a few cycles (design review, row R7-1: 0.993 beats a cycle at 24 and 26 entries, 0.998 at 37 and 48). Changed: the bypass queue holds 20 entries
 
 
 Final revision
@@ -860,16 +863,16 @@ The final revision adds no macro and no macro row. Plane slots are rows of the e
      - 2
      - none
    * - ``fce_packer``
-     - a multisample bit in each of the four tile records, and ``sample_uniform`` and the multisample bit in the entry register to the allocator
-     - 6
+     - a multisample bit in each of the four tile records, and ``sample_uniform`` in the entry register to the allocator
+     - 5
      - none
    * - ``fce_synth``
      - ``sample_uniform``
      - 0
      - none
    * - ``fce_alloc``
-     - the bypass queue's entries hold 26 low bits of the header line. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 12 in the bypass queue and 1 in its head register. The multisample bit adds 8 flops in the allocation queue, 1 in the grant registers, 2 at HS and HC for the bypass entry and 510 in the 34 entries of the waiting-line table, which also hold header-line bits 25 to 12
-     - 759
+     - the bypass queue's entries and the waiting-line table's 34 entries hold 26 low bits of the header line, 2 more than in the base revision. ``sample_uniform`` is 0 in every header of the base revision, so its synthesis removes that bit's flops, which return: 8 in the allocation queue, 1 in the grant registers, 20 in the bypass queue and 1 in its head register
+     - 138
      - none
    * - ``fce_hdr_cache``
      - none. ``sample_uniform`` returns in the four banks' write registers
