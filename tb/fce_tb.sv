@@ -264,6 +264,8 @@ module fce_tb;
       "cleared_runs": test_cleared_runs(8);
       "cleared_runs_12": test_cleared_runs(12);
       "waiting_lines": waiting_lines_cases();
+      "header_layers": header_layer_cases();
+      "superblock_after_runs": superblock_after_runs_cases();
       "backpressure": test_backpressure_stalls();
       "backpressure_random": test_backpressure();
       "slice_stalls": test_slice_stalls();

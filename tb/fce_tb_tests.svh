@@ -412,6 +412,159 @@
     test_cleared_runs(12);
     waiting_header_cases();
     waiting_lines_cases();
+    header_layer_cases();
+    superblock_after_runs_cases();
+  endtask
+
+  // the surfaces as set, a large pool, and every write answered 2N - 3 cycles after its AW
+  task automatic configure_fixed_latency();
+    config_pool_base = random_pool_base();
+    config_pool_size = LARGE_POOL;
+    config_pool_head = config_pool_base;
+    config_release = config_pool_base;
+    write_configuration();
+    commit(1);
+    start_polling();
+    u_slave.latency_min = FABRIC_LATENCY;
+    u_slave.latency_max = FABRIC_LATENCY;
+  endtask
+
+  // W from beat first to the last beat before the last tile-buffer transfer, while the input still keeps it busy
+  task automatic hold_stream_rate(string name, string what, int start, int expected, int ahead, int first, int least);
+    int last;
+    int beats;
+    longint window;
+    real rate;
+    last = u_checker.w_cycles.size() - 1;
+    while (last > first && u_checker.w_cycles[last] >= tile_transfer_cycle) last--;
+    if (u_checker.w_cycles.size() - start != expected) begin
+      fail($sformatf("%s: %0d W beats, expected %0d", name, u_checker.w_cycles.size() - start, expected));
+    end else if (last - first < least) begin
+      fail($sformatf("%s: %0d W beats before the last tile-buffer transfer, too few for the window", name,
+                     last - first));
+    end else begin
+      rate = beat_rate(first, last, window, beats);
+      $display("bench: %s, %0d W beats in %0d cycles from cycle %0d, %0d header lines ahead of waiting ones", name,
+               beats, window, u_checker.w_cycles[first], u_checker.headers_ahead - ahead);
+      $display("FIGURE %s_beats_per_cycle %0.3f", name, $floor(rate * 1000.0) / 1000.0);
+      if (beats < window) fail($sformatf("W idles %s: %0d beats in %0d cycles", what, beats, window));
+    end
+  endtask
+
+  // Two layers of 64 x 64 tiles on the 64 bpp surface, tiles 0 to 4095 and 4096 to 8191, so that the header line
+  // of tile p + 4096 agrees with tile p's in bits 11:0 and differs from it. A group at p is tile p with P payload
+  // lines and tile p + 4096 fully cleared, then tiles q and q + 4096 fully cleared for q = p + 1 to p + m, and the
+  // next group is at p + m + 1. The tiles with payload are those of the waiting-line streams. Every stream has 12
+  // groups, and W is measured from the end of the third.
+  localparam int LAYER_TILES = 4096;
+  localparam int LAYER_GROUPS = 12;
+  localparam int LAYER_PAYLOAD[4] = '{8, 16, 32, 128};
+  localparam int LAYER_RUNS[3] = '{16, 32, 64};
+
+  task automatic test_header_layers(string name, int lines, int runs);
+    int group_beats;
+    int position;
+    int start;
+    int expected;
+    int ahead;
+    start_watchdog(60000.0);
+    standard_surfaces();
+    configure_fixed_latency();
+    group_beats = 2 * lines + 4 + 4 * runs;
+    start = u_checker.w_cycles.size();
+    expected = model.beats_expected;
+    ahead = u_checker.headers_ahead;
+    position = $urandom_range(LAYER_TILES - LAYER_GROUPS * (runs + 1));
+    for (int group = 0; group < LAYER_GROUPS; group++) begin
+      send(waiting_lines_tile(3, position, lines));
+      send(make_tile(3, position + LAYER_TILES, '1, PAYLOAD_WHOLE));
+      for (int q = position + 1; q <= position + runs; q++) begin
+        send(make_tile(3, q, '1, PAYLOAD_WHOLE));
+        send(make_tile(3, q + LAYER_TILES, '1, PAYLOAD_WHOLE));
+      end
+      position += runs + 1;
+    end
+    wait_written(40000);
+    hold_stream_rate(name, $sformatf("behind tiles of %0d payload lines and the other layer's fully cleared tiles", lines),
+                     start, model.beats_expected - expected, ahead, start + 3 * group_beats, 4 * group_beats);
+    final_checks();
+  endtask
+
+  task automatic header_layer_cases();
+    string pick;
+    pick = "";
+    void'($value$plusargs("stream=%s", pick));
+    foreach (LAYER_PAYLOAD[i]) begin
+      foreach (LAYER_RUNS[j]) begin
+        string name;
+        name = $sformatf("layers_%0d_cleared_%0d", LAYER_PAYLOAD[i], LAYER_RUNS[j]);
+        if (pick != "" && pick != name) continue;
+        @(negedge clk);
+        power_on();
+        test_header_layers(name, LAYER_PAYLOAD[i], LAYER_RUNS[j]);
+      end
+    end
+  endtask
+
+  // Runs of fully cleared tiles behind tiles with little payload, then a large first superblock (design review,
+  // row R7-1). Surfaces 0 and 1 are at 32 bpp and surface 2 at 64 bpp. A repeat is nine groups of a one-beat tile
+  // on surface 0 and 32 fully cleared tiles on surface 1, then a tile on surface 2 whose superblock 0 has 128 bytes
+  // in every subblock (32 lines) and 32 fully cleared tiles on surface 1. In the second stream every run is on the
+  // surface of the tile ahead of it. W is measured from the end of the second of ten repeats.
+  localparam int AFTER_RUNS_REPEATS = 10;
+  localparam int AFTER_RUNS_SMALL_TILES = 9;
+  localparam int AFTER_RUNS_CLEARED_TILES = 32;
+
+  task automatic test_superblock_after_runs(string name, bit same_surface);
+    int superblocks[4];
+    int round_beats;
+    int number;
+    int start;
+    int expected;
+    int ahead;
+    start_watchdog(60000.0);
+    standard_surfaces();
+    config_surface[0].format = 2'd2;
+    config_surface[1].format = 2'd2;
+    config_surface[2].format = 2'd3;
+    configure_fixed_latency();
+    superblocks = '{32, 0, 0, 0};
+    round_beats = (AFTER_RUNS_SMALL_TILES + 1) * 2 * (AFTER_RUNS_CLEARED_TILES + 1) + AFTER_RUNS_SMALL_TILES * 4 + 64;
+    start = u_checker.w_cycles.size();
+    expected = model.beats_expected;
+    ahead = u_checker.headers_ahead;
+    number = $urandom_range(1 << 20);
+    for (int round = 0; round < AFTER_RUNS_REPEATS; round++) begin
+      for (int group = 0; group <= AFTER_RUNS_SMALL_TILES; group++) begin
+        int surface;
+        surface = (group < AFTER_RUNS_SMALL_TILES) ? 0 : 2;
+        if (surface == 0) send(waiting_lines_tile(0, number, 2));
+        else send(make_tile_whole_beats(2, number, superblocks));
+        number++;
+        for (int index = 0; index < AFTER_RUNS_CLEARED_TILES; index++) begin
+          send(make_tile(same_surface ? surface : 1, number, '1, PAYLOAD_WHOLE));
+          number++;
+        end
+      end
+    end
+    wait_written(40000);
+    hold_stream_rate(name, "as a 32-line first superblock follows runs of fully cleared tiles", start,
+                     model.beats_expected - expected, ahead, start + 2 * round_beats, 4 * round_beats);
+    final_checks();
+  endtask
+
+  task automatic superblock_after_runs_cases();
+    string pick;
+    pick = "";
+    void'($value$plusargs("stream=%s", pick));
+    for (int same_surface = 0; same_surface < 2; same_surface++) begin
+      string name;
+      name = same_surface ? "superblock_after_runs_same_surface" : "superblock_after_runs";
+      if (pick != "" && pick != name) continue;
+      @(negedge clk);
+      power_on();
+      test_superblock_after_runs(name, same_surface);
+    end
   endtask
 
   task automatic test_backpressure();
