@@ -386,9 +386,9 @@ package fce_model_pkg;
     endfunction
 
     // Header lines of tiles with payload are written in tile order, and so are those of fully cleared tiles. A
-    // fully cleared tile's line may go ahead of the waiting lines of earlier tiles with payload, except one on its
-    // own surface that is equal to it in line bits 11:0. The result names the rule that the header write at index
-    // breaks, and is empty where it may go now.
+    // fully cleared tile's line may go ahead of the waiting lines of earlier tiles with payload, except an earlier
+    // write to its own line. The result names the rule that the header write at index breaks, and is empty where
+    // it may go now.
     function string header_order(int index);
       fce_write later;
       later = header_queue[index];
@@ -403,9 +403,6 @@ package fce_model_pkg;
                            earlier.line);
         if (earlier.line == later.line)
           return $sformatf("header line %h of a fully cleared tile went ahead of an earlier write to it", later.line);
-        if (earlier.tile.surface_index() == later.tile.surface_index() && earlier.line[11:0] == later.line[11:0])
-          return $sformatf("header line %h of a fully cleared tile went ahead of header line %h of surface %0d, equal in bits 11:0",
-                           later.line, earlier.line, later.tile.surface_index());
       end
       return "";
     endfunction

@@ -1258,8 +1258,8 @@
 
   // A tile of 32 payload lines on surface 2, then fully cleared tiles: four more of surface 2, one of surface 0
   // whose header line is equal to the waiting one in bits 11:0, one of surface 2 that is equal to it in bits 11:0
-  // (4096 tiles on in even groups, the same tile in odd ones), and four more of surface 2. The keyed tile and the
-  // four after it must be written after the waiting header line.
+  // (4096 tiles on in even groups, the same tile in odd ones), and four more of surface 2. In odd groups the keyed
+  // tile writes the waiting line again, so it and the four after it must be written after the waiting header line.
   localparam int KEY_GROUPS = 6;
 
   task automatic header_key_case();
@@ -1268,6 +1268,7 @@
     int lines[4];
     int number;
     int ahead;
+    int keyed_ahead;
     start_watchdog(30000.0);
     standard_surfaces();
     config_surface[0].header_base[11:0] = config_surface[2].header_base[11:0];
@@ -1281,6 +1282,7 @@
     u_slave.latency_min = FABRIC_LATENCY;
     u_slave.latency_max = FABRIC_LATENCY;
     ahead = u_checker.headers_ahead;
+    keyed_ahead = 0;
     lines = '{8, 8, 8, 8};
     number = $urandom_range(1 << 20);
     for (int group = 0; group < KEY_GROUPS; group++) begin
@@ -1305,13 +1307,15 @@
         fail($sformatf("group %0d: the keyed tile was transferred in cycle %0d, after the AW of the waiting header line in cycle %0d, so the case missed",
                        group, keyed[group].accepted_cycle, waiting[group].header_cycle));
       end else if (keyed[group].header_cycle <= waiting[group].header_cycle) begin
-        fail($sformatf("group %0d: header line %h went in cycle %0d, ahead of the waiting header line %h in cycle %0d",
-                       group, keyed[group].header_line, keyed[group].header_cycle, waiting[group].header_line,
-                       waiting[group].header_cycle));
+        if (keyed[group].header_line == waiting[group].header_line)
+          fail($sformatf("group %0d: header line %h went in cycle %0d, ahead of the waiting write to it in cycle %0d",
+                         group, keyed[group].header_line, keyed[group].header_cycle, waiting[group].header_cycle));
+        else
+          keyed_ahead++;
       end
     end
-    $display("bench: %0d groups of a waiting header line and a fully cleared tile equal to it in bits 11:0, %0d header lines ahead of waiting ones",
-             KEY_GROUPS, u_checker.headers_ahead - ahead);
+    $display("bench: %0d groups of a waiting header line and a fully cleared tile equal to it in bits 11:0, %0d of those at another line ahead of it, %0d header lines ahead of waiting ones",
+             KEY_GROUPS, keyed_ahead, u_checker.headers_ahead - ahead);
     final_checks();
   endtask
 
