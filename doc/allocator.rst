@@ -148,7 +148,7 @@ A fully cleared tile needs no payload and is always granted without a slot, into
 
 HS takes the entry ahead of the slot at ``peek`` while that slot cannot go: its payload is not all sent (``peek`` equals ``sent``), or it still has a pending payload write. The second is a register, the OR over the pending-write table of ``busy``, not a header, and ``slot`` equal to ``peek``, kept with the ``peek`` that it was formed for and used only while the two are equal, so it is at most a cycle late and only ever delays. An entry taken ahead must not pass an older header line to its own line. The waiting-line table holds one entry for each slot from ``send`` to ``alloc`` in ring order, ``N`` + 8 entries, each the slot tile's surface and header-line bits 23 to 0, the bits that a bypass entry keeps. GR pushes one with each slot, and HD pops one as ``send`` moves past a slot. At HC the ahead entry's surface and line bits are compared with every valid entry, and a hit flushes like any other and closes ahead selection until a bypass entry leaves, by which time the entry goes in order if it must. Every header line of a surface is its header base plus a tile number below 2^24, so two lines of one surface are equal exactly where bits 23 to 0 are, and the interface requires the header areas of the surfaces in use not to overlap. A bypass entry that matches no entry therefore passes no older header line to its line, and a hit is always an equal line. The table also holds younger slots, whose hits only delay the entry. A slot granted while the table is full is left out. The table then takes no slot until it is empty, takes the slots from the next grant on (``waiting_from``), and opens ahead selection again once ``send`` has reached ``waiting_from``. The header line lookup goes whenever the slot at ``peek`` is before ``sent`` and does not wait for the choice. A lookup that HS then passes over reads a bank that nothing else wanted.
 
-An entry holds the tile's surface number, ``sample_uniform``, ring position, the header line's low 24 bits and the carry out of them in ``header_base + tile``, 37 bits (the low 26 bits and 39 in the final revision, whose lines are ``header_base + 4 * tile + p``). The other header fields of a fully cleared tile are constant, and its format and color are those of its surface descriptor. The head register that feeds the W channel takes them from the allocator's copy of the applied descriptors as it loads, through a four-way select ahead of the register, and HS forms the line's upper bits as the header base's plus the carry as it selects the entry. Pointers of both queues carry a lap bit, because their depths are not powers of two, and each bypass pointer but ``write`` has its successor in a register beside it, so the array selects take registers only. Both are sound because software changes a descriptor in use only while ``STATUS.IDLE`` is 1, when the queue is empty, and a tile sent after the commit write enters the sequencer only once the commit has been applied. The commit request rises at the ``hclk`` edge that ends the write, and the pending copy holds the sequencer's entry from the fourth ``clk`` edge after it (the fifth when the synchronizer's first stage resolves late). A tile transferred at the first ``clk`` edge after the write can enter no earlier than the sixth, five edges later, because the tile queue's port register, memory and head each take their own edges. A change to that path or to the commit's synchronizer must keep this order.
+An entry holds the tile's surface number, ``sample_uniform``, ring position, the header line's low 24 bits and the carry out of them in ``header_base + tile``, which the allocation queue forms as the entry is pushed, 37 bits (the low 26 bits and 39 in the final revision, whose lines are ``header_base + 4 * tile + p``). The other header fields of a fully cleared tile are constant, and its format and color are those of its surface descriptor. The head register that feeds the W channel takes them from the allocator's copy of the applied descriptors as it loads, through a four-way select ahead of the register, and HS forms the line's upper bits as the header base's plus the carry as it selects the entry. Pointers of both queues carry a lap bit, because their depths are not powers of two, and each bypass pointer but ``write`` has its successor in a register beside it, so the array selects take registers only. Both are sound because software changes a descriptor in use only while ``STATUS.IDLE`` is 1, when the queue is empty, and a tile sent after the commit write enters the sequencer only once the commit has been applied. The commit request rises at the ``hclk`` edge that ends the write, and the pending copy holds the sequencer's entry from the fourth ``clk`` edge after it (the fifth when the synchronizer's first stage resolves late). A tile transferred at the first ``clk`` edge after the write can enter no earlier than the sixth, five edges later, because the tile queue's port register, memory and head each take their own edges. A change to that path or to the commit's synchronizer must keep this order.
 
 Header cache and owner records
 ------------------------------

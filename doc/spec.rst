@@ -795,7 +795,7 @@ The placement of the port slices' RTL (``make place`` at 83f453c, 4 threads, ide
 - the tile sequencer kept in its run register the subblock that an attached beat must carry (``attach_position``), formed for each way the walk can move by a 4-bit add behind the search of the run and then chosen by the chunk choice. The placement had ``front.tile_seq.run[8]_reg -> front.tile_seq.run[4]_reg`` at -21.3 ps, from the run's attach flag through the chunk choice to the lowest bit of that position. Changed: the sequencer forms the position from the walk's registers where the beat's subblock number is checked (``position + now``), which is what the register held in every cycle in which a beat can be attached. Every port is unchanged cycle for cycle
 - with the compare gone, the placement of the two changes above (``make place``, 4 threads) gave ``placed at SS: worst slack -33.6 ps, total negative slack -104.8 ps``. The worst paths were the ripple carries of two increments, ``alloc.drain_line[2]_reg -> alloc.drain_line[33]_reg`` at -33.6 ps through 17 OR gates of ``drain_line + 1``, and ``alloc.head[0]_reg -> alloc.head[30]_reg`` at -19.4 ps through the carry of ``head + lines``. Synthesis had mapped both sums as ripple carries. Changed: ``head + lines``, ``head + lines - 1``, ``distance - lines`` and ``drain_line + 1`` add their low 6 bits and select the upper bits or their step by one, each upper bit flipping where an AND of the bits below it is 1. The sums are the same
 - the placement of that change (``make place``, 4 threads) gave ``placed at SS: worst slack -31.4 ps, total negative slack -64.9 ps``, with ``alloc.distance[1]_reg -> alloc.compare_consumed[33]_reg`` at -31.4 ps through the ripple carry of ``distance + lines``, the lines that a wrapped run consumes. Changed: that sum takes the same form, with the increment of ``distance``'s upper bits. The sum is the same
-- run AD's sign-off timing at SS (``signoff run`` at 3b57159) had ``alloc.place[74]_reg -> alloc.compare_consumed[32]_reg`` at -0.046 ns, through the 6-bit add of ``lines`` and a ripple of eleven OR3 cells that synthesis built from ``upper_step``'s terms behind its carry, and ``alloc.grant_before[2]_reg -> alloc.distance[34]_reg`` at -0.026 ns through the replay's 35-bit subtract. Changed: the consumed length keeps its upper bits, carry and low bits in CM's registers and takes the step there, and the replay's distance is formed from RD's ``before`` into a register of GR
+- run AD's sign-off timing at SS (``signoff run`` at 3b57159) had ``alloc.place[74]_reg -> alloc.compare_consumed[32]_reg`` at -0.046 ns, through the 6-bit add of ``lines`` and a ripple of eleven OR3 cells that synthesis built from ``upper_step``'s terms behind its carry, and ``alloc.grant_before[2]_reg -> alloc.distance[34]_reg`` at -0.026 ns through the replay's 35-bit subtract. Changed: the consumed length keeps its upper bits, carry and low bits in CM's registers and takes the step there, and the replay's distance is formed from RD's ``before`` into a register of GR. Placements of the changes for rows R7-1 and R9-1 (``make place``, 12 threads) then led with ``alloc.reduce_pointer[2]_reg -> alloc.grant_header_carry_reg`` (-38.9 ps), the bypass entry's carry, a 24-bit sum behind the allocation queue's select. Changed: the queue forms the carry as the entry is pushed, and GR selects it
 
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
 

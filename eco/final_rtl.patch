@@ -1,5 +1,5 @@
 diff --git a/rtl/fce_alloc.sv b/rtl/fce_alloc.sv
-index e926544..0525c2a 100644
+index 13fb10f..d869672 100644
 --- a/rtl/fce_alloc.sv
 +++ b/rtl/fce_alloc.sv
 @@ -79,8 +79,8 @@ module fce_alloc
@@ -13,7 +13,7 @@ index e926544..0525c2a 100644
  
    typedef logic [LINE_WIDTH-1:0] line_t;
    typedef logic [8:0] slot_pointer_t;
-@@ -795,7 +795,7 @@ module fce_alloc
+@@ -798,7 +798,7 @@ module fce_alloc
  
    // Waiting-line table, one entry for each slot from send to alloc in ring order, with the slot tile's surface
    // and the low bits of its header line, as many as a bypass entry keeps. Every header line of a surface is its

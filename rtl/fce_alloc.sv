@@ -152,6 +152,7 @@ module fce_alloc
   logic [5:0]  queue_lines [QUEUE_DEPTH];
   line_t       queue_header_line [QUEUE_DEPTH];
   logic [93:0] queue_fields [QUEUE_DEPTH];
+  logic        queue_carry [QUEUE_DEPTH];
   logic        queue_push;
   logic        grant;
   logic        replay;
@@ -165,8 +166,16 @@ module fce_alloc
     else
       sb_ready <= (queue_count + {3'd0, queue_push} - {3'd0, grant}) < 4'(QUEUE_DEPTH);
 
+  // The carry out of the low bits of header_base + tile is line < base there, formed as the entry is pushed.
+  // Written as ~line + base, it is a two-input sum that maps to the fast adder.
+  logic [BYPASS_OFFSET_WIDTH:0] push_carry_sum;
+
+  assign push_carry_sum = {1'b0, ~sb.header_line[BYPASS_OFFSET_WIDTH-1:0]}
+      + {1'b0, surface[sb.surface].header_base[BYPASS_OFFSET_WIDTH-1:0]};
+
   always_ff @(posedge clk)
     if (queue_push) begin
+      queue_carry[queue_write[2:0]] <= push_carry_sum[BYPASS_OFFSET_WIDTH];
       queue_cleared[queue_write[2:0]] <= sb.tile_cleared;
       queue_surface[queue_write[2:0]] <= sb.surface;
       queue_last[queue_write[2:0]] <= sb.last;
@@ -430,12 +439,6 @@ module fce_alloc
 
   assign reduce_overlap = |(reduce_match & busy);
 
-  // The carry out of the low bits of header_base + tile is line < base there. Written as ~line + base, it is a
-  // two-input sum that maps to the fast adder.
-  logic [BYPASS_OFFSET_WIDTH:0] reduce_carry_sum;
-
-  assign reduce_carry_sum = {1'b0, ~queue_header_line[reduce_pointer][BYPASS_OFFSET_WIDTH-1:0]}
-      + {1'b0, surface[queue_surface[reduce_pointer]].header_base[BYPASS_OFFSET_WIDTH-1:0]};
   assign reduce_fits_release = reduce_consumed <= reduce_room_release;
   assign reduce_fits_drain = reduce_consumed <= reduce_room_drain;
 
@@ -451,7 +454,7 @@ module fce_alloc
     // write data waits on a pointer and an eight-way select (run N's worst
     // setup paths ran from the grant pointer through that select)
     grant_header_line <= queue_header_line[reduce_pointer];
-    grant_header_carry <= reduce_carry_sum[BYPASS_OFFSET_WIDTH];
+    grant_header_carry <= queue_carry[reduce_pointer];
     grant_fields <= queue_fields[reduce_pointer];
     grant_place <= prepare(reduce_pointer, queue_lines[reduce_pointer]);
     grant_cleared <= queue_cleared[reduce_pointer];
