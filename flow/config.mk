@@ -29,12 +29,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 937
 # ABC cannot restructure, which cost 1.4 ns on the allocator's line sums
 export ADDER_MAP_FILE =
 
-# clock gates: groups under 8 flops keep a mux. Groups of 8 to 15 flops, the
-# payload queue's 128 sideband entries of 12 among them, take a gate, whose
-# enable there comes from the port register and the write pointer. Their load
-# selects cost 1.8 points of synthesized utilization (49.3% against 47.5%).
+# clock gates: groups under 16 flops keep a mux, because a gate's enable is
+# checked about 50 ps ahead of its registers' clock, which the grant's and the
+# sequencer's enables do not have. The payload queue's 128 sideband entries
+# of 12 flops take a gate, since their enables come from the port register
+# and the write pointer, and their load selects cost 1.6 points of
+# synthesized utilization.
 export FCE_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
-export FCE_CLOCK_GATE_MIN_FLOPS = 8
+export FCE_CLOCK_GATE_MIN_FLOPS = 16
+export FCE_CLOCK_GATE_SIDEBAND = front.payload_queue.sideband
+export FCE_CLOCK_GATE_SIDEBAND_FLOPS = 12
 export FCE_SCAN_ENABLE = scan_en
 
 # scan

@@ -56,6 +56,13 @@ dffunmap -ce-only c:axi_wr.axi_*
 
 # clock gates for enabled register groups, opened by scan_en while shifting
 clockgate -pos $::env(FCE_CLOCK_GATE_CELL) ENA:CLK:GCLK -min_net_size $::env(FCE_CLOCK_GATE_MIN_FLOPS)
+
+# The payload queue's sideband entries take gates too. clockgate passes over
+# a selection that is not a whole module, so every other enable left is
+# unmapped to a select first and the second pass finds only theirs.
+set sideband $::env(FCE_CLOCK_GATE_SIDEBAND)
+dffunmap -ce-only c:* c:${sideband}* c:${sideband}_read* %d %d
+clockgate -pos $::env(FCE_CLOCK_GATE_CELL) ENA:CLK:GCLK -min_net_size $::env(FCE_CLOCK_GATE_SIDEBAND_FLOPS)
 yosys cd $::env(DESIGN_NAME)
 foreach path [tee -q -s result.string select -list t:$::env(FCE_CLOCK_GATE_CELL)] {
   set index [string first / $path]
