@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows R5-1 to R5-5 come from the review of the mends of ``HEAD``, the pool end, commits and events across ``rst_n``, and rows R5-10 and R5-11 from the review of the mend of row R4-14, each working cases through the plan and, where timing decided, through a zero-delay simulation of the unit alone. Rows R7-1 to R7-3 come from the review of the fix of row R6-1, which worked cases through the allocator pipeline and through bench builds with streams of its own, and rows R7-4 and R7-5 from the final revision's bench run on that fix. Rows R8-1 to R8-3 come from the review of the final revision's waiting-line compare of 4x header lines, which worked header lines, tile pairs and cycle sequences through the patched allocator and compared the synthesized netlists of the final revision before and after the change. Row R9-1 comes from a bench stream of two header-line layers on one surface. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows R5-1 to R5-5 come from the review of the mends of ``HEAD``, the pool end, commits and events across ``rst_n``, and rows R5-10 and R5-11 from the review of the mend of row R4-14, each working cases through the plan and, where timing decided, through a zero-delay simulation of the unit alone. Rows R7-1 to R7-3 come from the review of the fix of row R6-1, which worked cases through the allocator pipeline and through bench builds with streams of its own, and rows R7-4 and R7-5 from the final revision's bench run on that fix. Rows R8-1 to R8-3 come from the review of the final revision's waiting-line compare of 4x header lines, which worked header lines, tile pairs and cycle sequences through the patched allocator and compared the synthesized netlists of the final revision before and after the change. Row R9-1 comes from a bench stream of two header-line layers on one surface, and rows R9-2 to R9-8 from the review of its fix and of the fix of row R7-1, which worked header lines, pipeline cycles and bench streams through the changed allocator and read the flow's changes. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +362,41 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - Fixed. The table keeps the header-line bits that a bypass entry keeps, 23 to 0 (25 to 0 in the final revision, whose special case for 4x lines is removed). Every header line of a surface is its base plus less than 2^24 (2^26), so the compare finds exactly the equal lines, and a fully cleared tile waits only for an earlier line equal to its own (interface specification, "AXI writes"). The condition is removed from the interface specification and the integration guide. The table's 34 entries grow from 14 to 26 bits.
      - ``test=cleared``'s ``layers_*`` streams at 26 entries and in ``make bench_n48``, in both revisions, failing on the RTL with bits 11 to 0; ``test=rewrite``'s keyed case, which holds a fully cleared tile behind a waiting line only where the lines are equal
+   * - R9-2
+     - The RTL of the fix alone fails the bench in both revisions: the reference model and ``test=rewrite``'s keyed case still held a fully cleared tile behind a waiting line that agrees with its own in bits 11 to 0, so ``+test=rewrite`` and ``+test=header_key`` reported that the header line 06008f2da went ahead of 06008e2da.
+     - moderate
+     - Fixed. The model's order rule and the keyed case take the interface's rule of equal lines, in both revisions, and the keyed case still holds the tile behind an equal line in its odd groups. The RTL and the bench change together.
+     - ``test=rewrite`` and ``test=header_key``, in both revisions
+   * - R9-3
+     - With the condition on bits 11 to 0 removed, the interface's throughput rested only on no header line being written again while an earlier write to it is pending, which the block never does. A fully cleared tile whose header line equals that of an earlier tile with payload whose header line is not yet written is held in tile order, and ahead selection closes behind it: 12 groups of a tile with 32 payload lines and a fully cleared tile on the same line, then 47 fully cleared tiles on other surfaces, give 972 W beats in 1,716 cycles (0.566), against 1.000 with the second tile on another line.
+     - moderate
+     - Fixed in the interface specification and the integration guide ("Throughput"): the rates hold where no tile has the header line of an earlier tile whose header line is not yet written or still pending, since such a tile must wait for that write.
+     - stated only; the order is checked by ``test=rewrite``
+   * - R9-4
+     - The ECO stage's slew repair aimed 10% under the limit, but sign-off read the scan enable's SE pins up to 12.5% over the limit that the repair had taken them to meet, so pins left at 0.288 ns would read about 0.324 ns against 0.32 ns.
+     - moderate
+     - Fixed. The ECO stage aims 20% under the limits, as the tree stage does.
+     - sign-off's ``electrical`` check on the next finished layout
+   * - R9-5
+     - The README, the allocator pipeline's "Throughput" and the final revision's units table still gave 12 bypass entries, the compare of bits 11 to 0, the multisample bit in the waiting-line table and its flop count, and a sentence of the specification's freeze list was fused with the next item.
+     - minor
+     - Fixed in those documents.
+     - reading only
+   * - R9-6
+     - The final revision's patch still added a multisample bit to the packer's superblock entry, which the allocator no longer reads.
+     - minor
+     - Fixed. The bit is gone from the entry, and the packer keeps it in its tile records for the synthesizer.
+     - ``make final_sources``, the final revision's bench
+   * - R9-7
+     - Clock gates for every group of 8 flops and more (the first way of finding the area of the larger tables) gave 201 more gates, among them ``tile_pointer`` and ``bypass_peek_order``, enabled by the grant, the packer's merge bytes and ``sideband_read``, enabled by the sequencer's take, which are the kind of enable that missed gating checks in run X.
+     - note
+     - Fixed. Gates stand for groups of 16 flops and more, as before, and for the payload queue's 128 sideband entries, whose enables come from the port register and the write pointer. The placement of the 8-flop gates had also missed by 108 ps (probe AE1, ``runs/run_ae.rst``).
+     - run AE's placement and tree stage
+   * - R9-8
+     - The waiting-line table also holds slots younger than a bypass entry, and a later tile with payload whose header line equals the fully cleared tile's holds it in tile order. The interface's list of cases in which a fully cleared tile keeps tile order left that one out.
+     - minor
+     - Fixed in the interface specification ("AXI writes"). The order is the tile order and is correct.
+     - traced in the RTL, no bench case
    * - F-1
      - The final revision's throughput rested on the base revision's ``N`` without naming it. At 24 entries and a fabric latency of 48 cycles each entry is busy 51 cycles a write, so 24 entries carry 48 beats in 51 cycles (0.94 beats a cycle), and the slot figures and the area table rested on a value that no document gave.
      - serious

@@ -288,7 +288,7 @@ AXI writes
 
 Every write is one line: ``awlen`` = 1, ``awsize`` = 5, ``awburst`` = INCR, ``awaddr`` line-aligned, two beats with ``wstrb`` all ones and ``wlast`` on the second. The other attributes are constant: ``awlock`` = 0, ``awcache`` = 0011, ``awprot`` = 000, ``awqos`` = 0000. ``axi_bready`` is 1 whenever the ``clk`` domain is out of reset.
 
-A superblock's payload lines are written in increasing address order, and superblocks in allocation order. A tile's header line is written, its AW transfer and both W beats, only after every payload write of the tile has its response. The header lines of tiles with payload are written in tile order, and so are those of fully cleared tiles. A fully cleared tile's header line may be written before the payload writes and the header lines of earlier tiles with payload. It waits for the header line of such a tile only where that line is equal to its own, so that two writes to one header line are always in tile order. It may also keep tile order in two more cases: behind a fully cleared tile that waits for an equal line, until that one leaves, and while more than ``N`` + 8 tiles with payload wait for their header lines. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
+A superblock's payload lines are written in increasing address order, and superblocks in allocation order. A tile's header line is written, its AW transfer and both W beats, only after every payload write of the tile has its response. The header lines of tiles with payload are written in tile order, and so are those of fully cleared tiles. A fully cleared tile's header line may be written before the payload writes and the header lines of earlier tiles with payload. It waits for the header line of such a tile only where that line is equal to its own, so that two writes to one header line are always in tile order. It may also keep tile order in three more cases: behind a fully cleared tile that waits for an equal line, until that one leaves, where a later tile with payload and the same header line has been allocated first, and while more than ``N`` + 8 tiles with payload wait for their header lines. Payload writes of later tiles may go before an earlier tile's header line. W beats follow the order of the AW transfers. A write's W beats may go before, with or after its AW transfer.
 
 Pending writes
 --------------

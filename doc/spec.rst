@@ -809,7 +809,7 @@ Faults seen at the ports call for these changes, in both revisions:
 - fully cleared tiles behind a waiting header line still slowed the output at 48 pending-write entries (93 cycles of fabric latency) and at 26 entries behind runs of 20 or more, because the bypass queue's 32 entries covered only 49 cycles of latency and short runs. At 26 entries, 20, 32 and 64 fully cleared tiles behind each tile with a one-beat payload gave 0.998, 0.976 and 0.992 beats a cycle, and at 48 entries 4 to 64 gave 0.695 to 0.991 (``test=cleared`` and ``make bench_n48`` on the RTL of 4f20d8e, ``runs/bench.rst``). Changed: the queue holds ``N`` + 11 entries, each with the header line's low 24 bits and their carry in place of the line, 37 bits in place of 46, and its pointers carry a lap bit (see Throughput and pending writes). ``make synth`` of the base revision at a42427b gives 83,498 standard cells and 11,540 um2 (49.0% of the core outside the macros).
 - a tile with 8 or more payload lines followed by a long run of fully cleared tiles still slowed the output (design review, row R6-1): at 26 entries 8, 16 and 32 payload lines followed by 48 fully cleared tiles gave 0.966, 0.872 and 0.753 beats a cycle, because header lines left in tile order and the run filled the bypass queue. Changed: a fully cleared tile's header line goes ahead of waiting header lines of other lines, checked against a waiting-line table of ``N`` + 8 entries, WL takes header lines first, and the bypass queue holds 12 entries in both revisions (see Throughput and pending writes). The pool distance's two differences are formed ahead of the head load's select, which run AB's placement put in front of the carry chain (``runs/probe_ab2.rst``), and the bypass entry's carry is formed at RD as a two-input sum. ``make synth`` of the base revision at 79dd656 gives 82,865 standard cells and 11,479 um2 (48.7% of the core outside the macros).
 - fully cleared tiles whose header lines agreed with a waiting header line in bits 11 to 0 and differed were held in tile order behind it, because the waiting-line table kept only those bits. Two layers of 4,096 tiles on one 64 bpp surface sent tile by tile in turn (tile ``p`` with 8 to 128 payload lines, then ``p`` + 4,096 and 16 to 64 pairs of fully cleared tiles) gave 0.60 to 0.85 beats a cycle at 26 entries and 0.47 to 0.79 at 48. Changed: the table keeps the bits that a bypass entry keeps (23 to 0, 25 to 0 in the final revision) and finds exactly the equal lines
-- behind runs of fully cleared tiles that follow tiles with little payload, a 32-line first superblock left W idle for a few cycles (design review, row R7-1: 0.993 beats a cycle at 24 and 26 entries, 0.998 at 37 and 48). Changed: the bypass queue holds 20 entries
+- behind runs of fully cleared tiles that follow tiles with little payload, a 32-line first superblock left W idle for a few cycles (design review, row R7-1: 0.993 beats a cycle at 24 and 26 entries, 0.997 at 37 and 48). Changed: the bypass queue holds 20 entries
 
 
 Final revision
@@ -899,7 +899,7 @@ The requirements give 52,000 cells for the final revision, a trial estimate like
 Throughput
 ~~~~~~~~~~
 
-Both revisions write one W beat a cycle on any stream of tiles whose compressor payloads are whole beats, with every AXI ready at 1 and the fabric latency ``L`` at most ``2N - k`` = 49 cycles, and take two cycles a fully cleared tile. In the final revision the stream may mix one-sample and 4x tiles in any order. Each stage below is at least as fast as W on every such tile. A long run of fully cleared tiles behind a tile with many payload lines is the exception that the base revision has too (see Throughput and pending writes).
+Both revisions write one W beat a cycle on any stream of tiles whose compressor payloads are whole beats, with every AXI ready at 1 and the fabric latency ``L`` at most ``2N - k`` = 49 cycles, and take two cycles a fully cleared tile. In the final revision the stream may mix one-sample and 4x tiles in any order. Each stage below is at least as fast as W on every such tile. Runs of fully cleared tiles of any length behind tiles with any number of payload lines are covered, as in the base revision (see Throughput and pending writes).
 
 - Sequencer and packer. A fully cleared superblock takes no sequencer cycle, and a cleared run that ends at an uncleared subblock takes that subblock's first beat in the same cycle while the merge register holds at most 32 bytes. A partly cleared superblock then takes no more cycles than its output beats, apart from the padding cycles of the section "Packer", and each tile's header line adds two W beats that the fill does not write. This derivation does not bound the padding cycles of a tile. Streams of whole-beat tiles with random, clustered, alternating and sparse clear flags at 32 and 64 bpp, without fully cleared tiles between them, keep one beat a cycle in the testbench on the base revision's RTL at 49 cycles. A plane pass enters in the cycle of the previous pass's last chunk and never waits for the tile queue, because its tile stands at the queue's head, nor for a configuration update. The chunk stream of a 4x tile is therefore the one that four one-sample tiles with the same clear flags and the plane payloads would give, and every unit behind the sequencer sees a one-sample stream.
 - Hand-off to the allocator and run path. Both take one entry a cycle, four for a tile or plane tile with a payload and one for a fully cleared tile. In the cycle after a tile's last entry leaves, the packer holds three tile records, the waiver on full records lapses, and a superblock 0 with payload that is still in its hold waits for that cycle. A tile or plane tile with a payload can therefore take five cycles to hand on. With whole-beat payloads a partly cleared superblock packs into two lines or more (15 cleared subblocks and one 32-byte payload give 92 bytes at 4-byte constants and 152 at 8-byte ones), so such a tile writes at least six W beats, four of payload and its header line. A fully cleared tile takes one cycle for its two W beats.

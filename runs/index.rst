@@ -457,6 +457,42 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - **0**
      - **0**
      - as run AD, with 61 delay cells
+   * - probe AE1 (``run_ae.rst``)
+     - 57605c0 (clock gates for groups of 8 flops), 10 threads
+     - global route, stopped
+     - -108.0 ps placed, -129.2 ps after the tree's repair
+     - -3.18 ns placed, -18.75 ns after the tree
+     - -15.4 ps after the tree
+     - not read
+     - not run
+     - 11,368.1 um2 synthesized (48.25%)
+   * - probe AE2 (``run_ae.rst``)
+     - a355911's RTL with clock gates from 16 flops, 12 threads
+     - placement
+     - -38.9 ps placed
+     - -0.17 ns placed
+     - not timed
+     - not run
+     - not run
+     - 50.1% synthesized
+   * - run AE (``run_ae.rst``)
+     - 8ddaa2e, 12 threads
+     - AE_STAGE
+     - -22.2 ps placed, -54.3 ps after the tree's repair, -102.1 ps after sizing at global route AE_WNS_MORE
+     - -0.09 ns placed, -1.11 ns after the tree, -7.17 ns at global route AE_TNS_MORE
+     - -38.9 ps after the tree, -46.5 ps at global route AE_HOLD_MORE
+     - **0**
+     - AE_DRC
+     - 11,485.9 um2 synthesized (48.8%), 56.2% placed
+   * - probe AE3 (``run_ae.rst``)
+     - 8ddaa2e's final revision (``make final_place``, pins of the base revision's floorplan), 3 threads
+     - placement
+     - -41.9 ps placed
+     - -0.23 ns placed
+     - not timed
+     - not run
+     - not run
+     - 11,708.6 um2 synthesized (49.7%)
 
 Runs D1 to D3 stopped in the clock tree stage and are described in ``run_d.rst``.
 

@@ -1,0 +1,65 @@
+Run AE: the mends of rows R7-1 and R9-1 and the head loop's terms, placed
+=========================================================================
+
+Run AE lays out the RTL that mends rows R7-1 and R9-1 (design review): the waiting-line table compares the header-line bits that a bypass entry keeps, the bypass queue holds 20 entries, the head loop's consumed length and replay distance are formed off the loop, and the bypass entry's carry is formed as the allocation queue takes the entry. Its flow adds slew margins to the repairs of the clock tree stage (20%) and the ECO stage (20%), for the scan enable's SE pins that run AD left over the limit. Every figure below is from ``make`` at 12 threads on copies of the named commit's tree unless the row says otherwise.
+
+Placement
+---------
+
+The larger tables first took their area from clock gates for every group of 8 flops or more (57605c0). Synthesis then gave 47.5% of the core outside the macros, but placement gave::
+
+    [INFO FLW-0010] placed at SS: worst slack -108.0 ps, total negative slack -3175.3 ps
+
+and the tree stage's repair left ``-129.2 ps, total -18751.1 ps``, so the run was stopped in global route (probe AE1). Its worst paths ran through the head loop's adders, ``alloc.head[0]`` to ``alloc.compare_release_direct[34]`` through 21 cells, and after the tree ``alloc.compare_drain_direct[2]`` to ``alloc.reduce_room_drain[33]`` with the capture clock 53 ps ahead of the launch. To tell the change's cost from the machine's, 088eabe's tree, whose netlist is run AD's, was placed again on this machine at 12 threads and gave run AD's figures to the tenth of a picosecond (``-10.4 ps, total negative slack -82.9 ps``). The RTL of a355911 with gates from 16 flops gave ``-38.9 ps, total -167.0 ps`` (probe AE2), led by ``alloc.reduce_pointer[2]`` to ``alloc.grant_header_carry`` (-38.9 ps), the bypass entry's 24-bit carry behind the allocation queue's select. The gates of small groups had brought 201 gates whose enables come from the grant, the sequencer's take and the packer's merge, and they cost 69 ps at placement. 8ddaa2e therefore gates only the payload queue's 128 sideband entries among groups under 16 flops, whose enables come from registers, and the queue forms the carry as it takes the entry (c1c4282). Synthesis gives 48.75%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clock gates
+     - synthesized utilization
+     - placed WNS
+     - placed TNS
+   * - 088eabe (run AD's netlist)
+     - from 16 flops
+     - 48.8%
+     - -10.4 ps
+     - -82.9 ps
+   * - a355911 (probe AE2)
+     - from 16 flops
+     - 50.1%
+     - -38.9 ps
+     - -167.0 ps
+   * - 57605c0 (probe AE1)
+     - from 8 flops
+     - 48.25%
+     - -108.0 ps
+     - -3,175.3 ps
+   * - 8ddaa2e (run AE)
+     - from 16 flops, and the sideband entries
+     - 48.75%
+     - -22.2 ps
+     - -93.1 ps
+
+Run AE's placement is led by the head loop's room compares, ``alloc.pool_size_q[0]`` to ``alloc.reduce_room_drain[33]`` (-22.2 ps) and ``alloc.release_q[2]`` to ``alloc.compare_release_direct[33]`` (-12.4 ps), each a 34- or 35-bit sum of registers, and ``flow/check_floorplan`` passes on it (48.8% synthesized, 56.2% placed, 11 ``clk`` chains and 1 ``hclk`` chain). The ABC delay target is no lever on those sums: synthesis with ``-D 780`` in place of 937 wrote the same netlist byte for byte.
+
+Clock tree and global route
+---------------------------
+
+::
+
+    [INFO FLW-0032] tree built: worst setup slack -156.1 ps, worst hold slack -73.4 ps
+    [INFO FLW-0033] after repair: worst setup slack -54.3 ps, total -1111.8 ps, worst hold slack -38.9 ps
+    [INFO FLW-0040] global route: worst setup slack -617.1 ps, total -51904.9 ps, worst hold slack -46.5 ps
+    [INFO FLW-0073] after sizing: worst setup slack -102.1 ps, total -7168.9 ps, 392 endpoints, worst hold slack -46.5 ps
+
+Global route has no overflow (30.2% of the resources used, M2 and M3 at 46%). After the tree the same sums lead (``alloc.release_q[2]`` to ``alloc.compare_release_direct[33]`` -54.3 ps, ``alloc.compare_drain_direct[3]`` to ``alloc.reduce_room_drain[33]`` -49.6 ps, ``alloc.pool_end_q[0]`` to ``alloc.grant_before_distance[34]`` -38.2 ps), and at global route the W data select (``axi_wr.landing_source[1]`` to ``axi_wr.axi_wdata[193]``, -102.1 ps), the drain room (-81.3 ps) and the packer's header line of a tile (``front.tile_queue.head.head_data[0]`` to ``front.packer.tile_header_line[2][29]``, -75.8 ps). Run AD stood at -31.7 ps after the tree and -56.7 ps (59 endpoints) after the sizing at global route, so run AE is worse by about 45 ps at this stage, with nearly seven times the endpoints. Its detailed route was started to see the routing, hold and the slew repair's margins on a finished layout, and not as a candidate for sign-off.
+
+The final revision's placement (probe AE3)
+------------------------------------------
+
+``make final_place`` at 8ddaa2e, at 3 threads and with the pins of run AE's floorplan in place of a final database (``FINAL_PINS=build/fce/2_floorplan.odb``; the pins are placed in the floorplan and never move), synthesizes the final revision to 49.7% of the core outside the macros and places it at::
+
+    [INFO FLW-0010] placed at SS: worst slack -41.9 ps, total negative slack -229.1 ps
+
+led by ``alloc.distance[34]`` (-41.9 ps) and ``alloc.reduce_room_drain[33]`` (-23.5 ps), the same head-loop sums as the base revision's. Design review row R8-2 had the synthesized netlist of 19134f6 at -71.7 ps with ideal clocks and no wires. The probe says nothing about the later stages.
