@@ -477,12 +477,12 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - 50.1% synthesized
    * - run AE (``run_ae.rst``)
      - 8ddaa2e, 12 threads
-     - AE_STAGE
-     - -22.2 ps placed, -54.3 ps after the tree's repair, -102.1 ps after sizing at global route AE_WNS_MORE
-     - -0.09 ns placed, -1.11 ns after the tree, -7.17 ns at global route AE_TNS_MORE
-     - -38.9 ps after the tree, -46.5 ps at global route AE_HOLD_MORE
+     - views; sign-off's timing checks alone (slack, electrical, clocks)
+     - -22.2 ps placed, -54.3 ps after the tree's repair, -102.1 ps after sizing at global route, -72.8 ps routed, -70.1 ps after the ECO's route, -0.070 ns at sign-off (SS), met at TT and FF
+     - -0.09 ns placed, -1.11 ns after the tree, -7.17 ns at global route, -2.11 ns after the ECO's route (127 endpoints)
+     - -38.9 ps after the tree, -46.5 ps at global route, -40.3 ps at FF routed, -6.2 ps at FF after the ECO's route and at sign-off (2 endpoints)
      - **0**
-     - AE_DRC
+     - **0** after the route and the ECO's route; sign-off's ``routing`` and ``drc`` not run
      - 11,485.9 um2 synthesized (48.8%), 56.2% placed
    * - probe AE3 (``run_ae.rst``)
      - 8ddaa2e's final revision (``make final_place``, pins of the base revision's floorplan), 3 threads

@@ -63,3 +63,66 @@ The final revision's placement (probe AE3)
     [INFO FLW-0010] placed at SS: worst slack -41.9 ps, total negative slack -229.1 ps
 
 led by ``alloc.distance[34]`` (-41.9 ps) and ``alloc.reduce_room_drain[33]`` (-23.5 ps), the same head-loop sums as the base revision's. Design review row R8-2 had the synthesized netlist of 19134f6 at -71.7 ps with ideal clocks and no wires. The probe says nothing about the later stages.
+
+Detailed route and the ECO
+--------------------------
+
+The detailed route (3,149 s) ended with no violation. The ECO stage (201 s) then read it::
+
+    [INFO FLW-0061] routed: worst setup slack -72.8 ps, total -3767.1 ps, 233 endpoints; worst hold slack 9.4 ps at SS, -40.3 ps at FF, 10 endpoints
+    [INFO FLW-0085] core copy: HB1xp67_ASAP7_75t_R in front of its clear pin, removal in shift 137.7 ps at SS and 48.1 ps at FF
+    [INFO FLW-0062] repair: 333 cells added, 371 resized
+    [INFO FLW-0067] after the repair, before the route: worst setup slack -70.4 ps, total -2118.1 ps, 127 endpoints; worst hold slack 9.4 ps at SS, -5.6 ps at FF, 2 endpoints
+
+Its slew repair, 20% under the limits on the routed wires, found 192 nets and put 177 buffers on them, where the tree stage, also 20% under, had found 71 on placement estimates.
+
+The ECO's route (about 1,400 s) ended with no violation::
+
+    [INFO FLW-0063] after the ECO: worst setup slack -70.1 ps, total -2106.0 ps, 127 endpoints; worst hold slack 8.3 ps at SS, -6.2 ps at FF, 2 endpoints
+
+The final stage and the views followed. ``flow/check_floorplan`` passes on the final database (48.8% synthesized, 59.5% routed, 86,548 standard cells, 8.3% LVT, delay cells in front of the 5 clear pins, 12 chains).
+
+Sign-off's timing checks
+------------------------
+
+``signoff run signoff/fce.toml --only slack,electrical,clocks -j 6`` ran on the final database. The whole sign-off was not run, so nothing below is a verdict on the layout. Against run AD's whole sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run AD
+     - run AE
+   * - setup at SS (``func``)
+     - -0.046 ns, 16 endpoints, TNS -0.186 ns
+     - -0.070 ns, 127 of 43,585 endpoints, TNS -2.106 ns
+   * - setup at TT and FF
+     - +0.118 ns, +0.178 ns
+     - met
+   * - hold at FF
+     - +1.5 ps
+     - -6.2 ps on 2 endpoints, ``passthru.stage[509]`` to ``passthru.stage[510]``'s SI, in both modes
+   * - ``rst_n``'s functional bound
+     - +14.7 ps (``axi_wvalid``)
+     - +0.2 ps (``axi_bready``)
+   * - removal in shift
+     - met
+     - met
+   * - pins over the slew limit at SS, TT, FF
+     - 35, 17, 29
+     - 25, 6, 9
+   * - worst slew at SS
+     - 0.372 ns (``_078078_/B``)
+     - 0.530 ns (``front.packer.ring_read_data[106]_reg/D``), then 0.499 ns at ``wire14839/A``
+   * - pins over the capacitance limit
+     - none
+     - 2 at every corner (``_103089_/Y`` 28.2 fF and ``_102993_/Y`` 27.3 fF against 23.0 fF)
+   * - clocks
+     - every item passed
+     - CLOCKS_AE
+
+The worst setup paths are the allocator's sums of registers: ``alloc.compare_drain_direct[3]`` to ``alloc.reduce_room_drain[33]`` (-70.1 ps, the drain room wrapped into the pool), ``alloc.pool_end_q[0]`` to ``alloc.grant_before_distance[34]`` (-67.7 ps, the replay's distance, which a355911 moved to GR), ``alloc.head[7]`` (-49.9 ps) and ``alloc.release_q[1]`` to ``alloc.compare_release_direct[33]`` (-49.0 ps). Each is one 34- or 35-bit sum of two registers, which synthesis maps into chains of about 20 cells where the Kogge-Stone carry tree needs about 8. Moving a sum from one stage to the next therefore only moves the miss: the replay's distance missed by 25.7 ps in run AD's replay cycle and misses by 67.7 ps at GR here. The ABC delay target does not reach these chains (the same netlist at 780 ps and at 937 ps), so the next step is a map of these sums that synthesis keeps whole, and the run is not repeated before that.
+
+The scan enable's SE pins at split clock gates, 29 of run AD's 35 slew pins at SS, are no longer among them (one SE pin at FF, 0.327 ns). The slew margins therefore did what they were for, but two nets of the packing ring's read data into its registers reach 0.53 ns, and two repair buffers exceed their capacitance limit, which run AD did not have.
+
+On the final database ``make scan-sim`` shifts all 12 chains, and ``make xcheck`` on the final netlist finds every checked output known after reset. Not run on run AE: the whole sign-off and ``make clock_reports``.

@@ -3,9 +3,9 @@ Lovosice-FCE
 
 Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shader core's tile writeback path. For each 32x32-pixel tile it takes a descriptor and 64 clear flags from the tile buffer and the payloads of the uncleared subblocks from the compressor, replaces cleared subblocks by constant-color payloads, packs each superblock into 64-byte lines from a memory pool, and writes payload and header lines over a 256-bit AXI4 write port. An AHB-Lite slave holds the configuration. The block also carries the neighbouring 552-bit L2 read return bus from its north edge to its south edge through two register stages. It is built flat in ASAP7 at 1.067 GHz with 18 SRAM macros.
 
-![layout of run AD's final database](runs/run_ad_final_layout.png)
+![layout of run AE's final database](runs/run_ae_final_layout.png)
 
-The block is **not signed off**. Run AD (`runs/run_ad.rst`) laid out this drop to the end, with the fully cleared tiles' header lines ahead of waiting header lines (design review row R6-1) and the flow's fixes for run AB's misses, and ran the whole `signoff run` on its final database at 3b57159: SIGNOFF FAIL, with 25 checks passed, `slack` (setup) and `electrical` (slew) open, and `clocks` failed only because the pending list that the run read still held the row `fce:clocks`, under which nothing fails. That row is removed since, so the same run with this checkout's pending list would end in SIGNOFF OPEN. Setup misses by 46 ps at SS on 16 endpoints in the allocator's head loop, and 35 pins are over the slew limit at SS, 29 of them the scan enable's pins at split clock gates. Every other timing figure is met. The table below is taken from that run unless its last column names another.
+The block is **not signed off**, and this checkout's layout misses setup, hold, slew and capacitance. It mends two throughput faults, fully cleared tiles held behind header lines that only agree with theirs in bits 11 to 0 (design review row R9-1) and W idling behind runs of fully cleared tiles before a large first superblock (row R7-1), and forms three terms of the allocator's head loop off the loop. Its layout, run AE (`runs/run_ae.rst`, pictured), ran from synthesis to the hand-off views at 8ddaa2e. Sign-off's timing checks on it (`signoff run --only slack,electrical,clocks`; the whole sign-off was not run) give setup -0.070 ns at SS on 127 endpoints in the allocator's 35-bit sums, hold -6.2 ps at FF on 2 scan inputs, and 25 pins over the slew limit and 2 over the capacitance limit at SS, so it is worse than run AD in setup and hold and better in the slew count. The last layout with a whole sign-off run is run AD (`runs/run_ad.rst`), of the RTL before these changes (its netlist is what synthesis gave at c514d12). Its `signoff run` at 3b57159 ended in SIGNOFF FAIL with 25 checks passed, `slack` (setup, -46 ps at SS on 16 endpoints in the allocator's head loop) and `electrical` (35 pins over the slew limit at SS, 29 of them the scan enable's pins at split clock gates) open, and `clocks` failed only on a stale row of the pending list. The layout rows of the table below are run AD's, and the rows that rest on the RTL and the bench are this checkout's, as the last column says.
 
 Targets and results
 -------------------
@@ -23,12 +23,12 @@ The design is flat, so the flat timing of the whole block is the sign-off timing
 | `clk` port-register skew (sign-off) | 0.047 ns | met at every corner: 29.8 ps worst (sign-off's `clocks` check; the project's clock report: port registers within 21.7 ps of the mean at SS) | AD |
 | clock slew at TT | 60 ps | met: 58.0 ps worst (sign-off's `clocks` check, every item passed; the project's clock report reads 23.6 ps at TT); run AB 65.9 ps on 6 pins | AD |
 | slew, capacitance, port buffers | Liberty and SDC limits | 35 pins over the slew limit at SS (worst 0.372 ns at `_078078_/B`; 29 are the scan enable's SE pins at split clock gates, 0.32 to 0.36 ns), 17 at TT and 29 at FF; none over the capacitance or fanout limit; every port buffered. Run AA 29 at SS, 11 at TT and 16 at FF; run AB 54 at SS | AD |
-| cells | about 80,000, the measured base netlist, in place of the 48,000 trial estimate; 160,000 for sign-off's size check | 83,147 synthesized cells with the 18 macros (11,502.6 um2 of standard cells, `flow/check_floorplan`); sign-off's `size` counts 75,764 | AD |
-| `PENDING_ENTRIES` | 24 to 48, smallest with 2N - k of 48 cycles or more | 26 (k = 3, 49 cycles hidden); the bypass queue holds 12 entries and the waiting-line table `N` + 8 | AD |
-| throughput while output-bound | 1.0 beat a cycle | 1.000 in the bench's workload, the row R4-14 stream, the waiting-header streams, and tiles of 8, 16, 32 and 128 payload lines each followed by 32 to 128 fully cleared tiles, at 26 and 48 entries in both revisions (before the mend 0.752 to 1.000 at 26 entries); open: 0.992 to 0.998 behind small tiles followed by a large first superblock (row R7-1) and, in the final revision, 0.999 at 48 entries on one-sample and 4x tiles on one surface with 4 fully cleared tiles a group (row R7-4) | bench at 79dd656, final revision at ae159d3, `runs/bench.rst` |
-| fully cleared tile | at most 2 cycles | 2.000 in the base revision; in the final revision `cleared_4x` 2.448 (2.600 at 48 entries) and the 4x waiting-header stream 2.016 with W busy in every cycle, because the first 4x tile's last plane writes after the run and the AW transfers repeat every 2N cycles (row R7-5) | bench at 79dd656, final revision at ae159d3 |
+| cells | about 80,000, the measured base netlist, in place of the 48,000 trial estimate; 160,000 for sign-off's size check | 80,948 synthesized cells and the 18 macros at 8ddaa2e (11,485.9 um2 of standard cells, `flow/check_floorplan` on run AE's placement); run AD 83,147 (11,502.6 um2), of which sign-off's `size` counts 75,764 | AE, AD |
+| `PENDING_ENTRIES` | 24 to 48, smallest with 2N - k of 48 cycles or more | 26 (k = 3, 49 cycles hidden); the bypass queue holds 20 entries and the waiting-line table `N` + 8 | RTL at 8ddaa2e |
+| throughput while output-bound | 1.0 beat a cycle | 1.000 on every stream of `test=cleared` at 26 entries and in `make bench_n48`, in both revisions: the workload, the row R4-14 stream, the waiting-header streams, tiles of 8 to 128 payload lines each followed by 32 to 128 fully cleared tiles, two header-line layers on one surface (row R9-1; 0.449 to 0.851 before the mend) and a large first superblock behind runs of fully cleared tiles (row R7-1; 0.993 to 0.997 before, 1.000 also at 24 and 37 entries); open: 0.999 at 48 entries in the final revision on one mixed stream with 4 fully cleared tiles a group (row R7-4) | bench at a355911 and 8ddaa2e, `runs/bench.rst` |
+| fully cleared tile | at most 2 cycles | 2.000 in the base revision; in the final revision `cleared_4x` 2.436 (2.600 at 48 entries) and the 4x waiting-header stream 2.016 with W busy in every cycle, because the first 4x tile's last plane writes after the run and the AW transfers repeat every 2N cycles (row R7-5) | bench at 8ddaa2e |
 | outline | rectangle 1.6:1, long edges north and south | 250.992 x 156.870 um die (39,373 um2), 1.600 | AD |
-| utilization | 48% (synthesized cells over core outside macros) | 48.8% synthesized; 59.1% routed (`flow/check_floorplan` on the final database) | AD |
+| utilization | 48% (synthesized cells over core outside macros) | 48.8% synthesized at 8ddaa2e and 56.2% placed (`flow/check_floorplan` on run AE's placement); run AD 48.8% synthesized and 59.1% routed | AE, AD |
 | scan | 12 chains, one clock each | 11 `clk` chains and 1 `hclk` chain; `make scan-sim` on the final database: all 12 chains shift | AD |
 | signal layers | M1 to M7, M8 and M9 for power | signals on M7 and below, VDD and VSS straps from M1 to M9, every pin on its edge with signal pins on M7 or below and supply pins on M9 (`flow/check_floorplan` on the final database) | AD |
 | global-route overflow | 0 | **0** | AD |
@@ -42,16 +42,17 @@ The design is flat, so the flat timing of the whole block is the sign-off timing
 Status
 ------
 
-The figures above come from run AD, whose final database `make signoff` rebuilds from this checkout: synthesis at c514d12 gives 8f89b23's netlist byte for byte, the flow from synthesis to the views is c514d12's, and the commits after 3b57159 change only documents, run records and the pending list. The sign-off checks that run AD did not pass are in `signoff/pending` with their figures.
+The layout rows come from run AD, whose final database was built from the tree of c514d12 (its netlist) with the flow of 3b57159. `make signoff` on this checkout builds run AE's layout of the RTL of 8ddaa2e instead, with the synthesis script's clock gates for the payload queue's sideband entries and the slew margins of the tree and ECO stages. `signoff/pending` gives run AE's figure for each check and stage that it misses, beside run AD's.
 
-CI: `.ci/run` passed on c514d12 in 3,638 s. The commits after it add `flow/pnr/eco_skew.tcl` (outside the build), let the shift view's netlist builder clear dont_touch on its own copy (`flow/scripts/scan_netlist.tcl`, used only by `make scan-sim`), change the final revision's patches and bench (`eco/`, outside CI), and change documents; the Makefile is c514d12's. CI has not been run on them here.
+CI: `.ci/run` passed on 088eabe in 3,284 s. It has not been run here on this checkout, which changes the RTL, the bench, the synthesis script and the tree and ECO stages. Of its parts, `flow/check_floorplan` passed on run AE's placement, `signoff run --only lock,design,bench` passed (bench 16 of 16, 2,698 s with its build at 3 jobs), `make bench_n48` passed (`cleared` in 26 s, `workload` in 2 s), and `signoff run --only coverage,mutants` passed (coverage 6 of 6; mutants with survivors 23, 24 and 102, as before). The flow's placement in CI runs at 5 threads, where run AE's ran at 12.
 
 Closed:
 
 - specification, interface, integration guide for both revisions, review table and the allocator's Murphi models (`make model`, four models, each under five minutes on one thread: `writes.m` 173 s, `allocator.m` 174 s, `planes.m` 139 s, `plane_pipeline.m` 62 s, run beside a layout)
 - RTL of every unit with the 18 macros behind wrappers, frozen at a6e757c; every change since is listed with its reason under *RTL freeze* in `doc/spec.rst`
-- tiles with payload followed by runs of fully cleared tiles (row R6-1): a fully cleared tile's header line goes ahead of waiting header lines of other lines, checked against a waiting-line table, WL takes header lines first and the bypass queue holds 12 entries; `test=cleared` holds tiles of 8 to 128 payload lines followed by 32 to 128 fully cleared tiles, on another surface and on the same one, and a burst of 24 small tiles, at 26 entries and in `make bench_n48`, in both revisions, all failing on the RTL before the mend; `test=rewrite` holds the order of two writes to one header line when the lines agree in bits 11 to 0, and in the final revision also where a fully cleared tile meets the equal line of a waiting tile of the other sample count
-- the final revision's waiting-line table compares a 4x tile's header line in full (bits 25 to 0), so one-sample and 4x tiles on one surface no longer hold fully cleared tiles on lines that only agree in bits 11 to 0 (row R7-4: 0.984 to 1.000 at 26 entries, 0.928 to 1.000 at 48 with 32 fully cleared tiles a group); reviewed in rows R8-1 to R8-3
+- a fully cleared tile waits only for an earlier header line equal to its own (row R9-1): the waiting-line table compares the header-line bits that a bypass entry keeps, 23 to 0 (25 to 0 in the final revision), which are equal exactly where the lines of one surface are; `test=cleared`'s streams of two header-line layers on one surface (tile `p` and `p` + 4,096, 8 to 128 payload lines, 16 to 64 pairs of fully cleared tiles) give 1.000 at 26 and 48 entries in both revisions, against 0.449 to 0.851 on the RTL before, and the final revision's bench also holds 4x layer pairs; reviewed in rows R9-2 to R9-8
+- behind runs of fully cleared tiles after tiles with little payload, a 32-line first superblock no longer idles W (row R7-1): the bypass queue holds 20 entries; `test=cleared`'s two streams give 1.000 at 24, 26, 37 and 48 entries in both revisions, against 0.993 to 0.997 before
+- tiles with payload followed by runs of fully cleared tiles (row R6-1): a fully cleared tile's header line goes ahead of waiting header lines of other lines, checked against a waiting-line table, and WL takes header lines first; `test=cleared` holds tiles of 8 to 128 payload lines followed by 32 to 128 fully cleared tiles, on another surface and on the same one, and a burst of 24 small tiles, at 26 entries and in `make bench_n48`, in both revisions, all failing on the RTL before the mend; `test=rewrite` holds the order of two writes to one header line, and in the final revision also where a fully cleared tile meets the equal line of a waiting tile of the other sample count
 - the final revision times its outputs as the base revision does on one-sample streams: port traces of 16-line and 8-line tiles each followed by 48 fully cleared tiles, and of `test=workload`, match cycle for cycle at 26 entries (direct Verilator builds at 79dd656 with the final patch); the compare of 4x lines (19134f6) leaves the final revision's port traces of `test=workload`, `cleared`, `rewrite`, `pool` and `backpressure` unchanged
 - run AB's four regressions against run AA, traced in `runs/probe_ab2.rst` and `runs/run_ac.rst`: sign-off setup at SS -0.046 ns (run AA -0.154, run AB -0.271), placement -10.4 ps (run AA -24.8, run AB -78.8) after the synthesis pass that runs techmap got the Kogge-Stone map, clock slew at TT met (run AB 65.9 ps on 6 pins) with leaf groups at most 24 um wide, and the packing ring's read path gone from the worst paths with the ring's channel at 18 um
 - `rst_n`: removal in shift met at every corner and the functional bound through the copies' clear arcs met on run AD's final database; `flow/check_floorplan` holds the delay cells on the five clear pins and the west and east copies beside their outputs
@@ -60,22 +61,22 @@ Closed:
 
 Open, each in `signoff/pending` with its figure, or in the review table:
 
-- setup at SS: -0.046 ns on 16 endpoints, all in the allocator's head loop (`compare_consumed` and `distance`), where ABC builds the carry into the upper bits of the pool pointer's step as a ripple of OR3 cells; the ECO's sizing could not take it. A clock-delay ECO on the routed database (`flow/pnr/eco_skew.tcl`, outside the build; it runs at 2cf0b08 as `make skew`) reached +4.1 ps before its route, but its route stopped on DRT-1231 and routed the whole block again to -52.6 ps and hold -19.1 ps at FF (probe AD1, `runs/run_ad.rst`)
-- slew at SS: 35 pins against run AA's 29, 29 of them the scan enable's SE pins at split clock gates (0.32 to 0.36 ns against 0.32 ns), which the tree stage buffers on placement estimates; 17 at TT (run AA 11) and 29 at FF (run AA 16)
-- mutants: sign-off's draw in run AD leaves survivors 23 (the packer's `fill[1]` in `6'(q) >= start`, equivalent to the design), 24 (a constant bit in `owner_slot[macro]`, the owner records' address) and 102 (`cdc.event_flush` stuck at 0, control); 24 and 102 have no better test yet
-- design review row R7-1: behind runs of fully cleared tiles that follow tiles with little payload, a first superblock of the next tile larger than about 16 lines leaves W idle for a few cycles (0.992 at 26 entries, 0.997 at 48); 20 bypass entries mend it at about 49.5% utilization, beyond the specification's 48% within one point
-- design review rows R7-4 and R7-5: the final revision's `test=cleared +multisample` fails on `cleared_4x` (2.448, 2.600 at 48 entries) and the 4x waiting-header stream (2.016), which count the 4x tile's last plane line and an AW pattern that repeats every 2N cycles while W is busy in every cycle, and at 48 entries on the mixed stream with 4 fully cleared tiles a group (0.999, not traced); `fce_final:bench` in `signoff/pending`
-- design review row R8-2: the final revision's synthesized netlist at 19134f6 misses setup by 71.7 ps on 185 endpoints with ideal clocks (OpenSTA), against 14.3 ps on 1 before the compare of 4x lines, because ABC maps the head loop's terms into a longer ripple; none of those paths holds logic that the change touches
-- a header line of a fully cleared tile waits in tile order behind any waiting header line of its surface that agrees with it in line-address bits 11 to 0, in the final revision only where both tiles are one-sample, and the interface requires the header areas of the surfaces in use not to overlap
+- the layout of this checkout's RTL, run AE at 8ddaa2e (`runs/run_ae.rst`), in sign-off's timing checks only: setup -0.070 ns at SS on 127 of 43,585 endpoints (TNS -2.106 ns), led by `alloc.compare_drain_direct` to `alloc.reduce_room_drain` and `alloc.pool_end_q` to `alloc.grant_before_distance`, 34- and 35-bit sums of registers that synthesis maps into chains of about 20 cells; hold -6.2 ps at FF on 2 endpoints (`passthru.stage[509]` to `passthru.stage[510]`'s SI); 25 pins over the slew limit at SS (worst 0.530 ns at `front.packer.ring_read_data[106]_reg/D`), 6 at TT and 9 at FF, and 2 over the capacitance limit (28.2 fF against 23.0 fF); `rst_n`'s functional bound met by only 0.2 ps; CLOCKS_README. `make scan-sim` and `make xcheck` pass on its final database; its whole sign-off was not run
+- setup at SS in run AD's sign-off, of the RTL before this checkout: -0.046 ns on 16 endpoints, all in the allocator's head loop (`compare_consumed` and `distance`), where ABC built the carry into the upper bits of the pool pointer's step as a ripple of OR3 cells. This checkout forms that step, the replay's distance and the bypass entry's carry off the loop (run AE's placement -22.2 ps, run AD's -10.4 ps). A clock-delay ECO on run AD's routed database (`flow/pnr/eco_skew.tcl`, outside the build; it runs at 2cf0b08 as `make skew`) reached +4.1 ps before its route, but its route stopped on DRT-1231 and routed the whole block again to -52.6 ps and hold -19.1 ps at FF (probe AD1, `runs/run_ad.rst`)
+- slew at SS in run AD's sign-off: 35 pins against run AA's 29, 29 of them the scan enable's SE pins at split clock gates (0.32 to 0.36 ns against 0.32 ns), which the tree stage buffered on placement estimates; 17 at TT (run AA 11) and 29 at FF (run AA 16). The tree and ECO stages now repair 20% under the limits, which no finished layout has yet shown
+- mutants: sign-off's draw at 8ddaa2e, as in run AD, leaves survivors 23 (the packer's `fill[1]` in `6'(q) >= start`, equivalent to the design), 24 (a constant bit in `owner_slot[macro]`, the owner records' address) and 102 (`cdc.event_flush` stuck at 0, control); 24 and 102 have no better test yet
+- design review rows R7-4 and R7-5: the final revision's `test=cleared +multisample` fails on `cleared_4x` (2.436 at 8ddaa2e, 2.600 at 48 entries) and the 4x waiting-header stream (2.016), which count the 4x tile's last plane line and an AW pattern that repeats every 2N cycles while W is busy in every cycle, and at 48 entries on the mixed stream with 4 fully cleared tiles a group (0.999, not traced); `fce_final:bench` in `signoff/pending`
+- design review row R8-2: the final revision's head loop maps into a longer ripple than the base revision's; its synthesized netlist at 19134f6 missed setup by 71.7 ps on 185 endpoints with ideal clocks. This checkout's final revision places at -41.9 ps (TNS -0.23 ns, `make final_place` at 3 threads with the pins of the base revision's floorplan, a probe in `runs/run_ae.rst`), led by `alloc.distance` and `alloc.reduce_room_drain`
+- the interface requires the header areas of the surfaces in use not to overlap, because the waiting-line table keys on the surface and the low bits of the header line
 - payload lines behind a run of fully cleared tiles wait until the run's header lines have gone, so a tile's writes can be delayed by the run's length (interface specification, "Throughput")
 - the waiting-line table leaves out slots granted while it is full (more than `N` + 8 slots between `send` and `alloc`, seen only with held or late responses), and fully cleared tiles then keep tile order until it is whole again; no bench case fills it, the Murphi model `allocator.m` does
-- the Murphi models compare whole header lines in the waiting-line table and keep slot numbers without lap bits, where the RTL compares the surface and line bits 11 to 0 (bits 25 to 0 for 4x lines in the final revision) and its pointers carry lap bits; neither difference is model-checked
+- the Murphi models keep slot numbers without lap bits, where the RTL's pointers carry lap bits, and compare whole header lines where the RTL compares the surface and line bits 23 to 0 (25 to 0 in the final revision), which are equal exactly where the lines of one surface are; the models were not run again on this checkout's RTL, whose bypass queue and tables they model at smaller sizes
 - a bypass entry rebuilds its header line and takes format and color from the applied surface descriptors, which is sound only while software keeps the rule that a descriptor in use changes only while `STATUS.IDLE` is 1 (interface specification, "Configuration"; row R6-3)
 - a stream of 4 tiles with one 32-byte payload each and 2 fully cleared tiles, repeated, gives 0.998 beats a cycle at 48 entries (1.000 at 26), seen in a probe and not traced
 - design review row R5-3: an `rst_n` that falls less than 8 ns after `hresetn` is released counts as both resets for events, which are then dropped (stated in the interface specification; no bench case)
 - design review rows C-1, C-2, C-3, C-5, C-6 and C-7, F-2 (payloads shorter than a beat below one beat a cycle in both revisions)
-- the final revision: no layout and no sign-off run; synthesized utilization 50.4% at 19134f6 against the requirements' 52% (`final_utilization`)
-- hand-off views: run AD's base views (GDS, LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist, SPEF, SDC of both modes) are built by `make views`; the final revision's have not been built
+- the final revision: no layout and no sign-off run; synthesized utilization 49.7% at 8ddaa2e against the requirements' 52% (`final_utilization`; 50.4% at 19134f6 before the sideband entries' clock gates)
+- hand-off views: `make views` builds the base views (GDS, LEF, Liberty at SS, TT and FF, each written in a session of its own, netlist, SPEF, SDC of both modes); run AD's were built, and run AE's at 8ddaa2e, and the final revision's have not been built
 - `flow/pnr/eco_skew.tcl` is the only ECO script that the layout does not use; it stays outside the build and CI and runs at 2cf0b08 (`make skew` there)
 
 Limits of the project's own checks:
