@@ -119,7 +119,7 @@ Sign-off's timing checks
      - 2 at every corner (``_103089_/Y`` 28.2 fF and ``_102993_/Y`` 27.3 fF against 23.0 fF)
    * - clocks
      - every item passed
-     - CLOCKS_AE
+     - every item passed (16 of 16)
 
 The worst setup paths are the allocator's sums of registers: ``alloc.compare_drain_direct[3]`` to ``alloc.reduce_room_drain[33]`` (-70.1 ps, the drain room wrapped into the pool), ``alloc.pool_end_q[0]`` to ``alloc.grant_before_distance[34]`` (-67.7 ps, the replay's distance, which a355911 moved to GR), ``alloc.head[7]`` (-49.9 ps) and ``alloc.release_q[1]`` to ``alloc.compare_release_direct[33]`` (-49.0 ps). Each is one 34- or 35-bit sum of two registers, which synthesis maps into chains of about 20 cells where the Kogge-Stone carry tree needs about 8. Moving a sum from one stage to the next therefore only moves the miss: the replay's distance missed by 25.7 ps in run AD's replay cycle and misses by 67.7 ps at GR here. The ABC delay target does not reach these chains (the same netlist at 780 ps and at 937 ps), so the next step is a map of these sums that synthesis keeps whole, and the run is not repeated before that.
 
