@@ -121,7 +121,7 @@ Sign-off's timing checks
      - every item passed
      - every item passed (16 of 16)
 
-The worst setup paths are the allocator's sums of registers: ``alloc.compare_drain_direct[3]`` to ``alloc.reduce_room_drain[33]`` (-70.1 ps, the drain room wrapped into the pool), ``alloc.pool_end_q[0]`` to ``alloc.grant_before_distance[34]`` (-67.7 ps, the replay's distance, which a355911 moved to GR), ``alloc.head[7]`` (-49.9 ps) and ``alloc.release_q[1]`` to ``alloc.compare_release_direct[33]`` (-49.0 ps). Each is one 34- or 35-bit sum of two registers, which synthesis maps into chains of about 20 cells where the Kogge-Stone carry tree needs about 8. Moving a sum from one stage to the next therefore only moves the miss: the replay's distance missed by 25.7 ps in run AD's replay cycle and misses by 67.7 ps at GR here. The ABC delay target does not reach these chains (the same netlist at 780 ps and at 937 ps), so the next step is a map of these sums that synthesis keeps whole, and the run is not repeated before that.
+The worst setup paths are the allocator's sums of registers: ``alloc.compare_drain_direct[3]`` to ``alloc.reduce_room_drain[33]`` (-70.1 ps, the drain room wrapped into the pool), ``alloc.pool_end_q[0]`` to ``alloc.grant_before_distance[34]`` (-67.7 ps, the replay's distance, which a355911 moved to GR), ``alloc.head[7]`` (-49.9 ps) and ``alloc.release_q[1]`` to ``alloc.compare_release_direct[33]`` (-49.0 ps). Each is one 34- or 35-bit sum of two registers, which synthesis maps into chains of about 20 cells where the Kogge-Stone carry tree needs about 8. Moving a sum from one stage to the next therefore only moves the miss: the replay's distance missed by 25.7 ps in run AD's replay cycle and misses by 67.7 ps at GR here. The ABC delay target does not reach these chains (the same netlist at 780 ps and at 937 ps). Mapped alone, the same sum is short: a module that registers two 35-bit inputs and their sum ``{1'b0, a[33:0]} + {1'b1, ~b[33:0]}``, taken through the synthesis script's passes (the Kogge-Stone map in both ``synth`` passes, ``dfflibmap`` and ``abc`` with the speed script, the flow's barred cells and ``-D 937``), arrives at 478.3 ps at SS through 11 cells without wires (OpenSTA). In the flat netlist the same sum into ``alloc.compare_release_direct[34]`` arrives at 756.0 ps on run AD's netlist and 843.7 ps on 57605c0's, both without wires, so the flat mapping costs these sums about 300 ps. The next step is to synthesize the allocator's wide sums as modules of their own, kept apart until ABC has mapped them, and the run is not repeated before that.
 
 The scan enable's SE pins at split clock gates, 29 of run AD's 35 slew pins at SS, are no longer among them (one SE pin at FF, 0.327 ns). The slew margins therefore did what they were for, but two nets of the packing ring's read data into its registers reach 0.53 ns, and two repair buffers exceed their capacitance limit, which run AD did not have.
 
