@@ -61,7 +61,7 @@ Closed:
 
 Open, each in `signoff/pending` with its figure, or in the review table:
 
-- the layout of this checkout's RTL, run AE at 8ddaa2e (`runs/run_ae.rst`), in sign-off's timing checks only: setup -0.070 ns at SS on 127 of 43,585 endpoints (TNS -2.106 ns), led by `alloc.compare_drain_direct` to `alloc.reduce_room_drain` and `alloc.pool_end_q` to `alloc.grant_before_distance`, 34- and 35-bit sums of registers that synthesis maps into chains of about 20 cells; hold -6.2 ps at FF on 2 endpoints (`passthru.stage[509]` to `passthru.stage[510]`'s SI); 25 pins over the slew limit at SS (worst 0.530 ns at `front.packer.ring_read_data[106]_reg/D`), 6 at TT and 9 at FF, and 2 over the capacitance limit (28.2 fF against 23.0 fF); `rst_n`'s functional bound met by only 0.2 ps; sign-off's `clocks` check passes (16 of 16). `make scan-sim` and `make xcheck` pass on its final database; its whole sign-off was not run
+- the layout of this checkout's RTL, run AE at 8ddaa2e (`runs/run_ae.rst`), in sign-off's timing checks only: setup -0.070 ns at SS on 127 of 43,585 endpoints (TNS -2.106 ns), led by `alloc.compare_drain_direct` to `alloc.reduce_room_drain` and `alloc.pool_end_q` to `alloc.grant_before_distance`, 34- and 35-bit sums of registers that synthesis maps into chains of about 20 cells (mapped alone, such a sum takes 478 ps at SS without wires, against 756 to 844 ps in the flat netlist); hold -6.2 ps at FF on 2 endpoints (`passthru.stage[509]` to `passthru.stage[510]`'s SI); 25 pins over the slew limit at SS (worst 0.530 ns at `front.packer.ring_read_data[106]_reg/D`), 6 at TT and 9 at FF, and 2 over the capacitance limit (28.2 fF against 23.0 fF); `rst_n`'s functional bound met by only 0.2 ps; sign-off's `clocks` check passes (16 of 16). `make scan-sim` and `make xcheck` pass on its final database; its whole sign-off was not run
 - setup at SS in run AD's sign-off, of the RTL before this checkout: -0.046 ns on 16 endpoints, all in the allocator's head loop (`compare_consumed` and `distance`), where ABC built the carry into the upper bits of the pool pointer's step as a ripple of OR3 cells. This checkout forms that step, the replay's distance and the bypass entry's carry off the loop (run AE's placement -22.2 ps, run AD's -10.4 ps). A clock-delay ECO on run AD's routed database (`flow/pnr/eco_skew.tcl`, outside the build; it runs at 2cf0b08 as `make skew`) reached +4.1 ps before its route, but its route stopped on DRT-1231 and routed the whole block again to -52.6 ps and hold -19.1 ps at FF (probe AD1, `runs/run_ad.rst`)
 - slew at SS in run AD's sign-off: 35 pins against run AA's 29, 29 of them the scan enable's SE pins at split clock gates (0.32 to 0.36 ns against 0.32 ns), which the tree stage buffered on placement estimates; 17 at TT (run AA 11) and 29 at FF (run AA 16). The tree and ECO stages now repair 20% under the limits, which no finished layout has yet shown
 - mutants: sign-off's draw at 8ddaa2e, as in run AD, leaves survivors 23 (the packer's `fill[1]` in `6'(q) >= start`, equivalent to the design), 24 (a constant bit in `owner_slot[macro]`, the owner records' address) and 102 (`cdc.event_flush` stuck at 0, control); 24 and 102 have no better test yet
