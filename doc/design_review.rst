@@ -320,7 +320,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R7-1
      - W still idles behind a run of fully cleared tiles when the tiles before the run carry little payload and the next tile's first superblock is large. Nine groups of a tile with one 32-byte payload (two lines) and 32 fully cleared tiles, then a tile whose superblock 0 has 32 lines and 32 fully cleared tiles, repeated at ``L`` = 2N - 3, give 0.992 beats a cycle at ``N`` = 26 and 0.997 at 48 (0.934 to 0.973 before the fix of row R6-1). While the packer fills a 64-beat superblock, about 75 cycles pass before its first W beat, and the 8 tiles of the allocation queue, the 12 of the bypass queue and at most 8 held runs of short payloads cover about 45 of them.
      - serious
-     - Fixed. The bypass queue holds 20 entries in both revisions. The streams give 1.000 at ``N`` = 24, 26, 37 and 48 with the runs on another surface and on the surface of the tile before them, against 0.993 with 12 entries and 0.999 with 16 at 26. The entries' area is found in clock gates for register groups of 8 flops or more, in place of their load selects, which the payload queue's 128 sideband entries of 12 flops had kept: the base revision synthesizes to 48.3% of the core outside the macros.
+     - Fixed. The bypass queue holds 20 entries in both revisions. The streams give 1.000 at ``N`` = 24, 26, 37 and 48 with the runs on another surface and on the surface of the tile before them, against 0.993 with 12 entries and 0.999 with 16 at 26. The entries' area is found in clock gates for the payload queue's 128 sideband entries of 12 flops, in place of their load selects, so the base revision synthesizes to 48.8% of the core outside the macros at 8ddaa2e, against 50.1% with 20 entries and no such gates.
      - ``test=cleared``'s ``superblock_after_runs`` streams at 26 entries and in ``make bench_n48``, both failing on the RTL with 12 entries, and direct builds at 24 and 37 entries (``runs/bench.rst``)
    * - R7-2
      - With HS taking the slot at ``peek`` whenever that slot's late ``peek_waits`` was formed for another slot, a slot with a pending payload write is taken, flushed at HD and taken again after every flush, and ahead selection never opens while it waits: 0.971 beats a cycle for 8 payload lines followed by 32 fully cleared tiles and 0.833 on the row R4-14 stream, with 125 to 261 flushes.

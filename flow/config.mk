@@ -33,8 +33,8 @@ export ADDER_MAP_FILE =
 # checked about 50 ps ahead of its registers' clock, which the grant's and the
 # sequencer's enables do not have. The payload queue's 128 sideband entries
 # of 12 flops take a gate, since their enables come from the port register
-# and the write pointer, and their load selects cost 1.6 points of
-# synthesized utilization.
+# and the write pointer, and their load selects cost 1.3 points of
+# synthesized utilization (50.1% against 48.8%).
 export FCE_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export FCE_CLOCK_GATE_MIN_FLOPS = 16
 export FCE_CLOCK_GATE_SIDEBAND = front.payload_queue.sideband

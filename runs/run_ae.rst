@@ -6,7 +6,7 @@ Run AE lays out the RTL that mends rows R7-1 and R9-1 (design review): the waiti
 Placement
 ---------
 
-The larger tables first took their area from clock gates for every group of 8 flops or more (57605c0). Synthesis then gave 47.5% of the core outside the macros, but placement gave::
+The larger tables first took their area from clock gates for every group of 8 flops or more (57605c0). Synthesis then gave 48.25% of the core outside the macros, but placement gave::
 
     [INFO FLW-0010] placed at SS: worst slack -108.0 ps, total negative slack -3175.3 ps
 
