@@ -884,17 +884,17 @@ The final revision adds no macro and no macro row. Plane slots are rows of the e
      - none
    * - total
      -
-     - 1,052
+     - 430
      - none
 
-The added flops join the ``clk`` chains, about 95 a chain.
+The ``fce_alloc`` row and the total are counted from the RTL at 8ddaa2e, where the other rows come from the units' synthesis reports of earlier commits. The added flops join the ``clk`` chains, about 95 a chain.
 
 Area
 ~~~~
 
-``make final_synth`` at 19134f6 gives 85,162 cells and 11,885.4 um2 of standard cells, 50.4% of the core outside the macros (38,497 - 14,934 = 23,563 um2), against 11,502.6 um2 (48.8%) for the base revision at 8f89b23. The units table above gives the added flops. The waiting-line table's compare of 4x lines accounts for 522 of them and 143.4 um2. Each of the table's 34 entries of 29 flops takes one clock gate in place of the load selects of its flops, so that compare adds only 68 cells.
+``make final_floorplan`` at 8ddaa2e gives 82,401 cells with the macros and 11,708.6 um2 of standard cells, 49.7% of the core outside the macros (38,497 - 14,934 = 23,563 um2), against 11,487.7 um2 (48.8%) for the base revision. The units table above gives the added flops. At 19134f6, before both revisions compared the waiting-line table's lines in full and gated the payload queue's sideband entries, the final revision gave 11,885.4 um2 (50.4%).
 
-The requirements give 52,000 cells for the final revision, a trial estimate like their 48,000 for the base revision. Scaled by the base netlist's ratio (52,000 x 80,143 / 48,000) it is about 87,000 cells and 51.1%. That figure is the requirements' and not an estimate of this design. The plane slots reuse the slot ring, the header cache and the owner records and add no storage, so the final revision lands at 50.4%, below the requirements' 52%. No logic is added to reach a size.
+The requirements give 52,000 cells for the final revision, a trial estimate like their 48,000 for the base revision. Scaled by the base netlist's ratio (52,000 x 80,143 / 48,000) it is about 87,000 cells and 51.1%. That figure is the requirements' and not an estimate of this design. The plane slots reuse the slot ring, the header cache and the owner records and add no storage, so the final revision lands at 49.7%, below the requirements' 52%. No logic is added to reach a size.
 
 Throughput
 ~~~~~~~~~~
