@@ -20,6 +20,7 @@
     "rtl/fce_reset_sync.sv",
     "rtl/fce_rf_128x64.sv",
     "rtl/fce_rf_64x64.sv",
+    "rtl/fce_sum.sv",
     "rtl/fce_sync.sv",
     "rtl/fce_synth.sv",
     "rtl/fce_tile_queue.sv",

@@ -364,6 +364,60 @@ module fce_alloc
     else
       compare_valid <= place_valid && !replay;
 
+  // wide sums, each a unit of its own in synthesis
+  logic [LINE_WIDTH:0] release_direct_sum;
+  logic [LINE_WIDTH:0] drain_direct_sum;
+  logic [LINE_WIDTH:0] before_distance_sum;
+  line_t               room_release_wrapped;
+  line_t               room_drain_wrapped;
+
+  // x + ~y is x - y - 1 as one adder; written as two subtractions it is a three-input sum, with a carry-save
+  // stage ahead of the carry tree
+  fce_sum #(
+      .WIDTH(LINE_WIDTH + 1)
+  ) release_direct_adder (
+      .a    ({1'b0, release_q}),
+      .b    ({1'b1, ~head}),
+      .carry(1'b0),
+      .sum  (release_direct_sum)
+  );
+
+  fce_sum #(
+      .WIDTH(LINE_WIDTH + 1)
+  ) drain_direct_adder (
+      .a    ({1'b0, drain_pointer}),
+      .b    ({1'b1, ~head}),
+      .carry(1'b0),
+      .sum  (drain_direct_sum)
+  );
+
+  fce_sum #(
+      .WIDTH(LINE_WIDTH + 1)
+  ) before_distance_adder (
+      .a    (pool_end_q),
+      .b    (~{1'b0, reduce_before}),
+      .carry(1'b1),
+      .sum  (before_distance_sum)
+  );
+
+  fce_sum #(
+      .WIDTH(LINE_WIDTH)
+  ) room_release_adder (
+      .a    (compare_release_direct[LINE_WIDTH-1:0]),
+      .b    (pool_size_q),
+      .carry(1'b0),
+      .sum  (room_release_wrapped)
+  );
+
+  fce_sum #(
+      .WIDTH(LINE_WIDTH)
+  ) room_drain_adder (
+      .a    (compare_drain_direct[LINE_WIDTH-1:0]),
+      .b    (pool_size_q),
+      .carry(1'b0),
+      .sum  (room_drain_wrapped)
+  );
+
   always_ff @(posedge clk) begin
     compare_pointer <= place.pointer;
     compare_run <= place_run;
@@ -374,10 +428,8 @@ module fce_alloc
     compare_consumed_upper <= place_wrap ? distance[LINE_WIDTH-1:6] : '0;
     compare_consumed_carry <= place_wrap && place_consumed_low[6];
     compare_consumed_low <= place_consumed_low[5:0];
-    // x + ~y is x - y - 1 as one adder; written as two subtractions it is a
-    // three-input sum, with a carry-save stage ahead of the carry tree
-    compare_release_direct <= {1'b0, release_q} + {1'b1, ~head};
-    compare_drain_direct <= {1'b0, drain_pointer} + {1'b1, ~head};
+    compare_release_direct <= release_direct_sum;
+    compare_drain_direct <= drain_direct_sum;
   end
 
   // CM compare; the room before release and drain was started in PL from values at most a cycle older, which only
@@ -386,10 +438,6 @@ module fce_alloc
   logic               compare_one_block;
   line_t              compare_room_release;
   line_t              compare_room_drain;
-
-  function automatic line_t ring_room(input logic [LINE_WIDTH:0] direct);
-    return direct[LINE_WIDTH] ? direct[LINE_WIDTH-1:0] + pool_size_q : direct[LINE_WIDTH-1:0];
-  endfunction
 
   // a run spans at most two aligned blocks of 32 lines, so each entry needs two block compares
   assign compare_one_block = compare_start[LINE_WIDTH-1:5] == compare_last[LINE_WIDTH-1:5];
@@ -411,8 +459,10 @@ module fce_alloc
                                  ? (LINE_WIDTH-6)'(upper_step({1'b0, compare_consumed_upper}, 1'b0))
                                  : compare_consumed_upper,
                              compare_consumed_low};
-  assign compare_room_release = ring_room(compare_release_direct);
-  assign compare_room_drain = ring_room(compare_drain_direct);
+  assign compare_room_release = compare_release_direct[LINE_WIDTH]
+      ? room_release_wrapped : compare_release_direct[LINE_WIDTH-1:0];
+  assign compare_room_drain = compare_drain_direct[LINE_WIDTH]
+      ? room_drain_wrapped : compare_drain_direct[LINE_WIDTH-1:0];
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -465,7 +515,7 @@ module fce_alloc
     grant_run <= reduce_run;
     grant_start <= reduce_start;
     grant_before <= reduce_before;
-    grant_before_distance <= pool_end_q - {1'b0, reduce_before};
+    grant_before_distance <= before_distance_sum;
     grant_next <= reduce_next;
     grant_fits_release <= reduce_fits_release;
     grant_pool_ok <= !reduce_run || (!reduce_overlap && reduce_fits_release && reduce_fits_drain);

@@ -14,11 +14,13 @@ foreach module [split [tee -q -s result.string select -list-mod *] \n] {
 }
 
 # the steps of synth.tcl from here on, without the netlist and the scan files
+setattr -mod -set keep_hierarchy 1 *fce_sum*
 memory_collect
 memory_map
 
 synth -flatten -nofsm -run :fine {*}[env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt_hier
 synth -top $::env(DESIGN_NAME) -run fine:check {*}[env_var_or_empty SYNTH_ARGS]
 chformal -remove
 delete t:\$print
@@ -38,11 +40,16 @@ techmap -map $::env(LATCH_MAP_FILE)
 # The gates' scan enable stays open here, because scan_en is a port of fce
 # alone. Nothing in a unit depends on it.
 clockgate -pos $::env(FCE_CLOCK_GATE_CELL) ENA:CLK:GCLK -min_net_size $::env(FCE_CLOCK_GATE_MIN_FLOPS)
+set sideband $::env(FCE_CLOCK_GATE_SIDEBAND)
+dffunmap -ce-only c:* c:${sideband}* c:${sideband}_read* %d %d
+clockgate -pos $::env(FCE_CLOCK_GATE_CELL) ENA:CLK:GCLK -min_net_size $::env(FCE_CLOCK_GATE_SIDEBAND_FLOPS)
 
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 abc {*}$abc_args
+setattr -mod -unset keep_hierarchy *fce_sum*
+flatten
 splitnets
 opt_clean -purge
 

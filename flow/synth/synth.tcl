@@ -2,6 +2,11 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# The allocator's wide sums stay units of their own until ABC has mapped
+# them. Mapped with the rest of the block, a 35-bit sum of two registers came
+# out as a path of about 20 cells, and about 10 alone.
+setattr -mod -set keep_hierarchy 1 *fce_sum*
+
 # Register arrays are mapped to flops before flattening. Left to the flat
 # pass, memory optimization dropped their constant bits and renumbered the
 # rest, and rebuilt read-address registers without names, so the netlist's
@@ -14,6 +19,9 @@ memory_map
 # next states no longer matched the RTL's registers one for one.
 synth -flatten -nofsm -run :fine {*}[env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# constant operand bits and carries into each sum's own unit
+opt_hier
 
 # synchronizer scopes, which the scan swap leaves out
 set sync_file [open $::env(RESULTS_DIR)/1_synth.sync w]
@@ -78,6 +86,10 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 log_cmd abc {*}$abc_args
+
+# the sums back into the block
+setattr -mod -unset keep_hierarchy *fce_sum*
+flatten
 splitnets
 opt_clean -purge
 
