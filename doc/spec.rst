@@ -51,7 +51,7 @@ Units
      - AW, W and B channels, arbitration between payload and header lines
      - none
 
-Each macro kind, the clock gate and the synchronizer are reached through a wrapper module. Because the kit ships no usable behavioural model for fakeram7_64x256 or for the two register files, the project keeps models of its own with the pins of the LEF.
+Each macro kind, the clock gate and the synchronizer are reached through a wrapper module. The allocator's five wide sums of its room and distance compares are instances of ``fce_sum``, which synthesis maps as a unit of its own before it flattens the block (see RTL freeze). Because the kit ships no usable behavioural model for fakeram7_64x256 or for the two register files, the project keeps models of its own with the pins of the LEF.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -796,6 +796,7 @@ The placement of the port slices' RTL (``make place`` at 83f453c, 4 threads, ide
 - with the compare gone, the placement of the two changes above (``make place``, 4 threads) gave ``placed at SS: worst slack -33.6 ps, total negative slack -104.8 ps``. The worst paths were the ripple carries of two increments, ``alloc.drain_line[2]_reg -> alloc.drain_line[33]_reg`` at -33.6 ps through 17 OR gates of ``drain_line + 1``, and ``alloc.head[0]_reg -> alloc.head[30]_reg`` at -19.4 ps through the carry of ``head + lines``. Synthesis had mapped both sums as ripple carries. Changed: ``head + lines``, ``head + lines - 1``, ``distance - lines`` and ``drain_line + 1`` add their low 6 bits and select the upper bits or their step by one, each upper bit flipping where an AND of the bits below it is 1. The sums are the same
 - the placement of that change (``make place``, 4 threads) gave ``placed at SS: worst slack -31.4 ps, total negative slack -64.9 ps``, with ``alloc.distance[1]_reg -> alloc.compare_consumed[33]_reg`` at -31.4 ps through the ripple carry of ``distance + lines``, the lines that a wrapped run consumes. Changed: that sum takes the same form, with the increment of ``distance``'s upper bits. The sum is the same
 - run AD's sign-off timing at SS (``signoff run`` at 3b57159) had ``alloc.place[74]_reg -> alloc.compare_consumed[32]_reg`` at -0.046 ns, through the 6-bit add of ``lines`` and a ripple of eleven OR3 cells that synthesis built from ``upper_step``'s terms behind its carry, and ``alloc.grant_before[2]_reg -> alloc.distance[34]_reg`` at -0.026 ns through the replay's 35-bit subtract. Changed: the consumed length keeps its upper bits, carry and low bits in CM's registers and takes the step there, and the replay's distance is formed from RD's ``before`` into a register of GR. Placements of the changes for rows R7-1 and R9-1 (``make place``, 12 threads) then led with ``alloc.reduce_pointer[2]_reg -> alloc.grant_header_carry_reg`` (-38.9 ps), the bypass entry's carry, a 24-bit sum behind the allocation queue's select. Changed: the queue forms the carry as the entry is pushed, and GR selects it
+- run AE's sign-off timing checks at SS (8ddaa2e) had setup at -0.070 ns on 127 endpoints, every one of the worst behind a 34- or 35-bit sum of two registers (``alloc.compare_drain_direct[3]_reg -> alloc.reduce_room_drain[33]_reg``, ``alloc.pool_end_q[0]_reg -> alloc.grant_before_distance[34]_reg``). Synthesis maps such a sum, flattened with the rest of the block, into a path of about 20 cells, 756 to 844 ps at SS without wires, where the same sum mapped alone takes a path of 11 cells and 478 ps. Changed: the five wide sums of the room and distance compares are instances of ``fce_sum``, which synthesis keeps apart until ABC has mapped it. The synthesized netlist then arrives at ``alloc.compare_release_direct[34]`` in 480.6 ps against 790.1 ps and at ``alloc.reduce_room_drain[33]`` in 579.2 ps against 801.4 ps without wires (OpenSTA at SS). Its worst setup slack without wires, now at the packer's ``tile_header_line``, is +53.6 ps against +40.2 ps. That sum's descriptor input comes through a select, and mapped alone it came out slower (+18.0 ps), so it stays in the block
 
 Synthesis also renamed register arrays whose constant bits it removed, which failed the comparison of the netlist with the RTL. The synthesis script now maps the arrays before flattening (commit af96ebc), and run E's comparison passed.
 

@@ -484,6 +484,15 @@ Each run's record is in the file named in the first column. Slack is at SS with 
      - **0**
      - **0** after the route and the ECO's route; sign-off's ``routing`` and ``drc`` not run
      - 11,485.9 um2 synthesized (48.8%), 56.2% placed
+   * - probe AE4 (``run_ae.rst``)
+     - the allocator's wide sums as units of their own (before the review's cleanups), 12 threads
+     - placement
+     - -32.5 ps placed
+     - -0.13 ns placed
+     - not timed
+     - not run
+     - not run
+     - 48.8% synthesized
    * - probe AE3 (``run_ae.rst``)
      - 8ddaa2e's final revision (``make final_place``, pins of the base revision's floorplan), 3 threads
      - placement

@@ -126,3 +126,12 @@ The worst setup paths are the allocator's sums of registers: ``alloc.compare_dra
 The scan enable's SE pins at split clock gates, 29 of run AD's 35 slew pins at SS, are no longer among them (one SE pin at FF, 0.327 ns). The slew margins therefore did what they were for, but two nets of the packing ring's read data into its registers reach 0.53 ns, and two repair buffers exceed their capacitance limit, which run AD did not have.
 
 On the final database ``make scan-sim`` shifts all 12 chains, and ``make xcheck`` on the final netlist finds every checked output known after reset. Not run on run AE: the whole sign-off and ``make clock_reports``.
+
+The wide sums as units of their own (probe AE4)
+-----------------------------------------------
+
+After run AE the five wide sums of the allocator's room and distance compares became instances of ``fce_sum``, which the synthesis script keeps apart until ABC has mapped them and then flattens into the block. Without wires (OpenSTA at SS) the synthesized netlist then arrives at ``alloc.compare_release_direct[34]`` in 480.6 ps against 790.1 ps, at ``alloc.grant_before_distance[34]`` in 483.8 ps against 792.3 ps and at ``alloc.reduce_room_drain[33]`` in 579.2 ps against 801.4 ps, and the synthesized utilization stays at 48.8%. Its placement (``make place``, 12 threads, on a copy of the tree before the review's cleanups of comments and the ``opt_hier`` pass) gave::
+
+    [INFO FLW-0010] placed at SS: worst slack -32.5 ps, total negative slack -131.6 ps
+
+with none of the sums among the worst paths. ``alloc.bypass_peek[2]`` to ``alloc.select_line[33]`` leads (-32.5 ps), HS's select of the bypass entry at ``peek`` among 20 entries, its surface's header base and the carry's 10-bit add, then ``front.payload_queue.head.head_data[7]`` to ``front.packer.pending_low`` (-6.2 ps). Run AE's placement was -22.2 ps with the sums among the worst, so the figure alone does not decide, because placements of one netlist family spread by tens of picoseconds here. The tree stage, the routes and the sign-off of this tree have not been run. The packer's sum of the header base and the tile number was tried as a unit too, and mapped slower (+18.0 ps against +53.6 ps at synthesis), because its base comes through the descriptor select, so it stays in the block.

@@ -5,7 +5,7 @@ Lovosice-FCE is the fast-clear eliminate and compressed-block packer of one shad
 
 ![layout of run AE's final database](runs/run_ae_final_layout.png)
 
-The block is **not signed off**, and this checkout's layout misses setup, hold, slew and capacitance. It mends two throughput faults, fully cleared tiles held behind header lines that only agree with theirs in bits 11 to 0 (design review row R9-1) and W idling behind runs of fully cleared tiles before a large first superblock (row R7-1), and forms three terms of the allocator's head loop off the loop. Its layout, run AE (`runs/run_ae.rst`, pictured), ran from synthesis to the hand-off views at 8ddaa2e. Sign-off's timing checks on it (`signoff run --only slack,electrical,clocks`; the whole sign-off was not run) pass `clocks` and give setup -0.070 ns at SS on 127 endpoints in the allocator's 35-bit sums, hold -6.2 ps at FF on 2 scan inputs, and 25 pins over the slew limit and 2 over the capacitance limit at SS, so it is worse than run AD in setup and hold and better in the slew count. The last layout with a whole sign-off run is run AD (`runs/run_ad.rst`), of the RTL before these changes (its netlist is what synthesis gave at c514d12). Its `signoff run` at 3b57159 ended in SIGNOFF FAIL with 25 checks passed, `slack` (setup, -46 ps at SS on 16 endpoints in the allocator's head loop) and `electrical` (35 pins over the slew limit at SS, 29 of them the scan enable's pins at split clock gates) open, and `clocks` failed only on a stale row of the pending list. The layout rows of the table below are run AD's, and the rows that rest on the RTL and the bench are this checkout's, as the last column says.
+The block is **not signed off**, and this checkout's layout misses setup, hold, slew and capacitance. It mends two throughput faults, fully cleared tiles held behind header lines that only agree with theirs in bits 11 to 0 (design review row R9-1) and W idling behind runs of fully cleared tiles before a large first superblock (row R7-1), and forms three terms of the allocator's head loop off the loop. The layout of that RTL, run AE (`runs/run_ae.rst`, pictured), ran from synthesis to the hand-off views at 8ddaa2e. Sign-off's timing checks on it (`signoff run --only slack,electrical,clocks`; the whole sign-off was not run) pass `clocks` and give setup -0.070 ns at SS on 127 endpoints in the allocator's 35-bit sums, hold -6.2 ps at FF on 2 scan inputs, and 25 pins over the slew limit and 2 over the capacitance limit at SS, so it is worse than run AD in setup and hold and better in the slew count. After run AE the allocator's five wide sums became units that synthesis maps alone, which takes them from about 790 ps to 480 to 580 ps without wires; that tree has been placed (probe AE4) and not laid out further. The last layout with a whole sign-off run is run AD (`runs/run_ad.rst`), of the RTL before these changes (its netlist is what synthesis gave at c514d12). Its `signoff run` at 3b57159 ended in SIGNOFF FAIL with 25 checks passed, `slack` (setup, -46 ps at SS on 16 endpoints in the allocator's head loop) and `electrical` (35 pins over the slew limit at SS, 29 of them the scan enable's pins at split clock gates) open, and `clocks` failed only on a stale row of the pending list. The layout rows of the table below are run AD's, and the rows that rest on the RTL and the bench are this checkout's, as the last column says.
 
 Targets and results
 -------------------
@@ -42,7 +42,7 @@ The design is flat, so the flat timing of the whole block is the sign-off timing
 Status
 ------
 
-The layout rows come from run AD, whose final database was built from the tree of c514d12 (its netlist) with the flow of 3b57159. `make signoff` on this checkout builds run AE's layout of the RTL of 8ddaa2e instead, with the synthesis script's clock gates for the payload queue's sideband entries and the slew margins of the tree and ECO stages. `signoff/pending` gives run AE's figure for each check and stage that it misses, beside run AD's.
+The layout rows come from run AD, whose final database was built from the tree of c514d12 (its netlist) with the flow of 3b57159. `make signoff` on this checkout builds the layout of its own tree, which is run AE's (8ddaa2e) with the allocator's wide sums as units of their own, and which no run has laid out past placement. `signoff/pending` gives run AE's figure for each check and stage that it misses, beside run AD's.
 
 CI: `.ci/run` passed on 088eabe in 3,284 s. It has not been run here on this checkout, which changes the RTL, the bench, the synthesis script and the tree and ECO stages. Of its parts, `flow/check_floorplan` passed on run AE's placement, `signoff run --only lock,design,bench` passed (bench 16 of 16, 2,698 s with its build at 3 jobs), `make bench_n48` passed (`cleared` in 26 s, `workload` in 2 s), and `signoff run --only coverage,mutants` passed (coverage 6 of 6; mutants with survivors 23, 24 and 102, as before). The flow's placement in CI runs at 5 threads, where run AE's ran at 12.
 
@@ -61,7 +61,7 @@ Closed:
 
 Open, each in `signoff/pending` with its figure, or in the review table:
 
-- the layout of this checkout's RTL, run AE at 8ddaa2e (`runs/run_ae.rst`), in sign-off's timing checks only: setup -0.070 ns at SS on 127 of 43,585 endpoints (TNS -2.106 ns), led by `alloc.compare_drain_direct` to `alloc.reduce_room_drain` and `alloc.pool_end_q` to `alloc.grant_before_distance`, 34- and 35-bit sums of registers that synthesis maps into chains of about 20 cells (mapped alone, such a sum takes 478 ps at SS without wires, against 756 to 844 ps in the flat netlist); hold -6.2 ps at FF on 2 endpoints (`passthru.stage[509]` to `passthru.stage[510]`'s SI); 25 pins over the slew limit at SS (worst 0.530 ns at `front.packer.ring_read_data[106]_reg/D`), 6 at TT and 9 at FF, and 2 over the capacitance limit (28.2 fF against 23.0 fF); `rst_n`'s functional bound met by only 0.2 ps; sign-off's `clocks` check passes (16 of 16). `make scan-sim` and `make xcheck` pass on its final database; its whole sign-off was not run
+- the layout of this checkout's RTL, run AE at 8ddaa2e (`runs/run_ae.rst`), in sign-off's timing checks only: setup -0.070 ns at SS on 127 of 43,585 endpoints (TNS -2.106 ns), led by `alloc.compare_drain_direct` to `alloc.reduce_room_drain` and `alloc.pool_end_q` to `alloc.grant_before_distance`, 34- and 35-bit sums of registers that synthesis maps into chains of about 20 cells (mapped alone, such a sum takes 478 ps at SS without wires, against 756 to 844 ps in the flat netlist, and this checkout maps them so: its placement, probe AE4, gives -32.5 ps, led by `alloc.bypass_peek` to `alloc.select_line`, the 20-entry bypass select at HS); hold -6.2 ps at FF on 2 endpoints (`passthru.stage[509]` to `passthru.stage[510]`'s SI); 25 pins over the slew limit at SS (worst 0.530 ns at `front.packer.ring_read_data[106]_reg/D`), 6 at TT and 9 at FF, and 2 over the capacitance limit (28.2 fF against 23.0 fF); `rst_n`'s functional bound met by only 0.2 ps; sign-off's `clocks` check passes (16 of 16). `make scan-sim` and `make xcheck` pass on its final database; its whole sign-off was not run
 - setup at SS in run AD's sign-off, of the RTL before this checkout: -0.046 ns on 16 endpoints, all in the allocator's head loop (`compare_consumed` and `distance`), where ABC built the carry into the upper bits of the pool pointer's step as a ripple of OR3 cells. This checkout forms that step, the replay's distance and the bypass entry's carry off the loop (run AE's placement -22.2 ps, run AD's -10.4 ps). A clock-delay ECO on run AD's routed database (`flow/pnr/eco_skew.tcl`, outside the build; it runs at 2cf0b08 as `make skew`) reached +4.1 ps before its route, but its route stopped on DRT-1231 and routed the whole block again to -52.6 ps and hold -19.1 ps at FF (probe AD1, `runs/run_ad.rst`)
 - slew at SS in run AD's sign-off: 35 pins against run AA's 29, 29 of them the scan enable's SE pins at split clock gates (0.32 to 0.36 ns against 0.32 ns), which the tree stage buffered on placement estimates; 17 at TT (run AA 11) and 29 at FF (run AA 16). The tree and ECO stages now repair 20% under the limits, which no finished layout has yet shown
 - mutants: sign-off's draw at 8ddaa2e, as in run AD, leaves survivors 23 (the packer's `fill[1]` in `6'(q) >= start`, equivalent to the design), 24 (a constant bit in `owner_slot[macro]`, the owner records' address) and 102 (`cdc.event_flush` stuck at 0, control); 24 and 102 have no better test yet
