@@ -1,7 +1,7 @@
 Lovosice-FCE design review
 ==========================
 
-The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows R5-1 to R5-5 come from the review of the mends of ``HEAD``, the pool end, commits and events across ``rst_n``, and rows R5-10 and R5-11 from the review of the mend of row R4-14, each working cases through the plan and, where timing decided, through a zero-delay simulation of the unit alone. Rows R7-1 to R7-3 come from the review of the fix of row R6-1, which worked cases through the allocator pipeline and through bench builds with streams of its own, and rows R7-4 and R7-5 from the final revision's bench run on that fix. Rows R8-1 to R8-3 come from the review of the final revision's waiting-line compare of 4x header lines, which worked header lines, tile pairs and cycle sequences through the patched allocator and compared the synthesized netlists of the final revision before and after the change. Row R9-1 comes from a bench stream of two header-line layers on one surface, and rows R9-2 to R9-8 from the review of its fix and of the fix of row R7-1, which worked header lines, pipeline cycles and bench streams through the changed allocator and read the flow's changes. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
+The plan was reviewed against the requirements by working concrete cases through it, and every fault below is shown by its failing case. Rows DR-1 to DR-24 come from the review of the first plan. Rows R2-1 to R2-6 were found by reading the plan again after those fixes. Row R3-1 is a change to the packer after RTL freeze, and row R3-2 is the fault that a review of that change, working cases through it in the same way, found in it. Row R3-3 was found by tracing the bench's run of the R3-2 case after its fix, and is fixed too. Row R3-4 was found from a surviving mutant. Rows R4-1 to R4-4 come from the review of the port slices, which run X's port timing called for, row R4-5 from the bench run of their RTL, rows R4-6 to R4-13 from a second review of the slices' plan, working cases through it in the same way, and row R4-14 from the trace of row R4-5. Rows R5-1 to R5-5 come from the review of the mends of ``HEAD``, the pool end, commits and events across ``rst_n``, and rows R5-10 and R5-11 from the review of the mend of row R4-14, each working cases through the plan and, where timing decided, through a zero-delay simulation of the unit alone. Rows R7-1 to R7-3 come from the review of the fix of row R6-1, which worked cases through the allocator pipeline and through bench builds with streams of its own, and rows R7-4 and R7-5 from the final revision's bench run on that fix. Rows R8-1 to R8-3 come from the review of the final revision's waiting-line compare of 4x header lines, which worked header lines, tile pairs and cycle sequences through the patched allocator and compared the synthesized netlists of the final revision before and after the change. Row R9-1 comes from a bench stream of two header-line layers on one surface, and rows R9-2 to R9-8 from the review of its fix and of the fix of row R7-1, which worked header lines, pipeline cycles and bench streams through the changed allocator and read the flow's changes. Rows R9-9 to R9-12 come from the review of the allocator's wide sums as units of their own, which proved the changed expressions equal to the old ones and synthesized the tree. Rows F-1 to F-9 come from the review of the final revision's plan (4x-multisample surfaces), which worked cases through that plan against the requirements alone, and rows C-1 to C-7 from a review of the redesigned clock tree's plan, which worked its skew, slew and port windows through the kit's Liberty tables. Their fixes stand in the interface specification (*Lovosice-FCE interface*) and in the specification (*Lovosice-FCE specification*). The last column names the testbench run (``test=`` name) or flow run that checks each case. Their results are kept with the run records.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +397,26 @@ The plan was reviewed against the requirements by working concrete cases through
      - minor
      - Fixed in the interface specification ("AXI writes"). The order is the tile order and is correct.
      - traced in the RTL, no bench case
+   * - R9-9
+     - The figures first given for the wide sums' units, +106.1 ps of worst setup slack without wires, do not come from this tree's synthesis, which gives +53.6 ps at the packer's ``tile_header_line``, a path that the change does not touch.
+     - moderate
+     - Fixed. The specification gives the figures of this tree's synthesis and names the packer's path as the worst.
+     - OpenSTA at SS on the synthesized netlist
+   * - R9-10
+     - The carry-in and the constant top bits of the sums' operands stayed outside the units, so 18 mapped gates (AO21, MAJ, XNOR2) kept an input on a tie cell.
+     - minor
+     - Fixed. ``opt_hier`` after the coarse pass carries the constants into each unit; one tied gate remains, and the flop names and the synchronizer list are unchanged.
+     - the synthesized netlist
+   * - R9-11
+     - The unit statistics script no longer followed the synthesis script: it kept neither the sums' units nor the sideband entries' clock gates.
+     - minor
+     - Fixed. ``flow/scripts/unit_stat.tcl`` takes both steps.
+     - ``make unit_stat``
+   * - R9-12
+     - Comments counted cells where they meant path depth, the instances put all connections on one line, one comment on ``x + ~y`` stood over all five sums, the figures stood in the RTL, the script and the specification, and ``design.json`` listed the new file out of order.
+     - minor
+     - Fixed.
+     - reading only
    * - F-1
      - The final revision's throughput rested on the base revision's ``N`` without naming it. At 24 entries and a fabric latency of 48 cycles each entry is busy 51 cycles a write, so 24 entries carry 48 beats in 51 cycles (0.94 beats a cycle), and the slot figures and the area table rested on a value that no document gave.
      - serious
