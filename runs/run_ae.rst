@@ -76,7 +76,7 @@ The detailed route (3,149 s) ended with no violation. The ECO stage (201 s) then
 
 Its slew repair, 20% under the limits on the routed wires, found 192 nets and put 177 buffers on them, where the tree stage, also 20% under, had found 71 on placement estimates.
 
-The ECO's route (about 1,400 s) ended with no violation::
+The ECO's route (2,431 s) ended with no violation::
 
     [INFO FLW-0063] after the ECO: worst setup slack -70.1 ps, total -2106.0 ps, 127 endpoints; worst hold slack 8.3 ps at SS, -6.2 ps at FF, 2 endpoints
 
