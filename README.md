@@ -44,7 +44,7 @@ Status
 
 The layout rows come from run AD, whose final database was built from the tree of c514d12 (its netlist) with the flow of 3b57159. `make signoff` on this checkout builds the layout of its own tree, which is run AE's (8ddaa2e) with the allocator's wide sums as units of their own, and which no run has laid out past placement. `signoff/pending` gives run AE's figure for each check and stage that it misses, beside run AD's.
 
-CI: `.ci/run` passed on 088eabe in 3,284 s. It has not been run here on this checkout, which changes the RTL, the bench, the synthesis script and the tree and ECO stages. Of its parts, `flow/check_floorplan` passed on run AE's placement, `signoff run --only lock,design,bench` passed (bench 16 of 16, 2,698 s with its build at 3 jobs), `make bench_n48` passed (`cleared` in 26 s, `workload` in 2 s), and `signoff run --only coverage,mutants` passed (coverage 6 of 6; mutants with survivors 23, 24 and 102, as before). The flow's placement in CI runs at 5 threads, where run AE's ran at 12.
+CI: `.ci/run` passed here on 8a0205b, run AE's tree with its records, in 2,691 s with an empty HOME (the flow through placement and `signoff run --early` in 859 s; lock, design, bench 16 of 16, coverage 6 of 6 and mutants with survivors 23, 24 and 102, then `make bench_n48`). The commits after it make the allocator's wide sums units of their own in the RTL, the synthesis script and the unit statistics script, and change documents; CI has not been run on them. On them every bench run passes in a direct Verilator build, and `signoff run --only lock,design` passes.
 
 Closed:
 
